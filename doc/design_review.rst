@@ -1,0 +1,116 @@
+===============================================================================
+Egress Dispatcher Design Review
+===============================================================================
+
+1 Findings
+==========
+
+R1 to R9 come from the review of the architecture before any design work,
+which worked concrete cases through it from the requirements and the
+architecture alone. Their fixes were made in the architecture before the
+specification was written. R10 to R12 were shown in the same way while the
+specification was written. Their fixes are in the Egress Dispatcher
+Specification and the Egress Dispatcher Interface, except where the table says
+the fix is open. The fixes of R10 and R12 change the architecture and have not
+yet had a review of their own.
+
+===  ========  ============================================  ========================================  ==================================
+Id   Severity  Failing case                                  Fix                                       Covered by
+===  ========  ============================================  ========================================  ==================================
+R1   high      Port 0 sends a 1518-octet RC frame alone.     A word enters the pipeline only while     Testbench run with one port
+               Its FIFO drains a word every 3.2 cycles,      its port holds FIFO credit, kept in       saturated by long RC frames while
+               fills, and the pipeline stalls with six       ``clk_core`` and returned by the          the other ports' TT frames fire,
+               port-0 words in flight. Port 1's TT trigger   synchronized read pointer. The pipeline   checking latency and no underrun
+               then needs about 30 cycles to its first       never stalls. The FIFO has 16 words.
+               octet (limit 14), and a third port underruns
+               mid-frame.
+R2   high      Ports 6, 7 and 8 trigger on one tick. Their   The transmitter starts a TT frame on a    Testbench run with triggers alone
+               first words are granted in cycles 1, 2 and    start strobe sent a fixed 9 cycles after  and coinciding on all three ports
+               3, so port 8's first octet moves by 20 ns     the trigger and synchronized into         of a partition, measuring latency
+               against its lone case, plus 8 ns of FIFO      ``clk_tx``. The jitter is one ``clk_tx``  and jitter at every port
+               synchronizer, which is 28 ns of jitter        period.
+               (limit 20).
+R3   high      A correction of +3 ticks takes time from      Triggers fire when the time has reached   Testbench run with positive and
+               4999 to 5002. A trigger at 5001 is never      or passed them, with the cycle number     negative corrections next to
+               equal to the time, fires a cluster cycle      and an armed flag. Corrections are        triggers and across the boundary
+               late, and the port's later entries follow     slewed one tick per cycle. ``time_``
+               it.                                           leaves the top ahead by its distribution
+                                                             depth.
+R4   high      Mode B becomes active at tick 0, but the      Requests are accepted up to a cutoff 16   Testbench run switching modes with
+               sequencers learn it only then, load B's       ticks before the boundary. Pending mode   entries at ticks 0 to 4, writes in
+               first entries 2 to 4 cycles later and fire    and flag travel on ``time_``, writes to   flight near the boundary, and a
+               mode A's entry meanwhile. A write checked     the pending half are refused, and the     request after the cutoff
+               against the old active half lands in the new  sequencers prefetch the pending mode's
+               active half.                                  first entries.
+R5   high      ``rst_tx_n`` asserts while port 1 is          Each domain's reset is carried into the   Testbench runs resetting each
+               mid-frame. The read pointer jumps to 0, the   other. In a transmit reset the core side  domain alone mid-frame, with an
+               core side overwrites unread words, and after  drops the frame and frees its blocks. In  ingress word on the first credit
+               the release the transmitter sends mid-frame   a core reset the transmitter ends the     and a monitor credit in the first
+               words as a new frame. A core reset alone      frame with the error signal. Each side    cycle after each release
+               leaves stale words that go out without an     leaves reset only after the other has
+               error.                                        seen it.
+R6   high      Sixteen queued RC frames of 250 octets take   A TT block reserve of 24 blocks per       Testbench run flooding a port with
+               all 64 blocks of a port, and the next TT      port. RC frames without a block or        RC frames while its TT frames keep
+               frame finds no block. Stalling the stream     descriptor are dropped and counted and    their triggers, and one with a TT
+               makes the other ports' TT frames miss their   never stall the stream. The regulator     frame missing
+               triggers, and dropping it leaves the trigger  writes back only for admitted frames. A
+               without a frame.                              missing TT frame sends nothing and
+                                                             raises TT_MISSING.
+R7   high      A sync frame's 64-bit transparent clock       The transparent clock is kept with the    Testbench run with sync frames
+               spans two words sent upper first. The carry   descriptor at ingress, the residence      whose correction carries across
+               of the residence time runs from the later     time is added at dispatch, and the        the word boundary, under full load
+               word, which can reach the correction stage    pipeline puts the corrected octets in
+               three or more cycles after the upper word     place ahead of the FCS stage.
+               has left it, so a few percent of sync frames
+               leave 65.5 us wrong with a valid FCS.
+R8   medium    The west edge had one ``scan_in`` and one     ``scan_in`` and ``scan_out`` are buses    Scan shift simulation through
+               ``scan_out``, but chains that never mix       at both levels (10 bits in the            every chain, and the floorplan
+               domains and hold about 1,000 flip-flops need  partition, 45 at the top), counted in     check of pin sides
+               at least three per partition. A late change   the south strip's tracks.
+               of pins redoes the partition floorplan.
+R9   medium    The 81,000 cells are as placed. Ties for      ``RC_QUEUE_DEPTH`` is set from the        Size table of the first placement
+               about 700 SRAM pins per partition, repair     placed count with the growth that the
+               and the clock tree add 15 to 20%, so sizing   first placement measures, and the size
+               on the synthesis count lands 18 to 23% over.  table gives synthesis, placed and routed
+                                                             counts.
+R10  medium    CLUSTER_LENGTH 10,000 and a correction of     While a switch is pending, a positive     Testbench run with a positive
+               +50 being slewed. A request is accepted at    correction pauses in the last 16 ticks    correction being slewed across a
+               tick 9,983, below the cutoff. At 2 ticks per  of the cluster cycle, so at least 16      boundary, a request at the last
+               cycle the new cluster cycle begins 9 cycles   cycles remain for an 8-cycle chain.       tick before the cutoff, and
+               later, one more than the 8-cycle prefetch                                               new-mode entries at ticks 0 to 4
+               chain. Two ports that fire and read their
+               next entries in those cycles push the last
+               prefetch past the boundary, and an entry of
+               the new mode at tick 0 or 1 fires late or
+               from the old mode.
+R11  high      At ``RC_QUEUE_DEPTH`` 16 the partition holds  Open. The proposal is a sync store of 4   Size table of the first synthesis,
+               about 14,900 ``clk_core`` flip-flops, 6,048   entries per port for the transparent      and the scan shift simulation
+               of them the sync fields kept with every RC    clock and arrival stamp (1,008            through every chain
+               descriptor and TT slot. Nine chains then      flip-flops), a sync frame that finds it
+               carry about 1,650 each (limit about 1,000),   full being dropped and counted. That
+               and the scan flip-flops alone (63.5 um2       brings the estimate to about 9,800
+               each) take 0.95 mm2 against the 0.45 mm2 of   flip-flops. It changes a drop rule, so
+               cells on which the outline and the            it waits for the count of the first
+               17,000-cell estimate rest.                    synthesis.
+R12  high      A VL with a bag of 1 unit sends a frame and   The regulator scrubs one RC interval      Not yet covered. A regulator model
+               is then idle for 0.68 s (2\ :sup:`19` +       entry every 128 cycles, so each entry is  with a narrow counter can show it,
+               10,000 units). Its next frame computes last   visited every 256 units, and sets fresh   because 0.67 s of idle time is
+               + bag modulo 2\ :sup:`20` as 514,289 units    on an entry whose last time lies 4,096    beyond the testbench's run time
+               later than now, and is held 0.66 s. A VL      to 2\ :sup:`19` units in the past. A
+               idle between 0.67 s and 1.34 s is held up to  scrub yields to admissions and
+               0.67 s.                                       configuration writes and is abandoned
+                                                             when an admission starts during it.
+===  ========  ============================================  ========================================  ==================================
+
+2 Watch Items
+=============
+
+The south strip carries about 240 to 310 east-west wires at the cut beside the
+top logic, on about 430 Metal3 and Metal5 tracks (55 to 72%). This is checked at
+the top's first global route. The pocket between the schedule and the RC
+interval SRAM came out about 5 um short of two 40 um halos, which the partition
+floorplan must adjust.
+
+The arrival stamp of a sync frame wraps after 10.48 ms, so a sync frame that
+waits longer gets a wrong correction. Sync frames of AS6802 are sent far more
+often than that, so this is recorded as a limit and not as a fault.

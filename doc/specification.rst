@@ -1,0 +1,736 @@
+===============================================================================
+Egress Dispatcher Specification
+===============================================================================
+
+1 Design
+========
+
+The egress dispatcher sends the frames of a 12-port Gigabit time-triggered
+Ethernet switch (SAE AS6802) to the MAC row. Time-triggered (TT) frames leave
+at global-time ticks taken from a schedule computed offline. Rate-constrained
+(RC) frames fill the gaps between them, each held to the minimum interval of its
+virtual link (VL). An RC frame that cannot finish before the next trigger is
+preempted at an IEEE 802.3br fragment boundary, or held back, as set for its
+port.
+
+The design has two levels on IHP SG13G2. The partition ``egress_partition``
+serves three ports and is hardened once and placed four times, as
+``partition0`` to ``partition3``. The top ``egress_dispatcher`` holds the global
+time base, the in-band configuration decoder, the mode switch and the monitoring
+frame builder. The core clock ``clk_core`` runs at 100 MHz and the transmit
+clock ``clk_tx`` at 125 MHz. The planned size is about 81,000 cells and 20 SRAM
+macros as placed.
+
+Ports, formats, registers and ordering rules are given in the Egress Dispatcher
+Interface, which this document cites as the Interface.
+
+2 Function
+==========
+
+2.1 Time-Triggered Frames
+-------------------------
+
+A TT frame is stored in one of eight TT slots of its port, named by bits 2:0 of
+its VL index. A slot holds at most one frame. A new frame for a full slot
+replaces the held one when its last word is written, frees the old frame's
+blocks and raises TT_REPLACED.
+
+Each partition holds a schedule of two modes in its 512x64 schedule SRAM. Each
+enabled port walks its list of the active mode and keeps its next entry in
+registers, armed for a cluster cycle number. The entry fires in the first cycle
+in which that cycle number is current and the tick has reached or passed the
+trigger tick, once. Comparing with "reached or passed", together with the cycle
+number and the armed flag, keeps a trigger from being lost or repeated when a
+correction makes the tick skip or repeat a value. A trigger dispatches the slot's
+frame as an express frame. A trigger that finds the slot empty sends nothing
+and raises TT_MISSING.
+
+2.2 Rate-Constrained Frames
+---------------------------
+
+An RC frame names its RC interval entry by its VL index. The regulator admits it
+when its last word is written and gives it an eligible time, in units of 128
+core cycles (1.28 us) of a local 20-bit counter. It reads the entry {fresh[31],
+bag[30:20], last[19:0]} and computes the eligible time as below::
+
+    eligible = fresh ? now : max(now, last + bag)
+
+with the maximum taken in modulo-2\ :sup:`20` order, in which a is later than b
+when (a - b) mod 2\ :sup:`20` lies between 1 and 2\ :sup:`19` - 1. It writes
+back {0, bag, eligible} with the bit mask on [31] and [19:0]. A configuration
+write sets {1, bag} with the mask on [31:20]. Only admitted frames write back,
+so a dropped frame does not move its VL's time.
+
+A frame is eligible once the counter has reached its eligible time. The
+regulator spaces eligibility, not departure, so two frames of a VL can leave
+less than a bag apart when the first was delayed.
+
+The modulo order holds only while a VL's last time lies less than
+2\ :sup:`19` units (0.67 s) in the past. The regulator therefore scrubs one entry
+every 128 cycles, visiting each entry every 256 units, and sets fresh with the
+mask on [31] when the last time lies 4,096 to 2\ :sup:`19` - 1 units in the past.
+The lower bound exceeds the largest bag (2,047 units), so a scrub never shortens
+an interval. A last time in the future, from frames still queued, is at most 48
+bags ahead and is never taken for a past one.
+
+2.3 Gap Fit and Preemption
+--------------------------
+
+Gap fit works per port in one cycle at each frame end, and in every cycle while
+the port is idle with frames waiting. A frame end is the cycle in which the last
+word of a frame or fragment is granted in the egress pipeline, so the next
+frame's first word can follow at once and no gap is lost. Gap fit first resumes
+a preempted frame, then picks the oldest eligible RC frame in arrival order.
+A candidate fits when, with the words already queued for the port, it is sent
+with its interframe gap before the next trigger's TT start. Gap fit treats every
+armed trigger as a TT start, even one whose slot turns out empty, and takes the
+earliest TT start of the Interface, section 6.2.
+
+A hold port starts only a frame that fits whole, which is the oldest eligible
+frame that fits. A preempting port takes the oldest eligible frame when it fits
+whole, or when it can be cut at a legal word boundary in time. The pipeline then
+ends the first fragment with an mCRC and resumes the frame after the TT frame
+with a continuation fragment. When the oldest eligible frame can be neither sent
+whole nor cut in time, a preempting port falls back to the rule of a hold port.
+A continuation waits for the end of the TT frame, or for the TT start to pass
+when the trigger sent nothing, and may itself be cut before the following
+trigger. The fragment rules are given in the Interface, section 7.5.
+
+2.4 Frame Storage
+-----------------
+
+Frames are stored and forwarded. Each port has a 1024x32 two-port frame buffer
+of 64 blocks of 16 words, a free list of blocks and a next-block table in
+flip-flops. A frame occupies a chain of ceil(ceil(L / 4) / 16) blocks for L
+octets, so the longest frame (1514 octets, 379 words) takes 24 blocks. The tag
+is not stored. The blocks are counted and the descriptor is reserved at the tag
+word, so a frame is admitted or dropped before its first data word.
+
+The admission rules are listed below. A dropped frame is counted in its port's
+``dropped`` counter and never stalls the stream.
+
+===============  ===============================================================
+Frame            Admitted when
+===============  ===============================================================
+RC               the port is enabled, an RC descriptor is free and at least 24
+                 blocks stay free after the frame's blocks are taken
+TT               the port is enabled and the frame's blocks are free
+===============  ===============================================================
+
+The 24 blocks are the TT block reserve of section 8.4. A frame becomes eligible
+for dispatch only once its last word is written. A block returns to the free
+list once its last word has been read. The RC queue of a port holds
+``RC_QUEUE_DEPTH`` descriptors in arrival order, each holding the first block,
+length, eligible time and sync flag.
+
+2.5 Sync Frames
+---------------
+
+A sync frame carries a 64-bit transparent clock in octets 30 to 37. Its two
+halves fall in different words, and the carry of the correction runs from the
+later word to the earlier one, against the order of transmission. The buffer
+manager therefore keeps the transparent clock and a 20-bit arrival stamp in
+core cycles with the descriptor or TT slot at ingress. At dispatch the residence
+time is added, and the pipeline puts the corrected octets in place ahead of the
+FCS stage. The residence time runs from the tag word at the partition pins to
+the first preamble octet, which is known at dispatch because the frame starts
+on a start strobe. A TT sync frame has its strobe anyway. An RC sync frame is
+dispatched only when its port is idle and then starts on a strobe sent 9 cycles
+after its first word is granted, as a TT frame does. The arrival stamp wraps
+after 2\ :sup:`20` cycles (10.48 ms), which bounds the residence time that is
+corrected.
+
+2.6 Configuration, Mode Switch and Monitoring
+---------------------------------------------
+
+Table writes and port settings arrive in band, as management frames on the
+ingress streams. The buffer manager of a partition holds one management frame
+and passes it to the top on ``manage_``. The decoder in the top takes the frames
+of the four partitions in round-robin order and executes their records in order.
+The top's own registers are written there, and partition writes go out on
+``config_``.
+
+The mode switch accepts a request up to the cutoff of section 8.6 before the
+cluster-cycle boundary. From acceptance writes to the requested half are
+refused. Once the switch is pending, the pending mode and a switch flag travel
+on ``time_``, and each sequencer prefetches the first entry of each of its
+ports in the pending mode into a second register, which it takes at the
+boundary. The new mode is then active in all partitions in the same cycle.
+
+The monitoring frame builder sends periodic status frames with the counters of
+all 12 ports, and one time-stamped diagnostic frame per event, on ``monitor_``.
+Its buffering is in flip-flops.
+
+3 Units and Data Flow
+=====================
+
+3.1 Partition
+-------------
+
+The partition is a pipeline from the north stream to the south transmit
+interfaces. Its units are listed below in data-flow order.
+
+======================  ================================================================
+Unit                    Function
+======================  ================================================================
+``buffer_manager``      Input FIFO of 16 words that backs the credits. Tag checks,
+                        classification, block allocation and frame-buffer writes on port
+                        A. TT slots, RC queues, sync fields, management frame hold.
+``rc_regulator``        Read-modify-write of the 256x32 RC interval SRAM at each RC
+                        admission. Configuration writes of bags.
+``schedule_sequencer``  Walks each port's list in the 512x64 schedule SRAM, keeps the
+                        armed and the prefetched entry per port, fires triggers and
+                        sends the start strobe 9 cycles after a trigger.
+``gap_fit``             One-cycle choice per port of the next frame or fragment, and the
+                        cut point of a preemptable frame.
+``egress_pipeline``     Shared pipeline of one 32-bit word per cycle. Grants,
+                        frame-buffer reads on port B, sync correction, FCS and mCRC,
+                        port FIFO writes.
+``port_fifo``           Asynchronous FIFO per port of 16 words from ``clk_core`` to
+                        ``clk_tx`` with Gray-coded pointers.
+``port_transmitter``    Per port in ``clk_tx``. Preamble, SFD or SMD, fragment count,
+                        octets, check octets and interframe gap. Starts TT and RC sync
+                        frames on the synchronized strobe.
+``port_monitor``        Counters per port, event queue of 4 entries, status read-out.
+======================  ================================================================
+
+Words flow from the pin registers into the input FIFO and through the buffer
+manager into the frame buffers. Descriptors go to the RC queues through the
+regulator, or into the TT slots. The sequencer and gap fit choose what each
+port sends next, and the pipeline reads the frame buffers, forms the check
+octets and writes the port FIFOs, from which the transmitters send. Management
+frames leave toward the top, and configuration writes come back from it.
+
+3.2 Top
+-------
+
+The units of the top are listed below.
+
+=====================  ================================================================
+Unit                   Function
+=====================  ================================================================
+``global_time_base``   Tick and cluster cycle counters, CLUSTER_LENGTH, slewed
+                       corrections, one register bank driving the four ``time_`` buses
+                       one tick ahead.
+``mode_switch``        Cutoff, pending mode and switch flag, switch at the boundary,
+                       MODE_SWITCHED.
+``config_decoder``     Round-robin intake of management frames, record checks, one
+                       outstanding write per partition, top registers.
+``monitor_builder``    Status frames from the four ``status_`` buses, diagnostic frames
+                       from an 8-entry event queue, time stamps, CRC-32, credit-based
+                       ``monitor_`` stream.
+``egress_dispatcher``  Reset synchronizers, the four partitions, scan bus wiring, a
+                       register on every output into a partition.
+=====================  ================================================================
+
+The ingress streams and the transmit interfaces pass the top without logic.
+Every bus toward a partition leaves a register in the top and passes one more
+register stage near the top logic, because it runs up to 4 mm along the south
+strip. The four ``time_`` buses have equal depth.
+
+4 Pipeline and TT Latency
+=========================
+
+4.1 Egress Pipeline
+-------------------
+
+The pipeline grants one word per cycle. The first word of a triggered TT frame
+wins over every other request, and several such words are granted in port
+order. Otherwise the ports with a frame in progress and FIFO credit are served
+round robin. A port is granted only while its port FIFO has room for the word
+and for every word of that port already in the pipeline. This credit is kept
+in ``clk_core`` and returned by the synchronized read pointer, so the pipeline
+never stalls. A frame or fragment takes one grant per data word and one more
+for its check word, which carries the FCS or mCRC. The stages are listed below.
+
+=======  =====  ===========================================================
+Stage    Cycle  Work
+=======  =====  ===========================================================
+Grant    g      port and word chosen, credit taken, frame-buffer address
+                formed
+Address  g+1    port B address registered into the frame buffer
+Data     g+2    read data registered
+Correct  g+3    corrected transparent-clock octets put in place
+Check    g+4    running CRC updated, check word formed after the final data
+                word
+Write    g+5    port FIFO written with the word and its sideband
+=======  =====  ===========================================================
+
+The sideband of a FIFO word holds the octet count, first and last marks, the
+kind (express, preemptable start, continuation, start on strobe), the SMD
+index, the fragment count and the end kind (FCS or mCRC).
+
+4.2 TT Latency Chain
+--------------------
+
+The requirement is at most 14 core cycles from the trigger to the first
+transmitted octet, with jitter within 20 ns. Triggers of several ports on one
+tick meet in the pipeline, so the transmitter starts a TT frame on a start
+strobe that leaves the sequencer a fixed 9 cycles after the trigger, whatever
+the grant order. The only jitter left is that of the strobe synchronizer, one
+``clk_tx`` period. The chain is given below.
+
+========  ============================================================
+Cycle     Step
+========  ============================================================
+0         Global time reaches the trigger, trigger registered
+1 to 3    First word granted, in port order when ports meet
+2 to 4    Frame-buffer address registered
+3 to 5    Read data registered
+4 to 7    Correction and check stages
+6 to 8    Port FIFO written
+9         Start strobe leaves the sequencer
+10 to 12  Strobe synchronized in ``clk_tx``, first preamble octet sent
+========  ============================================================
+
+The limits at the pins are given in the Interface, section 6.2. The ``time_``
+bus leaves the top ahead by its distribution depth, so the comparators match at
+the true tick.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+Each partition holds five SRAM macros, and the top holds none. The macros are
+listed below with their LEF sizes.
+
+================================  ============================  ===================  ===============  ==========
+Macro                             Instance                      Wrapper              Size (um)        Area (mm2)
+================================  ============================  ===================  ===============  ==========
+RM_IHPSG13_2P_1024x32_c2_bm_bist  ``u_frame_buffer0`` to ``2``  ``sram_2p_1024x32``  685.49 x 385.37  3 x 0.2642
+RM_IHPSG13_1P_512x64_c2_bm_bist   ``u_schedule``                ``sram_1p_512x64``   784.48 x 191.34  0.1501
+RM_IHPSG13_1P_256x32_c2_bm_bist   ``u_interval``                ``sram_1p_256x32``   416.64 x 118.78  0.0495
+Total per partition                                                                                   0.9921
+================================  ============================  ===================  ===============  ==========
+
+The wrappers tie the BIST inputs inactive and ``A_DLY`` and ``B_DLY`` high.
+Memory test is outside this design. SRAM contents are not reset.
+
+5.2 Frame Buffers
+-----------------
+
+Frame buffer n serves local port n. The address is {block[5:0], word[3:0]} and
+a word holds four frame octets, big-endian. Its ports are used as below.
+
+=========  ===================  =======================================================
+Port       User                 When
+=========  ===================  =======================================================
+A (write)  ``buffer_manager``   each data word of an admitted frame, in the cycle after
+                                it leaves the input FIFO. At most one of the three
+                                buffers is written per cycle.
+B (read)   ``egress_pipeline``  the address stage of each granted word. At most one of
+                                the three buffers is read per cycle.
+=========  ===================  =======================================================
+
+A frame is read only after its last word is written, and a block is written
+again only after its last word has been read, so the two ports never meet on one
+address.
+
+5.3 Schedule
+------------
+
+The schedule SRAM holds 512 entries of 64 bits at address {mode, port[1:0],
+index[5:0]}. The entry format and the walking rules are given in the Interface,
+section 8.3. Port code 3 is not used, so 128 entries stay empty. The single port
+is used as below.
+
+======  ======================  ========================================================
+Access  User                    When
+======  ======================  ========================================================
+Read    ``schedule_sequencer``  after each trigger for the next entry, at each boundary
+                                for index 0, and once per port for the prefetch of a
+                                pending mode. The prefetch has priority.
+Write   configuration           a write to the inactive half, in a cycle without a read.
+                                None is accepted while a switch is pending.
+======  ======================  ========================================================
+
+5.4 RC Interval State
+---------------------
+
+The RC interval SRAM holds 256 entries of 32 bits, one per VL, as
+{fresh[31], bag[30:20], last[19:0]}. The single port is used as below.
+
+===========  ================  ========================================================
+Access       User              When
+===========  ================  ========================================================
+Read         ``rc_regulator``  in the cycle after an RC frame's last word is written
+Write-back   ``rc_regulator``  two cycles after the read, mask on [31] and [19:0]
+Write        configuration     {1, bag} with the mask on [31:20], in a cycle without a
+                               read or write-back
+Scrub read   ``rc_regulator``  once every 128 cycles, in a cycle with no admission in
+                               flight and no configuration write waiting
+Scrub write  ``rc_regulator``  two cycles after the scrub read, mask on [31], abandoned
+                               when an admission has started since the scrub read
+===========  ================  ========================================================
+
+Two admissions are at least 16 cycles apart (section 8.7), so the second read
+always follows the first write-back and no bypass is needed.
+
+5.5 Flip-Flop Storage
+---------------------
+
+Most of the partition's state lives in flip-flops. The estimate below counts
+the storage at ``RC_QUEUE_DEPTH`` 16 from the structures of section 2. It is an
+estimate, to be replaced by the first synthesis.
+
+==================================================  =======  ====  ==========
+Store                                               Entries  Bits  Flip-flops
+==================================================  =======  ====  ==========
+Input FIFO                                          16       34    544
+Management frame hold                               15       32    480
+Next-block tables and free lists                    3 x 64   7     1,344
+RC descriptors, without sync fields                 3 x 16   39    1,872
+TT slots, without sync fields                       3 x 8    19    456
+Sync fields (transparent clock and arrival stamp)   3 x 24   84    6,048
+Port FIFO storage                                   3 x 16   44    2,112
+Preempted-frame state (CRC, offset, block, counts)  3        51    153
+Armed and prefetched schedule entries               3 x 2    38    228
+Counters                                            12       16    192
+Pin registers                                                      225
+Pipeline, regulator, gap fit and control                           1,200
+Total in ``clk_core``                                              14,854
+==================================================  =======  ====  ==========
+
+The sync fields are the largest item. They make the partition's ``clk_core``
+flip-flops exceed the nine scan chains of section 7.2 and the cell area of
+section 10.1, as the Egress Dispatcher Design Review shows in finding R11. The
+``clk_tx`` domain holds about 330 flip-flops in the transmitters and the read
+sides of the port FIFOs.
+
+6 Clocking and Reset
+====================
+
+6.1 Clocks and Corners
+----------------------
+
+The two clocks are asynchronous and enter at the centre of the south edge. Their
+figures are given below.
+
+============  ===============  ================  =================  ================
+Clock         ``func`` period  ``shift`` period  Setup uncertainty  Hold uncertainty
+============  ===============  ================  =================  ================
+``clk_core``  10 ns            50 ns             0.30 ns            0.05 ns
+``clk_tx``    8 ns             50 ns             0.25 ns            0.05 ns
+============  ===============  ================  =================  ================
+
+Setup is signed off at the slow corner (1.08 V, 125 C), and hold at the slow and
+the fast corner, with 5% OCV.
+
+6.2 Crossings
+-------------
+
+Every crossing passes a synchronizer behind the ``sync_cell`` or ``reset_sync``
+wrapper and is bounded to 8.0 ns of delay. The crossings are listed below.
+
+====================================  ==========  ==========================================================
+Signal                                Direction   Synchronizer
+====================================  ==========  ==========================================================
+Port FIFO write pointer               core to tx  5-bit Gray code, one ``sync_cell`` per bit
+Port FIFO read pointer                tx to core  5-bit Gray code, one ``sync_cell`` per bit
+Start strobe                          core to tx  toggle through a ``sync_cell``, edge detected in
+                                                  ``clk_tx``
+Core reset seen by a transmitter      core to tx  ``reset_sync`` (foreign reset) and a ``sync_cell`` for the
+                                                  abort
+Transmit reset seen by the core side  tx to core  ``reset_sync`` (foreign reset)
+====================================  ==========  ==========================================================
+
+6.3 Reset
+---------
+
+Each level has a two-stage ``reset_sync`` per domain, asserting asynchronously
+and releasing after two edges of its clock. In ``scan_mode`` it passes the raw
+reset pin. Every register is reset, except the storage words of FIFOs and
+queues.
+
+Each domain's reset is also carried into the other domain through a
+``reset_sync``. The foreign reset clears the other side of every port FIFO, so a
+FIFO is always cleared as a whole, and each side leaves reset only after the
+other has seen the reset. The foreign reset does not reset the rest of the
+domain. A transmit reset alone therefore leaves the core logic running. The
+core side grants that port nothing, drops the rest of the frame in flight and
+frees its blocks, and counts a trigger of that port as missed. A core reset
+alone leaves the transmitters running long enough to end a frame in progress
+with an error octet, and they then idle until the core side has left reset. The
+effect at the pins is given in the Interface, section 2.3.
+
+7 Modes and Test
+================
+
+7.1 Modes
+---------
+
+Two modes are timed. In ``func`` both clocks run at speed with ``scan_enable``
+and ``scan_mode`` low. In ``shift`` both clocks run at 20 MHz with both high.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, used on
+the large register banks that load rarely (FIFO storage, RC descriptors,
+next-block tables), and are opened by ``scan_enable`` in ``shift``.
+
+7.2 Scan Chains
+---------------
+
+Scan is full. A chain never mixes clock domains, holds at most about 1,000
+flip-flops and never ends on the first stage of a synchronizer. The chains are
+listed below.
+
+================================  ======================  =====================  ========
+Level                             ``clk_core`` chains     ``clk_tx`` chains      Bus bits
+================================  ======================  =====================  ========
+``egress_partition``              9                       1                      10
+``egress_dispatcher``, own logic  4                       1                      5
+``egress_dispatcher``, pins       40 from partitions + 4  4 from partitions + 1  45
+================================  ======================  =====================  ========
+
+The buses are declared in the RTL at both levels, and the flow stitches the
+chains. Nine partition chains of 1,000 flip-flops hold 9,000 ``clk_core``
+flip-flops, which is below the estimate of section 5.5 (finding R11).
+
+8 Sizes and Margins
+===================
+
+8.1 Throughput
+--------------
+
+A port at line rate sends one octet per 8 ns, or one 32-bit word per 32 ns,
+which is 0.3125 words per core cycle. Three ports need 0.9375 words per cycle,
+so they use 93.75 of every 100 pipeline cycles, counting every octet on the
+wire. Preamble, SMD and gap octets do not pass the pipeline, so the real share
+is lower (about 93% for frames of 1514 octets, check words included). Round robin gives each of three
+busy ports one cycle in three, or 0.333 words per cycle, which is more than a
+port consumes. The first TT words take one cycle each from the round robin.
+
+8.2 Port FIFO Depth
+-------------------
+
+A port FIFO must hold the words in flight and the words that the transmitter
+reads while a freed place returns to the pipeline as credit and is filled
+again. The loop is given below.
+
+=====================================================================================  ======
+Step                                                                                   Time
+=====================================================================================  ======
+Read pointer to ``clk_core`` (Gray register, two-stage synchronizer, credit register)  38 ns
+Grant wait (round robin of three ports, plus up to three TT first words)               60 ns
+Pipeline, grant to FIFO write (section 4.1)                                            50 ns
+Write pointer to ``clk_tx`` (Gray register, two-stage synchronizer, read decision)     34 ns
+Loop                                                                                   182 ns
+=====================================================================================  ======
+
+At 32 ns per word the transmitter reads 5.7 words during the loop, so 6 words
+of credit keep a port at line rate. The FIFO has 16 words, a power of two for
+the Gray pointers, which leaves 10 words (320 ns) of margin for grant delays.
+
+8.3 Input FIFO and Credit Loop
+------------------------------
+
+The input FIFO backs the ingress credit. The partition takes 4 cycles from a
+word at its pin register to the credit pulse at its output pin register (FIFO
+write, FIFO read, credit register, output register), and the Interface allows
+it 6 cycles from the sampled word to the sampled credit. Sending a word on a
+credit and sampling it take one more cycle, so the loop is 7 cycles plus the
+sender's own turn-around. A FIFO of 16 words keeps the stream at one word per
+cycle while the sender turns a credit into a word within 9 cycles. The three
+ports need at most 0.9375 words per cycle plus one tag per frame, so the
+stream is never the limit.
+
+8.4 TT Block Reserve
+--------------------
+
+The longest frame takes 24 blocks (section 2.4). RC frames may use at most 40 of
+a port's 64 blocks, so a TT frame of any length finds room while the TT frames
+held by the port take no more than 24 blocks between them. Without the reserve,
+16 queued RC frames of 250 octets (4 blocks each) take all 64 blocks and the
+next TT frame is lost.
+
+8.5 Schedule Capacity
+---------------------
+
+Each port has 64 entries per mode, that is 64 triggers per cluster cycle. The
+shortest TT frame occupies the wire for 84 octets (preamble 8, 60 octets, FCS
+4, gap 12), or 672 ns, and consecutive triggers of a port must be 712 ns apart
+(Interface, section 6.2). A cluster cycle of 10,000 ticks could hold 140 such
+frames per port, so the 64 entries bound a schedule before the wire does.
+
+8.6 Mode-Switch Cutoff
+----------------------
+
+A request is accepted for the next boundary when the tick is below
+CLUSTER_LENGTH - 16. The prefetch chain after acceptance is given below.
+
+================================================  ======
+Step                                              Cycles
+================================================  ======
+Pending flag into the ``time_`` register bank     1
+Extra register stage in the top                   1
+Partition pin register                            1
+Three prefetch reads, one per port                3
+Read data registered into the prefetch registers  2
+Total                                             8
+================================================  ======
+
+Records are issued in order, and a mode request waits until every partition
+write has landed, so no write to the pending half is in flight. With
+no correction 16 ticks are 16 cycles, twice the chain. A positive correction
+advances 2 ticks per cycle and would leave only 8 cycles, so it pauses in the
+last 16 ticks while a switch is pending (finding R10).
+
+8.7 Regulator Spacing
+---------------------
+
+The shortest RC frame is a tag and 15 data words, so two admissions are at least
+16 cycles apart on the single ingress stream. A read-modify-write takes 3 cycles,
+and the second admission of a VL always reads the first one's write-back. A
+configuration write waits at most 3 cycles for a free port.
+
+8.8 Management Throughput
+-------------------------
+
+A partition write lands within 22 cycles of its record (16 in the partition and
+6 for the registers on the way and back). A management frame of 5 records then
+takes at most 110 cycles to execute and 21 to transfer. A frame that waits behind
+the frames of the three other partitions is passed on within about 540 cycles,
+so a sender that spaces the management frames of one stream by 600 cycles never
+loses one (Interface, section 5.5).
+
+9 Timing Budgets
+================
+
+9.1 Ports of the Top
+--------------------
+
+The top's port budgets are given below as external delays. Inputs are driven by
+``sg13g2_buf_4`` and outputs loaded with 20 fF, or 50 fF on ``monitor_``.
+
+=============================  ============  =================  =================
+Ports                          Clock         Input              Output
+=============================  ============  =================  =================
+``ingressK_``                  ``clk_core``  4.0 ns             4.0 ns
+``monitor_`` (across the die)  ``clk_core``  5.0 ns             5.0 ns
+``txN_``                       ``clk_tx``                       3.2 ns
+``scan_`` in ``func``          chain clock   20% of the period  20% of the period
+Every port in ``shift``        both          10 ns              10 ns
+=============================  ============  =================  =================
+
+9.2 Ports of the Partition
+--------------------------
+
+The partition's budgets are derived from the top's. A path between the levels
+is split 6 ns to the top and 4 ns to the partition, so the partition sees an
+external delay of 6.0 ns on its ports toward the top. The ingress stream passes
+the top without logic, so the partition gets the top's 4.0 ns plus 0.5 ns for
+the top's wire. The transmit outputs get the top's 3.2 ns plus the same 0.5 ns.
+The figures are given below.
+
+================================================  ============  =================  =================
+Ports                                             Clock         Input              Output
+================================================  ============  =================  =================
+``ingress_``                                      ``clk_core``  4.5 ns             4.5 ns
+``txN_``                                          ``clk_tx``                       3.7 ns
+``time_``, ``config_``, ``manage_``, ``status_``  ``clk_core``  6.0 ns             6.0 ns
+``scan_`` in ``func``                             chain clock   20% of the period  20% of the period
+Every port in ``shift``                           both          10 ns              10 ns
+================================================  ============  =================  =================
+
+10 Floorplan
+============
+
+10.1 Area and Outline
+---------------------
+
+The outline is 5:1, between the ingress lookup block to the north and the MAC row
+to the south, and is set at RTL freeze from 52% partition utilization, counted
+as cells and macros over the partition core. The derivation is given below.
+The cell area is an estimate.
+
+================================================  ==================================
+Item                                              Value
+================================================  ==================================
+SRAM area per partition (section 5.1)             0.992 mm2
+Cell area after scan and repair (estimate)        0.45 mm2
+Partition core at 52%                             2.77 mm2
+Partition outline (trial)                         1.82 mm x 1.50 mm, 2.73 mm2, 52.8%
+Top logic width                                   0.5 mm
+Channels (four, at most 40 um)                    0.16 mm
+South strip for the top's buses and clock trunks  0.09 mm
+Die                                               8.0 mm x 1.6 mm
+================================================  ==================================
+
+The die width is four partitions plus the top logic, the channels and the edge
+margins (4 x 1.82 + 0.5 + 0.16 + 0.06 mm), and its height is the partition plus
+the south strip and the margins. The cell area is the weakest figure. The
+storage estimate of section 5.5 gives about 0.95 mm2 of scan flip-flops alone
+at 63.5 um2 each, and with 1.10 mm2 of cells the same derivation gives a
+partition of 2.22 mm x 1.81 mm and a die of 9.6 mm x 1.9 mm. The outline is
+recomputed from the measured area at RTL freeze.
+
+10.2 Partition
+--------------
+
+SRAM pins lie on one edge on Metal2 and face the logic. Frame buffers 0 and 1
+stand in a north strip at R0, with a gap between them for the ``ingress_`` pins.
+Frame buffer 2 and the schedule stand in a south strip at MX. The RC interval
+SRAM stands at R0 above the schedule, facing the pocket that the schedule's
+pins face. The logic band between the strips holds the buffer manager to the
+north and the pipeline, FIFOs and transmitters to the south. The south pin
+field, between frame buffer 2 and the schedule, holds the ``tx`` pins and every
+port toward the top, about 250 pins. All four partitions are placed at R0, so
+the port order holds along the south edge.
+
+10.3 Top and Die
+----------------
+
+The partitions stand in a row, ``partition0`` at the west, with the top logic
+between ``partition1`` and ``partition2``. A strip of about 90 um along the south
+edge carries the top's long buses, their pipeline registers and repeaters, and
+both clock trunks. The ``ingressK_`` pins lie on the north edge above their
+partitions and the ``monitor_`` pins at the centre of the north edge. The
+``tx0_`` to ``tx11_`` pins lie on the south edge in port order from west to
+east, with the clock and reset pins at the centre. The scan pins lie on the west
+edge.
+
+10.4 Routing Layers and Power
+-----------------------------
+
+Partitions route signals on Metal1 to Metal5, with the power grid on Metal5 and
+TopMetal1. The top routes signals up to TopMetal1 and power on TopMetal2. SRAMs
+block Metal1 to Metal4, so only Metal5 crosses them. The static IR drop limit of
+3% per rail is shared, 2.0% inside a partition and 1.0% at the top, because the
+drops of the two levels add.
+
+11 Clock Structure
+==================
+
+Each clock runs from the south centre along the strip to the partitions' clock
+pins and to the top logic. The near branches are delayed to match the far ones,
+using the partition's insertion delay from its timing view. The budgets are
+given below, measured flat across both levels at the slow corner.
+
+========================================  ==============
+Figure                                    Limit
+========================================  ==============
+Insertion delay, pin to any register      at most 5.1 ns
+Skew over registers on port paths         at most 0.7 ns
+Partition tree, clock pin to register     2.5 ns
+Top tree, die pin to partition clock pin  at most 2.6 ns
+========================================  ==============
+
+The neighbours balance to the insertion delay along the long outline, so it is a
+limit, not a target.
+
+12 Size
+=======
+
+The estimates and the measured counts are given below. The counts are as
+placed, after tie insertion and repair, and the clock tree adds about 15%.
+``RC_QUEUE_DEPTH`` is set after the first placement, from the growth that it
+measures between synthesis and placement, to bring the partition nearest its
+estimate.
+
+======================================  ================  ================  ================  ================  ===========
+Level                                   Estimate (cells)  Synthesis         Placed            Routed            SRAM macros
+======================================  ================  ================  ================  ================  ===========
+``egress_partition`` at depth 16, each  17,000            not yet measured  not yet measured  not yet measured  5
+``egress_dispatcher``, own logic        13,000            not yet measured  not yet measured  not yet measured  0
+Whole design                            81,000            not yet measured  not yet measured  not yet measured  20
+======================================  ================  ================  ================  ================  ===========

@@ -1,0 +1,60 @@
+# ==============================================================================
+# egress_dispatcher.toml: sign-off configuration of the top
+# ==============================================================================
+
+include = "signoff/egress_dispatcher.limits.toml"
+design  = "designs/egress_dispatcher.json"
+patience = 4
+
+[files]
+synth = "build/egress_dispatcher/1_synth.v"
+odb   = "build/egress_dispatcher/6_final.odb"
+gds   = "build/egress_dispatcher/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/egress_dispatcher.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/egress_dispatcher.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "egress_partition"
+lef  = "build/egress_partition/views/egress_partition.lef"
+gds  = "build/egress_partition/6_final.gds"
+lib  = { slow = "build/egress_partition/views/egress_partition_slow.lib", fast = "build/egress_partition/views/egress_partition_fast.lib", typical = "build/egress_partition/views/egress_partition_typ.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan, added by the flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "all_levels_cells"

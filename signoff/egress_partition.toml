@@ -1,0 +1,101 @@
+# ==============================================================================
+# egress_partition.toml: sign-off configuration of the partition
+# ==============================================================================
+
+include = "signoff/egress_partition.limits.toml"
+design  = "designs/egress_partition.json"
+patience = 3
+
+[files]
+synth = "build/egress_partition/1_synth.v"
+odb   = "build/egress_partition/6_final.odb"
+gds   = "build/egress_partition/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/egress_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/egress_partition.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets of the partition, derived from the top's
+# ------------------------------------------------------------------------------
+
+# Frame stream straight through the top, plus 0.5 ns of top wire
+[[timing.port]]
+name      = ["ingress*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+# Transmit interfaces, top budget 3.2 ns plus 0.5 ns of top wire
+[[timing.port]]
+name      = ["tx*"]
+modes     = ["func"]
+output_ns = [0.0, 3.7]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+# Ports toward the top, which takes 6 ns of each cross-level path
+[[timing.port]]
+name      = ["time*", "config*", "manage*", "status*"]
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+# Scan ports while the design runs
+[[timing.port]]
+name       = ["scan*"]
+modes      = ["func"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 20.0
+
+# Every port in scan shift at 20 MHz
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+# Clocks and resets
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20.0
+
+# ------------------------------------------------------------------------------
+# Scan, added by the flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after synthesis"
