@@ -65,7 +65,7 @@ R7   high      A sync frame's 64-bit transparent clock       The transparent clo
                leave 65.5 us wrong with a valid FCS.
 R8   medium    The west edge had one ``scan_in`` and one     ``scan_in`` and ``scan_out`` are buses    Scan shift simulation through
                ``scan_out``, but chains that never mix       at both levels (10 bits in the            every chain, and the floorplan
-               domains and hold about 1,000 flip-flops need  partition, 45 at the top), counted in     check of pin sides
+               domains and hold about 1,000 flip-flops need  partition, 44 at the top), counted in     check of pin sides
                at least three per partition. A late change   the south strip's tracks.
                of pins redoes the partition floorplan.
 R9   medium    The 81,000 cells are as placed. Ties for      ``RC_QUEUE_DEPTH`` is set from the        Size table of the first placement

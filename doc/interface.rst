@@ -121,8 +121,8 @@ Port                 Dir  Width  Clock         Budget  Meaning
 ``monitor_last``     out  1      ``clk_core``  5.0 ns  word is the last of a monitoring frame
 ``monitor_data``     out  32     ``clk_core``  5.0 ns  monitoring word
 ``monitor_credit``   in   1      ``clk_core``  5.0 ns  one-cycle pulse returns one word of credit
-``scan_in``          in   45     chain clock   20 %    scan chain inputs (section 13)
-``scan_out``         out  45     chain clock   20 %    scan chain outputs
+``scan_in``          in   44     chain clock   20 %    scan chain inputs (section 13)
+``scan_out``         out  44     chain clock   20 %    scan chain outputs
 ``scan_enable``      in   1      both          20 %    scan shift enable
 ``scan_mode``        in   1      both          20 %    test mode, bypasses reset synchronizers
 ===================  ===  =====  ============  ======  ==========================================
@@ -755,7 +755,8 @@ flight                         flight when a switch becomes pending.
 13 Scan
 =======
 
-Scan is full, and no chain mixes clock domains. The chain buses map as below.
+Scan is full, and no chain mixes clock domains. The top holds no ``clk_tx`` flip-flop, so it adds only ``clk_core`` chains.
+The chain buses map as below.
 The RTL ties ``scan_out`` to 0, and the flow stitches the chains.
 
 ===============  ==================================================
@@ -764,5 +765,4 @@ The RTL ties ``scan_out`` to 0, and the flow stitches the chains.
 10k to 10k+8     partition k, ``clk_core`` chains 0 to 8 (k = 0..3)
 10k+9            partition k, ``clk_tx`` chain
 40 to 43         top, ``clk_core`` chains
-44               top, ``clk_tx`` chain
 ===============  ==================================================

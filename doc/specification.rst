@@ -478,8 +478,8 @@ listed below.
 Level                             ``clk_core`` chains     ``clk_tx`` chains      Bus bits
 ================================  ======================  =====================  ========
 ``egress_partition``              9                       1                      10
-``egress_dispatcher``, own logic  4                       1                      5
-``egress_dispatcher``, pins       40 from partitions + 4  4 from partitions + 1  45
+``egress_dispatcher``, own logic  4                       0                      4
+``egress_dispatcher``, pins       36 from partitions + 4  4 from partitions      44
 ================================  ======================  =====================  ========
 
 The buses are declared in the RTL at both levels, and the flow stitches the
