@@ -1,0 +1,107 @@
+// ============================================================================
+// mode_switch.sv: schedule mode switch at the cluster boundary
+// ============================================================================
+
+module mode_switch (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        boundary,
+  input  logic [19:0] now_tick,
+  input  logic [19:0] cluster_length,
+
+  input  logic        request_valid,
+  input  logic        request_mode,
+
+  output logic        active_mode,
+  output logic        pending_mode,
+  output logic        switch_pending,
+  output logic        claim_valid,
+  output logic        claim_mode,
+
+  output logic        event_valid,
+  output logic [9:0]  event_detail
+);
+
+  localparam logic [19:0] CutoffTicks = 20'd16;
+
+  logic       waiting;
+  logic       waiting_mode;
+  logic       before_cutoff;
+  logic [2:0] boundary_delay;
+  logic [2:0] switched_delay;
+  logic       count_wrapped;
+
+  assign before_cutoff = now_tick < (cluster_length - CutoffTicks);
+
+  // The count wraps three cycles before global time. A late request turns
+  // pending when the count wraps, so that the partitions see the flag rise
+  // with tick 0. One that arrives after the count has wrapped already belongs
+  // to the next cycle and turns pending at once.
+  assign count_wrapped = boundary_delay != 3'd0;
+
+  assign claim_valid = switch_pending | waiting;
+  assign claim_mode  = switch_pending ? pending_mode : waiting_mode;
+
+  // ==========================================================================
+  // Boundary delay
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_delay <= 3'd0;
+      switched_delay <= 3'd0;
+    end else begin
+      boundary_delay <= {boundary_delay[1:0], boundary};
+      switched_delay <= {switched_delay[1:0], boundary & switch_pending};
+    end
+  end
+
+  // ==========================================================================
+  // Mode state
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_mode    <= 1'b0;
+      pending_mode   <= 1'b0;
+      switch_pending <= 1'b0;
+      waiting        <= 1'b0;
+      waiting_mode   <= 1'b0;
+    end else begin
+      if (boundary && switch_pending) begin
+        active_mode    <= pending_mode;
+        switch_pending <= 1'b0;
+      end
+
+      if (request_valid && (before_cutoff || count_wrapped)) begin
+        pending_mode   <= request_mode;
+        switch_pending <= 1'b1;
+      end else if (request_valid) begin
+        waiting        <= 1'b1;
+        waiting_mode   <= request_mode;
+      end
+
+      if (boundary && waiting) begin
+        pending_mode   <= waiting_mode;
+        switch_pending <= 1'b1;
+        waiting        <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // MODE_SWITCHED event
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid  <= 1'b0;
+      event_detail <= 10'd0;
+    end else begin
+      event_valid  <= switched_delay[2];
+      event_detail <= {9'd0, active_mode};
+    end
+  end
+
+endmodule
