@@ -10,9 +10,8 @@ which worked concrete cases through it from the requirements and the
 architecture alone. Their fixes were made in the architecture before the
 specification was written. R10 to R12 were shown in the same way while the
 specification was written. Their fixes are in the Egress Dispatcher
-Specification and the Egress Dispatcher Interface, except where the table says
-the fix is open. The fixes of R10 and R12 change the architecture and have not
-yet had a review of their own.
+Specification and the Egress Dispatcher Interface. The fixes of R10 to R12
+change the architecture and have not yet had a review of their own.
 
 ===  ========  ============================================  ========================================  ==================================
 Id   Severity  Failing case                                  Fix                                       Covered by
@@ -64,8 +63,8 @@ R7   high      A sync frame's 64-bit transparent clock       The transparent clo
                has left it, so a few percent of sync frames
                leave 65.5 us wrong with a valid FCS.
 R8   medium    The west edge had one ``scan_in`` and one     ``scan_in`` and ``scan_out`` are buses    Scan shift simulation through
-               ``scan_out``, but chains that never mix       at both levels (10 bits in the            every chain, and the floorplan
-               domains and hold about 1,000 flip-flops need  partition, 44 at the top), counted in     check of pin sides
+               ``scan_out``, but chains that never mix       at both levels (14 bits in the            every chain, and the floorplan
+               domains and hold about 1,000 flip-flops need  partition, 60 at the top), counted in     check of pin sides
                at least three per partition. A late change   the south strip's tracks.
                of pins redoes the partition floorplan.
 R9   medium    The 81,000 cells are as placed. Ties for      ``RC_QUEUE_DEPTH`` is set from the        Size table of the first placement
@@ -83,23 +82,24 @@ R10  medium    CLUSTER_LENGTH 10,000 and a correction of     While a switch is p
                prefetch past the boundary, and an entry of
                the new mode at tick 0 or 1 fires late or
                from the old mode.
-R11  high      At ``RC_QUEUE_DEPTH`` 16 the partition holds  Open. The proposal is a sync store of 4   Size table of the first synthesis,
-               about 14,900 ``clk_core`` flip-flops, 6,048   entries per port for the transparent      and the scan shift simulation
-               of them the sync fields kept with every RC    clock and arrival stamp (1,008            through every chain
-               descriptor and TT slot. Nine chains then      flip-flops), a sync frame that finds it
-               carry about 1,650 each (limit about 1,000),   full being dropped and counted. That
-               and the scan flip-flops alone (63.5 um2       brings the estimate to about 9,800
-               each) take 0.95 mm2 against the 0.45 mm2 of   flip-flops. It changes a drop rule, so
-               cells on which the outline and the            it waits for the count of the first
-               17,000-cell estimate rest.                    synthesis.
-R12  high      A VL with a bag of 1 unit sends a frame and   The regulator scrubs one RC interval      Not yet covered. A regulator model
-               is then idle for 0.68 s (2\ :sup:`19` +       entry every 128 cycles, so each entry is  with a narrow counter can show it,
-               10,000 units). Its next frame computes last   visited every 256 units, and sets fresh   because 0.67 s of idle time is
-               + bag modulo 2\ :sup:`20` as 514,289 units    on an entry whose last time lies 4,096    beyond the testbench's run time
-               later than now, and is held 0.66 s. A VL      to 2\ :sup:`19` units in the past. A
-               idle between 0.67 s and 1.34 s is held up to  scrub yields to admissions and
-               0.67 s.                                       configuration writes and is abandoned
-                                                             when an admission starts during it.
+R11  high      At ``RC_QUEUE_DEPTH`` 16 the partition holds  A sync table of 4 entries per port holds  Size table of the first synthesis,
+               about 14,900 ``clk_core`` flip-flops, 6,048   the transparent clock and arrival stamp,  the scan shift simulation through
+               of them the sync fields kept with every RC    and the RC descriptor or TT slot names    every chain, and a testbench run
+               descriptor and TT slot. Nine chains then      its entry. A sync frame that finds no     with five sync frames queued on
+               carry about 1,650 each (limit about 1,000),   free entry is not admitted and is         one port, checking that the fifth
+               and the scan flip-flops alone (63.5 um2       counted in ``dropped``. The estimate      is dropped and counted
+               each) take 0.95 mm2 against the 0.45 mm2 of   falls to 9,814 flip-flops, about 1,090
+               cells on which the outline and the            per chain, and the outline is recomputed
+               17,000-cell estimate rest.                    from the measured area at RTL freeze.
+R12  high      A VL with a bag of 1 unit sends a frame and   The regulator scrubs one RC interval      The idle wrap variant of the
+               is then idle for 0.68 s (2\ :sup:`19` +       entry every 128 cycles, so each entry is  regulator model shows the fault
+               10,000 units). Its next frame computes last   visited every 256 units, and sets fresh   (Egress Dispatcher Protocol
+               + bag modulo 2\ :sup:`20` as 514,289 units    on an entry whose last time lies 4,096    Models, section 3.3). The scrub is
+               later than now, and is held 0.66 s. A VL      to 2\ :sup:`19` units in the past. A      in neither model, and a testbench
+               idle between 0.67 s and 1.34 s is held up to  scrub yields to admissions and            case with a forced regulator
+               0.67 s.                                       configuration writes and is abandoned     counter covers it, because 0.67 s
+                                                             when an admission starts during it.       of idle time is beyond the
+                                                                                                       testbench's run time
 ===  ========  ============================================  ========================================  ==================================
 
 2 Watch Items
@@ -111,6 +111,6 @@ the top's first global route. The pocket between the schedule and the RC
 interval SRAM came out about 5 um short of two 40 um halos, which the partition
 floorplan must adjust.
 
-The arrival stamp of a sync frame wraps after 10.48 ms, so a sync frame that
+The arrival stamp of a sync frame wraps after 33.55 ms, so a sync frame that
 waits longer gets a wrong correction. Sync frames of AS6802 are sent far more
 often than that, so this is recorded as a limit and not as a fault.

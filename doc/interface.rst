@@ -38,14 +38,14 @@ Clock         ``func``  ``shift``  Ports in its domain
 -----------------
 
 The resets ``rst_core_n`` and ``rst_tx_n`` are active low, asserted
-asynchronously and released through a two-stage synchronizer in each domain at
-each level. Timing in this document counts clock edges from the release. E is
-the first ``clk_core`` edge at which ``rst_core_n`` is sampled high. Core logic
-at both levels leaves reset at edge E+2, which is the first edge at which its
-registers take new values. An input of the ``clk_core`` domain that is sampled
-at edge E+2 or later is accepted. One sampled earlier is ignored. The
-transmit side of a port leaves reset in the same way, two ``clk_tx`` edges after
-the later of the two releases has been sampled.
+asynchronously and released through a two-stage synchronizer in each domain of
+each level. The top has only ``clk_core`` logic. Timing in this document counts
+clock edges from the release. E is the first ``clk_core`` edge at which
+``rst_core_n`` is sampled high. Core logic at both levels leaves reset at edge
+E+2, which is the first edge at which its registers take new values. An input of
+the ``clk_core`` domain that is sampled at edge E+2 or later is accepted. One
+sampled earlier is ignored. The transmit side of a port leaves reset in the same
+way, two ``clk_tx`` edges after the later of the two releases has been sampled.
 
 A signal "sampled at edge t" is the value that a register of the receiving side
 captures at that edge. Outputs are stated by the edge at which the receiver
@@ -80,10 +80,10 @@ Core state     Queues, held frames, TT slots, time base, registers,  The port is
                disabled.                                             trigger of the port raises TT_MISSING.
 =============  ====================================================  ==============================================
 
-Because the regulator's time restarts and the SRAM contents are kept, the RC
-interval entries of the VLs in use must be written again after a core reset
-(section 8.2). The schedule of the inactive half is kept and can be made active
-by a mode request.
+Because the regulator's time restarts and the SRAM contents are kept, every RC
+interval entry must be written again after a core reset, before its VL carries
+frames (section 8.2). The schedule of the inactive half is kept and can be made
+active by a mode request.
 
 2.4 Modes
 ---------
@@ -121,8 +121,8 @@ Port                 Dir  Width  Clock         Budget  Meaning
 ``monitor_last``     out  1      ``clk_core``  5.0 ns  word is the last of a monitoring frame
 ``monitor_data``     out  32     ``clk_core``  5.0 ns  monitoring word
 ``monitor_credit``   in   1      ``clk_core``  5.0 ns  one-cycle pulse returns one word of credit
-``scan_in``          in   44     chain clock   20 %    scan chain inputs (section 13)
-``scan_out``         out  44     chain clock   20 %    scan chain outputs
+``scan_in``          in   60     chain clock   20 %    scan chain inputs (section 13)
+``scan_out``         out  60     chain clock   20 %    scan chain outputs
 ``scan_enable``      in   1      both          20 %    scan shift enable
 ``scan_mode``        in   1      both          20 %    test mode, bypasses reset synchronizers
 ===================  ===  =====  ============  ======  ==========================================
@@ -182,9 +182,9 @@ Port                      Dir  Width  Clock         Budget  Meaning
 ``status_data``           out  16     ``clk_core``  6.0 ns  counter value
 ``status_event_valid``    out  1      ``clk_core``  6.0 ns  pulse, one diagnostic event
 ``status_event``          out  16     ``clk_core``  6.0 ns  [15:12] code, [11:10] port, [9:0] detail
-``scan_in``               in   10     chain clock   20 %    chains 0 to 8 on ``clk_core``, 9 on
+``scan_in``               in   14     chain clock   20 %    chains 0 to 12 on ``clk_core``, 13 on
                                                             ``clk_tx``
-``scan_out``              out  10     chain clock   20 %    same chains
+``scan_out``              out  14     chain clock   20 %    same chains
 ``scan_enable``           in   1      both          20 %    scan shift enable
 ``scan_mode``             in   1      both          20 %    test mode
 ========================  ===  =====  ============  ======  ========================================
@@ -281,7 +281,7 @@ Word  Bits   Content
 0     31:28  opcode, 1 = write (any other is refused)
 0     27:24  target, 0 to 3 for partition 0 to 3, 4 for the top (any other
              is refused)
-0     23:16  sent as 0, ignored
+0     23:16  0 (any other value is refused)
 0     15:0   address
 1     31:0   data[63:32]
 2     31:0   data[31:0]
@@ -454,10 +454,12 @@ Configuration arrives in management records (section 5.5). The decoder in the
 top takes management frames from the four partitions one whole frame at a
 time, in round-robin order starting with the partition after the one served
 last, and executes the records of a frame in order. A record is checked when it
-is issued. A write to a partition is issued once that partition has no write
-outstanding, and it is outstanding until ``config_done`` returns. A write to the
-top waits until no partition write is outstanding and lands at once. A record
-never overtakes the one before it.
+is issued, and a refused record is issued at once. A write to a partition is
+issued once that partition has no write outstanding, and it is outstanding until
+the top samples its ``config_done``. Writes to different partitions can be
+outstanding together. A MODE_REQUEST is issued once no partition write is
+outstanding. The other top writes are issued without waiting and land at once.
+A record is never issued before the one ahead of it.
 
 A refused record changes nothing and raises WRITE_REFUSED with source 0xFF and
 the reason below as its detail.
@@ -468,7 +470,8 @@ Reason  Record refused
 1       schedule write to the active half
 2       schedule write to the pending half, from the acceptance of a mode
         request until the switch has happened
-3       unknown opcode, target or address, or a schedule write to port 3
+3       unknown opcode, target or address, word 0 [23:16] not 0, or a schedule
+        write to port 3
 4       mode request while an accepted one has not yet taken effect
 5       CLUSTER_LENGTH below 64
 ======  =================================================================
@@ -496,7 +499,9 @@ after the enable has landed and sends RC frames at once. A disabled port fires
 no trigger and starts no frame. A frame already started, including all
 fragments of a preempted frame, is completed. Frames queued before the port was
 disabled stay queued. A change of the preempt bit applies from the next frame
-that gap fit picks.
+that gap fit starts. A frame keeps the mode that its port had when its first
+fragment started, so a preempted frame is finished with continuations after a
+change to hold.
 
 Writes to the active half are refused and the SRAMs are not cleared, so a
 schedule is loaded into the inactive half and made active with MODE_REQUEST
@@ -536,10 +541,11 @@ Address  Name             Reset  Content
 =======  ===============  =====  =========================================================
 0x0000   CLUSTER_LENGTH   10000  [19:0] ticks per cluster cycle, at least 64. Applies from
                                  the next boundary.
-0x0001   TIME_CORRECTION  0      [15:0] signed ticks. Added to what remains of earlier
-                                 corrections, the sum saturating at -32768 and 32767.
+0x0001   TIME_CORRECTION  0      [15:0] signed ticks. Replaces whatever remains of the
+                                 previous correction, since a new correction is
+                                 measured against time that already contains it.
 0x0002   MODE_REQUEST     0      [0] requested mode
-0x0003   STATUS_PERIOD    0      [19:0] cycles between status frames, 0 for none
+0x0003   STATUS_PERIOD    0      [19:0] ticks between status frames, 0 for none
 =======  ===============  =====  =========================================================
 
 8.5 Mode Switch
@@ -547,14 +553,16 @@ Address  Name             Reset  Content
 
 The active mode after reset is 0. A mode request is accepted when no earlier
 one is waiting. A request that names the active mode with none waiting changes
-nothing and raises nothing. For any other request, let the tick at acceptance
-be t. If t is below CLUSTER_LENGTH - 16 the switch becomes pending at once and
-takes effect at the next boundary. Otherwise it becomes pending at tick 0 of
-the next cluster cycle and takes effect at the boundary after that. Each
-partition switches at the same boundary, so triggers of the new mode fire from
-tick 0 of its first cycle. The top raises MODE_SWITCHED at that boundary.
-Schedule writes to the requested half are refused from acceptance until the
-switch has taken effect (reason 2).
+nothing and raises nothing. For any other request, let t be the global tick in
+the cycle in which the request is issued. If t is below CLUSTER_LENGTH - 16 the
+switch becomes pending at once and takes effect at the next boundary. Otherwise
+it waits, becomes pending at tick 0 of the next cluster cycle and takes effect
+at the boundary after that. A waiting request counts as pending for reasons 2
+and 4. Each partition switches at the same boundary, so triggers of the new
+mode fire from tick 0 of its first cycle. The top raises MODE_SWITCHED with the
+new mode as its detail, time stamped with tick 0 of that cycle. Schedule writes
+to the requested half are refused from acceptance until the switch has taken
+effect (reason 2).
 
 9 Ports Between the Levels
 ==========================
@@ -572,20 +580,24 @@ time in the cycle that edge t begins. ``time_switch`` is high from the cycle in
 which a switch becomes pending until the boundary, and ``time_pending_mode``
 then names the new mode. In the first cycle of the new cluster cycle
 ``time_mode`` is the new mode and ``time_switch`` is low. ``time_valid`` is low
-while the top's core logic is in reset and high from tick 0 of cycle 0 on. A
-partition fires no trigger while ``time_valid`` is low.
+while the top's core logic is in reset. Because of the two register stages in
+the top, the partition's pin register first samples it high at edge E+4, which
+begins tick 2 of cycle 0, and samples global time from then on. A partition
+fires no trigger while ``time_valid`` is low.
 
 9.2 Configuration Write
 -----------------------
 
 ``config_valid`` is a one-cycle pulse with ``config_address`` and
-``config_data`` valid in the same cycle. The top issues the next write to a
-partition only after it has sampled ``config_done`` for the last one. The
-partition pulses ``config_done`` once the write has landed, so any later read
-of the SRAM or register sees it, and no later than 16 cycles after sampling
-``config_valid``. The top never sends a refused write. A partition that samples
-a write to an address outside its map changes nothing and still pulses
-``config_done``.
+``config_data`` valid in the same cycle. The address and data buses of the four
+partitions come from one register bank and hold the last write to any partition,
+so a partition uses them only in a cycle in which its own ``config_valid`` is
+high. The top issues the next write to a partition only after it has sampled
+``config_done`` for the last one. The partition pulses ``config_done`` once the
+write has landed, so any later read of the SRAM or register sees it, and no
+later than 16 cycles after sampling ``config_valid``. The top never sends a
+refused write. A partition that samples a write to an address outside its map
+changes nothing and still pulses ``config_done``.
 
 9.3 Management Frames
 ---------------------
@@ -627,9 +639,9 @@ Counter  Name           Counts
 =======  =============  ==================================================================
 0        ``tt_sent``    TT frames sent
 1        ``rc_sent``    RC frames sent
-2        ``dropped``    TT and RC frames dropped for lack of a block or RC descriptor, for
-                        a disabled port, or by a transmit reset before its last word
-                        entered the pipeline
+2        ``dropped``    TT and RC frames dropped for lack of a block, RC descriptor or
+                        sync table entry, for a disabled port, or by a transmit reset
+                        before its last word entered the pipeline
 3        ``tt_missed``  triggers that sent nothing (empty slot or port in transmit reset)
 =======  =============  ==================================================================
 
@@ -664,7 +676,7 @@ is 0 to 2, and port 3 otherwise.
 The ``monitor_`` stream uses the transfer rules of section 5.1 in the other
 direction. The top sends a word only while it holds credit. Each
 ``monitor_credit`` pulse returns one word, and the receiver may hold at most
-255 words of credit outstanding toward the top. The top's count restarts at
+65,535 words of credit outstanding toward the top. The top's count restarts at
 zero when ``rst_core_n`` is asserted, and the receiver returns its credit again
 after the release. A pulse sampled at edge E+2 or later is counted.
 
@@ -688,26 +700,45 @@ Octets  Field        Content
 
 A status frame is 120 octets (30 words). Octets 20 to 115 hold, for ports 0 to
 11 in order, ``tt_sent``, ``rc_sent``, ``dropped`` and ``tt_missed``, 16 bits
-each, big-endian. Octets 116 to 119 are the FCS. Its time is the global time at
-which the top starts to read the counters, and each counter lies between its
-value at that time and its value 64 cycles later.
+each, big-endian. Octets 116 to 119 are the FCS. Its time is the global time of
+the cycle in which the top starts to read the counters, and each counter lies
+between its value at that time and its value 96 cycles later.
 
 A diagnostic frame is 64 octets (16 words). Octet 20 is the code, octet 21 the
 source, octets 22 and 23 the detail (upper 6 bits 0), octets 24 to 59 are 0 and
 octets 60 to 63 the FCS. The source is the global port 3k + port for an event
 of partition k with port 0 to 2, 0xF0 + k for one with port 3, and 0xFF for the
-top. Its time is the global time at which the top received the event.
+top. Its time is the global time of the cycle that begins at the edge at which
+the top samples ``status_event_valid``. WRITE_REFUSED is stamped with the cycle
+after the one in which the refused record is issued, and MODE_SWITCHED as in
+section 8.5.
 
 11.3 Scheduling
 ---------------
 
-When STATUS_PERIOD is nonzero, a status frame falls due STATUS_PERIOD cycles
-after the write has landed and then every STATUS_PERIOD cycles. A status frame
-that falls due while the previous one has not started is skipped. Events enter
-an 8-entry queue in the top, those of partitions 0 to 3 before the top's own
-when several arrive in one cycle. Events that find it full are lost. Each
-queued event gives one diagnostic frame. When a status frame and a diagnostic
-frame both wait, the two types take turns.
+STATUS_PERIOD counts ticks of global time, so a correction lengthens or
+shortens the period in cycles. When it is nonzero, the count starts in the
+second cycle after the write is issued, and a period has elapsed in the cycle in
+which the count reaches STATUS_PERIOD ticks. The count then starts again, so
+periods follow each other without a gap. A status frame is time stamped in the
+cycle after its period has elapsed, so without a correction consecutive status
+frames are stamped exactly STATUS_PERIOD ticks apart. A period that elapses
+while the previous status frame is still being read, waits, or is being sent
+produces no frame. A period that elapses while the last word of that frame
+waits to be sent, which is up to 3 cycles when credit is available, may produce
+a frame or not. Writing 0 stops the periods at once, and any write restarts
+the count.
+
+Events enter an 8-entry queue in the top. When several arrive in one cycle they
+are queued in the order partition 0 to 3, then WRITE_REFUSED, then
+MODE_SWITCHED. Events that find the queue full are lost. An event leaves the
+queue when the word of its frame holding octets 20 to 23 is formed, and an event
+arriving in that cycle may take its place. Each queued event gives one
+diagnostic frame.
+
+Frames are sent one at a time. When a status frame and a diagnostic frame both
+wait, the type other than that of the last frame sent goes first. After reset
+a status frame goes first.
 
 12 Shared Resources and Ordering
 ================================
@@ -725,9 +756,13 @@ Schedule SRAM, sequencer and   The sequencer reads first and a write waits for a
 configuration write            to the inactive half and none is accepted while a switch is pending, so a
                                write never meets an entry that the sequencer reads or prefetches.
 RC interval SRAM, regulator    An admission's read and write-back come first and a configuration write waits
-and configuration write        for a free cycle. The write's bag and the admission's eligible time are never
-                               lost. If the write lands between an admission's read and its write-back on the
-                               same VL, the write-back clears fresh. Both orders are correct.
+and configuration write        for a free cycle. A write to an entry whose admission lies between its read and
+                               its write-back waits for the write-back, so the fresh bit that the write sets
+                               is never cleared. The write's bag and the admission's eligible time are never
+                               lost.
+RC interval write and the      The first frame of the VL admitted after the write has landed is eligible at
+next frame of its VL           its admission, and the new bag applies from that frame on. The interval is not
+                               kept across the write.
 RC interval SRAM, scrub        The scrub yields to admissions and configuration writes and is abandoned when
                                an admission starts during it, so it never sets fresh after an admission.
 Two admissions of one VL       At least 16 cycles apart (tag and 15 words), which is longer than one
@@ -750,19 +785,29 @@ Mode request and the cutoff    As in section 8.5. The tick at acceptance decides
                                side of the cutoff is never lost.
 Mode request and writes in     The request waits until all partition writes have landed, so no write is in
 flight                         flight when a switch becomes pending.
+Preempt bit and a preempted    The frame keeps the mode with which it started and is finished with
+frame                          continuations (section 8.2).
+Sync frames of one port        At most 4 are held between ingress and dispatch. A further one is dropped and
+                               counted in ``dropped``.
+Two TIME_CORRECTION writes     The second replaces what remains of the first (section 8.4).
+STATUS_PERIOD and the          As in section 11.3. A period that elapses while the previous status frame is
+previous status frame          read or sent produces no frame.
+Status and diagnostic frames   One frame at a time. When both wait, the type not sent last goes first.
+Events in one cycle            Queued in the order of section 11.3. The entry freed by a frame in that cycle
+                               may be taken.
 =============================  ==============================================================================
 
 13 Scan
 =======
 
-Scan is full, and no chain mixes clock domains. The top holds no ``clk_tx`` flip-flop, so it adds only ``clk_core`` chains.
-The chain buses map as below.
+Scan is full, and no chain mixes clock domains. The top holds no ``clk_tx``
+flip-flop, so it adds only ``clk_core`` chains. The chain buses map as below.
 The RTL ties ``scan_out`` to 0, and the flow stitches the chains.
 
 ===============  ==================================================
 ``scan_in`` bit  Chain
 ===============  ==================================================
-10k to 10k+8     partition k, ``clk_core`` chains 0 to 8 (k = 0..3)
-10k+9            partition k, ``clk_tx`` chain
-40 to 43         top, ``clk_core`` chains
+14k to 14k+12    partition k, ``clk_core`` chains 0 to 12 (k = 0..3)
+14k+13           partition k, ``clk_tx`` chain
+56 to 59         top, ``clk_core`` chains
 ===============  ==================================================

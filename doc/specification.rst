@@ -65,13 +65,31 @@ A frame is eligible once the counter has reached its eligible time. The
 regulator spaces eligibility, not departure, so two frames of a VL can leave
 less than a bag apart when the first was delayed.
 
+A configuration write of a bag sets fresh, so the first frame of the VL admitted
+after the write is eligible at once, and the new bag applies from that frame on.
+This restart is intended, and the interval across the write is not kept. While
+an admission of the same entry lies between its read and its write-back, the
+configuration write is held, because the write-back would otherwise clear the
+fresh bit that the write has just set. The regulator may hold the write for an
+admission of any entry. No bypass from a write-back to a later read is built,
+because two admissions are at least 16 cycles apart (section 8.7). These rules
+were checked by the regulator model (Egress Dispatcher Protocol Models, sections
+3.2 and 3.3).
+
+A core reset restarts the regulator's counter at 0 while the SRAM keeps every
+entry, so a stale last time can hold a frame for up to 2\ :sup:`19` units. Every
+RC interval entry must therefore be written again after a core reset, before its
+VL carries frames.
+
 The modulo order holds only while a VL's last time lies less than
 2\ :sup:`19` units (0.67 s) in the past. The regulator therefore scrubs one entry
 every 128 cycles, visiting each entry every 256 units, and sets fresh with the
 mask on [31] when the last time lies 4,096 to 2\ :sup:`19` - 1 units in the past.
 The lower bound exceeds the largest bag (2,047 units), so a scrub never shortens
 an interval. A last time in the future, from frames still queued, is at most 48
-bags ahead and is never taken for a past one.
+bags ahead and is never taken for a past one. The regulator model shows the
+fault that the scrub removes (its idle wrap variant) but does not contain the
+scrub itself.
 
 2.3 Gap Fit and Preemption
 --------------------------
@@ -90,11 +108,39 @@ A hold port starts only a frame that fits whole, which is the oldest eligible
 frame that fits. A preempting port takes the oldest eligible frame when it fits
 whole, or when it can be cut at a legal word boundary in time. The pipeline then
 ends the first fragment with an mCRC and resumes the frame after the TT frame
-with a continuation fragment. When the oldest eligible frame can be neither sent
-whole nor cut in time, a preempting port falls back to the rule of a hold port.
-A continuation waits for the end of the TT frame, or for the TT start to pass
-when the trigger sent nothing, and may itself be cut before the following
-trigger. The fragment rules are given in the Interface, section 7.5.
+with a continuation fragment. A frame that can be neither sent whole nor cut
+legally in time is not started, and the port then falls back to the rule of a
+hold port for the other eligible frames.
+
+The cut is planned when a fragment starts and is not revised, because the next
+trigger is already held in registers. For a fragment that starts at frame word s
+of a frame of L octets, with d word times (32 ns each) left before the earliest
+TT start, the latest legal cut c is given below. The fragment then carries
+words s to c - 1, and the remainder starts at word c::
+
+    c = min(s + d - 6, floor((L - 60) / 4))
+
+The fragment is legal when c - s >= 15. The first term leaves room for the
+preamble and SMD (2 words), the mCRC (1 word) and the interframe gap (3 words),
+that is 8 + 4k + 4 + 12 <= D for a fragment of k words and D octet times. The
+second term keeps a final fragment of at least 60 frame octets. The remainder
+is counted in octets, not in words, because the last word of a frame can be
+partly filled. A frame of 123 octets (31 words) cut after 16 words would leave
+59 octets, so its latest cut is after 15 words. Gap fit may cut up to 10 words
+before the latest legal cut (Interface, section 6.2).
+
+A continuation passes the same fit check as a new frame. It waits for the end of
+the TT frame, or for the TT start to pass when the trigger sent nothing, and
+then starts only when the whole remainder or a legal cut of it fits before the
+following trigger. While a preempted frame is open, no other preemptable frame
+of the port starts, and only express frames are sent between its fragments.
+
+The preemption mode of the port is taken for each frame when its first fragment
+starts. A frame started as preemptable is finished with continuations when the
+port is set to hold meanwhile, and a frame started on a hold port is sent whole
+as an express frame. The fragment rules at the pins are given in the Interface,
+section 7.5. The preemption model found each of these rules necessary
+(Egress Dispatcher Protocol Models, sections 2.2 and 2.3).
 
 2.4 Frame Storage
 -----------------
@@ -115,13 +161,14 @@ Frame            Admitted when
 RC               the port is enabled, an RC descriptor is free and at least 24
                  blocks stay free after the frame's blocks are taken
 TT               the port is enabled and the frame's blocks are free
+RC or TT sync    as above, and a sync table entry of the port is free
 ===============  ===============================================================
 
 The 24 blocks are the TT block reserve of section 8.4. A frame becomes eligible
 for dispatch only once its last word is written. A block returns to the free
 list once its last word has been read. The RC queue of a port holds
 ``RC_QUEUE_DEPTH`` descriptors in arrival order, each holding the first block,
-length, eligible time and sync flag.
+length, eligible time, sync flag and sync entry.
 
 2.5 Sync Frames
 ---------------
@@ -129,16 +176,25 @@ length, eligible time and sync flag.
 A sync frame carries a 64-bit transparent clock in octets 30 to 37. Its two
 halves fall in different words, and the carry of the correction runs from the
 later word to the earlier one, against the order of transmission. The buffer
-manager therefore keeps the transparent clock and a 20-bit arrival stamp in
-core cycles with the descriptor or TT slot at ingress. At dispatch the residence
-time is added, and the pipeline puts the corrected octets in place ahead of the
-FCS stage. The residence time runs from the tag word at the partition pins to
-the first preamble octet, which is known at dispatch because the frame starts
-on a start strobe. A TT sync frame has its strobe anyway. An RC sync frame is
-dispatched only when its port is idle and then starts on a strobe sent 9 cycles
-after its first word is granted, as a TT frame does. The arrival stamp wraps
-after 2\ :sup:`20` cycles (10.48 ms), which bounds the residence time that is
-corrected.
+manager therefore takes the transparent clock and an arrival stamp at ingress
+and keeps them in a sync table of 4 entries per port. The RC descriptor or TT
+slot of a sync frame holds its sync flag and the number of its entry. A sync
+frame is admitted only when its port has a free entry, in addition to the rules
+of section 2.4. One that finds all 4 entries in use is dropped and counted in
+``dropped``. An entry is freed when its corrected octets have been formed, or
+when its frame is dropped or replaced before that.
+
+An entry holds octets 30 to 35 of the transparent clock (48 bits) and a 24-bit
+arrival stamp in units of 2 ns. Octets 36 and 37 are fractions of a nanosecond,
+which a residence time in whole nanoseconds never changes, so they pass
+unchanged. At dispatch the residence time is added, and the pipeline puts the
+corrected octets in place ahead of the FCS stage. The residence time runs from
+the tag word at the partition pins to the first preamble octet, which is known
+at dispatch because the frame starts on a start strobe. A TT sync frame has its
+strobe anyway. An RC sync frame is dispatched only when its port is idle and
+then starts on a strobe sent 9 cycles after its first word is granted, as a TT
+frame does. The arrival stamp wraps after 2\ :sup:`24` units (33.55 ms), which
+bounds the residence time that is corrected.
 
 2.6 Configuration, Mode Switch and Monitoring
 ---------------------------------------------
@@ -175,7 +231,7 @@ Unit                    Function
 ======================  ================================================================
 ``buffer_manager``      Input FIFO of 16 words that backs the credits. Tag checks,
                         classification, block allocation and frame-buffer writes on port
-                        A. TT slots, RC queues, sync fields, management frame hold.
+                        A. TT slots, RC queues, sync table, management frame hold.
 ``rc_regulator``        Read-modify-write of the 256x32 RC interval SRAM at each RC
                         admission. Configuration writes of bags.
 ``schedule_sequencer``  Walks each port's list in the 512x64 schedule SRAM, keeps the
@@ -209,24 +265,31 @@ The units of the top are listed below.
 =====================  ================================================================
 Unit                   Function
 =====================  ================================================================
-``global_time_base``   Tick and cluster cycle counters, CLUSTER_LENGTH, slewed
-                       corrections, one register bank driving the four ``time_`` buses
-                       one tick ahead.
+``global_time_base``   Tick and cluster cycle counters running 3 ticks ahead of global
+                       time, slewed corrections, one register bank for the four
+                       ``time_`` buses.
 ``mode_switch``        Cutoff, pending mode and switch flag, switch at the boundary,
                        MODE_SWITCHED.
 ``config_decoder``     Round-robin intake of management frames, record checks, one
-                       outstanding write per partition, top registers.
+                       outstanding write per partition, CLUSTER_LENGTH and the other
+                       top registers.
 ``monitor_builder``    Status frames from the four ``status_`` buses, diagnostic frames
                        from an 8-entry event queue, time stamps, CRC-32, credit-based
                        ``monitor_`` stream.
-``egress_dispatcher``  Reset synchronizers, the four partitions, scan bus wiring, a
-                       register on every output into a partition.
+``egress_dispatcher``  Core reset synchronizer, the four partitions, scan bus wiring,
+                       a register stage on every bus into a partition and from it.
 =====================  ================================================================
 
 The ingress streams and the transmit interfaces pass the top without logic.
 Every bus toward a partition leaves a register in the top and passes one more
 register stage near the top logic, because it runs up to 4 mm along the south
-strip. The four ``time_`` buses have equal depth.
+strip. The four ``time_`` buses have equal depth. The ``config_address``,
+``config_data`` and ``status_address`` buses are likewise driven by one
+register bank for all four partitions, while ``config_valid`` and
+``manage_grant`` are separate per partition. The time count runs 3 ticks ahead
+of global time, one tick each for the time bank, the stage near the top logic
+and the partition's pin register, so that the pin register holds global time.
+The top holds no ``clk_tx`` logic.
 
 4 Pipeline and TT Latency
 =========================
@@ -358,7 +421,8 @@ Access       User              When
 Read         ``rc_regulator``  in the cycle after an RC frame's last word is written
 Write-back   ``rc_regulator``  two cycles after the read, mask on [31] and [19:0]
 Write        configuration     {1, bag} with the mask on [31:20], in a cycle without a
-                               read or write-back
+                               read or write-back, and never while an admission of
+                               the same entry is between its read and write-back
 Scrub read   ``rc_regulator``  once every 128 cycles, in a cycle with no admission in
                                flight and no configuration write waiting
 Scrub write  ``rc_regulator``  two cycles after the scrub read, mask on [31], abandoned
@@ -366,7 +430,8 @@ Scrub write  ``rc_regulator``  two cycles after the scrub read, mask on [31], ab
 ===========  ================  ========================================================
 
 Two admissions are at least 16 cycles apart (section 8.7), so the second read
-always follows the first write-back and no bypass is needed.
+always follows the first write-back and no bypass is needed. The order of the
+accesses is given in section 2.2.
 
 5.5 Flip-Flop Storage
 ---------------------
@@ -381,23 +446,25 @@ Store                                               Entries  Bits  Flip-flops
 Input FIFO                                          16       34    544
 Management frame hold                               15       32    480
 Next-block tables and free lists                    3 x 64   7     1,344
-RC descriptors, without sync fields                 3 x 16   39    1,872
-TT slots, without sync fields                       3 x 8    19    456
-Sync fields (transparent clock and arrival stamp)   3 x 24   84    6,048
+RC descriptors, without sync entry number           3 x 16   39    1,872
+TT slots, without sync entry number                 3 x 8    19    456
+Sync entry numbers in descriptors and slots         3 x 24   2     144
+Sync table (transparent clock and arrival stamp)    3 x 4    72    864
 Port FIFO storage                                   3 x 16   44    2,112
 Preempted-frame state (CRC, offset, block, counts)  3        51    153
 Armed and prefetched schedule entries               3 x 2    38    228
 Counters                                            12       16    192
 Pin registers                                                      225
 Pipeline, regulator, gap fit and control                           1,200
-Total in ``clk_core``                                              14,854
+Total in ``clk_core``                                              9,814
 ==================================================  =======  ====  ==========
 
-The sync fields are the largest item. They make the partition's ``clk_core``
-flip-flops exceed the nine scan chains of section 7.2 and the cell area of
-section 10.1, as the Egress Dispatcher Design Review shows in finding R11. The
-``clk_tx`` domain holds about 330 flip-flops in the transmitters and the read
-sides of the port FIFOs.
+Sync fields kept with every descriptor and slot would take 6,048 flip-flops
+(84 bits each), which overflows the scan chains of section 7.2 and the
+cell area of section 10.1 (Egress Dispatcher Design Review, finding R11). The
+sync table of section 2.5 replaces them with 1,008 flip-flops. The ``clk_tx``
+domain holds about 330 flip-flops in the transmitters and the read sides of the
+port FIFOs.
 
 6 Clocking and Reset
 ====================
@@ -439,10 +506,11 @@ Transmit reset seen by the core side  tx to core  ``reset_sync`` (foreign reset)
 6.3 Reset
 ---------
 
-Each level has a two-stage ``reset_sync`` per domain, asserting asynchronously
-and releasing after two edges of its clock. In ``scan_mode`` it passes the raw
-reset pin. Every register is reset, except the storage words of FIFOs and
-queues.
+Each partition has a two-stage ``reset_sync`` per domain, and the top has one
+for ``clk_core``, since it holds no ``clk_tx`` logic. Each asserts
+asynchronously and releases after two edges of its clock. In ``scan_mode`` it
+passes the raw reset pin. Every register is reset, except the storage words of
+FIFOs and queues.
 
 Each domain's reset is also carried into the other domain through a
 ``reset_sync``. The foreign reset clears the other side of every port FIFO, so a
@@ -477,14 +545,16 @@ listed below.
 ================================  ======================  =====================  ========
 Level                             ``clk_core`` chains     ``clk_tx`` chains      Bus bits
 ================================  ======================  =====================  ========
-``egress_partition``              9                       1                      10
+``egress_partition``              13                      1                      14
 ``egress_dispatcher``, own logic  4                       0                      4
-``egress_dispatcher``, pins       36 from partitions + 4  4 from partitions      44
+``egress_dispatcher``, pins       52 from partitions + 4  4 from partitions      60
 ================================  ======================  =====================  ========
 
 The buses are declared in the RTL at both levels, and the flow stitches the
-chains. Nine partition chains of 1,000 flip-flops hold 9,000 ``clk_core``
-flip-flops, which is below the estimate of section 5.5 (finding R11).
+chains. The first synthesis gave about 11,500 flip-flops in the partition at
+``RC_QUEUE_DEPTH`` 16, so thirteen ``clk_core`` chains hold under 900 each. The
+number of chains is fixed by the pins, so the chain length is confirmed at
+each synthesis.
 
 8 Sizes and Margins
 ===================
@@ -581,7 +651,9 @@ last 16 ticks while a switch is pending (finding R10).
 The shortest RC frame is a tag and 15 data words, so two admissions are at least
 16 cycles apart on the single ingress stream. A read-modify-write takes 3 cycles,
 and the second admission of a VL always reads the first one's write-back. A
-configuration write waits at most 3 cycles for a free port.
+configuration write waits at most 3 cycles for a free port, including the hold
+of section 2.2. The regulator model shows that a bypass would be needed only
+below 4 cycles of spacing (Egress Dispatcher Protocol Models, section 3.3).
 
 8.8 Management Throughput
 -------------------------
@@ -659,9 +731,9 @@ Die                                               8.0 mm x 1.6 mm
 The die width is four partitions plus the top logic, the channels and the edge
 margins (4 x 1.82 + 0.5 + 0.16 + 0.06 mm), and its height is the partition plus
 the south strip and the margins. The cell area is the weakest figure. The
-storage estimate of section 5.5 gives about 0.95 mm2 of scan flip-flops alone
-at 63.5 um2 each, and with 1.10 mm2 of cells the same derivation gives a
-partition of 2.22 mm x 1.81 mm and a die of 9.6 mm x 1.9 mm. The outline is
+storage estimate of section 5.5 gives about 0.64 mm2 of scan flip-flops alone
+(10,144 in both domains at 63.5 um2 each), and with 0.80 mm2 of cells the same
+derivation gives a partition of 2.05 mm x 1.69 mm and a die of 8.9 mm x 1.8 mm. The outline is
 recomputed from the measured area at RTL freeze.
 
 10.2 Partition
