@@ -23,7 +23,8 @@ module config_decoder (
   input  logic             claim_valid,
   input  logic             claim_mode,
 
-  output logic [19:0]      cluster_length,
+  output logic             length_write,
+  output logic [19:0]      length_value,
   output logic [19:0]      status_period,
   output logic             status_period_write,
   output logic             correction_valid,
@@ -35,14 +36,14 @@ module config_decoder (
   output logic [9:0]       refused_detail
 );
 
-  localparam int          Records             = 5;
-  localparam logic [19:0] ClusterLengthReset  = 20'd10000;
+  localparam int          Records              = 5;
   localparam logic [19:0] ClusterLengthMinimum = 20'd64;
 
-  localparam logic [9:0]  RefusedActiveHalf   = 10'd1;
-  localparam logic [9:0]  RefusedPendingHalf  = 10'd2;
-  localparam logic [9:0]  RefusedUnknown      = 10'd3;
-  localparam logic [9:0]  RefusedModePending  = 10'd4;
+  localparam logic [9:0]  RefusedActiveHalf    = 10'd1;
+  localparam logic [9:0]  RefusedPendingHalf   = 10'd2;
+  localparam logic [9:0]  RefusedUnknown       = 10'd3;
+  localparam logic [9:0]  RefusedModePending   = 10'd4;
+  localparam logic [9:0]  RefusedShortCluster  = 10'd5;
 
   typedef enum logic [1:0] {
     Arbitrate,
@@ -202,7 +203,7 @@ module config_decoder (
                     || address[15:8] == 8'h04
                     || (address[15:2] == 14'h0200 && address[1:0] != 2'd3);
     end else if (opcode == 4'd1 && reserved == 8'd0 && target == 4'd4) begin
-      cluster_write    = address == 16'h0000 && data[19:0] >= ClusterLengthMinimum;
+      cluster_write    = address == 16'h0000;
       correction_write = address == 16'h0001;
       mode_write       = address == 16'h0002;
       period_write     = address == 16'h0003;
@@ -219,6 +220,8 @@ module config_decoder (
       refusal = RefusedPendingHalf;
     end else if (mode_write && claim_valid) begin
       refusal = RefusedModePending;
+    end else if (cluster_write && data[19:0] < ClusterLengthMinimum) begin
+      refusal = RefusedShortCluster;
     end else begin
       refusal = 10'd0;
     end
@@ -328,13 +331,19 @@ module config_decoder (
   assign top_write = record_done && refusal == 10'd0 && !to_partition;
 
   // The request goes to the mode switch in the same cycle, so that a second
-  // request in the next record already finds the first one pending.
-  assign mode_request_valid = top_write && mode_write;
+  // request in the next record already finds the first one pending. A
+  // request for the active mode with none accepted is dropped without an
+  // event.
+  assign mode_request_valid = top_write && mode_write && data[0] != active_mode;
   assign mode_request       = data[0];
+
+  // The time base takes the length in the cycle of issue, because a write
+  // issued as its count wraps must reach the next cycle by global time.
+  assign length_write = top_write && cluster_write;
+  assign length_value = data[19:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cluster_length      <= ClusterLengthReset;
       status_period       <= 20'd0;
       status_period_write <= 1'b0;
       correction_valid    <= 1'b0;
@@ -342,10 +351,6 @@ module config_decoder (
     end else begin
       status_period_write <= top_write && period_write;
       correction_valid    <= top_write && correction_write;
-
-      if (top_write && cluster_write) begin
-        cluster_length <= data[19:0];
-      end
 
       if (top_write && period_write) begin
         status_period <= data[19:0];

@@ -86,8 +86,8 @@ module egress_dispatcher (
   output logic [31:0] monitor_data,
   input  logic        monitor_credit,
 
-  input  logic [43:0] scan_in,
-  output logic [43:0] scan_out,
+  input  logic [59:0] scan_in,
+  output logic [59:0] scan_out,
   input  logic        scan_enable,
   input  logic        scan_mode
 );
@@ -164,10 +164,13 @@ module egress_dispatcher (
   // Global time and mode
   // ==========================================================================
 
-  logic [19:0] cluster_length;
+  logic        length_write;
+  logic [19:0] length_value;
+  logic [19:0] cycle_length;
   logic        correction_valid;
   logic [15:0] correction;
   logic        boundary;
+  logic        wrapped;
   logic [1:0]  step;
   logic        active_mode;
   logic        pending_mode;
@@ -188,17 +191,21 @@ module egress_dispatcher (
 
   logic [19:0] now_tick;
   logic [7:0]  now_cycle;
+  logic        now_mode;
 
   global_time_base u_time_base (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
-    .cluster_length    (cluster_length),
+    .length_write      (length_write),
+    .length_value      (length_value),
     .correction_valid  (correction_valid),
     .correction        (correction),
     .active_mode       (active_mode),
     .pending_mode      (pending_mode),
     .switch_pending    (switch_pending),
+    .cycle_length      (cycle_length),
     .boundary          (boundary),
+    .wrapped           (wrapped),
     .step              (step),
     .time_tick         (time_tick),
     .time_cycle        (time_cycle),
@@ -212,8 +219,9 @@ module egress_dispatcher (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
     .boundary       (boundary),
+    .wrapped        (wrapped),
     .now_tick       (now_tick),
-    .cluster_length (cluster_length),
+    .cycle_length   (cycle_length),
     .request_valid  (mode_request_valid),
     .request_mode   (mode_request),
     .active_mode    (active_mode),
@@ -252,10 +260,11 @@ module egress_dispatcher (
     .config_address      (config_address),
     .config_data         (config_data),
     .config_done         (in_config_done),
-    .active_mode         (active_mode),
+    .active_mode         (now_mode),
     .claim_valid         (claim_valid),
     .claim_mode          (claim_mode),
-    .cluster_length      (cluster_length),
+    .length_write        (length_write),
+    .length_value        (length_value),
     .status_period       (status_period),
     .status_period_write (status_period_write),
     .correction_valid    (correction_valid),
@@ -342,14 +351,16 @@ module egress_dispatcher (
     end
   end
 
-  // Global time, as held in the partitions' pin registers
+  // Global time and mode, as held in the partitions' pin registers
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
       now_tick  <= 20'd0;
       now_cycle <= 8'd0;
+      now_mode  <= 1'b0;
     end else begin
       now_tick  <= stage_tick;
       now_cycle <= stage_cycle;
+      now_mode  <= stage_mode;
     end
   end
 
@@ -396,8 +407,8 @@ module egress_dispatcher (
     .status_data         (pin_status_data[0]),
     .status_event_valid  (pin_status_event_valid[0]),
     .status_event        (pin_status_event[0]),
-    .scan_in             (scan_in[9:0]),
-    .scan_out            (scan_out[9:0]),
+    .scan_in             (scan_in[13:0]),
+    .scan_out            (scan_out[13:0]),
     .scan_enable         (scan_enable),
     .scan_mode           (scan_mode)
   );
@@ -441,8 +452,8 @@ module egress_dispatcher (
     .status_data         (pin_status_data[1]),
     .status_event_valid  (pin_status_event_valid[1]),
     .status_event        (pin_status_event[1]),
-    .scan_in             (scan_in[19:10]),
-    .scan_out            (scan_out[19:10]),
+    .scan_in             (scan_in[27:14]),
+    .scan_out            (scan_out[27:14]),
     .scan_enable         (scan_enable),
     .scan_mode           (scan_mode)
   );
@@ -486,8 +497,8 @@ module egress_dispatcher (
     .status_data         (pin_status_data[2]),
     .status_event_valid  (pin_status_event_valid[2]),
     .status_event        (pin_status_event[2]),
-    .scan_in             (scan_in[29:20]),
-    .scan_out            (scan_out[29:20]),
+    .scan_in             (scan_in[41:28]),
+    .scan_out            (scan_out[41:28]),
     .scan_enable         (scan_enable),
     .scan_mode           (scan_mode)
   );
@@ -531,8 +542,8 @@ module egress_dispatcher (
     .status_data         (pin_status_data[3]),
     .status_event_valid  (pin_status_event_valid[3]),
     .status_event        (pin_status_event[3]),
-    .scan_in             (scan_in[39:30]),
-    .scan_out            (scan_out[39:30]),
+    .scan_in             (scan_in[55:42]),
+    .scan_out            (scan_out[55:42]),
     .scan_enable         (scan_enable),
     .scan_mode           (scan_mode)
   );
@@ -543,12 +554,12 @@ module egress_dispatcher (
 
   // The top's own chains are stitched by the flow, so their outputs are tied
   // low here and their inputs are left open.
-  assign scan_out[43:40] = 4'd0;
+  assign scan_out[59:56] = 4'd0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] scan_in_top;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_in_top = scan_in[43:40];
+  assign scan_in_top = scan_in[59:56];
 
 endmodule

@@ -6,7 +6,8 @@ module global_time_base (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [19:0] cluster_length,
+  input  logic        length_write,
+  input  logic [19:0] length_value,
   input  logic        correction_valid,
   input  logic [15:0] correction,
 
@@ -14,7 +15,9 @@ module global_time_base (
   input  logic        pending_mode,
   input  logic        switch_pending,
 
+  output logic [19:0] cycle_length,
   output logic        boundary,
+  output logic        wrapped,
   output logic [1:0]  step,
 
   output logic [19:0] time_tick,
@@ -27,15 +30,19 @@ module global_time_base (
 
   // The count runs three ticks ahead of global time, one tick for this bank,
   // one for the stage near the partitions' pins and one for their pin register.
-  localparam logic [19:0] AheadTicks = 20'd3;
+  localparam logic [19:0] AheadTicks  = 20'd3;
+  localparam logic [19:0] LengthReset = 20'd10000;
+  localparam logic [19:0] CutoffTicks = 20'd16;
 
   logic        [19:0] tick;
   logic        [7:0]  cycle;
   logic signed [15:0] slew;
+  logic        [19:0] written_length;
+  logic        [2:0]  boundary_delay;
+  logic               pause;
 
   logic        [20:0] tick_one;
   logic        [20:0] tick_two;
-  logic               wrap_hold;
   logic               wrap_one;
   logic               wrap_two;
   logic               land_one;
@@ -54,7 +61,7 @@ module global_time_base (
   always_comb begin
     if (correction_valid) begin
       slew_next = correction;
-    end else if (slew_ahead) begin
+    end else if (step == 2'd2) begin
       slew_next = slew - 16'sd1;
     end else if (slew_behind) begin
       slew_next = slew + 16'sd1;
@@ -77,8 +84,14 @@ module global_time_base (
     end
   end
 
+  // While a switch is pending, a positive correction waits in the last 16
+  // ticks of the cluster cycle to leave the sequencers 16 cycles for their
+  // prefetch. The flag travels on the time bus with the tick, and the
+  // partitions see the pause from exactly that tick.
+  assign pause = switch_pending && tick >= cycle_length - CutoffTicks;
+
   always_comb begin
-    if (slew_ahead) begin
+    if (slew_ahead && !pause) begin
       step = 2'd2;
     end else if (slew_behind) begin
       step = 2'd0;
@@ -92,17 +105,14 @@ module global_time_base (
   // ==========================================================================
 
   // Every step size is compared against the cluster length in parallel, so
-  // that the registered step only selects a result.
+  // that the step only selects a result.
   assign tick_one = {1'b0, tick} + 21'd1;
   assign tick_two = {1'b0, tick} + 21'd2;
 
-  assign wrap_hold = {1'b0, tick} >= {1'b0, cluster_length};
-  assign wrap_one  = tick_one >= {1'b0, cluster_length};
-  assign wrap_two  = tick_two >= {1'b0, cluster_length};
-  assign land_one  = tick_one == {1'b0, cluster_length};
+  assign wrap_one = tick_one >= {1'b0, cycle_length};
+  assign wrap_two = tick_two >= {1'b0, cycle_length};
+  assign land_one = tick_one == {1'b0, cycle_length};
 
-  // A shortened cluster can leave the count beyond the new length, and the
-  // cycle then restarts at tick 0.
   always_comb begin
     if (step == 2'd2) begin
       boundary  = wrap_two;
@@ -111,8 +121,8 @@ module global_time_base (
       boundary  = wrap_one;
       tick_next = wrap_one ? 20'd0 : tick_one[19:0];
     end else begin
-      boundary  = wrap_hold;
-      tick_next = wrap_hold ? 20'd0 : tick;
+      boundary  = 1'b0;
+      tick_next = tick;
     end
   end
 
@@ -123,6 +133,43 @@ module global_time_base (
     end else begin
       tick  <= tick_next;
       cycle <= cycle + {7'd0, boundary};
+    end
+  end
+
+  // The count is three cycles ahead of global time and already counts the
+  // next cluster cycle for three cycles after it wraps.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_delay <= 3'd0;
+    end else begin
+      boundary_delay <= {boundary_delay[1:0], boundary};
+    end
+  end
+
+  assign wrapped = boundary_delay != 3'd0;
+
+  // ==========================================================================
+  // Cluster length
+  // ==========================================================================
+
+  // A new length waits for the next boundary and never shortens the running
+  // cluster cycle. A write issued as the count wraps, or up to three cycles
+  // later, is taken at once, because the count has then entered the next
+  // cycle by global time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_length <= LengthReset;
+      cycle_length   <= LengthReset;
+    end else begin
+      if (length_write) begin
+        written_length <= length_value;
+      end
+
+      if (length_write && (boundary || wrapped)) begin
+        cycle_length <= length_value;
+      end else if (boundary) begin
+        cycle_length <= written_length;
+      end
     end
   end
 

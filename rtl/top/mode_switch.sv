@@ -7,8 +7,9 @@ module mode_switch (
   input  logic        rst_n,
 
   input  logic        boundary,
+  input  logic        wrapped,
   input  logic [19:0] now_tick,
-  input  logic [19:0] cluster_length,
+  input  logic [19:0] cycle_length,
 
   input  logic        request_valid,
   input  logic        request_mode,
@@ -28,32 +29,31 @@ module mode_switch (
   logic       waiting;
   logic       waiting_mode;
   logic       before_cutoff;
-  logic [2:0] boundary_delay;
+  logic       switch_now;
   logic [2:0] switched_delay;
-  logic       count_wrapped;
 
-  assign before_cutoff = now_tick < (cluster_length - CutoffTicks);
+  assign before_cutoff = now_tick < cycle_length - CutoffTicks;
 
-  // The count wraps three cycles before global time. A late request turns
-  // pending when the count wraps, so that the partitions see the flag rise
-  // with tick 0. One that arrives after the count has wrapped already belongs
-  // to the next cycle and turns pending at once.
-  assign count_wrapped = boundary_delay != 3'd0;
+  // The cutoff is judged on global time, while the count and the mode state
+  // run three cycles ahead. A late request waits for the count to wrap. From
+  // the cycle in which the count wraps until global time follows, the count
+  // is already in the next cycle, and a late request turns pending at once.
+  assign switch_now = before_cutoff || boundary || wrapped;
 
-  assign claim_valid = switch_pending | waiting;
-  assign claim_mode  = switch_pending ? pending_mode : waiting_mode;
+  // A switch stays claimed until global time reaches it, because the
+  // decoder refuses by global time.
+  assign claim_valid = switch_pending || waiting || switched_delay != 3'd0;
+  assign claim_mode  = waiting ? waiting_mode : pending_mode;
 
   // ==========================================================================
-  // Boundary delay
+  // Switch delay
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      boundary_delay <= 3'd0;
       switched_delay <= 3'd0;
     end else begin
-      boundary_delay <= {boundary_delay[1:0], boundary};
-      switched_delay <= {switched_delay[1:0], boundary & switch_pending};
+      switched_delay <= {switched_delay[1:0], boundary && switch_pending};
     end
   end
 
@@ -74,7 +74,7 @@ module mode_switch (
         switch_pending <= 1'b0;
       end
 
-      if (request_valid && (before_cutoff || count_wrapped)) begin
+      if (request_valid && switch_now) begin
         pending_mode   <= request_mode;
         switch_pending <= 1'b1;
       end else if (request_valid) begin

@@ -38,6 +38,7 @@ module monitor_builder (
 
   localparam logic [3:0]  CodeWriteRefused = 4'd3;
   localparam logic [3:0]  CodeModeSwitched = 4'd5;
+  localparam logic [7:0]  SourcePartition  = 8'hF0;
   localparam logic [7:0]  SourceTop        = 8'hFF;
 
   // ==========================================================================
@@ -175,15 +176,19 @@ module monitor_builder (
   logic [21:0]      head_event;
   logic [27:0]      head_time;
 
-  // Partition events carry their port within the partition
+  // Partition events carry their port within the partition. Port 3 names
+  // the partition itself and gets a source of its own, because 3k + 3 would
+  // be a port of the next partition.
   for (genvar k = 0; k < 4; k++) begin : g_partition_event
     logic [15:0] partition_event;
-    logic [7:0]  global_port;
+    logic [7:0]  source;
 
     assign partition_event = status_event[k];
-    assign global_port     = 8'(3 * k) + {6'd0, partition_event[11:10]};
+    assign source          = partition_event[11:10] == 2'd3
+                           ? SourcePartition + 8'(k)
+                           : 8'(3 * k) + {6'd0, partition_event[11:10]};
     assign push_valid[k]   = status_event_valid[k];
-    assign push_event[k]   = {partition_event[15:12], global_port, partition_event[9:0]};
+    assign push_event[k]   = {partition_event[15:12], source, partition_event[9:0]};
   end
 
   assign push_valid[4] = refused_valid;

@@ -1,0 +1,186 @@
+// ============================================================================
+// rc_regulator.sv: eligible time per virtual link on admission
+// ============================================================================
+
+module rc_regulator (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  // Admission from the buffer manager
+  input  logic        admit_valid,
+  input  logic [7:0]  admit_link,
+  output logic        eligible_valid,
+  output logic        eligible_now,
+  output logic [19:0] eligible_time,
+  output logic [19:0] interval_now,
+
+  // Interval writes from configuration
+  input  logic        config_write,
+  input  logic [7:0]  config_link,
+  input  logic [10:0] config_bag,
+  output logic        config_done,
+
+  // Interval SRAM
+  output logic        sram_enable,
+  output logic        sram_write,
+  output logic [7:0]  sram_address,
+  output logic [31:0] sram_write_data,
+  output logic [31:0] sram_write_mask,
+  input  logic [31:0] sram_read_data
+);
+
+  // ==========================================================================
+  // Time in units of 128 core cycles
+  // ==========================================================================
+
+  logic [6:0] prescale;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      prescale     <= '0;
+      interval_now <= '0;
+    end else begin
+      prescale <= prescale + 7'd1;
+      if (prescale == 7'd127) begin
+        interval_now <= interval_now + 20'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read-modify-write
+  // ==========================================================================
+
+  logic        request_valid;
+  logic [7:0]  request_link;
+  logic        read_valid;
+  logic        data_valid;
+  logic [31:0] data;
+  logic [7:0]  data_link;
+  logic [7:0]  write_link;
+
+  logic        fresh;
+  logic [10:0] bag;
+  logic [19:0] earliest;
+  logic [19:0] ahead;
+  logic [19:0] eligible;
+  logic        immediate;
+  logic        config_issue;
+  logic        busy;
+
+  // Admissions are at least 16 cycles apart, so the write-back always lands
+  // before the next read of the same entry and no bypass is needed.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request_valid  <= 1'b0;
+      request_link   <= '0;
+      read_valid     <= 1'b0;
+      data_valid     <= 1'b0;
+      data           <= '0;
+      data_link      <= '0;
+      write_link     <= '0;
+      eligible_valid <= 1'b0;
+      eligible_now   <= 1'b0;
+      eligible_time  <= '0;
+    end else begin
+      request_valid  <= admit_valid;
+      request_link   <= admit_link;
+      read_valid     <= request_valid;
+      data_valid     <= read_valid;
+      data           <= sram_read_data;
+      data_link      <= request_link;
+      write_link     <= data_link;
+      eligible_valid <= data_valid;
+      eligible_now   <= immediate;
+      eligible_time  <= eligible;
+    end
+  end
+
+  assign fresh    = data[31];
+  assign bag      = data[30:20];
+  assign earliest = data[19:0] + {9'd0, bag};
+  assign ahead    = earliest - interval_now;
+  assign immediate = fresh || ahead >= 20'h80000 || ahead == 20'd0;
+  assign eligible  = immediate ? interval_now : earliest;
+
+  // ==========================================================================
+  // Scrub
+  // ==========================================================================
+
+  // The modulo order of last times holds only within half the counter range,
+  // so one entry per 128 cycles is read and marked fresh when its last time
+  // lies 4,096 to 2^19 - 1 units in the past. The scrub gives way to
+  // admissions and configuration writes and is dropped when an admission
+  // starts before its write.
+  logic        scrub_issue;
+  logic        scrub_read;
+  logic        scrub_data;
+  logic [7:0]  scrub_link;
+  logic [19:0] scrub_age;
+  logic        scrub_write;
+
+  assign scrub_issue = prescale == 7'd0 && !busy && !config_write;
+  assign scrub_age   = interval_now - data[19:0];
+  assign scrub_write = scrub_data && scrub_age >= 20'd4096 && scrub_age < 20'h80000;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      scrub_read <= 1'b0;
+      scrub_data <= 1'b0;
+      scrub_link <= '0;
+    end else begin
+      scrub_read <= scrub_issue;
+      scrub_data <= scrub_read && !admit_valid;
+      if (scrub_issue) begin
+        scrub_link <= scrub_link + 8'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // SRAM port
+  // ==========================================================================
+
+  assign busy         = admit_valid || request_valid || read_valid || data_valid || eligible_valid
+                     || scrub_read || scrub_data;
+  assign config_issue = config_write && !busy && !config_done;
+
+  always_comb begin
+    sram_enable     = 1'b0;
+    sram_write      = 1'b0;
+    sram_address    = request_link;
+    sram_write_data = {12'd0, eligible_time};
+    sram_write_mask = 32'h800FFFFF;
+    if (request_valid) begin
+      sram_enable = 1'b1;
+    end else if (eligible_valid) begin
+      sram_enable     = 1'b1;
+      sram_write      = 1'b1;
+      sram_address    = write_link;
+    end else if (scrub_issue) begin
+      sram_enable  = 1'b1;
+      sram_address = scrub_link;
+    end else if (scrub_write && !admit_valid) begin
+      sram_enable     = 1'b1;
+      sram_write      = 1'b1;
+      sram_address    = scrub_link - 8'd1;
+      sram_write_data = 32'h80000000;
+      sram_write_mask = 32'h80000000;
+    end else if (config_issue) begin
+      sram_enable     = 1'b1;
+      sram_write      = 1'b1;
+      sram_address    = config_link;
+      sram_write_data = {1'b1, config_bag, 20'd0};
+      sram_write_mask = 32'hFFF00000;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      config_done <= 1'b0;
+    end else begin
+      config_done <= config_issue;
+    end
+  end
+
+endmodule
