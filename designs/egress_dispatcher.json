@@ -83,7 +83,8 @@
  "macros": [
   "RM_IHPSG13_2P_1024x32_c2_bm_bist",
   "RM_IHPSG13_1P_512x64_c2_bm_bist",
-  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "egress_partition"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -1,0 +1,750 @@
+// ============================================================================
+// egress_runs.svh: the twelve runs of the top-level testbench
+// ============================================================================
+
+  task automatic set_defaults();
+    cluster = 1000;
+    status_period = 0;
+    tt_length_min = 64;
+    tt_length_max = 200;
+    rc_depth = 3;
+    rc_length_min = 100;
+    rc_length_max = 600;
+    rc_sync_every = 0;
+    rc_vl_base = 32;
+    carry_clocks = 0;
+  endtask
+
+  // The model's CRC is held to values computed outside the bench
+  task automatic check_crc_vectors();
+    bit [7:0] vectors[0:4095];
+    int position = 0;
+    int count = 0;
+    for (int i = 0; i < 4096; i++)
+      vectors[i] = 8'h00;
+    $readmemh("tests/cases/crc32_vectors.hex", vectors);
+    forever begin
+      int length = {vectors[position], vectors[position + 1]};
+      octet_queue_t data;
+      if (length == 0 || position + length + 6 > 4096)
+        break;
+      position += 2;
+      for (int i = 0; i < length; i++)
+        data.push_back(vectors[position + i]);
+      position += length;
+      check(crc32(data) == {vectors[position], vectors[position + 1], vectors[position + 2],
+                            vectors[position + 3]}, $sformatf("model CRC-32 wrong for vector %0d", count));
+      position += 4;
+      count++;
+    end
+    check(count == 4, $sformatf("%0d CRC vectors read", count));
+  endtask
+
+  task automatic run_test();
+    set_defaults();
+    check_crc_vectors();
+    $display("RUN %s seed %0d clk_core %0.2f ns clk_tx %0.2f ns phase %0.2f ns", test_name, seed,
+             core_period, TX_PERIOD, tx_phase);
+    fork
+      rc_feeder();
+      tt_feeder();
+    join_none
+    case (test_name)
+      "workload":        run_workload();
+      "tt_timing":       run_tt_timing();
+      "preempt":         run_preempt();
+      "mode_switch":     run_mode_switch();
+      "time_correction": run_time_correction();
+      "reset_tx":        run_reset_tx();
+      "reset_core":      run_reset_core();
+      "flood":           run_flood();
+      "config_errors":   run_config_errors();
+      "sync_carry":      run_sync_carry();
+      "saturate":        run_saturate();
+      "regulator":       run_regulator();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_bench();
+      end
+    endcase
+  endtask
+
+  function automatic void enable_ports(int first, int last, bit preempt_even, bit preempt_odd);
+    for (int p = first; p <= last; p++) begin
+      plan_enable[p] = 1;
+      plan_preempt[p] = (p % 2 == 0) ? preempt_even : preempt_odd;
+    end
+  endfunction
+
+  function automatic void feed_rc(int first, int last);
+    for (int p = first; p <= last; p++)
+      rc_feed[p] = 1;
+  endfunction
+
+  task automatic print_latency_figures();
+    $display("FIGURE tt_latency_max_cycles %0d", int'($ceil(model.latency_max() / core_period)));
+    $display("FIGURE tt_jitter_ns %0d", int'($ceil(model.jitter())));
+    check(model.latency_count() > 0, "no TT frame measured");
+    check(model.jitter() <= TT_JITTER_MAX_NS,
+          $sformatf("TT jitter %0.1f ns over %0d frames", model.jitter(), model.latency_count()));
+  endtask
+
+  // ==========================================================================
+  // Sustained workload on all twelve ports
+  // ==========================================================================
+
+  task automatic run_workload();
+    int  base;
+    real lowest = 100.0;
+    int  lowest_port = 0;
+
+    cluster = 2000;
+    status_period = 1000;
+    rc_length_min = 200;
+    rc_length_max = 450;
+    rc_depth = 4;
+    rc_sync_every = 8;
+    enable_ports(0, PORTS - 1, 1, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      int first_tick = (p / 3 == 1) ? 700 : 100 + 70 * p;
+      add_entry(WORK, p, first_tick, 0);
+      add_entry(WORK, p, first_tick + 1000, 1);
+      tt_feed[p] = 1;
+      tt_sync[p] = (p % 4 == 0);
+    end
+    watchdog_ns = 300000.0;
+
+    bring_up();
+    feed_rc(0, PORTS - 1);
+    base = model.cycle;
+    wait_time(base + 1, 0);
+    foreach (observer[p]) begin
+      observer[p].window_cycles = 0;
+      observer[p].window_used = 0;
+      observer[p].window_open = 1;
+    end
+    wait_time(base + 3, 0);
+    foreach (observer[p]) begin
+      real value = observer[p].utilization();
+      observer[p].window_open = 0;
+      $display("port %0d utilization %0.2f %% over %0d octet times, idle %0d with and %0d without a frame queued",
+               p, value, observer[p].window_cycles, idle_with_work[p], idle_without_work[p]);
+      if (value < lowest) begin
+        lowest = value;
+        lowest_port = p;
+      end
+    end
+    $display("FIGURE line_rate_pct %0.2f", lowest);
+    print_latency_figures();
+    check(lowest >= 99.5, $sformatf("port %0d reaches %0.2f %% of line rate", lowest_port, lowest));
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // TT latency and jitter, triggers alone and coinciding
+  // ==========================================================================
+
+  task automatic run_tt_timing();
+    int base;
+
+    status_period = 500;
+    tt_length_max = 200;
+    rc_length_max = 250;
+    enable_ports(0, PORTS - 1, 1, 0);
+    for (int p = 6; p <= 8; p++) begin
+      add_entry(WORK, p, 300, 0);
+      add_entry(WORK, p, 500 + 100 * (p - 6), 1);
+    end
+    add_entry(WORK, 0, 400, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      add_entry(WORK, p, 850, 2);
+      tt_feed[p] = 1;
+    end
+    watchdog_ns = 200000.0;
+
+    bring_up();
+    feed_rc(6, 8);
+    base = model.cycle;
+    wait_time(base + 3, 0);
+    print_latency_figures();
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // Preempting and holding ports with short fragments
+  // ==========================================================================
+
+  task automatic run_preempt();
+    int base;
+
+    tt_length_min = 60;
+    tt_length_max = 128;
+    rc_length_min = 120;
+    rc_length_max = 260;
+    plan_enable[3] = 1;
+    plan_enable[4] = 1;
+    plan_enable[5] = 1;
+    plan_preempt[3] = 1;
+    plan_preempt[5] = 1;
+    for (int i = 0; i < 3; i++) begin
+      add_entry(WORK, 3, 200 + 250 * i, i);
+      add_entry(WORK, 4, 250 + 250 * i, i);
+      add_entry(WORK, 5, 200 + 250 * i + random.below(40), i);
+    end
+    tt_feed[3] = 1;
+    tt_feed[4] = 1;
+    tt_feed[5] = 1;
+    watchdog_ns = 200000.0;
+
+    bring_up();
+    feed_rc(3, 5);
+    base = model.cycle;
+    wait_time(base + 4, 0);
+    check(observer[3].fragments_seen > 0, "no frame preempted on port 3");
+    check(observer[5].fragments_seen > 0, "no frame preempted on port 5");
+    check(observer[4].preemptable_seen == 0, "holding port 4 sent a preemptable frame");
+    check(observer[4].express_seen > 10, "holding port 4 sent too few frames");
+    $display("fragments: port 3 %0d, port 5 %0d; holding port 4 %0d express frames",
+             observer[3].fragments_seen, observer[5].fragments_seen, observer[4].express_seen);
+    print_latency_figures();
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Mode switch near the boundary, and a request after the cutoff
+  // ==========================================================================
+
+  task automatic run_mode_switch();
+    int base;
+    config_record_t records[$];
+    config_record_t late;
+    expected_event expected;
+
+    enable_ports(0, 2, 0, 0);
+    enable_ports(9, 10, 0, 0);
+    for (int p = 0; p <= 2; p++) begin
+      add_entry(WORK, p, 300, 0);
+      add_entry(WORK, p, 600, 1);
+      tt_feed[p] = 1;
+    end
+    add_entry(WORK, 9, 450, 0);
+    tt_feed[9] = 1;
+    tt_feed[10] = 1;
+    watchdog_ns = 250000.0;
+
+    bring_up();
+    base = model.cycle;
+
+    // Mode 0 has entries at ticks 0 to 4 in slots that mode 1 never fires
+    add_entry(OTHER, 0, 0, 4);
+    add_entry(OTHER, 0, 500, 7);
+    add_entry(OTHER, 1, 1, 4);
+    add_entry(OTHER, 2, 2, 4);
+    add_entry(OTHER, 9, 3, 4);
+    add_entry(OTHER, 10, 4, 4);
+    schedule_records(OTHER, records);
+    write_records(records);
+    load_slots(OTHER);
+    wait_time(base + 1, 100);
+
+    // Request, then a second one while the first is pending
+    records.delete();
+    records.push_back(record(TARGET_TOP, REG_MODE_REQUEST, 64'(OTHER)));
+    records.push_back(record(TARGET_TOP, REG_MODE_REQUEST, 64'(WORK)));
+    write_stream(0, records);
+
+    // Writes landing around the boundary: the pending half is refused either
+    // way, and the outgoing half is refused before and taken after it.
+    wait_time(base + 1, cluster - 40);
+    records.delete();
+    late = record(1, (OTHER << 8) | (1 << 6) | 10, schedule_entry(0, 0, 0, 0));
+    late.free_outcome = 1;
+    records.push_back(late);
+    late = record(0, (WORK << 8) | (2 << 6) | 20, schedule_entry(0, 0, 0, 0));
+    late.free_outcome = 1;
+    records.push_back(late);
+    expected = model.expect_event(CODE_WRITE_REFUSED, SOURCE_TOP, -1, $realtime, $realtime + 6000.0);
+    expected = model.expect_event(CODE_WRITE_REFUSED, SOURCE_TOP, REFUSED_ACTIVE_HALF, $realtime,
+                                  $realtime + 6000.0);
+    expected.optional = 1;
+    write_stream(1, records);
+
+    // Request after the cutoff takes effect one cluster cycle later
+    wait_time(base + 2, cluster - MODE_CUTOFF_TICKS + 2);
+    write_one(TARGET_TOP, REG_MODE_REQUEST, 64'(WORK));
+    wait_time(base + 3, 300);
+    check(model.active_mode == OTHER, "model left mode 0 before the late request's boundary");
+    records.delete();
+    records.push_back(record(0, (WORK << 8) | (1 << 6) | 12, schedule_entry(0, 0, 0, 0)));
+    records.push_back(record(0, (OTHER << 8) | (1 << 6) | 12, schedule_entry(0, 0, 0, 0)));
+    write_stream(2, records);
+    wait_time(base + 5, 100);
+    check(model.active_mode == WORK, "model did not return to mode 1");
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Time corrections next to triggers and across the boundary
+  // ==========================================================================
+
+  task automatic correct_time(int ticks);
+    int magnitude = ticks < 0 ? -ticks : ticks;
+    model.time_uncertain_until = $realtime + real'(MANAGEMENT_PACE + 200 + magnitude) * core_period;
+    model.time_tolerance_ns = real'(magnitude + 2) * core_period;
+    write_one(TARGET_TOP, REG_CORRECTION, 64'(16'(ticks)));
+  endtask
+
+  task automatic run_time_correction();
+    int base;
+
+    // Triggers on neighbouring ticks sit on different ports, because one
+    // port's triggers must lie a frame time apart.
+    tt_length_max = 128;
+    for (int p = 0; p < 4; p++) begin
+      add_entry(WORK, p, 300 + 2 * p, 0);
+      add_entry(WORK, p + 4, 600 + p, 0);
+    end
+    add_entry(WORK, 8, cluster - 10, 0);
+    add_entry(WORK, 9, cluster - 5, 0);
+    add_entry(WORK, 10, 0, 0);
+    add_entry(WORK, 11, 2, 0);
+    add_entry(WORK, 11, 500, 1);
+    foreach (tt_feed[p])
+      if (plan_tick[WORK][p].size() > 0) begin
+        tt_feed[p] = 1;
+        plan_enable[p] = 1;
+      end
+    watchdog_ns = 250000.0;
+
+    bring_up();
+    base = model.cycle;
+    wait_time(base + 1, 240);
+    correct_time(20);
+    wait_time(base + 2, 520);
+    correct_time(-20);
+    wait_time(base + 3, cluster - 75);
+    correct_time(30);
+    wait_time(base + 4, cluster - 75);
+    correct_time(-30);
+    wait_time(base + 6, 500);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Transmit reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic run_reset_tx();
+    int base;
+    frame_item first_access;
+
+    rc_length_max = 300;
+    enable_ports(0, PORTS - 1, 1, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      add_entry(WORK, p, 200 + 10 * p, 0);
+      add_entry(WORK, p, 600 + 10 * p, 1);
+      tt_feed[p] = 1;
+    end
+    // Port 4 fires inside the reset, port 2 just after it, port 3 well after it
+    plan_tick[WORK][4][1] = 440;
+    plan_tick[WORK][4].push_back(650);
+    plan_slot[WORK][4].push_back(1);
+    plan_slot[WORK][4][1] = 2;
+    plan_tick[WORK][2][1] = 486;
+    plan_tick[WORK][3][1] = 530;
+    watchdog_ns = 200000.0;
+
+    bring_up();
+    feed_rc(0, PORTS - 1);
+    base = model.cycle;
+    wait_time(base + 1, 400);
+    #(real'(random.below(80)) * 0.1);
+
+    rst_tx_n = 0;
+    model.transmit_reset($realtime);
+    foreach (observer[p]) begin
+      observer[p].allow_abort = 1;
+      observer[p].require_idle = 1;
+    end
+    #(100.0 * TX_PERIOD);
+
+    rst_tx_n = 1;
+    model.transmit_release($realtime);
+    $display("transmit reset released at %0.1f ns: %0d bursts cut", $realtime,
+             observer[0].aborted + observer[1].aborted + observer[2].aborted + observer[3].aborted +
+             observer[4].aborted + observer[5].aborted + observer[6].aborted + observer[7].aborted +
+             observer[8].aborted + observer[9].aborted + observer[10].aborted + observer[11].aborted);
+    foreach (observer[p]) begin
+      observer[p].require_idle = 0;
+      observer[p].restart();
+    end
+    first_access = make_frame(CLASS_RC, 1, 100, rc_vl_base + 1, -1, 0);
+    urgent[0].push_front(first_access);
+    #(TX_PERIOD);
+    foreach (observer[p])
+      observer[p].allow_abort = 0;
+
+    wait_time(base + 2, 900);
+    check(first_access.delivered, "frame sent right after the transmit reset never left");
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Core reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    int base;
+    bit busy[PORTS];
+    int errors_before[PORTS];
+    int completed_before[PORTS];
+    config_record_t records[$];
+    frame_item first_frame;
+
+    status_period = 500;
+    rc_length_max = 300;
+    enable_ports(0, PORTS - 1, 0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      add_entry(WORK, p, 250 + 20 * p, 0);
+      add_entry(WORK, p, 700, 1);
+      tt_feed[p] = 1;
+    end
+    watchdog_ns = 300000.0;
+
+    bring_up();
+    feed_rc(0, PORTS - 1);
+    base = model.cycle;
+    // Between the two triggers, while the later TT frames are on the wire
+    wait_time(base + 1, 480 + random.below(100));
+    #(real'(random.below(90)) * 0.1);
+
+    foreach (observer[p]) begin
+      busy[p] = observer[p].in_burst;
+      errors_before[p] = observer[p].aborted;
+      completed_before[p] = observer[p].done.size() + observer[p].express_seen + observer[p].preemptable_seen +
+                            observer[p].fragments_seen;
+      observer[p].allow_abort = 1;
+    end
+    rst_core_n = 0;
+    model.core_reset($realtime);
+    core_released = 0;
+    foreach (rc_feed[p])
+      rc_feed[p] = 0;
+    for (int k = 0; k < 4; k++) begin
+      urgent[k].delete();
+      bulk[k].delete();
+    end
+    foreach (rc_items[p])
+      rc_items[p].delete();
+    landing_record.delete();
+    landing_time.delete();
+    refill_port.delete();
+    refill_slot.delete();
+    refill_time.delete();
+    model.fired_port.delete();
+    model.fired_slot.delete();
+
+    // Every port ends its frame within a few transmit cycles, with error
+    #(200.0);
+    $display("core reset at %0.1f ns: %0d ports were sending", $realtime - 200.0, busy.sum() with (int'(item)));
+    check(busy.sum() with (int'(item)) > 0, "no port was sending at the core reset");
+    foreach (observer[p]) begin
+      int completed = observer[p].express_seen + observer[p].preemptable_seen + observer[p].fragments_seen;
+      check(!observer[p].in_burst, $sformatf("port %0d still sending 200 ns into core reset", p));
+      if (busy[p])
+        check(observer[p].aborted > errors_before[p] || completed > completed_before[p],
+              $sformatf("port %0d frame neither ended with error nor completed at core reset", p));
+      observer[p].require_idle = 0;
+    end
+    #(50.0 * core_period);
+
+    // The first management frame waits for the first credit after reset
+    records.push_back(record(TARGET_TOP, REG_STATUS_PERIOD, 64'(status_period)));
+    first_frame = make_management(records);
+    urgent[0].push_back(first_frame);
+    foreach (observer[p]) begin
+      observer[p].allow_abort = 0;
+      observer[p].restart();
+    end
+    release_core();
+    wait_taken(first_frame);
+    wait_cycles(MANAGEMENT_PACE);
+
+    foreach (tt_feed[p])
+      tt_feed[p] = 0;
+    configure_rc();
+    feed_rc(0, PORTS - 1);
+    wait_cycles(1500);
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // Flooded port, TT reserve and a missing TT frame
+  // ==========================================================================
+
+  task automatic run_flood();
+    int base;
+    int dropped = 0;
+    frame_item opener;
+    frame_item flood[$];
+
+    status_period = 500;
+    tt_length_min = 200;
+    tt_length_max = 400;
+    enable_ports(3, 5, 1, 0);
+    add_entry(WORK, 3, 200, 0);
+    add_entry(WORK, 4, 300, 0);
+    add_entry(WORK, 5, 400, 0);
+    tt_feed[3] = 1;
+    tt_feed[4] = 1;
+    tt_feed[5] = 1;
+    plan_vl.push_back(200);
+    plan_vl_partition.push_back(1);
+    plan_bag.push_back(2000);
+    watchdog_ns = 250000.0;
+
+    bring_up();
+    base = model.cycle;
+    wait_time(base + 1, 500);
+    tt_skip_once[5][0] = 1;
+
+    // One frame opens the VL, after which its bag holds every other one
+    opener = make_frame(CLASS_RC, 4, 500, 200, -1, 0);
+    bulk[1].push_back(opener);
+    while (!opener.delivered && model.cycle < base + 4)
+      @(edge_done);
+    check(opener.delivered, "first frame of the flooded VL never left");
+    for (int i = 0; i < 12; i++) begin
+      frame_item item = make_frame(CLASS_RC, 4, 500, 200, -1, 0);
+      flood.push_back(item);
+      bulk[1].push_back(item);
+    end
+    base = model.cycle;
+    wait_time(base + 2, 500);
+    foreach (flood[i])
+      if (flood[i].drop_certain)
+        dropped++;
+    check(dropped >= 6, $sformatf("only %0d flood frames predicted dropped", dropped));
+    $display("flood: %0d of %0d frames dropped for lack of blocks", dropped, flood.size());
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // Refused writes, simultaneous management frames and bad frames
+  // ==========================================================================
+
+  task automatic send_bad(int stream, bit [31:0] tag, int words, int source, int reason);
+    frame_item item;
+    item = new();
+    next_id++;
+    item.id = next_id;
+    item.kind = CLASS_RESERVED;
+    item.malformed = 1;
+    item.bad_source = source;
+    item.bad_reason = reason;
+    item.words.push_back(tag);
+    for (int w = 0; w < words; w++)
+      item.words.push_back(random.next());
+    foreach (item.words[i]) begin
+      item.tag_first.push_back(i == 0);
+      item.tag_last.push_back(i == item.words.size() - 1);
+    end
+    urgent[stream].push_back(item);
+    wait_taken(item);
+    wait_cycles(200);
+  endtask
+
+  task automatic run_config_errors();
+    int base;
+    config_record_t records[$];
+    config_record_t bad;
+    frame_item simultaneous[4];
+    frame_item behind;
+    expected_event expected;
+
+    enable_ports(1, 1, 0, 0);
+    watchdog_ns = 200000.0;
+
+    power_on();
+    configure_rc();
+
+    // Unknown opcode, target and addresses, then a write to the active half
+    bad = record(0, 16'h0800, 64'h1);
+    bad.opcode = 2;
+    records.push_back(bad);
+    records.push_back(record(5, 16'h0000, 64'h0));
+    records.push_back(record(TARGET_TOP, 16'h0010, 64'h0));
+    records.push_back(record(0, 16'h0300, 64'h0));
+    records.push_back(record(0, 16'h01C0, schedule_entry(1, 1, 100, 0)));
+    write_stream(0, records);
+    records.delete();
+    records.push_back(record(0, 16'h0005 | (OTHER << 8), schedule_entry(1, 1, 100, 0)));
+    write_stream(0, records);
+
+    // One management frame on every stream in the same cycle
+    for (int k = 0; k < 4; k++) begin
+      records.delete();
+      records.push_back(record(k, 16'h0800 + (k == 3 ? 1 : 2), 64'h1));
+      for (int v = 0; v < 4; v++)
+        records.push_back(record(k, 16'h0400 + 100 + v, 64'(v)));
+      simultaneous[k] = make_management(records);
+    end
+    records.delete();
+    records.push_back(record(3, 16'h0800 + 2, 64'h3));
+    records[0].free_outcome = 1;
+    behind = make_management(records);
+    @(edge_done);
+    for (int k = 0; k < 4; k++)
+      urgent[k].push_back(simultaneous[k]);
+    urgent[3].push_back(behind);
+    wait_taken(behind);
+    expected = model.expect_event(CODE_MGMT_DROPPED, SOURCE_PARTITION + 3, 0, $realtime - 500.0,
+                                  $realtime + 3000.0);
+    wait_cycles(MANAGEMENT_PACE);
+
+    // Ports 2, 5, 8 and 10 were enabled by those frames, port 11 stays disabled
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 2; i++)
+        bulk[k].push_back(make_frame(CLASS_RC, k == 3 ? 10 : 3 * k + 2, 80 + 40 * i, 100 + i, -1, 0));
+    bulk[3].push_back(make_frame(CLASS_RC, 11, 100, 100, -1, 0));
+    wait_cycles(300);
+
+    // Bad frames, spaced so that the event queue never fills
+    send_bad(1, {2'd3, 2'd0, 1'b0, 11'd100, 8'h00, 8'h01}, 25, SOURCE_PARTITION + 1, BAD_CLASS);
+    send_bad(1, {2'd1, 2'd3, 1'b0, 11'd100, 8'h00, 8'h01}, 25, SOURCE_PARTITION + 1, BAD_PORT);
+    send_bad(1, {2'd1, 2'd0, 1'b0, 11'd59, 8'h00, 8'h01}, 15, 3, BAD_LENGTH);
+    send_bad(1, {2'd0, 2'd1, 1'b0, 11'd1515, 8'h00, 8'h00}, 379, 4, BAD_LENGTH);
+    send_bad(1, {2'd1, 2'd2, 1'b1, 11'd37, 8'h00, 8'h01}, 10, 5, BAD_LENGTH);
+    send_bad(1, {2'd2, 2'd0, 1'b0, 11'd13, 8'h00, 8'h00}, 4, SOURCE_PARTITION + 1, BAD_LENGTH);
+
+    wait_cycles(500);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Sync frames whose correction carries across words, under full load
+  // ==========================================================================
+
+  task automatic run_sync_carry();
+    carry_clocks = 1;
+    rc_sync_every = 2;
+    rc_length_min = 64;
+    rc_length_max = 400;
+    rc_depth = 4;
+    enable_ports(0, PORTS - 1, 1, 0);
+    watchdog_ns = 200000.0;
+
+    power_on();
+    configure_rc();
+    feed_rc(0, PORTS - 1);
+    wait_cycles(3000);
+    check(model.sync_checked >= 40, $sformatf("only %0d sync frames checked", model.sync_checked));
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // One port saturated by long RC frames while the others fire TT frames
+  // ==========================================================================
+
+  task automatic run_saturate();
+    int base;
+
+    rc_length_min = 960;
+    rc_length_max = 960;
+    rc_depth = 2;
+    tt_length_max = 200;
+    enable_ports(0, PORTS - 1, 0, 0);
+    add_entry(WORK, 1, 150, 0);
+    add_entry(WORK, 2, 150, 0);
+    add_entry(WORK, 1, 400, 1);
+    add_entry(WORK, 2, 400, 1);
+    add_entry(WORK, 1, 650, 2);
+    add_entry(WORK, 2, 800, 2);
+    for (int p = 3; p < PORTS; p++)
+      add_entry(WORK, p, 400, 0);
+    for (int p = 1; p < PORTS; p++)
+      tt_feed[p] = 1;
+    watchdog_ns = 200000.0;
+
+    bring_up();
+    feed_rc(0, 0);
+    base = model.cycle;
+    wait_time(base + 1, 0);
+    observer[0].window_cycles = 0;
+    observer[0].window_used = 0;
+    observer[0].window_open = 1;
+    wait_time(base + 3, 0);
+    observer[0].window_open = 0;
+    $display("saturated port 0 utilization %0.2f %%", observer[0].utilization());
+    check(observer[0].utilization() >= 95.0,
+          $sformatf("port 0 not saturated (%0.2f %%)", observer[0].utilization()));
+    print_latency_figures();
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // RC regulator intervals and status frames
+  // ==========================================================================
+
+  task automatic run_regulator();
+    frame_item slow[$];
+    frame_item slower[$];
+    real unit = REGULATOR_UNIT * core_period;
+
+    status_period = 300;
+    enable_ports(9, 11, 0, 1);
+    plan_vl = {10, 11, 12};
+    plan_vl_partition = {3, 3, 3};
+    plan_bag = {2, 5, 0};
+    watchdog_ns = 250000.0;
+
+    power_on();
+    configure_rc();
+    for (int i = 0; i < 6; i++) begin
+      frame_item item = make_frame(CLASS_RC, 9, 100, 10, -1, 0);
+      slow.push_back(item);
+      bulk[3].push_back(item);
+      if (i < 4) begin
+        item = make_frame(CLASS_RC, 10, 200, 11, -1, 0);
+        slower.push_back(item);
+        bulk[3].push_back(item);
+      end
+      bulk[3].push_back(make_frame(CLASS_RC, 11, 300, 12, -1, 0));
+    end
+
+    // Credit withheld for a while: the builder must wait, not overrun
+    wait_cycles(400);
+    monitor_hold = 1;
+    wait_cycles(400);
+    monitor_hold = 0;
+
+    wait_cycles(2600);
+    for (int i = 1; i < slow.size(); i++)
+      check_interval(slow[i - 1], slow[i], 2.0 * unit);
+    foreach (slow[i])
+      check_prompt(slow[i]);
+    for (int i = 1; i < slower.size(); i++)
+      check_interval(slower[i - 1], slower[i], 5.0 * unit);
+    finish_run(1);
+  endtask
+
+  // Port 9 carries nothing else, so each frame leaves as soon as it is both
+  // stored and eligible.
+  task automatic check_prompt(frame_item item);
+    real ready = item.last_time > item.eligible_ns ? item.last_time : item.eligible_ns;
+    if (!item.delivered)
+      return;
+    check(item.departure_ns - ready <= RC_START_NS + TX_PERIOD,
+          $sformatf("%s left %0.0f ns after it became eligible", item.describe(), item.departure_ns - ready));
+  endtask
+
+  task automatic check_interval(frame_item first, frame_item second, real interval);
+    real slack = RC_START_NS + TX_PERIOD;
+    real spacing = second.departure_ns - first.departure_ns;
+    check(first.delivered && second.delivered, $sformatf("VL %0d frame not delivered", first.vl));
+    if (!(first.delivered && second.delivered))
+      return;
+    // The first frame of a fresh VL is eligible from the start of its unit
+    check(spacing >= interval - REGULATOR_UNIT * core_period - slack && spacing <= interval + slack,
+          $sformatf("VL %0d frames %0.0f ns apart for a bag of %0.0f ns", first.vl, spacing, interval));
+  endtask

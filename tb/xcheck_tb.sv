@@ -1,0 +1,170 @@
+// ============================================================================
+// xcheck_tb.sv: four-state check of control outputs after reset
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module xcheck_tb;
+
+  localparam int PORTS        = 12;
+  localparam int SETTLE       = 40;
+  localparam int CHECK_CYCLES = 400;
+
+  reg         clk_core;
+  reg         clk_tx;
+  reg         rst_core_n;
+  reg         rst_tx_n;
+  reg         monitor_credit;
+  reg  [44:0] scan_in;
+  reg         scan_enable;
+  reg         scan_mode;
+
+  wire [3:0]  ingress_credit;
+  wire [7:0]  tx_data[PORTS];
+  wire [PORTS-1:0] tx_enable;
+  wire [PORTS-1:0] tx_error;
+  wire        monitor_valid;
+  wire        monitor_first;
+  wire        monitor_last;
+  wire [31:0] monitor_data;
+  wire [44:0] scan_out;
+
+  integer     cycles;
+  integer     failures;
+
+  egress_dispatcher dut (
+    .clk_core        (clk_core),
+    .clk_tx          (clk_tx),
+    .rst_core_n      (rst_core_n),
+    .rst_tx_n        (rst_tx_n),
+    .ingress0_valid  (1'b0),
+    .ingress0_first  (1'b0),
+    .ingress0_last   (1'b0),
+    .ingress0_data   (32'h0),
+    .ingress0_credit (ingress_credit[0]),
+    .ingress1_valid  (1'b0),
+    .ingress1_first  (1'b0),
+    .ingress1_last   (1'b0),
+    .ingress1_data   (32'h0),
+    .ingress1_credit (ingress_credit[1]),
+    .ingress2_valid  (1'b0),
+    .ingress2_first  (1'b0),
+    .ingress2_last   (1'b0),
+    .ingress2_data   (32'h0),
+    .ingress2_credit (ingress_credit[2]),
+    .ingress3_valid  (1'b0),
+    .ingress3_first  (1'b0),
+    .ingress3_last   (1'b0),
+    .ingress3_data   (32'h0),
+    .ingress3_credit (ingress_credit[3]),
+    .tx0_data        (tx_data[0]),
+    .tx0_enable      (tx_enable[0]),
+    .tx0_error       (tx_error[0]),
+    .tx1_data        (tx_data[1]),
+    .tx1_enable      (tx_enable[1]),
+    .tx1_error       (tx_error[1]),
+    .tx2_data        (tx_data[2]),
+    .tx2_enable      (tx_enable[2]),
+    .tx2_error       (tx_error[2]),
+    .tx3_data        (tx_data[3]),
+    .tx3_enable      (tx_enable[3]),
+    .tx3_error       (tx_error[3]),
+    .tx4_data        (tx_data[4]),
+    .tx4_enable      (tx_enable[4]),
+    .tx4_error       (tx_error[4]),
+    .tx5_data        (tx_data[5]),
+    .tx5_enable      (tx_enable[5]),
+    .tx5_error       (tx_error[5]),
+    .tx6_data        (tx_data[6]),
+    .tx6_enable      (tx_enable[6]),
+    .tx6_error       (tx_error[6]),
+    .tx7_data        (tx_data[7]),
+    .tx7_enable      (tx_enable[7]),
+    .tx7_error       (tx_error[7]),
+    .tx8_data        (tx_data[8]),
+    .tx8_enable      (tx_enable[8]),
+    .tx8_error       (tx_error[8]),
+    .tx9_data        (tx_data[9]),
+    .tx9_enable      (tx_enable[9]),
+    .tx9_error       (tx_error[9]),
+    .tx10_data       (tx_data[10]),
+    .tx10_enable     (tx_enable[10]),
+    .tx10_error      (tx_error[10]),
+    .tx11_data       (tx_data[11]),
+    .tx11_enable     (tx_enable[11]),
+    .tx11_error      (tx_error[11]),
+    .monitor_valid   (monitor_valid),
+    .monitor_first   (monitor_first),
+    .monitor_last    (monitor_last),
+    .monitor_data    (monitor_data),
+    .monitor_credit  (monitor_credit),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_enable     (scan_enable),
+    .scan_mode       (scan_mode)
+  );
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  initial begin
+    clk_core = 1'b0;
+    forever #5.0 clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_tx = 1'b0;
+    #1.3;
+    forever #4.0 clk_tx = ~clk_tx;
+  end
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_tx_n = 1'b0;
+    monitor_credit = 1'b0;
+    scan_in = 45'h0;
+    scan_enable = 1'b0;
+    scan_mode = 1'b0;
+    cycles = 0;
+    failures = 0;
+    #103.0;
+    rst_tx_n = 1'b1;
+    #20.0;
+    rst_core_n = 1'b1;
+  end
+
+  // ==========================================================================
+  // Control outputs, each sampled at the clock of its own domain
+  // ==========================================================================
+
+  always @(posedge clk_core) begin
+    if (rst_core_n)
+      cycles = cycles + 1;
+    if (cycles > SETTLE) begin
+      if (^ingress_credit === 1'bx) begin
+        failures = failures + 1;
+        $display("XCHECK ingress credit %b at %0t", ingress_credit, $time);
+      end
+      if (^{monitor_valid, monitor_first, monitor_last} === 1'bx) begin
+        failures = failures + 1;
+        $display("XCHECK monitor controls %b%b%b at %0t", monitor_valid, monitor_first, monitor_last, $time);
+      end
+    end
+    if (cycles == SETTLE + CHECK_CYCLES) begin
+      if (failures == 0)
+        $display("XCHECK PASS: no unknown control output in %0d cycles", CHECK_CYCLES);
+      else
+        $display("XCHECK FAIL: %0d samples with unknown control outputs", failures);
+      $finish;
+    end
+  end
+
+  always @(posedge clk_tx) begin
+    if (cycles > SETTLE && ^{tx_enable, tx_error} === 1'bx) begin
+      failures = failures + 1;
+      $display("XCHECK transmit enable %b error %b at %0t", tx_enable, tx_error, $time);
+    end
+  end
+
+endmodule
