@@ -151,9 +151,10 @@
     tt_length_max = 200;
     rc_length_max = 250;
     enable_ports(0, PORTS - 1, 1, 0);
+    // A port's triggers lie at least one frame, its gap and 40 ns apart
     for (int p = 6; p <= 8; p++) begin
       add_entry(WORK, p, 300, 0);
-      add_entry(WORK, p, 500 + 100 * (p - 6), 1);
+      add_entry(WORK, p, 500 + 50 * (p - 6), 1);
     end
     add_entry(WORK, 0, 400, 0);
     for (int p = 0; p < PORTS; p++) begin
