@@ -97,9 +97,16 @@ R12  high      A VL with a bag of 1 unit sends a frame and   The regulator scrub
                + bag modulo 2\ :sup:`20` as 514,289 units    on an entry whose last time lies 4,096    Models, section 3.3). The scrub is
                later than now, and is held 0.66 s. A VL      to 2\ :sup:`19` units in the past. A      in neither model, and a testbench
                idle between 0.67 s and 1.34 s is held up to  scrub yields to admissions and            case with a forced regulator
-               0.67 s.                                       configuration writes and is abandoned     counter covers it, because 0.67 s
-                                                             when an admission starts during it.       of idle time is beyond the
-                                                                                                       testbench's run time
+               0.67 s.                                       configuration writes and is abandoned     counter is not possible, because
+                                                             when an admission starts during it.       the testbench does not reach
+                                                                                                       inside the design. Open: 0.67 s
+                                                                                                       of idle time is beyond the
+                                                                                                       testbench's run time.
+R13  medium    A +1 correction is being slewed at tick L-2   A 2-tick advance never crosses the        The time correction testbench run,
+               of a cluster cycle of length L. Time steps    boundary, so the last tick of every       whose model applies the same rule
+               from L-2 to tick 0 of the next cycle, and a   cycle is always seen.
+               trigger at tick L-1 is never reached in its
+               own cycle, so it is lost.
 ===  ========  ============================================  ========================================  ==================================
 
 2 Watch Items

@@ -305,7 +305,9 @@ that edge E+2 begins and advances one tick per ``clk_core`` cycle. Tick n of
 cycle 0 therefore begins at edge E+2+n while no correction is applied. The
 tick wraps to 0 at CLUSTER_LENGTH and the cycle number then advances. A
 correction is slewed in one tick per cycle, a positive one by advancing 2 ticks
-in a cycle and a negative one by holding the tick for a cycle. While a mode
+in a cycle and a negative one by holding the tick for a cycle. A 2-tick advance
+never crosses the boundary, so the last tick of every cluster cycle is seen and
+a trigger there is never skipped. While a mode
 switch is pending, a positive correction pauses from tick CLUSTER_LENGTH - 16
 until the boundary, so that the sequencers have 16 cycles for their prefetch.
 

@@ -156,7 +156,7 @@ class egress_model;
     end
 
     step = 1;
-    if (correction > 0) begin
+    if (correction > 0 && tick + 2 < cluster_length) begin
       step = 2;
       correction--;
     end else if (correction < 0) begin

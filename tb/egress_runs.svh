@@ -310,6 +310,7 @@
     add_entry(WORK, 10, 0, 0);
     add_entry(WORK, 11, 2, 0);
     add_entry(WORK, 11, 500, 1);
+    add_entry(WORK, 7, cluster - 1, 1);
     foreach (tt_feed[p])
       if (plan_tick[WORK][p].size() > 0) begin
         tt_feed[p] = 1;
@@ -323,11 +324,16 @@
     correct_time(20);
     wait_time(base + 2, 520);
     correct_time(-20);
+    // Two long corrections cross the boundary from ticks of both parities,
+    // so one of them would step over the last tick if the time base let a
+    // double step cross the boundary.
     wait_time(base + 3, cluster - 75);
-    correct_time(30);
-    wait_time(base + 4, cluster - 75);
+    correct_time(80);
+    wait_time(base + 4, cluster - 76);
+    correct_time(80);
+    wait_time(base + 5, cluster - 75);
     correct_time(-30);
-    wait_time(base + 6, 500);
+    wait_time(base + 7, 500);
     finish_run(0);
   endtask
 

@@ -45,7 +45,6 @@ module global_time_base (
   logic        [20:0] tick_two;
   logic               wrap_one;
   logic               wrap_two;
-  logic               land_one;
   logic        [19:0] tick_next;
 
   // ==========================================================================
@@ -90,8 +89,10 @@ module global_time_base (
   // partitions see the pause from exactly that tick.
   assign pause = switch_pending && tick >= cycle_length - CutoffTicks;
 
+  // A double step never crosses the boundary, so every cycle shows its last
+  // tick and a trigger there is never skipped.
   always_comb begin
-    if (slew_ahead && !pause) begin
+    if (slew_ahead && !pause && !wrap_two) begin
       step = 2'd2;
     end else if (slew_behind) begin
       step = 2'd0;
@@ -111,12 +112,11 @@ module global_time_base (
 
   assign wrap_one = tick_one >= {1'b0, cycle_length};
   assign wrap_two = tick_two >= {1'b0, cycle_length};
-  assign land_one = tick_one == {1'b0, cycle_length};
 
   always_comb begin
     if (step == 2'd2) begin
-      boundary  = wrap_two;
-      tick_next = wrap_two ? {19'd0, land_one} : tick_two[19:0];
+      boundary  = 1'b0;
+      tick_next = tick_two[19:0];
     end else if (step == 2'd1) begin
       boundary  = wrap_one;
       tick_next = wrap_one ? 20'd0 : tick_one[19:0];
