@@ -138,8 +138,12 @@ module buffer_manager #(
       .gated_clock (word_clock)
     );
 
-    always_ff @(posedge word_clock) begin
-      word <= {ingress_first, ingress_last, ingress_data};
+    always_ff @(posedge word_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        word <= '0;
+      end else begin
+        word <= {ingress_first, ingress_last, ingress_data};
+      end
     end
 
     assign input_storage[i] = word;
@@ -741,20 +745,36 @@ module buffer_manager #(
       );
 
       if (i == RC_QUEUE_DEPTH - 1) begin : g_last
-        always_ff @(posedge entry_clock) begin
-          queue_length[p][i]   <= pending_length;
-          eligible_word        <= eligible_time;
-          queue_block[p][i]    <= pending_block;
-          queue_sync[p][i]     <= pending_sync;
-          queue_sync_tag[p][i] <= pending_sync_tag;
+        always_ff @(posedge entry_clock or negedge reset_n) begin
+          if (!reset_n) begin
+            queue_length[p][i]   <= '0;
+            eligible_word        <= '0;
+            queue_block[p][i]    <= '0;
+            queue_sync[p][i]     <= 1'b0;
+            queue_sync_tag[p][i] <= '0;
+          end else begin
+            queue_length[p][i]   <= pending_length;
+            eligible_word        <= eligible_time;
+            queue_block[p][i]    <= pending_block;
+            queue_sync[p][i]     <= pending_sync;
+            queue_sync_tag[p][i] <= pending_sync_tag;
+          end
         end
       end else begin : g_inner
-        always_ff @(posedge entry_clock) begin
-          queue_length[p][i]   <= load ? pending_length   : queue_length[p][i + 1];
-          eligible_word        <= load ? eligible_time    : queue_eligible[i + 1];
-          queue_block[p][i]    <= load ? pending_block    : queue_block[p][i + 1];
-          queue_sync[p][i]     <= load ? pending_sync     : queue_sync[p][i + 1];
-          queue_sync_tag[p][i] <= load ? pending_sync_tag : queue_sync_tag[p][i + 1];
+        always_ff @(posedge entry_clock or negedge reset_n) begin
+          if (!reset_n) begin
+            queue_length[p][i]   <= '0;
+            eligible_word        <= '0;
+            queue_block[p][i]    <= '0;
+            queue_sync[p][i]     <= 1'b0;
+            queue_sync_tag[p][i] <= '0;
+          end else begin
+            queue_length[p][i]   <= load ? pending_length   : queue_length[p][i + 1];
+            eligible_word        <= load ? eligible_time    : queue_eligible[i + 1];
+            queue_block[p][i]    <= load ? pending_block    : queue_block[p][i + 1];
+            queue_sync[p][i]     <= load ? pending_sync     : queue_sync[p][i + 1];
+            queue_sync_tag[p][i] <= load ? pending_sync_tag : queue_sync_tag[p][i + 1];
+          end
         end
       end
 
@@ -786,8 +806,12 @@ module buffer_manager #(
       .gated_clock (word_clock)
     );
 
-    always_ff @(posedge word_clock) begin
-      word <= word_data;
+    always_ff @(posedge word_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        word <= '0;
+      end else begin
+        word <= word_data;
+      end
     end
 
     assign management_words[i] = word;

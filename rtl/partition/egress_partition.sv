@@ -469,7 +469,7 @@ module egress_partition #(
   logic [8:0]  pick_words       [3];
   logic [2:0]  pick_sync;
   logic [1:0]  pick_sync_tag    [3];
-  logic [23:0] line_free        [3];
+  logic [23:0] line_ahead       [3];
   logic [2:0]  express_busy;
   logic [2:0]  rc_busy;
   logic [2:0]  suspended;
@@ -501,8 +501,7 @@ module egress_partition #(
     .trigger_known    (trigger_known),
     .trigger_tick     (trigger_tick),
     .trigger_cycle    (trigger_cycle),
-    .now_units        (now_units),
-    .line_free        (line_free),
+    .line_ahead       (line_ahead),
     .express_busy     (express_busy),
     .rc_busy          (rc_busy),
     .suspended        (suspended),
@@ -553,7 +552,7 @@ module egress_partition #(
     .fifo_write        (fifo_write),
     .fifo_word         (fifo_word),
     .now_units         (now_units),
-    .line_free         (line_free),
+    .line_ahead        (line_ahead),
     .express_busy      (express_busy),
     .rc_busy           (rc_busy),
     .suspended         (suspended),

@@ -47,7 +47,7 @@ module egress_pipeline (
 
   // State towards gap fit and the sequencer
   output logic [23:0] now_units,
-  output logic [23:0] line_free [3],
+  output logic [23:0] line_ahead [3],
   output logic [2:0]  express_busy,
   output logic [2:0]  rc_busy,
   output logic [2:0]  suspended,
@@ -121,18 +121,31 @@ module egress_pipeline (
   logic       port_context [3];
   logic [2:0] credit_ok;
 
+  // Each context's flags are formed before the port's context is chosen, so
+  // that the grant depends on one select rather than on wide compares.
+  logic context_data [3][2];
+  logic context_ready [3][2];
+  logic port_last [3];
+  logic port_block_end [3];
+
   for (genvar p = 0; p < 3; p++) begin : g_request
     logic       rc_midway;
     logic [4:0] in_flight;
-    logic       block_ready;
+
+    for (genvar c = 0; c < 2; c++) begin : g_flags
+      assign context_data[p][c]  = context_fragment[p][c] != 9'd0;
+      assign context_ready[p][c] = context_active[p][c] && !context_dropping[p][c]
+                                && (context_word[p][c] != 4'd15 || context_frame[p][c] <= 9'd1 || context_next_valid[p][c]);
+    end
+
+    assign port_last[p]      = context_data[p][port_context[p]] && context_frame[p][port_context[p]] == 9'd1;
+    assign port_block_end[p] = context_data[p][port_context[p]]
+                            && (context_word[p][port_context[p]] == 4'd15 || context_frame[p][port_context[p]] == 9'd1);
 
     assign rc_midway       = context_active[p][RC] && context_started[p][RC] && !context_dropping[p][RC];
     assign port_context[p] = (rc_midway || !context_active[p][EXPRESS] || context_dropping[p][EXPRESS]) ? 1'(RC) : 1'(EXPRESS);
     assign in_flight       = grant_pointer[p] - fifo_read_pointer[p];
-    assign block_ready     = context_word[p][port_context[p]] != 4'd15 || context_frame[p][port_context[p]] <= 9'd1
-                          || context_next_valid[p][port_context[p]];
-    assign port_request[p] = context_active[p][port_context[p]] && !context_dropping[p][port_context[p]]
-                          && credit_ok[p] && block_ready && !port_reset;
+    assign port_request[p] = context_ready[p][port_context[p]] && credit_ok[p] && !port_reset;
     assign port_first_tt[p] = port_request[p] && (port_context[p] == 1'(EXPRESS)) && !context_started[p][EXPRESS];
 
     // Credit is registered from the counts before this cycle's grant, so it
@@ -191,9 +204,7 @@ module egress_pipeline (
   logic [8:0]  grant_frame;
   logic [8:0]  grant_index;
   logic        grant_data;
-  logic        grant_last_of_block;
   logic [1:0]  grant_octets;
-  logic [10:0] grant_wire_octets;
 
   assign grant_context       = port_context[grant_port];
   assign grant_block         = context_block[grant_port][grant_context];
@@ -201,12 +212,8 @@ module egress_pipeline (
   assign grant_fragment      = context_fragment[grant_port][grant_context];
   assign grant_frame         = context_frame[grant_port][grant_context];
   assign grant_index         = context_index[grant_port][grant_context];
-  assign grant_data          = grant_fragment != 9'd0;
-  assign grant_last_of_block = (grant_word == 4'd15) || (grant_frame == 9'd1);
+  assign grant_data          = context_data[grant_port][grant_context];
   assign grant_octets        = (grant_frame == 9'd1) ? context_tail[grant_port][grant_context] - 2'd1 : 2'd3;
-  assign grant_wire_octets   = context_final[grant_port][grant_context]
-                             ? context_length[grant_port][grant_context] - {grant_index, 2'b00}
-                             : {grant_fragment, 2'b00};
 
   // Next block of each context, fetched ahead so that no grant waits on the
   // next-block table
@@ -247,7 +254,9 @@ module egress_pipeline (
   logic        s1_substitute_low;
   logic        s1_sync_start;
   logic [1:0]  s1_sync_tag;
-  logic [10:0] s1_wire_octets;
+  logic [10:0] s1_length;
+  logic [8:0]  s1_index;
+  logic [8:0]  s1_fragment;
   logic [9:0]  s1_address;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -268,7 +277,9 @@ module egress_pipeline (
       s1_substitute_low  <= 1'b0;
       s1_sync_start      <= 1'b0;
       s1_sync_tag        <= '0;
-      s1_wire_octets     <= '0;
+      s1_length          <= '0;
+      s1_index           <= '0;
+      s1_fragment        <= '0;
       s1_address         <= '0;
     end else begin
       s1_valid           <= grant;
@@ -287,7 +298,9 @@ module egress_pipeline (
       s1_substitute_low  <= context_sync[grant_port][grant_context] && grant_index == 9'd8;
       s1_sync_start      <= context_sync[grant_port][grant_context] && grant_index == 9'd0;
       s1_sync_tag        <= context_sync_tag[grant_port][grant_context];
-      s1_wire_octets     <= grant_wire_octets;
+      s1_length          <= context_length[grant_port][grant_context];
+      s1_index           <= grant_index;
+      s1_fragment        <= grant_fragment;
       s1_address         <= {grant_block, grant_word};
     end
   end
@@ -301,43 +314,118 @@ module egress_pipeline (
   // Start time, line time and sync correction
   // ==========================================================================
 
+  logic [23:0] line_free [3];
+  logic [23:0] rc_now;
+  logic [2:0]  line_idle;
   logic [23:0] rc_start;
   logic [23:0] start_units;
-  logic [23:0] line_ahead;
-  logic        c1_valid;
-  logic [1:0]  c1_port;
-  logic [1:0]  c1_tag;
-  logic [23:0] c1_residence;
-  logic [47:0] c1_clock;
-  logic [47:0] correction [3];
 
-  assign line_ahead  = line_free[s1_port] - (now_units + RC_LATENCY_UNITS);
-  assign rc_start    = (line_ahead >= 24'h800000) ? now_units + RC_LATENCY_UNITS : line_free[s1_port];
+  // The idle test runs a cycle ahead against the next cycle's time, on the
+  // line time ahead that gap fit shares. The line time is written a cycle
+  // after the first grant, and a port with a write on its way is never idle,
+  // because the new line time lies a frame ahead.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rc_now <= '0;
+    end else begin
+      rc_now <= now_units + 24'd5 + RC_LATENCY_UNITS;
+    end
+  end
+
+  assign rc_start    = line_idle[s1_port] ? rc_now : line_free[s1_port];
   assign start_units = (s1_context == 1'(EXPRESS)) ? tt_start_units[s1_port] : rc_start;
 
+  logic        line_valid;
+  logic [1:0]  line_port;
+  logic [23:0] line_start;
+  logic [10:0] line_octets;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      line_valid  <= 1'b0;
+      line_port   <= '0;
+      line_start  <= '0;
+      line_octets <= '0;
+    end else begin
+      line_valid  <= s1_valid && s1_first;
+      line_port   <= s1_port;
+      line_start  <= start_units;
+      line_octets <= (s1_final ? s1_length - {s1_index, 2'b00} : {s1_fragment, 2'b00}) + 11'd24;
+    end
+  end
+
   for (genvar p = 0; p < 3; p++) begin : g_line
+    logic        line_pending;
+    logic        line_write;
+
+    assign line_pending = s1_valid && s1_first && s1_port == 2'(p);
+    assign line_write   = line_valid && line_port == 2'(p);
+    assign line_ahead[p] = line_free[p] - now_units;
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         line_free[p] <= '0;
-      end else if (s1_valid && s1_first && s1_port == 2'(p)) begin
-        line_free[p] <= start_units + {11'd0, s1_wire_octets + 11'd24, 2'b00};
+        line_idle[p] <= 1'b1;
+      end else begin
+        line_idle[p] <= !line_pending && !line_write
+                     && (line_ahead[p] >= 24'h800000 || line_ahead[p] < 24'd5 + RC_LATENCY_UNITS);
+        if (line_write) begin
+          line_free[p] <= line_start + {11'd0, line_octets, 2'b00};
+        end
       end
     end
   end
+
+  // Sync correction over four stages: capture, residence, low half with its
+  // carry, high half. The result is ready five cycles after the first word's
+  // grant, and word 7 reaches stage 2 ten cycles after it at the earliest.
+  logic        c1_valid;
+  logic [1:0]  c1_port;
+  logic [1:0]  c1_tag;
+  logic [23:0] c1_start;
+  logic [23:0] c1_arrival;
+  logic [47:0] c1_clock;
+  logic        c2_valid;
+  logic [1:0]  c2_port;
+  logic [23:0] c2_residence;
+  logic [47:0] c2_clock;
+  logic        c3_valid;
+  logic [1:0]  c3_port;
+  logic [25:0] c3_low;
+  logic [22:0] c3_high;
+  logic [47:0] correction [3];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       c1_valid     <= 1'b0;
       c1_port      <= '0;
       c1_tag       <= '0;
-      c1_residence <= '0;
+      c1_start     <= '0;
+      c1_arrival   <= '0;
       c1_clock     <= '0;
+      c2_valid     <= 1'b0;
+      c2_port      <= '0;
+      c2_residence <= '0;
+      c2_clock     <= '0;
+      c3_valid     <= 1'b0;
+      c3_port      <= '0;
+      c3_low       <= '0;
+      c3_high      <= '0;
     end else begin
       c1_valid     <= s1_valid && s1_sync_start;
       c1_port      <= s1_port;
       c1_tag       <= s1_sync_tag;
-      c1_residence <= start_units - sync_arrival[s1_port][s1_sync_tag];
+      c1_start     <= start_units;
+      c1_arrival   <= sync_arrival[s1_port][s1_sync_tag];
       c1_clock     <= sync_clock[s1_port][s1_sync_tag];
+      c2_valid     <= c1_valid;
+      c2_port      <= c1_port;
+      c2_residence <= c1_start - c1_arrival;
+      c2_clock     <= c1_clock;
+      c3_valid     <= c2_valid;
+      c3_port      <= c2_port;
+      c3_low       <= {1'b0, c2_clock[24:0]} + {1'b0, c2_residence, 1'b0};
+      c3_high      <= c2_clock[47:25];
     end
   end
 
@@ -346,8 +434,8 @@ module egress_pipeline (
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         correction[p] <= '0;
-      end else if (c1_valid && c1_port == 2'(p)) begin
-        correction[p] <= c1_clock + {23'd0, c1_residence, 1'b0};
+      end else if (c3_valid && c3_port == 2'(p)) begin
+        correction[p] <= {c3_high + {22'd0, c3_low[25]}, c3_low[24:0]};
       end
     end
   end
@@ -356,7 +444,7 @@ module egress_pipeline (
   // Stage 2: frame buffer access, then its data registered
   // ==========================================================================
 
-  logic [31:0] s2_read_data [3];
+  logic [31:0] s2_read_data;
   logic        access_valid;
   logic [1:0]  access_port;
   logic        access_context;
@@ -386,13 +474,12 @@ module egress_pipeline (
   logic        s2_substitute_high;
   logic        s2_substitute_low;
 
-  for (genvar p = 0; p < 3; p++) begin : g_read_data
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        s2_read_data[p] <= '0;
-      end else begin
-        s2_read_data[p] <= read_data[p];
-      end
+  // Only the accessed buffer's word is kept, selected as it leaves the macro
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      s2_read_data <= '0;
+    end else begin
+      s2_read_data <= read_data[access_port];
     end
   end
 
@@ -486,7 +573,7 @@ module egress_pipeline (
   // Octets 30 to 37 of the frame hold the clock field, so word 7 carries its
   // upper 16 bits and word 8 the next 32, and word 9 keeps bits 15:0.
   always_comb begin
-    s2_word = s2_read_data[s2_port];
+    s2_word = s2_read_data;
     if (s2_substitute_high) begin
       s2_word[15:0] = correction[s2_port][47:32];
     end
@@ -621,7 +708,7 @@ module egress_pipeline (
         release_block[0][p] <= '0;
         release_block[1][p] <= '0;
       end else begin
-        release_valid[0][p] <= grant && grant_port == 2'(p) && grant_data && grant_last_of_block;
+        release_valid[0][p] <= grant && grant_port == 2'(p) && port_block_end[p];
         release_block[0][p] <= grant_block;
         release_valid[1][p] <= release_valid[0][p];
         release_block[1][p] <= release_block[0][p];
@@ -686,7 +773,7 @@ module egress_pipeline (
       logic this_drop;
       logic this_flush;
 
-      assign this_granted = granted && grant_context == 1'(c);
+      assign this_granted = granted && port_context[p] == 1'(c);
       assign this_drop    = drop_now && drop_context[p] == 1'(c);
       assign this_flush   = (c == EXPRESS) ? flush_express : flush_rc;
 
@@ -733,7 +820,7 @@ module egress_pipeline (
             end
           end else if (this_granted) begin
             context_started[p][c] <= 1'b1;
-            if (grant_data) begin
+            if (context_data[p][c]) begin
               context_fragment[p][c] <= context_fragment[p][c] - 9'd1;
               context_frame[p][c]    <= context_frame[p][c] - 9'd1;
               context_index[p][c]    <= context_index[p][c] + 9'd1;
@@ -831,8 +918,8 @@ module egress_pipeline (
         rc_sent[p]       <= 1'b0;
         reset_dropped[p] <= '0;
       end else begin
-        tt_sent[p]       <= granted && grant_data && grant_frame == 9'd1 && grant_context == 1'(EXPRESS);
-        rc_sent[p]       <= granted && grant_data && grant_frame == 9'd1 && grant_context == 1'(RC);
+        tt_sent[p]       <= granted && port_last[p] && port_context[p] == 1'(EXPRESS);
+        rc_sent[p]       <= granted && port_last[p] && port_context[p] == 1'(RC);
         reset_dropped[p] <= {1'b0, flush_express && context_frame[p][EXPRESS] != 9'd0}
                           + {1'b0, flush_rc && context_frame[p][RC] != 9'd0};
       end

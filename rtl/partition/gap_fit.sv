@@ -31,8 +31,7 @@ module gap_fit #(
   input  logic [7:0]  trigger_cycle [3],
 
   // Pipeline state
-  input  logic [23:0] now_units,
-  input  logic [23:0] line_free [3],
+  input  logic [23:0] line_ahead [3],
   input  logic [2:0]  express_busy,
   input  logic [2:0]  rc_busy,
   input  logic [2:0]  suspended,
@@ -54,13 +53,15 @@ module gap_fit #(
   output logic [INDEX_BITS-1:0] remove_index [3]
 );
 
-  // Times are in 2 ns units (one core cycle is 5, one octet 4). Plans are
-  // made against the earliest TT start, 50 units after the trigger edge. An
-  // RC frame starts about 63 units after its pick, and the margin covers the
-  // lag of the window and the transmit synchronizer.
-  localparam int TT_START_UNITS = 50;
-  localparam int RC_START_UNITS = 63;
-  localparam int MARGIN_UNITS   = 16;
+  // Times are in 2 ns units (one core cycle is 5, one octet 4) and share the
+  // pipeline's start estimates, so a TT frame is planned 68 units after the
+  // trigger edge, where the pipeline places it. An RC frame on an idle line
+  // is planned 93 units after the window, which allows five cycles of grant
+  // wait. The margin covers one transmit cycle of phase and one of
+  // synchronizer uncertainty between the RC and the TT start.
+  localparam int TT_START_UNITS = 68;
+  localparam int RC_START_UNITS = 93;
+  localparam int MARGIN_UNITS   = 8;
 
   // ==========================================================================
   // Cluster length, learned at each boundary
@@ -125,9 +126,12 @@ module gap_fit #(
   logic [11:0] ticks_to_trigger [3];
   logic [13:0] backlog          [3];
   logic [10:0] fit_limit        [3];
+  logic [20:0] cycle_left;
+
+  assign cycle_left = cluster_length_known ? {1'b0, cluster_length} - {1'b0, time_tick} : 21'd0;
 
   for (genvar p = 0; p < 3; p++) begin : g_window
-    logic [23:0] line_ahead;
+    logic [20:0] ahead_in_cycle;
     logic [20:0] distance;
     logic [20:0] this_cycle_distance;
     logic [20:0] next_cycle_distance;
@@ -136,10 +140,9 @@ module gap_fit #(
     logic [15:0] start_units;
     logic [14:0] slack;
 
-    assign line_ahead          = line_free[p] - now_units;
-    assign this_cycle_distance = (trigger_tick[p] > time_tick) ? {1'b0, trigger_tick[p] - time_tick} : 21'd0;
-    assign next_cycle_distance = cluster_length_known ? ({1'b0, cluster_length} - {1'b0, time_tick} + {1'b0, trigger_tick[p]})
-                                                      : {1'b0, trigger_tick[p]};
+    assign ahead_in_cycle      = {1'b0, trigger_tick[p]} - {1'b0, time_tick};
+    assign this_cycle_distance = ahead_in_cycle[20] ? 21'd0 : ahead_in_cycle;
+    assign next_cycle_distance = cycle_left + {1'b0, trigger_tick[p]};
 
     always_comb begin
       if (!trigger_armed[p]) begin
@@ -169,12 +172,12 @@ module gap_fit #(
         end else begin
           ticks_to_trigger[p] <= cycles[11:0];
         end
-        if (line_ahead >= 24'h800000) begin
+        if (line_ahead[p] >= 24'h800000) begin
           backlog[p] <= '0;
-        end else if (line_ahead >= 24'd16383) begin
+        end else if (line_ahead[p] >= 24'd16383) begin
           backlog[p] <= '1;
         end else begin
-          backlog[p] <= line_ahead[13:0];
+          backlog[p] <= line_ahead[p][13:0];
         end
       end
     end

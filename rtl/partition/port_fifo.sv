@@ -53,8 +53,12 @@ module port_fifo #(
       .gated_clock (word_clock)
     );
 
-    always_ff @(posedge word_clock) begin
-      word <= write_word;
+    always_ff @(posedge word_clock or negedge write_reset_n) begin
+      if (!write_reset_n) begin
+        word <= '0;
+      end else begin
+        word <= write_word;
+      end
     end
 
     assign storage[i] = word;
