@@ -15,7 +15,7 @@ module xcheck_tb;
   reg         rst_core_n;
   reg         rst_tx_n;
   reg         monitor_credit;
-  reg  [44:0] scan_in;
+  reg  [59:0] scan_in;
   reg         scan_enable;
   reg         scan_mode;
 
@@ -27,7 +27,7 @@ module xcheck_tb;
   wire        monitor_first;
   wire        monitor_last;
   wire [31:0] monitor_data;
-  wire [44:0] scan_out;
+  wire [59:0] scan_out;
 
   integer     cycles;
   integer     failures;
@@ -123,7 +123,7 @@ module xcheck_tb;
     rst_core_n = 1'b0;
     rst_tx_n = 1'b0;
     monitor_credit = 1'b0;
-    scan_in = 45'h0;
+    scan_in = 60'h0;
     scan_enable = 1'b0;
     scan_mode = 1'b0;
     cycles = 0;

@@ -72,7 +72,7 @@ module port_monitor (
   // Events of one cycle enter in port order with the buffer manager's last,
   // behind the entries left after this cycle's output. Those beyond the
   // fourth entry are lost.
-  logic [15:0] queue [4];
+  logic [3:0][15:0] queue;
   logic [2:0]  count;
   logic [15:0] incoming [4];
   logic [3:0]  arriving;
@@ -84,11 +84,11 @@ module port_monitor (
   assign arriving[3] = frame_event_valid;
   assign incoming[3] = {frame_event_code, frame_event_port, frame_event_detail};
 
-  logic [15:0] queue_next [4];
+  logic [3:0][15:0] queue_next;
   logic [2:0]  count_next;
 
   always_comb begin
-    queue_next = '{queue[1], queue[2], queue[3], 16'd0};
+    queue_next = {16'd0, queue[3], queue[2], queue[1]};
     count_next = (count != 3'd0) ? count - 3'd1 : 3'd0;
     for (int s = 0; s < 4; s++) begin
       if (arriving[s] && count_next != 3'd4) begin
@@ -101,7 +101,7 @@ module port_monitor (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       count              <= '0;
-      queue              <= '{default: '0};
+      queue              <= '0;
       status_event_valid <= 1'b0;
       status_event       <= '0;
     end else begin

@@ -168,7 +168,11 @@ module port_transmitter (
             octet     <= '0;
             word_last <= fifo_word[35];
             word      <= fifo_word[33:0];
-            state     <= fifo_valid ? DATA : ABORT;
+            if (fifo_valid) begin
+              state <= DATA;
+            end else begin
+              state <= ABORT;
+            end
           end
         end
 
