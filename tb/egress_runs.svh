@@ -98,21 +98,23 @@
     real lowest = 100.0;
     int  lowest_port = 0;
 
-    cluster = 2000;
-    status_period = 1000;
+    // One TT frame per port in a 100 us cluster cycle. Each trigger costs up
+    // to 84 octet times of guard, in which no legal frame or fragment fits,
+    // so the figure depends on how dense the schedule is.
+    cluster = 10000;
+    status_period = 5000;
     rc_length_min = 200;
     rc_length_max = 450;
     rc_depth = 4;
     rc_sync_every = 8;
     enable_ports(0, PORTS - 1, 1, 1);
     for (int p = 0; p < PORTS; p++) begin
-      int first_tick = (p / 3 == 1) ? 700 : 100 + 70 * p;
+      int first_tick = (p / 3 == 1) ? 3500 : 500 + 350 * p;
       add_entry(WORK, p, first_tick, 0);
-      add_entry(WORK, p, first_tick + 1000, 1);
       tt_feed[p] = 1;
       tt_sync[p] = (p % 4 == 0);
     end
-    watchdog_ns = 300000.0;
+    watchdog_ns = 400000.0;
 
     bring_up();
     feed_rc(0, PORTS - 1);
@@ -123,7 +125,7 @@
       observer[p].window_used = 0;
       observer[p].window_open = 1;
     end
-    wait_time(base + 3, 0);
+    wait_time(base + 2, 0);
     foreach (observer[p]) begin
       real value = observer[p].utilization();
       observer[p].window_open = 0;
