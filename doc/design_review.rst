@@ -11,7 +11,8 @@ architecture alone. Their fixes were made in the architecture before the
 specification was written. R10 to R12 were shown in the same way while the
 specification was written. Their fixes are in the Egress Dispatcher
 Specification and the Egress Dispatcher Interface. The fixes of R10 to R12
-change the architecture and have not yet had a review of their own.
+change the architecture and have not yet had a review of their own. R14 was
+measured by the workload run of the testbench on the RTL and is open.
 
 ===  ========  ============================================  ========================================  ==================================
 Id   Severity  Failing case                                  Fix                                       Covered by
@@ -71,7 +72,9 @@ R9   medium    The 81,000 cells are as placed. Ties for      ``RC_QUEUE_DEPTH`` 
                about 700 SRAM pins per partition, repair     placed count with the growth that the
                and the clock tree add 15 to 20%, so sizing   first placement measures, and the size
                on the synthesis count lands 18 to 23% over.  table gives synthesis, placed and routed
-                                                             counts.
+                                                             counts. Every depth lands far above the
+                                                             estimate in synthesis, so the depth is
+                                                             set to 8, the smallest accepted value.
 R10  medium    CLUSTER_LENGTH 10,000 and a correction of     While a switch is pending, a positive     Testbench run with a positive
                +50 being slewed. A request is accepted at    correction pauses in the last 16 ticks    correction being slewed across a
                tick 9,983, below the cutoff. At 2 ticks per  of the cluster cycle, so at least 16      boundary, a request at the last
@@ -107,6 +110,16 @@ R13  medium    A +1 correction is being slewed at tick L-2   A 2-tick advance ne
                from L-2 to tick 0 of the next cycle, and a   cycle is always seen.
                trigger at tick L-1 is never reached in its
                own cycle, so it is lost.
+R14  high      With one trigger every 10 us (1,250 octet     None in the design. The guard is a        The workload run, which measures
+               times) on each port and RC frames of 200 to   property of the schedule, so the          the lowest port's share of line
+               450 octets queued on every port, the lowest   workload run uses one TT frame per port   rate at one trigger per 100 us.
+               port reaches 95.5% of line rate against the   in a 100 us cluster cycle, a density      Open: seeds 2 to 4 of that run
+               goal of 99.5%. Once less than 84 octet times  well above that of AS6802 schedules,      give 99.49, 99.47 and 99.54%, so
+               remain before a TT start, no legal frame or   and reaches 99.57% at seed 1. The goal    the goal is met with no margin.
+               fragment fits (8 octets of preamble, 60       holds only while a port's triggers lie
+               octets and 4 of mCRC, 12 of gap), and gap     at least about 100 us apart.
+               fit's 16 ns margin raises this to 86, so up
+               to 6.9% stays idle ahead of each trigger.
 ===  ========  ============================================  ========================================  ==================================
 
 2 Watch Items

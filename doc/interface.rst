@@ -190,7 +190,7 @@ Port                      Dir  Width  Clock         Budget  Meaning
 ========================  ===  =====  ============  ======  ========================================
 
 The parameter ``RC_QUEUE_DEPTH`` sets the RC descriptors per port. Its default
-is 16 and its legal range 8 to 32. The top instantiates the partitions without a
+is 8 and its legal range 8 to 32. The top instantiates the partitions without a
 parameter override.
 
 5 Ingress Stream
@@ -333,11 +333,28 @@ Interframe gap ahead of a TT frame  at least 12 octets
 
 These hold under any RC load, any preemption setting and any number of
 coinciding triggers, so an RC frame or fragment always ends, with its gap,
-before the TT start. Gap fit plans against the earliest TT start, trigger edge
-+ 100 ns. It never holds back an eligible RC frame that, started as soon as the
-port is free, would end with its gap 40 octet times or more before that. It
-cuts a preemptable frame at the latest legal word boundary that ends in time,
-or at most 10 words earlier.
+before the TT start.
+
+Gap fit plans every RC frame and fragment against a planned TT start P, which
+is the trigger edge + 136 ns (68 units of 2 ns), and keeps a margin of 16 ns
+ahead of it. An RC transmission is planned to start at S, the end of the
+12-octet gap that follows the port's last transmission. On an idle port S is
+186 ns (93 units) after the ``clk_core`` cycle in which gap fit samples time
+and line state. That cycle lies six cycles before the earliest grant of the
+frame's first word, so S allows three cycles of grant wait. A transmission of
+n wire octets fits when the condition below holds. The count n holds the 8
+octets ahead of the frame octets (preamble with SFD or SMD-S, or preamble with
+SMD-C and fragment count), the frame octets carried and the 4 check octets::
+
+    S + 8 ns x (n + 12) + 16 ns <= P
+
+Gap fit starts an eligible RC frame, or resumes a preempted one, whole exactly
+when it fits. A preempting port otherwise cuts it at the latest word boundary
+c of the Egress Dispatcher Specification, section 2.3, which applies the same
+condition and the fragment rules of section 7.5, and does not start it when no
+such boundary exists. Against the actual TT start the cut lies at most 10 words
+before the latest legal one. When less than 86 octet times (84 octet times and
+the margin) remain between S and P, no legal frame or fragment fits.
 
 Consecutive triggers of one port must lie at least the earlier TT frame's wire
 octets plus 12 octets of gap plus 40 ns apart. The dispatcher does not check
@@ -773,7 +790,7 @@ Four management streams        Whole frames, round robin from the partition afte
                                from two streams to one address land in that order, which the user cannot
                                choose. Records that must be ordered go in one frame.
 Triggers of several ports on   First words granted in port order. Each port keeps its TT latency, because
-one tick                       the start strobe leaves a fixed 9 cycles after the trigger.
+one tick                       the start strobe leaves a fixed 10 cycles after the trigger edge.
 TT trigger and RC on one port  The trigger wins. Gap fit never lets an RC frame or fragment reach the TT
                                start, and treats every armed trigger as a TT start, even one whose slot will
                                turn out empty.

@@ -94,15 +94,44 @@ scrub itself.
 2.3 Gap Fit and Preemption
 --------------------------
 
-Gap fit works per port in one cycle at each frame end, and in every cycle while
-the port is idle with frames waiting. A frame end is the cycle in which the last
-word of a frame or fragment is granted in the egress pipeline, so the next
-frame's first word can follow at once and no gap is lost. Gap fit first resumes
-a preempted frame, then picks the oldest eligible RC frame in arrival order.
-A candidate fits when, with the words already queued for the port, it is sent
-with its interframe gap before the next trigger's TT start. Gap fit treats every
-armed trigger as a TT start, even one whose slot turns out empty, and takes the
-earliest TT start of the Interface, section 6.2.
+Gap fit is a pipeline per port that runs in every cycle. It samples the global
+time, the port's armed trigger and the line time already queued for the port,
+forms the longest frame that fits, flags each queue entry, and picks while the
+port has no frame or fragment open in the egress pipeline. The pick reaches the
+pipeline five cycles after the sample, and its first word can be granted in the
+next cycle. A frame or fragment closes when its check word is granted, which is
+well ahead of its last octet on the wire, so the next frame's words follow in
+the port FIFO and no gap is lost. Gap fit first resumes a preempted frame, then
+picks the oldest eligible RC frame in arrival order. A candidate fits when it
+is sent with its interframe gap before the next trigger's TT start, by the
+condition of the Interface, section 6.2.
+
+The condition is evaluated in units of 2 ns, in which a core cycle is 5 units
+and an octet time 4. Its figures are listed below.
+
+====================  =====  ===============================================================
+Figure                Units  Basis
+====================  =====  ===============================================================
+Planned TT start      68     after the trigger edge, the pipeline's own estimate (1 cycle to
+                             the slot take and 63 units from the take to the first octet)
+Planned RC start      93     after the sample cycle on an idle port, and otherwise the end
+                             of the gap that follows the port's queued line time
+Margin                8      one ``clk_tx`` period of phase and one of synchronizer
+                             uncertainty between the RC and the TT start
+Overhead per frame    96     preamble with SFD or SMD (8 octets), check octets (4) and
+                             interframe gap (12)
+====================  =====  ===============================================================
+
+The longest frame that fits is F = floor((5D + 68 - S - 8 - 96) / 4) octets,
+with D the cycles from the sample to the trigger and S the planned RC start,
+both counted from the sample cycle. D is halved while a positive correction is
+slewed, because time then advances 2 ticks per cycle. A trigger in the next
+cluster cycle is reached through the cluster length, which the partition learns
+from the last tick before each boundary. The first boundary after reset does
+not set it, so until a later boundary has passed, a trigger in the next cycle
+counts as if that cycle began now, which only shortens the window. Gap fit
+treats every armed trigger as a TT start, even one whose slot turns out empty,
+and picks nothing while the next entry of the port is being read.
 
 A hold port starts only a frame that fits whole, which is the oldest eligible
 frame that fits. A preempting port takes the oldest eligible frame when it fits
@@ -114,20 +143,20 @@ hold port for the other eligible frames.
 
 The cut is planned when a fragment starts and is not revised, because the next
 trigger is already held in registers. For a fragment that starts at frame word s
-of a frame of L octets, with d word times (32 ns each) left before the earliest
-TT start, the latest legal cut c is given below. The fragment then carries
-words s to c - 1, and the remainder starts at word c::
+of a frame of L octets, with D octet times between its planned start and the
+planned TT start, the cut c is given below. The fragment then carries words s
+to c - 1, and the remainder starts at word c::
 
-    c = min(s + d - 6, floor((L - 60) / 4))
+    c = min(s + floor((D - 26) / 4), floor((L - 60) / 4))
 
-The fragment is legal when c - s >= 15. The first term leaves room for the
-preamble and SMD (2 words), the mCRC (1 word) and the interframe gap (3 words),
-that is 8 + 4k + 4 + 12 <= D for a fragment of k words and D octet times. The
-second term keeps a final fragment of at least 60 frame octets. The remainder
-is counted in octets, not in words, because the last word of a frame can be
-partly filled. A frame of 123 octets (31 words) cut after 16 words would leave
-59 octets, so its latest cut is after 15 words. Gap fit may cut up to 10 words
-before the latest legal cut (Interface, section 6.2).
+The fragment is legal when c - s >= 15, and a frame or remainder of fewer than
+120 octets is never cut. The first term leaves room for the preamble and SMD
+(8 octets), the mCRC (4 octets), the interframe gap (12 octets) and the margin
+(2 octet times), that is 8 + 4k + 4 + 12 + 2 <= D for a fragment of k words.
+The second term keeps a final fragment of at least 60 frame octets. The
+remainder is counted in octets, not in words, because the last word of a frame
+can be partly filled. A frame of 123 octets (31 words) cut after 16 words would
+leave 59 octets, so its latest cut is after 15 words.
 
 A continuation passes the same fit check as a new frame. It waits for the end of
 the TT frame, or for the TT start to pass when the trigger sent nothing, and
@@ -189,12 +218,23 @@ arrival stamp in units of 2 ns. Octets 36 and 37 are fractions of a nanosecond,
 which a residence time in whole nanoseconds never changes, so they pass
 unchanged. At dispatch the residence time is added, and the pipeline puts the
 corrected octets in place ahead of the FCS stage. The residence time runs from
-the tag word at the partition pins to the first preamble octet, which is known
-at dispatch because the frame starts on a start strobe. A TT sync frame has its
-strobe anyway. An RC sync frame is dispatched only when its port is idle and
-then starts on a strobe sent 9 cycles after its first word is granted, as a TT
-frame does. The arrival stamp wraps after 2\ :sup:`24` units (33.55 ms), which
-bounds the residence time that is corrected.
+the tag word at the partition pins to the first preamble octet. The arrival
+stamp is taken when the tag word reaches the buffer manager, less the 2 cycles
+from the pin register.
+
+The first-octet time is the pipeline's own estimate, formed in the cycle after
+the first word's grant and kept as the port's line time for gap fit. A TT frame
+starts on its strobe, and its estimate is 136 ns after its trigger edge. An RC
+frame, sync or not, starts as soon as its first word is in the port FIFO and
+the gap ahead of it has passed. Its estimate is taken from the port's line
+backlog as the later of two times: the end of the gap that follows the port's
+last transmission, and 96 ns after the start of the grant cycle. The
+correction is formed from this estimate in four stages and is ready five cycles
+after the grant, well before word 7 reaches the correction stage. The estimate
+lies within one ``clk_tx`` period of phase and one of synchronizer uncertainty
+of the actual first-octet time, well inside the 40 ns accuracy of the
+Interface, section 6.4. The arrival stamp wraps after 2\ :sup:`24` units
+(33.55 ms), which bounds the residence time that is corrected.
 
 2.6 Configuration, Mode Switch and Monitoring
 ---------------------------------------------
@@ -236,8 +276,8 @@ Unit                    Function
                         admission. Configuration writes of bags.
 ``schedule_sequencer``  Walks each port's list in the 512x64 schedule SRAM, keeps the
                         armed and the prefetched entry per port, fires triggers and
-                        sends the start strobe 9 cycles after a trigger.
-``gap_fit``             One-cycle choice per port of the next frame or fragment, and the
+                        sends the start strobe 9 cycles after the slot is taken.
+``gap_fit``             Pipelined choice per port of the next frame or fragment, and the
                         cut point of a preemptable frame.
 ``egress_pipeline``     Shared pipeline of one 32-bit word per cycle. Grants,
                         frame-buffer reads on port B, sync correction, FCS and mCRC,
@@ -245,8 +285,8 @@ Unit                    Function
 ``port_fifo``           Asynchronous FIFO per port of 16 words from ``clk_core`` to
                         ``clk_tx`` with Gray-coded pointers.
 ``port_transmitter``    Per port in ``clk_tx``. Preamble, SFD or SMD, fragment count,
-                        octets, check octets and interframe gap. Starts TT and RC sync
-                        frames on the synchronized strobe.
+                        octets, check octets and interframe gap. Starts TT frames on
+                        the synchronized strobe.
 ``port_monitor``        Counters per port, event queue of 4 entries, status read-out.
 ======================  ================================================================
 
@@ -319,9 +359,10 @@ Check    g+4    running CRC updated, check word formed after the final data
 Write    g+5    port FIFO written with the word and its sideband
 =======  =====  ===========================================================
 
-The sideband of a FIFO word holds the octet count, first and last marks, the
-kind (express, preemptable start, continuation, start on strobe), the SMD
-index, the fragment count and the end kind (FCS or mCRC).
+The sideband of a FIFO word (11 bits) holds the octet count, the first mark,
+the check-word mark, the kind (express, preemptable start, continuation), a
+flag that holds the start for the strobe, the SMD index and the fragment count.
+The check word already carries the FCS or the mCRC.
 
 4.2 TT Latency Chain
 --------------------
@@ -329,22 +370,30 @@ index, the fragment count and the end kind (FCS or mCRC).
 The requirement is at most 14 core cycles from the trigger to the first
 transmitted octet, with jitter within 20 ns. Triggers of several ports on one
 tick meet in the pipeline, so the transmitter starts a TT frame on a start
-strobe that leaves the sequencer a fixed 9 cycles after the trigger, whatever
-the grant order. The only jitter left is that of the strobe synchronizer, one
-``clk_tx`` period. The chain is given below.
+strobe that leaves the sequencer a fixed 9 cycles after the trigger is
+registered, whatever the grant order. The only jitter left is that of the
+strobe synchronizer, one ``clk_tx`` period. The chain is given below, counted
+in cycles from the trigger edge.
 
-========  ============================================================
-Cycle     Step
-========  ============================================================
-0         Global time reaches the trigger, trigger registered
-1 to 3    First word granted, in port order when ports meet
-2 to 4    Frame-buffer address registered
-3 to 5    Read data registered
-4 to 7    Correction and check stages
-6 to 8    Port FIFO written
-9         Start strobe leaves the sequencer
-10 to 12  Strobe synchronized in ``clk_tx``, first preamble octet sent
-========  ============================================================
+=========  ===================================================================
+Cycle      Step
+=========  ===================================================================
+0          Global time reaches the trigger, trigger registered
+1          Slot taken, or TT_MISSING raised
+2 to 4     First word granted, in port order when ports meet
+3 to 5     Frame-buffer address registered
+4 to 6     Read data registered
+5 to 8     Correction and check stages
+7 to 9     Port FIFO written
+10 and 11  Start strobe high, a two-cycle pulse
+13 to 14   Strobe synchronized in ``clk_tx``, first preamble octet sampled at
+           the pins 132 ns to 140 ns after the trigger edge
+=========  ===================================================================
+
+The transmitter samples the strobe on a two-stage synchronizer, starts the
+preamble on the next ``clk_tx`` edge and drives it through the pin register, so
+the first octet is sampled 32 ns to 40 ns after the strobe rises. The pipeline
+takes 136 ns, the middle of that range, as the planned TT start (section 2.3).
 
 The limits at the pins are given in the Interface, section 6.2. The ``time_``
 bus leaves the top ahead by its distribution depth, so the comparators match at
@@ -419,7 +468,7 @@ The RC interval SRAM holds 256 entries of 32 bits, one per VL, as
 Access       User              When
 ===========  ================  ========================================================
 Read         ``rc_regulator``  in the cycle after an RC frame's last word is written
-Write-back   ``rc_regulator``  two cycles after the read, mask on [31] and [19:0]
+Write-back   ``rc_regulator``  three cycles after the read, mask on [31] and [19:0]
 Write        configuration     {1, bag} with the mask on [31:20], in a cycle without a
                                read or write-back, and never while an admission of
                                the same entry is between its read and write-back
@@ -437,8 +486,7 @@ accesses is given in section 2.2.
 ---------------------
 
 Most of the partition's state lives in flip-flops. The estimate below counts
-the storage at ``RC_QUEUE_DEPTH`` 16 from the structures of section 2. It is an
-estimate, to be replaced by the first synthesis.
+the storage at ``RC_QUEUE_DEPTH`` 16 from the structures of section 2.
 
 ==================================================  =======  ====  ==========
 Store                                               Entries  Bits  Flip-flops
@@ -464,7 +512,9 @@ Sync fields kept with every descriptor and slot would take 6,048 flip-flops
 cell area of section 10.1 (Egress Dispatcher Design Review, finding R11). The
 sync table of section 2.5 replaces them with 1,008 flip-flops. The ``clk_tx``
 domain holds about 330 flip-flops in the transmitters and the read sides of the
-port FIFOs.
+port FIFOs. At the depth of 8 that the RTL uses, the estimate falls to about
+8,830 ``clk_core`` flip-flops, against 10,693 in both domains in the synthesis
+(section 12).
 
 6 Clocking and Reset
 ====================
@@ -496,11 +546,12 @@ Signal                                Direction   Synchronizer
 ====================================  ==========  ==========================================================
 Port FIFO write pointer               core to tx  5-bit Gray code, one ``sync_cell`` per bit
 Port FIFO read pointer                tx to core  5-bit Gray code, one ``sync_cell`` per bit
-Start strobe                          core to tx  toggle through a ``sync_cell``, edge detected in
-                                                  ``clk_tx``
+Start strobe                          core to tx  two-cycle pulse through a ``sync_cell``, edge detected
+                                                  in ``clk_tx``
 Core reset seen by a transmitter      core to tx  ``reset_sync`` (foreign reset) and a ``sync_cell`` for the
                                                   abort
-Transmit reset seen by the core side  tx to core  ``reset_sync`` (foreign reset)
+Transmit reset seen by the core side  tx to core  ``reset_sync`` (foreign reset) and a ``sync_cell`` for the
+                                                  port's grant block
 ====================================  ==========  ==========================================================
 
 6.3 Reset
@@ -509,8 +560,9 @@ Transmit reset seen by the core side  tx to core  ``reset_sync`` (foreign reset)
 Each partition has a two-stage ``reset_sync`` per domain, and the top has one
 for ``clk_core``, since it holds no ``clk_tx`` logic. Each asserts
 asynchronously and releases after two edges of its clock. In ``scan_mode`` it
-passes the raw reset pin. Every register is reset, except the storage words of
-FIFOs and queues.
+passes the raw reset pin. Every flip-flop takes its domain's asynchronous
+reset, the storage words of FIFOs, queues and tables included, so no tie cell
+is needed at a reset pin.
 
 Each domain's reset is also carried into the other domain through a
 ``reset_sync``. The foreign reset clears the other side of every port FIFO, so a
@@ -532,8 +584,9 @@ effect at the pins is given in the Interface, section 2.3.
 Two modes are timed. In ``func`` both clocks run at speed with ``scan_enable``
 and ``scan_mode`` low. In ``shift`` both clocks run at 20 MHz with both high.
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, used on
-the large register banks that load rarely (FIFO storage, RC descriptors,
-next-block tables), and are opened by ``scan_enable`` in ``shift``.
+the large register banks that load rarely (input and port FIFO words, RC
+descriptors, TT slots, the sync table, next-block tables and the management
+frame hold), and are opened by ``scan_enable`` in ``shift``.
 
 7.2 Scan Chains
 ---------------
@@ -551,10 +604,10 @@ Level                             ``clk_core`` chains     ``clk_tx`` chains     
 ================================  ======================  =====================  ========
 
 The buses are declared in the RTL at both levels, and the flow stitches the
-chains. The first synthesis gave about 11,500 flip-flops in the partition at
-``RC_QUEUE_DEPTH`` 16, so thirteen ``clk_core`` chains hold under 900 each. The
-number of chains is fixed by the pins, so the chain length is confirmed at
-each synthesis.
+chains. The synthesis at ``RC_QUEUE_DEPTH`` 8 gives 10,693 flip-flops in the
+partition, both domains together, so thirteen ``clk_core`` chains hold at most
+about 830 each. The number of chains is fixed by the pins, so the chain length
+is confirmed at each synthesis.
 
 8 Sizes and Margins
 ===================
@@ -590,6 +643,14 @@ Loop                                                                            
 At 32 ns per word the transmitter reads 5.7 words during the loop, so 6 words
 of credit keep a port at line rate. The FIFO has 16 words, a power of two for
 the Gray pointers, which leaves 10 words (320 ns) of margin for grant delays.
+
+The credit is registered. A port is granted in a cycle only when fewer than 15
+of its words were in flight in the cycle before, counted from the grants to the
+synchronized read pointer. Because the register lags by a cycle, a port
+granted in two consecutive cycles reaches 16 words in flight, which is the FIFO
+depth, so the FIFO never overflows but keeps no spare word. A TT frame that
+waits for its strobe on an otherwise idle partition can fill its FIFO to this
+bound.
 
 8.3 Input FIFO and Credit Loop
 ------------------------------
@@ -649,10 +710,11 @@ last 16 ticks while a switch is pending (finding R10).
 ---------------------
 
 The shortest RC frame is a tag and 15 data words, so two admissions are at least
-16 cycles apart on the single ingress stream. A read-modify-write takes 3 cycles,
-and the second admission of a VL always reads the first one's write-back. A
-configuration write waits at most 3 cycles for a free port, including the hold
-of section 2.2. The regulator model shows that a bypass would be needed only
+16 cycles apart on the single ingress stream. A read-modify-write holds the
+port for 4 cycles, from the read to the write-back three cycles later, and the
+second admission of a VL always reads the first one's write-back. A
+configuration write waits at most 6 cycles for a free port, which is a scrub
+read followed by an admission, and this includes the hold of section 2.2. The regulator model shows that a bypass would be needed only
 below 4 cycles of spacing (Egress Dispatcher Protocol Models, section 3.3).
 
 8.8 Management Throughput
@@ -793,16 +855,29 @@ limit, not a target.
 12 Size
 =======
 
-The estimates and the measured counts are given below. The counts are as
-placed, after tie insertion and repair, and the clock tree adds about 15%.
-``RC_QUEUE_DEPTH`` is set after the first placement, from the growth that it
-measures between synthesis and placement, to bring the partition nearest its
-estimate.
+The estimates and the measured counts are given below. The estimates are as
+placed, after tie insertion and repair, and the clock tree adds about 15%. The
+synthesis counts are Yosys figures at the typical corner, from a flat synthesis
+of the partition to the kit's standard cells with the typical Liberty and the
+SRAMs as black boxes.
 
-======================================  ================  ================  ================  ================  ===========
-Level                                   Estimate (cells)  Synthesis         Placed            Routed            SRAM macros
-======================================  ================  ================  ================  ================  ===========
-``egress_partition`` at depth 16, each  17,000            not yet measured  not yet measured  not yet measured  5
-``egress_dispatcher``, own logic        13,000            not yet measured  not yet measured  not yet measured  0
-Whole design                            81,000            not yet measured  not yet measured  not yet measured  20
-======================================  ================  ================  ================  ================  ===========
+=====================================  ================  ============================  ================  ================  ===========
+Level                                  Estimate (cells)  Synthesis (cells)             Placed            Routed            SRAM macros
+=====================================  ================  ============================  ================  ================  ===========
+``egress_partition`` at depth 8, each  17,000            35,952 (Yosys, typical        not yet measured  not yet measured  5
+                                                         corner), 10,693 flip-flops
+``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built         not built         5
+                                                         corner)
+``egress_dispatcher``, own logic       13,000            not yet measured              not yet measured  not yet measured  0
+Whole design                           81,000            not yet measured              not yet measured  not yet measured  20
+=====================================  ================  ============================  ================  ================  ===========
+
+The partition misses its estimate of 17,000 cells by a factor of about 2.1, and
+it does so at every accepted depth. The cause is the storage that the function
+requires, which is held in flip-flops: the port FIFOs, the next-block tables,
+the RC queues, the sync table, the input FIFO and the management frame hold
+(section 5.5). Its 10,693 flip-flops alone are 63% of the estimate, before
+their load enables and the logic that uses them. ``RC_QUEUE_DEPTH`` is the only
+size parameter, and halving it from 16 to 8 removes 4,364 cells, about 180 per
+descriptor. It is therefore set to 8, the smallest accepted value. The outline
+of section 10.1 rests on the estimate and is recomputed from the placed area.
