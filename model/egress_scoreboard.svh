@@ -256,7 +256,10 @@ class egress_model;
     item.trigger_tolerance_ns = tolerance;
     tt_in_flight[port].push_back(item);
     slot_item[port][slot] = null;
-    count_event(port, COUNT_TT_SENT, now_ns - tolerance - 50.0, now_ns + tolerance + 300.0, 0);
+    // The frame counts once its last word enters the pipeline, which the port
+    // FIFO's credit holds back until the frame is nearly on the wire.
+    count_event(port, COUNT_TT_SENT, now_ns - tolerance - 50.0,
+                now_ns + tolerance + 300.0 + real'(item.length) * OCTET_NS, 0);
   endfunction
 
   // Global time as {cycle, tick} for comparing monitoring time stamps

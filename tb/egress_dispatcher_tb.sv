@@ -291,8 +291,15 @@ module egress_dispatcher_tb;
       return;
     end
     if (ingress_credit[k]) begin
+      longint after = core_edges - release_edge;
       stream_credit[k]++;
       credit_pulses[k]++;
+      if (credit_pulses[k] == 1)
+        check(after >= CREDIT_FIRST_EDGE,
+              $sformatf("ingress%0d first credit sampled at edge E+%0d after reset", k, after));
+      if (credit_pulses[k] == INPUT_FIFO_WORDS)
+        check(after <= CREDIT_LAST_EDGE,
+              $sformatf("ingress%0d initial credit complete only at edge E+%0d", k, after));
     end
     check(stream_credit[k] <= INPUT_FIFO_WORDS,
           $sformatf("ingress%0d holds %0d credits, more than the input FIFO", k, stream_credit[k]));

@@ -272,9 +272,13 @@
     expected.optional = 1;
     write_stream(1, records);
 
-    // Request after the cutoff takes effect one cluster cycle later
-    wait_time(base + 2, cluster - MODE_CUTOFF_TICKS + 2);
+    // Request after the cutoff takes effect one cluster cycle later. The
+    // record is sent so that it lands about 5 ticks before the boundary,
+    // which keeps it clear of both the cutoff and the boundary.
+    wait_time(base + 2, cluster - LAND_CYCLES - 10);
     write_one(TARGET_TOP, REG_MODE_REQUEST, 64'(WORK));
+    check(model.switch_pending && model.switch_cycle == ((base + 4) & 8'hFF),
+          "late mode request not predicted to wait for the next cluster cycle");
     wait_time(base + 3, 300);
     check(model.active_mode == OTHER, "model left mode 0 before the late request's boundary");
     records.delete();
@@ -496,6 +500,9 @@
     int dropped = 0;
     frame_item opener;
     frame_item flood[$];
+    frame_item crossing;
+    frame_item after_release;
+    frame_item overflow;
 
     status_period = 500;
     tt_length_min = 200;
@@ -510,10 +517,29 @@
     plan_vl.push_back(200);
     plan_vl_partition.push_back(1);
     plan_bag.push_back(2000);
+    enable_ports(0, 1, 0, 0);
+    add_entry(WORK, 0, 600, 0);
+    add_entry(WORK, 1, 700, 1);
     watchdog_ns = 250000.0;
 
     bring_up();
     base = model.cycle;
+
+    // Port 1 fills 59 of its 64 blocks and all four sync entries. Slots 3 to
+    // 7 are never triggered, so their frames hold blocks 0 to 47 and three
+    // entries, while the frame of slot 1 takes blocks 48 to 55 and the first.
+    urgent[0].push_back(make_frame(CLASS_TT, 1, 1514, 0, 4, 0));
+    urgent[0].push_back(make_frame(CLASS_TT, 1, 1514, 0, 3, 0));
+    crossing = make_frame(CLASS_TT, 1, 500, 0, 1, 1);
+    urgent[0].push_back(crossing);
+    for (int s = 5; s < SLOTS; s++)
+      urgent[0].push_back(make_frame(CLASS_TT, 1, 60, 0, s, 1));
+
+    after_release = make_frame(CLASS_TT, 0, 1000, 0, 0, 0);
+    fork
+      replace_four_times(after_release);
+    join_none
+
     wait_time(base + 1, 500);
     tt_skip_once[5][0] = 1;
 
@@ -535,7 +561,35 @@
         dropped++;
     check(dropped >= 6, $sformatf("only %0d flood frames predicted dropped", dropped));
     $display("flood: %0d of %0d frames dropped for lack of blocks", dropped, flood.size());
+
+    // Port 3 holds 60 blocks in idle slots, so a frame of 8 blocks for its
+    // scheduled slot finds no room and is dropped.
+    tt_feed[3] = 0;
+    wait_time(model.cycle + 1, 300);
+    urgent[1].push_back(make_frame(CLASS_TT, 3, 1514, 0, 4, 0));
+    urgent[1].push_back(make_frame(CLASS_TT, 3, 1514, 0, 5, 0));
+    urgent[1].push_back(make_frame(CLASS_TT, 3, 760, 0, 6, 0));
+    overflow = make_frame(CLASS_TT, 3, 500, 0, 0, 0);
+    urgent[1].push_back(overflow);
+    wait_taken(overflow);
+    check(overflow.drop_certain, "TT frame without room on port 3 not predicted dropped");
+    wait_time(model.cycle + 1, 300);
+    check(crossing.delivered, "TT frame stored across the last free blocks of port 1 never left");
+    check(after_release.delivered, "TT frame stored after four replacements on port 0 never left");
     finish_run(1);
+  endtask
+
+  // Port 0 replaces the frame of an idle slot four times, then sends a frame
+  // that needs 16 of the 40 blocks left free. How soon a replaced chain is
+  // back on the free list is not specified, so each frame waits 100 cycles.
+  task automatic replace_four_times(frame_item last);
+    for (int i = 0; i < 5; i++) begin
+      frame_item item = make_frame(CLASS_TT, 0, 1514, 0, 4, 0);
+      urgent[0].push_back(item);
+      wait_taken(item);
+      wait_cycles(100);
+    end
+    urgent[0].push_back(last);
   endtask
 
   // ==========================================================================
@@ -625,6 +679,8 @@
     send_bad(1, {2'd0, 2'd1, 1'b0, 11'd1515, 8'h00, 8'h00}, 379, 4, BAD_LENGTH);
     send_bad(1, {2'd1, 2'd2, 1'b1, 11'd37, 8'h00, 8'h01}, 10, 5, BAD_LENGTH);
     send_bad(1, {2'd2, 2'd0, 1'b0, 11'd13, 8'h00, 8'h00}, 4, SOURCE_PARTITION + 1, BAD_LENGTH);
+    send_bad(2, {2'd0, 2'd3, 1'b0, 11'd100, 8'h00, 8'h02}, 25, SOURCE_PARTITION + 2, BAD_PORT);
+    send_bad(2, {2'd0, 2'd1, 1'b0, 11'd1600, 8'h00, 8'h02}, 25, 7, BAD_LENGTH);
 
     wait_cycles(500);
     finish_run(0);
