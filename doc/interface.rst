@@ -737,8 +737,9 @@ section 8.5.
 
 STATUS_PERIOD counts ticks of global time, so a correction lengthens or
 shortens the period in cycles. When it is nonzero, the count starts in the
-second cycle after the write is issued, and a period has elapsed in the cycle in
-which the count reaches STATUS_PERIOD ticks. The count then starts again, so
+second cycle after the write is issued and takes each cycle's advance of global
+time one cycle late, and a period has elapsed in the cycle in which the count
+reaches STATUS_PERIOD ticks. The count then starts again, so
 periods follow each other without a gap. A status frame is time stamped in the
 cycle after its period has elapsed, so without a correction consecutive status
 frames are stamped exactly STATUS_PERIOD ticks apart. A period that elapses

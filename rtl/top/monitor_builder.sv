@@ -62,12 +62,23 @@ module monitor_builder (
   // Status period
   // ==========================================================================
 
+  logic [1:0]  step_held;
   logic [20:0] elapsed_sum;
   logic [19:0] elapsed;
   logic        period_due;
   logic        period_start;
 
-  assign elapsed_sum = {1'b0, elapsed} + {19'd0, step};
+  // The step is taken a cycle late to keep the time base's wrap compare off
+  // this path, so every status frame starts one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_held <= 2'd0;
+    end else begin
+      step_held <= step;
+    end
+  end
+
+  assign elapsed_sum = {1'b0, elapsed} + {19'd0, step_held};
   assign period_due  = status_period != 20'd0 && elapsed_sum >= {1'b0, status_period};
 
   always_ff @(posedge clk or negedge rst_n) begin
