@@ -1,0 +1,43 @@
+# ============================================================================
+# grid.tcl: top power grid on Metal1, TopMetal1 and TopMetal2
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage $out_dir/2_2_scan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The top's rails rise by via stacks to TopMetal1 straps in the top logic
+# and the south strip. TopMetal2 straps run east-west over the whole die,
+# partitions included, and are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.00 -spacing 4.0 -pitch 75.60 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.00 -spacing 5.0 -pitch 60.00 -offset 15.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# A partition's supply pins are its own TopMetal1 straps, so the top only
+# drops vias to them from its TopMetal2 straps.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {egress_partition}
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+write_db $out_dir/2_3_grid.odb
+report_stage 2_3_grid

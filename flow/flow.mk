@@ -1,0 +1,175 @@
+# ============================================================================
+# flow.mk: implementation flow from RTL through placement
+# ============================================================================
+
+# Every stage depends on a hash stamp of its inputs, which is rewritten only
+# when their content changes, so touching a file redoes nothing.
+
+FLOW_DIR   := flow
+BUILD_DIR  := build
+TECH_DIR   := $(BUILD_DIR)/tech
+STAMP      := python3 $(FLOW_DIR)/hash_stamp.py
+YOSYS      := yosys
+OPENROAD   := openroad -no_splash -no_init -exit
+KLAYOUT    := klayout -b
+KIT        := $(PDK_ROOT)/ihp-sg13g2
+
+comma      := ,
+space      := $(eval) $(eval)
+
+SRAMS      := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+PARTITION  := egress_partition
+TOP        := egress_dispatcher
+
+VIEWS_DIR        := $(BUILD_DIR)/$(PARTITION)/views
+BLOCK_VIEW_FILES := $(VIEWS_DIR)/$(PARTITION).lef $(VIEWS_DIR)/$(PARTITION)_slow.lib \
+                    $(VIEWS_DIR)/$(PARTITION)_fast.lib $(VIEWS_DIR)/$(PARTITION)_typ.lib
+
+# ----------------------------------------------------------------------------
+# Settings by design
+# ----------------------------------------------------------------------------
+
+RTL_egress_partition      = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
+RTL_egress_dispatcher     = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+HARD_egress_partition     =
+HARD_egress_dispatcher    = $(PARTITION)
+TOP_LAYER_egress_partition  = Metal5
+TOP_LAYER_egress_dispatcher = TopMetal1
+DENSITY_egress_partition  = 0.60
+DENSITY_egress_dispatcher = 0.55
+CHAINS_egress_partition   = clk_core 0 12 clk_tx 13 13
+CHAINS_egress_dispatcher  = clk_core 56 59
+
+# ABC maps for delay against the core period
+ABC_PERIOD_PS := 10000
+
+STAGE_ENV = DESIGN=$* \
+            BUILD_DIR=$(BUILD_DIR)/$* \
+            REPORT_DIR=$(BUILD_DIR)/$*/reports \
+            FLOW_DIR=$(FLOW_DIR) \
+            TECH_DIR=$(TECH_DIR) \
+            SDC_FILE=constraints/$*.func.sdc \
+            HARD_BLOCKS="$(HARD_$*)" \
+            BLOCK_VIEWS=$(VIEWS_DIR) \
+            TOP_LAYER=$(TOP_LAYER_$*) \
+            PLACE_DENSITY=$(DENSITY_$*) \
+            SCAN_CHAINS="$(CHAINS_$*)"
+
+COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl \
+                constraints/$*.func.sdc
+
+.PHONY: FORCE tech place-partition place-top views-partition check-floorplan check-floorplan-bad clean-flow
+.SECONDARY:
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+TECH_INPUTS = $(FLOW_DIR)/make_tech.py \
+              $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+              $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+              $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(KIT)/libs.tech/librelane/config.tcl \
+              $(KIT)/libs.tech/librelane/sg13g2_stdcell/pnr_exclude.cells \
+              $(KIT)/libs.tech/librelane/sg13g2_stdcell/synth_exclude.cells
+
+tech: $(TECH_DIR)/setup.tcl
+
+$(TECH_DIR)/tech.hash: FORCE
+	@$(STAMP) $@ $(TECH_INPUTS)
+
+$(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl &: $(TECH_DIR)/tech.hash
+	python3 $(FLOW_DIR)/make_tech.py $(TECH_DIR)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/%/synth.hash: $(TECH_DIR)/setup.tcl FORCE
+	@$(STAMP) $@ $(RTL_$*) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(TECH_DIR)/setup.tcl \
+	    $(if $(HARD_$*),$(VIEWS_DIR)/$(PARTITION)_slow.lib) -- $(ABC_PERIOD_PS) $(HARD_$*)
+
+$(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/synth.hash
+	@mkdir -p $(BUILD_DIR)/$*/reports $(BUILD_DIR)/$*/logs
+	$(STAGE_ENV) RTL_FILES="$(RTL_$*)" ABC_PERIOD_PS=$(ABC_PERIOD_PS) \
+	    $(YOSYS) -q -l $(BUILD_DIR)/$*/logs/1_synth.log -c $(FLOW_DIR)/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan replacement and power grid
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/%/floorplan.hash: $(BUILD_DIR)/%/1_synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/floorplan.tcl $(if $(HARD_$*),$(BLOCK_VIEW_FILES))
+
+# The top reads the partition's abstract and timing views from synthesis on
+$(BUILD_DIR)/$(TOP)/synth.hash: $(BLOCK_VIEW_FILES)
+
+$(BUILD_DIR)/%/2_1_floorplan.odb: $(BUILD_DIR)/%/floorplan.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/2_1_floorplan.log $(FLOW_DIR)/$*/floorplan.tcl
+
+$(BUILD_DIR)/%/scan.hash: $(BUILD_DIR)/%/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/scan.tcl
+
+$(BUILD_DIR)/%/2_2_scan.odb: $(BUILD_DIR)/%/scan.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/2_2_scan.log $(FLOW_DIR)/scan.tcl
+
+$(BUILD_DIR)/%/grid.hash: $(BUILD_DIR)/%/2_2_scan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/grid.tcl
+
+$(BUILD_DIR)/%/2_3_grid.odb: $(BUILD_DIR)/%/grid.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/2_3_grid.log $(FLOW_DIR)/$*/grid.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/%/place.hash: $(BUILD_DIR)/%/2_3_grid.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl -- $(DENSITY_$*) $(CHAINS_$*) $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/%/3_2_place.odb: $(BUILD_DIR)/%/place.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/3_place.log $(FLOW_DIR)/place.tcl
+
+IMAGE_LEFS = $(subst $(space),$(comma),$(strip $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+             $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach name,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/lef/$(name).lef) \
+             $(if $(HARD_$*),$(VIEWS_DIR)/$(PARTITION).lef)))
+$(BUILD_DIR)/%/reports/3_2_place.png: $(BUILD_DIR)/%/3_2_place.odb $(FLOW_DIR)/image.py
+	$(KLAYOUT) -r $(FLOW_DIR)/image.py -rd def_file=$(BUILD_DIR)/$*/3_2_place.def -rd png=$@ \
+	    -rd width=1600 -rd height=$(if $(HARD_$*),400,1320) -rd lefs=$(IMAGE_LEFS)
+
+place-partition: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(PARTITION)/reports/3_2_place.png
+
+place-top: $(BUILD_DIR)/$(TOP)/3_2_place.odb $(BUILD_DIR)/$(TOP)/reports/3_2_place.png
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# Each timing view is written in a session that holds only its own corner,
+# because with several corners loaded every view takes the slow clock-to-output.
+
+$(BLOCK_VIEW_FILES) &: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(FLOW_DIR)/abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	for corner in slow fast typ; do \
+	    DESIGN=$(PARTITION) BUILD_DIR=$(BUILD_DIR)/$(PARTITION) REPORT_DIR=$(BUILD_DIR)/$(PARTITION)/reports \
+	    FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=constraints/$(PARTITION).func.sdc HARD_BLOCKS= \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    $(OPENROAD) -log $(BUILD_DIR)/$(PARTITION)/logs/4_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
+	done
+
+views-partition: $(VIEWS_DIR)/$(PARTITION).lef
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan checks
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb
+	python3 scripts/check_floorplan.py $(PARTITION) $<
+
+# The committed bad case must fail the check, or the check has lost its teeth
+check-floorplan-bad:
+	python3 scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad.json $(PARTITION)
+
+clean-flow:
+	rm -rf $(TECH_DIR) $(BUILD_DIR)/$(PARTITION) $(BUILD_DIR)/$(TOP)
