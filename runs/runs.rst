@@ -1,0 +1,25 @@
+======================
+Egress Dispatcher Runs
+======================
+
+Each run of the flow that decided something is listed below, with the stage it
+reached. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, with ideal clocks before the clock tree. Hold is
+the slow corner's before any hold repair. Overflow is that of the trial global
+route after placement. Cells are placed standard cells, with SRAMs and
+partitions aside. A dash marks a figure that the stage does not produce. Each
+run has a short record in this folder, named after its identifier.
+
+.. csv-table::
+   :header: "Run", "Level", "Stage", "clk_core WNS / TNS (ns)", "clk_tx WNS (ns)", "Hold WNS (ns)", "Overflow", "DRC", "Util.", "Cells", "Commit", "Decided"
+   :widths: 4, 10, 7, 9, 6, 6, 6, 4, 5, 6, 6, 30
+
+   "P1", "partition", "placement", "-0.32 / -4.9", "+2.66", "-0.70", "0", "-", "82.7%", "67,607", "pre", "11,346 flip-flops: the RTL is about three times the estimate"
+   "P2", "partition", "placement", "-1.17 / -16.3", "+2.43", "-0.68", "-", "-", "82.5%", "63,921", "pre", "an ABC target of 8 ns gained nothing and was put back to 10 ns"
+   "P3", "partition", "placement", "-0.55 / -12.7", "+2.41", "-0.69", "-", "-", "82.2%", "63,470", "pre", "worst path is wire from the frame index to the RC interval SRAM"
+   "P6", "partition", "placement", "+0.02 / 0", "+2.13", "-0.68", "0", "-", "77.0%", "52,248", "pre", "resets on every flip-flop cut tie cells from 5,117 to 1,065; the trial outline is too small for 52%"
+   "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
+   "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
+
+"pre" marks runs made before the flow's first commit, on RTL that has since
+changed. Every later run names its commit.
