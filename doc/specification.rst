@@ -777,26 +777,26 @@ to the south, and is set at RTL freeze from 52% partition utilization, counted
 as cells and macros over the partition core. The derivation is given below.
 The cell area is an estimate.
 
-================================================  ==================================
+================================================  =====================================
 Item                                              Value
-================================================  ==================================
+================================================  =====================================
 SRAM area per partition (section 5.1)             0.992 mm2
-Cell area after scan and repair (estimate)        0.45 mm2
-Partition core at 52%                             2.77 mm2
-Partition outline (trial)                         1.82 mm x 1.50 mm, 2.73 mm2, 52.8%
+Cell area after scan, placed (run P6)             1.055 mm2
+Partition core at 52%                             3.94 mm2
+Partition outline (trial)                         2.26 mm x 1.82 mm, core 4.03 mm2, 51%
 Top logic width                                   0.5 mm
-Channels (four, at most 40 um)                    0.16 mm
-South strip for the top's buses and clock trunks  0.09 mm
-Die                                               8.0 mm x 1.6 mm
-================================================  ==================================
+Channels (four, at most 40 um)                    4 x 39.84 um
+South strip for the top's buses and clock trunks  0.121 mm
+Die (trial)                                       9.72 mm x 1.97 mm, 4.95:1
+================================================  =====================================
 
 The die width is four partitions plus the top logic, the channels and the edge
-margins (4 x 1.82 + 0.5 + 0.16 + 0.06 mm), and its height is the partition plus
-the south strip and the margins. The cell area is the weakest figure. The
-storage estimate of section 5.5 gives about 0.64 mm2 of scan flip-flops alone
-(10,144 in both domains at 63.5 um2 each), and with 0.80 mm2 of cells the same
-derivation gives a partition of 2.05 mm x 1.69 mm and a die of 8.9 mm x 1.8 mm. The outline is
-recomputed from the measured area at RTL freeze.
+margins (4 x 2.260 + 0.500 + 0.159 + 0.020 mm), and its height is the partition
+plus the south strip and the margins. The plan's first outline of 1.82 mm by
+1.50 mm rested on 0.45 mm2 of cells, and the first placement (run P6) measured
+1.055 mm2, so the partition outline was set from that area. The south strip is
+wider than the plan's 90 um because the top's first global route overflowed it
+(run T3). The outline is recomputed from the measured area at RTL freeze.
 
 10.2 Partition
 --------------
@@ -815,7 +815,7 @@ the port order holds along the south edge.
 ----------------
 
 The partitions stand in a row, ``partition0`` at the west, with the top logic
-between ``partition1`` and ``partition2``. A strip of about 90 um along the south
+between ``partition1`` and ``partition2``. A strip of 121 um along the south
 edge carries the top's long buses, their pipeline registers and repeaters, and
 both clock trunks. The ``ingressK_`` pins lie on the north edge above their
 partitions and the ``monitor_`` pins at the centre of the north edge. The

@@ -18,7 +18,7 @@ set block_width  [ord::dbu_to_microns [$block_master getWidth]]
 set block_height [ord::dbu_to_microns [$block_master getHeight]]
 
 set margin  10.08
-set channel 40.32
+set channel 39.84
 set logic   499.68
 set strip   120.96
 set die_width  [expr {2 * $margin + 4 * $block_width + 2 * $channel + $logic + 2 * $channel}]

@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/common.tcl
 # ----------------------------------------------------------------------------
 
 # Outline of 2260.32 x 1821.96 um, which puts the first placement's cell and
-# SRAM area (2.05 mm2) at 51% of the core. The core keeps two sites and three
+# SRAM area (2.05 mm2) at 51% of the core. The core keeps 21 sites and three
 # rows clear of the die edge, room for the pins' own keep-out.
 read_libraries
 start_floorplan {0 0 2260.32 1821.96} {10.08 11.34 2250.24 1810.62}
