@@ -5,10 +5,10 @@
 include flow/flow.mk
 include murphi/Makefile
 
-SIGNOFF_RUN := signoff run -j 8
+SIGNOFF_RUN := signoff run -j 5
 LEVELS      := egress_partition egress_dispatcher
 
-.PHONY: ci ci-function ci-flow ci-early bench
+.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench pictures
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -16,10 +16,14 @@ LEVELS      := egress_partition egress_dispatcher
 
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
 
-# Bench, design and lock at both levels; mutants join once the bench passes
-ci-function:
-	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/ci_function_top
-	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,bench --out build/signoff/ci_function_partition
+# Lock, design, bench and mutants at both levels
+ci-function: ci-function-top ci-function-partition
+
+ci-function-top:
+	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top
+
+ci-function-partition:
+	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_function_partition
 
 ci-flow: place-partition
 
@@ -34,3 +38,14 @@ ci-early: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(TOP)/1_synth.v
 
 bench:
 	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only design,bench --out build/signoff/bench
+
+# ------------------------------------------------------------------------------
+# Layout picture of the README
+# ------------------------------------------------------------------------------
+
+pictures: doc/images/egress_partition_placed.png
+
+doc/images/egress_partition_placed.png: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(FLOW_DIR)/image.py
+	mkdir -p doc/images
+	$(KLAYOUT) -r $(FLOW_DIR)/image.py -rd def_file=$(BUILD_DIR)/$(PARTITION)/3_2_place.def -rd png=$@ \
+	    -rd width=560 -rd height=462 -rd lefs=$(IMAGE_LEFS)

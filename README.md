@@ -1,0 +1,70 @@
+# shipki-ttd egress dispatcher
+
+The egress dispatcher of a 12-port Gigabit time-triggered Ethernet switch (SAE AS6802) on IHP SG13G2. Time-triggered frames
+leave at exact ticks of global time from a schedule of two modes, rate-constrained frames fill the gaps at their virtual links'
+minimum intervals, and a frame that cannot finish before the next trigger is preempted at an IEEE 802.3br fragment boundary or
+held. The partition `egress_partition` serves three ports with five SRAMs and is hardened once and placed four times; the top
+`egress_dispatcher` holds the global time base, the in-band configuration decoder, the mode switch and the monitoring frame
+builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
+
+![Placed partition](doc/images/egress_partition_placed.png)
+
+The partition as placed in run P7: frame buffers 0 and 1 in the north strip, frame buffer 2 and the schedule in the south strip,
+the RC interval SRAM above the schedule, and the logic band between them.
+
+**Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans (trial netlist). Clock
+trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. The figures below come from
+commit 6b31201 and the runs named; open items stand in `signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Partition cells, placed | about 17,000 | 52,473 (3.1 times the estimate) | run P7 |
+| Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | about 42,900 | run P7 |
+| Top's own cells, placed | about 13,000 | see runs/runs.rst | run T4 |
+| SRAM macros | 20 | 20 (5 per partition) | RTL |
+| `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
+| clk_core WNS at placement, slow corner, partition | no worse than -0.5 ns | +0.18 ns | run P7 |
+| clk_tx WNS at placement, slow corner, partition | no worse than -0.4 ns | +1.71 ns | run P7 |
+| Partition utilization | 52% | 51% (trial outline 2260.32 x 1821.96 um) | run P7 |
+| Scan chain length | at most about 1,000, domains never mixed | 802 (13 clk_core chains), 267 (1 clk_tx chain) | run P7 |
+| TT latency | at most 14 core cycles | 14 cycles | bench, workload |
+| TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
+| Line rate, lowest port, all queues backlogged | at least 99.5% | 99.57% (seed 1; seeds 2 to 4: 99.49, 99.47, 99.54) | bench, workload |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
+| Insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.7 ns, 2.0% + 1.0% | not yet measured | |
+
+## Tools
+
+The project needs Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout (layout pictures), Python 3.11,
+the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed `signoff` command, which is the project's sign-off: only its SIGNOFF PASS
+counts as signed off. `make model` also needs rumur (Debian package `rumur`).
+
+## Use
+
+The test command, which continuous integration runs from `.ci/run`:
+
+    make -j3 ci
+
+It runs `signoff run --only lock,design,bench,mutants` at both levels, places the partition through detailed placement, runs
+`signoff run --early` on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan
+targets (`scripts/check_floorplan.py`, with a committed bad case that must fail).
+
+Other targets:
+
+| Target | Builds |
+|---|---|
+| `make place-partition` | partition synthesis, floorplan, scan swap, grid, placement, chains, picture |
+| `make place-top` | partition views, then the same stages for the top |
+| `make bench` | the testbench's twelve runs through `signoff` |
+| `make model` | the Murphi models of the preemption sequence and the regulator (outside CI) |
+| `make pictures` | the layout picture above, from the placed partition |
+
+`build/` holds every output and is never committed.
+
+## Documents
+
+`doc/specification.rst` (the plan as the specification, floorplan and clocking), `doc/interface.rst` (ports, registers and
+ordering rules), `doc/design_review.rst`, `doc/protocol_models.rst`, `doc/integration.rst`, and `runs/` for the run table and
+records.
