@@ -36,6 +36,7 @@ package egress_model_pkg;
   localparam int REGULATOR_UNIT        = 128;
   localparam int TT_LATENCY_MAX_CYCLES = 14;
   localparam real TT_LATENCY_MIN_NS    = 100.0;
+  localparam real QUIET_START_NS       = 60.0;
   localparam real RC_START_NS          = 320.0;
   localparam real OCTET_NS             = 8.0;
   localparam real TT_JITTER_MAX_NS     = 20.0;

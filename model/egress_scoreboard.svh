@@ -55,6 +55,7 @@ class egress_model;
   int          blocks_used[PORTS];
   int          fired_port[$];
   int          fired_slot[$];
+  real         empty_trigger_ns[QUEUE_PORTS][$];
   real         tx_reset_start;
   real         tx_reset_end;
   bit          tx_in_reset;
@@ -247,6 +248,8 @@ class egress_model;
       return;
     end
     if (item == null) begin
+      if (tolerance == 0.0)
+        empty_trigger_ns[port].push_back(now_ns);
       expected = expect_event(CODE_TT_MISSING, port, detail, now_ns - tolerance - 50.0,
                               now_ns + tolerance + 300.0);
       count_event(port, COUNT_TT_MISSED, now_ns - tolerance - 50.0, now_ns + tolerance + 300.0, 0);
@@ -260,6 +263,19 @@ class egress_model;
     // FIFO's credit holds back until the frame is nearly on the wire.
     count_event(port, COUNT_TT_SENT, now_ns - tolerance - 50.0,
                 now_ns + tolerance + 300.0 + real'(item.length) * OCTET_NS, 0);
+  endfunction
+
+  // A trigger whose slot is empty still holds its TT start. An octet sampled
+  // later than 36 ns after the trigger edge leaves no 12-octet gap ahead of a
+  // start at 140 ns, so none may be sampled from 60 ns up to that start.
+  function void check_quiet(int port, bit enable, real now_ns);
+    while (empty_trigger_ns[port].size() > 0 &&
+           empty_trigger_ns[port][0] + TT_LATENCY_MAX_CYCLES * core_period_ns < now_ns)
+      void'(empty_trigger_ns[port].pop_front());
+    foreach (empty_trigger_ns[port][i])
+      if (enable && now_ns > empty_trigger_ns[port][i] + QUIET_START_NS)
+        fail($sformatf("port %0d sends at %0.1f ns, inside the TT start of its empty trigger at %0.1f ns",
+                       port, now_ns, empty_trigger_ns[port][i]));
   endfunction
 
   // Global time as {cycle, tick} for comparing monitoring time stamps
@@ -623,6 +639,7 @@ class egress_model;
         rc_queue[p][i].fate_free = 1;
       tt_in_flight[p].delete();
       rc_queue[p].delete();
+      empty_trigger_ns[p].delete();
       blocks_used[p] = 0;
       for (int c = 0; c < 4; c++)
         counters[p][c].delete();

@@ -164,6 +164,7 @@ module egress_dispatcher_tb;
   int          plan_slot[2][QUEUE_PORTS][$];
   bit          plan_preempt[PORTS];
   bit          plan_enable[PORTS];
+  bit          plan_open_end[PORTS];
   int          plan_vl[$];
   int          plan_vl_partition[$];
   int          plan_bag[$];
@@ -405,6 +406,7 @@ module egress_dispatcher_tb;
   always @(posedge clk_tx) begin
     for (int p = 0; p < PORTS && model != null; p++) begin
       observer[p].sample(tx_enable[p], tx_error[p], tx_data[p], $realtime);
+      model.check_quiet(p, tx_enable[p], $realtime);
       model.collect(observer[p]);
       if (observer[p].window_open && !tx_enable[p]) begin
         if (model.first_eligible(p, $realtime) >= 0)
@@ -563,8 +565,11 @@ module egress_dispatcher_tb;
         records.push_back(record(p / 3, base, schedule_entry(0, 0, 0, 0)));
       for (int i = 0; i < count; i++)
         records.push_back(record(p / 3, base + i,
-                                 schedule_entry(1, i == count - 1, plan_tick[mode][p][i],
+                                 schedule_entry(1, i == count - 1 && !plan_open_end[p], plan_tick[mode][p][i],
                                                 plan_slot[mode][p][i])));
+      // An open list ends on an invalid entry instead of the last bit
+      if (count > 0 && plan_open_end[p])
+        records.push_back(record(p / 3, base + count, schedule_entry(0, 0, 0, 0)));
     end
   endfunction
 

@@ -153,20 +153,28 @@
     tt_length_max = 200;
     rc_length_max = 250;
     enable_ports(0, PORTS - 1, 1, 0);
-    // A port's triggers lie at least one frame, its gap and 40 ns apart
+    // A port's triggers lie at least one frame, its gap and 40 ns apart.
+    // Slot 3 is emptied by its trigger and refilled while slot 2 still waits.
     for (int p = 6; p <= 8; p++) begin
       add_entry(WORK, p, 300, 0);
-      add_entry(WORK, p, 500 + 50 * (p - 6), 1);
+      add_entry(WORK, p, 500 + 50 * (p - 6), 3);
     end
     add_entry(WORK, 0, 400, 0);
+    // Port 11 carries RC frames only, so each of its triggers finds an empty
+    // slot, and the second comes sooner than any waiting frame could end
+    add_entry(WORK, 11, 300, 0);
+    add_entry(WORK, 11, 380, 1);
     for (int p = 0; p < PORTS; p++) begin
       add_entry(WORK, p, 850, 2);
-      tt_feed[p] = 1;
+      tt_feed[p] = p != 11;
     end
+    for (int p = 9; p <= 11; p++)
+      plan_open_end[p] = 1;
     watchdog_ns = 200000.0;
 
     bring_up();
     feed_rc(6, 8);
+    feed_rc(11, 11);
     base = model.cycle;
     wait_time(base + 3, 0);
     print_latency_figures();
@@ -224,15 +232,22 @@
     expected_event expected;
 
     enable_ports(0, 2, 0, 0);
-    enable_ports(9, 10, 0, 0);
+    enable_ports(9, 11, 0, 0);
     for (int p = 0; p <= 2; p++) begin
       add_entry(WORK, p, 300, 0);
       add_entry(WORK, p, 600, 1);
       tt_feed[p] = 1;
     end
+    // Ports 9 and 11 fire together while the switch is pending, so port 11
+    // reads its next entry a cycle late, after the prefetch of its own empty
+    // list in mode 0
     add_entry(WORK, 9, 450, 0);
+    add_entry(WORK, 9, 700, 1);
+    add_entry(WORK, 11, 450, 0);
+    add_entry(WORK, 11, 700, 1);
     tt_feed[9] = 1;
     tt_feed[10] = 1;
+    tt_feed[11] = 1;
     watchdog_ns = 250000.0;
 
     bring_up();
@@ -246,6 +261,8 @@
     add_entry(OTHER, 9, 3, 4);
     add_entry(OTHER, 10, 4, 4);
     schedule_records(OTHER, records);
+    // An entry beyond the end of port 11's empty list, never to be read
+    records.push_back(record(3, (OTHER << 8) | (2 << 6) | 1, schedule_entry(1, 1, 800, 5)));
     write_records(records);
     load_slots(OTHER);
     wait_time(base + 1, 100);
