@@ -126,10 +126,11 @@ R14  high      With one trigger every 10 us (1,250 octet     None in the design.
 =============
 
 The south strip carries about 240 to 310 east-west wires at the cut beside the
-top logic, on about 430 Metal3 and Metal5 tracks (55 to 72%). This is checked at
-the top's first global route. The pocket between the schedule and the RC
-interval SRAM came out about 5 um short of two 40 um halos, which the partition
-floorplan must adjust.
+top logic, on about 430 Metal3 and Metal5 tracks (55 to 72%). The top's first
+global route overflowed there (run T3), so the strip was widened from 90.72 um
+to 120.96 um. The pocket between the schedule and the RC interval SRAM is
+110 um, with halos of 12 um, so the plan's shortfall against two 40 um halos
+no longer applies.
 
 The arrival stamp of a sync frame wraps after 33.55 ms, so a sync frame that
 waits longer gets a wrong correction. Sync frames of AS6802 are sent far more

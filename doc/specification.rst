@@ -864,16 +864,21 @@ SRAMs as black boxes.
 =====================================  ================  ============================  ================  ================  ===========
 Level                                  Estimate (cells)  Synthesis (cells)             Placed            Routed            SRAM macros
 =====================================  ================  ============================  ================  ================  ===========
-``egress_partition`` at depth 8, each  17,000            35,952 (Yosys, typical        not yet measured  not yet measured  5
-                                                         corner), 10,693 flip-flops
+``egress_partition`` at depth 8, each  17,000            35,952 (Yosys, typical        52,473 (run P7)   not yet measured  5
+                                                         corner), 10,693 flip-flops;
+                                                         52,796 in the flow (slow
+                                                         corner, 9,891 buffers and
+                                                         inverters, run P7)
 ``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built         not built         5
                                                          corner)
 ``egress_dispatcher``, own logic       13,000            not yet measured              not yet measured  not yet measured  0
 Whole design                           81,000            not yet measured              not yet measured  not yet measured  20
 =====================================  ================  ============================  ================  ================  ===========
 
-The partition misses its estimate of 17,000 cells by a factor of about 2.1, and
-it does so at every accepted depth. The cause is the storage that the function
+The partition misses its estimate of 17,000 cells by a factor of about 2.1 at
+synthesis and 3.1 as placed, and it does so at every accepted depth. The flow
+maps for delay at the slow corner, so its count is higher than the typical
+Yosys figure. The cause is the storage that the function
 requires, which is held in flip-flops: the port FIFOs, the next-block tables,
 the RC queues, the sync table, the input FIFO and the management frame hold
 (section 5.5). Its 10,693 flip-flops alone are 63% of the estimate, before
