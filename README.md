@@ -22,7 +22,7 @@ commit 6b31201 and the runs named; open items stand in `signoff/pending`.
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 52,473 (3.1 times the estimate) | run P7 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | about 42,900 | run P7 |
-| Top's own cells, placed | about 13,000 | see runs/runs.rst | run T4 |
+| Top's own cells, placed | about 13,000 | 11,204 | run T4 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | clk_core WNS at placement, slow corner, partition | no worse than -0.5 ns | +0.18 ns | run P7 |
@@ -32,7 +32,10 @@ commit 6b31201 and the runs named; open items stand in `signoff/pending`.
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.57% (seed 1; seeds 2 to 4: 99.49, 99.47, 99.54) | bench, workload |
+| clk_core and clk_tx WNS at placement, slow corner, top | no worse than -0.5 and -0.4 ns | +0.81 and +1.82 ns | run T4 |
+| Top's trial global route | no overflow before detailed routing | overflow 296, at the top logic's foot | run T4 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
+| Mutants caught, partition | 26 of 30, 14 of 20 in control | 24 of 30 (open), 16 of 20 | signoff mutants |
 | Insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.7 ns, 2.0% + 1.0% | not yet measured | |
 
 ## Tools
