@@ -120,6 +120,12 @@ R14  high      With one trigger every 10 us (1,250 octet     None in the design.
                octets and 4 of mCRC, 12 of gap), and gap     at least about 100 us apart.
                fit's 16 ns margin raises this to 86, so up
                to 6.9% stays idle ahead of each trigger.
+R15  high      A preempting port picks a 120-octet frame     Gap fit keeps the limit that its flags    The late-cut case of the
+               whose flags said a cut fits, while the        were judged on and sizes the cut from     ``preempt`` run (Egress Dispatcher
+               trigger comes a cycle closer. The cut is      it, so every cut leaves at least 60       Protocol Models, section 2.3)
+               sized from the fresher, smaller limit, and    octets.
+               a non-final fragment of 56 octets leaves,
+               below the minimum of 60.
 ===  ========  ============================================  ========================================  ==================================
 
 2 Watch Items

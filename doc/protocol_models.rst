@@ -154,6 +154,13 @@ mode not latched       Write the port control to hold between two fragments,
                        check the rest leaves as a continuation with SMD-C.
 =====================  =========================================================
 
+All five are cases of the testbench's ``preempt`` run. The late-cut case found
+a fault in the RTL: gap fit sized a cut from a fresher, smaller limit than the
+one its flags were judged on, and sent a non-final fragment of 56 octets. Gap
+fit now keeps the limit with its flags (Egress Dispatcher Design Review,
+finding R15). The start-anyway case was also seen to fail on a copy of the RTL
+that starts RC frames without a fit check.
+
 2.4 Left Out
 ------------
 
@@ -288,6 +295,12 @@ idle wrap              One frame of a VL, then 2^19 + 1 units of silence
                        (forced time counter), check the next frame is
                        eligible at its admission.
 =====================  =========================================================
+
+Only the strict-interval case is in the testbench, in its ``regulator`` run,
+and it was seen to fail on a copy of the RTL whose bag write does not set
+fresh. The no-stall and spacing cases are not written yet. The idle-wrap case
+needs 0.67 s of idle time or a forced counter, which the testbench cannot
+provide, so it is not covered.
 
 3.4 Left Out
 ------------

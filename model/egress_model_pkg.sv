@@ -43,12 +43,20 @@ package egress_model_pkg;
   localparam real RESIDENCE_TOLERANCE  = 40.0;
   localparam int MIN_GAP_OCTETS        = 12;
   localparam int MIN_FRAGMENT_OCTETS   = 60;
+  localparam real ORDER_WINDOW_NS      = 400.0;
+  localparam real MODE_WINDOW_NS       = 500.0;
 
   // Frame classes of the tag word
   localparam int CLASS_TT         = 0;
   localparam int CLASS_RC         = 1;
   localparam int CLASS_MANAGEMENT = 2;
   localparam int CLASS_RESERVED   = 3;
+
+  // Burst kinds of the port log
+  localparam int BURST_EXPRESS      = 0;
+  localparam int BURST_WHOLE        = 1;
+  localparam int BURST_FIRST        = 2;
+  localparam int BURST_CONTINUATION = 3;
 
   // Diagnostic codes
   localparam int CODE_TT_MISSING    = 1;
@@ -233,6 +241,7 @@ package egress_model_pkg;
     real           trigger_ns;
     real           trigger_tolerance_ns;
     int            blocks;
+    int            fragments;
 
     function new();
       slot = -1;

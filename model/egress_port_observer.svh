@@ -40,6 +40,14 @@ class egress_port_observer;
   bit           require_idle;
   longint       enable_cycles;
 
+  // Burst log for directed cases
+  bit           keep_log;
+  real          log_start[$];
+  real          log_end[$];
+  int           log_kind[$];
+  int           log_octets[$];
+  int unsigned  log_id[$];
+
   function new(int port_number);
     port = port_number;
     idle_cycles = MIN_GAP_OCTETS;
@@ -99,6 +107,17 @@ class egress_port_observer;
     end
   endfunction
 
+  // The frame is named by the identifier at octets 14 to 17 of its first part
+  function void note(int kind, octet_queue_t head, int octets, real end_ns);
+    if (!keep_log)
+      return;
+    log_start.push_back(burst_start);
+    log_end.push_back(end_ns);
+    log_kind.push_back(kind);
+    log_octets.push_back(octets);
+    log_id.push_back(head.size() >= 18 ? {head[14], head[15], head[16], head[17]} : 0);
+  endfunction
+
   function void reject(string reason);
     if (allow_abort)
       aborted++;
@@ -149,6 +168,7 @@ class egress_port_observer;
         return;
       end
       express_seen++;
+      note(BURST_EXPRESS, body, body.size(), end_ns);
       emit(body, 0, 0, 1, burst_start, end_ns);
       return;
     end
@@ -168,8 +188,10 @@ class egress_port_observer;
       preemptable_seen++;
       crc = crc32(body);
       if (received == crc) begin
+        note(BURST_WHOLE, body, body.size(), end_ns);
         emit(body, 1, index, 1, burst_start, end_ns);
       end else if (received == (crc ^ 32'hFFFF_0000)) begin
+        note(BURST_FIRST, body, body.size(), end_ns);
         check_fragment(body.size(), 0);
         partial_active = 1;
         partial_index = index;
@@ -196,6 +218,7 @@ class egress_port_observer;
       check(burst[7] == smd_start_code(partial_count),
             $sformatf("port %0d fragment count octet %02h, expected %02h", port, burst[7],
                       smd_start_code(partial_count)));
+      note(BURST_CONTINUATION, partial, body.size(), end_ns);
       foreach (body[i])
         partial.push_back(body[i]);
       partial_fragments++;

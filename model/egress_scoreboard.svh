@@ -15,6 +15,11 @@ class egress_model;
   bit          vl_uncertain[PARTITIONS][256];
   bit          port_enable[PORTS];
   bit          port_preempt[PORTS];
+  bit          preempt_before[PORTS];
+  real         preempt_changed_ns[PORTS];
+  real         admitted_ns[PARTITIONS][256];
+  real         configured_ns[PARTITIONS][256];
+  real         landing_ns;
   int          cluster_length;
   int          next_cluster_length;
   real         cluster_changed_ns;
@@ -102,6 +107,8 @@ class egress_model;
       fresh[k][v] = 1;
       last_unit[k][v] = 0;
       vl_uncertain[k][v] = 1;
+      admitted_ns[k][v] = -1.0e9;
+      configured_ns[k][v] = -1.0e9;
     end
     reset_registers();
     monitor_sequence = 255;
@@ -111,6 +118,7 @@ class egress_model;
     foreach (port_enable[p]) begin
       port_enable[p] = 0;
       port_preempt[p] = 0;
+      preempt_changed_ns[p] = -1.0e9;
       sequence_index[p] = 0;
       sequence_done[p] = 0;
       armed_cycle[p] = 0;
@@ -290,6 +298,7 @@ class egress_model;
   // Returns the refusal detail, or 0 for a write that is carried out
   function int configure(int opcode, int target, int address, bit [63:0] data, real now_ns);
     int detail = 0;
+    landing_ns = now_ns;
     if (opcode != 1 || target > TARGET_TOP)
       detail = REFUSED_UNKNOWN;
     else if (target == TARGET_TOP)
@@ -348,16 +357,23 @@ class egress_model;
       schedule[partition][mode][port][address[5:0]] = data;
       return 0;
     end
+    // The bench knows landing and admission times only to a few cycles, so
+    // a write close to an admission of its VL leaves their order open.
     if (address >= 16'h0400 && address < 16'h0500) begin
       bag[partition][address[7:0]] = data[10:0];
       fresh[partition][address[7:0]] = 1;
-      vl_uncertain[partition][address[7:0]] = 0;
+      vl_uncertain[partition][address[7:0]] = landing_ns - admitted_ns[partition][address[7:0]] < ORDER_WINDOW_NS;
+      configured_ns[partition][address[7:0]] = landing_ns;
       return 0;
     end
     if (address >= 16'h0800 && address <= 16'h0802) begin
       port = partition * 3 + address[1:0];
       if (data[0] && !port_enable[port])
         sequence_done[port] = 1;
+      if (data[1] != port_preempt[port]) begin
+        preempt_before[port] = port_preempt[port];
+        preempt_changed_ns[port] = landing_ns;
+      end
       port_enable[port] = data[0];
       port_preempt[port] = data[1];
       return 0;
@@ -420,6 +436,9 @@ class egress_model;
         count_event(item.port, COUNT_DROPPED, item.tag_time, now_ns + 1000.0, 1);
       end
 
+      if (now_ns - configured_ns[partition][item.vl] < ORDER_WINDOW_NS)
+        vl_uncertain[partition][item.vl] = 1;
+      admitted_ns[partition][item.vl] = now_ns;
       now_unit = int'($floor((now_ns - regulator_origin_ns) / (REGULATOR_UNIT * core_period_ns)));
       if (fresh[partition][item.vl])
         eligible_unit = now_unit;
@@ -607,15 +626,25 @@ class egress_model;
     rc_queue[item.port].delete(position);
     blocks_used[item.port] -= item.blocks;
     delivered_rc++;
+    item.fragments = frame.fragments;
     count_event(item.port, COUNT_RC_SENT, frame.first_octet_ns - 2000.0, frame.end_ns + 200.0,
                 item.fate_free);
-    check(frame.preemptable == port_preempt[item.port],
+    check(frame.preemptable == mode_at(item.port, frame.first_octet_ns) ||
+          frame.preemptable == mode_at(item.port, frame.first_octet_ns + MODE_WINDOW_NS),
           $sformatf("%s sent as %s on a %s port", item.describe(),
                     frame.preemptable ? "preemptable" : "express",
                     port_preempt[item.port] ? "preempting" : "holding"));
     check(frame.first_octet_ns >= item.eligible_ns - 1.0,
           $sformatf("%s left at %0.0f ns before its eligible time %0.0f ns (last word %0.0f ns)",
                     item.describe(), frame.first_octet_ns, item.eligible_ns, item.last_time));
+  endfunction
+
+  // A frame keeps the mode its port had when it started. The mode is taken
+  // when gap fit picks the frame, up to MODE_WINDOW_NS before its preamble.
+  function bit mode_at(int port, real start_ns);
+    if (start_ns - MODE_WINDOW_NS < preempt_changed_ns[port])
+      return preempt_before[port];
+    return port_preempt[port];
   endfunction
 
   // ==========================================================================

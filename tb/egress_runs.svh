@@ -205,12 +205,22 @@
     tt_feed[3] = 1;
     tt_feed[4] = 1;
     tt_feed[5] = 1;
+    plan_probes();
     watchdog_ns = 200000.0;
 
     bring_up();
     feed_rc(3, 5);
     base = model.cycle;
+    fork
+      probe_port(0, base, PROBE_SHORT);
+      probe_port(6, base, PROBE_EVEN);
+      probe_port(9, base, PROBE_ODD);
+      hold_between_fragments(base + 3);
+    join_none
     wait_time(base + 4, 0);
+    stop_traffic();
+    drain(20000.0);
+    check_probes();
     check(observer[3].fragments_seen > 0, "no frame preempted on port 3");
     check(observer[5].fragments_seen > 0, "no frame preempted on port 5");
     check(observer[4].preemptable_seen == 0, "holding port 4 sent a preemptable frame");
@@ -219,6 +229,184 @@
              observer[3].fragments_seen, observer[5].fragments_seen, observer[4].express_seen);
     print_latency_figures();
     finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Gap fit probes against single triggers
+  // ==========================================================================
+
+  // Each probe is one RC frame whose last word is taken a set lead of cycles
+  // before a trigger of its own port, which has no other RC traffic. The
+  // leads step by less than a word time across the point where the frame
+  // stops fitting whole, and across the point where a first fragment of 60
+  // octets stops fitting, so that both sides of every decision are seen.
+  localparam int PROBE_SHORT = 60;
+  localparam int PROBE_EVEN  = 120;
+  localparam int PROBE_ODD   = 123;
+
+  frame_item probe_item[$];
+  real       probe_trigger_ns[$];
+  int        probe_outcome[PORTS][3];
+  frame_item held_item;
+  frame_item after_hold;
+
+  function automatic void plan_probes();
+    for (int i = 0; i < 3; i++) begin
+      add_entry(WORK, 0, 200 + 330 * i, 3 + i);
+      add_entry(WORK, 6, 280 + 330 * i, 3 + i);
+    end
+    add_entry(WORK, 9, 350, 3);
+    add_entry(WORK, 9, 680, 4);
+    foreach (plan_enable[p])
+      if (p % 3 == 0 && p != 3) begin
+        plan_enable[p] = 1;
+        plan_preempt[p] = 1;
+        tt_feed[p] = 1;
+        observer[p].keep_log = 1;
+      end
+  endfunction
+
+  function automatic int probe_lead(int length, int index);
+    case (length)
+      PROBE_SHORT: return 28 + 7 * index;
+      PROBE_EVEN:  return 62 + 3 * index;
+      default:     return 74 + 4 * index;
+    endcase
+  endfunction
+
+  // Port 0 leaves its last trigger to the hold case
+  task automatic probe_port(int port, int first_cycle, int length);
+    int per_cycle = plan_tick[WORK][port].size();
+    int count = (port == 0) ? 4 * per_cycle - 1 : 4 * per_cycle;
+    for (int i = 0; i < count; i++) begin
+      int cycle_number = first_cycle + i / per_cycle;
+      int tick = plan_tick[WORK][port][i % per_cycle];
+      frame_item item = make_frame(CLASS_RC, port, length, rc_vl_base + port % 3, -1, 0);
+      wait_time(cycle_number, tick - probe_lead(length, i) - item.words.size());
+      urgent[port / 3].push_back(item);
+      wait_time(cycle_number, tick);
+      probe_item.push_back(item);
+      probe_trigger_ns.push_back($realtime);
+    end
+  endtask
+
+  // A 360-octet frame is cut by the last trigger of port 0, and the port is
+  // set to hold while its TT frame is on the wire.
+  task automatic hold_between_fragments(int cycle_number);
+    config_record_t records[$];
+    int tick = plan_tick[WORK][0][2];
+    held_item = make_frame(CLASS_RC, 0, 360, rc_vl_base, -1, 0);
+    wait_time(cycle_number, tick - 120 - held_item.words.size());
+    urgent[0].push_back(held_item);
+    wait_time(cycle_number, tick + 2);
+    records.push_back(record(0, 16'h0800, 64'h1));
+    send_management(3, make_management(records));
+    wait_time(cycle_number, tick + 90);
+    after_hold = make_frame(CLASS_RC, 0, 100, rc_vl_base, -1, 0);
+    urgent[0].push_back(after_hold);
+  endtask
+
+  function automatic int find_burst(int port, int unsigned id, int kind, int from);
+    for (int i = from; i < observer[port].log_id.size(); i++)
+      if (observer[port].log_id[i] == id && observer[port].log_kind[i] == kind)
+        return i;
+    return -1;
+  endfunction
+
+  // First express burst that starts within the TT latency of the trigger
+  function automatic int find_tt_burst(int port, real trigger_ns);
+    foreach (observer[port].log_start[i])
+      if (observer[port].log_kind[i] == BURST_EXPRESS && observer[port].log_start[i] >= trigger_ns &&
+          observer[port].log_start[i] <= trigger_ns + TT_LATENCY_MAX_CYCLES * core_period + TX_PERIOD)
+        return i;
+    return -1;
+  endfunction
+
+  // Idle octets between the end of one burst and the start of the next
+  function automatic real idle_octets(real end_ns, real start_ns);
+    return (start_ns - end_ns) / OCTET_NS;
+  endfunction
+
+  task automatic check_probes();
+    foreach (probe_item[n])
+      check_probe(probe_item[n], probe_trigger_ns[n]);
+    $display("probes (whole before TT, waited, cut): port 0 %0d %0d %0d, port 6 %0d %0d %0d, port 9 %0d %0d %0d",
+             probe_outcome[0][0], probe_outcome[0][1], probe_outcome[0][2], probe_outcome[6][0],
+             probe_outcome[6][1], probe_outcome[6][2], probe_outcome[9][0], probe_outcome[9][1],
+             probe_outcome[9][2]);
+    check(probe_outcome[0][0] > 0 && probe_outcome[0][1] > 0, "60-octet probes do not span the fit limit");
+    check(probe_outcome[6][1] > 0 && probe_outcome[6][2] > 0, "120-octet probes do not span the cut limit");
+    check(probe_outcome[9][2] > 0, "no 123-octet probe was cut");
+    check_hold();
+  endtask
+
+  task automatic check_probe(frame_item item, real trigger_ns);
+    int port = item.port;
+    int tt = find_tt_burst(port, trigger_ns);
+    int first = find_burst(port, item.id, BURST_WHOLE, 0);
+    int next;
+    real tt_start;
+    real tt_end;
+    string name = $sformatf("probe %0d of %0d octets on port %0d", item.id, item.length, port);
+
+    if (first < 0)
+      first = find_burst(port, item.id, BURST_FIRST, 0);
+    check(tt >= 0 && first >= 0, $sformatf("%s or the TT frame of its trigger not seen", name));
+    if (tt < 0 || first < 0)
+      return;
+    tt_start = observer[port].log_start[tt];
+    tt_end = observer[port].log_end[tt];
+
+    // Waited for the TT frame and its gap
+    if (first > tt) begin
+      probe_outcome[port][1]++;
+      check(idle_octets(tt_end, observer[port].log_start[first]) >= MIN_GAP_OCTETS,
+            $sformatf("%s starts %0.1f octets after the TT frame", name,
+                      idle_octets(tt_end, observer[port].log_start[first])));
+      return;
+    end
+
+    // Started ahead of the TT frame: the part sent must leave the full gap
+    check(idle_octets(observer[port].log_end[first], tt_start) >= MIN_GAP_OCTETS,
+          $sformatf("%s leaves %0.1f idle octets before the TT preamble", name,
+                    idle_octets(observer[port].log_end[first], tt_start)));
+    if (observer[port].log_kind[first] == BURST_WHOLE) begin
+      probe_outcome[port][0]++;
+      return;
+    end
+
+    // Cut: both parts carry at least 60 octets, the remainder resumes after
+    // the TT frame, and the only legal cut of a 120-octet frame is at 60
+    probe_outcome[port][2]++;
+    next = find_burst(port, item.id, BURST_CONTINUATION, first + 1);
+    check(next > tt, $sformatf("%s resumes before the TT frame of its trigger", name));
+    if (next < 0)
+      return;
+    check(idle_octets(tt_end, observer[port].log_start[next]) >= MIN_GAP_OCTETS,
+          $sformatf("%s resumes %0.1f octets after the TT frame", name,
+                    idle_octets(tt_end, observer[port].log_start[next])));
+    check(observer[port].log_octets[first] >= MIN_FRAGMENT_OCTETS &&
+          observer[port].log_octets[next] >= MIN_FRAGMENT_OCTETS,
+          $sformatf("%s cut into %0d and %0d octets", name, observer[port].log_octets[first],
+                    observer[port].log_octets[next]));
+    if (item.length == PROBE_EVEN)
+      check(observer[port].log_octets[first] == 60,
+            $sformatf("%s cut after %0d octets", name, observer[port].log_octets[first]));
+  endtask
+
+  // The held frame finishes with continuations, and the next one goes express
+  task automatic check_hold();
+    int first = find_burst(0, held_item.id, BURST_FIRST, 0);
+    int next = find_burst(0, held_item.id, BURST_CONTINUATION, first + 1);
+    int later = find_burst(0, after_hold.id, BURST_EXPRESS, 0);
+    real landed = model.preempt_changed_ns[0];
+    check(first >= 0 && next >= 0, "frame set to hold was not sent as fragments");
+    check(held_item.delivered && held_item.fragments >= 2, "frame set to hold not reassembled from fragments");
+    if (first >= 0 && next >= 0)
+      check(landed > observer[0].log_end[first] && landed + MODE_WINDOW_NS < observer[0].log_start[next],
+            $sformatf("hold write landed at %0.0f ns, not between fragments ending %0.0f ns and starting %0.0f ns",
+                      landed, observer[0].log_end[first], observer[0].log_start[next]));
+    check(later >= 0, "frame after the hold write not sent as an express frame");
   endtask
 
   // ==========================================================================
@@ -778,10 +966,17 @@
     plan_vl = {10, 11, 12};
     plan_vl_partition = {3, 3, 3};
     plan_bag = {2, 5, 0};
+    enable_ports(0, 0, 0, 0);
+    plan_vl.push_back(40);
+    plan_vl_partition.push_back(0);
+    plan_bag.push_back(8);
     watchdog_ns = 250000.0;
 
     power_on();
     configure_rc();
+    fork
+      restart_on_write();
+    join_none
     for (int i = 0; i < 6; i++) begin
       frame_item item = make_frame(CLASS_RC, 9, 100, 10, -1, 0);
       slow.push_back(item);
@@ -808,6 +1003,27 @@
     for (int i = 1; i < slower.size(); i++)
       check_interval(slower[i - 1], slower[i], 5.0 * unit);
     finish_run(1);
+  endtask
+
+  // A bag write between two frames of VL 40 restarts the VL, so the second
+  // frame leaves at once although it comes well inside the old and new bag.
+  task automatic restart_on_write();
+    config_record_t records[$];
+    frame_item first = make_frame(CLASS_RC, 0, 60, 40, -1, 0);
+    frame_item second = make_frame(CLASS_RC, 0, 60, 40, -1, 0);
+    bulk[0].push_back(first);
+    wait_taken(first);
+    wait_cycles(100);
+    records.push_back(record(0, 16'h0400 + 40, 64'd8));
+    send_management(1, make_management(records));
+    wait_cycles(LAND_CYCLES + 100);
+    bulk[0].push_back(second);
+    wait_taken(second);
+    wait_cycles(200);
+    check(first.delivered && second.delivered, "frame of VL 40 not delivered");
+    check(second.departure_ns - second.last_time <= RC_START_NS + TX_PERIOD,
+          $sformatf("VL 40 frame after a bag write left %0.0f ns after its last word",
+                    second.departure_ns - second.last_time));
   endtask
 
   // Port 9 carries nothing else, so each frame leaves as soon as it is both

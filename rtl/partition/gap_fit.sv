@@ -212,6 +212,7 @@ module gap_fit #(
   logic [RC_QUEUE_DEPTH-1:0] entry_fits     [3];
   logic [RC_QUEUE_DEPTH-1:0] entry_cuttable [3];
   logic [2:0]                cut_possible;
+  logic [10:0]               flag_limit     [3];
 
   for (genvar p = 0; p < 3; p++) begin : g_flags
     for (genvar i = 0; i < RC_QUEUE_DEPTH; i++) begin : g_entry
@@ -228,12 +229,16 @@ module gap_fit #(
       end
     end
 
-    // A first fragment needs room for 60 octets and its mCRC
+    // A first fragment needs room for 60 octets and its mCRC. The limit the
+    // flags were judged on is kept with them, because the cut must be sized
+    // from that limit: a fresher, smaller one could cut under 60 octets.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         cut_possible[p] <= 1'b0;
+        flag_limit[p]   <= '0;
       end else begin
         cut_possible[p] <= port_preempt[p] && fit_limit[p] >= 11'd60;
+        flag_limit[p]   <= fit_limit[p];
       end
     end
   end
@@ -288,7 +293,7 @@ module gap_fit #(
         stage_a_resume[p] <= suspended[p];
         stage_a_fits[p]   <= suspended[p] ? resume_fits : entry_fits[p][oldest];
         stage_a_index[p]  <= oldest;
-        stage_a_limit[p]  <= fit_limit[p];
+        stage_a_limit[p]  <= suspended[p] ? fit_limit[p] : flag_limit[p];
       end
     end
   end
