@@ -13,8 +13,9 @@ The partition as placed in run P7: frame buffers 0 and 1 in the north strip, fra
 the RC interval SRAM above the schedule, and the logic band between them.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans (trial netlist). Clock
-trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. The figures below come from
-commit 6b31201 and the runs named; open items stand in `signoff/pending`.
+trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. Placement figures come from
+commits 6b31201 (run P7) and 36925a3 (run T4), bench figures from the latest commit; the runs are recorded in `runs/`, and every
+open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -52,7 +53,7 @@ The test command, which continuous integration runs from `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels, places the partition through detailed placement, runs
 `signoff run --early` on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan
-targets (`scripts/check_floorplan.py`, with a committed bad case that must fail).
+targets (`scripts/check_floorplan.py`, with a committed bad case that must fail). On a clean checkout it took 18 minutes.
 
 Other targets:
 
