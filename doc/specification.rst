@@ -867,8 +867,8 @@ Level                                  Estimate (cells)  Synthesis (cells)      
 ``egress_partition`` at depth 8, each  17,000            35,952 (Yosys, typical        52,473 (run P7)   not yet measured  5
                                                          corner), 10,693 flip-flops;
                                                          52,796 in the flow (slow
-                                                         corner, 9,891 buffers and
-                                                         inverters, run P7)
+                                                         corner, 9,891 of them
+                                                         buffers, run P7)
 ``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built         not built         5
                                                          corner)
 ``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         11,204 (run T4)   not yet measured  0

@@ -22,7 +22,7 @@ clock-to-output sets the delay. The trial global route has no overflow. The
 thirteen clk_core chains hold 802 flip-flops each and the clk_tx chain 267. The hold misses are
 the SRAM data inputs, left to hold repair after the clock tree.
 
-Synthesis gave 52,796 cells, of which 9,891 are buffers and inverters and two
+Synthesis gave 52,796 cells, of which 9,891 are buffers and two
 are ties, so about 42,900 logic cells against a size limit of 51,000 (1.5 times
 the specification's ceiling of 34,000). The placed count of 52,473 is about
 3.1 times the estimate of 17,000, which is reported and not padded or cut.
