@@ -871,7 +871,7 @@ Level                                  Estimate (cells)  Synthesis (cells)      
                                                          buffers, run P7)
 ``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built         not built         5
                                                          corner)
-``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         11,204 (run T4)   not yet measured  0
+``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         11,151 (run T5)   not yet measured  0
                                                          corner)
 Whole design                           81,000            not yet measured              not yet measured  not yet measured  20
 =====================================  ================  ============================  ================  ================  ===========

@@ -37,9 +37,12 @@ HARD_egress_dispatcher    = $(PARTITION)
 TOP_LAYER_egress_partition  = Metal5
 TOP_LAYER_egress_dispatcher = TopMetal1
 DENSITY_egress_partition  = 0.60
-DENSITY_egress_dispatcher = 0.55
 CHAINS_egress_partition   = clk_core 0 12 clk_tx 13 13
 CHAINS_egress_dispatcher  = clk_core 56 59
+
+# The top logic spreads up its 0.5 mm block, because at a density of 0.55 it
+# packed at the block's foot and the trial route overflowed there (run T4).
+DENSITY_egress_dispatcher = 0.35
 
 # ABC maps for delay against the core period
 ABC_PERIOD_PS := 10000

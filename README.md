@@ -14,7 +14,7 @@ the RC interval SRAM above the schedule, and the logic band between them.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans (trial netlist). Clock
 trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. Placement figures come from
-commits a291994 (run P8) and 36925a3 (run T4), bench figures from the latest commit; the runs are recorded in `runs/`, and every
+commit a291994 (run P8) and the commit that records run T5, bench figures from the latest commit; the runs are recorded in `runs/`, and every
 open item stands in `signoff/pending`.
 
 ## Targets and results
@@ -23,7 +23,7 @@ open item stands in `signoff/pending`.
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 52,698 (3.1 times the estimate) | run P8 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 43,163 (53,063 less 9,893 buffers, 5 SRAMs and 2 ties) | run P8 |
-| Top's own cells, placed | about 13,000 | 11,204 | run T4 |
+| Top's own cells, placed | about 13,000 | 11,151 | run T5 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | clk_core WNS at placement, slow corner, partition | no worse than -0.5 ns | -0.31 ns (+0.18 ns before the gap-fit fix, run P7) | run P8 |
@@ -33,8 +33,8 @@ open item stands in `signoff/pending`.
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.57% (seed 1; seeds 2 to 4: 99.49, 99.47, 99.54) | bench, workload |
-| clk_core and clk_tx WNS at placement, slow corner, top | no worse than -0.5 and -0.4 ns | +0.81 and +1.82 ns | run T4 |
-| Top's trial global route | no overflow before detailed routing | overflow 296, at the top logic's foot | run T4 |
+| clk_core and clk_tx WNS at placement, slow corner, top | no worse than -0.5 and -0.4 ns | +1.06 and +1.54 ns | run T5 |
+| Top's trial global route | no overflow before detailed routing | overflow 179 (296 in run T4), on Metal1 to Metal3 at the top logic's foot | run T5 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | signoff mutants, CI |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 24 of 30 (open), 16 of 20 | signoff mutants |
 | Insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.7 ns, 2.0% + 1.0% | not yet measured | |
