@@ -65,17 +65,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=tt_timing",
+   "+test=tt_timing +phase=late_entry",
    "+test=preempt",
    "+test=mode_switch",
    "+test=time_correction",
    "+test=reset_tx",
    "+test=reset_core",
    "+test=flood",
-   "+test=config_errors",
+   "+test=config_errors +phase=framing",
    "+test=sync_carry",
    "+test=saturate",
-   "+test=regulator"
+   "+test=regulator +phase=credit_stall"
   ],
   "instance": "dut.partition0"
  },

@@ -58,3 +58,22 @@ reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 
 [[goal]]
 figure = "all_levels_cells"
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions, code that no input of the top reaches
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "port_monitor"
+text   = ["status_address[3:2] == 2'd3"]
+reason = "the monitor builder reads status addresses 0 to 11 only, so port 3 of a partition is never addressed from the top"
+
+[[coverage.exclude]]
+module = "config_port"
+text   = ["if (to_control) begin"]
+reason = "the decoder refuses every partition address outside the schedule, interval and port control maps and never issues it, so a partition sees only mapped addresses"
+
+[[coverage.exclude]]
+module = "config_decoder"
+text   = ["if (write_word == 2'd2 && write_record < 3'(Records)) begin"]
+reason = "a partition passes on only management frames of 12 to 60 octets in multiples of 12, so every frame ends on the last word of its fifth record or an earlier one"

@@ -19,6 +19,7 @@ module egress_dispatcher_tb;
   localparam int  OTHER            = 0;
 
   string        test_name;
+  string        phase_name;
   int unsigned  seed;
   real          core_period;
   real          tx_phase;
@@ -197,6 +198,8 @@ module egress_dispatcher_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("phase=%s", phase_name))
+      phase_name = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -775,6 +778,7 @@ module egress_dispatcher_tb;
   // ==========================================================================
 
   task automatic finish_run(bit expect_status);
+    run_phase();
     stop_traffic();
     drain(40000.0);
     wait_cycles(300);
@@ -810,6 +814,7 @@ module egress_dispatcher_tb;
   // ==========================================================================
 
   `include "egress_runs.svh"
+  `include "coverage_runs.svh"
 
 endmodule
 

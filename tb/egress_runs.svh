@@ -45,6 +45,16 @@
     check_crc_vectors();
     $display("RUN %s seed %0d clk_core %0.2f ns clk_tx %0.2f ns phase %0.2f ns", test_name, seed,
              core_period, TX_PERIOD, tx_phase);
+
+    // A phase follows the checks of its run, on the design as the run left it
+    case (phase_name)
+      "", "framing", "credit_stall", "late_entry": ;
+      default: begin
+        fail($sformatf("unknown phase %s", phase_name));
+        finish_bench();
+      end
+    endcase
+
     fork
       rc_feeder();
       tt_feeder();
