@@ -569,6 +569,11 @@ module egress_pipeline (
   logic [1:0]  s3_count;
   logic        s3_initial;
   logic [31:0] s3_word;
+  logic [31:0] s3_crc_held;
+  logic        s3_crc_bypass;
+  logic [31:0] crc_last;
+  logic [31:0] crc_next;
+  logic [31:0] crc_state [3][2];
 
   // Octets 30 to 37 of the frame hold the clock field, so word 7 carries its
   // upper 16 bits and word 8 the next 32, and word 9 keeps bits 15:0.
@@ -597,6 +602,9 @@ module egress_pipeline (
       s3_count   <= '0;
       s3_initial <= 1'b0;
       s3_word    <= '0;
+      s3_crc_held   <= '1;
+      s3_crc_bypass <= 1'b0;
+      crc_last      <= '1;
     end else begin
       s3_valid   <= s2_valid && !port_reset;
       s3_port    <= s2_port;
@@ -611,6 +619,9 @@ module egress_pipeline (
       s3_count   <= s2_count;
       s3_initial <= s2_initial;
       s3_word    <= s2_word;
+      s3_crc_held   <= crc_state[s2_port][s2_context];
+      s3_crc_bypass <= s3_valid && s3_data && s3_port == s2_port && s3_context == s2_context;
+      crc_last      <= crc_next;
     end
   end
 
@@ -618,13 +629,12 @@ module egress_pipeline (
   // Stage 4: FCS and mCRC
   // ==========================================================================
 
-  logic [31:0] crc_state [3][2];
+  logic [31:0] crc_held;
   logic [31:0] crc_in;
   logic [31:0] crc_octet0;
   logic [31:0] crc_octet1;
   logic [31:0] crc_octet2;
   logic [31:0] crc_octet3;
-  logic [31:0] crc_next;
   logic [31:0] crc_value;
   logic [31:0] crc_word;
 
@@ -637,7 +647,11 @@ module egress_pipeline (
     return value;
   endfunction
 
-  assign crc_in       = s3_initial ? 32'hFFFFFFFF : crc_state[s3_port][s3_context];
+  // The port's CRC state is picked a stage early, so the port select and the
+  // 32-bit update do not share a cycle. A word of the same port and context
+  // one stage ahead is still writing its state, so its result is taken instead.
+  assign crc_held     = s3_crc_bypass ? crc_last : s3_crc_held;
+  assign crc_in       = s3_initial ? 32'hFFFFFFFF : crc_held;
   assign crc_octet0 = crc_update(crc_in, s3_word[31:24]);
   assign crc_octet1 = crc_update(crc_octet0, s3_word[23:16]);
   assign crc_octet2 = crc_update(crc_octet1, s3_word[15:8]);
@@ -653,7 +667,7 @@ module egress_pipeline (
   end
 
   // FCS octets go out least significant first, and an mCRC inverts the last two
-  assign crc_value = ~crc_state[s3_port][s3_context];
+  assign crc_value = ~crc_held;
   assign crc_word  = {crc_value[7:0], crc_value[15:8], crc_value[23:16], crc_value[31:24]}
                    ^ (s3_final ? 32'h00000000 : 32'h0000FFFF);
 
