@@ -16,14 +16,14 @@ LEVELS      := egress_partition egress_dispatcher
 
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
 
-# Lock, design, bench and mutants at both levels
+# Lock, design, bench, coverage and mutants at both levels
 ci-function: ci-function-top ci-function-partition
 
 ci-function-top:
-	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,bench,mutants --out build/signoff/ci_function_top
+	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
 
 ci-function-partition:
-	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_function_partition
+	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_partition
 
 ci-flow: place-partition
 
