@@ -8,7 +8,7 @@ include murphi/Makefile
 SIGNOFF_RUN := signoff run -j 5
 LEVELS      := egress_partition egress_dispatcher
 
-.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench pictures
+.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench pictures scan-sim xcheck-netlist
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -38,6 +38,25 @@ ci-early: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(TOP)/1_synth.v
 
 bench:
 	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only design,bench --out build/signoff/bench
+
+# ------------------------------------------------------------------------------
+# Scan shift and four-state checks on netlists
+# ------------------------------------------------------------------------------
+
+# Both read the databases of one stage as they stand, and a missing one fails
+STAGE        ?= 6_final
+PARTITION_DB := $(BUILD_DIR)/$(PARTITION)/$(STAGE).odb
+TOP_DB       := $(BUILD_DIR)/$(TOP)/$(STAGE).odb
+
+scan-sim:
+	scripts/scan_shift.sh $(PARTITION_DB)
+	scripts/scan_shift.sh $(TOP_DB) $(PARTITION_DB)
+	scripts/scan_shift.sh --expect-fail tests/cases/scan_cut_link.json $(PARTITION_DB)
+
+xcheck-netlist:
+	tests/xcheck.sh $(PARTITION_DB)
+	tests/xcheck.sh $(TOP_DB) $(PARTITION_DB)
+	tests/xcheck.sh --expect-fail tests/cases/xcheck_reset_unknown.json $(PARTITION_DB)
 
 # ------------------------------------------------------------------------------
 # Layout picture of the README

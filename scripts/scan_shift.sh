@@ -24,29 +24,31 @@ if [ $# -eq 0 ]; then
   exit 2
 fi
 
-level=$(basename "$(dirname "$1")")
-build=$root/build/scan/$level-$(basename "$1" .odb)${case_file:+-bad}
-mkdir -p "$build"
-
 # ----------------------------------------------------------------------------
 # Netlists and the flow's chain reports
 # ----------------------------------------------------------------------------
 
-netlists=()
-reports=()
 for database in "$@"; do
-  name=$(basename "$(dirname "$database")")
-  report=$(dirname "$database")/reports/scan_chains.txt
-  for file in "$database" "$report"; do
+  for file in "$database" "$(dirname "$database")/reports/scan_chains.txt"; do
     if [ ! -f "$file" ]; then
       echo "SCAN FAIL: no $file"
       exit 1
     fi
   done
+done
+
+level=$(basename "$(dirname "$1")")
+build=$root/build/scan/$level-$(basename "$1" .odb)${case_file:+-bad}
+mkdir -p "$build"
+
+netlists=()
+reports=()
+for database in "$@"; do
+  name=$(basename "$(dirname "$database")")
   NETLIST_ODB=$database NETLIST_OUT=$build/$name.v \
     openroad -no_splash -no_init -exit scripts/write_netlist.tcl > "$build/netlist_$name.log" 2>&1
   netlists+=("$build/$name.v")
-  reports+=(--report "$name=$report")
+  reports+=(--report "$name=$(dirname "$database")/reports/scan_chains.txt")
 done
 
 if [ -n "$case_file" ]; then

@@ -33,12 +33,14 @@ if [ $# -eq 0 ]; then
 elif [[ $1 == *.odb ]]; then
   level=$(basename "$(dirname "$1")")
   build=$root/build/xcheck/$level-$(basename "$1" .odb)${case_file:+-bad}
-  mkdir -p "$build"
   for database in "$@"; do
     if [ ! -f "$database" ]; then
       echo "XCHECK FAIL: no database $database"
       exit 1
     fi
+  done
+  mkdir -p "$build"
+  for database in "$@"; do
     name=$(basename "$(dirname "$database")")
     NETLIST_ODB=$database NETLIST_OUT=$build/$name.v \
       openroad -no_splash -no_init -exit scripts/write_netlist.tcl > "$build/netlist_$name.log" 2>&1
