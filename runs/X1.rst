@@ -16,4 +16,4 @@ repository. It failed as it must::
     XCHECK monitor controls 00x at 4515000
     XCHECK FAIL: 400 samples with unknown control outputs
 
-The check has not yet run on a netlist, because no routed netlist exists.
+Its runs on the placed netlists of both levels are recorded in run S1.

@@ -30,6 +30,7 @@ open item stands in `signoff/pending`.
 | clk_tx WNS at placement, slow corner, partition | no worse than -0.4 ns | +2.12 ns | run P8 |
 | Partition utilization | 52% | 51% (trial outline 2260.32 x 1821.96 um) | run P7 |
 | Scan chain length | at most about 1,000, domains never mixed | 805 (13 clk_core chains), 267 (1 clk_tx chain) | run P8 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the placed netlists | run S1 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.57% (seed 1; seeds 2 to 4: 99.49, 99.47, 99.54) | bench, workload |
@@ -64,6 +65,8 @@ Other targets:
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make model` | the Murphi models of the preemption sequence and the regulator (outside CI) |
 | `make pictures` | the layout picture above, from the placed partition |
+| `make scan-sim` | every scan chain of both levels traced and flushed in Verilator, and a cut chain that must fail (`STAGE`, default `6_final`) |
+| `make xcheck-netlist` | the four-state reset check of both levels' netlists in Icarus, and an unknown reset that must fail (`STAGE` as above) |
 
 `build/` holds every output and is never committed.
 
