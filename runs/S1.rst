@@ -55,8 +55,10 @@ Icarus with the kit's Verilog cell models, resets it in ``func`` and fails if a
 control output is unknown in the 400 cycles after reset. Each stream must also
 return exactly 16 credits after reset, which shows that the netlist was read
 and left reset. The storage cells are given 50 ps from clock to Q in a copy of
-the models, because with no delay a flip-flop behind a clock gate samples data
-that flip-flops on the bare clock have already changed. Both levels passed::
+the models, because with no delay a flip-flop behind a clock buffer can sample
+data that flip-flops nearer the root have already changed. The placed
+partition, which has no clock tree yet, also passed without that delay. Both
+levels passed::
 
     XCHECK PASS: no unknown control output in 400 cycles, 16 credits on each of 1 streams
     XCHECK PASS: no unknown control output in 400 cycles, 16 credits on each of 4 streams

@@ -27,7 +27,7 @@ fi
 level=egress_dispatcher
 build=$root/build/bench/xcheck
 design=()
-cells=()
+cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 if [ $# -eq 0 ]; then
   mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/egress_dispatcher.json"))["files"]))')
 elif [[ $1 == *.odb ]]; then
@@ -52,7 +52,7 @@ elif [[ $1 == *.odb ]]; then
   # bare clock have already changed in the same time step.
   sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.05) (\2, /' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     > "$build/sg13g2_stdcell.v"
-  cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$build/sg13g2_stdcell.v")
+  cells[1]=$build/sg13g2_stdcell.v
 else
   design=("$@")
 fi
