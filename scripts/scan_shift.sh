@@ -3,10 +3,6 @@
 # scan_shift.sh: scan chains of a stage database flushed in Verilator
 # ============================================================================
 
-# The level's database comes first, then the database of the block that it
-# places. Each chain is traced through the netlists and held to the flow's
-# report of chain lengths before it is shifted.
-
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -28,6 +24,7 @@ fi
 # Netlists and the flow's chain reports
 # ----------------------------------------------------------------------------
 
+# The level's database comes first, then that of the block it places
 for database in "$@"; do
   for file in "$database" "$(dirname "$database")/reports/scan_chains.txt"; do
     if [ ! -f "$file" ]; then

@@ -3,10 +3,6 @@
 # xcheck.sh: four-state reset smoke simulation in Icarus
 # ============================================================================
 
-# With no argument the top's RTL is simulated. Files given as arguments
-# replace it, and databases (.odb) are written out as netlists first, the
-# level's own database ahead of the partition's.
-
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -28,6 +24,9 @@ level=egress_dispatcher
 build=$root/build/bench/xcheck
 design=()
 cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+
+# The top's RTL, or netlists written from databases (the level's own first),
+# or any files given
 if [ $# -eq 0 ]; then
   mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/egress_dispatcher.json"))["files"]))')
 elif [[ $1 == *.odb ]]; then
