@@ -53,6 +53,7 @@ module buffer_manager #(
   output logic [5:0]                queue_block    [3][RC_QUEUE_DEPTH],
   output logic                      queue_sync     [3][RC_QUEUE_DEPTH],
   output logic [1:0]                queue_sync_tag [3][RC_QUEUE_DEPTH],
+  output logic [RC_QUEUE_DEPTH-1:0] queue_head     [3],
   input  logic [2:0]                remove_valid,
   input  logic [INDEX_BITS-1:0]     remove_index [3],
 
@@ -61,8 +62,18 @@ module buffer_manager #(
   output logic [7:0]  admit_link,
   input  logic        eligible_valid,
   input  logic        eligible_now,
+  input  logic        eligible_fresh,
   input  logic [19:0] eligible_time,
+  input  logic [10:0] eligible_bag,
   input  logic [19:0] interval_now,
+
+  // Departures of RC frames and the regulator's last-time writes
+  input  logic [2:0]  departure_valid,
+  input  logic [23:0] departure_start,
+  output logic [2:0]  departure_request,
+  output logic [7:0]  departure_link [3],
+  output logic [19:0] departure_last [3],
+  input  logic [2:0]  departure_grant,
 
   // Management frames
   output logic        manage_request,
@@ -659,6 +670,7 @@ module buffer_manager #(
 
   logic [5:0]  pending_block;
   logic [10:0] pending_length;
+  logic [7:0]  pending_link;
   logic        pending_sync;
   logic [1:0]  pending_sync_tag;
 
@@ -671,6 +683,7 @@ module buffer_manager #(
       enqueue_port     <= '0;
       pending_block    <= '0;
       pending_length   <= '0;
+      pending_link     <= '0;
       pending_sync     <= 1'b0;
       pending_sync_tag <= '0;
     end else if (admit_valid) begin
@@ -678,6 +691,7 @@ module buffer_manager #(
       enqueue_port     <= frame_port;
       pending_block    <= frame_first_block;
       pending_length   <= frame_length;
+      pending_link     <= frame_link;
       pending_sync     <= frame_sync;
       pending_sync_tag <= frame_sync_tag;
     end else if (eligible_valid) begin
@@ -686,14 +700,70 @@ module buffer_manager #(
   end
 
   // ==========================================================================
+  // Departures
+  // ==========================================================================
+
+  // A frame's first-octet estimate, rounded up to 32 ns steps, less 2 steps
+  // becomes its VL's last time. The successor's own start comes at least
+  // 146 ns after it turns eligible, which covers the 16 ns error of each
+  // estimate, so first octets at the pins are never closer than the bag.
+  logic [7:0]  dispatched_link [3];
+  logic [10:0] dispatched_bag  [3];
+  logic        unblock         [3];
+  logic [19:0] bound           [3];
+  logic        bound_valid     [3];
+  logic        update          [3];
+
+  logic [1:0]  departure_port;
+  logic [19:0] departure_time;
+  logic [10:0] departure_bag;
+  logic [19:0] departure_bound;
+  logic [19:0] bound_ahead;
+  logic        bound_future;
+
+  assign departure_port  = departure_valid[1] ? 2'd1 : (departure_valid[2] ? 2'd2 : 2'd0);
+  assign departure_time  = 20'((departure_start + 24'd15) >> 4) - 20'd2;
+  assign departure_bag   = dispatched_bag[departure_port];
+  assign departure_bound = departure_time + {4'd0, departure_bag, 5'd0} + {6'd0, departure_bag, 3'd0};
+  assign bound_ahead     = departure_bound - interval_now;
+  assign bound_future    = bound_ahead != 20'd0 && bound_ahead < 20'h80000;
+
+  // ==========================================================================
   // RC queues, kept in arrival order with the oldest at index 0
   // ==========================================================================
 
+  // Only the oldest queued frame of a VL is a head, and only heads are picked.
+  // The head after a pick is found one cycle later, when the picked link is
+  // registered. A frame enqueued in the pick cycle is compared with the picked
+  // entry too, so it waits for that cycle and never becomes a second head.
+
+  logic [19:0] enqueue_ahead;
+  logic        enqueue_later;
+
+  assign enqueue_ahead = bound[enqueue_port] - eligible_time;
+  assign enqueue_later = enqueue_ahead != 20'd0 && enqueue_ahead < 20'h80000;
+
   for (genvar p = 0; p < 3; p++) begin : g_queue
-    logic [INDEX_BITS:0]   count;
-    logic                  enqueue;
-    logic [INDEX_BITS:0]   position;
-    logic [19:0]           queue_eligible [RC_QUEUE_DEPTH];
+    logic [INDEX_BITS:0]       count;
+    logic                      enqueue;
+    logic [INDEX_BITS:0]       position;
+    logic [19:0]               queue_eligible [RC_QUEUE_DEPTH];
+    logic [7:0]                queue_link     [RC_QUEUE_DEPTH];
+    logic [10:0]               queue_bag      [RC_QUEUE_DEPTH];
+    logic                      queue_restart  [RC_QUEUE_DEPTH];
+    logic [RC_QUEUE_DEPTH-1:0] queue_blocked;
+    logic [RC_QUEUE_DEPTH-1:0] same_link;
+    logic [RC_QUEUE_DEPTH-1:0] same_pending;
+    logic [RC_QUEUE_DEPTH-1:0] oldest_link;
+    logic                      apply;
+    logic                      enqueue_blocked;
+    logic [19:0]               enqueue_eligible;
+    logic                      enqueue_ready;
+    logic [19:0]               target_eligible;
+    logic                      target_ready;
+    logic [19:0]               target_ahead;
+    logic [19:0]               update_eligible;
+    logic                      update_now;
 
     assign enqueue  = eligible_valid && enqueue_port == 2'(p);
     assign position = count - {{INDEX_BITS{1'b0}}, remove_valid[p]};
@@ -710,32 +780,138 @@ module buffer_manager #(
     assign queue_count_full[p] = count + {{INDEX_BITS{1'b0}}, enqueue_pending && enqueue_port == 2'(p)}
                               >= (INDEX_BITS + 1)'(RC_QUEUE_DEPTH);
 
+    // Link compares
+    always_comb begin
+      oldest_link = '0;
+      for (int i = RC_QUEUE_DEPTH - 1; i >= 0; i--) begin
+        same_link[i]    = queue_valid[p][i] && queue_link[i] == dispatched_link[p];
+        same_pending[i] = queue_valid[p][i] && queue_link[i] == pending_link;
+        if (same_link[i]) begin
+          oldest_link = '0;
+          oldest_link[i] = 1'b1;
+        end
+      end
+    end
+
+    // Frame picked: remember its link and bag until the next pick
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        dispatched_link[p] <= '0;
+        dispatched_bag[p]  <= '0;
+        unblock[p]         <= 1'b0;
+      end else begin
+        unblock[p] <= remove_valid[p];
+        if (remove_valid[p]) begin
+          dispatched_link[p] <= queue_link[remove_index[p]];
+          dispatched_bag[p]  <= queue_bag[remove_index[p]];
+        end
+      end
+    end
+
+    // Frame departed: hold its bound until it passes or the next pick, and
+    // have the regulator write the last time
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        bound[p]             <= '0;
+        bound_valid[p]       <= 1'b0;
+        update[p]            <= 1'b0;
+        departure_request[p] <= 1'b0;
+        departure_last[p]    <= '0;
+      end else begin
+        update[p] <= departure_valid[p];
+        if (departure_valid[p]) begin
+          bound[p]             <= departure_bound;
+          bound_valid[p]       <= bound_future;
+          departure_request[p] <= 1'b1;
+          departure_last[p]    <= departure_time;
+        end else begin
+          if (remove_valid[p] || bound[p] == interval_now) begin
+            bound_valid[p] <= 1'b0;
+          end
+          if (departure_grant[p]) begin
+            departure_request[p] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    assign departure_link[p] = dispatched_link[p];
+
+    // A frame enqueued after the departure of its predecessor takes the bound
+    // here, because its own read may have come before the last-time write.
+    // A frame admitted fresh follows a bag write and is exempt.
+    assign apply            = bound_valid[p] && dispatched_link[p] == pending_link && !eligible_fresh;
+    assign enqueue_blocked  = same_pending != '0;
+    assign enqueue_eligible = (apply && enqueue_later) ? bound[p] : eligible_time;
+    assign enqueue_ready    = eligible_now && !apply;
+
+    // The successor already queued takes the bound in the cycle after the
+    // departure. A ready entry may be older than half the counter range, so
+    // only a waiting one is compared.
+    always_comb begin
+      target_eligible = '0;
+      target_ready    = 1'b0;
+      for (int i = 0; i < RC_QUEUE_DEPTH; i++) begin
+        if (oldest_link[i]) begin
+          target_eligible = queue_eligible[i];
+          target_ready    = queue_ready[p][i];
+        end
+      end
+    end
+
+    assign target_ahead    = bound[p] - target_eligible;
+    assign update_eligible = (target_ready || (target_ahead != 20'd0 && target_ahead < 20'h80000))
+                           ? bound[p] : target_eligible;
+    assign update_now      = update[p] && bound_valid[p];
+
     for (genvar i = 0; i < RC_QUEUE_DEPTH; i++) begin : g_entry
       logic        shift;
       logic        load;
+      logic        target;
       logic        entry_clock;
+      logic        eligible_clock;
       logic [19:0] eligible_word;
+      logic [7:0]  link_word;
+      logic [10:0] bag_word;
+      logic        restart_word;
 
       if (i == (1 << INDEX_BITS) - 1) begin : g_top_shift
         assign shift = remove_valid[p];
       end else begin : g_shift
         assign shift = remove_valid[p] && remove_index[p] <= INDEX_BITS'(i);
       end
-      assign load  = enqueue && position == (INDEX_BITS + 1)'(i);
+      assign load   = enqueue && position == (INDEX_BITS + 1)'(i);
+      assign target = update_now && oldest_link[i] && !queue_restart[i];
 
       // An entry not eligible on arrival has an eligible time after now, and
-      // the counter passes through it one unit at a time
+      // the counter passes through it one step at a time
       always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
           queue_ready[p][i] <= 1'b0;
         end else if (load) begin
-          queue_ready[p][i] <= eligible_now;
+          queue_ready[p][i] <= enqueue_ready;
         end else if (shift) begin
           queue_ready[p][i] <= (i == RC_QUEUE_DEPTH - 1) ? 1'b0 : queue_ready[p][(i + 1) % RC_QUEUE_DEPTH];
+        end else if (target) begin
+          queue_ready[p][i] <= 1'b0;
         end else if (queue_eligible[i] == interval_now) begin
           queue_ready[p][i] <= 1'b1;
         end
       end
+
+      always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          queue_blocked[i] <= 1'b0;
+        end else if (load) begin
+          queue_blocked[i] <= enqueue_blocked;
+        end else if (shift) begin
+          queue_blocked[i] <= (i == RC_QUEUE_DEPTH - 1) ? 1'b0 : queue_blocked[(i + 1) % RC_QUEUE_DEPTH];
+        end else if (unblock[p] && oldest_link[i]) begin
+          queue_blocked[i] <= 1'b0;
+        end
+      end
+
+      assign queue_head[p][i] = !queue_blocked[i];
 
       clock_gate u_gate (
         .clock       (clock),
@@ -744,42 +920,81 @@ module buffer_manager #(
         .gated_clock (entry_clock)
       );
 
+      // The eligible time has its own gate, because a departure also moves it
+      clock_gate u_eligible_gate (
+        .clock       (clock),
+        .enable      (shift || load || target),
+        .scan_enable (scan_enable),
+        .gated_clock (eligible_clock)
+      );
+
       if (i == RC_QUEUE_DEPTH - 1) begin : g_last
         always_ff @(posedge entry_clock or negedge reset_n) begin
           if (!reset_n) begin
             queue_length[p][i]   <= '0;
-            eligible_word        <= '0;
             queue_block[p][i]    <= '0;
             queue_sync[p][i]     <= 1'b0;
             queue_sync_tag[p][i] <= '0;
+            link_word            <= '0;
+            bag_word             <= '0;
+            restart_word         <= 1'b0;
           end else begin
             queue_length[p][i]   <= pending_length;
-            eligible_word        <= eligible_time;
             queue_block[p][i]    <= pending_block;
             queue_sync[p][i]     <= pending_sync;
             queue_sync_tag[p][i] <= pending_sync_tag;
+            link_word            <= pending_link;
+            bag_word             <= eligible_bag;
+            restart_word         <= eligible_fresh;
+          end
+        end
+
+        always_ff @(posedge eligible_clock or negedge reset_n) begin
+          if (!reset_n) begin
+            eligible_word <= '0;
+          end else begin
+            eligible_word <= (load || shift) ? enqueue_eligible : update_eligible;
           end
         end
       end else begin : g_inner
         always_ff @(posedge entry_clock or negedge reset_n) begin
           if (!reset_n) begin
             queue_length[p][i]   <= '0;
-            eligible_word        <= '0;
             queue_block[p][i]    <= '0;
             queue_sync[p][i]     <= 1'b0;
             queue_sync_tag[p][i] <= '0;
+            link_word            <= '0;
+            bag_word             <= '0;
+            restart_word         <= 1'b0;
           end else begin
             queue_length[p][i]   <= load ? pending_length   : queue_length[p][i + 1];
-            eligible_word        <= load ? eligible_time    : queue_eligible[i + 1];
             queue_block[p][i]    <= load ? pending_block    : queue_block[p][i + 1];
             queue_sync[p][i]     <= load ? pending_sync     : queue_sync[p][i + 1];
             queue_sync_tag[p][i] <= load ? pending_sync_tag : queue_sync_tag[p][i + 1];
+            link_word            <= load ? pending_link     : queue_link[i + 1];
+            bag_word             <= load ? eligible_bag     : queue_bag[i + 1];
+            restart_word         <= load ? eligible_fresh   : queue_restart[i + 1];
+          end
+        end
+
+        always_ff @(posedge eligible_clock or negedge reset_n) begin
+          if (!reset_n) begin
+            eligible_word <= '0;
+          end else if (load) begin
+            eligible_word <= enqueue_eligible;
+          end else if (shift) begin
+            eligible_word <= queue_eligible[i + 1];
+          end else begin
+            eligible_word <= update_eligible;
           end
         end
       end
 
-      assign queue_valid[p][i] = count > (INDEX_BITS + 1)'(i);
-      assign queue_eligible[i] = eligible_word;
+      assign queue_valid[p][i]  = count > (INDEX_BITS + 1)'(i);
+      assign queue_eligible[i]  = eligible_word;
+      assign queue_link[i]      = link_word;
+      assign queue_bag[i]       = bag_word;
+      assign queue_restart[i]   = restart_word;
     end
   end
 

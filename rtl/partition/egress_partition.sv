@@ -248,14 +248,23 @@ module egress_partition #(
   logic [5:0]                queue_block    [3][RC_QUEUE_DEPTH];
   logic                      queue_sync     [3][RC_QUEUE_DEPTH];
   logic [1:0]                queue_sync_tag [3][RC_QUEUE_DEPTH];
+  logic [RC_QUEUE_DEPTH-1:0] queue_head     [3];
   logic [2:0]                remove_valid;
   logic [INDEX_BITS-1:0]     remove_index   [3];
   logic                      admit_valid;
   logic [7:0]                admit_link;
   logic                      eligible_valid;
   logic                      eligible_now;
+  logic                      eligible_fresh;
   logic [19:0]               eligible_time;
+  logic [10:0]               eligible_bag;
   logic [19:0]               interval_now;
+  logic [2:0]                departure_valid;
+  logic [23:0]               departure_start;
+  logic [2:0]                departure_request;
+  logic [7:0]                departure_link [3];
+  logic [19:0]               departure_last [3];
+  logic [2:0]                departure_grant;
   logic                      manage_request_core;
   logic                      manage_valid_core;
   logic                      manage_first_core;
@@ -304,14 +313,23 @@ module egress_partition #(
     .queue_block     (queue_block),
     .queue_sync      (queue_sync),
     .queue_sync_tag  (queue_sync_tag),
+    .queue_head      (queue_head),
     .remove_valid    (remove_valid),
     .remove_index    (remove_index),
     .admit_valid     (admit_valid),
     .admit_link      (admit_link),
     .eligible_valid  (eligible_valid),
     .eligible_now    (eligible_now),
+    .eligible_fresh  (eligible_fresh),
     .eligible_time   (eligible_time),
+    .eligible_bag    (eligible_bag),
     .interval_now    (interval_now),
+    .departure_valid   (departure_valid),
+    .departure_start   (departure_start),
+    .departure_request (departure_request),
+    .departure_link    (departure_link),
+    .departure_last    (departure_last),
+    .departure_grant   (departure_grant),
     .manage_request  (manage_request_core),
     .manage_grant    (manage_grant_pin),
     .manage_valid    (manage_valid_core),
@@ -366,15 +384,24 @@ module egress_partition #(
   logic [31:0] interval_write_mask;
   logic [31:0] interval_read_data;
 
+  // The regulator counts 32 ns steps of the pipeline's 2 ns time
+  assign interval_now = now_units[23:4];
+
   rc_regulator u_rc_regulator (
     .clock           (clk_core),
     .reset_n         (core_reset_n),
+    .interval_now    (interval_now),
     .admit_valid     (admit_valid),
     .admit_link      (admit_link),
     .eligible_valid  (eligible_valid),
     .eligible_now    (eligible_now),
+    .eligible_fresh  (eligible_fresh),
     .eligible_time   (eligible_time),
-    .interval_now    (interval_now),
+    .eligible_bag    (eligible_bag),
+    .departure_request (departure_request),
+    .departure_link    (departure_link),
+    .departure_last    (departure_last),
+    .departure_grant   (departure_grant),
     .config_write    (interval_write),
     .config_link     (interval_link),
     .config_bag      (interval_bag),
@@ -492,6 +519,7 @@ module egress_partition #(
     .queue_valid      (queue_valid),
     .queue_length     (queue_length),
     .queue_ready      (queue_ready),
+    .queue_head       (queue_head),
     .queue_block      (queue_block),
     .queue_sync       (queue_sync),
     .queue_sync_tag   (queue_sync_tag),
@@ -558,6 +586,8 @@ module egress_partition #(
     .suspended         (suspended),
     .suspended_octets  (suspended_octets),
     .port_blocked      (port_blocked),
+    .departure_valid   (departure_valid),
+    .departure_start   (departure_start),
     .tt_sent           (tt_sent),
     .rc_sent           (rc_sent),
     .reset_dropped     (reset_dropped)

@@ -54,6 +54,10 @@ module egress_pipeline (
   output logic [10:0] suspended_octets [3],
   output logic [2:0]  port_blocked,
 
+  // First grant of each RC frame, with its first-octet estimate
+  output logic [2:0]  departure_valid,
+  output logic [23:0] departure_start,
+
   // Counter events
   output logic [2:0]  tt_sent,
   output logic [2:0]  rc_sent,
@@ -336,23 +340,31 @@ module egress_pipeline (
   assign start_units = (s1_context == 1'(EXPRESS)) ? tt_start_units[s1_port] : rc_start;
 
   logic        line_valid;
+  logic        line_departure;
   logic [1:0]  line_port;
   logic [23:0] line_start;
   logic [10:0] line_octets;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      line_valid  <= 1'b0;
-      line_port   <= '0;
-      line_start  <= '0;
-      line_octets <= '0;
+      line_valid     <= 1'b0;
+      line_departure <= 1'b0;
+      line_port      <= '0;
+      line_start     <= '0;
+      line_octets    <= '0;
     end else begin
-      line_valid  <= s1_valid && s1_first;
-      line_port   <= s1_port;
-      line_start  <= start_units;
-      line_octets <= (s1_final ? s1_length - {s1_index, 2'b00} : {s1_fragment, 2'b00}) + 11'd24;
+      line_valid     <= s1_valid && s1_first;
+      line_departure <= s1_valid && s1_first && s1_context == 1'(RC) && s1_kind != KIND_CONTINUATION;
+      line_port      <= s1_port;
+      line_start     <= start_units;
+      line_octets    <= (s1_final ? s1_length - {s1_index, 2'b00} : {s1_fragment, 2'b00}) + 11'd24;
     end
   end
+
+  for (genvar p = 0; p < 3; p++) begin : g_departure
+    assign departure_valid[p] = line_departure && line_port == 2'(p);
+  end
+  assign departure_start = line_start;
 
   for (genvar p = 0; p < 3; p++) begin : g_line
     logic        line_pending;

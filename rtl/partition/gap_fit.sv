@@ -18,6 +18,7 @@ module gap_fit #(
   input  logic [RC_QUEUE_DEPTH-1:0] queue_valid    [3],
   input  logic [10:0]               queue_length   [3][RC_QUEUE_DEPTH],
   input  logic [RC_QUEUE_DEPTH-1:0] queue_ready    [3],
+  input  logic [RC_QUEUE_DEPTH-1:0] queue_head     [3],
   input  logic [5:0]                queue_block    [3][RC_QUEUE_DEPTH],
   input  logic                      queue_sync     [3][RC_QUEUE_DEPTH],
   input  logic [1:0]                queue_sync_tag [3][RC_QUEUE_DEPTH],
@@ -206,7 +207,8 @@ module gap_fit #(
   // ==========================================================================
 
   // Eligibility is registered with the other flags, because a flag that ran
-  // ahead of them would pair a new entry with the old entry's fit.
+  // ahead of them would pair a new entry with the old entry's fit. Only the
+  // oldest queued frame of a VL is eligible, so frames of a VL keep order.
 
   logic [RC_QUEUE_DEPTH-1:0] entry_eligible [3];
   logic [RC_QUEUE_DEPTH-1:0] entry_fits     [3];
@@ -222,7 +224,7 @@ module gap_fit #(
           entry_fits[p][i]     <= 1'b0;
           entry_cuttable[p][i] <= 1'b0;
         end else begin
-          entry_eligible[p][i] <= queue_valid[p][i] && queue_ready[p][i];
+          entry_eligible[p][i] <= queue_valid[p][i] && queue_ready[p][i] && queue_head[p][i];
           entry_fits[p][i]     <= queue_length[p][i] <= fit_limit[p];
           entry_cuttable[p][i] <= queue_length[p][i] >= 11'd120;
         end
