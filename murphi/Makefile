@@ -52,7 +52,7 @@ model-checks:
 
 PREEMPTION_VARIANT = -e 's/^  VARIANT         : 0;/  VARIANT         : $(1);/'
 REGULATOR_VARIANT  = -e 's/^  VARIANT    : 0;/  VARIANT    : $(1);/'
-REGULATOR_SPACING  = -e 's/^  SPACING    : 16;/  SPACING    : $(1);/'
+REGULATOR_SPACING  = -e 's/^  SPACING    : 8;/  SPACING    : $(1);/'
 
 model-variants:
 	$(call model_variant,preemption_start_anyway,preemption,$(call PREEMPTION_VARIANT,1),TT frame start blocked by a preemptable fragment)
@@ -61,8 +61,9 @@ model-variants:
 	$(call model_variant,preemption_remainder_in_words,preemption,$(call PREEMPTION_VARIANT,4),final fragment under 60 octets)
 	$(call model_variant,preemption_mode_not_latched,preemption,$(call PREEMPTION_VARIANT,5),express RC frame out of order)
 	$(call model_variant,regulator_no_stall,regulator,$(call REGULATOR_VARIANT,1),write-back clears the fresh bit)
-	$(call model_variant,regulator_strict_interval,regulator,$(call REGULATOR_VARIANT,3),frame eligible less than one bag)
+	$(call model_variant,regulator_strict_interval,regulator,$(call REGULATOR_VARIANT,3),frame dispatched less than one bag)
+	$(call model_variant,regulator_no_enqueue_bound,regulator,$(call REGULATOR_VARIANT,4),frame dispatched less than one bag)
+	$(call model_variant,regulator_no_successor_update,regulator,$(call REGULATOR_VARIANT,5),frame dispatched less than one bag)
 	$(call model_variant,regulator_spacing_1,regulator,$(call REGULATOR_SPACING,1),read returns a stale)
-	$(call model_variant,regulator_spacing_2,regulator,$(call REGULATOR_SPACING,2),read and write-back on the single port)
-	$(call model_variant,regulator_spacing_3,regulator,$(call REGULATOR_SPACING,3),configuration write waits too long)
-	$(call model_variant,regulator_idle_wrap,regulator,-e 's/^  TIME_MAX   : 7;/  TIME_MAX   : 13;/',eligible time differs from max)
+	$(call model_variant,regulator_spacing_3,regulator,$(call REGULATOR_SPACING,3),read and write-back on the single port)
+	$(call model_variant,regulator_idle_wrap,regulator,-e 's/^  TIME_MAX   : 4;/  TIME_MAX   : 8;/',eligible time differs from max)

@@ -1,5 +1,5 @@
 -- ============================================================================
--- regulator.m: RC regulator read-modify-write on the interval SRAM
+-- regulator.m: RC regulator with admissions and departure writes
 -- ============================================================================
 
 -- ============================================================================
@@ -8,70 +8,104 @@
 
 const
   VARIANT    : 0;
-  VLS        : 2;
   BAG_MAX    : 2;
-  MODULUS    : 16;
-  OFFSET     : 12;
-  TIME_MAX   : 7;
-  BACKLOG    : 2;
-  SPACING    : 16;
-  WAIT_MAX   : 3;
+  MODULUS    : 8;
+  OFFSET     : 6;
+  TIME_MAX   : 4;
+  SPACING    : 8;
+  DISPATCH   : 6;
+  QUEUE_MAX  : 2;
+  WRITE_MAX  : 2;
 
 -- Variants, each expected to fail:
---   VARIANT 1   no stall of a configuration write behind an admission of its entry
+--   VARIANT 1   no stall of a configuration write behind an admission
 --   VARIANT 3   interval also required across a configuration write
+--   VARIANT 4   no departure bound at enqueue, only the last-time write
+--   VARIANT 5   no update of the queued successor at a departure
 --   SPACING 1   admissions in consecutive cycles, without a bypass
---   TIME_MAX 13 a VL idle for more than half the time counter range
+--   TIME_MAX 8  a VL idle for more than half the time counter range
 
 -- ============================================================================
 -- Types
 -- ============================================================================
 
 type
-  vl_index   : 0..VLS-1;
   bag_range  : 1..BAG_MAX;
   time_reg   : 0..MODULUS-1;
-  true_time  : 0..TIME_MAX+BACKLOG+3*BAG_MAX;
+  true_time  : 0..TIME_MAX+1+2*BAG_MAX;
   now_range  : 0..TIME_MAX;
   wide_time  : 0..4*MODULUS;
+  queue_size : 0..QUEUE_MAX;
+  queue_slot : 0..QUEUE_MAX-1;
 
   entry : record
     fresh : boolean;
-    bag   : bag_range;
     last  : time_reg;
+  end;
+
+  descriptor : record
+    eligible : time_reg;
+    ready    : boolean;
+    restart  : boolean;
   end;
 
 -- ============================================================================
 -- State
 -- ============================================================================
 
+-- The model follows one VL on one port. Departures and configuration writes
+-- of other VLs only take the SRAM port and the port register.
+
 var
-  -- interval SRAM and time counter
-  memory         : array [vl_index] of entry;
+  -- interval SRAM entry of the VL, its bag and time in steps
+  memory         : entry;
+  bag            : bag_range;
   now            : time_reg;
 
-  -- admission pipeline: read issued, data out, write-back
+  -- admission pipeline: read, data out, compute, write-back and enqueue
   read_valid     : boolean;
-  read_vl        : vl_index;
-  data           : entry;
+  out_valid      : boolean;
+  out_data       : entry;
+  out_last       : true_time;
+  out_stale      : boolean;
+  compute_valid  : boolean;
+  compute_data   : entry;
+  compute_last   : true_time;
+  compute_stale  : boolean;
   write_valid    : boolean;
-  write_vl       : vl_index;
   write_eligible : time_reg;
+  write_now      : boolean;
+  write_fresh    : boolean;
+  write_true     : true_time;
   write_stale    : boolean;
   since          : 1..SPACING;
 
-  -- configuration write
+  -- RC queue of the VL, oldest at index 0
+  count          : queue_size;
+  queue          : array [queue_slot] of descriptor;
+
+  -- port register of the last departure and its pending last-time write
+  own_departure  : boolean;
+  bound          : time_reg;
+  bound_valid    : boolean;
+  update         : boolean;
+  write_pending  : boolean;
+  pending_own    : boolean;
+  pending_last   : time_reg;
+  pending_true   : true_time;
+  pending_wait   : 0..WRITE_MAX;
+  since_dispatch : 1..DISPATCH;
+
+  -- configuration write, of this VL or another
   config_valid   : boolean;
-  config_vl      : vl_index;
-  config_bag     : bag_range;
-  config_wait    : 0..WAIT_MAX;
+  config_own     : boolean;
 
   -- reference values
   true_now       : now_range;
-  true_last      : array [vl_index] of true_time;
-  has_last       : array [vl_index] of boolean;
-  landed_bag     : array [vl_index] of bag_range;
-  restart        : array [vl_index] of boolean;
+  true_last      : true_time;
+  true_bound     : true_time;
+  has_bound      : boolean;
+  restart        : boolean;
 
 -- ============================================================================
 -- Time arithmetic
@@ -85,44 +119,64 @@ begin
   return a;
 end;
 
+-- a is later than b within half the counter range
+function later(a : time_reg; b : time_reg) : boolean;
+begin
+  return a != b & (a + MODULUS - b) % MODULUS < MODULUS / 2;
+end;
+
 -- ============================================================================
 -- Initial state
 -- ============================================================================
 
--- Both entries start configured (fresh), because the SRAM is not reset and an
+-- The entry starts configured (fresh), because the SRAM is not reset and an
 -- entry must be written before its VL carries frames.
-ruleset bag0 : bag_range; bag1 : bag_range do
-  startstate "configured entries"
-    memory[0].fresh := true;
-    memory[0].bag := bag0;
-    memory[0].last := 0;
-    memory[1].fresh := true;
-    memory[1].bag := bag1;
-    memory[1].last := 0;
+ruleset initial_bag : bag_range do
+  startstate "configured entry"
+    memory.fresh := true;
+    memory.last := 0;
+    bag := initial_bag;
     now := OFFSET;
 
     read_valid := false;
-    undefine read_vl;
-    undefine data;
+    out_valid := false;
+    undefine out_data;
+    undefine out_last;
+    undefine out_stale;
+    compute_valid := false;
+    undefine compute_data;
+    undefine compute_last;
+    undefine compute_stale;
     write_valid := false;
-    undefine write_vl;
     undefine write_eligible;
+    undefine write_now;
+    undefine write_fresh;
+    undefine write_true;
     undefine write_stale;
     since := SPACING;
 
+    count := 0;
+    undefine queue;
+
+    own_departure := false;
+    undefine bound;
+    bound_valid := false;
+    update := false;
+    write_pending := false;
+    undefine pending_own;
+    undefine pending_last;
+    undefine pending_true;
+    undefine pending_wait;
+    since_dispatch := DISPATCH;
+
     config_valid := false;
-    undefine config_vl;
-    undefine config_bag;
-    undefine config_wait;
+    undefine config_own;
 
     true_now := 0;
     undefine true_last;
-    has_last[0] := false;
-    has_last[1] := false;
-    landed_bag[0] := bag0;
-    landed_bag[1] := bag1;
-    restart[0] := true;
-    restart[1] := true;
+    undefine true_bound;
+    has_bound := false;
+    restart := true;
   end;
 end;
 
@@ -130,56 +184,146 @@ end;
 -- One clk_core cycle
 -- ============================================================================
 
--- admit = VLS means no admission in this cycle, request = 0 no new write.
-ruleset admit : 0..VLS; request : 0..VLS*BAG_MAX; tick : boolean do
+-- admit: an admission of this VL. request: 0 none, 1 a bag write of
+-- this VL, 2 one of another VL. dispatch: 0 none, 1 the oldest queued frame
+-- of this VL, 2 a frame of another VL. A departing frame's first-octet time
+-- lies ahead steps after now.
+ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead : 0..1 do
   rule "cycle"
-    (admit = VLS | (since >= SPACING & (!has_last[admit] | true_last[admit] <= true_now + BACKLOG)))
+    (!admit | (since >= SPACING & count + (read_valid ? 1 : 0) + (out_valid ? 1 : 0)
+                                  + (compute_valid ? 1 : 0) + (write_valid ? 1 : 0) < QUEUE_MAX))
     & (request = 0 | !config_valid)
     & (!tick | true_now < TIME_MAX)
+    & (dispatch = 0 | (since_dispatch >= DISPATCH & (dispatch = 2 | (count > 0 & queue[0].ready))))
   ==>
   var
     read_port   : boolean;
+    back_port   : boolean;
     write_port  : boolean;
     config_port : boolean;
+    busy        : boolean;
     eligible    : time_reg;
     expected    : wide_time;
     design      : wide_time;
-    vl          : vl_index;
+    apply       : boolean;
+    loaded      : boolean;
+    target      : boolean;
+    head        : descriptor;
+    reference   : time_reg;
   begin
-    -- port arbitration
-    read_port := admit < VLS;
-    write_port := write_valid;
-    if read_port & write_port then
+    -- port arbitration: read, write-back, departure write, configuration
+    read_port := read_valid;
+    back_port := write_valid & write_fresh;
+    if read_port & back_port then
       error "read and write-back on the single port in one cycle";
     endif;
-    config_port := config_valid & !read_port & !write_port;
-    if config_port & VARIANT != 1 & read_valid & read_vl = config_vl then
-      config_port := false;
+    write_port := write_pending & !read_port & !back_port;
+    busy := admit | read_valid | out_valid | compute_valid | write_valid;
+    if VARIANT = 1 then
+      config_port := config_valid & !write_pending & !read_port & !back_port;
+    else
+      config_port := config_valid & !write_pending & !busy;
     endif;
 
-    -- write-back of fresh bit and last eligible time
-    if write_port then
-      if write_stale & memory[write_vl].fresh then
+    -- write-back of a fresh admission: fresh cleared, last set to now
+    if back_port then
+      if write_stale & memory.fresh then
         error "write-back clears the fresh bit of a later configuration write";
       endif;
-      memory[write_vl].fresh := false;
-      memory[write_vl].last := write_eligible;
+      memory.fresh := false;
+      memory.last := write_eligible;
+      true_last := write_true;
+    endif;
+
+    -- departure write of the last time, which leaves fresh alone
+    if write_port then
+      if pending_own then
+        memory.last := pending_last;
+        true_last := pending_true;
+      endif;
+      write_pending := false;
+      undefine pending_own;
+      undefine pending_last;
+      undefine pending_true;
+      undefine pending_wait;
+    elsif write_pending then
+      if pending_wait = WRITE_MAX then
+        error "departure write waits too long";
+      endif;
+      pending_wait := pending_wait + 1;
+    endif;
+
+    -- configuration write of fresh and bag
+    if config_port then
+      if config_own then
+        memory.fresh := true;
+        restart := true;
+        if out_valid then
+          out_stale := true;
+        endif;
+        if compute_valid then
+          compute_stale := true;
+        endif;
+        if write_valid & !back_port then
+          write_stale := true;
+        endif;
+      endif;
+      config_valid := false;
+      undefine config_own;
+    endif;
+
+    -- enqueue, with the bound of a departure that the read may have missed
+    loaded := false;
+    if write_valid then
+      apply := VARIANT != 4 & bound_valid & own_departure & !write_fresh;
+      if apply & later(bound, write_eligible) then
+        queue[count].eligible := bound;
+      else
+        queue[count].eligible := write_eligible;
+      endif;
+      queue[count].ready := write_now & !apply;
+      queue[count].restart := write_fresh;
+      loaded := true;
+    endif;
+
+    -- the successor already queued takes the bound of the departure a cycle ago
+    target := update & VARIANT != 5 & bound_valid & own_departure & count > 0 & !queue[0].restart;
+    if target then
+      if queue[0].ready | later(bound, queue[0].eligible) then
+        queue[0].eligible := bound;
+      endif;
+      queue[0].ready := false;
+    endif;
+
+    -- waiting entries turn eligible once the counter has reached them
+    for i : queue_slot do
+      if i < count & !(target & i = 0) & !later(queue[i].eligible, now) then
+        queue[i].ready := true;
+      endif;
+    endfor;
+    if loaded then
+      count := count + 1;
+    endif;
+
+    -- write-back stage leaves
+    if write_valid then
       write_valid := false;
-      undefine write_vl;
       undefine write_eligible;
+      undefine write_now;
+      undefine write_fresh;
+      undefine write_true;
       undefine write_stale;
     endif;
 
-    -- eligible time from the data read one cycle ago
-    if read_valid then
-      vl := read_vl;
-      if data.fresh then
+    -- eligible time from the data read two cycles ago
+    if compute_valid then
+      if compute_data.fresh then
         eligible := now;
         expected := true_now;
       else
-        eligible := modular_max(now, (data.last + data.bag) % MODULUS);
-        if true_last[vl] + data.bag > true_now then
-          expected := true_last[vl] + data.bag;
+        eligible := modular_max(now, (compute_data.last + bag) % MODULUS);
+        if compute_last + bag > true_now then
+          expected := compute_last + bag;
         else
           expected := true_now;
         endif;
@@ -188,56 +332,101 @@ ruleset admit : 0..VLS; request : 0..VLS*BAG_MAX; tick : boolean do
       if design != expected then
         error "eligible time differs from max(now, last + bag)";
       endif;
-      if has_last[vl] & (!data.fresh | VARIANT = 3) & design < true_last[vl] + data.bag then
-        error "frame eligible less than one bag after the previous frame";
-      endif;
-      true_last[vl] := design;
-      has_last[vl] := true;
-
       write_valid := true;
-      write_vl := vl;
       write_eligible := eligible;
-      write_stale := false;
-      read_valid := false;
-      undefine read_vl;
-      undefine data;
+      write_now := eligible = now;
+      write_fresh := compute_data.fresh;
+      write_true := design;
+      write_stale := compute_stale;
+      compute_valid := false;
+      undefine compute_data;
+      undefine compute_last;
+      undefine compute_stale;
     endif;
 
-    -- configuration write of fresh and bag
-    if config_port then
-      memory[config_vl].fresh := true;
-      memory[config_vl].bag := config_bag;
-      landed_bag[config_vl] := config_bag;
-      restart[config_vl] := true;
-      if write_valid & write_vl = config_vl then
-        write_stale := true;
+    -- data out of the SRAM moves to the compute stage
+    if out_valid then
+      compute_valid := true;
+      compute_data := out_data;
+      if out_data.fresh then
+        undefine compute_last;
+      else
+        compute_last := out_last;
       endif;
-      config_valid := false;
-      undefine config_vl;
-      undefine config_bag;
-      undefine config_wait;
-    elsif config_valid then
-      if config_wait = WAIT_MAX then
-        error "configuration write waits too long";
-      endif;
-      config_wait := config_wait + 1;
+      compute_stale := out_stale;
+      out_valid := false;
+      undefine out_data;
+      undefine out_last;
+      undefine out_stale;
     endif;
 
     -- admission read
     if read_port then
-      if memory[admit].fresh & !restart[admit] then
+      if memory.fresh & !restart then
         error "read returns a stale fresh bit";
       endif;
-      if !memory[admit].fresh & restart[admit] then
+      if !memory.fresh & restart then
         error "fresh bit of a configuration write lost";
       endif;
-      if !memory[admit].fresh & memory[admit].last != (true_last[admit] + OFFSET) % MODULUS then
-        error "read returns a stale last eligible time";
+      restart := false;
+      out_valid := true;
+      out_data := memory;
+      if memory.fresh then
+        undefine out_last;
+      else
+        out_last := true_last;
       endif;
-      restart[admit] := false;
+      out_stale := false;
+      read_valid := false;
+    endif;
+
+    -- departure: the oldest queued frame leaves, or one of another VL
+    update := false;
+    if dispatch > 0 then
+      if write_pending then
+        error "departure write still pending at the next departure";
+      endif;
+      reference := (now + ahead) % MODULUS;
+      if dispatch = 1 then
+        head := queue[0];
+        if (!head.restart | VARIANT = 3) & has_bound & true_now < true_bound then
+          error "frame dispatched less than one bag after its predecessor";
+        endif;
+        for i : queue_slot do
+          if i + 1 < count then
+            queue[i] := queue[i + 1];
+          endif;
+        endfor;
+        undefine queue[count - 1];
+        count := count - 1;
+        true_bound := true_now + ahead + bag;
+        has_bound := true;
+        pending_true := true_now + ahead;
+      endif;
+      own_departure := dispatch = 1;
+      bound := (reference + bag) % MODULUS;
+      bound_valid := true;
+      update := true;
+      write_pending := true;
+      pending_own := dispatch = 1;
+      pending_last := reference;
+      pending_wait := 0;
+      since_dispatch := 1;
+    else
+      if bound_valid & bound = now then
+        bound_valid := false;
+      endif;
+      if since_dispatch < DISPATCH then
+        since_dispatch := since_dispatch + 1;
+      endif;
+    endif;
+    if !bound_valid then
+      undefine bound;
+    endif;
+
+    -- new admission, read in the next cycle
+    if admit then
       read_valid := true;
-      read_vl := admit;
-      data := memory[admit];
       since := 1;
     elsif since < SPACING then
       since := since + 1;
@@ -246,12 +435,10 @@ ruleset admit : 0..VLS; request : 0..VLS*BAG_MAX; tick : boolean do
     -- new configuration write
     if request > 0 then
       config_valid := true;
-      config_vl := (request - 1) / BAG_MAX;
-      config_bag := (request - 1) % BAG_MAX + 1;
-      config_wait := 0;
+      config_own := request = 1;
     endif;
 
-    -- time counter, one unit per 128 cycles
+    -- time in steps
     if tick then
       true_now := true_now + 1;
       now := (now + 1) % MODULUS;
@@ -263,17 +450,20 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "bag of the last configuration write kept"
-  forall v : vl_index do memory[v].bag = landed_bag[v] end;
+cover "configuration write waits behind an admission"
+  config_valid & (out_valid | compute_valid | write_valid);
 
-cover "configuration write waits behind an admission of its entry"
-  config_valid & read_valid & read_vl = config_vl;
+cover "queued successor held by a departure"
+  count > 0 & !queue[0].ready & bound_valid & own_departure;
 
-cover "back-to-back frames of one VL held by the bag"
-  read_valid & !data.fresh & true_last[read_vl] + data.bag > true_now;
+cover "admission read before the departure write, enqueued after it"
+  write_valid & bound_valid & own_departure & !write_fresh;
 
-cover "time counter wraps with frames in flight"
-  write_valid & now < OFFSET;
+cover "time counter wraps with frames queued"
+  count > 0 & now < OFFSET;
 
 liveness "configuration writes land"
   !config_valid;
+
+liveness "departure writes land"
+  !write_pending;
