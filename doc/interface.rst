@@ -363,14 +363,52 @@ this, and the outcome of a closer trigger is not specified.
 6.3 RC Departure
 ----------------
 
-The regulator counts 1.28 us units (128 core cycles) from edge E+2, so unit e
-begins at edge E+2+128e. A frame becomes eligible when this count reaches its
-eligible time (Egress Dispatcher Specification, section 2.2).
-On an enabled, idle port an eligible RC frame that fits before the next trigger
-has its first preamble octet sampled within 320 ns of the later of two edges,
-the one at which its last word is sampled at the ingress pins and the one that
-begins its eligible unit. Frames of one port leave in the order in which gap
-fit picks them, which is the oldest eligible frame first.
+The regulator counts steps of 32 ns from edge E+2. Step s begins at edge
+E+2+ceil(16s / 5), so a step lasts 3 or 4 cycles, and the count wraps after
+2\ :sup:`20` steps (33.55 ms). A bag of n units (section 8.2) is 40n steps,
+that is n x 1.28 us. Each VL has a last time L and a fresh flag, which every
+RC_INTERVAL write sets. A frame departs in the cycle in which the first word of
+its first fragment enters the egress pipeline. The rules for the RC frames of
+one VL on one port are given below.
+
+================  ===========================================================
+Rule              Statement
+================  ===========================================================
+Order             The frames leave in the order in which their tag words were
+                  sampled. Gap fit takes only the oldest queued frame of a VL
+                  as a candidate.
+Admission         A frame admitted in step a gets the admission time e = a
+                  when fresh is set, and otherwise e = max(a, L + 40n). Fresh
+                  is then cleared, and L = a when fresh was set. Step a begins
+                  at least 5 cycles after the edge at which the frame's last
+                  word is sampled at the ingress pins.
+Departure         When a frame departs, L = ceil(t / 16) - 2, where t is the
+                  frame's planned first-octet time in 2 ns units counted from
+                  edge E+2, modulo 2\ :sup:`24`. It lies within 16 ns of the
+                  first octet at the pins.
+Eligible time     max(e, D + 40n), with D the predecessor's departure value
+                  of L. The first frame admitted after an RC_INTERVAL write
+                  has the eligible time e.
+Spacing at pins   Consecutive first octets at least n x 1.28 us + 50 ns apart,
+                  except across an RC_INTERVAL write.
+================  ===========================================================
+
+Steps are compared in modulo-2\ :sup:`20` order, in which a is later than b
+when (a - b) mod 2\ :sup:`20` lies between 1 and 2\ :sup:`19` - 1. A frame
+becomes eligible when the count reaches its eligible time. On an enabled, idle
+port an eligible RC frame that fits before the next trigger has its first
+preamble octet sampled within 320 ns of the later of two edges, the one at which
+its last word is sampled at the ingress pins and the one that begins its
+eligible step. A frame held only by its predecessor A therefore starts between
+n x 1.28 us + 50 ns and n x 1.28 us + 320 ns after A's first octet. Frames of
+different VLs on one port leave in the order in which gap fit picks them, which
+is the oldest eligible candidate first, so a frame may pass a frame of another
+VL that does not fit.
+
+Frames of one VL sent to several ports of a partition share its L. A frame
+admitted after a departure of the VL on any of those ports takes that
+departure's L, but a frame already queued is held only by departures on its own
+port.
 
 6.4 Sync-Frame Correction
 -------------------------
@@ -775,16 +813,23 @@ Frame buffer, port A and B     Never on one address in one cycle. A frame is rea
 Schedule SRAM, sequencer and   The sequencer reads first and a write waits for a free cycle. Writes go only
 configuration write            to the inactive half and none is accepted while a switch is pending, so a
                                write never meets an entry that the sequencer reads or prefetches.
-RC interval SRAM, regulator    An admission's read and write-back come first and a configuration write waits
-and configuration write        for a free cycle. A write to an entry whose admission lies between its read and
-                               its write-back waits for the write-back, so the fresh bit that the write sets
-                               is never cleared. The write's bag and the admission's eligible time are never
-                               lost.
+RC interval SRAM, regulator    An admission's read and write-back come first, then departure writes, and a
+and configuration write        configuration write waits for a cycle with no admission in flight and no
+                               departure write waiting. A write to an entry whose admission lies between its
+                               read and its write-back therefore waits for the write-back, so the fresh bit
+                               that the write sets is never cleared. The write's bag, the admission's
+                               eligible time and the departure's last time are never lost.
+RC departure and admission of  The frame admitted gets the eligible time that it would get if the departure
+one VL in nearby cycles        came first, whichever reaches the SRAM first (section 6.3).
 RC interval write and the      The first frame of the VL admitted after the write has landed is eligible at
-next frame of its VL           its admission, and the new bag applies from that frame on. The interval is not
-                               kept across the write.
-RC interval SRAM, scrub        The scrub yields to admissions and configuration writes and is abandoned when
-                               an admission starts during it, so it never sets fresh after an admission.
+next frame of its VL           its admission, is not held by the departure of a frame admitted before the
+                               write, and the new bag applies from that frame on. The interval is not kept
+                               across the write.
+RC interval SRAM, scrub        The scrub yields to admissions, departure writes and configuration writes and
+                               is abandoned when an admission starts or a departure is written during it, so
+                               it never sets fresh after either.
+RC frames of one VL on one     Leave in arrival order, with first octets at least the bag plus 50 ns apart
+port                           (section 6.3).
 Two admissions of one VL       At least 16 cycles apart (tag and 15 words), which is longer than one
                                read-modify-write, so the second always reads the first's write-back.
 Four management streams        Whole frames, round robin from the partition after the last served. Writes

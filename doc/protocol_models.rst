@@ -21,21 +21,22 @@ with a named error. The variants keep the checks
 honest and give the counterexamples below. The target fails when the design
 version reports an error or a deadlock, or when a variant passes.
 
-The results of the last run (4 threads for the design models, 1 for the
+The results of the last run (3 threads for the design models, 1 for the
 variants) are given in the table below.
 
 =========================  ===========  ==========  ========  =================
 Model                      States       Rules       Time      Result
 =========================  ===========  ==========  ========  =================
-preemption                 3,727,430    7,603,849   114 s     no error
-regulator                  1,106,224    3,499,776   11 s      no error
-regulator, spacing 4       505,168      1,561,660   6 s       no error
-whole ``make model``                                184 s     pass
+preemption                 3,727,430    7,603,849   140 s     no error
+regulator                  602,025      4,832,856   24 s      no error
+regulator, spacing 4       369,173      3,050,082   30 s      no error
+whole ``make model``                                267 s     pass
 =========================  ===========  ==========  ========  =================
 
-Both design models also pass their liveness property (every frame can still
-be delivered, every configuration write can still land) and rumur's deadlock
-check. The run at spacing 4 was made by hand and is not part of the target.
+Both design models also pass their liveness properties (every frame can still
+be delivered, every configuration write and every departure write can still
+land) and rumur's deadlock check. The run at spacing 4 was made by hand on one
+thread and is not part of the target.
 
 2 Preemption Model
 ==================
@@ -180,102 +181,104 @@ property of the schedule.
 3.1 Coverage
 ------------
 
-The model runs the regulator cycle by cycle with two VLs on the single-port
-interval SRAM. An admission reads the VL's entry, the data comes out one cycle
-later, and the write-back of the fresh bit and the last eligible time takes
-the port one cycle after that. Configuration writes of fresh and bag arrive at
-any cycle, one outstanding at a time, for either VL with a bag of 1 or 2.
-Admissions come at any cycle at least 16 cycles after the previous one, the
-tag plus the 15 data words of the smallest frame. The time counter is 4 bits
-wide in the model, starts at 12 so that it wraps during the run, and may
-advance by one unit in any cycle, which covers the real rate of one unit in
-128 cycles.
+The model runs the regulator cycle by cycle for one VL on one port, with the
+single-port interval SRAM, the admission pipeline, the RC queue of the VL (two
+descriptors), the port's departure register and its pending last-time write.
+An admission is announced in one cycle, reads the entry in the next, has its
+data out one cycle later, computes its eligible time in the cycle after that
+and writes back and enqueues in the fourth cycle after the read, as the RTL
+does. A departure takes the oldest queued frame when it is eligible, or stands
+for a frame of another VL of the port, and its first-octet time lies 0 or 1
+steps after the current step. Bag writes of the VL, or of another VL, arrive in
+any cycle, one at a time. Admissions come at most every 8 cycles and departures
+at most every 6, closer than the 16 cycles that the ingress stream and a
+frame's grants guarantee. The time counter is 3 bits wide in the model, starts
+at 6 so that it wraps during the run, and may advance by one step in any cycle.
+The bag is 1 or 2 steps.
 
 The checks are listed below.
 
 =====================  =========================================================
 Check                  Error when
 =====================  =========================================================
-interval               a frame that read fresh = 0 is eligible less than one
-                       bag (the bag it read) after the previous frame of its VL
+spacing                a frame without the restart flag is dispatched before its
+                       predecessor's departure plus the bag, in true time
 eligible time          the modular result differs from max(now, last + bag) in
                        true time
-stale read             a read returns a fresh bit or last time that a previous
-                       admission has already replaced
-lost write             a write-back clears a fresh bit set by a later
-                       configuration write, or an entry's bag differs from the
-                       last configuration write
+stale read             a read returns a fresh bit that an earlier admission has
+                       already cleared, or misses one that a bag write has set
+lost write             a write-back clears a fresh bit set by a later bag write
 port                   a read and a write-back need the port in one cycle
-waiting                a configuration write waits more than 3 cycles, or
-                       cannot land at all (liveness)
+departure write        a departure write waits more than 2 cycles, is still
+                       pending at the next departure, or cannot land at all
+                       (liveness)
+configuration write    a bag write cannot land at all (liveness)
 =====================  =========================================================
 
 3.2 Decisions
 -------------
 
-The pipeline reads at the admission cycle, registers the eligible time in the
-cycle the data comes out, and writes back one cycle later. Reads and
-write-backs take the port first, and a configuration write lands in the next
-free cycle.
+Reads and write-backs take the port first, then departure writes. A bag write
+waits for a cycle with no admission in flight and no departure write waiting,
+which holds it while an admission of the same entry lies between its read and
+its write-back. Without this stall the write-back clears the fresh bit that the
+bag write has just set.
 
-A configuration write is held while an admission of the same entry is between
-its read and its write-back. Without this stall the write-back clears the
-fresh bit that the configuration write has just set.
+An admission writes back only when it read fresh = 1, and then sets last to
+now. Otherwise last is changed only by departures, so it always lies close to
+the current step.
 
-No bypass from the write-back to a later read is built. At the spacing of 16
-cycles the write-back lands 14 cycles before the next read, and the model
-passes without it.
+A departure and an admission of the VL in nearby cycles are ordered without a
+bypass into the regulator. The departure's bound is applied to the queued
+successor one cycle after the departure and is kept in the port register, where
+an admission enqueued later takes it. An admission that reads after the
+departure write reads the new last time. The model found no order of the two
+that gives a different eligible time.
 
-A configuration write restarts its VL, as the fresh bit does in the
-specification. The first frame after it is eligible at the current time, and
-the interval check applies from that frame on.
+A bag write restarts its VL. The first frame admitted after it has the restart
+flag, is eligible at once and is not held by a departure of an earlier frame.
 
-Entries start configured, because the SRAM is not reset and an entry must be
-written before its VL carries frames. An admission is offered only while the
-VL's last eligible time is at most 2 units ahead of the current time. Later
-frames stand for frames held in the RC queue, whose depth bounds the backlog.
+The entry starts configured, because the SRAM is not reset and an entry must be
+written before its VL carries frames.
 
 3.3 Findings
 ------------
 
-The design version passes, and no configuration write waits more than 3
-cycles. The variants give the counterexamples in the table below.
+The design version passes, and no departure write waits more than 2 cycles.
+The variants give the counterexamples in the table below.
 
 =====================  =========================================================
 Variant                Counterexample
 =====================  =========================================================
-no stall               Cycle 0 reads VL 0 (fresh) and a write to VL 0 arrives.
-                       It lands in cycle 1, and the write-back in cycle 2
-                       clears its fresh bit, so the restart is lost.
-strict interval        Frame of VL 0 eligible at time 0, bag 1. A write of
-                       bag 1 lands, and the next frame, still at time 0, is
-                       eligible at once. The interval is not kept across a
-                       configuration write.
-spacing 1              Two admissions of VL 0 in cycles 0 and 1. The second
-                       read returns the fresh bit that the first write-back
-                       (cycle 2) has not yet cleared.
-spacing 2              Admissions in cycles 0 and 2 meet the write-back of the
-                       first on the port in cycle 2.
-spacing 3              Read, stall and write-back fill every cycle, so a
-                       pending configuration write never lands.
-idle wrap              VL 0 idle for more than half the counter range. The
+no stall               An admission reads the fresh entry and a bag write lands
+                       before its write-back, which clears the fresh bit, so
+                       the restart is lost.
+strict interval        The first frame after a bag write is eligible at once
+                       and is dispatched within a bag of its predecessor's
+                       departure. The interval is not kept across a bag write.
+no enqueue bound       An admission is announced in the cycle in which its
+                       predecessor departs and reads the entry in the next,
+                       so the departure write waits behind the read and the
+                       read misses it. The frame is enqueued after the
+                       departure with its eligible time from admission and
+                       leaves less than one bag after its predecessor.
+no successor update    The successor is queued when its predecessor departs. It
+                       keeps its eligible time from admission and leaves less
+                       than one bag after the departure.
+spacing 1              Two admissions in consecutive cycles. The second read
+                       returns the fresh bit that the first write-back has not
+                       yet cleared, and the same holds at spacing 2.
+spacing 3              The second read meets the first write-back on the port.
+idle wrap              The VL is idle for more than half the counter range. The
                        modular compare takes last + bag for a future time, and
                        the frame is held for up to half a counter period.
 =====================  =========================================================
 
-The spacing variants show where a bypass would become necessary. At
-spacing 1 a bypass of the write-back data to the read is needed, at spacing 2
-also a stall, and at spacing 3 the configuration write needs a turn of its
-own. From spacing 4 on the model passes as it stands. The ingress stream
-guarantees 16.
-
-The idle wrap holds for the 20-bit counter as well. A VL that sends nothing
-for 2^19 units (671 ms) gets its next frame held for up to another 671 ms. The
-same happens after a core reset, since the counter restarts while the SRAM
-keeps each entry. The model does not resolve this. The specification must
-state a rule for stale entries, for example a background pass over the 256
-entries in free port cycles that sets fresh where last is older than 2^18
-units.
+From spacing 4 on the model passes as it stands. The ingress stream guarantees
+16. The idle wrap holds for the 20-bit count as well, at 2\ :sup:`19` steps
+(16.8 ms), and after a core reset, since the count restarts while the SRAM keeps
+each entry. The specification's scrub (section 2.2) removes it, and the model
+does not contain the scrub.
 
 The testbench cases that reproduce them are listed below.
 
@@ -288,25 +291,39 @@ no stall               RC interval write to a VL in the cycle after that VL's
 strict interval        Two frames of one VL with a bag write between them,
                        check the second frame's eligible time equals its
                        admission time.
+no enqueue bound       A frame of a VL whose last word arrives within a few
+                       cycles after its predecessor's first word is granted,
+                       check the first octets are at least a bag apart.
+no successor update    A long frame of a VL held by the schedule and a short
+                       frame of the same VL behind it, check the short one
+                       leaves after the long one and at least a bag after it.
 spacing 1 to 3         Back-to-back 60-octet RC frames of one VL, with an RC
                        interval write to the same VL after each admission,
                        check each eligible time and every config_done.
-idle wrap              One frame of a VL, then 2^19 + 1 units of silence
-                       (forced time counter), check the next frame is
-                       eligible at its admission.
+idle wrap              One frame of a VL, then 2^19 + 1 steps of silence
+                       (forced time counter), check the next frame is eligible
+                       at its admission.
 =====================  =========================================================
 
 Only the strict-interval case is in the testbench, in its ``regulator`` run,
 and it was seen to fail on a copy of the RTL whose bag write does not set
-fresh. The no-stall and spacing cases are not written yet. The idle-wrap case
-needs 0.67 s of idle time or a forced counter, which the testbench cannot
-provide, so it is not covered.
+fresh. The no-stall, departure and spacing cases are not written yet. The
+idle-wrap case needs 16.8 ms of idle time or a forced counter, which the
+testbench cannot provide within a run, so it is not covered.
 
 3.4 Left Out
 ------------
 
-The model has two of the 256 entries, bags of 1 and 2 units, a 4-bit time
-counter instead of 20 bits and a backlog of 2 units. It leaves out dropped
-frames (which do no write-back, so they do not touch the entry), the RC queue
-and the descriptor, and the configuration decoder beyond one outstanding
-write. Core reset is not modelled, and its effect is the idle wrap above.
+The model has one VL on one port, two descriptors, a bag of 1 or 2 steps, a
+3-bit time counter and a first-octet time at most one step ahead. Other VLs
+and the other ports appear only as departures and bag writes that take the SRAM
+port and the port register, so frames of one VL on several ports are not
+modelled. Bag writes set fresh without changing the bag. It leaves out dropped
+frames (which are never admitted), the scrub, the head flag of the queue, the
+gap-fit pipeline between a frame turning eligible and its departure, the
+rounding of the first-octet time and its error at the pins, and the
+configuration decoder beyond one outstanding write. The model detects
+eligibility by comparison with the counter, while the RTL detects the step in
+which the counter equals the eligible time, which relies on a step lasting at
+least 3 cycles. Core reset is not modelled, and its effect is the idle wrap
+above.

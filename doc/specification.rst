@@ -48,48 +48,102 @@ and raises TT_MISSING.
 2.2 Rate-Constrained Frames
 ---------------------------
 
-An RC frame names its RC interval entry by its VL index. The regulator admits it
-when its last word is written and gives it an eligible time, in units of 128
-core cycles (1.28 us) of a local 20-bit counter. It reads the entry {fresh[31],
-bag[30:20], last[19:0]} and computes the eligible time as below::
+An RC frame names its RC interval entry by its VL index. Two rules hold for
+the RC frames of one VL on one port. They leave in arrival order, and the first
+octets of consecutive frames at the pins are never closer than the VL's bag.
 
-    eligible = fresh ? now : max(now, last + bag)
+The regulator counts time in steps of 32 ns, taken as bits 23:4 of the
+pipeline's 2 ns time (section 2.5), so the count has 20 bits and wraps after
+33.55 ms. A bag of one 1.28 us unit is 40 steps. Times are compared in
+modulo-2\ :sup:`20` order, in which a is later than b when (a - b) mod
+2\ :sup:`20` lies between 1 and 2\ :sup:`19` - 1. Each VL has an entry
+{fresh[31], bag[30:20], last[19:0]} in the RC interval SRAM, in which last is
+the departure time of the VL's latest frame.
 
-with the maximum taken in modulo-2\ :sup:`20` order, in which a is later than b
-when (a - b) mod 2\ :sup:`20` lies between 1 and 2\ :sup:`19` - 1. It writes
-back {0, bag, eligible} with the bit mask on [31] and [19:0]. A configuration
-write sets {1, bag} with the mask on [31:20]. Only admitted frames write back,
-so a dropped frame does not move its VL's time.
+The regulator admits a frame when its last word is written. It reads the
+entry and gives the frame the eligible time from admission below, with now the
+current step::
 
-A frame is eligible once the counter has reached its eligible time. The
-regulator spaces eligibility, not departure, so two frames of a VL can leave
-less than a bag apart when the first was delayed.
+    eligible = fresh ? now : max(now, last + 40 x bag)
 
-A configuration write of a bag sets fresh, so the first frame of the VL admitted
-after the write is eligible at once, and the new bag applies from that frame on.
-This restart is intended, and the interval across the write is not kept. While
-an admission of the same entry lies between its read and its write-back, the
-configuration write is held, because the write-back would otherwise clear the
-fresh bit that the write has just set. The regulator may hold the write for an
-admission of any entry. No bypass from a write-back to a later read is built,
-because two admissions are at least 16 cycles apart (section 8.7). These rules
-were checked by the regulator model (Egress Dispatcher Protocol Models, sections
-3.2 and 3.3).
+An admission that read fresh = 1 writes back {0, now} with the bit mask on [31]
+and [19:0]. Any other admission writes nothing. The descriptor keeps the VL
+index, the bag, the eligible time and a restart flag, which is set when the
+admission read fresh = 1. A dropped frame is never admitted, so it does not
+move its VL's time.
 
-A core reset restarts the regulator's counter at 0 while the SRAM keeps every
-entry, so a stale last time can hold a frame for up to 2\ :sup:`19` units. Every
+A frame departs when the first word of its first fragment is granted in the
+egress pipeline. Its first-octet estimate t, in 2 ns units, then gives the
+departure time and the bound of the VL below::
+
+    departure = ceil(t / 16) - 2
+    bound     = departure + 40 x bag
+
+The regulator writes last = departure with the mask on [19:0], so fresh is left
+as it is. The oldest frame of the VL still queued on the port then takes the
+eligible time max(eligible, bound), unless its restart flag is set. A frame's
+eligible time is therefore the later of its eligible time from admission and
+its predecessor's departure plus the bag. A frame is eligible once the count
+has reached its eligible time.
+
+The departure is counted 2 steps early to keep the spacing close to the bag.
+A frame's own first-octet estimate comes at least 146 ns after its eligible
+step begins (one cycle each for the ready flag, the gap-fit flags, stage A,
+stage B and the context load, then the grant and 86 ns of planned RC start),
+and each estimate lies within 16 ns of the first octet at the pins, so
+consecutive first octets of a VL are at least the bag plus 50 ns apart. On an
+idle port they are about the bag plus 0.1 us apart.
+
+A departure and an admission of the same VL in nearby cycles need no bypass
+into the regulator. The buffer manager registers the departure in the cycle
+after the estimate, applies the bound to the queued successor in the cycle
+after that, and keeps the bound for its port until the count reaches it or the
+port picks its next frame, which is at least 16 cycles after the departure.
+While the bound is kept, a frame of the same VL enqueued on that port without
+its restart flag takes max(eligible, bound) at enqueue. The regulator writes the
+departure within 4 cycles (section 8.7). An admission whose read comes after
+that write reads the new last time, and one whose read comes before it is
+enqueued at most 3 cycles after its read, so it is either queued when the
+successor is updated or meets the port's bound at enqueue. The result is the
+same as if the departure had come first. The regulator model checks this order
+(Egress Dispatcher Protocol Models, section 3).
+
+A configuration write of a bag sets {1, bag} with the mask on [31:20], so the
+first frame of the VL admitted after the write is eligible at once. That frame
+is also exempt from the bound of a frame admitted before the write, and the new
+bag applies from it on. This restart is intended, and the interval across the
+write is not kept. While an admission of the same entry lies between its read
+and its write-back, the configuration write is held, because the write-back
+would otherwise clear the fresh bit that the write has just set. The regulator
+holds the write for an admission of any entry and for any departure write
+still pending.
+
+The rule holds between frames of one VL on one port. Frames of a VL sent to
+several ports of a partition share its entry, so a frame admitted after a
+departure of the VL on any of them is spaced from the departure last written,
+but a frame already queued on one port is not held by a departure on another.
+
+A core reset restarts the count at 0 while the SRAM keeps every entry, so a
+stale last time can hold a frame for up to 2\ :sup:`19` steps (16.8 ms). Every
 RC interval entry must therefore be written again after a core reset, before its
 VL carries frames.
 
 The modulo order holds only while a VL's last time lies less than
-2\ :sup:`19` units (0.67 s) in the past. The regulator therefore scrubs one entry
-every 128 cycles, visiting each entry every 256 units, and sets fresh with the
-mask on [31] when the last time lies 4,096 to 2\ :sup:`19` - 1 units in the past.
-The lower bound exceeds the largest bag (2,047 units), so a scrub never shortens
-an interval. A last time in the future, from frames still queued, is at most 48
-bags ahead and is never taken for a past one. The regulator model shows the
-fault that the scrub removes (its idle wrap variant) but does not contain the
-scrub itself.
+2\ :sup:`19` steps in the past. The regulator therefore scrubs one entry every
+128 cycles, visiting each entry every 327.68 us, and sets fresh with the mask on
+[31] when the last time lies 2\ :sup:`17` to 2\ :sup:`19` - 1 steps (4.19 ms to
+16.8 ms) in the past. The lower bound exceeds the largest bag (81,880 steps), so
+a scrub never shortens an interval. A last time lies at most one frame's line
+backlog (about 1 us) ahead of the count, so a future last time is never taken for
+a past one. A scrub write is abandoned when an admission starts or a departure is
+written after its read, because that departure may have renewed the entry. The
+regulator model shows the fault that the scrub removes (its idle wrap variant)
+but does not contain the scrub itself.
+
+A VL whose frames arrive exactly one bag apart gains the extra spacing above at
+every frame, so its backlog grows by one frame in about every bag / 0.1 us
+frames. Sources must keep their frames of a VL slightly more than a bag apart
+on average.
 
 2.3 Gap Fit and Preemption
 --------------------------
@@ -102,7 +156,12 @@ pipeline five cycles after the sample, and its first word can be granted in the
 next cycle. A frame or fragment closes when its check word is granted, which is
 well ahead of its last octet on the wire, so the next frame's words follow in
 the port FIFO and no gap is lost. Gap fit first resumes a preempted frame, then
-picks the oldest eligible RC frame in arrival order. A candidate fits when it
+picks the oldest eligible RC frame in arrival order. Only the oldest queued
+frame of each VL is a candidate, so a frame never overtakes an older one of its
+own VL, while frames of other VLs may still pass a frame that does not fit.
+The buffer manager marks these head entries. A frame enqueued behind a queued
+frame of its VL is not a head, and the next frame of the VL becomes the head in
+the cycle after its predecessor is picked. A candidate fits when it
 is sent with its interframe gap before the next trigger's TT start, by the
 condition of the Interface, section 6.2.
 
@@ -197,7 +256,8 @@ The 24 blocks are the TT block reserve of section 8.4. A frame becomes eligible
 for dispatch only once its last word is written. A block returns to the free
 list once its last word has been read. The RC queue of a port holds
 ``RC_QUEUE_DEPTH`` descriptors in arrival order, each holding the first block,
-length, eligible time, sync flag and sync entry.
+length, eligible time, sync flag and sync entry, VL index, bag, restart flag and
+head flag (section 2.2).
 
 2.5 Sync Frames
 ---------------
@@ -273,7 +333,8 @@ Unit                    Function
                         classification, block allocation and frame-buffer writes on port
                         A. TT slots, RC queues, sync table, management frame hold.
 ``rc_regulator``        Read-modify-write of the 256x32 RC interval SRAM at each RC
-                        admission. Configuration writes of bags.
+                        admission, a write of the last time at each RC departure.
+                        Configuration writes of bags.
 ``schedule_sequencer``  Walks each port's list in the 512x64 schedule SRAM, keeps the
                         armed and the prefetched entry per port, fires triggers and
                         sends the start strobe 9 cycles after the slot is taken.
@@ -464,23 +525,30 @@ Write   configuration           a write to the inactive half, in a cycle without
 The RC interval SRAM holds 256 entries of 32 bits, one per VL, as
 {fresh[31], bag[30:20], last[19:0]}. The single port is used as below.
 
-===========  ================  ========================================================
-Access       User              When
-===========  ================  ========================================================
-Read         ``rc_regulator``  in the cycle after an RC frame's last word is written
-Write-back   ``rc_regulator``  three cycles after the read, mask on [31] and [19:0]
-Write        configuration     {1, bag} with the mask on [31:20], in a cycle without a
-                               read or write-back, and never while an admission of
-                               the same entry is between its read and write-back
-Scrub read   ``rc_regulator``  once every 128 cycles, in a cycle with no admission in
-                               flight and no configuration write waiting
-Scrub write  ``rc_regulator``  two cycles after the scrub read, mask on [31], abandoned
-                               when an admission has started since the scrub read
-===========  ================  ========================================================
+The accesses are listed below in order of priority.
+
+===============  ================  ======================================================
+Access           User              When
+===============  ================  ======================================================
+Read             ``rc_regulator``  in the cycle after an RC frame's last word is written
+Write-back       ``rc_regulator``  three cycles after the read, {0, now} with the mask on
+                                   [31] and [19:0], only when the read found fresh = 1
+Departure write  ``rc_regulator``  the departure time with the mask on [19:0], in the
+                                   first cycle without a read or write-back, ports 0 to
+                                   2 in order when several wait
+Scrub read       ``rc_regulator``  once every 128 cycles, in a cycle with no admission in
+                                   flight, no departure write and no configuration write
+                                   waiting
+Scrub write      ``rc_regulator``  two cycles after the scrub read, mask on [31],
+                                   abandoned when an admission has started or a
+                                   departure has been written since the scrub read
+Write            configuration     {1, bag} with the mask on [31:20], in a cycle with no
+                                   admission in flight and no departure write waiting
+===============  ================  ======================================================
 
 Two admissions are at least 16 cycles apart (section 8.7), so the second read
-always follows the first write-back and no bypass is needed. The order of the
-accesses is given in section 2.2.
+always follows the first write-back and no bypass is needed. The order of a
+departure and an admission of the same VL is given in section 2.2.
 
 5.5 Flip-Flop Storage
 ---------------------
@@ -494,7 +562,7 @@ Store                                               Entries  Bits  Flip-flops
 Input FIFO                                          16       34    544
 Management frame hold                               15       32    480
 Next-block tables and free lists                    3 x 64   7     1,344
-RC descriptors, without sync entry number           3 x 16   39    1,872
+RC descriptors, without sync entry number           3 x 16   60    2,880
 TT slots, without sync entry number                 3 x 8    19    456
 Sync entry numbers in descriptors and slots         3 x 24   2     144
 Sync table (transparent clock and arrival stamp)    3 x 4    72    864
@@ -503,8 +571,8 @@ Preempted-frame state (CRC, offset, block, counts)  3        51    153
 Armed and prefetched schedule entries               3 x 2    38    228
 Counters                                            12       16    192
 Pin registers                                                      225
-Pipeline, regulator, gap fit and control                           1,200
-Total in ``clk_core``                                              9,814
+Pipeline, regulator, gap fit and control                           1,390
+Total in ``clk_core``                                              11,012
 ==================================================  =======  ====  ==========
 
 Sync fields kept with every descriptor and slot would take 6,048 flip-flops
@@ -513,8 +581,9 @@ cell area of section 10.1 (Egress Dispatcher Design Review, finding R11). The
 sync table of section 2.5 replaces them with 1,008 flip-flops. The ``clk_tx``
 domain holds about 330 flip-flops in the transmitters and the read sides of the
 port FIFOs. At the depth of 8 that the RTL uses, the estimate falls to about
-8,830 ``clk_core`` flip-flops, against 10,693 in both domains in the synthesis
-(section 12).
+9,520 ``clk_core`` flip-flops, against 11,405 in both domains in the latest
+synthesis (10,693 in the synthesis of section 12, before the VL order and
+departure rules of section 2.2 added 685).
 
 6 Clocking and Reset
 ====================
@@ -710,12 +779,21 @@ last 16 ticks while a switch is pending (finding R10).
 ---------------------
 
 The shortest RC frame is a tag and 15 data words, so two admissions are at least
-16 cycles apart on the single ingress stream. A read-modify-write holds the
-port for 4 cycles, from the read to the write-back three cycles later, and the
-second admission of a VL always reads the first one's write-back. A
-configuration write waits at most 6 cycles for a free port, which is a scrub
-read followed by an admission, and this includes the hold of section 2.2. The regulator model shows that a bypass would be needed only
-below 4 cycles of spacing (Egress Dispatcher Protocol Models, section 3.3).
+16 cycles apart on the single ingress stream. An admission holds the port from
+its read to its write-back three cycles later, so the second admission of a VL
+always reads the first one's write-back. The regulator model gives stale reads
+below 3 cycles of spacing and a read meeting a write-back at 3 (Egress
+Dispatcher Protocol Models, section 3.3).
+
+A port departs at most one frame in 16 cycles, because a frame takes a grant per
+data word. A departure write therefore finds at most the two other ports' writes
+ahead of it and loses at most the read and the write-back of one admission, so it
+lands within 4 cycles of its request. A configuration write waits at most
+10 cycles for a free port, which is a scrub read started before it (2 cycles), an
+admission (5 cycles from the last word to the write-back) and the departure
+writes of the three ports (3 cycles). ``config_done`` then rises at most
+14 cycles after ``config_valid`` is sampled, within the 16 cycles of the
+Interface, section 9.2.
 
 8.8 Management Throughput
 -------------------------
