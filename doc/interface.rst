@@ -363,9 +363,10 @@ this, and the outcome of a closer trigger is not specified.
 6.3 RC Departure
 ----------------
 
-The regulator counts steps of 32 ns from edge E+2. Step s begins at edge
-E+2+ceil(16s / 5), so a step lasts 3 or 4 cycles, and the count wraps after
-2\ :sup:`20` steps (33.55 ms). A bag of n units (section 8.2) is 40n steps,
+The partition keeps a time in 2 ns units, which is 5(c + 1) modulo
+2\ :sup:`24` in the cycle that edge E+2+c begins. The regulator counts steps of
+32 ns of this time, so step s begins at edge E+1+ceil(16s / 5), a step lasts 3
+or 4 cycles, and the count wraps after 2\ :sup:`20` steps (33.55 ms). A bag of n units (section 8.2) is 40n steps,
 that is n x 1.28 us. Each VL has a last time L and a fresh flag, which every
 RC_INTERVAL write sets. A frame departs in the cycle in which the first word of
 its first fragment enters the egress pipeline. The rules for the RC frames of
@@ -379,13 +380,13 @@ Order             The frames leave in the order in which their tag words were
                   as a candidate.
 Admission         A frame admitted in step a gets the admission time e = a
                   when fresh is set, and otherwise e = max(a, L + 40n). Fresh
-                  is then cleared, and L = a when fresh was set. Step a begins
-                  at least 5 cycles after the edge at which the frame's last
-                  word is sampled at the ingress pins.
+                  is then cleared, and L = a when fresh was set. Step a is the
+                  step current in the cycle in which e is formed, at least 5
+                  cycles after the edge at which the frame's last word is
+                  sampled at the ingress pins.
 Departure         When a frame departs, L = ceil(t / 16) - 2, where t is the
-                  frame's planned first-octet time in 2 ns units counted from
-                  edge E+2, modulo 2\ :sup:`24`. It lies within 16 ns of the
-                  first octet at the pins.
+                  frame's planned first-octet time in the partition's 2 ns
+                  time. It lies within 16 ns of the first octet at the pins.
 Eligible time     max(e, D + 40n), with D the predecessor's departure value
                   of L. The first frame admitted after an RC_INTERVAL write
                   has the eligible time e.
