@@ -414,6 +414,8 @@ module egress_partition #(
   logic [2:0]  trigger_known;
   logic [19:0] trigger_tick  [3];
   logic [7:0]  trigger_cycle [3];
+  logic [2:0]  pending_armed;
+  logic [19:0] pending_tick  [3];
 
   schedule_sequencer u_schedule_sequencer (
     .clock             (clk_core),
@@ -444,7 +446,9 @@ module egress_partition #(
     .trigger_armed     (trigger_armed),
     .trigger_known     (trigger_known),
     .trigger_tick      (trigger_tick),
-    .trigger_cycle     (trigger_cycle)
+    .trigger_cycle     (trigger_cycle),
+    .pending_armed     (pending_armed),
+    .pending_tick      (pending_tick)
   );
 
   sram_1p_512x64 u_schedule (
@@ -501,6 +505,8 @@ module egress_partition #(
     .trigger_known    (trigger_known),
     .trigger_tick     (trigger_tick),
     .trigger_cycle    (trigger_cycle),
+    .pending_armed    (pending_armed),
+    .pending_tick     (pending_tick),
     .line_ahead       (line_ahead),
     .express_busy     (express_busy),
     .rc_busy          (rc_busy),

@@ -29,6 +29,8 @@ module gap_fit #(
   input  logic [2:0]  trigger_known,
   input  logic [19:0] trigger_tick  [3],
   input  logic [7:0]  trigger_cycle [3],
+  input  logic [2:0]  pending_armed,
+  input  logic [19:0] pending_tick  [3],
 
   // Pipeline state
   input  logic [23:0] line_ahead [3],
@@ -58,10 +60,13 @@ module gap_fit #(
   // trigger edge, where the pipeline places it. An RC frame on an idle line
   // is planned 93 units after the window, which allows five cycles of grant
   // wait. The margin covers one transmit cycle of phase and one of
-  // synchronizer uncertainty between the RC and the TT start.
+  // synchronizer uncertainty between the RC and the TT start. The guard of
+  // 5 ticks covers the ticks that a positive correction adds, at most one in
+  // 256 cycles, while a frame of up to 1,280 cycles is planned and sent.
   localparam int TT_START_UNITS = 68;
   localparam int RC_START_UNITS = 93;
   localparam int MARGIN_UNITS   = 8;
+  localparam int GUARD_UNITS    = 25;
 
   // ==========================================================================
   // Cluster length, learned at each boundary
@@ -98,28 +103,6 @@ module gap_fit #(
   end
 
   // ==========================================================================
-  // Positive time correction
-  // ==========================================================================
-
-  // While a positive correction is slewed in, time gains a tick in every
-  // cycle, so a trigger comes twice as fast as its tick distance says. A tick
-  // step of 2 therefore halves every distance for the next 3 cycles.
-  logic [1:0] slew_hold;
-  logic       slewing;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      slew_hold <= '0;
-    end else if (time_cycle == previous_cycle && time_tick == previous_tick + 20'd2) begin
-      slew_hold <= '1;
-    end else if (slew_hold != 2'd0) begin
-      slew_hold <= slew_hold - 2'd1;
-    end
-  end
-
-  assign slewing = slew_hold != 2'd0;
-
-  // ==========================================================================
   // Window per port
   // ==========================================================================
 
@@ -135,7 +118,8 @@ module gap_fit #(
     logic [20:0] distance;
     logic [20:0] this_cycle_distance;
     logic [20:0] next_cycle_distance;
-    logic [20:0] cycles;
+    logic [20:0] armed_distance;
+    logic [20:0] pending_distance;
     logic [15:0] trigger_units;
     logic [15:0] start_units;
     logic [14:0] slack;
@@ -146,17 +130,20 @@ module gap_fit #(
 
     always_comb begin
       if (!trigger_armed[p]) begin
-        distance = '1;
+        armed_distance = '1;
       end else if (trigger_cycle[p] == time_cycle) begin
-        distance = this_cycle_distance;
+        armed_distance = this_cycle_distance;
       end else if (trigger_cycle[p] == time_cycle + 8'd1) begin
-        distance = next_cycle_distance;
+        armed_distance = next_cycle_distance;
       end else begin
-        distance = '1;
+        armed_distance = '1;
       end
     end
 
-    assign cycles = slewing ? distance >> 1 : distance;
+    // While a mode switch is pending, the new mode's first trigger counts
+    // from the boundary and can come before the armed one
+    assign pending_distance = pending_armed[p] ? cycle_left + {1'b0, pending_tick[p]} : '1;
+    assign distance         = (pending_distance < armed_distance) ? pending_distance : armed_distance;
 
     // Stage 1: distance in cycles and queued line time, both saturated well
     // beyond the longest frame
@@ -167,10 +154,10 @@ module gap_fit #(
       end else begin
         if (!trigger_known[p]) begin
           ticks_to_trigger[p] <= '0;
-        end else if (cycles >= 21'd4095) begin
+        end else if (distance >= 21'd4095) begin
           ticks_to_trigger[p] <= '1;
         end else begin
-          ticks_to_trigger[p] <= cycles[11:0];
+          ticks_to_trigger[p] <= distance[11:0];
         end
         if (line_ahead[p] >= 24'h800000) begin
           backlog[p] <= '0;
@@ -183,10 +170,10 @@ module gap_fit #(
     end
 
     // Stage 2: longest frame, in octets, that ends with its interframe gap
-    // before the TT frame starts (slack is counted in octets)
+    // and the guard before the TT frame starts (slack is counted in octets)
     assign trigger_units = {1'b0, ticks_to_trigger[p], 2'b00} + {4'd0, ticks_to_trigger[p]} + 16'(TT_START_UNITS);
     assign start_units   = (backlog[p] > 14'(RC_START_UNITS)) ? {2'b00, backlog[p]} : 16'(RC_START_UNITS);
-    assign slack         = 15'(({1'b0, trigger_units} - {1'b0, start_units} - 17'(MARGIN_UNITS + 24 * 4)) >> 2);
+    assign slack         = 15'(({1'b0, trigger_units} - {1'b0, start_units} - 17'(MARGIN_UNITS + GUARD_UNITS + 24 * 4)) >> 2);
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin

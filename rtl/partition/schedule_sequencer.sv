@@ -45,7 +45,9 @@ module schedule_sequencer (
   output logic [2:0]  trigger_armed,
   output logic [2:0]  trigger_known,
   output logic [19:0] trigger_tick  [3],
-  output logic [7:0]  trigger_cycle [3]
+  output logic [7:0]  trigger_cycle [3],
+  output logic [2:0]  pending_armed,
+  output logic [19:0] pending_tick  [3]
 );
 
   // ==========================================================================
@@ -371,10 +373,16 @@ module schedule_sequencer (
       end
     end
 
-    assign trigger_armed[p] = walking && armed_valid;
-    assign trigger_known[p] = !walking || (!load_request[p] && !read_pending);
+    // From the switch flag until the pending mode's first entry has landed,
+    // the port's next trigger is unknown, as during any entry read. An entry
+    // armed for the next cluster cycle is then hidden, because the switch
+    // replaces it with the prefetched one.
+    assign trigger_armed[p] = walking && armed_valid && !(time_switch && armed_cycle != time_cycle);
+    assign trigger_known[p] = !walking || (!load_request[p] && !read_pending && !(time_switch && !prefetch_valid));
     assign trigger_tick[p]  = armed_tick;
     assign trigger_cycle[p] = armed_cycle;
+    assign pending_armed[p] = walking && time_switch && prefetch_valid && prefetch_entry;
+    assign pending_tick[p]  = prefetch_tick;
   end
 
   // ==========================================================================

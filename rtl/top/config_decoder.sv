@@ -37,7 +37,7 @@ module config_decoder (
 );
 
   localparam int          Records              = 5;
-  localparam logic [19:0] ClusterLengthMinimum = 20'd64;
+  localparam logic [19:0] ClusterLengthMinimum = 20'd1401;
 
   localparam logic [9:0]  RefusedActiveHalf    = 10'd1;
   localparam logic [9:0]  RefusedPendingHalf   = 10'd2;

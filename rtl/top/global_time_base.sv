@@ -32,11 +32,14 @@ module global_time_base (
   // one for the stage near the partitions' pins and one for their pin register.
   localparam logic [19:0] AheadTicks  = 20'd3;
   localparam logic [19:0] LengthReset = 20'd10000;
-  localparam logic [19:0] CutoffTicks = 20'd16;
+  localparam logic [19:0] PauseTicks  = 20'd16;
+  localparam logic [7:0]  SlewSpacing = 8'd255;
 
   logic        [19:0] tick;
   logic        [7:0]  cycle;
   logic signed [15:0] slew;
+  logic        [7:0]  slew_wait;
+  logic               slew_ready;
   logic        [19:0] written_length;
   logic        [2:0]  boundary_delay;
   logic               pause;
@@ -83,16 +86,32 @@ module global_time_base (
     end
   end
 
+  // A doubled increment is followed by at least 255 cycles without one, so
+  // global time gains at most one tick in any 256 cycles. Gap fit's
+  // correction guard rests on this rate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slew_wait  <= 8'd0;
+      slew_ready <= 1'b1;
+    end else if (step == 2'd2) begin
+      slew_wait  <= SlewSpacing;
+      slew_ready <= 1'b0;
+    end else if (slew_wait != 8'd0) begin
+      slew_wait  <= slew_wait - 8'd1;
+      slew_ready <= slew_wait == 8'd1;
+    end
+  end
+
   // While a switch is pending, a positive correction waits in the last 16
   // ticks of the cluster cycle to leave the sequencers 16 cycles for their
   // prefetch. The flag travels on the time bus with the tick, and the
   // partitions see the pause from exactly that tick.
-  assign pause = switch_pending && tick >= cycle_length - CutoffTicks;
+  assign pause = switch_pending && tick >= cycle_length - PauseTicks;
 
   // A double step never crosses the boundary, so every cycle shows its last
   // tick and a trigger there is never skipped.
   always_comb begin
-    if (slew_ahead && !pause && !wrap_two) begin
+    if (slew_ahead && slew_ready && !pause && !wrap_two) begin
       step = 2'd2;
     end else if (slew_behind) begin
       step = 2'd0;

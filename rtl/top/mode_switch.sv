@@ -24,7 +24,9 @@ module mode_switch (
   output logic [9:0]  event_detail
 );
 
-  localparam logic [19:0] CutoffTicks = 20'd16;
+  // The cutoff covers the longest line occupancy that gap fit can commit
+  // before it learns of the switch, and the prefetch after it.
+  localparam logic [19:0] CutoffTicks = 20'd1400;
 
   logic       waiting;
   logic       waiting_mode;
