@@ -303,13 +303,23 @@ Global time is a tick of 10 ns (20 bits) within the cluster cycle and a cluster
 cycle number (8 bits, wrapping). Global time is tick 0 of cycle 0 in the cycle
 that edge E+2 begins and advances one tick per ``clk_core`` cycle. Tick n of
 cycle 0 therefore begins at edge E+2+n while no correction is applied. The
-tick wraps to 0 at CLUSTER_LENGTH and the cycle number then advances. A
-correction is slewed in one tick per cycle, a positive one by advancing 2 ticks
-in a cycle and a negative one by holding the tick for a cycle. A 2-tick advance
-never crosses the boundary, so the last tick of every cluster cycle is seen and
-a trigger there is never skipped. While a mode
-switch is pending, a positive correction pauses from tick CLUSTER_LENGTH - 16
-until the boundary, so that the sequencers have 16 cycles for their prefetch.
+tick wraps to 0 at CLUSTER_LENGTH and the cycle number then advances.
+
+A correction is slewed in. A negative one holds the tick for one cycle in every
+cycle until it is used up. A positive one advances the tick by 2 in one cycle,
+at most once in any 256 consecutive cycles, and by 1 in the others, so over any
+n consecutive cycles global time gains at most ceil(n / 256) ticks. A
+correction of +50 ticks therefore takes at least 12,545 cycles. For a
+TIME_CORRECTION write issued in cycle c, the first hold or 2-tick advance is
+seen between cycles c + 4 and c + 5, so the tick of cycle c + 5 equals or
+exceeds by 2 that of cycle c + 4. A 2-tick advance that would come less than
+256 cycles after the previous one, also one of an earlier correction, waits
+until 256 cycles have passed. A 2-tick advance never crosses the boundary, so
+the last tick of every cluster cycle is seen and a trigger there is never
+skipped. While a mode switch is pending, a positive correction pauses from
+tick CLUSTER_LENGTH - 16 until the boundary, so that the sequencers have 16
+cycles for their prefetch. An advance held back by the boundary or the pause
+comes in the first cycle in which it is allowed.
 
 The trigger edge of a schedule entry is the ``clk_core`` edge that begins the
 first cycle in which the entry's cycle number is current and the tick has
@@ -346,18 +356,29 @@ n wire octets fits when the condition below holds. The count n holds the 8
 octets ahead of the frame octets (preamble with SFD or SMD-S, or preamble with
 SMD-C and fragment count), the frame octets carried and the 4 check octets::
 
-    S + 8 ns x (n + 12) + 16 ns <= P
+    S + 8 ns x (n + 12) + 16 ns + 50 ns <= P
+
+The 50 ns are a correction guard of 5 ticks, which a positive correction can
+gain while the transmission is planned and sent (section 6.1). P is predicted
+from the tick distance at one tick per cycle, whether or not a correction is
+being slewed.
 
 Gap fit starts an eligible RC frame, or resumes a preempted one, whole exactly
 when it fits. A preempting port otherwise cuts it at the latest word boundary
 c of the Egress Dispatcher Specification, section 2.3, which applies the same
 condition and the fragment rules of section 7.5, and does not start it when no
-such boundary exists. Against the actual TT start the cut lies at most 10 words
-before the latest legal one. When less than 86 octet times (84 octet times and
-the margin) remain between S and P, no legal frame or fragment fits.
+such boundary exists. Against the actual TT start the cut lies at most 12 words
+before the latest legal one, 2 of them for the guard. When less than 92.25
+octet times (84 octet times, the margin and the guard) remain between S and P,
+no legal frame or fragment fits.
+
+While a mode switch is pending, P belongs to the earlier of the active mode's
+next trigger within the current cluster cycle and the pending mode's first
+trigger, counted from the boundary (section 8.5).
 
 Consecutive triggers of one port must lie at least the earlier TT frame's wire
-octets plus 12 octets of gap plus 40 ns apart. The dispatcher does not check
+octets plus 12 octets of gap plus 90 ns apart, which holds 40 ns and the
+50 ns guard. The dispatcher does not check
 this, and the outcome of a closer trigger is not specified.
 
 6.3 RC Departure
@@ -369,7 +390,8 @@ eligible time (Egress Dispatcher Specification, section 2.2).
 On an enabled, idle port an eligible RC frame that fits before the next trigger
 has its first preamble octet sampled within 320 ns of the later of two edges,
 the one at which its last word is sampled at the ingress pins and the one that
-begins its eligible unit. Frames of one port leave in the order in which gap
+begins its eligible unit. The cycles in which a pending mode's first entry is
+read for the port (section 8.5) are not counted in the 320 ns. Frames of one port leave in the order in which gap
 fit picks them, which is the oldest eligible frame first.
 
 6.4 Sync-Frame Correction
@@ -492,7 +514,7 @@ Reason  Record refused
 3       unknown opcode, target or address, word 0 [23:16] not 0, or a schedule
         write to port 3
 4       mode request while an accepted one has not yet taken effect
-5       CLUSTER_LENGTH below 64
+5       CLUSTER_LENGTH below 1,401
 ======  =================================================================
 
 8.2 Partition Address Map
@@ -558,8 +580,8 @@ The top (target 4) has the registers below. Data bits not listed are ignored.
 =======  ===============  =====  =========================================================
 Address  Name             Reset  Content
 =======  ===============  =====  =========================================================
-0x0000   CLUSTER_LENGTH   10000  [19:0] ticks per cluster cycle, at least 64. Applies from
-                                 the next boundary.
+0x0000   CLUSTER_LENGTH   10000  [19:0] ticks per cluster cycle, at least 1,401. Applies
+                                 from the next boundary.
 0x0001   TIME_CORRECTION  0      [15:0] signed ticks. Replaces whatever remains of the
                                  previous correction, since a new correction is
                                  measured against time that already contains it.
@@ -573,15 +595,28 @@ Address  Name             Reset  Content
 The active mode after reset is 0. A mode request is accepted when no earlier
 one is waiting. A request that names the active mode with none waiting changes
 nothing and raises nothing. For any other request, let t be the global tick in
-the cycle in which the request is issued. If t is below CLUSTER_LENGTH - 16 the
-switch becomes pending at once and takes effect at the next boundary. Otherwise
-it waits, becomes pending at tick 0 of the next cluster cycle and takes effect
-at the boundary after that. A waiting request counts as pending for reasons 2
-and 4. Each partition switches at the same boundary, so triggers of the new
-mode fire from tick 0 of its first cycle. The top raises MODE_SWITCHED with the
+the cycle in which the request is issued. If t is below CLUSTER_LENGTH - 1,400
+the switch becomes pending at once and takes effect at the next boundary.
+Otherwise it waits, becomes pending at tick 0 of the next cluster cycle and
+takes effect at the boundary after that. The cutoff of 1,400 ticks
+(MODE_CUTOFF) is derived in the Egress Dispatcher Specification, section 8.6.
+A waiting request counts as pending for reasons 2 and 4. Each partition
+switches at the same boundary, so triggers of the new mode fire from tick 0 of
+its first cycle. The top raises MODE_SWITCHED with the
 new mode as its detail, time stamped with tick 0 of that cycle. Schedule writes
 to the requested half are refused from acceptance until the switch has taken
 effect (reason 2).
+
+The partitions sample the switch flag four cycles after the cycle of
+acceptance (global tick t + 4 without a correction) for a request accepted at
+once, and from tick 0 for a request that waited. From then until a port's
+first entry of the pending mode has been read, gap fit picks no RC frame or
+fragment for that port. Afterwards it plans against the earlier of that
+entry's trigger, counted from the boundary, and the port's next trigger of the
+active mode within the current cluster cycle (section 6.2). Every RC frame or
+fragment, including one picked before the flag, ends with its gap before the
+TT start of the new mode's first trigger, because the cutoff covers the
+longest frame that can be picked before gap fit learns of the switch.
 
 9 Ports Between the Levels
 ==========================

@@ -120,18 +120,32 @@ Margin                8      one ``clk_tx`` period of phase and one of synchroni
                              uncertainty between the RC and the TT start
 Overhead per frame    96     preamble with SFD or SMD (8 octets), check octets (4) and
                              interframe gap (12)
+Correction guard      25     5 ticks that a positive correction can add to global time
+                             while a frame is planned and sent (section 8.9)
 ====================  =====  ===============================================================
 
-The longest frame that fits is F = floor((5D + 68 - S - 8 - 96) / 4) octets,
-with D the cycles from the sample to the trigger and S the planned RC start,
-both counted from the sample cycle. D is halved while a positive correction is
-slewed, because time then advances 2 ticks per cycle. A trigger in the next
-cluster cycle is reached through the cluster length, which the partition learns
-from the last tick before each boundary. The first boundary after reset does
-not set it, so until a later boundary has passed, a trigger in the next cycle
-counts as if that cycle began now, which only shortens the window. Gap fit
-treats every armed trigger as a TT start, even one whose slot turns out empty,
-and picks nothing while the next entry of the port is being read.
+The longest frame that fits is F = floor((5D + 68 - S - 8 - 25 - 96) / 4)
+octets, with D the ticks from the sample to the trigger and S the planned RC
+start, both counted from the sample cycle. D is taken as cycles whether or not a
+correction is being slewed, because the guard covers the ticks that time can
+gain meanwhile. A trigger in the next cluster cycle is reached through the
+cluster length, which the partition learns from the last tick before each
+boundary. The first boundary after reset does not set it, so until a later
+boundary has passed, a trigger in the next cycle counts as if that cycle began
+now, which only shortens the window. Gap fit treats every armed trigger as a TT
+start, even one whose slot turns out empty, and picks nothing while the next
+entry of the port is being read.
+
+A mode switch adds a second trigger to the window. From the cycle in which the
+partition's pin register holds the switch flag until the port's first entry of
+the pending mode has been prefetched (section 2.6), gap fit picks nothing for
+the port. Once the entry is held in the prefetch register, and until the
+boundary, the port's next trigger is the earlier of two. The first is the
+active mode's armed trigger, when it lies within the current cluster cycle.
+The second is the pending mode's first trigger, counted from the boundary
+through the cluster length. An entry of the active mode armed for the next
+cluster cycle is ignored, because the switch replaces it. A pending list that
+is empty adds no trigger.
 
 A hold port starts only a frame that fits whole, which is the oldest eligible
 frame that fits. A preempting port takes the oldest eligible frame when it fits
@@ -147,12 +161,13 @@ of a frame of L octets, with D octet times between its planned start and the
 planned TT start, the cut c is given below. The fragment then carries words s
 to c - 1, and the remainder starts at word c::
 
-    c = min(s + floor((D - 26) / 4), floor((L - 60) / 4))
+    c = min(s + floor((D - 32.25) / 4), floor((L - 60) / 4))
 
 The fragment is legal when c - s >= 15, and a frame or remainder of fewer than
 120 octets is never cut. The first term leaves room for the preamble and SMD
-(8 octets), the mCRC (4 octets), the interframe gap (12 octets) and the margin
-(2 octet times), that is 8 + 4k + 4 + 12 + 2 <= D for a fragment of k words.
+(8 octets), the mCRC (4 octets), the interframe gap (12 octets), the margin
+(2 octet times) and the correction guard (6.25 octet times), that is
+8 + 4k + 4 + 12 + 2 + 6.25 <= D for a fragment of k words.
 The second term keeps a final fragment of at least 60 frame octets. The
 remainder is counted in octets, not in words, because the last word of a frame
 can be partly filled. A frame of 123 octets (31 words) cut after 16 words would
@@ -246,12 +261,12 @@ of the four partitions in round-robin order and executes their records in order.
 The top's own registers are written there, and partition writes go out on
 ``config_``.
 
-The mode switch accepts a request up to the cutoff of section 8.6 before the
-cluster-cycle boundary. From acceptance writes to the requested half are
-refused. Once the switch is pending, the pending mode and a switch flag travel
-on ``time_``, and each sequencer prefetches the first entry of each of its
-ports in the pending mode into a second register, which it takes at the
-boundary. The new mode is then active in all partitions in the same cycle.
+The mode switch accepts a request up to the cutoff of section 8.6,
+MODE_CUTOFF = 1,400 ticks before the cluster-cycle boundary. From acceptance
+writes to the requested half are refused. Once the switch is pending, the
+pending mode and a switch flag travel on ``time_``, and each sequencer
+prefetches the first entry of each of its ports in the pending mode into a
+second register, which it takes at the boundary. The new mode is then active in all partitions in the same cycle.
 
 The monitoring frame builder sends periodic status frames with the counters of
 all 12 ports, and one time-stamped diagnostic frame per event, on ``monitor_``.
@@ -679,15 +694,45 @@ next TT frame is lost.
 
 Each port has 64 entries per mode, that is 64 triggers per cluster cycle. The
 shortest TT frame occupies the wire for 84 octets (preamble 8, 60 octets, FCS
-4, gap 12), or 672 ns, and consecutive triggers of a port must be 712 ns apart
-(Interface, section 6.2). A cluster cycle of 10,000 ticks could hold 140 such
+4, gap 12), or 672 ns, and consecutive triggers of a port must be 762 ns apart
+(Interface, section 6.2). A cluster cycle of 10,000 ticks could hold 131 such
 frames per port, so the 64 entries bound a schedule before the wire does.
 
 8.6 Mode-Switch Cutoff
 ----------------------
 
 A request is accepted for the next boundary when the tick is below
-CLUSTER_LENGTH - 16. The prefetch chain after acceptance is given below.
+CLUSTER_LENGTH - MODE_CUTOFF, with MODE_CUTOFF = 1,400 ticks. Gap fit learns of
+a switch only from the switch flag on ``time_``, so a frame that it commits
+before then is planned against the active mode's triggers alone. That frame
+must end with its gap before the new mode's first TT start, which can follow
+the trigger at tick 0 of the new cluster cycle. The flag reaches the
+partition's pin register four cycles after the request is accepted, and a pick
+follows its sample by three cycles, so the last sample that can commit a frame
+without the flag is the one in the cycle of acceptance. The longest line
+occupancy from that sample is given below, together with the prefetch chain.
+
+=============================================================================  =====
+Step                                                                           Ticks
+=============================================================================  =====
+Sample to pick                                                                 3
+Line time queued at the pick: 16 port FIFO words, the word on the wire, its    80
+gap, a preamble and a gap (100 octets)
+Planned RC start on an idle port (93 units of 2 ns after the sample)           19
+Longest frame with FCS, preamble and gap (1,538 octets)                        1,231
+Ticks gained by a positive correction over these 1,333 cycles                  6
+Prefetch chain after acceptance, kept free of corrections by the pause below   16
+Total                                                                          1,355
+=============================================================================  =====
+
+A frame starts at the later of the queued line time and the planned RC start,
+so adding both only widens the bound. MODE_CUTOFF is the total rounded up to a
+whole hundred ticks. A request that arrives later waits and becomes pending at
+tick 0 of the next cluster cycle, so CLUSTER_LENGTH must be at least 1,401
+ticks for that tick to lie before the cutoff too. The decoder refuses a smaller
+length (Interface, section 8.1).
+
+The prefetch chain after acceptance is given below.
 
 ================================================  ======
 Step                                              Cycles
@@ -701,10 +746,10 @@ Total                                             8
 ================================================  ======
 
 Records are issued in order, and a mode request waits until every partition
-write has landed, so no write to the pending half is in flight. With
-no correction 16 ticks are 16 cycles, twice the chain. A positive correction
-advances 2 ticks per cycle and would leave only 8 cycles, so it pauses in the
-last 16 ticks while a switch is pending (finding R10).
+write has landed, so no write to the pending half is in flight. While a switch
+is pending, a positive correction pauses in the last 16 ticks of the cluster
+cycle (finding R10), so these ticks are 16 cycles, twice the chain, even when
+reads after triggers delay the prefetch.
 
 8.7 Regulator Spacing
 ---------------------
@@ -726,6 +771,34 @@ takes at most 110 cycles to execute and 21 to transfer. A frame that waits behin
 the frames of the three other partitions is passed on within about 540 cycles,
 so a sender that spaces the management frames of one stream by 600 cycles never
 loses one (Interface, section 5.5).
+
+8.9 Correction Guard
+--------------------
+
+A positive correction adds at most one tick to global time in any 256
+consecutive cycles (Interface, section 6.1), so over n cycles time runs ahead of
+the cycle count by at most ceil(n / 256) ticks, and a trigger comes that many
+cycles earlier than gap fit planned. A negative correction holds the tick,
+which only moves a trigger later. The guard of 5 ticks (50 ns) is derived below
+for a frame of 1,514 octets that just fits on an idle port.
+
+==========================================================  =====
+Step                                                        Units
+==========================================================  =====
+Planned RC start after the sample                           93
+Frame with FCS, preamble and gap (1,538 octets)             6,152
+Margin                                                      8
+Guard                                                       25
+Less the planned TT start after the trigger edge            -68
+Window from the sample to the trigger (1,242 cycles)        6,210
+==========================================================  =====
+
+A window of 1,242 cycles gains at most ceil(1,242 / 256) = 5 ticks, which the
+guard covers. A shorter frame has a shorter window. Behind line time still
+queued on the port the window grows by that line time, and up to about 1,300
+cycles a sixth tick can be gained. That tick is taken from the 16 ns margin,
+which then keeps 6 ns for the phase and synchronizer uncertainty of the two
+starts.
 
 9 Timing Budgets
 ================
