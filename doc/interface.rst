@@ -610,8 +610,8 @@ effect (reason 2).
 The partitions sample the switch flag four cycles after the cycle of
 acceptance (global tick t + 4 without a correction) for a request accepted at
 once, and from tick 0 for a request that waited. From then until a port's
-first entry of the pending mode has been read, gap fit picks no RC frame or
-fragment for that port. Afterwards it plans against the earlier of that
+first entry of the pending mode has been read, and again in the first cycle of
+the new mode, gap fit picks no RC frame or fragment for that port. Afterwards it plans against the earlier of that
 entry's trigger, counted from the boundary, and the port's next trigger of the
 active mode within the current cluster cycle (section 6.2). Every RC frame or
 fragment, including one picked before the flag, ends with its gap before the

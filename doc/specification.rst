@@ -138,8 +138,8 @@ entry of the port is being read.
 
 A mode switch adds a second trigger to the window. From the cycle in which the
 partition's pin register holds the switch flag until the port's first entry of
-the pending mode has been prefetched (section 2.6), gap fit picks nothing for
-the port. Once the entry is held in the prefetch register, and until the
+the pending mode has been prefetched (section 2.6), and again in the first
+cycle of the new mode, gap fit picks nothing for the port. Once the entry is held in the prefetch register, and until the
 boundary, the port's next trigger is the earlier of two. The first is the
 active mode's armed trigger, when it lies within the current cluster cycle.
 The second is the pending mode's first trigger, counted from the boundary

@@ -374,11 +374,13 @@ module schedule_sequencer (
     end
 
     // From the switch flag until the pending mode's first entry has landed,
-    // the port's next trigger is unknown, as during any entry read. An entry
-    // armed for the next cluster cycle is then hidden, because the switch
-    // replaces it with the prefetched one.
+    // the port's next trigger is unknown, as during any entry read, and again
+    // in the cycle of the switch, while the armed registers still hold the
+    // old mode's entry. An entry armed for the next cluster cycle is hidden
+    // while the switch is pending, because the switch replaces it.
     assign trigger_armed[p] = walking && armed_valid && !(time_switch && armed_cycle != time_cycle);
-    assign trigger_known[p] = !walking || (!load_request[p] && !read_pending && !(time_switch && !prefetch_valid));
+    assign trigger_known[p] = !walking || (!load_request[p] && !read_pending && !(time_switch && !prefetch_valid)
+                                           && !switch_now);
     assign trigger_tick[p]  = armed_tick;
     assign trigger_cycle[p] = armed_cycle;
     assign pending_armed[p] = walking && time_switch && prefetch_valid && prefetch_entry;
