@@ -707,16 +707,17 @@ a switch only from the switch flag on ``time_``, so a frame that it commits
 before then is planned against the active mode's triggers alone. That frame
 must end with its gap before the new mode's first TT start, which can follow
 the trigger at tick 0 of the new cluster cycle. The flag reaches the
-partition's pin register four cycles after the request is accepted, and a pick
-follows its sample by three cycles, so the last sample that can commit a frame
-without the flag is the one in the cycle of acceptance. The longest line
+partition's pin register four cycles after the request is accepted, and gap
+fit chooses a frame three cycles after the sample that the choice rests on, so
+the last sample that can commit a frame without the flag is the one in the
+cycle of acceptance. The longest line
 occupancy from that sample is given below, together with the prefetch chain.
 
 =============================================================================  =====
 Step                                                                           Ticks
 =============================================================================  =====
-Sample to pick                                                                 3
-Line time queued at the pick: 16 port FIFO words, the word on the wire, its    80
+Sample to choice                                                               3
+Line time queued at the choice: 16 port FIFO words, the word on the wire, its  80
 gap, a preamble and a gap (100 octets)
 Planned RC start on an idle port (93 units of 2 ns after the sample)           19
 Longest frame with FCS, preamble and gap (1,538 octets)                        1,231
@@ -732,24 +733,31 @@ tick 0 of the next cluster cycle, so CLUSTER_LENGTH must be at least 1,401
 ticks for that tick to lie before the cutoff too. The decoder refuses a smaller
 length (Interface, section 8.1).
 
-The prefetch chain after acceptance is given below.
+The prefetch chain after acceptance is given below, up to the last of the
+three ports, when no other schedule read competes.
 
-================================================  ======
-Step                                              Cycles
-================================================  ======
-Pending flag into the ``time_`` register bank     1
-Extra register stage in the top                   1
-Partition pin register                            1
-Three prefetch reads, one per port                3
-Read data registered into the prefetch registers  2
-Total                                             8
-================================================  ======
+=====================================================  ======
+Step                                                   Cycles
+=====================================================  ======
+Pending flag in the mode switch                        1
+``time_`` register bank                                1
+Extra register stage in the top                        1
+Partition pin register                                 1
+Prefetch request                                       1
+Three SRAM addresses registered, one per port          3
+SRAM read                                              1
+Read data registered                                   1
+Prefetch register                                      1
+Total                                                  11
+=====================================================  ======
 
 Records are issued in order, and a mode request waits until every partition
-write has landed, so no write to the pending half is in flight. While a switch
-is pending, a positive correction pauses in the last 16 ticks of the cluster
-cycle (finding R10), so these ticks are 16 cycles, twice the chain, even when
-reads after triggers delay the prefetch.
+write has landed, so no write to the pending half is in flight. A switch
+becomes pending at least 1,400 ticks before its boundary, so the chain ends
+long before it. While a switch is pending, a positive correction also pauses
+in the last 16 ticks of the cluster cycle (finding R10), so these ticks always
+last 16 cycles. The pause is kept as a bound on the chain that does not rest
+on the cutoff.
 
 8.7 Regulator Spacing
 ---------------------

@@ -115,11 +115,12 @@ module gap_fit #(
 
   for (genvar p = 0; p < 3; p++) begin : g_window
     logic [20:0] ahead_in_cycle;
-    logic [20:0] distance;
     logic [20:0] this_cycle_distance;
     logic [20:0] next_cycle_distance;
     logic [20:0] armed_distance;
     logic [20:0] pending_distance;
+    logic [11:0] armed_cycles;
+    logic [11:0] pending_cycles;
     logic [15:0] trigger_units;
     logic [15:0] start_units;
     logic [14:0] slack;
@@ -143,10 +144,14 @@ module gap_fit #(
     // While a mode switch is pending, the new mode's first trigger counts
     // from the boundary and can come before the armed one
     assign pending_distance = pending_armed[p] ? cycle_left + {1'b0, pending_tick[p]} : '1;
-    assign distance         = (pending_distance < armed_distance) ? pending_distance : armed_distance;
 
-    // Stage 1: distance in cycles and queued line time, both saturated well
-    // beyond the longest frame
+    // Both distances are saturated well beyond the longest frame before the
+    // nearer one is chosen, which keeps the compare to 12 bits
+    assign armed_cycles   = (armed_distance >= 21'd4095) ? '1 : armed_distance[11:0];
+    assign pending_cycles = (pending_distance >= 21'd4095) ? '1 : pending_distance[11:0];
+
+    // Stage 1: distance in cycles and queued line time, the latter saturated
+    // as well
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         ticks_to_trigger[p] <= '0;
@@ -154,10 +159,10 @@ module gap_fit #(
       end else begin
         if (!trigger_known[p]) begin
           ticks_to_trigger[p] <= '0;
-        end else if (distance >= 21'd4095) begin
-          ticks_to_trigger[p] <= '1;
+        end else if (pending_cycles < armed_cycles) begin
+          ticks_to_trigger[p] <= pending_cycles;
         end else begin
-          ticks_to_trigger[p] <= distance[11:0];
+          ticks_to_trigger[p] <= armed_cycles;
         end
         if (line_ahead[p] >= 24'h800000) begin
           backlog[p] <= '0;
