@@ -305,14 +305,14 @@ that edge E+2 begins and advances one tick per ``clk_core`` cycle. Tick n of
 cycle 0 therefore begins at edge E+2+n while no correction is applied. The
 tick wraps to 0 at CLUSTER_LENGTH and the cycle number then advances.
 
-A correction is slewed in. A negative one holds the tick for one cycle in every
-cycle until it is used up. A positive one advances the tick by 2 in one cycle,
+A correction is slewed in. A negative one holds the tick in every cycle until
+it is used up. A positive one advances the tick by 2 in one cycle,
 at most once in any 256 consecutive cycles, and by 1 in the others, so over any
 n consecutive cycles global time gains at most ceil(n / 256) ticks. A
 correction of +50 ticks therefore takes at least 12,545 cycles. For a
 TIME_CORRECTION write issued in cycle c, the first hold or 2-tick advance is
-seen between cycles c + 4 and c + 5, so the tick of cycle c + 5 equals or
-exceeds by 2 that of cycle c + 4. A 2-tick advance that would come less than
+seen between cycles c + 4 and c + 5, so the tick of cycle c + 5 equals that of
+cycle c + 4 for a negative correction and exceeds it by 2 for a positive one. A 2-tick advance that would come less than
 256 cycles after the previous one, also one of an earlier correction, waits
 until 256 cycles have passed. A 2-tick advance never crosses the boundary, so
 the last tick of every cluster cycle is seen and a trigger there is never
