@@ -75,7 +75,12 @@
    "+test=config_errors",
    "+test=sync_carry",
    "+test=saturate",
-   "+test=regulator"
+   "+test=regulator",
+   "+test=block_reuse",
+   "+test=switch_cutoff",
+   "+test=correction_guard",
+   "+test=vl_order",
+   "+test=management_burst"
   ]
  },
  "spec": "doc/specification.rst",

@@ -32,7 +32,12 @@ package egress_model_pkg;
   localparam int MONITOR_CREDIT        = 32;
   localparam int EVENT_QUEUE_DEPTH     = 8;
   localparam int DEFAULT_CLUSTER       = 10000;
-  localparam int MODE_CUTOFF_TICKS     = 16;
+  // The cutoff covers the longest occupancy that gap fit can commit before a
+  // request is accepted (queued line time, RC start, a 1538-octet frame with
+  // preamble and gap, the correction guard) and the 16-tick prefetch chain,
+  // rounded up to a hundred ticks.
+  localparam int MODE_CUTOFF_TICKS     = 1400;
+  localparam int SLEW_SPACING_CYCLES   = 256;
   localparam int REGULATOR_UNIT        = 128;
   localparam int TT_LATENCY_MAX_CYCLES = 14;
   localparam real TT_LATENCY_MIN_NS    = 100.0;
@@ -42,6 +47,7 @@ package egress_model_pkg;
   localparam real TT_JITTER_MAX_NS     = 20.0;
   localparam real RESIDENCE_TOLERANCE  = 40.0;
   localparam int MIN_GAP_OCTETS        = 12;
+  localparam real CORRECTION_GUARD_NS  = 50.0;
   localparam int MIN_FRAGMENT_OCTETS   = 60;
   localparam real ORDER_WINDOW_NS      = 400.0;
   localparam real MODE_WINDOW_NS       = 500.0;
@@ -240,6 +246,9 @@ package egress_model_pkg;
     real           departure_ns;
     real           trigger_ns;
     real           trigger_tolerance_ns;
+    longint        trigger_entry;
+    real           spacing_ns;
+    bit            spacing_known;
     int            blocks;
     int            fragments;
 

@@ -19,6 +19,8 @@ class egress_model;
   real         preempt_changed_ns[PORTS];
   real         admitted_ns[PARTITIONS][256];
   real         configured_ns[PARTITIONS][256];
+  real         departed_ns[PARTITIONS][256];
+  bit          departure_known[PARTITIONS][256];
   real         landing_ns;
   int          cluster_length;
   int          next_cluster_length;
@@ -42,6 +44,7 @@ class egress_model;
   int          cycle;
   int          tick;
   int          correction;
+  longint      last_double_edge;
   real         time_uncertain_until;
   real         time_tolerance_ns;
   real         regulator_origin_ns;
@@ -131,6 +134,7 @@ class egress_model;
     switch_pending = 0;
     request_waiting = 0;
     correction = 0;
+    last_double_edge = -longint'(SLEW_SPACING_CYCLES);
     time_valid = 0;
   endfunction
 
@@ -164,10 +168,12 @@ class egress_model;
       return;
     end
 
+    // A positive correction doubles one increment in 256 cycles at most
     step = 1;
-    if (correction > 0 && tick + 2 < cluster_length) begin
+    if (correction > 0 && tick + 2 < cluster_length && edge_count - last_double_edge >= SLEW_SPACING_CYCLES) begin
       step = 2;
       correction--;
+      last_double_edge = edge_count;
     end else if (correction < 0) begin
       step = 0;
       correction++;
@@ -265,6 +271,7 @@ class egress_model;
     end
     item.trigger_ns = now_ns;
     item.trigger_tolerance_ns = tolerance;
+    item.trigger_entry = longint'(cycle) * cluster_length + schedule[port / 3][active_mode][port % 3][detail[8:3]][61:42];
     tt_in_flight[port].push_back(item);
     slot_item[port][slot] = null;
     // The frame counts once its last word enters the pipeline, which the port
@@ -315,13 +322,8 @@ class egress_model;
           return REFUSED_SHORT_CLUSTER;
         next_cluster_length = data[19:0];
       end
-      REG_CORRECTION: begin
-        correction += int'($signed(data[15:0]));
-        if (correction > 32767)
-          correction = 32767;
-        if (correction < -32768)
-          correction = -32768;
-      end
+      // A new correction replaces what remains of the last one
+      REG_CORRECTION: correction = int'($signed(data[15:0]));
       REG_MODE_REQUEST: begin
         if (switch_pending || request_waiting)
           return REFUSED_MODE_PENDING;
@@ -362,6 +364,11 @@ class egress_model;
     if (address >= 16'h0400 && address < 16'h0500) begin
       bag[partition][address[7:0]] = data[10:0];
       fresh[partition][address[7:0]] = 1;
+      departure_known[partition][address[7:0]] = 0;
+      for (int p = 3 * partition; p < 3 * partition + 3; p++)
+        foreach (rc_queue[p][i])
+          if (rc_queue[p][i].vl == address[7:0])
+            rc_queue[p][i].spacing_known = 0;
       vl_uncertain[partition][address[7:0]] = landing_ns - admitted_ns[partition][address[7:0]] < ORDER_WINDOW_NS;
       configured_ns[partition][address[7:0]] = landing_ns;
       return 0;
@@ -454,11 +461,25 @@ class egress_model;
       end else begin
         vl_uncertain[partition][item.vl] = 1;
       end
+      item.spacing_known = departure_known[partition][item.vl] && !queued_of_vl(partition, item.vl);
+      item.spacing_ns = departed_ns[partition][item.vl] + real'(bag[partition][item.vl]) * unit_ns();
       blocks_used[item.port] += item.blocks;
       rc_queue[item.port].push_back(item);
       item.accepted = 1;
       return;
     end
+  endfunction
+
+  function real unit_ns();
+    return REGULATOR_UNIT * core_period_ns;
+  endfunction
+
+  function bit queued_of_vl(int partition, int vl);
+    for (int p = 3 * partition; p < 3 * partition + 3; p++)
+      foreach (rc_queue[p][i])
+        if (rc_queue[p][i].vl == vl && !rc_queue[p][i].fate_free)
+          return 1;
+    return 0;
   endfunction
 
   // Blocks of a frame on the wire, in the port FIFO or next in line may
@@ -474,10 +495,18 @@ class egress_model;
     return result;
   endfunction
 
+  // Only the oldest waiting frame of a VL is a candidate
   function int first_eligible(int port, real now_ns);
-    foreach (rc_queue[port][i])
-      if (!rc_queue[port][i].wire_started && rc_queue[port][i].eligible_ns <= now_ns)
+    foreach (rc_queue[port][i]) begin
+      frame_item item = rc_queue[port][i];
+      bit behind = 0;
+      for (int j = 0; j < i; j++)
+        if (rc_queue[port][j].vl == item.vl && !rc_queue[port][j].wire_started)
+          behind = 1;
+      if (!item.wire_started && !behind && item.eligible_ns <= now_ns &&
+          (!item.spacing_known || item.spacing_ns <= now_ns))
         return i;
+    end
     return -1;
   endfunction
 
@@ -617,13 +646,13 @@ class egress_model;
     end
     for (int i = 0; i < position; i++) begin
       frame_item earlier = rc_queue[item.port][i];
-      if (earlier.vl == item.vl && !earlier.drop_possible && !earlier.fate_free && port_preempt[item.port] &&
-          earlier.length >= 2 * MIN_FRAGMENT_OCTETS)
+      if (earlier.vl == item.vl && !earlier.drop_possible && !earlier.fate_free)
         fail($sformatf("%s overtook %s of its own VL", item.describe(), earlier.describe()));
       else if (earlier.eligible_ns + 2.0 * REGULATOR_UNIT * core_period_ns < frame.first_octet_ns)
         overtakes++;
     end
     rc_queue[item.port].delete(position);
+    rc_departed(item, frame.first_octet_ns);
     blocks_used[item.port] -= item.blocks;
     delivered_rc++;
     item.fragments = frame.fragments;
@@ -637,6 +666,26 @@ class egress_model;
     check(frame.first_octet_ns >= item.eligible_ns - 1.0,
           $sformatf("%s left at %0.0f ns before its eligible time %0.0f ns (last word %0.0f ns)",
                     item.describe(), frame.first_octet_ns, item.eligible_ns, item.last_time));
+  endfunction
+
+  // First octets of one VL lie at least its bag apart, counted from the
+  // departure of the previous frame, unless a bag write restarted the VL.
+  function void rc_departed(frame_item item, real first_octet_ns);
+    int partition = item.port / 3;
+    real interval = real'(bag[partition][item.vl]) * unit_ns();
+    if (item.spacing_known && !vl_uncertain[partition][item.vl] && !item.fate_free)
+      check(first_octet_ns >= item.spacing_ns - 1.0,
+            $sformatf("%s left %0.0f ns after the previous frame of its VL, bag %0.0f ns", item.describe(),
+                      first_octet_ns - (item.spacing_ns - interval), interval));
+    departed_ns[partition][item.vl] = first_octet_ns;
+    departure_known[partition][item.vl] = !item.fate_free;
+    for (int p = 3 * partition; p < 3 * partition + 3; p++)
+      foreach (rc_queue[p][i])
+        if (rc_queue[p][i].vl == item.vl) begin
+          rc_queue[p][i].spacing_known = departure_known[partition][item.vl];
+          rc_queue[p][i].spacing_ns = first_octet_ns + interval;
+          return;
+        end
   endfunction
 
   // A frame keeps the mode its port had when it started. The mode is taken
@@ -673,8 +722,10 @@ class egress_model;
       for (int c = 0; c < 4; c++)
         counters[p][c].delete();
     end
-    foreach (vl_uncertain[k, v])
+    foreach (vl_uncertain[k, v]) begin
       vl_uncertain[k][v] = 1;
+      departure_known[k][v] = 0;
+    end
     reset_registers();
     release_edge = 0;
     edge_count = 0;

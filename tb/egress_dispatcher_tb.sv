@@ -146,6 +146,8 @@ module egress_dispatcher_tb;
   bit          presented_last[4];
   frame_item   presented_item[4];
   bit          stream_pause[4];
+  int          credit_wait[4];
+  int          credit_wait_max[4];
   int unsigned next_id;
 
   // Configuration writes in flight
@@ -311,6 +313,15 @@ module egress_dispatcher_tb;
       else if (bulk[k].size() > 0)
         stream_frame[k] = bulk[k].pop_front();
       stream_word[k] = 0;
+    end
+
+    // Cycles in a row in which a word waits for credit
+    if (stream_frame[k] != null && stream_credit[k] == 0) begin
+      credit_wait[k]++;
+      if (credit_wait[k] > credit_wait_max[k])
+        credit_wait_max[k] = credit_wait[k];
+    end else begin
+      credit_wait[k] = 0;
     end
 
     if (stream_frame[k] != null && stream_credit[k] > 0) begin
@@ -614,8 +625,9 @@ module egress_dispatcher_tb;
   endtask
 
   // The schedule goes into mode 1 while mode 0 is active, and the ports walk
-  // it from the boundary at which mode 1 becomes active. A positive correction
-  // shortens the first cluster cycle, which keeps its reset length of 10000.
+  // it from the boundary at which mode 1 becomes active. The first cluster
+  // cycle keeps its reset length of 10000 ticks, because a correction is
+  // slewed too slowly to shorten it.
   task automatic bring_up();
     power_on();
     configure(1);
@@ -624,10 +636,7 @@ module egress_dispatcher_tb;
   task automatic configure(bit with_schedule);
     config_record_t records[$];
     int started = model.cycle;
-    int skip = (model.cluster_length - model.tick - LAND_CYCLES - 400) / 2;
 
-    if (skip > 0)
-      records.push_back(record(TARGET_TOP, REG_CORRECTION, 64'(16'(skip))));
     records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(cluster)));
     records.push_back(record(TARGET_TOP, REG_STATUS_PERIOD, 64'(status_period)));
     regulator_records(records);
@@ -810,6 +819,7 @@ module egress_dispatcher_tb;
   // ==========================================================================
 
   `include "egress_runs.svh"
+  `include "review_runs.svh"
 
 endmodule
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// egress_runs.svh: the twelve runs of the top-level testbench
+// egress_runs.svh: the first twelve runs of the top-level testbench
 // ============================================================================
 
   task automatic set_defaults();
@@ -62,6 +62,11 @@
       "sync_carry":      run_sync_carry();
       "saturate":        run_saturate();
       "regulator":       run_regulator();
+      "block_reuse":     run_block_reuse();
+      "switch_cutoff":   run_switch_cutoff();
+      "correction_guard": run_correction_guard();
+      "vl_order":        run_vl_order();
+      "management_burst": run_management_burst();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -240,6 +245,7 @@
   // leads step by less than a word time across the point where the frame
   // stops fitting whole, and across the point where a first fragment of 60
   // octets stops fitting, so that both sides of every decision are seen.
+  localparam real GUARDED_GAP_OCTETS = MIN_GAP_OCTETS + CORRECTION_GUARD_NS / OCTET_NS;
   localparam int PROBE_SHORT = 60;
   localparam int PROBE_EVEN  = 120;
   localparam int PROBE_ODD   = 123;
@@ -367,7 +373,8 @@
     end
 
     // Started ahead of the TT frame: the part sent must leave the full gap
-    check(idle_octets(observer[port].log_end[first], tt_start) >= MIN_GAP_OCTETS,
+    // and the correction guard
+    check(idle_octets(observer[port].log_end[first], tt_start) >= GUARDED_GAP_OCTETS,
           $sformatf("%s leaves %0.1f idle octets before the TT preamble", name,
                     idle_octets(observer[port].log_end[first], tt_start)));
     if (observer[port].log_kind[first] == BURST_WHOLE) begin
@@ -419,6 +426,8 @@
     config_record_t late;
     expected_event expected;
 
+    // The cluster cycle must be longer than the mode-switch cutoff
+    cluster = 3000;
     enable_ports(0, 2, 0, 0);
     enable_ports(9, 11, 0, 0);
     for (int p = 0; p <= 2; p++) begin
@@ -436,7 +445,7 @@
     tt_feed[9] = 1;
     tt_feed[10] = 1;
     tt_feed[11] = 1;
-    watchdog_ns = 250000.0;
+    watchdog_ns = 400000.0;
 
     bring_up();
     base = model.cycle;
@@ -499,10 +508,19 @@
   // Time corrections next to triggers and across the boundary
   // ==========================================================================
 
+  // A negative correction holds from its landing, which the bench knows only
+  // to a few cycles. A positive one doubles an increment every 256 cycles at
+  // a phase of the design's own, so the model may be one tick off meanwhile.
   task automatic correct_time(int ticks);
     int magnitude = ticks < 0 ? -ticks : ticks;
-    model.time_uncertain_until = $realtime + real'(MANAGEMENT_PACE + 200 + magnitude) * core_period;
-    model.time_tolerance_ns = real'(magnitude + 2) * core_period;
+    if (ticks < 0) begin
+      model.time_uncertain_until = $realtime + real'(MANAGEMENT_PACE + 200 + magnitude) * core_period;
+      model.time_tolerance_ns = real'(magnitude + 2) * core_period;
+    end else begin
+      model.time_uncertain_until = $realtime + real'(MANAGEMENT_PACE + 200 + SLEW_SPACING_CYCLES * magnitude) *
+                                   core_period;
+      model.time_tolerance_ns = 2.0 * core_period;
+    end
     write_one(TARGET_TOP, REG_CORRECTION, 64'(16'(ticks)));
   endtask
 
@@ -532,16 +550,16 @@
     bring_up();
     base = model.cycle;
     wait_time(base + 1, 240);
-    correct_time(20);
+    correct_time(3);
     wait_time(base + 2, 520);
     correct_time(-20);
-    // Two long corrections cross the boundary from ticks of both parities,
-    // so one of them would step over the last tick if the time base let a
-    // double step cross the boundary.
-    wait_time(base + 3, cluster - 75);
-    correct_time(80);
-    wait_time(base + 4, cluster - 76);
-    correct_time(80);
+    // Two short corrections land on the last two ticks of a cycle, so one of
+    // them would step over the last tick if the time base let a double step
+    // cross the boundary. Each has ended before the next one is written.
+    wait_time(base + 3, cluster - LAND_CYCLES - 6);
+    correct_time(2);
+    wait_time(base + 4, cluster - LAND_CYCLES - 5);
+    correct_time(2);
     wait_time(base + 5, cluster - 75);
     correct_time(-30);
     wait_time(base + 7, 500);
@@ -1027,9 +1045,12 @@
   endtask
 
   // Port 9 carries nothing else, so each frame leaves as soon as it is both
-  // stored and eligible.
+  // stored and eligible. Spacing from the previous departure is kept in
+  // whole regulator units, which may add up to one unit.
   task automatic check_prompt(frame_item item);
     real ready = item.last_time > item.eligible_ns ? item.last_time : item.eligible_ns;
+    if (item.spacing_known && item.spacing_ns + REGULATOR_UNIT * core_period > ready)
+      ready = item.spacing_ns + REGULATOR_UNIT * core_period;
     if (!item.delivered)
       return;
     check(item.departure_ns - ready <= RC_START_NS + TX_PERIOD,
@@ -1042,7 +1063,8 @@
     check(first.delivered && second.delivered, $sformatf("VL %0d frame not delivered", first.vl));
     if (!(first.delivered && second.delivered))
       return;
-    // The first frame of a fresh VL is eligible from the start of its unit
-    check(spacing >= interval - REGULATOR_UNIT * core_period - slack && spacing <= interval + slack,
+    // First octets never closer than the bag, and at most one unit later
+    // than it, because the spacing is kept in whole regulator units
+    check(spacing >= interval - 1.0 && spacing <= interval + REGULATOR_UNIT * core_period + slack,
           $sformatf("VL %0d frames %0.0f ns apart for a bag of %0.0f ns", first.vl, spacing, interval));
   endtask
