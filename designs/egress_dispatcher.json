@@ -80,7 +80,8 @@
    "+test=switch_cutoff",
    "+test=correction_guard",
    "+test=vl_order",
-   "+test=management_burst"
+   "+test=management_burst",
+   "+test=first_cycle"
   ]
  },
  "spec": "doc/specification.rst",

@@ -522,6 +522,9 @@ class egress_model;
     end
     item.drop_certain = 1;
     dropped_frames++;
+    if (verbose)
+      $display("[%0.1f] %s predicted dropped: %0d blocks used, %0d free at best, %0d queued", now_ns,
+               item.describe(), blocks_used[item.port], free_blocks(item.port, now_ns), rc_queue[item.port].size());
     count_event(item.port, COUNT_DROPPED, item.tag_time, now_ns + 1000.0, optional);
   endfunction
 

@@ -2,8 +2,9 @@
 // egress_runs.svh: the first twelve runs of the top-level testbench
 // ============================================================================
 
+  // The cluster cycle stays longer than the mode-switch cutoff of 1400 ticks
   task automatic set_defaults();
-    cluster = 1000;
+    cluster = 3000;
     status_period = 0;
     tt_length_min = 64;
     tt_length_max = 200;
@@ -67,6 +68,7 @@
       "correction_guard": run_correction_guard();
       "vl_order":        run_vl_order();
       "management_burst": run_management_burst();
+      "first_cycle":     run_first_cycle();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -175,7 +177,7 @@
     end
     for (int p = 9; p <= 11; p++)
       plan_open_end[p] = 1;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 350000.0;
 
     bring_up();
     feed_rc(6, 8);
@@ -211,7 +213,7 @@
     tt_feed[4] = 1;
     tt_feed[5] = 1;
     plan_probes();
-    watchdog_ns = 200000.0;
+    watchdog_ns = 400000.0;
 
     bring_up();
     feed_rc(3, 5);
@@ -426,8 +428,6 @@
     config_record_t late;
     expected_event expected;
 
-    // The cluster cycle must be longer than the mode-switch cutoff
-    cluster = 3000;
     enable_ports(0, 2, 0, 0);
     enable_ports(9, 11, 0, 0);
     for (int p = 0; p <= 2; p++) begin
@@ -545,7 +545,7 @@
         tt_feed[p] = 1;
         plan_enable[p] = 1;
       end
-    watchdog_ns = 250000.0;
+    watchdog_ns = 450000.0;
 
     bring_up();
     base = model.cycle;
@@ -588,7 +588,7 @@
     plan_slot[WORK][4][1] = 2;
     plan_tick[WORK][2][1] = 486;
     plan_tick[WORK][3][1] = 530;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 300000.0;
 
     bring_up();
     feed_rc(0, PORTS - 1);
@@ -645,7 +645,7 @@
       add_entry(WORK, p, 700, 1);
       tt_feed[p] = 1;
     end
-    watchdog_ns = 300000.0;
+    watchdog_ns = 400000.0;
 
     bring_up();
     feed_rc(0, PORTS - 1);
@@ -743,7 +743,7 @@
     enable_ports(0, 1, 0, 0);
     add_entry(WORK, 0, 600, 0);
     add_entry(WORK, 1, 700, 1);
-    watchdog_ns = 250000.0;
+    watchdog_ns = 500000.0;
 
     bring_up();
     base = model.cycle;
@@ -952,7 +952,7 @@
       add_entry(WORK, p, 400, 0);
     for (int p = 1; p < PORTS; p++)
       tt_feed[p] = 1;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 350000.0;
 
     bring_up();
     feed_rc(0, 0);

@@ -153,7 +153,6 @@
     // Mode 1 ends its list at tick 1400, before the request, so its armed
     // trigger is tick 1200 of the next cycle and leaves room for a long frame
     // across the boundary. Mode 0 fires at tick 100, well inside that frame.
-    cluster = 3000;
     tt_length_min = 64;
     tt_length_max = 64;
     enable_ports(port, port, 0, 0);
@@ -273,7 +272,6 @@
     // 900 before the guarded trigger, so that its long RC frame is picked
     // exactly at that frame's end. Port 9 fires every 100 ticks to measure
     // the time base from its TT starts.
-    cluster = 3000;
     tt_length_min = 64;
     tt_length_max = 64;
     enable_ports(3, 3, 0, 0);
@@ -448,6 +446,8 @@
     config_record_t refused;
     frame_item first[4];
     frame_item tt[4];
+    frame_item behind_tt[4];
+    frame_item behind_rc[4];
     frame_item later[4][BURST_LATER];
     frame_item last[4];
     frame_item enabled[8];
@@ -457,12 +457,12 @@
     int dropped_count = 0;
     int longest_wait = 0;
 
-    cluster = 2000;
     tt_length_min = 64;
     tt_length_max = 64;
     for (int k = 0; k < 4; k++) begin
       enable_ports(3 * k, 3 * k, 0, 0);
       add_entry(WORK, 3 * k, BURST_TT_TICK, 0);
+      add_entry(WORK, 3 * k, BURST_TT_TICK + 500, 1);
     end
     watchdog_ns = 300000.0;
 
@@ -477,6 +477,8 @@
         records.push_back(record(k, 16'h0400 + 100 + v, 64'(v)));
       first[k] = make_management(records);
       tt[k] = make_frame(CLASS_TT, 3 * k, 64, 0, 0, 0);
+      behind_tt[k] = make_frame(CLASS_TT, 3 * k, 64, 0, 1, 0);
+      behind_rc[k] = make_frame(CLASS_RC, 3 * k, 200, rc_vl_base, -1, 0);
       for (int j = 0; j < BURST_LATER; j++) begin
         records.delete();
         refused = record(k, 16'h0300, 64'h0);
@@ -488,7 +490,8 @@
 
     // Every later frame is either executed, which refuses its record, or
     // dropped. Both outcomes are free, since it follows the one before at
-    // once.
+    // once. A TT and an RC frame behind them hold more words than the input
+    // FIFO, so a stream held up for a management frame runs out of credit.
     wait_time(base, BURST_TT_TICK - 540);
     for (int j = 0; j < 4 * BURST_LATER; j++)
       executed.push_back(model.expect_event(CODE_WRITE_REFUSED, SOURCE_TOP, REFUSED_UNKNOWN, $realtime,
@@ -508,9 +511,11 @@
       urgent[k].push_back(tt[k]);
       foreach (later[k][j])
         urgent[k].push_back(later[k][j]);
+      urgent[k].push_back(behind_tt[k]);
+      urgent[k].push_back(behind_rc[k]);
     end
     for (int k = 0; k < 4; k++)
-      wait_taken(later[k][BURST_LATER - 1]);
+      wait_taken(behind_rc[k]);
     foreach (credit_wait_max[k]) begin
       if (credit_wait_max[k] > longest_wait)
         longest_wait = credit_wait_max[k];
@@ -544,6 +549,8 @@
     wait_cycles(1500);
 
     foreach (tt[k]) begin
+      check(behind_tt[k].delivered, $sformatf("TT frame behind the later management frames on stream %0d not sent", k));
+      check(behind_rc[k].delivered, $sformatf("RC frame behind the later management frames on stream %0d not sent", k));
       check(tt[k].delivered, $sformatf("TT frame behind the management frame on stream %0d not sent", k));
       if (tt[k].delivered)
         check(tt[k].departure_ns - tt[k].trigger_ns <= TT_LATENCY_MAX_CYCLES * core_period,
@@ -565,5 +572,50 @@
     check(executed_count + dropped_count == 4 * BURST_LATER,
           $sformatf("%0d later management frames executed and %0d dropped, of %0d", executed_count, dropped_count,
                     4 * BURST_LATER));
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // RC frames queued in the first cluster cycle after reset
+  // ==========================================================================
+
+  // Port 1 sends long RC frames from reset on, while the first cluster cycle
+  // keeps its reset length and the mode switch is requested in it. Mode 1
+  // fires on port 1 at tick 100, where no frame started in the first cycle
+  // may still be on the wire. One frame is queued at a time, because a frame
+  // that arrives while one waits may find no blocks at its tag.
+  task automatic run_first_cycle();
+    config_record_t records[$];
+    int base;
+    int early = 0;
+    real boundary_ns;
+
+    tt_length_min = 64;
+    tt_length_max = 64;
+    rc_length_min = 1514;
+    rc_length_max = 1514;
+    rc_depth = 1;
+    add_entry(WORK, 1, 100, 0);
+    tt_feed[1] = 1;
+    observer[1].keep_log = 1;
+    watchdog_ns = 250000.0;
+
+    power_on();
+    records.push_back(record(0, 16'h0400 + rc_vl_base + 1, 64'h0));
+    records.push_back(record(0, 16'h0801, 64'h1));
+    write_stream(0, records);
+    feed_rc(1, 1);
+    configure(1);
+    base = model.cycle;
+    boundary_ns = $realtime - 2.0 * core_period;
+    wait_time(base + 1, 500);
+
+    foreach (observer[1].log_start[i])
+      if (observer[1].log_start[i] < boundary_ns)
+        early++;
+    $display("first_cycle: %0d bursts on port 1 ahead of the first boundary", early);
+    check(early >= 3, $sformatf("only %0d RC frames left port 1 in the first cluster cycle", early));
+    check(model.latency_count() >= 2, "TT frames of port 1 not measured");
+    print_latency_figures();
     finish_run(0);
   endtask
