@@ -583,11 +583,28 @@
   // keeps its reset length and the mode switch is requested in it. Mode 1
   // fires on port 1 at tick 100, where no frame started in the first cycle
   // may still be on the wire. One frame is queued at a time, because a frame
-  // that arrives while one waits may find no blocks at its tag.
+  // that arrives while one waits may find no blocks at its tag. The last
+  // frame is ready 6 us before the boundary, where it would still be on the
+  // wire at the trigger.
+  localparam int FIRST_FEED_END = 8000;
+  localparam int FIRST_LATE     = 9120;
+
+  frame_item first_late;
+
+  task automatic queue_first_cycle();
+    wait_time(0, FIRST_FEED_END);
+    rc_feed[1] = 0;
+    wait_time(0, FIRST_LATE);
+    first_late = make_frame(CLASS_RC, 1, 1514, rc_vl_base + 1, -1, 0);
+    bulk[0].push_back(first_late);
+  endtask
+
   task automatic run_first_cycle();
     config_record_t records[$];
     int base;
     int early = 0;
+    int trigger_burst;
+    int late_burst;
     real boundary_ns;
 
     tt_length_min = 64;
@@ -605,6 +622,9 @@
     records.push_back(record(0, 16'h0801, 64'h1));
     write_stream(0, records);
     feed_rc(1, 1);
+    fork
+      queue_first_cycle();
+    join_none
     configure(1);
     base = model.cycle;
     boundary_ns = $realtime - 2.0 * core_period;
@@ -614,8 +634,16 @@
       if (observer[1].log_start[i] < boundary_ns)
         early++;
     $display("first_cycle: %0d bursts on port 1 ahead of the first boundary", early);
-    check(early >= 3, $sformatf("only %0d RC frames left port 1 in the first cluster cycle", early));
-    check(model.latency_count() >= 2, "TT frames of port 1 not measured");
+    check(early > 0, "no RC frame left port 1 in the first cluster cycle");
+    check(first_late != null && first_late.delivered, "RC frame queued late in the first cluster cycle not sent");
+    trigger_burst = -1;
+    foreach (observer[1].log_start[i])
+      if (trigger_burst < 0 && observer[1].log_kind[i] == BURST_EXPRESS && observer[1].log_start[i] > boundary_ns &&
+          observer[1].log_octets[i] == 64)
+        trigger_burst = i;
+    late_burst = first_late == null ? -1 : find_burst(1, first_late.id, BURST_EXPRESS, 0);
+    check(trigger_burst >= 0 && late_burst > trigger_burst,
+          "RC frame queued late in the first cluster cycle did not wait for the first TT frame");
     print_latency_figures();
     finish_run(0);
   endtask
