@@ -75,13 +75,7 @@
    "+test=config_errors",
    "+test=sync_carry",
    "+test=saturate",
-   "+test=regulator",
-   "+test=block_reuse",
-   "+test=switch_cutoff",
-   "+test=correction_guard",
-   "+test=vl_order",
-   "+test=management_burst",
-   "+test=first_cycle"
+   "+test=regulator"
   ]
  },
  "spec": "doc/specification.rst",

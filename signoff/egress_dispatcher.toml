@@ -53,6 +53,17 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 
 # ------------------------------------------------------------------------------
+# Review cases, beyond the twelve runs of the design's own bench
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "egress_dispatcher_tb"
+files    = ["model/egress_model_pkg.sv", "tb/egress_dispatcher_tb.sv"]
+inc      = ["model", "tb"]
+plusargs = ["+test=block_reuse", "+test=switch_cutoff", "+test=correction_guard", "+test=vl_order",
+            "+test=management_burst", "+test=first_cycle"]
+
+# ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// review_runs.svh: directed runs for the second review's cases
+// review_runs.svh: directed runs for the design review's later cases
 // ============================================================================
 
   // ==========================================================================
@@ -236,17 +236,19 @@
   // jitter, and each trigger edge can lie one tick past its entry when a
   // doubled increment skips it, so the figure is good to 1.8 ticks.
   task automatic check_time_gain(frame_item chain[$]);
-    int worst_pair = -1;
     real worst = -1.0e9;
     for (int i = 0; i < chain.size(); i++)
       for (int j = i + 1; j < chain.size(); j++) begin
         real cycles = (chain[j].departure_ns - chain[i].departure_ns) / core_period;
         real gained = real'(chain[j].trigger_entry - chain[i].trigger_entry) - cycles;
-        real allowed = $ceil(cycles / real'(SLEW_SPACING_CYCLES)) + 1.8;
-        if (gained - allowed > worst) begin
-          worst = gained - allowed;
-          worst_pair = i;
+        real allowed;
+        if (cycles < 0.0) begin
+          cycles = -cycles;
+          gained = -gained;
         end
+        allowed = $ceil(cycles / real'(SLEW_SPACING_CYCLES)) + 1.8;
+        if (gained - allowed > worst)
+          worst = gained - allowed;
         check(gained <= allowed,
               $sformatf("global time gained %0.1f ticks in %0.0f cycles between TT frames at ticks %0d and %0d",
                         gained, cycles, chain[i].trigger_entry, chain[j].trigger_entry));
