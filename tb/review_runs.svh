@@ -197,7 +197,7 @@
     wait_time(base + 4, 1520);
     long_rc[1] = make_frame(CLASS_RC, port, 1514, rc_vl_base + port % 3, -1, 0);
     bulk[port / 3].push_back(long_rc[1]);
-    wait_time(base + 5, 1600);
+    wait_time(base + 6, 0);
 
     // The new mode's first TT frame keeps its latency, and the long RC frame
     // waits for it
@@ -630,7 +630,17 @@
     configure(1);
     base = model.cycle;
     boundary_ns = $realtime - 2.0 * core_period;
+
+    // Until the next boundary sets the cluster length, the trigger of the
+    // next cycle counts from now, so the late frame may wait a cycle longer
     wait_time(base + 1, 500);
+    forever begin
+      if (first_late != null && first_late.delivered)
+        break;
+      if (model.cycle >= base + 2 && model.tick >= 2000)
+        break;
+      @(edge_done);
+    end
 
     foreach (observer[1].log_start[i])
       if (observer[1].log_start[i] < boundary_ns)
