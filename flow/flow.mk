@@ -83,7 +83,7 @@ tech: $(TECH_DIR)/setup.tcl
 $(TECH_DIR)/tech.hash: FORCE
 	@$(STAMP) $@ $(TECH_INPUTS)
 
-$(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl &: $(TECH_DIR)/tech.hash
+$(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/abc_slow.lib &: $(TECH_DIR)/tech.hash
 	python3 $(FLOW_DIR)/make_tech.py $(TECH_DIR)
 
 # ----------------------------------------------------------------------------
@@ -91,7 +91,7 @@ $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl &: $(TECH_DIR)/t
 # ----------------------------------------------------------------------------
 
 $(BUILD_DIR)/%/synth.hash: $(TECH_DIR)/setup.tcl FORCE
-	@$(STAMP) $@ $(RTL_$*) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(TECH_DIR)/setup.tcl \
+	@$(STAMP) $@ $(RTL_$*) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(TECH_DIR)/setup.tcl $(TECH_DIR)/abc_slow.lib \
 	    $(if $(HARD_$*),$(VIEWS_DIR)/$(PARTITION)_slow.lib) -- $(ABC_PERIOD_PS) $(HARD_$*)
 
 $(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/synth.hash

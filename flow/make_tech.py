@@ -210,6 +210,18 @@ def write_rc(out, layer_rc, via_rc):
     (out / "rc.tcl").write_text("\n".join(lines) + "\n")
 
 
+def write_mapping_lib(out, lib):
+    # ABC maps against one fixed wire-load model. The kit picks a model by the
+    # mapped area, and past 317,520 um2 its 100k model doubled the partition's
+    # cell count with buffers that placement repair then removes again.
+    text = lib.read_text()
+    selection = 'default_wire_load_selection : "4_metls_routing";'
+    if text.count(selection) != 1:
+        sys.exit(f"make_tech: wire-load selection not found once in {lib}")
+    text = text.replace(selection, 'default_wire_load : "50k";')
+    (out / "abc_slow.lib").write_text(text)
+
+
 def main(argv):
     if len(argv) != 2:
         sys.exit("usage: make_tech.py OUTPUT_DIR")
@@ -243,6 +255,7 @@ def main(argv):
     write_setup(out, site, classes, libs)
     write_tracks(out, layers)
     write_rc(out, layer_rc, via_rc)
+    write_mapping_lib(out, CELLS / "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 
 
 if __name__ == "__main__":

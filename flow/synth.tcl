@@ -66,7 +66,7 @@ puts $constr "set_driving_cell [lindex $driver_cell 0]"
 puts $constr "set_load 0.02"
 close $constr
 
-abc -script $::env(FLOW_DIR)/abc.script -liberty $cell_lib {*}$dont_use_args -constr $constr_file -D $period
+abc -script $::env(FLOW_DIR)/abc.script -liberty $::env(TECH_DIR)/abc_slow.lib {*}$dont_use_args -constr $constr_file -D $period
 setundef -zero
 splitnets
 opt_clean -purge
