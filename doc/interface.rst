@@ -356,21 +356,22 @@ n wire octets fits when the condition below holds. The count n holds the 8
 octets ahead of the frame octets (preamble with SFD or SMD-S, or preamble with
 SMD-C and fragment count), the frame octets carried and the 4 check octets::
 
-    S + 8 ns x (n + 12) + 16 ns + 50 ns <= P
+    S + 8 ns x (n + 12) + 16 ns + 10 ns x ceil(D / 256) <= P
 
-The 50 ns are a correction guard of 5 ticks, which a positive correction can
-gain while the transmission is planned and sent (section 6.1). P is predicted
-from the tick distance at one tick per cycle, whether or not a correction is
-being slewed.
+The last term is a correction guard of one tick for every started 256 ticks of
+D, the tick distance from the tick current in the sample cycle to the trigger
+tick (saturated at 4,095), which a positive correction can gain before the
+trigger (section 6.1). P is predicted from D at one tick per cycle, whether or
+not a correction is being slewed.
 
 Gap fit starts an eligible RC frame, or resumes a preempted one, whole exactly
 when it fits. A preempting port otherwise cuts it at the latest word boundary
 c of the Egress Dispatcher Specification, section 2.3, which applies the same
 condition and the fragment rules of section 7.5, and does not start it when no
-such boundary exists. Against the actual TT start the cut lies at most 12 words
-before the latest legal one, 2 of them for the guard. When less than 92.25
-octet times (84 octet times, the margin and the guard) remain between S and P,
-no legal frame or fragment fits.
+such boundary exists. Against the actual TT start the cut lies at most 10 words
+before the latest legal one, and further by the guard. When less than 86
+octet times (84 octet times and the margin) and the guard remain between S and
+P, no legal frame or fragment fits.
 
 While a mode switch is pending, P belongs to the earlier of the active mode's
 next trigger within the current cluster cycle and the pending mode's first
@@ -378,8 +379,8 @@ trigger, counted from the boundary (section 8.5).
 
 Consecutive triggers of one port must lie at least the earlier TT frame's wire
 octets plus 12 octets of gap plus 90 ns apart, which holds 40 ns and the
-50 ns guard. The dispatcher does not check
-this, and the outcome of a closer trigger is not specified.
+5 ticks that a correction can gain during the longest TT frame. The dispatcher
+does not check this, and the outcome of a closer trigger is not specified.
 
 6.3 RC Departure
 ----------------

@@ -179,13 +179,14 @@ Margin                8      one ``clk_tx`` period of phase and one of synchroni
                              uncertainty between the RC and the TT start
 Overhead per frame    96     preamble with SFD or SMD (8 octets), check octets (4) and
                              interframe gap (12)
-Correction guard      25     5 ticks that a positive correction can add to global time
-                             while a frame is planned and sent (section 8.9)
+Correction guard      5G     G = ceil(D / 256) ticks that a positive correction can add to
+                             global time before the trigger (section 8.9)
 ====================  =====  ===============================================================
 
-The longest frame that fits is F = floor((5D + 68 - S - 8 - 25 - 96) / 4)
-octets, with D the ticks from the sample to the trigger and S the planned RC
-start, both counted from the sample cycle. D is taken as cycles whether or not a
+The longest frame that fits is F = floor((5D + 68 - S - 8 - 5G - 96) / 4)
+octets, with D the ticks from the sample to the trigger (saturated at 4,095),
+S the planned RC start, both counted from the sample cycle, and
+G = ceil(D / 256). D is taken as cycles whether or not a
 correction is being slewed, because the guard covers the ticks that time can
 gain meanwhile. A trigger in the next cluster cycle is reached through the
 cluster length, which the partition learns from the last tick before each
@@ -220,13 +221,13 @@ of a frame of L octets, with D octet times between its planned start and the
 planned TT start, the cut c is given below. The fragment then carries words s
 to c - 1, and the remainder starts at word c::
 
-    c = min(s + floor((D - 32.25) / 4), floor((L - 60) / 4))
+    c = min(s + floor((D - 26 - 1.25G) / 4), floor((L - 60) / 4))
 
 The fragment is legal when c - s >= 15, and a frame or remainder of fewer than
 120 octets is never cut. The first term leaves room for the preamble and SMD
 (8 octets), the mCRC (4 octets), the interframe gap (12 octets), the margin
-(2 octet times) and the correction guard (6.25 octet times), that is
-8 + 4k + 4 + 12 + 2 + 6.25 <= D for a fragment of k words.
+(2 octet times) and the correction guard (1.25G octet times), that is
+8 + 4k + 4 + 12 + 2 + 1.25G <= D for a fragment of k words.
 The second term keeps a final fragment of at least 60 frame octets. The
 remainder is counted in octets, not in words, because the last word of a frame
 can be partly filled. A frame of 123 octets (31 words) cut after 16 words would
@@ -865,8 +866,9 @@ A positive correction adds at most one tick to global time in any 256
 consecutive cycles (Interface, section 6.1), so over n cycles time runs ahead of
 the cycle count by at most ceil(n / 256) ticks, and a trigger comes that many
 cycles earlier than gap fit planned. A negative correction holds the tick,
-which only moves a trigger later. The guard of 5 ticks (50 ns) is derived below
-for a frame of 1,514 octets that just fits on an idle port.
+which only moves a trigger later. Gap fit therefore plans against a trigger
+G = ceil(D / 256) ticks earlier than the tick distance D says. The guard is
+shown below for a frame of 1,514 octets that just fits on an idle port.
 
 ==========================================================  =====
 Step                                                        Units
@@ -874,17 +876,16 @@ Step                                                        Units
 Planned RC start after the sample                           93
 Frame with FCS, preamble and gap (1,538 octets)             6,152
 Margin                                                      8
-Guard                                                       25
+Guard (G = 5)                                               25
 Less the planned TT start after the trigger edge            -68
 Window from the sample to the trigger (1,242 cycles)        6,210
 ==========================================================  =====
 
-A window of 1,242 cycles gains at most ceil(1,242 / 256) = 5 ticks, which the
-guard covers. A shorter frame has a shorter window. Behind line time still
-queued on the port the window grows by that line time, and up to about 1,300
-cycles a sixth tick can be gained. That tick is taken from the 16 ns margin,
-which then keeps 6 ns for the phase and synchronizer uncertainty of the two
-starts.
+A window of 1,242 cycles gains at most ceil(1,242 / 256) = 5 ticks, which a
+guard of 5 ticks covers. The guard follows the distance, so a frame planned
+behind queued line time gets a larger guard, and the short gap ahead of a
+trigger, where the last fragment is cut, loses only one or two ticks. Because
+the distance is saturated at 4,095 ticks, the guard never exceeds 16 ticks.
 
 9 Timing Budgets
 ================

@@ -61,13 +61,13 @@ module gap_fit #(
   // trigger edge, where the pipeline places it. An RC frame on an idle line
   // is planned 93 units after the window, which allows five cycles of grant
   // wait. The margin covers one transmit cycle of phase and one of
-  // synchronizer uncertainty between the RC and the TT start. The guard of
-  // 5 ticks covers the ticks that a positive correction adds, at most one in
-  // 256 cycles, while a frame of up to 1,280 cycles is planned and sent.
+  // synchronizer uncertainty between the RC and the TT start. The guard
+  // covers the ticks that a positive correction adds before the trigger, at
+  // most one in 256 cycles, so it is one tick per started 256 ticks of the
+  // distance.
   localparam int TT_START_UNITS = 68;
   localparam int RC_START_UNITS = 93;
   localparam int MARGIN_UNITS   = 8;
-  localparam int GUARD_UNITS    = 25;
 
   // ==========================================================================
   // Cluster length, learned at each boundary
@@ -124,6 +124,8 @@ module gap_fit #(
     logic [11:0] pending_cycles;
     logic [15:0] trigger_units;
     logic [15:0] start_units;
+    logic [4:0]  guard_ticks;
+    logic [6:0]  guard_units;
     logic [14:0] slack;
 
     assign ahead_in_cycle      = {1'b0, trigger_tick[p]} - {1'b0, time_tick};
@@ -179,7 +181,10 @@ module gap_fit #(
     // and the guard before the TT frame starts (slack is counted in octets)
     assign trigger_units = {1'b0, ticks_to_trigger[p], 2'b00} + {4'd0, ticks_to_trigger[p]} + 16'(TT_START_UNITS);
     assign start_units   = (backlog[p] > 14'(RC_START_UNITS)) ? {2'b00, backlog[p]} : 16'(RC_START_UNITS);
-    assign slack         = 15'(({1'b0, trigger_units} - {1'b0, start_units} - 17'(MARGIN_UNITS + GUARD_UNITS + 24 * 4)) >> 2);
+    assign guard_ticks   = {1'b0, ticks_to_trigger[p][11:8]} + {4'd0, ticks_to_trigger[p][7:0] != 8'd0};
+    assign guard_units   = {guard_ticks, 2'b00} + {2'b00, guard_ticks};
+    assign slack         = 15'(({1'b0, trigger_units} - {1'b0, start_units} - 17'(MARGIN_UNITS + 24 * 4)
+                              - {10'd0, guard_units}) >> 2);
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
