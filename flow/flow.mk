@@ -146,6 +146,16 @@ place-partition: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(PARTITIO
 place-top: $(BUILD_DIR)/$(TOP)/3_2_place.odb $(BUILD_DIR)/$(TOP)/reports/3_2_place.png
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/%/cts.hash: $(BUILD_DIR)/%/3_2_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/cts.tcl -- $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/4_cts.log $(FLOW_DIR)/cts.tcl
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
