@@ -156,6 +156,16 @@ $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/4_cts.log $(FLOW_DIR)/cts.tcl
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(BUILD_DIR)/%/grt.hash: $(BUILD_DIR)/%/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/global_route.tcl -- $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/grt.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_1_grt.log $(FLOW_DIR)/global_route.tcl
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
