@@ -12,7 +12,11 @@ specification was written. R10 to R12 were shown in the same way while the
 specification was written. Their fixes are in the Egress Dispatcher
 Specification and the Egress Dispatcher Interface. The fixes of R10 to R12
 change the architecture and have not yet had a review of their own. R14 was
-measured by the workload run of the testbench on the RTL and is open.
+measured by the workload run of the testbench on the RTL and is open. R16 to
+R20 come from a second review of the plan, which worked cases through it in
+the same way. Each has a testbench run that was run on the design as it stood:
+R17, R18 and R19 failed there and were fixed in the RTL, while R16 and R20
+passed, because the design already departs from the plan at those points.
 
 ===  ========  ============================================  ========================================  ==================================
 Id   Severity  Failing case                                  Fix                                       Covered by
@@ -33,11 +37,11 @@ R2   high      Ports 6, 7 and 8 trigger on one tick. Their   The transmitter sta
 R3   high      A correction of +3 ticks takes time from      Triggers fire when the time has reached   Testbench run with positive and
                4999 to 5002. A trigger at 5001 is never      or passed them, with the cycle number     negative corrections next to
                equal to the time, fires a cluster cycle      and an armed flag. Corrections are        triggers and across the boundary
-               late, and the port's later entries follow     slewed one tick per cycle. ``time_``
-               it.                                           leaves the top ahead by its distribution
-                                                             depth.
-R4   high      Mode B becomes active at tick 0, but the      Requests are accepted up to a cutoff 16   Testbench run switching modes with
-               sequencers learn it only then, load B's       ticks before the boundary. Pending mode   entries at ticks 0 to 4, writes in
+               late, and the port's later entries follow     slewed one tick at a time (R18 sets the
+               it.                                           rate). ``time_`` leaves the top ahead by
+                                                             its distribution depth.
+R4   high      Mode B becomes active at tick 0, but the      Requests are accepted up to a cutoff      Testbench run switching modes with
+               sequencers learn it only then, load B's       before the boundary (R17). Pending mode   entries at ticks 0 to 4, writes in
                first entries 2 to 4 cycles later and fire    and flag travel on ``time_``, writes to   flight near the boundary, and a
                mode A's entry meanwhile. A write checked     the pending half are refused, and the     request after the cutoff
                against the old active half lands in the new  sequencers prefetch the pending mode's
@@ -126,6 +130,38 @@ R15  high      A preempting port picks a 120-octet frame     Gap fit keeps the l
                sized from the fresher, smaller limit, and    octets.
                a non-final fragment of 56 octets leaves,
                below the minimum of 60.
+R16  high      A 1518-octet RC frame holds its 24 blocks     Each block returns to the free list once  The ``block_reuse`` run: 41
+               until its last word is read, which leaves 16  its own last word has been read, TT       back-to-back frames of 1514 octets
+               for the next one. That frame needs its 17th   blocks too, so the next frame always      on one port with only the 12-octet
+               block about 11.1 us after the first started,  finds blocks (Specification, section     gap between them and none dropped,
+               0.5 us before the first is read out, so it    2.4). Already so in the design.           then back-to-back TT frames behind
+               is dropped and full-size RC traffic loses                                               held RC frames with no trigger
+               every second frame.                                                                     missed
+R17  high      A 1518-octet RC frame starts 60 cycles        The cutoff moves to 1,400 ticks before    The ``switch_cutoff`` run, with the
+               before the boundary against the old mode's    the boundary, longer than any frame gap   new mode's first trigger at tick
+               trigger at tick 5,000, and a switch is        fit can start before acceptance. From     100 and requests just before and
+               accepted 10 cycles later. The new mode's      the prefetch on, gap fit plans against    just after the cutoff; fails on
+               first trigger at tick 100 then waits over     the earlier of the active trigger and     the 16-tick cutoff
+               10 us for the port (limit 14 cycles).         the pending mode's first trigger.
+R18  high      A +50 tick correction arrives during a        A positive correction is slewed at most   The ``correction_guard`` run, a
+               1518-octet RC frame that just fitted 1,231    one tick in any 256 cycles, and gap fit   +50 correction during a just
+               ticks before a trigger. Slewed one tick per   plans against a trigger one tick earlier  fitting frame; fails with one
+               cycle, it brings the trigger 50 cycles        for every started 256 ticks of its        tick per cycle and no guard
+               forward, and the TT frame starts about        distance (Specification, section 8.9).
+               380 ns late (limit 20 ns of jitter).
+R19  high      VL frame A (1518 octets) waits for a gap      Only the oldest queued frame of a VL is   The ``vl_order`` run, with the
+               long enough while B (64 octets) of the        a candidate, and a frame is eligible no   review's frames A and B; fails when
+               same VL becomes eligible 1 ms later. B        earlier than one bag after the first      B overtakes A or starts less than a
+               fits a 10 us gap and leaves first, and A      octet of its VL's previous frame, which   bag after it. The regulator model
+               follows 0.5 ms later, against a bag of        the regulator records at departure.       checks the departure write
+               1 ms. A model built on the same rule
+               agrees with the wrong result.
+R20  high      Four streams deliver a 1518-octet             A partition holds one management frame    The ``management_burst`` run, with
+               management frame at once. Without storage     of at most 15 words in flip-flops, and    a management frame on all four
+               for a waiting frame, it stays in the input    drops and counts a frame that arrives     streams in one cycle and TT and RC
+               FIFO, credits stop, and a TT frame behind     while one is held, or is longer, so the   frames behind them; fails when a
+               it misses its trigger.                        stream never stalls. Already so in the    stream waits for credit
+                                                             design.
 ===  ========  ============================================  ========================================  ==================================
 
 2 Watch Items
