@@ -49,3 +49,94 @@ doc/images/egress_partition_placed.png: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb 
 	mkdir -p doc/images
 	$(KLAYOUT) -r $(FLOW_DIR)/image.py -rd def_file=$(BUILD_DIR)/$(PARTITION)/3_2_place.def -rd png=$@ \
 	    -rd width=560 -rd height=462 -rd lefs=$(IMAGE_LEFS)
+
+# ------------------------------------------------------------------------------
+# Flat timing, clock figures, RC fit and stage margins
+# ------------------------------------------------------------------------------
+
+TIMING_DIR  := $(BUILD_DIR)/timing
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+STA         := sta -no_splash -exit
+
+.PHONY: flat-placed flat-timing flat-clock rc-extract rc-estimate rc-fit rc-correlate margin-table
+
+# Flat runs read sign-off's layouts and parasitics. FLAT_FROM=placed reads
+# netlists written from the placed databases with estimated parasitics.
+FLAT_FROM         ?= signoff
+FLAT_ROOT_signoff := $(SIGNOFF_DIR)
+FLAT_ROOT_placed  := $(TIMING_DIR)/placed
+FLAT_TOP          ?= $(FLAT_ROOT_$(FLAT_FROM))/$(TOP)
+FLAT_PARTITION    ?= $(FLAT_ROOT_$(FLAT_FROM))/$(PARTITION)
+FLAT_REPORTS      ?= $(TIMING_DIR)/flat_$(FLAT_FROM)
+FLAT_INPUTS       := $(FLAT_TOP)/layout/final.v $(FLAT_PARTITION)/layout/final.v scripts/flat_load.tcl
+FLAT_ENV           = TECH_DIR=$(TECH_DIR) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
+                     FLAT_REPORTS=$(FLAT_REPORTS)
+
+$(TIMING_DIR)/placed/%/layout/final.v: $(BUILD_DIR)/%/3_2_place.odb scripts/flat_prepare.tcl
+	@mkdir -p $(TIMING_DIR)/logs
+	$(STAGE_ENV) PLACED_DB=$< FLAT_OUT=$(TIMING_DIR)/placed/$* \
+	    $(OPENROAD) -log $(TIMING_DIR)/logs/flat_prepare_$*.log scripts/flat_prepare.tcl
+
+flat-placed: $(TIMING_DIR)/placed/$(TOP)/layout/final.v $(TIMING_DIR)/placed/$(PARTITION)/layout/final.v
+
+# Each mode and corner is one sta session on one thread, run side by side
+define flat_sessions
+	@mkdir -p $(FLAT_REPORTS)
+	@status=0; pids=; \
+	for run in $(2); do \
+	    FLAT_MODE=$${run%.*} FLAT_CORNER=$${run#*.} $(FLAT_ENV) $(STA) scripts/$(1).tcl \
+	        > $(FLAT_REPORTS)/$(1)_$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(2); do grep -E '^(flat|clock) ' $(FLAT_REPORTS)/$(1)_$$run.log || \
+	    { echo "$(1) $$run: no result, see $(FLAT_REPORTS)/$(1)_$$run.log"; status=1; }; done; \
+	exit $$status
+endef
+
+flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	$(call flat_sessions,flat_timing,func.slow func.fast shift.slow shift.fast)
+
+flat-clock: $(FLAT_INPUTS) scripts/flat_clock.tcl
+	$(call flat_sessions,flat_clock,func.slow func.fast)
+
+# Extraction with the kit's nominal rules, as sign-off extracts, of a routed
+# block, and the estimator's view of its global route
+RC_ROUTED ?= $(BUILD_DIR)/$(PARTITION)/6_final.odb
+RC_GRT    ?= $(BUILD_DIR)/$(PARTITION)/5_1_grt.odb
+RC_LAYER  ?= Metal5
+RC_BLOCKS ?=
+RC_DIR    ?= $(TIMING_DIR)/rc
+RC_RULES  := $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_OUTPUT ?= $(FLOW_DIR)/rc_fit.tcl
+RC_FILE   ?= $(RC_OUTPUT)
+RC_ENV     = TECH_DIR=$(TECH_DIR) HARD_BLOCKS="$(RC_BLOCKS)" BLOCK_VIEWS=$(VIEWS_DIR) TOP_LAYER=$(RC_LAYER)
+
+$(RC_DIR)/extracted/lengths.tsv: $(RC_ROUTED) scripts/rc_extract.tcl
+	@mkdir -p $(RC_DIR)
+	$(RC_ENV) ROUTED_DB=$< RC_OUT=$(RC_DIR)/extracted RC_RULES=$(RC_RULES) \
+	    $(OPENROAD) -log $(RC_DIR)/extract.log scripts/rc_extract.tcl
+
+$(RC_DIR)/estimates/unit_steiner.spef: $(RC_GRT) scripts/rc_estimate.tcl scripts/rc_load.tcl
+	@mkdir -p $(RC_DIR)
+	$(RC_ENV) GRT_DB=$< RC_OUT=$(RC_DIR)/estimates $(OPENROAD) -log $(RC_DIR)/estimate.log scripts/rc_estimate.tcl
+
+rc-extract: $(RC_DIR)/extracted/lengths.tsv
+
+rc-estimate: $(RC_DIR)/estimates/unit_steiner.spef
+
+rc-fit: $(RC_DIR)/extracted/lengths.tsv $(RC_DIR)/estimates/unit_steiner.spef
+	python3 scripts/rc_fit.py --extracted $(RC_DIR)/extracted/slow_1p08V_125C.spef --corner slow \
+	    --lengths $(RC_DIR)/extracted/lengths.tsv --estimates $(RC_DIR)/estimates \
+	    --kit-rc $(TECH_DIR)/rc.tcl --output $(RC_OUTPUT)
+
+rc-correlate: $(RC_DIR)/extracted/lengths.tsv $(RC_GRT) scripts/rc_correlate.tcl scripts/rc_load.tcl
+	$(RC_ENV) GRT_DB=$(RC_GRT) RC_OUT=$(RC_DIR)/correlation RC_FILE=$(RC_FILE) \
+	    EXTRACTED=$(RC_DIR)/extracted/slow_1p08V_125C.spef LENGTHS=$(RC_DIR)/extracted/lengths.tsv \
+	    $(OPENROAD) -log $(RC_DIR)/correlate.log scripts/rc_correlate.tcl
+
+# Stage estimates of one level against its sign-off run
+MARGIN_LEVEL ?= $(PARTITION)
+
+margin-table:
+	python3 scripts/margin_table.py --reports $(BUILD_DIR)/$(MARGIN_LEVEL)/reports \
+	    --signoff $(SIGNOFF_DIR)/$(MARGIN_LEVEL)/report.json --margins scripts/margin_stages.tcl
