@@ -72,7 +72,11 @@ FLAT_INPUTS       := $(FLAT_TOP)/layout/final.v $(FLAT_PARTITION)/layout/final.v
 FLAT_ENV           = TECH_DIR=$(TECH_DIR) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
                      FLAT_REPORTS=$(FLAT_REPORTS)
 
-$(TIMING_DIR)/placed/%/layout/final.v: $(BUILD_DIR)/%/3_2_place.odb scripts/flat_prepare.tcl
+# Databases are named by absolute path here, which no rule of the flow
+# matches, so these targets read them and never start a flow stage
+PLACED_DIR := $(abspath $(BUILD_DIR))
+
+$(TIMING_DIR)/placed/%/layout/final.v: $(PLACED_DIR)/%/3_2_place.odb scripts/flat_prepare.tcl
 	@mkdir -p $(TIMING_DIR)/logs
 	$(STAGE_ENV) PLACED_DB=$< FLAT_OUT=$(TIMING_DIR)/placed/$* \
 	    $(OPENROAD) -log $(TIMING_DIR)/logs/flat_prepare_$*.log scripts/flat_prepare.tcl
@@ -101,8 +105,8 @@ flat-clock: $(FLAT_INPUTS) scripts/flat_clock.tcl
 
 # Extraction with the kit's nominal rules, as sign-off extracts, of a routed
 # block, and the estimator's view of its global route
-RC_ROUTED ?= $(BUILD_DIR)/$(PARTITION)/6_final.odb
-RC_GRT    ?= $(BUILD_DIR)/$(PARTITION)/5_1_grt.odb
+RC_ROUTED ?= $(PLACED_DIR)/$(PARTITION)/6_final.odb
+RC_GRT    ?= $(PLACED_DIR)/$(PARTITION)/5_1_grt.odb
 RC_LAYER  ?= Metal5
 RC_BLOCKS ?=
 RC_DIR    ?= $(TIMING_DIR)/rc
