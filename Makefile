@@ -92,8 +92,9 @@ define flat_sessions
 	        > $(FLAT_REPORTS)/$(1)_$$run.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for run in $(2); do grep -E '^(flat|clock) ' $(FLAT_REPORTS)/$(1)_$$run.log || \
-	    { echo "$(1) $$run: no result, see $(FLAT_REPORTS)/$(1)_$$run.log"; status=1; }; done; \
+	for run in $(2); do grep -qE '^(flat|clock) ' $(FLAT_REPORTS)/$(1)_$$run.log || \
+	    { echo "$(1) $$run: no result, see $(FLAT_REPORTS)/$(1)_$$run.log"; status=1; continue; }; \
+	    awk '/^(flat|clock) /{found=1} found && !/^Warning/' $(FLAT_REPORTS)/$(1)_$$run.log; done; \
 	exit $$status
 endef
 
