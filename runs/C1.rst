@@ -55,7 +55,8 @@ shift  slow    hold   all      -1.311      partition0, partition0  schedule SRAM
 The setup miss in ``func`` is the CRC state update that run P8 reported
 alone (-0.31 ns). It is 72 ps worse here, where the clocks are propagated
 through the session trees instead of ideal. Hold fails as expected before
-any repair.
+any repair, and ``shift`` at the fast corner repeats the hold figures of
+``func``.
 
 In ``shift`` the raw core reset passes the bypassed synchronizers and reaches
 a flip-flop of ``partition3`` at 8.65 ns, against the 8.0 ns bound less
@@ -70,17 +71,18 @@ netlists and parasitics takes about 3.
 3 Clock Figures
 ===============
 
-``make flat-clock FLAT_FROM=placed`` takes the late arrival of the rising
-clock edge at every register across both levels, and the skew over the
-registers on data port paths (180 on ``clk_core``, 120 on ``clk_tx``). The
-figures at the slow corner are given below.
+``make flat-clock FLAT_FROM=placed`` takes the arrival of the rising clock
+edge at every register across both levels, midway between early and late as
+the port budgets take it, and the skew over the registers on data port paths
+(180 on ``clk_core``, 120 on ``clk_tx``). The figures at the slow corner are
+given below.
 
 ============  ==============  ==================  =================  =========
 Clock         Insertion (ns)  Port paths, first   Port paths, last   Skew (ns)
                               (ns)                (ns)
 ============  ==============  ==================  =================  =========
-``clk_core``  6.110           5.006               5.375              0.370
-``clk_tx``    6.853           5.991               6.850              0.859
+``clk_core``  5.773           4.730               5.080              0.351
+``clk_tx``    6.493           5.675               6.491              0.815
 ============  ==============  ==================  =================  =========
 
 Both insertion delays exceed the limit of 5.1 ns, and the skew of ``clk_tx``
@@ -97,10 +99,10 @@ at the fast one.
 ============  ================  ===================  ==========  =========
 Copy          Latest bit (ns)   Capture clock (ns)   Setup (ns)  Hold (ns)
 ============  ================  ===================  ==========  =========
-partition0    8.645             5.194                5.074       1.884
-partition1    8.176             4.988                5.433       0.980
-partition2    8.175             4.997                5.236       1.543
-partition3    8.670             5.201                4.912       1.866
+partition0    8.645             4.910                5.074       1.884
+partition1    8.176             4.714                5.433       0.980
+partition2    8.175             4.723                5.236       1.543
+partition3    8.670             4.917                4.912       1.866
 ============  ================  ===================  ==========  =========
 
 4 RC Fit and Correlation

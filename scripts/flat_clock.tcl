@@ -51,7 +51,8 @@ foreach pin [get_fanin -to [data_ports [all_outputs]] -startpoints_only -flat] {
 
 set clock_rows {}
 set register_latency [dict create]
-# Latency is the late arrival of the rising edge at a register's clock pin
+# Latency is the arrival of the rising edge at a register's clock pin,
+# midway between early and late as the port budgets take it
 foreach clock {clk_core clk_tx} {
     set all_max -1e9
     set all_name ""
@@ -61,7 +62,7 @@ foreach clock {clk_core clk_tx} {
     set levels [dict create top 0 partition 0]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set name [get_full_name $pin]
-        set latency [get_property $pin arrival_max_rise]
+        set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
         dict set register_latency [file dirname $name] $latency
         if {$latency > $all_max} {
             set all_max $latency
