@@ -113,6 +113,10 @@ RC_BLOCKS ?=
 RC_DIR    ?= $(TIMING_DIR)/rc
 RC_RULES  := $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_OUTPUT ?= $(FLOW_DIR)/rc_fit.tcl
+
+# Sign-off's parasitics/slow_1p08V_125C.spef of the same layout can stand
+# in for this extraction
+RC_SPEF   ?= $(RC_DIR)/extracted/slow_1p08V_125C.spef
 RC_FILE   ?= $(RC_OUTPUT)
 RC_ENV     = TECH_DIR=$(TECH_DIR) HARD_BLOCKS="$(RC_BLOCKS)" BLOCK_VIEWS=$(VIEWS_DIR) TOP_LAYER=$(RC_LAYER)
 
@@ -130,13 +134,13 @@ rc-extract: $(RC_DIR)/extracted/lengths.tsv
 rc-estimate: $(RC_DIR)/estimates/unit_steiner.spef
 
 rc-fit: $(RC_DIR)/extracted/lengths.tsv $(RC_DIR)/estimates/unit_steiner.spef
-	python3 scripts/rc_fit.py --extracted $(RC_DIR)/extracted/slow_1p08V_125C.spef --corner slow \
+	python3 scripts/rc_fit.py --extracted $(RC_SPEF) --corner slow \
 	    --lengths $(RC_DIR)/extracted/lengths.tsv --estimates $(RC_DIR)/estimates \
 	    --kit-rc $(TECH_DIR)/rc.tcl --output $(RC_OUTPUT)
 
 rc-correlate: $(RC_DIR)/extracted/lengths.tsv $(RC_GRT) scripts/rc_correlate.tcl scripts/rc_load.tcl
 	$(RC_ENV) GRT_DB=$(RC_GRT) RC_OUT=$(RC_DIR)/correlation RC_FILE=$(RC_FILE) \
-	    EXTRACTED=$(RC_DIR)/extracted/slow_1p08V_125C.spef LENGTHS=$(RC_DIR)/extracted/lengths.tsv \
+	    EXTRACTED=$(RC_SPEF) LENGTHS=$(RC_DIR)/extracted/lengths.tsv \
 	    $(OPENROAD) -log $(RC_DIR)/correlate.log scripts/rc_correlate.tcl
 
 # Stage estimates of one level against its sign-off run
