@@ -27,7 +27,8 @@ Flat timing and clocks   build/egress_partition/3_2_place.odb                   
 Flat timing and clocks   build/egress_dispatcher/3_2_place.odb                          run T5, 248b3db
 RC fit, correlation      ``gap_fit`` after global and detailed route                    test block
 Partition estimates      egress_partition/5_1_grt.odb of the clock-tree branch (05:18)  not yet committed
-Stage slack              3_2_place, 4_cts and 5_1_grt reports of the same branch        not yet committed
+Stage slack              3_2_place, 4_cts and 5_1_grt reports of the same branch        4334ee2, 5_1_grt
+                                                                                        not yet committed
 =======================  =============================================================  ===================
 
 2 Flat Timing
@@ -145,7 +146,9 @@ much, because the global route's length is within 3.5% of the routed length
 for half the long nets, while their extracted capacitance per micron ranges
 from 0.118 to 0.201 fF/um (5th to 95th percentile). The spread comes from
 each net's neighbours and crossings, which a per-layer value cannot carry.
-The fit on the partition itself waits for its routed database.
+The fit on the partition itself waits for its routed database, which was
+still in its third antenna round of detailed routing when this record was
+written. Its global-route estimates are already in build/timing/rc.
 
 5 Stage Margins
 ===============
