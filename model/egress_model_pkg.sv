@@ -47,7 +47,13 @@ package egress_model_pkg;
   localparam real TT_JITTER_MAX_NS     = 20.0;
   localparam real RESIDENCE_TOLERANCE  = 40.0;
   localparam int MIN_GAP_OCTETS        = 12;
-  localparam real CORRECTION_GUARD_NS  = 50.0;
+  localparam real TICK_NS              = 10.0;
+  localparam real PLANNED_RC_START_NS  = 186.0;
+  localparam real PLANNED_TT_START_NS  = 136.0;
+  localparam real FIT_MARGIN_NS        = 16.0;
+  localparam int FRAME_EXTRA_OCTETS    = 12;
+  localparam int GUARD_SPAN_TICKS      = 256;
+  localparam int DISTANCE_MAX_TICKS    = 4095;
   localparam int MIN_FRAGMENT_OCTETS   = 60;
   localparam real ORDER_WINDOW_NS      = 400.0;
   localparam real MODE_WINDOW_NS       = 500.0;
@@ -130,6 +136,29 @@ package egress_model_pkg;
     check_count++;
     if (!condition)
       fail(message);
+  endfunction
+
+  // ==========================================================================
+  // Correction guard of gap fit
+  // ==========================================================================
+
+  // One tick for every started 256 ticks of the distance from the sample to
+  // the trigger, which is saturated at 4,095 ticks
+  function automatic int correction_guard_ticks(int distance);
+    if (distance <= 0)
+      return 0;
+    if (distance > DISTANCE_MAX_TICKS)
+      distance = DISTANCE_MAX_TICKS;
+    return (distance + GUARD_SPAN_TICKS - 1) / GUARD_SPAN_TICKS;
+  endfunction
+
+  // Longest frame or first fragment, in frame octets, that gap fit starts on
+  // an idle port sampled the given distance ahead of the trigger. The extra
+  // octets are the preamble with SFD or SMD and the FCS or mCRC.
+  function automatic int idle_fit_octets(int distance);
+    real window_ns = distance * TICK_NS + PLANNED_TT_START_NS - PLANNED_RC_START_NS - FIT_MARGIN_NS
+                     - correction_guard_ticks(distance) * TICK_NS;
+    return int'($floor(window_ns / OCTET_NS)) - MIN_GAP_OCTETS - FRAME_EXTRA_OCTETS;
   endfunction
 
   // ==========================================================================

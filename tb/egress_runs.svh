@@ -254,10 +254,10 @@
 
   // Each probe is one RC frame whose last word is taken a set lead of cycles
   // before a trigger of its own port, which has no other RC traffic. The
-  // leads step by less than a word time across the point where the frame
-  // stops fitting whole, and across the point where a first fragment of 60
-  // octets stops fitting, so that both sides of every decision are seen.
-  localparam real GUARDED_GAP_OCTETS = MIN_GAP_OCTETS + CORRECTION_GUARD_NS / OCTET_NS;
+  // leads step by one cycle across the point where the frame stops fitting
+  // whole, and across the point where a first fragment of 60 octets stops
+  // fitting, so that both sides of every decision are seen and a guard one
+  // tick short lets a probe start that does not fit.
   localparam int PROBE_SHORT = 60;
   localparam int PROBE_EVEN  = 120;
   localparam int PROBE_ODD   = 123;
@@ -286,9 +286,9 @@
 
   function automatic int probe_lead(int length, int index);
     case (length)
-      PROBE_SHORT: return 28 + 7 * index;
-      PROBE_EVEN:  return 62 + 3 * index;
-      default:     return 74 + 4 * index;
+      PROBE_SHORT: return 76 + index;
+      PROBE_EVEN:  return 75 + index;
+      default:     return 77 + index;
     endcase
   endfunction
 
@@ -340,6 +340,22 @@
     return -1;
   endfunction
 
+  // The probe's port is the only one of its partition, so its first word is
+  // granted at the earliest, three cycles before the planned RC start S
+  // allows, and its first octet leaves 30 ns ahead of S to within half a
+  // clk_tx period. S lies 186 ns after the sample cycle's edge and the
+  // planned TT start P lies 136 ns after the trigger edge, so the distance
+  // is D = (P - S) / 10 ns + 5, rounded to whole ticks. A grant that waited
+  // would start the probe later and make D too small, which keeps the idle
+  // check safe but not the fit check, so both rely on the grant never
+  // waiting here.
+  function automatic int probe_distance(real start_ns, real trigger_ns);
+    real planned_start_ns = start_ns + 3 * TICK_NS;
+    real planned_tt_ns = trigger_ns + PLANNED_TT_START_NS;
+    return int'($floor((planned_tt_ns - planned_start_ns + PLANNED_RC_START_NS - PLANNED_TT_START_NS) / TICK_NS
+                       + 0.5));
+  endfunction
+
   // Idle octets between the end of one burst and the start of the next
   function automatic real idle_octets(real end_ns, real start_ns);
     return (start_ns - end_ns) / OCTET_NS;
@@ -365,6 +381,8 @@
     int next;
     real tt_start;
     real tt_end;
+    int  distance;
+    real guard_octets;
     string name = $sformatf("probe %0d of %0d octets on port %0d", item.id, item.length, port);
 
     if (first < 0)
@@ -384,11 +402,17 @@
       return;
     end
 
-    // Started ahead of the TT frame: the part sent must leave the full gap
-    // and the correction guard
-    check(idle_octets(observer[port].log_end[first], tt_start) >= GUARDED_GAP_OCTETS,
-          $sformatf("%s leaves %0.1f idle octets before the TT preamble", name,
-                    idle_octets(observer[port].log_end[first], tt_start)));
+    // Started ahead of the TT frame: the part sent must fit by the condition
+    // at its distance and leave the full gap and the correction guard
+    distance = probe_distance(observer[port].log_start[first], trigger_ns);
+    guard_octets = correction_guard_ticks(distance) * TICK_NS / OCTET_NS;
+    check(observer[port].log_octets[first] <= idle_fit_octets(distance),
+          $sformatf("%s sent %0d octets ahead of the TT frame %0d ticks before the trigger, where %0d fit",
+                    name, observer[port].log_octets[first], distance, idle_fit_octets(distance)));
+    check(idle_octets(observer[port].log_end[first], tt_start) >= MIN_GAP_OCTETS + guard_octets,
+          $sformatf("%s leaves %0.1f idle octets before the TT preamble, under the gap and a guard of %0d ticks",
+                    name, idle_octets(observer[port].log_end[first], tt_start),
+                    correction_guard_ticks(distance)));
     if (observer[port].log_kind[first] == BURST_WHOLE) begin
       probe_outcome[port][0]++;
       return;
