@@ -159,11 +159,23 @@ $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.hash
 # Routing
 # ----------------------------------------------------------------------------
 
+# Extraction rules by corner: maximum for slow, minimum for fast
+RCX_DIR    := $(KIT)/libs.tech/librelane/openrcx
+RCX_RULES  := $(RCX_DIR)/ihp-sg13g2.max.magic.rules $(RCX_DIR)/ihp-sg13g2.min.magic.rules \
+              $(RCX_DIR)/ihp-sg13g2.nom.magic.rules
+RCX_ENV    := RCX_SLOW=$(word 1,$(RCX_RULES)) RCX_FAST=$(word 2,$(RCX_RULES)) RCX_TYP=$(word 3,$(RCX_RULES))
+
 $(BUILD_DIR)/%/grt.hash: $(BUILD_DIR)/%/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/global_route.tcl -- $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/grt.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_1_grt.log $(FLOW_DIR)/global_route.tcl
+
+$(BUILD_DIR)/%/route.hash: $(BUILD_DIR)/%/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/detail_route.tcl $(RCX_RULES) -- $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/%/5_2_route.odb: $(BUILD_DIR)/%/route.hash
+	$(STAGE_ENV) $(RCX_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
