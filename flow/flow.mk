@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk: implementation flow from RTL through placement
+# flow.mk: implementation flow from RTL to GDS and partition views
 # ============================================================================
 
 # Every stage depends on a hash stamp of its inputs, which is rewritten only
@@ -62,7 +62,7 @@ STAGE_ENV = DESIGN=$* \
 COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl \
                 constraints/$*.func.sdc
 
-.PHONY: FORCE tech place-partition place-top views-partition check-floorplan check-floorplan-bad clean-flow
+.PHONY: FORCE tech place-partition place-top route-partition views-partition check-floorplan check-floorplan-bad clean-flow
 .SECONDARY:
 FORCE:
 
@@ -159,11 +159,11 @@ $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.hash
 # Routing
 # ----------------------------------------------------------------------------
 
-# Extraction rules by corner: maximum for slow, minimum for fast
-RCX_DIR    := $(KIT)/libs.tech/librelane/openrcx
-RCX_RULES  := $(RCX_DIR)/ihp-sg13g2.max.magic.rules $(RCX_DIR)/ihp-sg13g2.min.magic.rules \
-              $(RCX_DIR)/ihp-sg13g2.nom.magic.rules
-RCX_ENV    := RCX_SLOW=$(word 1,$(RCX_RULES)) RCX_FAST=$(word 2,$(RCX_RULES)) RCX_TYP=$(word 3,$(RCX_RULES))
+# The detailed route's closing report extracts with the kit's nominal magic
+# rules, which read several times the capacitance of the flow rules below.
+ROUTE_RCX_DIR   := $(KIT)/libs.tech/librelane/openrcx
+ROUTE_RCX_RULES := $(ROUTE_RCX_DIR)/ihp-sg13g2.max.magic.rules $(ROUTE_RCX_DIR)/ihp-sg13g2.min.magic.rules \
+                   $(ROUTE_RCX_DIR)/ihp-sg13g2.nom.magic.rules
 
 $(BUILD_DIR)/%/grt.hash: $(BUILD_DIR)/%/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/global_route.tcl -- $(TOP_LAYER_$*)
@@ -172,10 +172,43 @@ $(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/grt.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_1_grt.log $(FLOW_DIR)/global_route.tcl
 
 $(BUILD_DIR)/%/route.hash: $(BUILD_DIR)/%/5_1_grt.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/detail_route.tcl $(RCX_RULES) -- $(TOP_LAYER_$*)
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/detail_route.tcl $(ROUTE_RCX_RULES) -- $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/%/5_2_route.odb: $(BUILD_DIR)/%/route.hash
-	$(STAGE_ENV) $(RCX_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+	$(STAGE_ENV) RCX_TYP=$(word 3,$(ROUTE_RCX_RULES)) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_FILES = $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef,$(BUILD_DIR)/%/$(name))
+
+# The kit's own flow rules, used at every corner
+RCX_RULES = $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+$(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(RCX_RULES)
+
+$(FINAL_FILES) &: $(BUILD_DIR)/%/final.hash
+	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/6_final.log $(FLOW_DIR)/final.tcl
+
+STREAM_TECH    = $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
+STREAM_LEFS    = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                 $(foreach name,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/lef/$(name).lef) \
+                 $(if $(HARD_$*),$(VIEWS_DIR)/$(PARTITION).lef)
+STREAM_LAYOUTS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(foreach name,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/gds/$(name).gds) \
+                 $(if $(HARD_$*),$(VIEWS_DIR)/$(PARTITION).gds)
+
+$(BUILD_DIR)/%/gds.hash: $(BUILD_DIR)/%/6_final.def FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/stream.py $(STREAM_TECH) $(STREAM_LEFS) $(STREAM_LAYOUTS)
+
+$(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/gds.hash
+	$(KLAYOUT) -r $(FLOW_DIR)/stream.py -rd def_file=$(BUILD_DIR)/$*/6_final.def -rd gds=$@ -rd tech=$(STREAM_TECH) \
+	    -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS))) \
+	    -rd layouts=$(subst $(space),$(comma),$(strip $(STREAM_LAYOUTS))) >$(BUILD_DIR)/$*/logs/6_stream.log 2>&1
+
+route-partition: $(BUILD_DIR)/$(PARTITION)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
