@@ -14,27 +14,18 @@ foreach lef $macro_lefs {
 foreach lib [set lib_$corner] {
     read_liberty $lib
 }
-read_db $out_dir/3_2_place.odb
+set ::clock_tree_built 1
+read_db $out_dir/6_final.odb
 read_sdc $::env(SDC_FILE)
-source $::env(TECH_DIR)/rc.tcl
+read_spef $out_dir/6_final.spef
 
 # Without their exceptions the resets keep recovery and removal arcs in the
 # view, so the top can bound its own wire to them.
 unset_path_exceptions -from [get_ports {rst_core_n rst_tx_n}]
-set_dont_use $dont_use
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
-
-# The placed partition has no clock tree yet, and its unbuffered clock nets
-# would give the view a clock insertion of over 15 ns. A tree is built in
-# this session only, with the kit's fanout limit of 8 at the leaves, so the
-# view carries an estimated insertion delay; it is not written back.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_enable \
-    -sink_clustering_size 8 -distance_between_buffers 100
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # The driving cell on the clock ports would be counted into every arc of
 # the view, so the inputs are driven ideally here.

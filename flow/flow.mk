@@ -217,16 +217,24 @@ route-partition: $(BUILD_DIR)/$(PARTITION)/6_final.gds
 # Each timing view is written in a session that holds only its own corner,
 # because with several corners loaded every view takes the slow clock-to-output.
 
-$(BLOCK_VIEW_FILES) &: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(FLOW_DIR)/abstract.tcl
+PARTITION_BUILD = $(BUILD_DIR)/$(PARTITION)
+
+$(PARTITION_BUILD)/views.hash: $(PARTITION_BUILD)/6_final.gds FORCE
+	@$(STAMP) $@ $(foreach name,6_final.odb 6_final.v 6_final.gds 6_final.spef,$(PARTITION_BUILD)/$(name)) \
+	    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/rc.tcl constraints/$(PARTITION).func.sdc
+
+$(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v &: $(PARTITION_BUILD)/views.hash
 	@mkdir -p $(VIEWS_DIR)
 	for corner in slow fast typ; do \
-	    DESIGN=$(PARTITION) BUILD_DIR=$(BUILD_DIR)/$(PARTITION) REPORT_DIR=$(BUILD_DIR)/$(PARTITION)/reports \
+	    DESIGN=$(PARTITION) BUILD_DIR=$(PARTITION_BUILD) REPORT_DIR=$(PARTITION_BUILD)/reports \
 	    FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=constraints/$(PARTITION).func.sdc HARD_BLOCKS= \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-	    $(OPENROAD) -log $(BUILD_DIR)/$(PARTITION)/logs/4_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
+	    $(OPENROAD) -log $(PARTITION_BUILD)/logs/7_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
 	done
+	cp $(PARTITION_BUILD)/6_final.gds $(VIEWS_DIR)/$(PARTITION).gds
+	cp $(PARTITION_BUILD)/6_final.v $(VIEWS_DIR)/$(PARTITION).v
 
-views-partition: $(VIEWS_DIR)/$(PARTITION).lef
+views-partition: $(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan checks
