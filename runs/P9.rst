@@ -1,0 +1,47 @@
+===========================
+P9: Partition Routed to GDS
+===========================
+
+The placed partition of run P8 was taken through the clock tree, global and
+detailed routing, extraction and stream-out (``make route-partition``). Each
+stage's figures are at its own estimate: placement wires after the tree, the
+global route after it, and the kit's flow extraction rules after routing.
+
+============  =========  ========  =========  ==========  =========  ===========
+Stage         Setup WNS  TNS       Worst      Overflow    Standard   Run time
+              (ns)       (ns)      hold (ns)  or DRC      cells
+============  =========  ========  =========  ==========  =========  ===========
+Clock tree    +0.002     0         +0.044     -           57,662     4.5 min
+Global route  -0.010     -0.018    -0.010     0           58,362     10.0 min
+Final         -0.274     -2.680    -0.051     0 DRC       58,405     5.8 min
+============  =========  ========  =========  ==========  =========  ===========
+
+Detailed routing took 2 h 0 min with three router passes: the first left no
+violation and 29 nets over the antenna rule, and two rounds of diode repair
+brought them to 2 and then to none. Global route read setup at -1.014 ns
+before its repair, which added 44 buffers and 427 hold buffers.
+
+The clock trees at the slow corner are given below, as the registers'
+arrivals midway between early and late, SRAMs aside.
+
+=========  =====  =========  ==========  =========  ===========
+Clock      Sinks  Min (ns)   Mean (ns)   Max (ns)   Spread (ns)
+=========  =====  =========  ==========  =========  ===========
+clk_core   10453  1.860      2.021       2.125      0.264
+clk_tx     267    0.673      0.807       0.847      0.174
+=========  =====  =========  ==========  =========  ===========
+
+Trunk buffers 100 um apart gave clk_core 16 levels and a mean of 2.60 ns,
+over the partition's budget of 2.5 ns, so they stand 200 um apart.
+
+The worst setup paths after extraction run from frame buffer 1's read data in
+the north strip to ``u_egress_pipeline.s2_read_data`` in the south of the
+logic band, 18 endpoints in all. The ``s3_port`` to ``crc_state`` path of run
+P8 was repaired at the clock tree. One hold endpoint misses by 51 ps. The
+extracted report also counts 13 slew, 17 capacitance and 5 fanout limits
+exceeded, the fanouts on nets that carry antenna diodes. None of these was
+repaired after routing.
+
+The kit's magic-derived extraction rules gave three to four times the
+capacitance of its flow rules (1.08 pF against 0.30 pF on one 1.4 mm Metal5
+net) and setup misses of 13 ns, so the flow rules are used at every corner.

@@ -12,8 +12,9 @@ builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 The partition as placed in run P7: frame buffers 0 and 1 in the north strip, frame buffer 2 and the schedule in the south strip,
 the RC interval SRAM above the schedule, and the logic band between them.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans (trial netlist). Clock
-trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. Placement figures come from
+**Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans (trial netlist). The
+partition is routed to GDS (run P9) and misses setup by 0.27 ns after extraction. The top has no clock tree or routing yet,
+the full sign-off run is not done, and RTL freeze is not declared. Placement figures come from
 commit a291994 (run P8) and the commit that records run T5, bench figures from the latest commit; the runs are recorded in `runs/`, and every
 open item stands in `signoff/pending`.
 
@@ -37,6 +38,8 @@ open item stands in `signoff/pending`.
 | Top's trial global route | no overflow before detailed routing | overflow 179 (296 in run T4), on Metal1 to Metal3 at the top logic's foot | run T5 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | signoff mutants, CI |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 24 of 30 (open), 16 of 20 | signoff mutants |
+| Partition clock tree, clk_core, slow corner | 2.5 ns | 2.02 ns mean, 2.13 ns max, registers spread over 0.26 ns | run P9 |
+| clk_core WNS after extraction, slow corner, partition | met | -0.27 ns (18 endpoints, frame buffer 1's read data) | run P9 |
 | Insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.7 ns, 2.0% + 1.0% | not yet measured | |
 
 ## Tools
@@ -60,6 +63,8 @@ Other targets:
 | Target | Builds |
 |---|---|
 | `make place-partition` | partition synthesis, floorplan, scan swap, grid, placement, chains, picture |
+| `make route-partition` | partition clock trees, global and detailed route, final database, netlist, parasitics and GDS |
+| `make views-partition` | the routed partition's abstract, timing views at slow, fast and typical, GDS and netlist for the top |
 | `make place-top` | partition views, then the same stages for the top |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make model` | the Murphi models of the preemption sequence and the regulator (outside CI) |
