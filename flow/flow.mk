@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk: implementation flow from RTL through placement
+# flow.mk: implementation flow from RTL to GDS and partition views
 # ============================================================================
 
 # Every stage depends on a hash stamp of its inputs, which is rewritten only
@@ -62,7 +62,7 @@ STAGE_ENV = DESIGN=$* \
 COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl \
                 constraints/$*.func.sdc
 
-.PHONY: FORCE tech place-partition place-top views-partition check-floorplan check-floorplan-bad clean-flow
+.PHONY: FORCE tech place-partition place-top route-partition views-partition check-floorplan check-floorplan-bad clean-flow
 .SECONDARY:
 FORCE:
 
@@ -159,11 +159,56 @@ $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.hash
 # Routing
 # ----------------------------------------------------------------------------
 
+# The detailed route's closing report extracts with the kit's nominal magic
+# rules, which read several times the capacitance of the flow rules below.
+ROUTE_RCX_DIR   := $(KIT)/libs.tech/librelane/openrcx
+ROUTE_RCX_RULES := $(ROUTE_RCX_DIR)/ihp-sg13g2.max.magic.rules $(ROUTE_RCX_DIR)/ihp-sg13g2.min.magic.rules \
+                   $(ROUTE_RCX_DIR)/ihp-sg13g2.nom.magic.rules
+
 $(BUILD_DIR)/%/grt.hash: $(BUILD_DIR)/%/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/global_route.tcl -- $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/grt.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_1_grt.log $(FLOW_DIR)/global_route.tcl
+
+$(BUILD_DIR)/%/route.hash: $(BUILD_DIR)/%/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/detail_route.tcl $(ROUTE_RCX_RULES) -- $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/%/5_2_route.odb: $(BUILD_DIR)/%/route.hash
+	$(STAGE_ENV) RCX_TYP=$(word 3,$(ROUTE_RCX_RULES)) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_FILES = $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef,$(BUILD_DIR)/%/$(name))
+
+# The kit's own flow rules, used at every corner
+RCX_RULES = $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+$(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(RCX_RULES)
+
+$(FINAL_FILES) &: $(BUILD_DIR)/%/final.hash
+	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/6_final.log $(FLOW_DIR)/final.tcl
+
+STREAM_TECH    = $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
+STREAM_LEFS    = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                 $(foreach name,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/lef/$(name).lef) \
+                 $(if $(HARD_$*),$(VIEWS_DIR)/$(PARTITION).lef)
+STREAM_LAYOUTS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                 $(foreach name,$(SRAMS),$(KIT)/libs.ref/sg13g2_sram/gds/$(name).gds) \
+                 $(if $(HARD_$*),$(VIEWS_DIR)/$(PARTITION).gds)
+
+$(BUILD_DIR)/%/gds.hash: $(BUILD_DIR)/%/6_final.def FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/stream.py $(STREAM_TECH) $(STREAM_LEFS) $(STREAM_LAYOUTS)
+
+$(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/gds.hash
+	$(KLAYOUT) -r $(FLOW_DIR)/stream.py -rd def_file=$(BUILD_DIR)/$*/6_final.def -rd gds=$@ -rd tech=$(STREAM_TECH) \
+	    -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS))) \
+	    -rd layouts=$(subst $(space),$(comma),$(strip $(STREAM_LAYOUTS))) >$(BUILD_DIR)/$*/logs/6_stream.log 2>&1
+
+route-partition: $(BUILD_DIR)/$(PARTITION)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -172,16 +217,24 @@ $(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/grt.hash
 # Each timing view is written in a session that holds only its own corner,
 # because with several corners loaded every view takes the slow clock-to-output.
 
-$(BLOCK_VIEW_FILES) &: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(FLOW_DIR)/abstract.tcl
+PARTITION_BUILD = $(BUILD_DIR)/$(PARTITION)
+
+$(PARTITION_BUILD)/views.hash: $(PARTITION_BUILD)/6_final.gds FORCE
+	@$(STAMP) $@ $(foreach name,6_final.odb 6_final.v 6_final.gds 6_final.spef,$(PARTITION_BUILD)/$(name)) \
+	    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/rc.tcl constraints/$(PARTITION).func.sdc
+
+$(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v &: $(PARTITION_BUILD)/views.hash
 	@mkdir -p $(VIEWS_DIR)
 	for corner in slow fast typ; do \
-	    DESIGN=$(PARTITION) BUILD_DIR=$(BUILD_DIR)/$(PARTITION) REPORT_DIR=$(BUILD_DIR)/$(PARTITION)/reports \
+	    DESIGN=$(PARTITION) BUILD_DIR=$(PARTITION_BUILD) REPORT_DIR=$(PARTITION_BUILD)/reports \
 	    FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=constraints/$(PARTITION).func.sdc HARD_BLOCKS= \
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
-	    $(OPENROAD) -log $(BUILD_DIR)/$(PARTITION)/logs/4_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
+	    $(OPENROAD) -log $(PARTITION_BUILD)/logs/7_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
 	done
+	cp $(PARTITION_BUILD)/6_final.gds $(VIEWS_DIR)/$(PARTITION).gds
+	cp $(PARTITION_BUILD)/6_final.v $(VIEWS_DIR)/$(PARTITION).v
 
-views-partition: $(VIEWS_DIR)/$(PARTITION).lef
+views-partition: $(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan checks
