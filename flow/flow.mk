@@ -129,7 +129,8 @@ $(BUILD_DIR)/%/2_3_grid.odb: $(BUILD_DIR)/%/grid.hash
 # ----------------------------------------------------------------------------
 
 $(BUILD_DIR)/%/place.hash: $(BUILD_DIR)/%/2_3_grid.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl -- $(DENSITY_$*) $(CHAINS_$*) $(TOP_LAYER_$*)
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl \
+	    $(wildcard $(FLOW_DIR)/$*/global_place_hook.tcl) -- $(DENSITY_$*) $(CHAINS_$*) $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/%/3_2_place.odb: $(BUILD_DIR)/%/place.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/3_place.log $(FLOW_DIR)/place.tcl

@@ -13,6 +13,13 @@ set_routing_layers -signal Metal1-$top_layer -clock Metal1-$top_layer
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# A design's own step between global and detailed placement
+set hook $flow_dir/$design/global_place_hook.tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
 estimate_parasitics -placement
 write_db $out_dir/3_1_global_place.odb
 report_stage 3_1_global_place

@@ -59,6 +59,24 @@ foreach partition $partitions index {0 1 2 3} {
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
 
 # ----------------------------------------------------------------------------
+# South strip
+# ----------------------------------------------------------------------------
+
+# Every bus to partition2 and partition3 crosses the strip beside the top
+# logic, where the placer had spilled 600 top cells. The strip under the
+# logic and its channels is kept free of cells, except a gap at the centre
+# for the clock roots and reset buffers, and the rest of the strip is held
+# to a third so that bus registers and repeaters stay near their partition.
+set mouth_left  [expr {$logic_left - $channel}]
+set mouth_right [expr {$logic_right + $channel}]
+set centre      [expr {($logic_left + $logic_right) / 2.0}]
+set root_gap    20.0
+create_blockage -region [list $mouth_left $core_bottom [expr {$centre - $root_gap}] $row_bottom]
+create_blockage -region [list [expr {$centre + $root_gap}] $core_bottom $mouth_right $row_bottom]
+create_blockage -region [list $core_left $core_bottom $mouth_left $row_bottom] -max_density 33
+create_blockage -region [list $mouth_right $core_bottom $core_right $row_bottom] -max_density 33
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -98,12 +116,14 @@ foreach index {0 1 2 3} left $lefts {
     set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$low - 10.0}] [expr {$high + 10.0}]] \
         -group -order -pin_names $transmit
 }
-set centre [expr {($logic_left + $logic_right) / 2.0}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$centre - 10.0}] [expr {$centre + 10.0}]] \
     -pin_names [get_ports {clk_core clk_tx rst_core_n rst_tx_n}]
 
-# West: the scan buses and test controls
-set_io_pin_constraint -region "left:*" -pin_names [get_ports {scan_*}]
+# West: the scan buses and test controls, in front of the strip only. Left
+# free on the whole edge they stacked beside partition0, whose obstruction
+# leaves a 20 um margin there, and overflowed it by 154 (run T5).
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_bottom + 2.0}] [expr {$row_bottom - 4.0}]] \
+    -pin_names [get_ports {scan_*}]
 
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
