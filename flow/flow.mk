@@ -62,7 +62,7 @@ STAGE_ENV = DESIGN=$* \
 COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl \
                 constraints/$*.func.sdc
 
-.PHONY: FORCE tech place-partition place-top views-partition check-floorplan check-floorplan-bad clean-flow
+.PHONY: FORCE tech place-partition place-top cts-top global-route-top views-partition check-floorplan check-floorplan-bad clean-flow
 .SECONDARY:
 FORCE:
 
@@ -145,6 +145,29 @@ $(BUILD_DIR)/%/reports/3_2_place.png: $(BUILD_DIR)/%/3_2_place.odb $(FLOW_DIR)/i
 place-partition: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(PARTITION)/reports/3_2_place.png
 
 place-top: $(BUILD_DIR)/$(TOP)/3_2_place.odb $(BUILD_DIR)/$(TOP)/reports/3_2_place.png
+
+# ----------------------------------------------------------------------------
+# Top clock trunks and global route
+# ----------------------------------------------------------------------------
+
+# The top builds its own trunks and balances them against the partition's
+# timing view, so its stages are rules of their own.
+
+$(BUILD_DIR)/$(TOP)/clock.hash: $(BUILD_DIR)/%/clock.hash: $(BUILD_DIR)/%/3_2_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/clock.tcl $(BLOCK_VIEW_FILES) -- $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/$(TOP)/4_cts.odb: $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/clock.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/4_cts.log $(FLOW_DIR)/$*/clock.tcl
+
+$(BUILD_DIR)/$(TOP)/global_route.hash: $(BUILD_DIR)/%/global_route.hash: $(BUILD_DIR)/%/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/global_route.tcl -- $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/$(TOP)/5_1_grt.odb: $(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/global_route.hash
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_1_grt.log $(FLOW_DIR)/$*/global_route.tcl
+
+cts-top: $(BUILD_DIR)/$(TOP)/4_cts.odb
+
+global-route-top: $(BUILD_DIR)/$(TOP)/5_1_grt.odb
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
