@@ -89,29 +89,11 @@ proc routed_overflow {command} {
     return [lindex $found end]
 }
 
-set overflow [routed_overflow "global_route -allow_congestion -congestion_report_file $report_dir/5_1_congestion_first.rpt -verbose"]
-puts "global route overflow: $overflow"
-estimate_parasitics -global_routing
-report_stage 5_1_grt_before_repair
-
-# ----------------------------------------------------------------------------
-# Repair on the global route's estimate
-# ----------------------------------------------------------------------------
-
-# Wires read longer here than at placement, so slew, setup and hold are
-# repaired again. Outside incremental mode the hold repair had not ended
-# after 20 minutes. The whole design is then routed afresh, which takes
-# under two minutes here, so the overflow is judged on a complete route.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental
+# Timing is only reported here. Repair on the global route's estimate did
+# not finish: outside incremental mode its hold repair ran 20 minutes, and
+# in incremental mode the closing reroute had not ended after 30 minutes.
 set overflow [routed_overflow "global_route -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt -verbose"]
-puts "global route overflow after repair: $overflow"
+puts "global route overflow: $overflow"
 
 # ----------------------------------------------------------------------------
 # Strip tracks beside the top logic
