@@ -151,10 +151,24 @@ Top tree, die pin to partition clock pin  at most 2.6 ns
 ========================================  ==============
 
 The neighbours balance their clocks to the 5.1 ns, so a change to it must be
-agreed with them. No clock tree has been built in the flow yet. The partition's
-timing views carry an estimated latency of about 2.4 ns on ``clk_core`` and
-1.0 ns on ``clk_tx`` from a tree built only in the session that writes the
-view (Egress Dispatcher Runs, run T1). None of the four figures has been measured.
+agreed with them. The partition's timing views carry an estimated latency of
+2.39 to 2.80 ns on ``clk_core`` and 0.81 to 1.01 ns on ``clk_tx`` from a tree
+built only in the session that writes the view. Against those views the top's
+trunks measured the figures below at the slow corner after its clock stage
+(Egress Dispatcher Runs, run T6), before routing.
+
+=================================================  ===============  ===============
+Figure                                             ``clk_core``     ``clk_tx``
+=================================================  ===============  ===============
+Top tree, die pin to partition clock pin           1.46 to 1.49 ns  1.40 to 1.43 ns
+Top's own registers                                3.84 to 4.40 ns  none
+Insertion delay, die pin to any register (flat)    at most 4.40 ns  at most 2.53 ns
+Skew over all registers of both levels (flat)      0.63 ns          0.41 ns
+=================================================  ===============  ===============
+
+The top holds no ``clk_tx`` register, so its ``clk_tx`` ports count from the
+clock's edge at the die pin, and the 1.4 ns of the trunk is taken from the
+budgets of the ``txN_`` outputs and of the ``clk_tx`` scan chains.
 
 6 Resets
 ========
@@ -244,9 +258,11 @@ and the chains exist only in the flow's netlist, stitched at placement.
 10 Hand-off Views
 =================
 
-The views are listed below. The flow has no clock tree, routing, extraction or
-stream-out stage yet, so no routed view exists at either level, and no make
-target writes the final databases and GDS that the sign-off configurations name.
+The views are listed below. The top is taken through its clock trunks and a
+global route (``make global-route-top``), but no detailed route, extraction or
+stream-out has run, so no routed view exists at either level, and no make
+target yet writes the final databases and GDS that the sign-off configurations
+name.
 
 ==================================  ===========================  ================================
 View                                Built by                     State
@@ -272,9 +288,12 @@ Trial outline at 51% against 52%, die not yet placed   die and pins move at RTL 
 52,248 placed cells per partition (run P6) against     die of 19.11 mm2 against the planned
 the estimate of 17,000                                 12.8 mm2
 Partition views are estimates                          top timing and budgets rest on them
-No clock tree, no flat timing across the levels        insertion delay and skew unmeasured
-Run T3 at -2.28 ns with an overflow of 235, and its    top timing and strip width unconfirmed
-fixes not yet placed
+Top clock figures rest on the partition's estimated    insertion delay and skew to be measured
+tree, and no flat timing across the levels has run     again on the routed partition's views
+Ingress inputs miss hold by up to 0.36 ns at the fast  the partition takes that margin at its
+corner, with no row for a buffer above a partition     ingress inputs
+Top's ``clk_tx`` trunk of 1.4 ns counts against the    ``txN_`` and scan output budgets
+``clk_tx`` port budgets                                reduced by 1.4 ns
 No IR drop analysis, and the point from which the 3%   drop allowed in the chip's grid unknown
 counts not stated
 Fixes of findings R10 to R12 not yet reviewed, R12     Egress Dispatcher Design Review,

@@ -821,7 +821,15 @@ both clock trunks. The ``ingressK_`` pins lie on the north edge above their
 partitions and the ``monitor_`` pins at the centre of the north edge. The
 ``tx0_`` to ``tx11_`` pins lie on the south edge in port order from west to
 east, with the clock and reset pins at the centre. The scan pins lie on the west
-edge.
+edge in front of the strip, below ``partition0``, because the partition's
+obstruction leaves only a 20 um margin beside it.
+
+No top cell stands in the strip under the top logic and its two channels,
+except in a 40 um gap at the centre that holds the clock roots. Every bus to
+``partition2`` and ``partition3`` crosses the strip there. During global
+placement the rest of the strip is held to a third of its area, so that bus
+registers and repeaters stay near their partition while the top logic stays
+in its block.
 
 10.4 Routing Layers and Power
 -----------------------------
@@ -852,6 +860,26 @@ Top tree, die pin to partition clock pin  at most 2.6 ns
 The neighbours balance to the insertion delay along the long outline, so it is a
 limit, not a target.
 
+Each clock enters through a root buffer in the gap at the centre of the strip.
+From there a trunk of ``sg13g2_buf_16`` runs west and east, with buffers at
+most 800 um apart and one below each partition's clock pin, where an
+``sg13g2_buf_8`` branch drives the pin. The top's own registers hang on a tap
+beside the root, below which the tree builder balances the free and the gated
+branches. The branches are padded with buffers, not delay cells, so that they
+scale across corners as the partition's tree does. The padding works as
+follows:
+
+* every partition pin of a clock is padded to the latest one, midway between
+  early and late arrival;
+* the top's tap is padded until its registers' mean arrival equals that pin
+  arrival plus the midpoint of the partition's shortest and longest clock tree
+  path (``min_clock_tree_path`` and ``max_clock_tree_path`` in the slow timing
+  view).
+
+The top holds no ``clk_tx`` register, so its ``clk_tx`` ports count from the
+clock's edge at the die pin, and the trunk's insertion to the partitions'
+``clk_tx`` pins is taken from the budgets of the ``txN_`` outputs.
+
 12 Size
 =======
 
@@ -871,7 +899,7 @@ Level                                  Estimate (cells)  Synthesis (cells)      
                                                          buffers, run P7)
 ``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built         not built         5
                                                          corner)
-``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         11,151 (run T5)   not yet measured  0
+``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         11,258 (run T6)   not yet measured  0
                                                          corner)
 Whole design                           81,000            not yet measured              not yet measured  not yet measured  20
 =====================================  ================  ============================  ================  ================  ===========

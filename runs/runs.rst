@@ -24,6 +24,7 @@ run has a short record in this folder, named after its identifier.
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"
    "T5", "top", "placement", "+1.06 / 0", "+1.54", "+0.39", "179", "-", "-", "11,151", "248b3db", "a placement density of 0.35 spreads the top logic up its block; overflow falls from 296 to 179 but stays on Metal1 to Metal3"
+   "T6", "top", "placement", "+0.31 / 0", "+1.91", "+0.26", "0", "-", "-", "11,258", "9a3df90", "scan pins in front of the strip and a strip kept free at the logic's mouth clear the overflow; the clock trunks and global route follow in the run's record"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.

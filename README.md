@@ -12,10 +12,11 @@ builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 The partition as placed in run P7: frame buffers 0 and 1 in the north strip, frame buffer 2 and the schedule in the south strip,
 the RC interval SRAM above the schedule, and the logic band between them.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans (trial netlist). Clock
-trees, routing, GDS and the full sign-off run are not done yet, and RTL freeze is not declared. Placement figures come from
-commit a291994 (run P8) and the commit that records run T5, bench figures from the latest commit; the runs are recorded in `runs/`, and every
-open item stands in `signoff/pending`.
+**Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans (trial netlist), and the
+top is taken through its clock trunks and a global route against the placed partition's views. Detailed routing, GDS and
+the full sign-off run are not done yet, and RTL freeze is not declared. Partition figures come from commit a291994 (run P8),
+top figures from the commit that records run T6, bench figures from the latest commit; the runs are recorded in `runs/`, and
+every open item stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,7 +24,7 @@ open item stands in `signoff/pending`.
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 52,698 (3.1 times the estimate) | run P8 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 43,163 (53,063 less 9,893 buffers, 5 SRAMs and 2 ties) | run P8 |
-| Top's own cells, placed | about 13,000 | 11,151 | run T5 |
+| Top's own cells, placed | about 13,000 | 11,258 | run T6 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | clk_core WNS at placement, slow corner, partition | no worse than -0.5 ns | -0.31 ns (+0.18 ns before the gap-fit fix, run P7) | run P8 |
@@ -33,11 +34,13 @@ open item stands in `signoff/pending`.
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.57% (seed 1; seeds 2 to 4: 99.49, 99.47, 99.54) | bench, workload |
-| clk_core and clk_tx WNS at placement, slow corner, top | no worse than -0.5 and -0.4 ns | +1.06 and +1.54 ns | run T5 |
-| Top's trial global route | no overflow before detailed routing | overflow 179 (296 in run T4), on Metal1 to Metal3 at the top logic's foot | run T5 |
+| clk_core and clk_tx WNS at placement, slow corner, top | no worse than -0.5 and -0.4 ns | +0.31 and +1.91 ns | run T6 |
+| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5) | run T6 |
+| clk_core setup and hold WNS at the top's global route, before repair there | met at sign-off | -0.80 ns (slow) and -0.62 ns (fast) | run T6 |
+| Top's insertion delay and skew, flat estimate, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.40 and 0.63 ns, clk_tx 2.53 and 0.41 ns | run T6 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | signoff mutants, CI |
 | Mutants caught, partition | 26 of 30, 14 of 20 in control | 24 of 30 (open), 16 of 20 | signoff mutants |
-| Insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.7 ns, 2.0% + 1.0% | not yet measured | |
+| IR drop, DRC, LVS | 2.0% + 1.0% | not yet measured | |
 
 ## Tools
 
@@ -61,6 +64,8 @@ Other targets:
 |---|---|
 | `make place-partition` | partition synthesis, floorplan, scan swap, grid, placement, chains, picture |
 | `make place-top` | partition views, then the same stages for the top |
+| `make cts-top` | the top's clock trunks, its register tree, balancing against the partition's view, timing repair |
+| `make global-route-top` | diodes at the partitions' edge, global route, repair, antenna repair, strip track count |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make model` | the Murphi models of the preemption sequence and the regulator (outside CI) |
 | `make pictures` | the layout picture above, from the placed partition |
