@@ -8,7 +8,7 @@ include murphi/Makefile
 SIGNOFF_RUN := signoff run -j 5
 LEVELS      := egress_partition egress_dispatcher
 
-.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench pictures scan-sim xcheck-netlist
+.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench pictures signoff handoff scan-sim xcheck-netlist
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -168,3 +168,41 @@ MARGIN_LEVEL ?= $(PARTITION)
 margin-table:
 	python3 scripts/margin_table.py --reports $(BUILD_DIR)/$(MARGIN_LEVEL)/reports \
 	    --signoff $(SIGNOFF_DIR)/$(MARGIN_LEVEL)/report.json --margins scripts/margin_stages.tcl
+
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+# Both levels are rebuilt to GDS, the partition is signed off before the top,
+# whose levels check reads the partition's report, and every own check runs
+# even when an earlier one fails. The target fails when any of them fails.
+OWN_CHECKS := scan-sim xcheck-netlist flat-timing flat-clock rc-correlate margin-table
+
+signoff: route-partition views-partition route-top
+	@status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views of both levels
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+handoff: views-partition route-top
+	mkdir -p $(HANDOFF_DIR)/$(PARTITION) $(HANDOFF_DIR)/$(TOP)
+	cp $(VIEWS_DIR)/$(PARTITION).* $(VIEWS_DIR)/$(PARTITION)_*.lib $(HANDOFF_DIR)/$(PARTITION)/
+	cp $(BUILD_DIR)/$(PARTITION)/6_final.spef $(HANDOFF_DIR)/$(PARTITION)/$(PARTITION).spef
+	cp constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc $(HANDOFF_DIR)/$(PARTITION)/
+	for corner in slow fast typ; do \
+	    DESIGN=$(TOP) BUILD_DIR=$(BUILD_DIR)/$(TOP) REPORT_DIR=$(BUILD_DIR)/$(TOP)/reports \
+	    FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=constraints/$(TOP).func.sdc HARD_BLOCKS=$(PARTITION) \
+	    BLOCK_VIEWS=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR)/$(TOP) \
+	    $(OPENROAD) -log $(BUILD_DIR)/$(TOP)/logs/7_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
+	done
+	cp $(BUILD_DIR)/$(TOP)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(BUILD_DIR)/$(TOP)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+	cp $(BUILD_DIR)/$(TOP)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
+	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl: partition abstract and one timing view per corner
+# abstract.tcl: abstract and one timing view per corner
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -11,8 +11,14 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
+foreach block $blocks {
+    read_lef $::env(BLOCK_VIEWS)/$block.lef
+}
 foreach lib [set lib_$corner] {
     read_liberty $lib
+}
+foreach block $blocks {
+    read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
 }
 set ::clock_tree_built 1
 read_db $out_dir/6_final.odb
