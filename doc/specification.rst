@@ -934,29 +934,39 @@ Every port in ``shift``                           both          10 ns           
 
 The outline is 5:1, between the ingress lookup block to the north and the MAC row
 to the south, and is set at RTL freeze from 52% partition utilization, counted
-as cells and macros over the partition core. The derivation is given below.
-The cell area is an estimate.
+as cells and macros over the partition core. The areas of the frozen RTL come
+from its global route (run P10), because it has not yet been routed. Routing
+the trial netlist (run P9) added 43 cells and no area after its global route.
 
-================================================  =====================================
+================================================  ==========================================
 Item                                              Value
-================================================  =====================================
+================================================  ==========================================
 SRAM area per partition (section 5.1)             0.992 mm2
-Cell area after scan, placed (run P6)             1.055 mm2
-Partition core at 52%                             3.94 mm2
-Partition outline (trial)                         2.26 mm x 1.82 mm, core 4.03 mm2, 51%
-Top logic width                                   0.5 mm
+Cell area after the tree and repair (run P10)     1.370 mm2
+Cells and SRAMs                                   2.362 mm2
+Utilization on the trial outline                  59% (core 2240.16 x 1799.28 um, 4.03 mm2)
+Trial routed netlist (run P9)                     2.220 mm2, 55% on the same core
+Partition core at 52%                             4.54 mm2
+Partition outline at RTL freeze                   2414.88 x 1924.02 um (core 2394.72 x 1901.34)
+Utilization on that core                          51.9%
+Top logic width                                   0.5 mm (499.68 um)
 Channels (four, at most 40 um)                    4 x 39.84 um
-South strip for the top's buses and clock trunks  0.121 mm
-Die (trial)                                       9.72 mm x 1.97 mm, 4.95:1
-================================================  =====================================
+South strip for the top's buses and clock trunks  120.96 um
+Die at RTL freeze                                 10338.72 x 2067.66 um, 5.00:1
+Die area at RTL freeze                            21,376,958 um2 (21.38 mm2)
+================================================  ==========================================
 
-The die width is four partitions plus the top logic, the channels and the edge
-margins (4 x 2.260 + 0.500 + 0.159 + 0.020 mm), and its height is the partition
-plus the south strip and the margins. The plan's first outline of 1.82 mm by
-1.50 mm rested on 0.45 mm2 of cells, and the first placement (run P6) measured
-1.055 mm2, so the partition outline was set from that area. The south strip is
-wider than the plan's 90 um because the top's first global route overflowed it
-(run T3). The outline is recomputed from the measured area at RTL freeze.
+The die width is four partitions plus the top logic, the four channels and
+edge margins of 10.08 um (4W + 499.68 + 159.36 + 20.16 um for a partition of
+width W), and its height is the partition plus the south strip and edge
+margins of 11.34 um (H + 120.96 + 22.68 um). A ratio of exactly 5:1 then needs
+W = 1.25H + 9.75 um. The partition keeps core insets of 10.08 um and 11.34 um,
+so its core is (W - 20.16) by (H - 22.68) um, and at 52% that core holds
+2.362 mm2. Solving for H and rounding to whole rows (3.78 um) and sites
+(0.48 um) gives the outline in the table. The trial outline of the first
+placements, 2260.32 by 1821.96 um in a die of 9720.48 by 1965.60 um, stays in
+the flow until the outline above is built; the plan's 1.82 by 1.50 mm rested
+on 0.45 mm2 of cells, against the 1.370 mm2 measured.
 
 10.2 Partition
 --------------
