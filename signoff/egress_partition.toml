@@ -99,3 +99,34 @@ hold   = { scan_enable = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# ------------------------------------------------------------------------------
+# Structure and crossings
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["status_event[15]"]
+reason = "the partition raises only event codes 1 to 7 (TT_MISSING, BAD_FRAME, MGMT_DROPPED, TT_REPLACED and the pipeline's), so the top bit of the code field is always 0; the top's codes use it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_port[*].u_port_fifo.read_gray", "g_port[*].u_port_fifo.write_gray", "u_schedule_sequencer.start_strobe"]
+reason = "Gray-coded FIFO pointers, and the TT start strobe held two cycles, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_tx_n"]
+to     = ["u_tx_reset.stages", "u_tx_reset_core.stages"]
+reason = "transmit reset, released through reset_sync in its own domain and carried into the core domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stages", "u_core_reset_tx.stages"]
+reason = "core reset, released through reset_sync in its own domain and carried into the transmit domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_port[*].u_port_fifo.g_word[*].word"]
+reason = "port FIFO words, read only below the write pointer synchronized into clk_tx, so a word is stable for two cycles before it is read"
