@@ -86,9 +86,11 @@ proc port_centre {name} {
 # Netlist edits
 # ----------------------------------------------------------------------------
 
+# Buffers take a suffix of their own, because an instance and a net of one
+# name break the Verilog netlist for Yosys and Verilator.
 proc add_cell {master name x y input output} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
