@@ -2,7 +2,10 @@
 // egress_runs.svh: the first twelve runs of the top-level testbench
 // ============================================================================
 
-  // The cluster cycle stays longer than the mode-switch cutoff of 1400 ticks
+  // The cluster cycle stays longer than the mode-switch cutoff of 1400 ticks.
+  // Directed runs whose triggers lie before tick 1000 use a shorter cycle.
+  localparam int SHORT_CLUSTER = 1500;
+
   task automatic set_defaults();
     cluster = 3000;
     status_period = 0;
@@ -166,6 +169,7 @@
   task automatic run_tt_timing();
     int base;
 
+    cluster = SHORT_CLUSTER;
     status_period = 500;
     tt_length_max = 200;
     rc_length_max = 250;
@@ -187,7 +191,7 @@
     end
     for (int p = 9; p <= 11; p++)
       plan_open_end[p] = 1;
-    watchdog_ns = 350000.0;
+    watchdog_ns = 300000.0;
 
     bring_up();
     feed_rc(6, 8);
@@ -205,6 +209,7 @@
   task automatic run_preempt();
     int base;
 
+    cluster = SHORT_CLUSTER;
     tt_length_min = 60;
     tt_length_max = 128;
     rc_length_min = 120;
@@ -223,7 +228,7 @@
     tt_feed[4] = 1;
     tt_feed[5] = 1;
     plan_probes();
-    watchdog_ns = 400000.0;
+    watchdog_ns = 250000.0;
 
     bring_up();
     feed_rc(3, 5);
@@ -462,6 +467,8 @@
     config_record_t late;
     expected_event expected;
 
+    // The first request lands near tick 140, before the cutoff at tick 300
+    cluster = 1700;
     enable_ports(0, 2, 0, 0);
     enable_ports(9, 11, 0, 0);
     for (int p = 0; p <= 2; p++) begin
@@ -479,7 +486,7 @@
     tt_feed[9] = 1;
     tt_feed[10] = 1;
     tt_feed[11] = 1;
-    watchdog_ns = 400000.0;
+    watchdog_ns = 300000.0;
 
     bring_up();
     base = model.cycle;
@@ -563,6 +570,7 @@
 
     // Triggers on neighbouring ticks sit on different ports, because one
     // port's triggers must lie a frame time apart.
+    cluster = SHORT_CLUSTER;
     tt_length_max = 128;
     for (int p = 0; p < 4; p++) begin
       add_entry(WORK, p, 300 + 2 * p, 0);
@@ -579,7 +587,7 @@
         tt_feed[p] = 1;
         plan_enable[p] = 1;
       end
-    watchdog_ns = 450000.0;
+    watchdog_ns = 300000.0;
 
     bring_up();
     base = model.cycle;
@@ -608,6 +616,7 @@
     int base;
     frame_item first_access;
 
+    cluster = SHORT_CLUSTER;
     rc_length_max = 300;
     enable_ports(0, PORTS - 1, 1, 0);
     for (int p = 0; p < PORTS; p++) begin
@@ -622,7 +631,7 @@
     plan_slot[WORK][4][1] = 2;
     plan_tick[WORK][2][1] = 486;
     plan_tick[WORK][3][1] = 530;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 250000.0;
 
     bring_up();
     feed_rc(0, PORTS - 1);
@@ -671,6 +680,7 @@
     config_record_t records[$];
     frame_item first_frame;
 
+    cluster = SHORT_CLUSTER;
     status_period = 500;
     rc_length_max = 300;
     enable_ports(0, PORTS - 1, 0, 1);
@@ -679,7 +689,7 @@
       add_entry(WORK, p, 700, 1);
       tt_feed[p] = 1;
     end
-    watchdog_ns = 400000.0;
+    watchdog_ns = 250000.0;
 
     bring_up();
     feed_rc(0, PORTS - 1);
@@ -761,6 +771,7 @@
     frame_item after_release;
     frame_item overflow;
 
+    cluster = SHORT_CLUSTER;
     status_period = 500;
     tt_length_min = 200;
     tt_length_max = 400;
@@ -777,7 +788,7 @@
     enable_ports(0, 1, 0, 0);
     add_entry(WORK, 0, 600, 0);
     add_entry(WORK, 1, 700, 1);
-    watchdog_ns = 500000.0;
+    watchdog_ns = 300000.0;
 
     bring_up();
     base = model.cycle;
@@ -954,12 +965,12 @@
     rc_length_max = 400;
     rc_depth = 4;
     enable_ports(0, PORTS - 1, 1, 0);
-    watchdog_ns = 200000.0;
+    watchdog_ns = 150000.0;
 
     power_on();
     configure_rc();
     feed_rc(0, PORTS - 1);
-    wait_cycles(3000);
+    wait_cycles(2000);
     check(model.sync_checked >= 40, $sformatf("only %0d sync frames checked", model.sync_checked));
     finish_run(0);
   endtask
@@ -971,6 +982,7 @@
   task automatic run_saturate();
     int base;
 
+    cluster = SHORT_CLUSTER;
     rc_length_min = 960;
     rc_length_max = 960;
     rc_depth = 2;
@@ -986,7 +998,7 @@
       add_entry(WORK, p, 400, 0);
     for (int p = 1; p < PORTS; p++)
       tt_feed[p] = 1;
-    watchdog_ns = 350000.0;
+    watchdog_ns = 250000.0;
 
     bring_up();
     feed_rc(0, 0);
