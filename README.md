@@ -9,40 +9,49 @@ builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 
 ![Placed partition](doc/images/egress_partition_placed.png)
 
-The partition as placed in run P7: frame buffers 0 and 1 in the north strip, frame buffer 2 and the schedule in the south strip,
-the RC interval SRAM above the schedule, and the logic band between them.
+The partition of the frozen RTL as placed in run P10: frame buffers 0 and 1 in the north strip, frame buffer 2 and the
+schedule in the south strip, the RC interval SRAM above the schedule, and the logic band between them.
 
-**Status: not signed off.** Both levels are synthesized and placed at full size on their floorplans. The partition of the
-trial netlist is routed to GDS (run P9), and the top is taken through its clock trunks and a global route against the placed
-partition's views (run T6). The runs are recorded in `runs/`, and every open item stands in `signoff/pending`.
+**Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The trial netlist was taken to routed GDS at both levels and the
+sign-off command was run in full on both (runs P9 and T7), which showed every class of miss that is still open: setup and
+hold after extraction, slew and capacitance at the RC interval SRAM, metal density, and at the top the clock and boundary
+timing. The frozen RTL is placed, clock-tree built and globally routed (run P10), and its outline at 52% partition
+utilization is derived in the specification, section 10.1. Every open item stands in `signoff/pending`, and the runs are
+recorded in `runs/`.
 
 ## Targets and results
 
+The targets of the specification against the measured figures are given below, with the run that measured each.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 52,698 (3.1 times the estimate) | run P8 |
-| Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 43,163 (53,063 less 9,893 buffers, 5 SRAMs and 2 ties) | run P8 |
+| Partition cells, placed | about 17,000 | 61,993 placed, 68,818 after the tree and repair (frozen RTL) | run P10 |
+| Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | within the limit (sign-off size check passed) | run P9 sign-off |
 | Top's own cells, placed | about 13,000 | 11,258 | run T6 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
-| clk_core WNS at placement, slow corner, partition | no worse than -0.5 ns | -0.31 ns (+0.18 ns before the gap-fit fix, run P7) | run P8 |
-| clk_tx WNS at placement, slow corner, partition | no worse than -0.4 ns | +2.12 ns | run P8 |
-| Partition utilization | 52% | 51% (trial outline 2260.32 x 1821.96 um) | run P7 |
-| Scan chain length | at most about 1,000, domains never mixed | 805 (13 clk_core chains), 267 (1 clk_tx chain) | run P8 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the placed netlists | run S1 |
+| Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2414.88 x 1924.02 um) | run P10 |
+| Die outline at 52% | 5:1 | 10338.72 x 2067.66 um, 21.38 mm2 (derived, not yet built) | specification 10.1 |
+| clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
+| clk_core setup and hold, partition, sign-off | met | -0.43 ns setup (RC interval SRAM enable), -0.03 ns hold (trial netlist) | run P9 sign-off |
+| Slew and capacitance, partition | Liberty's limits | 24 pins over slew and 17 over capacitance, all on the RC interval SRAM | run P9 sign-off |
+| Partition clock tree, clk_core, slow corner | 2.5 ns | 2.00 ns, skew 0.25 ns, port skew 0.14 ns | run P9 sign-off |
+| IR drop, partition | 2.0% | 0.08% with the top straps as sources | run P9 sign-off |
+| Partition LVS, routing, antennas, grid | clean | clean | run P9 sign-off |
+| Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
+| Scan chains flushed end to end | all 60 | 14 of 14 on the routed partition; 60 of 60 on the placed netlists | runs S1, S2 |
+| Four-state reset check | no unknown control output | passes on the routed partition | run S2 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
-| Line rate, lowest port, all queues backlogged | at least 99.5% | 99.57% (seed 1; seeds 2 to 4: 99.49, 99.47, 99.54) | bench, workload |
-| clk_core and clk_tx WNS at placement, slow corner, top | no worse than -0.5 and -0.4 ns | +0.31 and +1.91 ns | run T6 |
+| Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
+| Coverage, lines and branches | at least 90% | 98.7% and 98.1% (top), 98.3% and 97.2% (partition), before the review runs | signoff coverage |
 | Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5) | run T6 |
-| clk_core setup and hold WNS at the top's global route, before repair there | met at sign-off | -0.80 ns (slow) and -0.62 ns (fast) | run T6 |
-| Top's insertion delay and skew, flat estimate, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.40 and 0.63 ns, clk_tx 2.53 and 0.41 ns | run T6 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 18 of 20 | signoff mutants, CI |
-| Mutants caught, partition | 26 of 30, 14 of 20 in control | 24 of 30 (open), 16 of 20 | signoff mutants |
-| Partition clock tree, clk_core, slow corner | 2.5 ns | 2.02 ns mean, 2.13 ns max, registers spread over 0.26 ns | run P9 |
-| clk_core WNS after extraction, slow corner, partition | met | -0.27 ns (18 endpoints, frame buffer 1's read data) | run P9 |
-| Insertion delay, skew, IR drop, DRC, LVS | 5.1 ns, 0.7 ns, 2.0% + 1.0% | not yet measured | |
+| Top's insertion delay and skew, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.40 and 0.63 ns, clk_tx 2.53 and 0.41 ns (estimate on the placed views) | run T6 |
+| Top setup and hold, sign-off | met | -0.69 ns setup (configuration decoder's clock gates), -0.65 ns hold (partition outputs into the top) | run T7 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | see `signoff/pending` | CI |
 
+## Tools
 ## Tools
 
 The project needs Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout (layout pictures), Python 3.11,
@@ -55,9 +64,9 @@ The test command, which continuous integration runs from `.ci/run`:
 
     make -j3 ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, places the partition through detailed placement, runs
-`signoff run --early` on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan
-targets (`scripts/check_floorplan.py`, with a committed bad case that must fail). On a clean checkout it took 18 minutes.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, places the partition through detailed
+placement, runs `signoff run --early` on the placed partition and on the top's netlist, and holds the placed partition to its
+floorplan and scan targets (`scripts/check_floorplan.py`, with a committed bad case that must fail).
 
 Other targets:
 
@@ -74,6 +83,12 @@ Other targets:
 | `make pictures` | the layout picture above, from the placed partition |
 | `make scan-sim` | every scan chain of both levels traced and flushed in Verilator, and a cut chain that must fail (`STAGE`, default `6_final`) |
 | `make xcheck-netlist` | the four-state reset check of both levels' netlists in Icarus, and an unknown reset that must fail (`STAGE` as above) |
+| `make route-top` | the top's clock trunks, global and detailed route, final database and GDS with the partition's layout |
+| `make flat-timing`, `make flat-clock` | setup and hold, insertion delay and skew across both levels in sta, from sign-off's layouts and parasitics |
+| `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction, and global-route capacitance against extracted |
+| `make margin-table` | each stage's margined WNS against sign-off's |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then every check above; fails when any fails |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 
 `build/` holds every output and is never committed.
 
