@@ -582,20 +582,19 @@
   // ==========================================================================
 
   // Port 1 sends long RC frames from reset on, while the first cluster cycle
-  // keeps its reset length and the mode switch is requested in it. Mode 1
-  // fires on port 1 at tick 100, where no frame started in the first cycle
-  // may still be on the wire. One frame is queued at a time, because a frame
-  // that arrives while one waits may find no blocks at its tag. The last
-  // frame is ready 6 us before the boundary, where it would still be on the
-  // wire at the trigger.
-  localparam int FIRST_FEED_END = 8000;
+  // keeps its reset length. The mode switch is requested only once the
+  // feeder's last frame has left port 1. Until a second boundary has passed,
+  // the new mode's first trigger counts from now, so no long frame fits while
+  // the switch is pending, and a feeder frame queued then would hold its 24
+  // blocks until the late frame is dropped at its tag. The late frame
+  // arrives 8.8 us before the boundary, where a frame sent at once would
+  // still be on the wire at the first trigger of mode 1.
+  localparam int FIRST_FEED_END = 4000;
   localparam int FIRST_LATE     = 9120;
 
   frame_item first_late;
 
   task automatic queue_first_cycle();
-    wait_time(0, FIRST_FEED_END);
-    rc_feed[1] = 0;
     wait_time(0, FIRST_LATE);
     first_late = make_frame(CLASS_RC, 1, 1514, rc_vl_base + 1, -1, 0);
     bulk[0].push_back(first_late);
@@ -624,15 +623,39 @@
     records.push_back(record(0, 16'h0801, 64'h1));
     write_stream(0, records);
     feed_rc(1, 1);
-    fork
-      queue_first_cycle();
-    join_none
-    configure(1);
-    base = model.cycle;
-    boundary_ns = $realtime - 2.0 * core_period;
 
-    // Until the next boundary sets the cluster length, the trigger of the
-    // next cycle counts from now, so the late frame may wait a cycle longer
+    // Cluster length, regulator and schedule while the feeder runs
+    records.delete();
+    records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(cluster)));
+    records.push_back(record(TARGET_TOP, REG_STATUS_PERIOD, 64'(status_period)));
+    regulator_records(records);
+    schedule_records(WORK, records);
+    write_records(records);
+
+    // Feeder drained on port 1
+    wait_time(0, FIRST_FEED_END);
+    rc_feed[1] = 0;
+    while (outstanding(1) > 0 && model.cycle == 0)
+      @(edge_done);
+    check(outstanding(1) == 0, "feeder frames of port 1 still queued at the first boundary");
+
+    // Mode switch ahead of the late frame
+    records.delete();
+    records.push_back(record(TARGET_TOP, REG_MODE_REQUEST, 64'(WORK)));
+    write_records(records);
+    check(model.cycle == 0 && model.tick < FIRST_LATE,
+          $sformatf("mode switch requested at tick %0d of cycle %0d, after the late frame", model.tick,
+                    model.cycle));
+    load_slots(WORK);
+    queue_first_cycle();
+    wait_time(1, 0);
+    boundary_ns = $realtime;
+    check(model.active_mode == WORK, "schedule mode not active after the first boundary");
+    wait_cycles(2);
+    base = model.cycle;
+
+    // The first boundary does not set the cluster length, so the late frame
+    // leaves only after the trigger of the second cycle of mode 1
     wait_time(base + 1, 500);
     forever begin
       if (first_late != null && first_late.delivered)
