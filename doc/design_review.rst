@@ -133,7 +133,7 @@ R15  high      A preempting port picks a 120-octet frame     Gap fit keeps the l
 R16  high      A 1518-octet RC frame holds its 24 blocks     Each block returns to the free list once  The ``block_reuse`` run: 41
                until its last word is read, which leaves 16  its own last word has been read, TT       back-to-back frames of 1514 octets
                for the next one. That frame needs its 17th   blocks too, so the next frame always      on one port with only the 12-octet
-               block about 11.1 us after the first started,  finds blocks (Specification, section     gap between them and none dropped,
+               block about 11.1 us after the first started,  finds blocks (Specification, section      gap between them and none dropped,
                0.5 us before the first is read out, so it    2.4). Already so in the design.           then back-to-back TT frames behind
                is dropped and full-size RC traffic loses                                               held RC frames with no trigger
                every second frame.                                                                     missed

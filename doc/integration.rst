@@ -258,22 +258,25 @@ and the chains exist only in the flow's netlist, stitched at placement.
 10 Hand-off Views
 =================
 
-The views are listed below. The top is taken through its clock trunks and a
-global route (``make global-route-top``), but no detailed route, extraction or
-stream-out has run, so no routed view exists at either level, and no make
-target yet writes the final databases and GDS that the sign-off configurations
-name.
+``make handoff`` collects the views of both levels in ``build/handoff/``. They
+are listed below. The routed views so far are those of the trial netlist
+(runs P9 and T7); the frozen RTL is placed and globally routed (run P10).
 
 ==================================  ===========================  ================================
 View                                Built by                     State
 ==================================  ===========================  ================================
-Partition abstract (LEF)            ``make views-partition``     from the placed partition
-Partition timing (Liberty), slow,   ``make views-partition``     from the placed partition with
-fast and typical                                                 an estimated tree, estimates
+Partition abstract (LEF)            ``make views-partition``     from the routed partition
+Partition timing (Liberty), slow,   ``make views-partition``     from the routed partition and
+fast and typical                                                 its extraction, one corner per
+                                                                 session
+Partition GDS, netlist and SPEF     ``make route-partition``     routed trial netlist (run P9),
+                                                                 no metal fill
+Top GDS, netlist and SPEF           ``make route-top``           routed trial netlist (run T7),
+                                                                 to be routed again
+Top LEF and Liberty                 ``make handoff``             written from the routed top,
+                                                                 not yet built
 Constraints (SDC), both modes       committed in                 source files of both levels
                                     ``constraints/``
-Top LEF and Liberty                 none                         not built
-GDS, netlist and SPEF               none                         not built at either level
 ==================================  ===========================  ================================
 
 11 Open Items
@@ -284,18 +287,21 @@ The open items that affect integration are listed below.
 =====================================================  =======================================
 Item                                                   Effect on integration
 =====================================================  =======================================
-Trial outline at 51% against 52%, die not yet placed   die and pins move at RTL freeze
-52,248 placed cells per partition (run P6) against     die of 19.11 mm2 against the planned
-the estimate of 17,000                                 12.8 mm2
-Partition views are estimates                          top timing and budgets rest on them
-Top clock figures rest on the partition's estimated    insertion delay and skew to be measured
-tree, and no flat timing across the levels has run     again on the routed partition's views
+Outline of the frozen RTL derived, not yet built       die of 10338.72 x 2067.66 um (21.38
+                                                       mm2) against the planned 12.8 mm2,
+                                                       pins move with it
+68,818 cells per partition after the tree and repair   as above
+(run P10) against the estimate of 17,000
+Routed views are of the trial netlist                  top timing and budgets move with the
+                                                       frozen RTL's views
+Top clock figures rest on the placed partition's       insertion delay and skew to be measured
+view (run T6)                                          again flat on routed views
 Ingress inputs miss hold by up to 0.36 ns at the fast  the partition takes that margin at its
 corner, with no row for a buffer above a partition     ingress inputs
 Top's ``clk_tx`` trunk of 1.4 ns counts against the    ``txN_`` and scan output budgets
 ``clk_tx`` port budgets                                reduced by 1.4 ns
-No IR drop analysis, and the point from which the 3%   drop allowed in the chip's grid unknown
-counts not stated
+IR drop measured only from the partition's own pins    drop allowed in the chip's grid unknown
+(0.08%, run P9), not at the top                        until the top's drop is measured
 Fixes of findings R10 to R12 not yet reviewed, R12     Egress Dispatcher Design Review,
 not covered by the testbench                           section 1
 R14 line-rate goal met with no margin                  a port's triggers at least about 100 us
