@@ -45,3 +45,43 @@ repaired after routing.
 The kit's magic-derived extraction rules gave three to four times the
 capacitance of its flow rules (1.08 pF against 0.30 pF on one 1.4 mm Metal5
 net) and setup misses of 13 ns, so the flow rules are used at every corner.
+
+Sign-off Run
+============
+
+The sign-off command then ran in full on this layout (commit 885744c). Its
+results are given below. The DRC deck had not ended when the run was recorded.
+
+============  ======  =======================================================
+Check         Result  Figures and cause
+============  ======  =======================================================
+design, size  pass    logic cells within 1.5 times the limit's count
+placement     pass    utilization 55.1%, cell area 1.228 mm2, SRAMs 0.992 mm2
+equiv         pass    only with ``scan_enable`` and ``scan_mode`` at 0
+antenna       pass
+grid          pass
+routing       pass    no router violation, open or short
+lvs           pass    12 of 12
+parasitics    pass
+corners       pass
+macros        pass
+power         pass    54.4 mW on the workload, 27.7 mW of it in the clocks
+ir            pass    0.08% (0.91 mV), fed from the partition's TopMetal1 pins
+bench         pass    16 of 16
+coverage      pass
+structure     fail    ``status_event[15]`` constant, since the partition never
+                      raises an event code above 7 (now allowed, with reason)
+crossings     fail    no crossing listed (the synchronizers, resets and FIFO
+                      words are now listed)
+slack         fail    setup -0.434 ns into the RC interval SRAM's ``A_REN``
+                      (19 endpoints), hold -0.028 ns into frame buffer 0
+electrical    fail    24 slew and 17 capacitance pins over, all at the RC
+                      interval SRAM
+============  ======  =======================================================
+
+The clock figures at sign-off were 2.00 ns of latency, 0.25 ns of skew, 0.14 ns
+of port skew and 89 ps of clock slew. The RC interval SRAM stands in the pocket
+above the schedule, and its pins' nets run long around the macro, which no
+stage repaired after routing: the next flow step is a repair stage on the
+extracted routed database. The kit's density rules are expected to fail,
+because no metal fill is placed.

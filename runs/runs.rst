@@ -27,6 +27,7 @@ run has a short record in this folder, named after its identifier.
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"
    "T5", "top", "placement", "+1.06 / 0", "+1.54", "+0.39", "179", "-", "-", "11,151", "248b3db", "a placement density of 0.35 spreads the top logic up its block; overflow falls from 296 to 179 but stays on Metal1 to Metal3"
    "T6", "top", "placement", "+0.31 / 0", "+1.91", "+0.26", "0", "-", "-", "11,258", "9a3df90", "scan pins in front of the strip and a strip kept free at the logic's mouth clear the overflow; the clock trunks and global route follow in the run's record"
+   "T7", "top", "routed", "-0.07 / -0.4", "+0.51", "-0.44", "0", "0", "-", "13,658", "0208863", "first routed top and first whole sign-off run at the top; a trunk buffer named like its net broke Yosys, now renamed; rerouted: -0.21 ns setup, +0.004 ns hold, not yet signed off"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.
