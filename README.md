@@ -40,8 +40,8 @@ The targets of the specification against the measured figures are given below, w
 | IR drop, partition | 2.0% | 0.08% with the top straps as sources | run P9 sign-off |
 | Partition LVS, routing, antennas, grid | clean | clean | run P9 sign-off |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 14 of 14 on the routed partition; 60 of 60 on the placed netlists | runs S1, S2 |
-| Four-state reset check | no unknown control output | passes on the routed partition | run S2 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top with its four routed partitions (trial netlist) | run S2 |
+| Four-state reset check | no unknown control output | passes on both routed levels (trial netlist) | run S2 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
@@ -49,6 +49,10 @@ The targets of the specification against the measured figures are given below, w
 | Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5) | run T6 |
 | Top's insertion delay and skew, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.40 and 0.63 ns, clk_tx 2.53 and 0.41 ns (estimate on the placed views) | run T6 |
 | Top setup and hold, sign-off | met | -0.69 ns setup (configuration decoder's clock gates), -0.65 ns hold (partition outputs into the top) | run T7 sign-off |
+| Flat setup and hold across both levels, func, slow corner | met | -0.85 ns and -0.90 ns (partition3's outputs into the top) | run C2 |
+| Total net capacitance at global route against extracted | within 5% | +8.3% | run C2 |
+| Nets over 200 um within 15% of extracted | at least 90% | 52.5% | run C2 |
+| Stage margins, optimism against sign-off | at most 0.2 ns | clock tree 0.24 ns, global route 0.42 ns | run C2 |
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | see `signoff/pending` | CI |
 
 ## Tools
