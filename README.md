@@ -14,9 +14,10 @@ schedule in the south strip, the RC interval SRAM above the schedule, and the lo
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The trial netlist was taken to routed GDS at both levels and the
-sign-off command was run in full on both (runs P9 and T7), which showed every class of miss that is still open: setup and
-hold after extraction, slew and capacitance at the RC interval SRAM, metal density, and at the top the clock and boundary
-timing. The frozen RTL is placed, clock-tree built and globally routed (run P10), and its outline at 52% partition
+sign-off command was run in full on both (runs P9 and T7), which showed the classes of miss that are still open: setup and
+hold after extraction, slew and capacitance at the RC interval SRAM, and at the top the clock and boundary timing and a
+netlist naming fault, since fixed. Metal fill is not placed yet, and the DRC deck's results were not in when these runs were
+recorded. The frozen RTL is placed, clock-tree built and globally routed (run P10), and its outline at 52% partition
 utilization is derived in the specification, section 10.1. Every open item stands in `signoff/pending`, and the runs are
 recorded in `runs/`.
 
