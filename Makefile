@@ -2,6 +2,12 @@
 # Makefile: egress dispatcher build, checks and models
 # ==============================================================================
 
+# CI synthesizes and checks the top early against views of the placed
+# partition, because routing the partition takes hours
+ifneq ($(filter ci ci-early,$(MAKECMDGOALS)),)
+VIEW_STAGE := 3_2_place
+endif
+
 include flow/flow.mk
 include murphi/Makefile
 
@@ -199,7 +205,7 @@ handoff: views-partition route-top
 	for corner in slow fast typ; do \
 	    DESIGN=$(TOP) BUILD_DIR=$(BUILD_DIR)/$(TOP) REPORT_DIR=$(BUILD_DIR)/$(TOP)/reports \
 	    FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=constraints/$(TOP).func.sdc HARD_BLOCKS=$(PARTITION) \
-	    BLOCK_VIEWS=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR)/$(TOP) \
+	    BLOCK_VIEWS=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEWS_DIR=$(HANDOFF_DIR)/$(TOP) \
 	    $(OPENROAD) -log $(BUILD_DIR)/$(TOP)/logs/7_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
 	done
 	cp $(BUILD_DIR)/$(TOP)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds

@@ -20,10 +20,12 @@ foreach lib [set lib_$corner] {
 foreach block $blocks {
     read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
 }
-set ::clock_tree_built 1
-read_db $out_dir/6_final.odb
+set stage $::env(VIEW_STAGE)
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+}
+read_db $out_dir/$stage.odb
 read_sdc $::env(SDC_FILE)
-read_spef $out_dir/6_final.spef
 
 # Without their exceptions the resets keep recovery and removal arcs in the
 # view, so the top can bound its own wire to them.
@@ -31,6 +33,20 @@ unset_path_exceptions -from [get_ports {rst_core_n rst_tx_n}]
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+
+# A placed partition has no clock tree yet, and its unbuffered clock nets
+# would give the view a clock insertion of over 15 ns. A tree is then built
+# in this session only, with the kit's fanout limit of 8 at the leaves, so
+# the view carries an estimated insertion delay; it is not written back.
+if {$stage eq "6_final"} {
+    read_spef $out_dir/6_final.spef
+} else {
+    source $::env(TECH_DIR)/rc.tcl
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_enable \
+        -sink_clustering_size 8 -distance_between_buffers 100
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
 }
 
 # The driving cell on the clock ports would be counted into every arc of

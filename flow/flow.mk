@@ -246,20 +246,28 @@ route-top: $(BUILD_DIR)/$(TOP)/6_final.gds
 
 PARTITION_BUILD = $(BUILD_DIR)/$(PARTITION)
 
-$(PARTITION_BUILD)/views.hash: $(PARTITION_BUILD)/6_final.gds FORCE
-	@$(STAMP) $@ $(foreach name,6_final.odb 6_final.v 6_final.gds 6_final.spef,$(PARTITION_BUILD)/$(name)) \
-	    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/rc.tcl constraints/$(PARTITION).func.sdc
+# The views come from the routed partition. VIEW_STAGE = 3_2_place writes
+# them from the placed one instead, with a tree built in the session only,
+# so that the top can be synthesized and checked early without routing.
+VIEW_STAGE ?= 6_final
+VIEW_INPUTS_6_final   = $(foreach name,6_final.odb 6_final.v 6_final.gds 6_final.spef,$(PARTITION_BUILD)/$(name))
+VIEW_INPUTS_3_2_place = $(PARTITION_BUILD)/3_2_place.odb
+
+$(PARTITION_BUILD)/views.hash: $(VIEW_INPUTS_$(VIEW_STAGE)) FORCE
+	@$(STAMP) $@ $(VIEW_INPUTS_$(VIEW_STAGE)) \
+	    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/rc.tcl constraints/$(PARTITION).func.sdc \
+	    -- $(VIEW_STAGE)
 
 $(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v &: $(PARTITION_BUILD)/views.hash
 	@mkdir -p $(VIEWS_DIR)
 	for corner in slow fast typ; do \
 	    DESIGN=$(PARTITION) BUILD_DIR=$(PARTITION_BUILD) REPORT_DIR=$(PARTITION_BUILD)/reports \
 	    FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) SDC_FILE=constraints/$(PARTITION).func.sdc HARD_BLOCKS= \
-	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) \
 	    $(OPENROAD) -log $(PARTITION_BUILD)/logs/7_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
 	done
-	cp $(PARTITION_BUILD)/6_final.gds $(VIEWS_DIR)/$(PARTITION).gds
-	cp $(PARTITION_BUILD)/6_final.v $(VIEWS_DIR)/$(PARTITION).v
+	$(if $(filter 6_final,$(VIEW_STAGE)),cp $(PARTITION_BUILD)/6_final.gds $(VIEWS_DIR)/$(PARTITION).gds,touch $(VIEWS_DIR)/$(PARTITION).gds)
+	$(if $(filter 6_final,$(VIEW_STAGE)),cp $(PARTITION_BUILD)/6_final.v $(VIEWS_DIR)/$(PARTITION).v,touch $(VIEWS_DIR)/$(PARTITION).v)
 
 views-partition: $(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v
 
