@@ -50,7 +50,7 @@ Sign-off Run
 ============
 
 The sign-off command then ran in full on this layout (commit 885744c). Its
-results are given below. The DRC deck had not ended when the run was recorded.
+results are given below.
 
 ============  ======  =======================================================
 Check         Result  Figures and cause
@@ -77,11 +77,18 @@ slack         fail    setup -0.434 ns into the RC interval SRAM's ``A_REN``
                       (19 endpoints), hold -0.028 ns into frame buffer 0
 electrical    fail    24 slew and 17 capacitance pins over, all at the RC
                       interval SRAM
+drc           pass    density not checked, SRAMs as the kit's black boxes
+gatesim       fail    seeds 2 and 3 of every run fail at 5 ns with a
+                      monitoring word in core reset: the cell models keep a
+                      random start until the first clock edge
+rtl           fail    732 registers, 20 SRAM inputs and ``status_event[15]``
+                      differ from the RTL, not yet diagnosed
+mutants       open    as listed in ``signoff/pending``
+record        error   no ``runs/signoff.csv`` yet
 ============  ======  =======================================================
 
 The clock figures at sign-off were 2.00 ns of latency, 0.25 ns of skew, 0.14 ns
 of port skew and 89 ps of clock slew. The RC interval SRAM stands in the pocket
 above the schedule, and its pins' nets run long around the macro, which no
 stage repaired after routing: the next flow step is a repair stage on the
-extracted routed database. The kit's density rules are expected to fail,
-because no metal fill is placed.
+extracted routed database. The run ended SIGNOFF FAIL with 20 checks passed.

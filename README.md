@@ -16,8 +16,8 @@ schedule in the south strip, the RC interval SRAM above the schedule, and the lo
 report, a review or a failing test, named in its commit. The trial netlist was taken to routed GDS at both levels and the
 sign-off command was run in full on both (runs P9 and T7), which showed the classes of miss that are still open: setup and
 hold after extraction, slew and capacitance at the RC interval SRAM, and at the top the clock and boundary timing and a
-netlist naming fault, since fixed. Metal fill is not placed yet, and the DRC deck's results were not in when these runs were
-recorded. The frozen RTL is placed, clock-tree built and globally routed (run P10), and its outline at 52% partition
+netlist naming fault, since fixed. The partition's GDS passed the kit's DRC deck (density not checked, since no metal fill is
+placed yet); the top's DRC result was not in when its run was recorded. The frozen RTL is placed, clock-tree built and globally routed (run P10), and its outline at 52% partition
 utilization is derived in the specification, section 10.1. Every open item stands in `signoff/pending`, and the runs are
 recorded in `runs/`.
 
@@ -39,7 +39,7 @@ The targets of the specification against the measured figures are given below, w
 | Slew and capacitance, partition | Liberty's limits | 24 pins over slew and 17 over capacitance, all on the RC interval SRAM | run P9 sign-off |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.00 ns, skew 0.25 ns, port skew 0.14 ns | run P9 sign-off |
 | IR drop, partition | 2.0% | 0.08% with the top straps as sources | run P9 sign-off |
-| Partition LVS, routing, antennas, grid | clean | clean | run P9 sign-off |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean (DRC without density: no metal fill yet) | run P9 sign-off |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top with its four routed partitions (trial netlist) | run S2 |
 | Four-state reset check | no unknown control output | passes on both routed levels (trial netlist) | run S2 |
