@@ -130,68 +130,73 @@ module egress_dispatcher_tb;
   // Bench state
   // ==========================================================================
 
+  // A netlist whose internal reset is low from time 0 without an edge
+  // clears its registers only at the first clock edge, so outputs in reset
+  // are judged from the second edge on.
+  localparam int RESET_EDGES = 1;
+
   event        edge_done;
-  longint      core_edges;
-  bit          core_released;
-  longint      release_edge;
+  longint      core_edges = 0;
+  bit          core_released = 0;
+  longint      release_edge = 0;
 
   // Ingress streams
   frame_item   urgent[4][$];
   frame_item   bulk[4][$];
   frame_item   stream_frame[4];
-  int          stream_word[4];
-  int          stream_credit[4];
-  int          credit_pulses[4];
-  bit          presented_valid[4];
-  bit          presented_tag[4];
-  bit          presented_last[4];
+  int          stream_word[4] = '{default: 0};
+  int          stream_credit[4] = '{default: 0};
+  int          credit_pulses[4] = '{default: 0};
+  bit          presented_valid[4] = '{default: 0};
+  bit          presented_tag[4] = '{default: 0};
+  bit          presented_last[4] = '{default: 0};
   frame_item   presented_item[4];
-  bit          stream_pause[4];
-  int          credit_wait[4];
-  int          credit_wait_max[4];
-  int unsigned next_id;
+  bit          stream_pause[4] = '{default: 0};
+  int          credit_wait[4] = '{default: 0};
+  int          credit_wait_max[4] = '{default: 0};
+  int unsigned next_id = 0;
 
   // Configuration writes in flight
   config_record_t landing_record[$];
   real         landing_time[$];
 
   // Monitoring stream
-  int          monitor_owed;
-  int          monitor_outstanding;
-  bit          monitor_collecting;
+  int          monitor_owed = 0;
+  int          monitor_outstanding = 0;
+  bit          monitor_collecting = 0;
   bit [31:0]   monitor_words[$];
-  bit          monitor_hold;
+  bit          monitor_hold = 0;
 
   // Schedule plan and traffic
   int          plan_tick[2][QUEUE_PORTS][$];
   int          plan_slot[2][QUEUE_PORTS][$];
-  bit          plan_preempt[PORTS];
-  bit          plan_enable[PORTS];
-  bit          plan_open_end[PORTS];
+  bit          plan_preempt[PORTS] = '{default: 0};
+  bit          plan_enable[PORTS] = '{default: 0};
+  bit          plan_open_end[PORTS] = '{default: 0};
   int          plan_vl[$];
   int          plan_vl_partition[$];
   int          plan_bag[$];
-  int          cluster;
-  int          status_period;
-  bit          tt_feed[PORTS];
-  bit          tt_skip_once[PORTS][SLOTS];
-  bit          tt_sync[PORTS];
-  int          tt_length_min;
-  int          tt_length_max;
-  bit          rc_feed[PORTS];
-  int          rc_depth;
-  int          rc_length_min;
-  int          rc_length_max;
-  int          rc_sync_every;
-  int          rc_vl_base;
-  bit          carry_clocks;
+  int          cluster = 0;
+  int          status_period = 0;
+  bit          tt_feed[PORTS] = '{default: 0};
+  bit          tt_skip_once[PORTS][SLOTS] = '{default: '{default: 0}};
+  bit          tt_sync[PORTS] = '{default: 0};
+  int          tt_length_min = 0;
+  int          tt_length_max = 0;
+  bit          rc_feed[PORTS] = '{default: 0};
+  int          rc_depth = 0;
+  int          rc_length_min = 0;
+  int          rc_length_max = 0;
+  int          rc_sync_every = 0;
+  int          rc_vl_base = 0;
+  bit          carry_clocks = 0;
   frame_item   rc_items[QUEUE_PORTS][$];
   int          refill_port[$];
   int          refill_slot[$];
   real         refill_time[$];
-  bit          verbose;
-  int          idle_with_work[PORTS];
-  int          idle_without_work[PORTS];
+  bit          verbose = 0;
+  int          idle_with_work[PORTS] = '{default: 0};
+  int          idle_without_work[PORTS] = '{default: 0};
 
   // ==========================================================================
   // Clocks and watchdog
@@ -289,7 +294,8 @@ module egress_dispatcher_tb;
     presented_valid[k] = 0;
 
     if (!rst_core_n) begin
-      check(!ingress_credit[k], $sformatf("ingress%0d credit returned in core reset", k));
+      if (core_edges > RESET_EDGES)
+        check(!ingress_credit[k], $sformatf("ingress%0d credit returned in core reset", k));
       stream_credit[k] = 0;
       credit_pulses[k] = 0;
       stream_frame[k] = null;
@@ -380,7 +386,8 @@ module egress_dispatcher_tb;
 
   task automatic receive_monitor(real now);
     if (!rst_core_n) begin
-      check(!monitor_valid, "monitoring word sent in core reset");
+      if (core_edges > RESET_EDGES)
+        check(!monitor_valid, "monitoring word sent in core reset");
       monitor_owed = 0;
       monitor_outstanding = 0;
       monitor_collecting = 0;
