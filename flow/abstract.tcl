@@ -40,7 +40,7 @@ if {$corner eq "slow"} {
 # in this session only, with the kit's fanout limit of 8 at the leaves, so
 # the view carries an estimated insertion delay; it is not written back.
 if {$stage eq "6_final"} {
-    read_spef $out_dir/6_final.spef
+    read_spef $out_dir/[dict get {slow 6_final_slow fast 6_final_fast typ 6_final} $corner].spef
 } else {
     source $::env(TECH_DIR)/rc.tcl
     clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_enable \

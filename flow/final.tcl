@@ -3,9 +3,10 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 set_thread_count 6
 set ::clock_tree_built 1
-load_stage $out_dir/5_2_route.odb
+load_stage $out_dir/5_3_eco.odb
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -32,10 +33,7 @@ write_verilog -remove_cells $fill_cells $out_dir/6_final.v
 # The kit's flow rules are used at every corner. Its magic-derived rule
 # files gave three to four times their capacitance (1.08 pF against 0.30 pF
 # on a 1.4 mm Metal5 net) and setup misses of 13 ns.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/6_final.spef
-read_spef -corner slow $out_dir/6_final.spef
-read_spef -corner fast $out_dir/6_final.spef
+corner_parasitics $::env(RCX_RULES) $out_dir/6_final.spef
 
 report_stage 6_final
 puts [exec head -9 $report_dir/6_final.txt]

@@ -203,16 +203,33 @@ $(BUILD_DIR)/%/5_2_route.odb: $(BUILD_DIR)/%/route.hash
 	$(STAGE_ENV) RCX_TYP=$(word 3,$(ROUTE_RCX_RULES)) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_2_route.log $(FLOW_DIR)/detail_route.tcl
 
 # ----------------------------------------------------------------------------
-# Final database, netlist, parasitics and GDS
+# Repair on the routed database
 # ----------------------------------------------------------------------------
-
-FINAL_FILES = $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef,$(BUILD_DIR)/%/$(name))
 
 # The kit's own flow rules, used at every corner
 RCX_RULES = $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(RCX_RULES)
+$(BUILD_DIR)/%/extract.hash: $(BUILD_DIR)/%/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
+
+$(BUILD_DIR)/%/5_2_route_slow.spef $(BUILD_DIR)/%/5_2_route_fast.spef &: $(BUILD_DIR)/%/extract.hash
+	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_2_extract.log $(FLOW_DIR)/extract.tcl
+
+$(BUILD_DIR)/%/eco.hash: $(BUILD_DIR)/%/5_2_route_slow.spef FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$*/5_2_route.odb $(BUILD_DIR)/$*/5_2_route_slow.spef $(BUILD_DIR)/$*/5_2_route_fast.spef \
+	    $(COMMON_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/parasitics.tcl $(RCX_RULES) -- $(TOP_LAYER_$*)
+
+$(BUILD_DIR)/%/5_3_eco.odb: $(BUILD_DIR)/%/eco.hash
+	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_FILES = $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef,$(BUILD_DIR)/%/$(name))
+
+$(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/5_3_eco.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
 
 $(FINAL_FILES) &: $(BUILD_DIR)/%/final.hash
 	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/6_final.log $(FLOW_DIR)/final.tcl
@@ -250,7 +267,7 @@ PARTITION_BUILD = $(BUILD_DIR)/$(PARTITION)
 # them from the placed one instead, with a tree built in the session only,
 # so that the top can be synthesized and checked early without routing.
 VIEW_STAGE ?= 6_final
-VIEW_INPUTS_6_final   = $(foreach name,6_final.odb 6_final.v 6_final.gds 6_final.spef,$(PARTITION_BUILD)/$(name))
+VIEW_INPUTS_6_final   = $(foreach name,6_final.odb 6_final.v 6_final.gds 6_final.spef 6_final_slow.spef 6_final_fast.spef,$(PARTITION_BUILD)/$(name))
 VIEW_INPUTS_3_2_place = $(PARTITION_BUILD)/3_2_place.odb
 
 $(PARTITION_BUILD)/views.hash: $(VIEW_INPUTS_$(VIEW_STAGE)) FORCE

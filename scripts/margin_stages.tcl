@@ -8,4 +8,4 @@
 set stage_margin(3_2_place) 0.30
 set stage_margin(4_cts)     0.20
 set stage_margin(5_1_grt)   0.00
-set stage_margin(5_2_route) 0.05
+set stage_margin(5_3_eco)   0.05

@@ -13,7 +13,7 @@ STAGES = [
     ("3_2_place", "placement"),
     ("4_cts", "clock tree"),
     ("5_1_grt", "global route"),
-    ("5_2_route", "detailed route"),
+    ("5_3_eco", "routed and repaired"),
 ]
 
 # A stage whose margined slack exceeds sign-off's by more than this is optimistic

@@ -57,7 +57,6 @@ The targets of the specification against the measured figures are given below, w
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | see `signoff/pending` | CI |
 
 ## Tools
-## Tools
 
 The project needs Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout (layout pictures), Python 3.11,
 the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed `signoff` command, which is the project's sign-off: only its SIGNOFF PASS
@@ -78,7 +77,7 @@ Other targets:
 | Target | Builds |
 |---|---|
 | `make place-partition` | partition synthesis, floorplan, scan swap, grid, placement, chains, picture |
-| `make route-partition` | partition clock trees, global and detailed route, final database, netlist, parasitics and GDS |
+| `make route-partition` | partition clock trees, global and detailed route, extraction, repair on the routed database, final database, netlist, parasitics and GDS |
 | `make views-partition` | the routed partition's abstract, timing views at slow, fast and typical, GDS and netlist for the top |
 | `make place-top` | partition views, then the same stages for the top |
 | `make cts-top` | the top's clock trunks, its register tree, balancing against the partition's view, timing repair |
