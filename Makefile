@@ -208,7 +208,7 @@ handoff: views-partition route-top
 	    BLOCK_VIEWS=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEWS_DIR=$(HANDOFF_DIR)/$(TOP) \
 	    $(OPENROAD) -log $(BUILD_DIR)/$(TOP)/logs/7_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
 	done
-	cp $(BUILD_DIR)/$(TOP)/6_final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
+	cp $(BUILD_DIR)/$(TOP)/6_fill.gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds
 	cp $(BUILD_DIR)/$(TOP)/6_final.v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
 	cp $(BUILD_DIR)/$(TOP)/6_final.spef $(HANDOFF_DIR)/$(TOP)/$(TOP).spef
 	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/

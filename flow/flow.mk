@@ -233,9 +233,30 @@ $(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/gds.hash
 	    -rd lefs=$(subst $(space),$(comma),$(strip $(STREAM_LEFS))) \
 	    -rd layouts=$(subst $(space),$(comma),$(strip $(STREAM_LAYOUTS))) >$(BUILD_DIR)/$*/logs/6_stream.log 2>&1
 
-route-partition: $(BUILD_DIR)/$(PARTITION)/6_final.gds
+# ----------------------------------------------------------------------------
+# Metal and active fill
+# ----------------------------------------------------------------------------
 
-route-top: $(BUILD_DIR)/$(TOP)/6_final.gds
+# Fill goes into the streamed GDS alone. The top keeps its fill off the
+# partitions, which carry their own. The partition leaves its TopMetal2
+# free where the top's straps cross it: pairs 15 um high every 60 um, the
+# first from 23.84 um above the die's south edge, with the partitions'
+# south edges at 132.30 um.
+FILL_RULES = $(KIT)/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+             $(KIT)/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+FILL_ARGS_egress_partition  = -rd bands=TopMetal2:11.54:60:15
+FILL_ARGS_egress_dispatcher = -rd blocks=$(PARTITION)
+
+$(BUILD_DIR)/%/fill.hash: $(BUILD_DIR)/%/6_final.gds FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/fill.py $(FILL_RULES) -- $(FILL_ARGS_$*)
+
+$(BUILD_DIR)/%/6_fill.gds: $(BUILD_DIR)/%/fill.hash
+	$(KLAYOUT) -r $(FLOW_DIR)/fill.py -rd gds_in=$(BUILD_DIR)/$*/6_final.gds -rd gds_out=$@ $(FILL_ARGS_$*) \
+	    >$(BUILD_DIR)/$*/logs/6_fill.log 2>&1
+
+route-partition: $(BUILD_DIR)/$(PARTITION)/6_fill.gds
+
+route-top: $(BUILD_DIR)/$(TOP)/6_fill.gds
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -250,7 +271,7 @@ PARTITION_BUILD = $(BUILD_DIR)/$(PARTITION)
 # them from the placed one instead, with a tree built in the session only,
 # so that the top can be synthesized and checked early without routing.
 VIEW_STAGE ?= 6_final
-VIEW_INPUTS_6_final   = $(foreach name,6_final.odb 6_final.v 6_final.gds 6_final.spef,$(PARTITION_BUILD)/$(name))
+VIEW_INPUTS_6_final   = $(foreach name,6_final.odb 6_final.v 6_fill.gds 6_final.spef,$(PARTITION_BUILD)/$(name))
 VIEW_INPUTS_3_2_place = $(PARTITION_BUILD)/3_2_place.odb
 
 $(PARTITION_BUILD)/views.hash: $(VIEW_INPUTS_$(VIEW_STAGE)) FORCE
@@ -266,7 +287,7 @@ $(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v &:
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_STAGE=$(VIEW_STAGE) \
 	    $(OPENROAD) -log $(PARTITION_BUILD)/logs/7_view_$$corner.log $(FLOW_DIR)/abstract.tcl || exit 1; \
 	done
-	$(if $(filter 6_final,$(VIEW_STAGE)),cp $(PARTITION_BUILD)/6_final.gds $(VIEWS_DIR)/$(PARTITION).gds,touch $(VIEWS_DIR)/$(PARTITION).gds)
+	$(if $(filter 6_final,$(VIEW_STAGE)),cp $(PARTITION_BUILD)/6_fill.gds $(VIEWS_DIR)/$(PARTITION).gds,touch $(VIEWS_DIR)/$(PARTITION).gds)
 	$(if $(filter 6_final,$(VIEW_STAGE)),cp $(PARTITION_BUILD)/6_final.v $(VIEWS_DIR)/$(PARTITION).v,touch $(VIEWS_DIR)/$(PARTITION).v)
 
 views-partition: $(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v

@@ -9,7 +9,10 @@ patience = 4
 [files]
 synth = "build/egress_dispatcher/1_synth.v"
 odb   = "build/egress_dispatcher/6_final.odb"
-gds   = "build/egress_dispatcher/6_final.gds"
+gds   = "build/egress_dispatcher/6_fill.gds"
+
+[decks]
+density = true
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -39,7 +42,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "egress_partition"
 lef  = "build/egress_partition/views/egress_partition.lef"
-gds  = "build/egress_partition/6_final.gds"
+gds  = "build/egress_partition/6_fill.gds"
 lib  = { slow = "build/egress_partition/views/egress_partition_slow.lib", fast = "build/egress_partition/views/egress_partition_fast.lib", typical = "build/egress_partition/views/egress_partition_typ.lib" }
 
 # ------------------------------------------------------------------------------

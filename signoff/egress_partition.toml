@@ -9,7 +9,10 @@ patience = 3
 [files]
 synth = "build/egress_partition/1_synth.v"
 odb   = "build/egress_partition/6_final.odb"
-gds   = "build/egress_partition/6_final.gds"
+gds   = "build/egress_partition/6_fill.gds"
+
+[decks]
+density = true
 
 # ------------------------------------------------------------------------------
 # Modes
