@@ -22,6 +22,7 @@ run has a short record in this folder, named after its identifier.
    "P8", "partition", "placement", "-0.31 / -5.6", "+2.12", "-0.70", "0", "-", "51.0%", "52,698", "a291994", "after the gap-fit cut fix; the CRC state update now limits, within the -0.5 ns target"
    "P9", "partition", "routed", "-0.27 / -2.7", "+1.82", "-0.05", "0", "0", "55%", "58,405", "d3b3960", "trunk buffers 200 um apart hold clk_core's tree to 2.02 ns; after extraction frame buffer 1's read data misses by 0.27 ns; hold is after repair"
    "P10", "partition", "global route", "-0.22 / -2.1", "+1.78", "-0.06", "0", "-", "59%", "68,818", "4f36357", "the review fixes add 9,300 cells; a fixed wire-load model for ABC keeps the buffers at the trial's share; gap fit's pending-trigger compare now limits"
+   "P11", "partition", "routed", "-0.41 / -3.5", "+1.74", "+0.05", "0", "0", "59%", "68,978", "12ce6c3", "frozen RTL to GDS with repair after routing and fill; a hold buffer on the RC interval SRAM's data path undid the setup repair once routed; sign-off reads -0.11 ns"
    "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"

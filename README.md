@@ -13,13 +13,13 @@ The partition of the frozen RTL as placed in run P10: frame buffers 0 and 1 in t
 schedule in the south strip, the RC interval SRAM above the schedule, and the logic band between them.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The trial netlist was taken to routed GDS at both levels and the
-sign-off command was run in full on both (runs P9 and T7), which showed the classes of miss that are still open: setup and
-hold after extraction, slew and capacitance at the RC interval SRAM, and at the top the clock and boundary timing and a
-netlist naming fault, since fixed. The partition's GDS passed the kit's DRC deck (density not checked, since no metal fill is
-placed yet); the top's DRC result was not in when its run was recorded. The frozen RTL is placed, clock-tree built and globally routed (run P10), and its outline at 52% partition
-utilization is derived in the specification, section 10.1. Every open item stands in `signoff/pending`, and the runs are
-recorded in `runs/`.
+report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS with repair after
+routing and metal fill (run P11), and the sign-off command was run in full on it. Its open items are setup (-0.11 ns into
+the RC interval SRAM) and a shift-mode reset recovery path, slew and capacitance at the SRAMs' pins, the synthesized cell
+count, and those listed in `signoff/pending`. The top was routed and signed off only on the trial netlist (run T7); its
+repair at global route and its whole sign-off on the frozen partition are open. The outline at 52% partition utilization is
+derived in the specification, section 10.1, and not yet built. Every open item stands in `signoff/pending`, and the runs
+are recorded in `runs/`.
 
 ## Targets and results
 
@@ -28,15 +28,15 @@ The targets of the specification against the measured figures are given below, w
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 61,993 placed, 68,818 after the tree and repair (frozen RTL) | run P10 |
-| Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | within the limit (sign-off size check passed) | run P9 sign-off |
+| Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
 | Top's own cells, placed | about 13,000 | 11,258 | run T6 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2414.88 x 1924.02 um) | run P10 |
 | Die outline at 52% | 5:1 | 10338.72 x 2067.66 um, 21.38 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
-| clk_core setup and hold, partition, sign-off | met | -0.43 ns setup (RC interval SRAM enable), -0.03 ns hold (trial netlist) | run P9 sign-off |
-| Slew and capacitance, partition | Liberty's limits | 24 pins over slew and 17 over capacitance, all on the RC interval SRAM | run P9 sign-off |
+| clk_core setup and hold, partition, sign-off | met | -0.11 ns setup (RC interval SRAM data), hold met; shift-mode reset recovery -0.97 ns | run P11 sign-off |
+| Slew and capacitance, partition | Liberty's limits | 21 pins over slew and 18 over capacitance, at the RC interval SRAM and frame buffer 2 | run P11 sign-off |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.00 ns, skew 0.25 ns, port skew 0.14 ns | run P9 sign-off |
 | IR drop, partition | 2.0% | 0.08% with the top straps as sources | run P9 sign-off |
 | Partition DRC, LVS, routing, antennas, grid | clean | clean (DRC without density: no metal fill yet) | run P9 sign-off |
