@@ -142,6 +142,27 @@ foreach clock {clk_core clk_tx} {
     }
 }
 
+# The placer pulls some bus, time and decoder registers into the strip and
+# channels beside the partitions, up to 3.5 mm from the top logic. On the
+# top's tree they stretched its H-tree over the partitions, whose branch
+# buffers were legalized up to 3.8 mm from their sinks: 2.6 ns of clock
+# slew at the status bus registers and 1.9 ns of spread over the top's
+# registers. They are taken off the tree here and fed from the trunk below.
+set outside_logic {}
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [bbox_of $inst] x_low - x_high -
+    set x [expr {($x_low + $x_high) / 2.0}]
+    if {$x < $mouth_left || $x > $mouth_right} {
+        $iterm disconnect
+        lappend outside_logic [list $x $iterm]
+    }
+}
+puts "registers outside the top logic: [llength $outside_logic]"
+
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
     -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
@@ -189,6 +210,9 @@ foreach clock {clk_core clk_tx} {
         set outer [stations_between [lindex $near 0] [lindex $far 0] $trunk_step]
         set stations [concat [list $start] $inner $outer]
         set nets [build_trunk ${clock}_trunk_${side} $root_net $stations $trunk_row($clock)]
+        foreach x $stations net $nets {
+            lappend station_nets($clock) [list $x $net]
+        }
         foreach target [list $near $far] station [list [llength $inner] end] {
             lassign $target x iterm name
             set tap [lindex $nets $station]
@@ -208,6 +232,77 @@ foreach iterm $sinks(clk_core) {
     $iterm disconnect
     $iterm connect $top_net
 }
+
+# ----------------------------------------------------------------------------
+# Strip registers
+# ----------------------------------------------------------------------------
+
+# Each register outside the top logic joins the nearest clk_core station. A
+# tap beside the station drives the group through buffers of at most eight
+# loads, taken in order along the strip. The tree builder is not used here:
+# a second run in one session stops on its delay tables (CTS-0065).
+set strip_row [expr {$core_bottom + 9 * 3.78}]
+set strip_groups [dict create]
+foreach entry $outside_logic {
+    lassign $entry x iterm
+    set nearest {}
+    foreach station $station_nets(clk_core) {
+        if {![llength $nearest] || abs([lindex $station 0] - $x) < abs([lindex $nearest 0] - $x)} {
+            set nearest $station
+        }
+    }
+    dict lappend strip_groups [[lindex $nearest 1] getName] [list [lindex $nearest 0] $iterm]
+}
+
+# Loads are {x y iterm}. Each level puts a buffer at the centre of every
+# run of up to eight loads, until eight or fewer are left for the tap.
+proc fan_out {tap_net loads prefix} {
+    set level 0
+    while {[llength $loads] > 8} {
+        set sorted [lsort -real -index 0 $loads]
+        set total [llength $sorted]
+        set runs [expr {int(ceil($total / 8.0))}]
+        set next {}
+        for {set run 0} {$run < $runs} {incr run} {
+            set members [lrange $sorted [expr {$run * $total / $runs}] [expr {($run + 1) * $total / $runs - 1}]]
+            set x_sum 0.0
+            set y_sum 0.0
+            foreach member $members {
+                set x_sum [expr {$x_sum + [lindex $member 0]}]
+                set y_sum [expr {$y_sum + [lindex $member 1]}]
+            }
+            set x [expr {$x_sum / [llength $members]}]
+            set y [expr {$y_sum / [llength $members]}]
+            set net [add_net ${prefix}_${level}_$run]
+            set buffer [add_cell sg13g2_buf_8 ${prefix}_${level}_$run $x $y $tap_net $net]
+            [$buffer findITerm A] disconnect
+            foreach member $members {
+                [lindex $member 2] connect $net
+            }
+            lappend next [list $x $y [$buffer findITerm A]]
+        }
+        set loads $next
+        incr level
+    }
+    foreach load $loads {
+        [lindex $load 2] connect $tap_net
+    }
+}
+
+dict for {station members} $strip_groups {
+    set net [add_net ${station}_strip]
+    set strip_tap($station) [add_cell sg13g2_buf_8 ${station}_strip [lindex $members 0 0] $strip_row \
+                                 [$block findNet $station] $net]
+    set loads {}
+    foreach member $members {
+        set iterm [lindex $member 1]
+        lassign [bbox_of [$iterm getInst]] x_low y_low x_high y_high
+        lappend loads [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}] $iterm]
+        lappend strip_pins($station) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    fan_out $net $loads ${station}_strip
+}
+puts "strip register groups: [dict size $strip_groups]"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -273,46 +368,70 @@ proc top_arrival {} {
     return [lindex [register_arrivals clk_core slow] 1]
 }
 
-# Pads go in ahead of a driver while each one keeps the arrival within the
-# tolerance of the target. They are buffers, not delay cells, because the
-# partition's tree is made of buffers: padded with delay cells, the top ran
-# 0.19 ns early against the partitions at the fast corner.
-set pad_cells {sg13g2_buf_2 sg13g2_buf_1}
+# Mean arrival over one strip group's registers
+proc strip_arrival {station} {
+    global strip_pins
+    set sum 0.0
+    foreach pin $strip_pins($station) {
+        set early [clock_arrival $pin clk_core slow min]
+        set late  [clock_arrival $pin clk_core slow max]
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    return [expr {$sum / [llength $strip_pins($station)]}]
+}
+
+# Pads go in ahead of a driver while each chain of them keeps the arrival
+# within the tolerance of the target, the longest chain tried first so that
+# a deficit of 2 ns takes a few timing updates rather than twenty. They are
+# buffers, not delay cells, because the partition's tree is made of buffers:
+# padded with delay cells, the top ran 0.19 ns early against the partitions
+# at the fast corner.
+set pad_chains {{8 sg13g2_buf_2} {4 sg13g2_buf_2} {2 sg13g2_buf_2} {1 sg13g2_buf_2} {1 sg13g2_buf_1}}
 set pad_tolerance 0.05
 set pad_count 0
 
 proc pad_ahead {driver measure target step} {
-    global pad_cells pad_tolerance pad_count
-    set block [ord::get_db_block]
+    global pad_chains pad_tolerance pad_count
+    set base [$driver getName]
     while {1} {
         set now [{*}$measure]
         if {$target - $now < $pad_tolerance} {
             return $now
         }
-        set input [$driver findITerm A]
         set kept 0
-        foreach master $pad_cells {
+        foreach chain $pad_chains {
+            lassign $chain length master
+            set input [$driver findITerm A]
             set source [$input getNet]
-            set location [$driver getLocation]
-            set x [expr {[ord::dbu_to_microns [lindex $location 0]] + [lindex $step 0]}]
-            set y [expr {[ord::dbu_to_microns [lindex $location 1]] + [lindex $step 1]}]
-            set name [$driver getName]_pad_$pad_count
-            set output [add_net $name]
-            $input disconnect
-            $input connect $output
-            set pad [add_cell $master $name $x $y $source $output]
+            set head $driver
+            set added {}
+            for {set index 0} {$index < $length} {incr index} {
+                set head_input [$head findITerm A]
+                set from [$head_input getNet]
+                set location [$head getLocation]
+                set x [expr {[ord::dbu_to_microns [lindex $location 0]] + [lindex $step 0]}]
+                set y [expr {[ord::dbu_to_microns [lindex $location 1]] + [lindex $step 1]}]
+                set name ${base}_pad_[expr {$pad_count + $index}]
+                set output [add_net $name]
+                $head_input disconnect
+                $head_input connect $output
+                set head [add_cell $master $name $x $y $from $output]
+                lappend added $head $output
+            }
             estimate_parasitics -placement
             set after [{*}$measure]
             if {$after <= $target + $pad_tolerance} {
-                incr pad_count
+                incr pad_count $length
                 set kept 1
-                set driver $pad
+                set driver $head
                 break
             }
             $input disconnect
             $input connect $source
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output
+            foreach {pad output} $added {
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $output
+            }
             estimate_parasitics -placement
         }
         if {!$kept} {
@@ -337,6 +456,10 @@ foreach clock {clk_core clk_tx} {
 # The top's registers are padded to meet the partitions' registers, which
 # see the pin arrival plus the view's insertion.
 set top_target [expr {$pin_target(clk_core) + [lindex $view_delay(clk_core) 2]}]
+dict for {station members} $strip_groups {
+    set reached [pad_ahead $strip_tap($station) [list strip_arrival $station] $top_target {-4.0 0.0}]
+    puts [format "strip group %s: %d registers at %.3f ns" $station [llength $members] $reached]
+}
 pad_ahead $top_tap top_arrival $top_target {0.0 3.78}
 puts "clock pads inserted: $pad_count"
 
