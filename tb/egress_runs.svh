@@ -82,6 +82,7 @@
       "vl_order":        run_vl_order();
       "management_burst": run_management_burst();
       "first_cycle":     run_first_cycle();
+      "departure_race":  run_departure_race();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
@@ -1020,6 +1021,17 @@
   // RC regulator intervals and status frames
   // ==========================================================================
 
+  // VLs of the spacing and queue-order cases on partitions 0 to 2
+  localparam int SHARED_VL  = 41;
+  localparam int SHARED_BAG = 8;
+  localparam int HIGH_VL    = 200;
+  localparam int SPACED     = 3;
+
+  frame_item spaced_first[SPACED];
+  frame_item spaced_between[SPACED];
+  frame_item spaced_second[SPACED];
+  frame_item high_frames[SPACED][$];
+
   task automatic run_regulator();
     frame_item slow[$];
     frame_item slower[$];
@@ -1030,10 +1042,18 @@
     plan_vl = {10, 11, 12};
     plan_vl_partition = {3, 3, 3};
     plan_bag = {2, 5, 0};
-    enable_ports(0, 0, 0, 0);
+    enable_ports(0, 8, 0, 0);
     plan_vl.push_back(40);
     plan_vl_partition.push_back(0);
     plan_bag.push_back(8);
+    for (int k = 0; k < SPACED; k++) begin
+      plan_vl.push_back(SHARED_VL);
+      plan_vl_partition.push_back(k);
+      plan_bag.push_back(SHARED_BAG);
+      plan_vl.push_back(HIGH_VL);
+      plan_vl_partition.push_back(k);
+      plan_bag.push_back(0);
+    end
     watchdog_ns = 250000.0;
 
     power_on();
@@ -1041,6 +1061,12 @@
     fork
       restart_on_write();
     join_none
+    for (int k = 0; k < SPACED; k++)
+      fork
+        automatic int partition = k;
+        space_after_other_pick(partition);
+        queue_high_link(partition);
+      join_none
     for (int i = 0; i < 6; i++) begin
       frame_item item = make_frame(CLASS_RC, 9, 100, 10, -1, 0);
       slow.push_back(item);
@@ -1066,7 +1092,52 @@
       check_prompt(slow[i]);
     for (int i = 1; i < slower.size(); i++)
       check_interval(slower[i - 1], slower[i], 5.0 * unit);
+    for (int k = 0; k < SPACED; k++) begin
+      check_interval(spaced_first[k], spaced_second[k], real'(SHARED_BAG) * unit);
+      check(spaced_between[k].delivered,
+            $sformatf("frame between the frames of VL %0d on port %0d not delivered", SHARED_VL, 3 * k + 1));
+      check(high_frames[k].size() == 5, $sformatf("%0d frames made for port %0d", high_frames[k].size(), 3 * k + 2));
+      foreach (high_frames[k][i])
+        check(high_frames[k][i].delivered,
+              $sformatf("frame %0d of %0d on port %0d not delivered (VL %0d)", i, high_frames[k].size(), 3 * k + 2,
+                        high_frames[k][i].vl));
+    end
     finish_run(1);
+  endtask
+
+  // The next frame of VL 41 arrives after its predecessor has left and the
+  // port has picked a frame of another VL, so the port no longer keeps the
+  // bound. Its spacing then comes from the last time in the interval SRAM.
+  task automatic space_after_other_pick(int partition);
+    int port = 3 * partition + 1;
+    spaced_first[partition] = make_frame(CLASS_RC, port, 100, SHARED_VL, -1, 0);
+    spaced_between[partition] = make_frame(CLASS_RC, port, 100, rc_vl_base + 1, -1, 0);
+    spaced_second[partition] = make_frame(CLASS_RC, port, 100, SHARED_VL, -1, 0);
+    bulk[partition].push_back(spaced_first[partition]);
+    wait_delivered(spaced_first[partition], 2000);
+    bulk[partition].push_back(spaced_between[partition]);
+    wait_delivered(spaced_between[partition], 2000);
+    bulk[partition].push_back(spaced_second[partition]);
+  endtask
+
+  task automatic wait_delivered(frame_item item, int limit);
+    for (int i = 0; i < limit && !item.delivered; i++)
+      @(edge_done);
+  endtask
+
+  // Local port 2 queues frames of VL 200 behind a long frame, so that
+  // entries with bit 7 of their VL set move down the queue before they are
+  // picked. Each later frame of VL 200 waits behind the one before and must
+  // be released when that one is picked. The frames are made in one loop,
+  // because Verilator 5.046 lost two single pushes to an element of this
+  // array of queues that came ahead of a counted loop of pushes to it.
+  task automatic queue_high_link(int partition);
+    int port = 3 * partition + 2;
+    for (int i = 0; i < 5; i++)
+      high_frames[partition].push_back(make_frame(CLASS_RC, port, i == 0 ? 1514 : 100,
+                                                  i < 2 ? rc_vl_base + 2 : HIGH_VL, -1, 0));
+    foreach (high_frames[partition][i])
+      bulk[partition].push_back(high_frames[partition][i]);
   endtask
 
   // A bag write between two frames of VL 40 restarts the VL, so the second

@@ -591,8 +591,11 @@
   // still be on the wire at the first trigger of mode 1.
   localparam int FIRST_FEED_END = 4000;
   localparam int FIRST_LATE     = 9120;
+  localparam int SECOND_LEAD    = 500;
+  localparam int SECOND_LENGTH  = 800;
 
   frame_item first_late;
+  frame_item second_late[PARTITIONS];
 
   task automatic queue_first_cycle();
     wait_time(0, FIRST_LATE);
@@ -606,16 +609,22 @@
     int early = 0;
     int trigger_burst;
     int late_burst;
+    int second_trigger_burst;
+    int second_burst;
+    bit second_done;
     real boundary_ns;
+    real second_trigger_ns;
 
     tt_length_min = 64;
     tt_length_max = 64;
     rc_length_min = 1514;
     rc_length_max = 1514;
     rc_depth = 1;
-    add_entry(WORK, 1, 100, 0);
-    tt_feed[1] = 1;
-    observer[1].keep_log = 1;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      add_entry(WORK, 3 * k + 1, 100, 0);
+      tt_feed[3 * k + 1] = 1;
+      observer[3 * k + 1].keep_log = 1;
+    end
     watchdog_ns = 250000.0;
 
     power_on();
@@ -630,6 +639,8 @@
     records.push_back(record(TARGET_TOP, REG_STATUS_PERIOD, 64'(status_period)));
     regulator_records(records);
     schedule_records(WORK, records);
+    for (int k = 1; k < PARTITIONS; k++)
+      records.push_back(record(k, 16'h0801, 64'h1));
     write_records(records);
 
     // Feeder drained on port 1
@@ -655,10 +666,24 @@
     base = model.cycle;
 
     // The first boundary does not set the cluster length, so the late frame
-    // leaves only after the trigger of the second cycle of mode 1
+    // leaves only after the trigger of the second cycle of mode 1. So does a
+    // frame of 800 octets queued on local port 1 of every partition 500 ticks
+    // before the end of the first cycle, which the length of the cycle before
+    // the first boundary would let run into that trigger.
+    wait_time(base, cluster - SECOND_LEAD);
+    foreach (second_late[k]) begin
+      second_late[k] = make_frame(CLASS_RC, 3 * k + 1, SECOND_LENGTH, rc_vl_base + 1, -1, 0);
+      bulk[k].push_back(second_late[k]);
+    end
+    wait_time(base + 1, plan_tick[WORK][1][0]);
+    second_trigger_ns = $realtime;
     wait_time(base + 1, 500);
     forever begin
-      if (first_late != null && first_late.delivered)
+      second_done = 1;
+      foreach (second_late[k])
+        if (!second_late[k].delivered)
+          second_done = 0;
+      if (first_late != null && first_late.delivered && second_done)
         break;
       if (model.cycle >= base + 2 && model.tick >= 2000)
         break;
@@ -679,6 +704,88 @@
     late_burst = first_late == null ? -1 : find_burst(1, first_late.id, BURST_EXPRESS, 0);
     check(trigger_burst >= 0 && late_burst > trigger_burst,
           "RC frame queued late in the first cluster cycle did not wait for the first TT frame");
+    second_trigger_burst = find_tt_burst(1, second_trigger_ns);
+    check(late_burst > second_trigger_burst,
+          "RC frame queued late in the first cluster cycle left ahead of the TT frame of the second cycle of mode 1");
+    foreach (second_late[k]) begin
+      int port = 3 * k + 1;
+      second_trigger_burst = find_tt_burst(port, second_trigger_ns);
+      second_burst = find_burst(port, second_late[k].id, BURST_EXPRESS, 0);
+      $display("first_cycle: port %0d sent the TT frame of the second cycle of mode 1 as burst %0d and the frame queued late in the first as burst %0d",
+               port, second_trigger_burst, second_burst);
+      check(second_late[k].delivered, $sformatf("RC frame queued late in the first cycle of mode 1 on port %0d not sent", port));
+      check(second_trigger_burst >= 0,
+            $sformatf("TT frame of the second cycle of mode 1 on port %0d not sent within its latency", port));
+      check(second_burst > second_trigger_burst,
+            $sformatf("RC frame queued late in the first cycle of mode 1 left port %0d ahead of the next TT frame", port));
+    end
+    print_latency_figures();
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Frame of a VL admitted while its predecessor's departure is written
+  // ==========================================================================
+
+  localparam int RACE_VL       = 60;
+  localparam int RACE_BAG      = 1;
+  localparam int RACE_PORT     = 1;
+  localparam int RACE_FIRST    = 200;
+  localparam int RACE_SPACING  = 400;
+  localparam int RACE_TRIGGERS = 5;
+  localparam int RACE_TRIALS   = 24;
+  localparam int RACE_AHEAD    = 80;
+  localparam int RACE_START    = -4;
+
+  // Each trigger of port 1 holds back a frame of VL 60 that arrives 80 ticks
+  // ahead of it, so that the frame is picked when the TT frame closes. The
+  // next frame of the VL arrives one tick later at each trigger, and one of
+  // them is admitted while the departure of the one before is still being
+  // written, so it reads the older last time and must take the bound that
+  // the port keeps. The bag of 1.28 us ends well before the next trigger.
+  task automatic run_departure_race();
+    int base;
+    int spaced = 0;
+    real unit = REGULATOR_UNIT * core_period;
+    frame_item ahead[RACE_TRIALS];
+    frame_item behind[RACE_TRIALS];
+
+    cluster = RACE_SPACING * RACE_TRIGGERS;
+    tt_length_min = 64;
+    tt_length_max = 64;
+    enable_ports(RACE_PORT, RACE_PORT, 0, 0);
+    for (int i = 0; i < RACE_TRIGGERS; i++)
+      add_entry(WORK, RACE_PORT, RACE_FIRST + RACE_SPACING * i, i);
+    tt_feed[RACE_PORT] = 1;
+    observer[RACE_PORT].keep_log = 1;
+    plan_vl.push_back(RACE_VL);
+    plan_vl_partition.push_back(RACE_PORT / 3);
+    plan_bag.push_back(RACE_BAG);
+    watchdog_ns = 300000.0;
+
+    bring_up();
+    base = model.cycle;
+    for (int n = 0; n < RACE_TRIALS; n++) begin
+      int cycle_number = base + 1 + n / RACE_TRIGGERS;
+      int tick = RACE_FIRST + RACE_SPACING * (n % RACE_TRIGGERS);
+      wait_time(cycle_number, tick - RACE_AHEAD);
+      ahead[n] = make_frame(CLASS_RC, RACE_PORT, 100, RACE_VL, -1, 0);
+      bulk[RACE_PORT / 3].push_back(ahead[n]);
+      wait_time(cycle_number, tick + RACE_START + n);
+      behind[n] = make_frame(CLASS_RC, RACE_PORT, 60, RACE_VL, -1, 0);
+      bulk[RACE_PORT / 3].push_back(behind[n]);
+    end
+    wait_time(model.cycle + 1, RACE_FIRST);
+
+    // Each pair keeps the bag
+    for (int n = 0; n < RACE_TRIALS; n++) begin
+      check_interval(ahead[n], behind[n], real'(RACE_BAG) * unit);
+      if (ahead[n].delivered && behind[n].delivered &&
+          behind[n].departure_ns - ahead[n].departure_ns >= real'(RACE_BAG) * unit - 1.0)
+        spaced++;
+    end
+    $display("departure_race: %0d of %0d pairs of VL %0d frames at least the bag apart", spaced, RACE_TRIALS,
+             RACE_VL);
     print_latency_figures();
     finish_run(0);
   endtask
