@@ -54,7 +54,7 @@ The targets of the specification against the measured figures are given below, w
 | Total net capacitance at global route against extracted | within 5% | +8.3% | run C2 |
 | Nets over 200 um within 15% of extracted | at least 90% | 52.5% | run C2 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | clock tree 0.24 ns, global route 0.42 ns | run C2 |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | see `signoff/pending` | CI |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top) | run M1 |
 
 ## Tools
 
