@@ -72,3 +72,50 @@ TopMetal2  0.0%    29.2%   25-70%
 Metal2 to Metal5 stay under the kit's 35% global minimum on the routed
 layout, because the routed wires and their spacing leave too little room
 for the fill's shapes.
+
+Sign-off Run
+============
+
+The sign-off command ran in full on this layout (``signoff run
+signoff/egress_partition.toml -j 10 --record``). The new mutant cases were
+merged while it ran, so bench and coverage ran on the previous testbench.
+The checks that had ended when this record was written are given below.
+The others (drc with the density rules, rtl, ir, mutants, levels, goals and
+record) had not ended.
+
+============  ======  =======================================================
+Check         Result  Figures and cause
+============  ======  =======================================================
+lock, design  pass
+size          fail    51,226 synthesized cells, buffers and ties aside
+                      (at most 51,000)
+placement     pass
+structure     pass    ``status_event[15]`` constant, as listed
+crossings     pass    6 of 6
+antenna       pass
+parasitics    pass
+corners       pass
+grid          pass
+bench         pass    16 of 16
+equiv         pass    with ``scan_enable`` and ``scan_mode`` at 0
+clocks        pass
+sdc           pass
+coverage      pass
+routing       pass    no router violation, open or short
+macros        pass
+lvs           pass    12 of 12
+power         pass
+gatesim       pass    every run on both netlists, from three random starts
+                      and all ones; only the stale pending row failed, and
+                      it is removed
+slack         fail    setup -0.110 ns into the RC interval SRAM's
+                      ``A_DIN[14]`` (6 endpoints); shift-mode recovery
+                      -0.973 ns from ``rst_core_n`` through the scan bypass
+                      (41 endpoints, 8.0 ns bound); hold met
+electrical    fail    21 slew and 18 capacitance pins at the slow corner, on
+                      the RC interval SRAM and frame buffer 2
+============  ======  =======================================================
+
+Sign-off's setup slack is 0.30 ns better than the flow's own final figure
+on the same path. The flow extracts with the same rules and scaling, so the
+gap lies in the timing set-up. It has not yet been traced.

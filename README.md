@@ -39,7 +39,7 @@ The targets of the specification against the measured figures are given below, w
 | Slew and capacitance, partition | Liberty's limits | 21 pins over slew and 18 over capacitance, at the RC interval SRAM and frame buffer 2 | run P11 sign-off |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.00 ns, skew 0.25 ns, port skew 0.14 ns | run P9 sign-off |
 | IR drop, partition | 2.0% | 0.08% with the top straps as sources | run P9 sign-off |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean (DRC without density: no metal fill yet) | run P9 sign-off |
+| Partition DRC, LVS, routing, antennas, grid | clean | LVS, routing, antennas and grid clean; DRC with density not yet in | run P11 sign-off |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top with its four routed partitions (trial netlist) | run S2 |
 | Four-state reset check | no unknown control output | passes on both routed levels (trial netlist) | run S2 |
