@@ -117,5 +117,5 @@ electrical    fail    21 slew and 18 capacitance pins at the slow corner, on
 ============  ======  =======================================================
 
 Sign-off's setup slack is 0.30 ns better than the flow's own final figure
-on the same path. The flow extracts with the same rules and scaling, so the
-gap lies in the timing set-up. It has not yet been traced.
+on the same path, although the flow extracts with the same rules and
+scaling. The cause of the gap has not yet been traced.
