@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl: top diodes at the partitions' edge and global route
+# global_route.tcl: top repair, partition-edge diodes and global route
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -10,6 +10,77 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal Metal1-$top_layer -clock Metal1-$top_layer
+
+set partitions [instances_of egress_partition]
+set row_bottom [lindex [bbox_of [lindex $partitions 0]] 1]
+
+# ----------------------------------------------------------------------------
+# Clock network held
+# ----------------------------------------------------------------------------
+
+# Repair must leave the trunks, branches, pads and trees as the clock stage
+# balanced them. Every net that stage made or buffered is a clock net, so
+# those nets and the cells that drive them are held until repair is done.
+set held_nets {}
+set held_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+}
+puts "clock nets held: [llength $held_nets], cells: [llength $held_cells]"
+
+# ----------------------------------------------------------------------------
+# Partition output buffers
+# ----------------------------------------------------------------------------
+
+# The partition's timing view sets no capacitance or slew limit on its
+# outputs, so repair_design leaves their nets alone however far they run
+# (up to 1 pF at sign-off, run T7). Each output that reaches top
+# cells or a south or west port gets a buffer in the row below its pin,
+# which repair_design can then size and repeat. The north nets are held by
+# the clock stage, since no row lies above the partitions.
+lassign $driver_cell pin_buffer
+set pin_buffers 0
+foreach partition $partitions {
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]
+            || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_name [$partition getName]/[[$iterm getMTerm] getName]
+        set name [string map {/ _ [ _ ] {}} $pin_name]
+        insert_buffer -buffer_cell $pin_buffer -net [get_nets -of_objects [sta::find_pin $pin_name]] \
+            -location [list $x [expr {$row_bottom - 2.0 - 3.78}]] -buffer_name ${name}_pin_buf -net_name ${name}_pin
+        incr pin_buffers
+    }
+}
+puts "partition output buffers: $pin_buffers"
+
+# Wires over 2 mm are repeated here already, because the global route's
+# detours along the strip made 147 slew violations of nets that passed at
+# placement. Case analysis holds scan_mode, which repair_design then skips,
+# so it is lifted here: the net runs 8.6 mm from its west pin to all four
+# partitions and had 14 ns of slew unbuffered.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design -max_wire_length 2000 -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------
 # Diodes at the partitions' edge
@@ -36,12 +107,17 @@ proc add_diode {net x y} {
     $diode setPlacementStatus PLACED
 }
 
-set partitions [instances_of egress_partition]
-set row_bottom [lindex [bbox_of [lindex $partitions 0]] 1]
+# The ingress pins face the die's north edge, 11 um from their ports, and
+# no row lies there, so they get no diode. Placed in the strip, a diode drew
+# each of those nets around its partition, with up to 10.8 ns of slew.
+set middle [expr {($row_bottom + [lindex [bbox_of [lindex $partitions 0]] 3]) / 2.0}]
 foreach partition $partitions {
     foreach iterm [$partition getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[ord::dbu_to_microns [[$iterm getBBox] yMin]] > $middle} {
             continue
         }
         if {[$iterm isInputSignal]} {
@@ -70,14 +146,17 @@ check_placement -verbose
 # Global route
 # ----------------------------------------------------------------------------
 
-# The adjustments are those of the trial route after placement, which has
-# no overflow once the scan pins face the strip and the strip's mouth is
-# free of cells. Lowering them above Metal4 is the next step if the strip
-# fills.
+# The adjustments are those of the trial route after placement, except on
+# the strip's horizontal layers. With Metal3 at 0.50 and Metal5 at 0.15,
+# the strip under partition1 overflowed by 9 before repair and 21 after it,
+# all within 40 um of x = 3660 um, and antenna repair on that route had not
+# ended after 20 minutes.
 set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment $top_layer 0.15
 
 # The overflow in the last congestion table that a routing command prints
 proc routed_overflow {command} {
@@ -89,9 +168,36 @@ proc routed_overflow {command} {
     return [lindex $found end]
 }
 
-# Timing is only reported here. Repair on the global route's estimate did
-# not finish: outside incremental mode its hold repair ran 20 minutes, and
-# in incremental mode the closing reroute had not ended after 30 minutes.
+set overflow [routed_overflow "global_route -allow_congestion -congestion_report_file $report_dir/5_1_congestion_first.rpt -verbose"]
+puts "global route overflow before repair: $overflow"
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+puts [exec head -9 $report_dir/5_1_grt_before_repair.txt]
+
+# ----------------------------------------------------------------------------
+# Repair on the global route's estimate
+# ----------------------------------------------------------------------------
+
+# The margins are 50%, because at 20% the jumpers and diodes of antenna
+# repair put two scan inputs back over the slew limit. Setup is repaired
+# next, then hold at both corners with the partition's margin of 50 ps, at
+# some cost to setup as in the clock stage. The ingress inputs and credits
+# stay as they are, since their nets are held and the partitions must take
+# that margin themselves.
+#
+# Repair runs outside incremental mode and the design is then routed
+# afresh, because in incremental mode repair_design had not ended its first
+# pass after 15 minutes.
+repair_design -slew_margin 50 -cap_margin 50
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 30
+
+# Repeaters on nets that cross a partition land inside its outline, up to
+# 1 mm from the nearest row, so the placer may move them that far.
+detailed_placement -max_displacement {1500 1000}
+optimize_mirroring
+check_placement -verbose
+global_connect
 set overflow [routed_overflow "global_route -allow_congestion -congestion_report_file $report_dir/5_1_congestion.rpt -verbose"]
 puts "global route overflow: $overflow"
 
@@ -148,6 +254,15 @@ puts [exec cat $report_dir/5_1_strip_tracks.txt]
 # Antennas and timing
 # ----------------------------------------------------------------------------
 
+# The clock network is released first, because its long trunk nets may
+# need diodes too.
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+
 repair_antennas $diode_name -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $report_dir/5_1_antenna.rpt
@@ -155,6 +270,7 @@ check_antennas -report_file $report_dir/5_1_antenna.rpt
 estimate_parasitics -global_routing
 write_db $out_dir/5_1_grt.odb
 report_stage 5_1_grt
+puts [exec head -9 $report_dir/5_1_grt.txt]
 
 if {$overflow > 0} {
     error "the global route overflows by $overflow"
