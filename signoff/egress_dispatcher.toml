@@ -53,6 +53,27 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Every register of the top is clocked by clk_core. clk_tx reaches only the
+# partitions, which synchronize their own crossings.
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stages"]
+modes  = ["func"]
+reason = "core reset, released through reset_sync in clk_core for the top's own registers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_tx_n"]
+to     = ["partition*.rst_core_n", "partition*.rst_tx_n"]
+modes  = ["func"]
+reason = "both raw resets pass straight to every partition, which releases each through its own reset_sync chains in clk_core and clk_tx"
+
+# ------------------------------------------------------------------------------
 # Review cases, beyond the twelve runs of the design's own bench
 # ------------------------------------------------------------------------------
 
