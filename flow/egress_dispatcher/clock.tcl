@@ -146,7 +146,7 @@ foreach clock {clk_core clk_tx} {
 # channels beside the partitions, up to 3.5 mm from the top logic. On the
 # top's tree they stretched its H-tree over the partitions, whose branch
 # buffers were legalized up to 3.8 mm from their sinks: 2.6 ns of clock
-# slew at the status bus registers and 1.9 ns of spread over the top's
+# slew at the status bus registers and 1.8 ns of spread over the top's
 # registers. They are taken off the tree here and fed from the trunk below.
 set outside_logic {}
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
