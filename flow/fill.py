@@ -42,9 +42,8 @@ TOP_METALS = [("TopMetal1", 126, "TM1"), ("TopMetal2", 134, "TM2")]
 # Each filled layer has one lattice over the whole layout, so that fill of
 # neighbouring tiles keeps the lattice's gap. A tile scales its shapes
 # between the smallest and largest size to bring its own density near the
-# target. Metal fill keeps 0.6 um apart and 2.0 um wide, the stricter of the
-# kit's two readings of each Metal:filler rule, and the largest shapes stay
-# under the 5 um maximum.
+# target. Metal fill keeps 0.42 um apart, as the kit's own filler and its
+# maximal deck allow, and the largest shapes stay under the 5 um maximum.
 #
 # Activ fill can only go beside the cells, in the margins and macro halos,
 # so its target lets a tile there fill fully; a tile with no cells stops at
@@ -57,8 +56,20 @@ TOP_METALS = [("TopMetal1", 126, "TM1"), ("TopMetal2", 134, "TM2")]
 PATTERNS = {
     "Activ":     ((5.20, 5.20),   (4.60, 4.60),   (2.00, 2.00),  0.50),
     "Metal1":    ((3.20, 3.78),   (2.60, 2.40),   (2.00, 2.00),  0.45),
-    "Metal":     ((3.20, 3.20),   (2.60, 2.60),   (2.00, 2.00),  0.45),
+    "Metal":     ((3.20, 3.20),   (2.78, 2.78),   (2.00, 2.00),  0.70),
     "TopMetal":  ((13.00, 13.00), (10.00, 10.00), (5.00, 5.00),  0.45),
+}
+
+# Between the routes of a logic area Metal2 to Metal5 keep only narrow
+# gaps, which took no 2 um shape and left those layers at 16 to 20% there
+# (run P11). A last pass puts 1 um squares, the size of the kit's own metal
+# filler and the least width its deck allows, at a pitch that keeps the
+# same 0.42 um apart. With tiles filled to 60%, Metal2 and Metal3 still
+# stayed under the 35% global minimum (34.6% and 35.3%), so a tile with
+# room takes up to 70%, under the 75% window maximum.
+#   layer          pitch (um)      size
+FINE_PATTERNS = {
+    "Metal":     ((1.42, 1.42),   (1.00, 1.00)),
 }
 
 # GatPoly fill crosses each Activ fill square as a bar, 0.2 um past both of
@@ -278,11 +289,11 @@ def lattice(box, pitch, size, phase):
 PHASES = [(0, 0), (1, 0), (0, 1), (1, 1)]
 
 
-def fill_tile(free, tile, pitch, sizes, gap, wanted):
+def fill_tile(free, tile, passes, gap, wanted):
     shapes = pya.Region()
     shapes.merged_semantics = False
     room = free & pya.Region(tile.enlarged(-gap // 2, -gap // 2))
-    for size in sizes:
+    for pitch, size in passes:
         for phase in PHASES:
             placed = lattice(tile, pitch, size, [pitch[0] // 2 * phase[0], pitch[1] // 2 * phase[1]]).inside(room)
             shapes += placed
@@ -368,8 +379,11 @@ for name, number, kind, keepouts, lower, upper in FILLS:
                 continue
             size = shape_size(pattern, need, free.area() / tile.area())
             smallest = [to_dbu(value) for value in pattern[2]]
-            sizes = [size] if size == smallest else [size, smallest]
-            shapes = fill_tile(free, tile, pitch, sizes, gap, need * tile.area())
+            passes = [(pitch, size)] if size == smallest else [(pitch, size), (pitch, smallest)]
+            if kind in FINE_PATTERNS:
+                fine_pitch, fine_size = FINE_PATTERNS[kind]
+                passes.append(([to_dbu(value) for value in fine_pitch], [to_dbu(value) for value in fine_size]))
+            shapes = fill_tile(free, tile, passes, gap, need * tile.area())
             added.append(shapes)
 
             # GatPoly bars across the Activ squares, less those that come
