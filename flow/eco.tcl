@@ -13,15 +13,6 @@ set_routing_layers -signal Metal1-$top_layer -clock Metal1-$top_layer
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-
-# Extracted in a session of their own, because extraction here would
-# rewrite the wires that the router then reads
-read_spef -corner slow $out_dir/5_2_route_slow.spef
-read_spef -corner fast $out_dir/5_2_route_fast.spef
-
-# ----------------------------------------------------------------------------
 # Snapshot of cells and connections
 # ----------------------------------------------------------------------------
 
@@ -57,11 +48,125 @@ foreach net [$block getNets] {
 
 # Fillers make room for the new cells and go back after legalisation.
 remove_fillers
-global_route -start_incremental
+
+# Extracted in a session of their own, because extraction here would
+# rewrite the wires that the router then reads. The placement estimate
+# goes in first, so that every net that the repair adds or changes is
+# estimated from its Steiner tree, where the resizer would otherwise fall
+# back on the wire-load model and see no long wire.
+estimate_parasitics -placement
+read_spef -corner slow $out_dir/5_2_route_slow.spef
+read_spef -corner fast $out_dir/5_2_route_fast.spef
 
 repair_design -slew_margin 15 -cap_margin 15
+
+# SRAM pins
+#
+# SRAMs block Metal1 to Metal4, so a net from an SRAM pin to a register
+# beyond the macro detours around it: 133 fF extracted against 27 fF
+# estimated on the RC interval SRAM's A_DOUT[15] (run P11). The resizer
+# leaves such nets over their limits, so each one gets a buffer here. An
+# output drives a buffer at its pin, and an input is driven by one beside
+# its far driver.
+proc limit_violators {} {
+    global report_dir
+    report_check_types -max_slew -max_capacitance -violators -scene slow > $report_dir/5_3_eco_limits.rpt
+    set pins {}
+    foreach line [split [read [set file [open $report_dir/5_3_eco_limits.rpt]]] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return [lsort -unique $pins]
+}
+
+set sram_pin_buffer sg13g2_buf_4
+set sram_pin_driver sg13g2_buf_8
+set sram_outputs 0
+set sram_inputs 0
+set sram_nets [dict create]
+foreach name [limit_violators] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend sram_nets [get_full_name [get_nets -of_objects [get_pins $name]]] $iterm
+    }
+}
+dict for {net iterms} $sram_nets {
+    set iterm [lindex $iterms 0]
+    if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] - x y
+        incr sram_outputs
+        insert_buffer -buffer_cell $sram_pin_buffer -net $net \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_output_buffer_$sram_outputs -net_name sram_output_net_$sram_outputs
+        continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
+        set load [$block findITerm [get_full_name $pin]]
+        if {$load ne "NULL" && [[[$load getInst] getMaster] isBlock]} {
+            lappend loads [get_full_name $pin]
+        }
+    }
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] - x y
+    incr sram_inputs
+    insert_buffer -buffer_cell $sram_pin_driver -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_input_buffer_$sram_inputs -net_name sram_input_net_$sram_inputs
+}
+puts "eco: $sram_outputs SRAM outputs and $sram_inputs SRAM input nets buffered"
+
+# Reset trees
+#
+# The placer's buffering of both resets left chains of up to twelve
+# sg13g2_buf_1, 8.7 ns from rst_core_n to the registers' RESET_B, which
+# the shift mode's 8.0 ns bound on the bypassed reset misses (run P11).
+# Every buffer of the trees whose output slews over 0.35 ns is upsized.
+set tree_buffers {}
+set seen [dict create]
+set front [get_nets -of_objects [get_pins -hierarchical */RESET_B]]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [get_cells -of_objects $driver]
+            if {[string match sg13g2_buf_* [get_property $inst ref_name]]} {
+                lappend tree_buffers [list [get_full_name $inst] [get_full_name $driver]]
+                lappend next [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+            }
+        }
+    }
+    set front $next
+}
+set reset_tree_buffer sg13g2_buf_4
+set upsized 0
+foreach entry $tree_buffers {
+    lassign $entry inst pin
+    if {[get_property [get_cells $inst] ref_name] in {sg13g2_buf_1 sg13g2_buf_2}
+        && [get_property [get_pins $pin] slew_max] > 0.35} {
+        replace_cell $inst $reset_tree_buffer
+        incr upsized
+    }
+}
+puts "eco: $upsized of [llength $tree_buffers] reset tree buffers upsized"
+
+# Hold buffers keep 0.1 ns of setup slack, because the one that the
+# previous round put on the RC interval SRAM's data path missed setup once
+# routed (run P11).
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+repair_timing -hold -setup_margin 0.1 -hold_margin 0.05 -max_buffer_percent 10
+
+# The incremental route starts only now, because the resizer stops with
+# GRT-0703 when it runs under it on the placement estimate. The nets that
+# the repair changed are marked for it below.
+global_route -start_incremental
 
 # Only new and resized cells move. Every unchanged cell is locked while the
 # placer legalises, so that its wires stay valid.
@@ -109,14 +214,46 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$dirty && [$net getWire] ne "NULL"} {
+    if {!$dirty} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    }
+    incr rerouted
+
+    # The incremental route takes up only the nets that it saw change, and
+    # the repair added its nets before it started. Each new net is made
+    # again here, with the same name and pins, so that it is routed.
+    if {![dict exists $before_net $name]} {
+        set iterms [$net getITerms]
+        set bterms [$net getBTerms]
+        set type [$net getSigType]
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $type
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        foreach bterm $bterms {
+            $bterm connect $net
+        }
     }
 }
 puts "eco: [dict size $changed_insts] cells added, resized or moved, $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt -verbose
+
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+        && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets have neither wire nor route guide, first [lindex $unguided 0]"
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changes
