@@ -23,12 +23,14 @@ run has a short record in this folder, named after its identifier.
    "P9", "partition", "routed", "-0.27 / -2.7", "+1.82", "-0.05", "0", "0", "55%", "58,405", "d3b3960", "trunk buffers 200 um apart hold clk_core's tree to 2.02 ns; after extraction frame buffer 1's read data misses by 0.27 ns; hold is after repair"
    "P10", "partition", "global route", "-0.22 / -2.1", "+1.78", "-0.06", "0", "-", "59%", "68,818", "4f36357", "the review fixes add 9,300 cells; a fixed wire-load model for ABC keeps the buffers at the trial's share; gap fit's pending-trigger compare now limits"
    "P11", "partition", "routed", "-0.41 / -3.5", "+1.74", "+0.05", "0", "0", "59%", "68,978", "12ce6c3", "frozen RTL to GDS with repair after routing and fill; a hold buffer on the RC interval SRAM's data path undid the setup repair once routed; sign-off reads -0.11 ns"
+   "P12", "partition", "routed", "-0.19 / -0.8", "+1.73", "+0.04", "0", "0", "59%", "69,006", "06ad0d0", "second repair round on P11's route: changed nets estimated from placement, SRAM pins buffered, reset chains upsized; slew and capacitance misses fall from 21 and 18 to 1 and 5"
    "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"
    "T5", "top", "placement", "+1.06 / 0", "+1.54", "+0.39", "179", "-", "-", "11,151", "248b3db", "a placement density of 0.35 spreads the top logic up its block; overflow falls from 296 to 179 but stays on Metal1 to Metal3"
    "T6", "top", "placement", "+0.31 / 0", "+1.91", "+0.26", "0", "-", "-", "11,258", "9a3df90", "scan pins in front of the strip and a strip kept free at the logic's mouth clear the overflow; the clock trunks and global route follow in the run's record"
    "T7", "top", "routed", "-0.07 / -0.4", "+0.51", "-0.44", "0", "0", "-", "13,658", "0208863", "first routed top and first whole sign-off run at the top; a trunk buffer named like its net broke Yosys, now renamed; rerouted: -0.21 ns setup, +0.004 ns hold, not yet signed off"
+   "T8", "top", "routed", "+0.01 / 0", "-1.20", "+0.05", "0", "0", "-", "15,106", "06ad0d0", "top on the frozen partition's views with repair at global route and after routing; sign-off setup and hold met but for the transmit scan outputs (-1.18 ns)"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.

@@ -42,7 +42,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "egress_partition"
 lef  = "build/egress_partition/views/egress_partition.lef"
-gds  = "build/egress_partition/6_fill.gds"
+gds  = "build/egress_partition/views/egress_partition.gds"
 lib  = { slow = "build/egress_partition/views/egress_partition_slow.lib", fast = "build/egress_partition/views/egress_partition_fast.lib", typical = "build/egress_partition/views/egress_partition_typ.lib" }
 
 # ------------------------------------------------------------------------------

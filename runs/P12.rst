@@ -1,0 +1,67 @@
+=====================================================
+P12: Second Repair Round on the Routed Partition
+=====================================================
+
+The repair stage on the routed database was run again on run P11's detailed
+route (``make route-partition``, commit 06ad0d0), followed by the final,
+stream and fill stages. Placement, the clock tree, global and detailed
+route are P11's.
+
+Run P11 left three faults that its repair round could not see or made
+worse:
+
+- New nets were estimated from the wire-load model (EST-0027), so a 0.68 ns
+  hold buffer went onto the RC interval SRAM's ``A_DIN[14]`` path and the
+  stage's +0.052 ns estimate became -0.407 ns once routed.
+- The RC interval SRAM's nets detour round the macro, because SRAMs block
+  Metal1 to Metal4 and its pins face the pocket below it while some of its
+  registers lie above it. ``A_DOUT[15]`` to ``u_rc_regulator.data[15]`` is
+  a 2-pin net with 27 fF estimated and 133 fF extracted. The resizer did
+  not buffer these nets, and 21 slew and 18 capacitance pins stayed over
+  their limits.
+- The placer's buffering of the resets left chains of up to twelve
+  ``sg13g2_buf_1``, 8.7 ns from ``rst_core_n`` to ``RESET_B``. In shift
+  mode the bypassed reset is bounded at 8.0 ns, and 41 endpoints missed
+  recovery by up to 0.973 ns.
+
+The stage now reads the placement estimate before the extracted SPEFs, so
+that untouched nets keep their extraction and every changed net is
+estimated from its Steiner tree. Each SRAM pin still over its limit after
+repair_design gets a buffer: ``sg13g2_buf_4`` at an output pin, and
+``sg13g2_buf_8`` beside the far driver of an input. Every reset tree buffer
+of size 1 or 2 whose output slews over 0.35 ns is upsized to
+``sg13g2_buf_4``. Hold repair keeps 0.1 ns of setup slack.
+
+Two tool faults had to be worked round. With the incremental global route
+started before the repair, repair_timing on the placement estimate stopped
+with GRT-0703, so the incremental route now starts after the repair. It
+then takes up only nets that change while it runs, and left 50 new nets
+with neither wire nor guide. The stage therefore makes each new net again,
+with its name and pins, inside the incremental route, and stops with an
+error if any net is left without a wire or a guide. The first attempt
+stopped at that check.
+
+==========================  =========  ========  =========  ===========  =========
+Step                        Setup WNS  TNS       Hold WNS   Slew / cap   Standard
+                            (ns)       (ns)      (ns)       violations   cells
+==========================  =========  ========  =========  ===========  =========
+Detailed route, extracted   -0.345     -4.19     -0.060     30 / 18      68,863
+Run P11's repair, routed    -0.407     -3.53     +0.046     21 / 18      68,978
+This repair, estimate       +0.052     0         +0.050     -            -
+This repair, routed         -0.190     -0.77     +0.041     1 / 5        69,006
+==========================  =========  ========  =========  ===========  =========
+
+The figures are the flow's own, at the slow corner with 12% more
+capacitance than the kit's flow rules give, hold at the fast corner with
+12% less. The repair resized 16 gates, removed 24 buffers, added 26
+buffers for the electrical limits, 31 at SRAM pins (17 outputs, 14 input
+nets) and 65 hold buffers, and upsized 447 of the 1,877 reset tree
+buffers. 596 cells were added, resized or moved and 970 nets routed again.
+The detailed route needed three rounds, with 16 and then 1 net over the
+antenna rule between them, and the stage took 1 h 42 min.
+
+The worst path now runs from ``u_buffer_manager.word_data[28]`` to
+``free_count[6]`` through ``fanout31346``, a ``sg13g2_buf_1`` that drives
+176 fF with 1.1 ns of slew. The resizer on the placement estimate does not
+see such a net as over its limit once it has touched it, because a changed
+net loses its extracted parasitics.
