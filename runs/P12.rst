@@ -65,3 +65,41 @@ The worst path now runs from ``u_buffer_manager.word_data[28]`` to
 176 fF with 1.1 ns of slew. The resizer on the placement estimate does not
 see such a net as over its limit once it has touched it, because a changed
 net loses its extracted parasitics.
+
+Sign-off
+========
+
+The sign-off command was run on this layout in two parts, each with its
+own output folder: the DRC alone (``--only drc``) and the layout, timing
+and equivalence checks. A whole run was started first and stopped after
+37 minutes, because beside the top's runs it would not have ended in the
+session; bench, coverage, mutants, gatesim and rtl were therefore not run
+again on this netlist, and runs/signoff.csv keeps run P11's figures.
+
+============  ======  =======================================================
+Check         Result  Figures and cause
+============  ======  =======================================================
+structure     pass
+crossings     pass    6 of 6
+equiv         pass    with ``scan_enable`` and ``scan_mode`` at 0
+placement     pass
+grid          pass
+antenna       pass
+parasitics    pass
+corners       pass
+sdc           pass
+constrained   pass
+exceptions    pass
+slack         fail    setup -0.050 ns from frame buffer 1's ``B_DOUT[19]``
+                      into ``u_egress_pipeline.s2_read_data[19]`` (2
+                      endpoints, -0.093 ns in all); shift-mode recovery,
+                      -0.973 ns in run P11, and hold are met
+electrical    fail    1 pin over slew (``u_interval`` ``A_DIN[27]``,
+                      0.666 ns against 0.595 ns) and 5 over capacitance
+                      (worst ``u_interval`` ``A_DOUT[13]``, 123.4 fF
+                      against 64 fF), against 21 and 18 in run P11
+============  ======  =======================================================
+
+The capacitance misses are SRAM outputs that the buffering at SRAM pins
+did not take up, because repair_design had touched their nets first and
+then read them from placement.

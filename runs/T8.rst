@@ -47,3 +47,52 @@ the specification sets for scan ports in func mode:
 
 The top holds no clk_tx register that could retime these chains near the
 west edge, so the miss stays open (``top_tx_latency``).
+
+Sign-off
+========
+
+The sign-off command judged this top in parts, each with its own output
+folder, on the views and GDS of run P11's partition that it was built on.
+Its functional checks (``top_function``) and its layout and timing checks
+(``top_layout``) ran side by side with the partition's runs.
+
+============  ======  =======================================================
+Check         Result  Figures and cause
+============  ======  =======================================================
+lock, design  pass
+size          open    as listed
+equiv         pass    with ``scan_enable`` and ``scan_mode`` at 0
+rtl           pass
+structure     pass
+crossings     pass    4 of 4, with the top's new crossing entries
+bench         pass    16 of 16
+coverage      pass    98.8% of lines and 98.1% of branches by the design's
+                      own bench alone
+gatesim       fail    every run on both netlists, only on a one-octet burst
+                      on ports 6 to 8 at 5.2 ns, in transmit reset
+placement     pass
+antenna       pass
+grid          pass
+parasitics    pass    (53 nets without parasitics in run T7)
+macros        pass
+corners       pass
+clocks        pass    (345 ps of clock slew in run T7)
+constrained   pass
+exceptions    pass
+sdc           pass
+routing       pass
+power         pass
+slack         fail    only the func mode's scan outputs of the transmit
+                      chains, -1.178 ns (2 endpoints); every setup, hold,
+                      recovery and removal item of both modes passes
+electrical    fail    164 ports with no buffer before a partition pin, 35
+                      pins over 300 fF and 3 over slew at the slow corner
+drc           none    stopped after nine minutes, when two of its decks held
+                      25 GB beside the other runs
+ir, lvs,      none    their run was stopped by the out-of-memory killer when
+levels                the command's own process reached 16 GB
+============  ======  =======================================================
+
+The top's setup and hold misses of run T7 (-0.688 ns and -0.655 ns) are
+gone. Mutants were not run again here, because continuous integration runs
+them at every landing.

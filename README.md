@@ -13,13 +13,14 @@ The partition of the frozen RTL as placed in run P10: frame buffers 0 and 1 in t
 schedule in the south strip, the RC interval SRAM above the schedule, and the logic band between them.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS with repair after
-routing and metal fill (run P11), and the sign-off command was run in full on it. Its open items are setup (-0.11 ns into
-the RC interval SRAM) and a shift-mode reset recovery path, slew and capacitance at the SRAMs' pins, the synthesized cell
-count, and those listed in `signoff/pending`. The top was routed and signed off only on the trial netlist (run T7); its
-repair at global route and its whole sign-off on the frozen partition are open. The outline at 52% partition utilization is
-derived in the specification, section 10.1, and not yet built. Every open item stands in `signoff/pending`, and the runs
-are recorded in `runs/`.
+report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS, repaired twice after
+routing and filled (runs P11 and P12). At sign-off it misses setup by 0.05 ns on two frame buffer read endpoints, six pins
+of the RC interval SRAM exceed their slew or capacitance limit, and the synthesized cell count is 226 over its limit. The
+top is routed on the frozen partition's views and filled (run T8). Its setup and hold are met at sign-off except on the
+transmit chains' scan outputs in func mode (-1.18 ns), and 164 ports reach a partition pin with no buffer. The top's DRC has
+not run to its end, because its decks needed more memory than the machine holds beside the other runs. The outline at 52%
+partition utilization is derived in the specification, section 10.1, and not yet built. Every open item stands in
+`signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -27,33 +28,33 @@ The targets of the specification against the measured figures are given below, w
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 61,993 placed, 68,818 after the tree and repair (frozen RTL) | run P10 |
+| Partition cells, placed | about 17,000 | 61,993 placed, 69,006 after the tree and two repair rounds (frozen RTL) | runs P10, P12 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
-| Top's own cells, placed | about 13,000 | 11,258 | run T6 |
+| Top's own cells, placed | about 13,000 | 11,258 placed, 15,106 after the tree and repair | runs T6, T8 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2414.88 x 1924.02 um) | run P10 |
 | Die outline at 52% | 5:1 | 10338.72 x 2067.66 um, 21.38 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
-| clk_core setup and hold, partition, sign-off | met | -0.11 ns setup (RC interval SRAM data), hold met; shift-mode reset recovery -0.97 ns | run P11 sign-off |
-| Slew and capacitance, partition | Liberty's limits | 21 pins over slew and 18 over capacitance, at the RC interval SRAM and frame buffer 2 | run P11 sign-off |
+| clk_core setup and hold, partition, sign-off | met | -0.05 ns setup (frame buffer 1 read data, 2 endpoints), hold and shift-mode recovery met | run P12 sign-off |
+| Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all at the RC interval SRAM (21 and 18 in run P11) | run P12 sign-off |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.00 ns, skew 0.25 ns, port skew 0.14 ns | run P9 sign-off |
-| IR drop, partition | 2.0% | 0.08% with the top straps as sources | run P9 sign-off |
+| IR drop, partition | 2.0% | 0.064% with the top straps as sources | run P11 sign-off |
 | Partition DRC, LVS, routing, antennas, grid | clean | LVS, routing, antennas and grid clean; DRC with density not yet in | run P11 sign-off |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top with its four routed partitions (trial netlist) | run S2 |
-| Four-state reset check | no unknown control output | passes on both routed levels (trial netlist) | run S2 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the frozen RTL's routed top and partition | run S3 |
+| Four-state reset check | no unknown control output | passes on both routed levels (frozen RTL) | run S3 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.7% and 98.1% (top), 98.3% and 97.2% (partition), before the review runs | signoff coverage |
 | Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5) | run T6 |
-| Top's insertion delay and skew, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.40 and 0.63 ns, clk_tx 2.53 and 0.41 ns (estimate on the placed views) | run T6 |
-| Top setup and hold, sign-off | met | -0.69 ns setup (configuration decoder's clock gates), -0.65 ns hold (partition outputs into the top) | run T7 sign-off |
-| Flat setup and hold across both levels, func, slow corner | met | -0.85 ns and -0.90 ns (partition3's outputs into the top) | run C2 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.09 and 0.30 ns, clk_tx 2.41 and 0.26 ns | run C3 |
+| Top setup and hold, sign-off | met | met, but for -1.18 ns on the transmit chains' scan outputs in func mode | run T8 sign-off |
+| Flat setup and hold across both levels, func, slow corner | met | -0.38 ns setup inside partition3 (run P11's partition), +0.70 ns across the boundary, hold +0.04 ns (fast) | run C3 |
 | Total net capacitance at global route against extracted | within 5% | +8.3% | run C2 |
 | Nets over 200 um within 15% of extracted | at least 90% | 52.5% | run C2 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | clock tree 0.24 ns, global route 0.42 ns | run C2 |
+| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic (least pessimism 0.08 ns, clock tree) | run C3 |
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top) | run M1 |
 
 ## Tools
