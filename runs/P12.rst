@@ -90,6 +90,13 @@ corners       pass
 sdc           pass
 constrained   pass
 exceptions    pass
+clocks        pass    insertion 2.16 ns, skew 0.42 ns, port skew 0.21 ns,
+                      clock slew 97 ps (typical)
+routing       pass
+macros        pass
+lvs           pass    12 of 12
+power         pass    56.6 mW on the workload
+ir            pass    0.067% (0.80 mV), with the top straps as sources
 slack         fail    setup -0.050 ns from frame buffer 1's ``B_DOUT[19]``
                       into ``u_egress_pipeline.s2_read_data[19]`` (2
                       endpoints, -0.093 ns in all); shift-mode recovery,

@@ -38,8 +38,8 @@ The targets of the specification against the measured figures are given below, w
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
 | clk_core setup and hold, partition, sign-off | met | -0.05 ns setup (frame buffer 1 read data, 2 endpoints), hold and shift-mode recovery met | run P12 sign-off |
 | Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all at the RC interval SRAM (21 and 18 in run P11) | run P12 sign-off |
-| Partition clock tree, clk_core, slow corner | 2.5 ns | 2.00 ns, skew 0.25 ns, port skew 0.14 ns | run P9 sign-off |
-| IR drop, partition | 2.0% | 0.064% with the top straps as sources | run P11 sign-off |
+| Partition clock tree, clk_core, slow corner | 2.5 ns | 2.16 ns, skew 0.42 ns, port skew 0.21 ns | run P12 sign-off |
+| IR drop, partition | 2.0% | 0.067% with the top straps as sources | run P12 sign-off |
 | Partition DRC, LVS, routing, antennas, grid | clean | LVS, routing, antennas and grid clean; DRC with density not yet in | run P11 sign-off |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the frozen RTL's routed top and partition | run S3 |
