@@ -60,6 +60,9 @@ buffers. 596 cells were added, resized or moved and 970 nets routed again.
 The detailed route needed three rounds, with 16 and then 1 net over the
 antenna rule between them, and the stage took 1 h 42 min.
 
+The fill stage of commit 3c249c1 then filled this layout in 21 minutes,
+to 35.5% on Metal2, 36.2% on Metal3, 46.0% on Metal4 and 52.6% on Metal5.
+
 The worst path now runs from ``u_buffer_manager.word_data[28]`` to
 ``free_count[6]`` through ``fanout31346``, a ``sg13g2_buf_1`` that drives
 176 fF with 1.1 ns of slew. The resizer on the placement estimate does not
@@ -70,8 +73,8 @@ Sign-off
 ========
 
 The sign-off command was run on this layout in two parts, each with its
-own output folder: the DRC alone (``--only drc``) and the layout, timing
-and equivalence checks. A whole run was started first and stopped after
+own output folder: the DRC alone (``--only drc``, 91 minutes) and the
+layout, timing and equivalence checks. A whole run was started first and stopped after
 37 minutes, because beside the top's runs it would not have ended in the
 session; bench, coverage, mutants, gatesim and rtl were therefore not run
 again on this netlist, and runs/signoff.csv keeps run P11's figures.
@@ -90,6 +93,8 @@ corners       pass
 sdc           pass
 constrained   pass
 exceptions    pass
+drc           pass    every deck with the density rules, no marker; Metal2
+                      35.53%, Metal3 36.18%, Metal4 46.01%, Metal5 52.55%
 clocks        pass    insertion 2.16 ns, skew 0.42 ns, port skew 0.21 ns,
                       clock slew 97 ps (typical)
 routing       pass

@@ -14,9 +14,10 @@ schedule in the south strip, the RC interval SRAM above the schedule, and the lo
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS, repaired twice after
-routing and filled (runs P11 and P12). At sign-off it misses setup by 0.05 ns on two frame buffer read endpoints, six pins
-of the RC interval SRAM exceed their slew or capacitance limit, and the synthesized cell count is 226 over its limit. The
-top is routed on the frozen partition's views and filled (run T8). Its setup and hold are met at sign-off except on the
+routing and filled (runs P11 and P12). At sign-off its DRC with the density rules, LVS, IR drop, clocks and hold are clean,
+it misses setup by 0.05 ns on two frame buffer read endpoints, six pins of the RC interval SRAM exceed their slew or
+capacitance limit, and the synthesized cell count is 226 over its limit. The top is routed and filled on the views of run
+P11's partition (run T8). Its setup and hold are met at sign-off except on the
 transmit chains' scan outputs in func mode (-1.18 ns), and 164 ports reach a partition pin with no buffer. The top's DRC has
 not run to its end, because its decks needed more memory than the machine holds beside the other runs. The outline at 52%
 partition utilization is derived in the specification, section 10.1, and not yet built. Every open item stands in
@@ -40,7 +41,7 @@ The targets of the specification against the measured figures are given below, w
 | Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all at the RC interval SRAM (21 and 18 in run P11) | run P12 sign-off |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.16 ns, skew 0.42 ns, port skew 0.21 ns | run P12 sign-off |
 | IR drop, partition | 2.0% | 0.067% with the top straps as sources | run P12 sign-off |
-| Partition DRC, LVS, routing, antennas, grid | clean | LVS, routing, antennas and grid clean; DRC with density not yet in | run P11 sign-off |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules (Metal2 35.5%, Metal3 36.2%) | run P12 sign-off |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the frozen RTL's routed top and partition | run S3 |
 | Four-state reset check | no unknown control output | passes on both routed levels (frozen RTL) | run S3 |
