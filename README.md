@@ -17,11 +17,11 @@ report, a review or a failing test, named in its commit. The frozen RTL's partit
 routing and filled (runs P11 and P12). At sign-off its DRC with the density rules, LVS, IR drop, clocks and hold are clean,
 it misses setup by 0.05 ns on two frame buffer read endpoints, six pins of the RC interval SRAM exceed their slew or
 capacitance limit, and the synthesized cell count is 226 over its limit. The top is routed and filled on the views of run
-P11's partition (run T8). Its setup and hold are met at sign-off except on the
-transmit chains' scan outputs in func mode (-1.18 ns), and 164 ports reach a partition pin with no buffer. The top's DRC has
-not run to its end, because its decks needed more memory than the machine holds beside the other runs. The outline at 52%
-partition utilization is derived in the specification, section 10.1, and not yet built. Every open item stands in
-`signoff/pending`, and the runs are recorded in `runs/`.
+P11's partition (run T8). Its setup and hold are met at sign-off except on the transmit chains' scan outputs in func mode
+(-1.18 ns), 164 ports reach a partition pin with no buffer, and its gate-level simulation fails on a one-octet burst in
+transmit reset. Its DRC, LVS and IR drop have not been judged on this layout, because their runs needed more memory than the
+machine held beside the other runs. The outline at 52% partition utilization is derived in the specification, section 10.1,
+and not yet built. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
