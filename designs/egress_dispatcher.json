@@ -73,7 +73,7 @@
    "+test=reset_core",
    "+test=flood",
    "+test=config_errors +phase=framing",
-   "+test=sync_carry",
+   "+test=sync_carry +phase=first_cycle",
    "+test=saturate",
    "+test=regulator +phase=credit_stall"
   ]

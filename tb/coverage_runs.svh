@@ -1,5 +1,5 @@
 // ============================================================================
-// coverage_runs.svh: run phases for framing, credit and schedule corners
+// coverage_runs.svh: run phases after the checks of a design run
 // ============================================================================
 
   task automatic run_phase();
@@ -7,6 +7,7 @@
       "framing":      phase_framing();
       "credit_stall": phase_credit_stall();
       "late_entry":   phase_late_entry();
+      "first_cycle":  phase_first_cycle();
       default:        ;
     endcase
   endtask
@@ -51,8 +52,10 @@
     frame_item stray;
     frame_item held[4];
     int lengths[4] = '{1514, 1514, 960, 64};
+    int queued;
 
     // Tag with its last mark
+    queued = urgent[0].size();
     urgent[0].push_back(broken_frame(tag_word(CLASS_TT, 1, 0, 100, 0), 0, 1, 1));
 
     // Two sync frames cut short back to back, the second while the first chain is still walked
@@ -60,6 +63,7 @@
     cut_short = broken_frame(tag_word(CLASS_RC, 1, 1, 200, 101), 2, 1, 1);
     urgent[0].push_back(cut_long);
     urgent[0].push_back(cut_short);
+    check(urgent[0].size() == queued + 3, $sformatf("%0d of 3 framing cases queued", urgent[0].size() - queued));
     wait_taken(cut_short);
     wait_cycles(100);
 
@@ -68,9 +72,11 @@
     after = make_frame(CLASS_RC, 2, 100, 100, -1, 0);
     stray = broken_frame(32'h0, 0, 1, SOURCE_PARTITION);
     stray.tag_first[0] = 0;
+    queued = urgent[0].size();
     urgent[0].push_back(interrupted);
     urgent[0].push_back(after);
     urgent[0].push_back(stray);
+    check(urgent[0].size() == queued + 3, $sformatf("%0d of 3 framing cases queued", urgent[0].size() - queued));
     wait_taken(stray);
 
     // A cluster length below 64 is refused, and status frames read the counters
@@ -78,10 +84,12 @@
     records.push_back(record(TARGET_TOP, REG_STATUS_PERIOD, 64'd300));
     write_stream(0, records);
 
+    queued = urgent[0].size();
     foreach (held[s]) begin
       held[s] = make_frame(CLASS_TT, 1, lengths[s], 0, s, 1);
       urgent[0].push_back(held[s]);
     end
+    check(urgent[0].size() == queued + 4, $sformatf("%0d of 4 TT sync frames queued", urgent[0].size() - queued));
     wait_taken(held[3]);
     wait_status(2);
     check(after.delivered, "frame after the interrupted one never left port 2");
@@ -154,4 +162,152 @@
           $sformatf("%0d TT frames sent in three cluster cycles with one entry in reach",
                     model.delivered_tt - sent_before));
     check(late.accepted && !late.delivered, "TT frame of the entry past the cluster cycle left port 0");
+  endtask
+
+  // ==========================================================================
+  // First cycles of mode 1 after reset, and departures beside admissions
+  // ==========================================================================
+
+  localparam int START_TRIGGER   = 100;
+  localparam int START_LATE_TICK = 9120;
+  localparam int START_LEAD      = 500;
+  localparam int START_LENGTH    = 800;
+  localparam int RACE_PHASE_VL   = 60;
+  localparam int RACE_PHASE_BAG  = 1;
+  localparam int RACE_FIRST_TICK = 200;
+  localparam int RACE_STEP_TICKS = 400;
+  localparam int RACE_PER_CYCLE  = 6;
+  localparam int RACE_LEAD_TICKS = 80;
+  localparam int RACE_OFFSETS    = 18;
+  localparam int RACE_LOW_OFFSET = -2;
+
+  frame_item start_late;
+  frame_item start_second[PARTITIONS];
+  frame_item race_ahead[RACE_OFFSETS];
+  frame_item race_behind[RACE_OFFSETS];
+  real       start_trigger_ns[3];
+
+  // Runs after sync_carry, which stays in cycle 0 with the reset length of
+  // 10000 ticks and no schedule. The phase writes mode 1 and requests it, so
+  // the first boundary makes it active. Local port 2 of every partition fires
+  // at tick 100 of each cycle, and port 1 six times a cycle for the departure
+  // trials.
+  task automatic phase_first_cycle();
+    config_record_t records[$];
+
+    stop_traffic();
+    drain(20000.0);
+    check(model.cycle == 0, $sformatf("first_cycle phase starts in cluster cycle %0d", model.cycle));
+    watchdog_ns = 300000.0;
+    tt_length_min = 64;
+    tt_length_max = 64;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      int port = 3 * k + 2;
+      add_entry(WORK, port, START_TRIGGER, 0);
+      plan_preempt[port] = 0;
+      tt_feed[port] = 1;
+      observer[port].keep_log = 1;
+    end
+    for (int i = 0; i < RACE_PER_CYCLE; i++)
+      add_entry(WORK, 1, RACE_FIRST_TICK + RACE_STEP_TICKS * i, i);
+    plan_preempt[1] = 0;
+    tt_feed[1] = 1;
+    plan_vl.push_back(RACE_PHASE_VL);
+    plan_vl_partition.push_back(0);
+    plan_bag.push_back(RACE_PHASE_BAG);
+
+    records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(cluster)));
+    regulator_records(records);
+    schedule_records(WORK, records);
+    port_records(records);
+    write_records(records);
+    records.delete();
+    records.push_back(record(TARGET_TOP, REG_MODE_REQUEST, 64'(WORK)));
+    write_records(records);
+    check(model.cycle == 0 && model.tick < START_LATE_TICK,
+          $sformatf("mode 1 requested at tick %0d of cycle %0d, after the late frame", model.tick, model.cycle));
+    load_slots(WORK);
+
+    fork
+      start_frames();
+      race_trials();
+    join
+    wait_time(3, cluster - 200);
+    check_start_frames();
+    check_race();
+  endtask
+
+  // A 1514-octet frame on port 2 arrives 8.8 us before the first boundary, so
+  // if it were sent at once it would still be on the wire at the first trigger
+  // of mode 1. Until a second boundary has passed, a trigger of the next cycle
+  // counts from now, so the frame must also wait for the trigger of cycle 2.
+  // So must an 800-octet frame on local port 2 of every partition that
+  // arrives 500 ticks before the end of cycle 1, although the reset length
+  // of the cycle before would let it run into that trigger.
+  task automatic start_frames();
+    wait_time(0, START_LATE_TICK);
+    start_late = make_frame(CLASS_RC, 2, 1514, rc_vl_base + 2, -1, 0);
+    bulk[0].push_back(start_late);
+    wait_time(1, 0);
+    check(model.active_mode == WORK, "mode 1 not active after the first boundary");
+    wait_time(1, START_TRIGGER);
+    start_trigger_ns[1] = $realtime;
+    wait_time(1, cluster - START_LEAD);
+    foreach (start_second[k]) begin
+      start_second[k] = make_frame(CLASS_RC, 3 * k + 2, START_LENGTH, rc_vl_base + 2, -1, 0);
+      bulk[k].push_back(start_second[k]);
+    end
+    wait_time(2, START_TRIGGER);
+    start_trigger_ns[2] = $realtime;
+  endtask
+
+  task automatic check_start_frames();
+    int late_burst = find_burst(2, start_late.id, BURST_EXPRESS, 0);
+    check(start_late.delivered, "RC frame queued late in cluster cycle 0 on port 2 not sent");
+    for (int c = 1; c <= 2; c++) begin
+      int trigger_burst = find_tt_burst(2, start_trigger_ns[c]);
+      check(trigger_burst >= 0, $sformatf("TT frame of port 2 in cycle %0d not sent within its latency", c));
+      check(late_burst > trigger_burst,
+            $sformatf("RC frame queued late in cycle 0 left port 2 ahead of the TT frame of cycle %0d", c));
+    end
+    foreach (start_second[k]) begin
+      int port = 3 * k + 2;
+      int trigger_burst = find_tt_burst(port, start_trigger_ns[2]);
+      int second_burst = find_burst(port, start_second[k].id, BURST_EXPRESS, 0);
+      check(start_second[k].delivered, $sformatf("RC frame queued late in cycle 1 on port %0d not sent", port));
+      check(trigger_burst >= 0, $sformatf("TT frame of port %0d in cycle 2 not sent within its latency", port));
+      check(second_burst > trigger_burst,
+            $sformatf("RC frame queued late in cycle 1 left port %0d ahead of the TT frame of cycle 2", port));
+    end
+  endtask
+
+  // Each trigger of port 1 holds back a frame of VL 60 that arrives 80 ticks
+  // ahead of it, which is then picked as the TT frame closes. The next frame
+  // of the VL arrives one tick later at each trigger, so that over the trials
+  // its admission passes through the cycles in which the departure of the one
+  // before is registered and written. Each pair must keep the bag of 1.28 us.
+  task automatic race_trials();
+    for (int n = 0; n < RACE_OFFSETS; n++) begin
+      int cycle_number = 1 + n / RACE_PER_CYCLE;
+      int tick = RACE_FIRST_TICK + RACE_STEP_TICKS * (n % RACE_PER_CYCLE);
+      wait_time(cycle_number, tick - RACE_LEAD_TICKS);
+      race_ahead[n] = make_frame(CLASS_RC, 1, 100, RACE_PHASE_VL, -1, 0);
+      bulk[0].push_back(race_ahead[n]);
+      wait_time(cycle_number, tick + RACE_LOW_OFFSET + n);
+      race_behind[n] = make_frame(CLASS_RC, 1, 60, RACE_PHASE_VL, -1, 0);
+      bulk[0].push_back(race_behind[n]);
+    end
+  endtask
+
+  task automatic check_race();
+    int spaced = 0;
+    real interval = real'(RACE_PHASE_BAG * REGULATOR_UNIT) * core_period;
+    for (int n = 0; n < RACE_OFFSETS; n++) begin
+      check_interval(race_ahead[n], race_behind[n], interval);
+      if (race_ahead[n].delivered && race_behind[n].delivered &&
+          race_behind[n].departure_ns - race_ahead[n].departure_ns >= interval - 1.0)
+        spaced++;
+    end
+    $display("first_cycle: %0d of %0d pairs of VL %0d frames on port 1 at least the bag apart", spaced,
+             RACE_OFFSETS, RACE_PHASE_VL);
   endtask

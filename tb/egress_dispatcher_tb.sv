@@ -137,6 +137,7 @@ module egress_dispatcher_tb;
 
   event        edge_done;
   longint      core_edges = 0;
+  longint      tx_edges = 0;
   bit          core_released = 0;
   longint      release_edge = 0;
 
@@ -425,7 +426,8 @@ module egress_dispatcher_tb;
   // ==========================================================================
 
   always @(posedge clk_tx) begin
-    for (int p = 0; p < PORTS && model != null; p++) begin
+    tx_edges++;
+    for (int p = 0; p < PORTS && model != null && tx_edges > RESET_EDGES; p++) begin
       observer[p].sample(tx_enable[p], tx_error[p], tx_data[p], $realtime);
       model.check_quiet(p, tx_enable[p], $realtime);
       model.collect(observer[p]);

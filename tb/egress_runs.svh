@@ -52,7 +52,7 @@
 
     // A phase follows the checks of its run, on the design as the run left it
     case (phase_name)
-      "", "framing", "credit_stall", "late_entry": ;
+      "", "framing", "credit_stall", "late_entry", "first_cycle": ;
       default: begin
         fail($sformatf("unknown phase %s", phase_name));
         finish_bench();
@@ -190,6 +190,10 @@
       add_entry(WORK, p, 850, 2);
       tt_feed[p] = p != 11;
     end
+    check(plan_tick[WORK][0].size() == 2 && plan_slot[WORK][0].size() == 2,
+          $sformatf("%0d schedule entries planned for port 0, not 2", plan_tick[WORK][0].size()));
+    check(plan_tick[WORK][11].size() == 3 && plan_slot[WORK][11].size() == 3,
+          $sformatf("%0d schedule entries planned for port 11, not 3", plan_tick[WORK][11].size()));
     for (int p = 9; p <= 11; p++)
       plan_open_end[p] = 1;
     watchdog_ns = 300000.0;
@@ -765,6 +769,7 @@
 
   task automatic run_flood();
     int base;
+    int queued;
     int dropped = 0;
     frame_item opener;
     frame_item flood[$];
@@ -797,12 +802,15 @@
     // Port 1 fills 59 of its 64 blocks and all four sync entries. Slots 3 to
     // 7 are never triggered, so their frames hold blocks 0 to 47 and three
     // entries, while the frame of slot 1 takes blocks 48 to 55 and the first.
+    queued = urgent[0].size();
     urgent[0].push_back(make_frame(CLASS_TT, 1, 1514, 0, 4, 0));
     urgent[0].push_back(make_frame(CLASS_TT, 1, 1514, 0, 3, 0));
     crossing = make_frame(CLASS_TT, 1, 500, 0, 1, 1);
     urgent[0].push_back(crossing);
     for (int s = 5; s < SLOTS; s++)
       urgent[0].push_back(make_frame(CLASS_TT, 1, 60, 0, s, 1));
+    check(urgent[0].size() == queued + 6,
+          $sformatf("%0d of the 6 frames of port 1 queued on stream 0", urgent[0].size() - queued));
 
     after_release = make_frame(CLASS_TT, 0, 1000, 0, 0, 0);
     fork
@@ -1021,16 +1029,19 @@
   // RC regulator intervals and status frames
   // ==========================================================================
 
-  // VLs of the spacing and queue-order cases on partitions 0 to 2
-  localparam int SHARED_VL  = 41;
-  localparam int SHARED_BAG = 8;
-  localparam int HIGH_VL    = 200;
-  localparam int SPACED     = 3;
+  // VLs of the spacing and queue-order cases on partitions 0 to 2, and of
+  // the restart case on every partition
+  localparam int SHARED_VL   = 41;
+  localparam int SHARED_BAG  = 8;
+  localparam int HIGH_VL     = 200;
+  localparam int SPACED      = 3;
+  localparam int RESTART_VL  = 40;
+  localparam int RESTART_BAG = 8;
 
   frame_item spaced_first[SPACED];
   frame_item spaced_between[SPACED];
   frame_item spaced_second[SPACED];
-  frame_item high_frames[SPACED][$];
+  frame_item high_frames[PARTITIONS][$];
 
   task automatic run_regulator();
     frame_item slow[$];
@@ -1043,9 +1054,11 @@
     plan_vl_partition = {3, 3, 3};
     plan_bag = {2, 5, 0};
     enable_ports(0, 8, 0, 0);
-    plan_vl.push_back(40);
-    plan_vl_partition.push_back(0);
-    plan_bag.push_back(8);
+    for (int k = 0; k < PARTITIONS; k++) begin
+      plan_vl.push_back(RESTART_VL);
+      plan_vl_partition.push_back(k);
+      plan_bag.push_back(RESTART_BAG);
+    end
     for (int k = 0; k < SPACED; k++) begin
       plan_vl.push_back(SHARED_VL);
       plan_vl_partition.push_back(k);
@@ -1059,7 +1072,8 @@
     power_on();
     configure_rc();
     fork
-      restart_on_write();
+      for (int k = 0; k < PARTITIONS; k++)
+        restart_on_write(k);
     join_none
     for (int k = 0; k < SPACED; k++)
       fork
@@ -1128,36 +1142,49 @@
   // Local port 2 queues frames of VL 200 behind a long frame, so that
   // entries with bit 7 of their VL set move down the queue before they are
   // picked. Each later frame of VL 200 waits behind the one before and must
-  // be released when that one is picked. The frames are made in one loop,
-  // because Verilator 5.046 lost two single pushes to an element of this
-  // array of queues that came ahead of a counted loop of pushes to it.
+  // be released when that one is picked. The array holds a queue for every
+  // partition, because Verilator 5.046 keeps only the last of several pushes
+  // in a row to an element of an array of queues whose size is not a power
+  // of two, when the index is a variable.
   task automatic queue_high_link(int partition);
     int port = 3 * partition + 2;
+    int queued = bulk[partition].size();
     for (int i = 0; i < 5; i++)
       high_frames[partition].push_back(make_frame(CLASS_RC, port, i == 0 ? 1514 : 100,
                                                   i < 2 ? rc_vl_base + 2 : HIGH_VL, -1, 0));
     foreach (high_frames[partition][i])
       bulk[partition].push_back(high_frames[partition][i]);
+    check(bulk[partition].size() == queued + high_frames[partition].size(),
+          $sformatf("%0d of the frames of port %0d queued on stream %0d", bulk[partition].size() - queued, port,
+                    partition));
   endtask
 
   // A bag write between two frames of VL 40 restarts the VL, so the second
   // frame leaves at once although it comes well inside the old and new bag.
-  task automatic restart_on_write();
+  // Local port 0 of each partition takes its turn once it has nothing queued.
+  // The write follows a departure with no admission behind it, so it must
+  // not wait for one.
+  task automatic restart_on_write(int partition);
     config_record_t records[$];
-    frame_item first = make_frame(CLASS_RC, 0, 60, 40, -1, 0);
-    frame_item second = make_frame(CLASS_RC, 0, 60, 40, -1, 0);
-    bulk[0].push_back(first);
+    int port = 3 * partition;
+    frame_item first = make_frame(CLASS_RC, port, 60, RESTART_VL, -1, 0);
+    frame_item second = make_frame(CLASS_RC, port, 60, RESTART_VL, -1, 0);
+    for (int i = 0; i < 3000 && model.rc_queue[port].size() > 0; i++)
+      @(edge_done);
+    check(model.rc_queue[port].size() == 0, $sformatf("port %0d still busy before its bag write", port));
+    bulk[partition].push_back(first);
     wait_taken(first);
     wait_cycles(100);
-    records.push_back(record(0, 16'h0400 + 40, 64'd8));
-    send_management(1, make_management(records));
+    records.push_back(record(partition, 16'h0400 + RESTART_VL, 64'(RESTART_BAG)));
+    send_management((partition + 1) % 4, make_management(records));
     wait_cycles(LAND_CYCLES + 100);
-    bulk[0].push_back(second);
+    bulk[partition].push_back(second);
     wait_taken(second);
     wait_cycles(200);
-    check(first.delivered && second.delivered, "frame of VL 40 not delivered");
+    check(first.delivered && second.delivered,
+          $sformatf("frame of VL %0d on port %0d not delivered", RESTART_VL, port));
     check(second.departure_ns - second.last_time <= RC_START_NS + TX_PERIOD,
-          $sformatf("VL 40 frame after a bag write left %0.0f ns after its last word",
+          $sformatf("VL %0d frame on port %0d after a bag write left %0.0f ns after its last word", RESTART_VL, port,
                     second.departure_ns - second.last_time));
   endtask
 

@@ -39,6 +39,7 @@
     frame_item held;
     frame_item triggered[BURST_TRIGGERS];
     int base;
+    int queued;
     int idle_long = 0;
     real idle_most = 0.0;
 
@@ -71,14 +72,18 @@
     // 24 blocks until they are done. Each TT frame after the first is sent
     // 6 us after the trigger before it, and finds its 24 blocks only among
     // those that the TT frame on the wire has already freed.
+    queued = urgent[1].size();
     held = make_frame(CLASS_RC, 3, 1514, rc_vl_base, -1, 0);
     urgent[1].push_back(held);
     triggered[0] = make_frame(CLASS_TT, 3, 1514, 0, 0, 0);
     urgent[1].push_back(triggered[0]);
+    check(urgent[1].size() == queued + 2, $sformatf("%0d of 2 frames of port 3 queued", urgent[1].size() - queued));
     for (int i = 1; i < BURST_TRIGGERS; i++) begin
       wait_time(base, BURST_FIRST_TICK + BURST_SPACING * (i - 1) + BURST_FOLLOW);
       triggered[i] = make_frame(CLASS_TT, 3, 1514, 0, i, 0);
+      queued = urgent[1].size();
       urgent[1].push_back(triggered[i]);
+      check(urgent[1].size() == queued + 1, $sformatf("TT frame %0d of the burst on port 3 not queued", i));
     end
     wait_time(base, BURST_FIRST_TICK + BURST_SPACING * (BURST_TRIGGERS - 1) + BURST_FOLLOW);
     urgent[1].push_back(make_frame(CLASS_TT, 3, 64, 0, BURST_TRIGGERS, 0));
@@ -509,12 +514,15 @@
     foreach (credit_wait_max[k])
       credit_wait_max[k] = 0;
     for (int k = 0; k < 4; k++) begin
+      int queued = urgent[k].size();
       urgent[k].push_back(first[k]);
       urgent[k].push_back(tt[k]);
       foreach (later[k][j])
         urgent[k].push_back(later[k][j]);
       urgent[k].push_back(behind_tt[k]);
       urgent[k].push_back(behind_rc[k]);
+      check(urgent[k].size() == queued + 4 + BURST_LATER,
+            $sformatf("%0d of %0d frames queued on stream %0d", urgent[k].size() - queued, 4 + BURST_LATER, k));
     end
     for (int k = 0; k < 4; k++)
       wait_taken(behind_rc[k]);
