@@ -166,9 +166,11 @@ Insertion delay, die pin to any register (flat)    at most 4.40 ns  at most 2.53
 Skew over all registers of both levels (flat)      0.63 ns          0.41 ns
 =================================================  ===============  ===============
 
-The top holds no ``clk_tx`` register, so its ``clk_tx`` ports count from the
-clock's edge at the die pin, and the 1.4 ns of the trunk is taken from the
-budgets of the ``txN_`` outputs and of the ``clk_tx`` scan chains.
+The top's only ``clk_tx`` registers are four flip-flops beside the root that
+retime the partitions' transmit scan chains, padded to the partitions'
+``clk_tx`` registers (2.33 ns at the slow corner in run T9). The ``txN_``
+outputs pass the top without a register, so they count from the clock's edge
+at the die pin, and the 1.4 ns of the trunk is taken from their budgets.
 
 6 Resets
 ========

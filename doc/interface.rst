@@ -901,8 +901,10 @@ Events in one cycle            Queued in the order of section 11.3. The entry fr
 13 Scan
 =======
 
-Scan is full, and no chain mixes clock domains. The top holds no ``clk_tx``
-flip-flop, so it adds only ``clk_core`` chains. The chain buses map as below.
+Scan is full, and no chain mixes clock domains. The top adds ``clk_core``
+chains of its own, and one retiming flip-flop at the end of each partition's
+``clk_tx`` chain, so at the top's ports those four chains are one flip-flop
+longer than at the partition's. The chain buses map as below.
 The RTL ties ``scan_out`` to 0, and the flow stitches the chains.
 
 ===============  ==================================================

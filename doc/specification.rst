@@ -406,7 +406,8 @@ register bank for all four partitions, while ``config_valid`` and
 ``manage_grant`` are separate per partition. The time count runs 3 ticks ahead
 of global time, one tick each for the time bank, the stage near the top logic
 and the partition's pin register, so that the pin register holds global time.
-The top holds no ``clk_tx`` logic.
+The top's only ``clk_tx`` logic retimes the partitions' transmit scan chains
+(sections 7.2 and 11).
 
 4 Pipeline and TT Latency
 =========================
@@ -689,7 +690,10 @@ Level                             ``clk_core`` chains     ``clk_tx`` chains     
 ================================  ======================  =====================  ========
 
 The buses are declared in the RTL at both levels, and the flow stitches the
-chains. The synthesis at ``RC_QUEUE_DEPTH`` 8 gives 10,693 flip-flops in the
+chains. The top's clock stage ends each partition's ``clk_tx`` chain with a
+scan flip-flop beside the ``clk_tx`` root, whose data and shift inputs both
+take the chain, so that the partition to the centre and the centre to the
+west edge each get a ``clk_tx`` period. The synthesis at ``RC_QUEUE_DEPTH`` 8 gives 10,693 flip-flops in the
 partition, both domains together, so thirteen ``clk_core`` chains hold at most
 about 830 each. The number of chains is fixed by the pins, so the chain length
 is confirmed at each synthesis.
@@ -1046,9 +1050,16 @@ follows:
   path (``min_clock_tree_path`` and ``max_clock_tree_path`` in the slow timing
   view).
 
-The top holds no ``clk_tx`` register, so its ``clk_tx`` ports count from the
-clock's edge at the die pin, and the trunk's insertion to the partitions'
-``clk_tx`` pins is taken from the budgets of the ``txN_`` outputs.
+* the tap of the four ``clk_tx`` flip-flops that retime the partitions'
+  transmit scan chains is padded the same way, to the partitions' ``clk_tx``
+  registers.
+
+The four retiming flip-flops stand beside the ``clk_tx`` root. Without them
+the chains of ``partition3`` and ``partition1`` crossed up to 9 mm of die to
+the west edge, 1.18 ns over the scan ports' budget in ``func`` (Egress
+Dispatcher Runs, run T8). The ``txN_`` outputs pass the top without a
+register, so they count from the clock's edge at the die pin, and the trunk's
+insertion to the partitions' ``clk_tx`` pins is taken from their budgets.
 
 12 Size
 =======

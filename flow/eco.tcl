@@ -118,6 +118,12 @@ dict for {net iterms} $sram_nets {
 }
 puts "eco: $sram_outputs SRAM outputs and $sram_inputs SRAM input nets buffered"
 
+# A design's own step for pins still over their limits
+set hook $flow_dir/$design/eco_hook.tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
 # Reset trees
 #
 # The placer's buffering of both resets left chains of up to twelve

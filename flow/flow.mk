@@ -212,12 +212,18 @@ RCX_RULES = $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 $(BUILD_DIR)/%/extract.hash: $(BUILD_DIR)/%/5_2_route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
 
-$(BUILD_DIR)/%/5_2_route_slow.spef $(BUILD_DIR)/%/5_2_route_fast.spef &: $(BUILD_DIR)/%/extract.hash
+# A stage that writes several files is a rule for the first that it writes,
+# and the others follow it. GNU make 4.4 runs a grouped pattern rule again
+# on every call once its stamp's recipe has run, even with the stamp unchanged.
+$(BUILD_DIR)/%/5_2_route_slow.spef: $(BUILD_DIR)/%/extract.hash
 	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_2_extract.log $(FLOW_DIR)/extract.tcl
+
+$(BUILD_DIR)/%/5_2_route_fast.spef: $(BUILD_DIR)/%/5_2_route_slow.spef ;
 
 $(BUILD_DIR)/%/eco.hash: $(BUILD_DIR)/%/5_2_route_slow.spef FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/$*/5_2_route.odb $(BUILD_DIR)/$*/5_2_route_slow.spef $(BUILD_DIR)/$*/5_2_route_fast.spef \
-	    $(COMMON_INPUTS) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/parasitics.tcl $(RCX_RULES) -- $(TOP_LAYER_$*)
+	    $(COMMON_INPUTS) $(FLOW_DIR)/eco.tcl $(wildcard $(FLOW_DIR)/$*/eco_hook.tcl) $(FLOW_DIR)/parasitics.tcl $(RCX_RULES) \
+	    -- $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/%/5_3_eco.odb: $(BUILD_DIR)/%/eco.hash
 	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
@@ -231,8 +237,10 @@ FINAL_FILES = $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_fi
 $(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
 
-$(FINAL_FILES) &: $(BUILD_DIR)/%/final.hash
+$(BUILD_DIR)/%/6_final.odb: $(BUILD_DIR)/%/final.hash
 	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/6_final.log $(FLOW_DIR)/final.tcl
+
+$(foreach name,$(filter-out %/6_final.odb,$(FINAL_FILES)),$(eval $(name): $(BUILD_DIR)/%/6_final.odb ;))
 
 STREAM_TECH    = $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
 STREAM_LEFS    = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \

@@ -59,8 +59,9 @@ reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Every register of the top is clocked by clk_core. clk_tx reaches only the
-# partitions, which synchronize their own crossings.
+# Every register of the top is clocked by clk_core but the four that retime
+# the partitions' transmit scan chains, which take clk_tx from partition
+# outputs of that clock. The partitions synchronize their own crossings.
 
 [[crossing]]
 scheme = "reset"

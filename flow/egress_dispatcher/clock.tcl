@@ -234,6 +234,72 @@ foreach iterm $sinks(clk_core) {
 }
 
 # ----------------------------------------------------------------------------
+# Transmit chain retiming
+# ----------------------------------------------------------------------------
+
+# The partitions' clk_tx chains left partition3 and partition1 for the west
+# edge through up to 9 mm of wire, 1.18 ns over what the scan ports' func
+# budget leaves in one clk_tx period (run T8). Each of the four is retimed
+# by a scan flip-flop beside the clk_tx root, so that the partition to the
+# centre and the centre to the port each get a period. Data and shift
+# inputs both take the chain, which makes the flip-flop one more stage of
+# it in either mode. It has no reset, because nothing reads it but the port.
+set scan_ports [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]
+set block_chains [expr {([llength $scan_ports] - 4) / 4}]
+set enable_net [[$block findBTerm scan_enable] getNet]
+lassign [port_centre clk_tx] pin_x pin_y
+set retime_net [add_net clk_tx_retime]
+set retime_tap [add_cell sg13g2_buf_8 clk_tx_retime_tap $pin_x [expr {$core_bottom + 5 * 3.78}] \
+                    [$block findNet clk_tx_root] $retime_net]
+set retime_flops {}
+foreach partition $partitions index {0 1 2 3} {
+    set bit [expr {$index * $block_chains + $block_chains - 1}]
+    set chain_pin [$partition findITerm "scan_out\[[expr {$block_chains - 1}]\]"]
+    set port_net [$chain_pin getNet]
+    set chain_net [odb::dbNet_create $block scan_retime_${bit}_chain]
+    $chain_pin disconnect
+    $chain_pin connect $chain_net
+
+    set flop [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] scan_retime_$bit]
+    set high [odb::dbNet_create $block scan_retime_${bit}_high]
+    set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_high 0]] scan_retime_${bit}_tie]
+    [$tie findITerm [lindex $tie_high 1]] connect $high
+    [$flop findITerm D] connect $chain_net
+    [$flop findITerm SCD] connect $chain_net
+    [$flop findITerm SCE] connect $enable_net
+    [$flop findITerm RESET_B] connect $high
+    [$flop findITerm CLK] connect $retime_net
+    [$flop findITerm Q] connect $port_net
+
+    set x [expr {$pin_x - 16.0 + 8.0 * $index}]
+    foreach inst [list $flop $tie] row {3 4} {
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$core_bottom + $row * 3.78}]]
+        $inst setPlacementStatus PLACED
+    }
+    lappend retime_flops [list $bit $flop]
+}
+
+# The scan simulation counts each level's own flip-flops on a chain from
+# the chain report, so these stages join it as chains of one.
+set chain_report $report_dir/scan_chains.txt
+set file [open $chain_report]
+set kept {}
+foreach line [split [string trimright [read $file] "\n"] "\n"] {
+    if {[lindex $line 0] ni [lmap entry $retime_flops {lindex $entry 0}]} {
+        lappend kept $line
+    }
+}
+close $file
+set file [open $chain_report w]
+puts $file [join $kept "\n"]
+foreach entry $retime_flops {
+    lassign $entry bit flop
+    puts $file [format "%-6d %-10s %6d  %s ... %s" $bit clk_tx 1 [$flop getName] [$flop getName]]
+}
+close $file
+puts "transmit chains retimed at the centre: [llength $retime_flops]"
+
+# ----------------------------------------------------------------------------
 # Strip registers
 # ----------------------------------------------------------------------------
 
@@ -461,6 +527,13 @@ dict for {station members} $strip_groups {
     puts [format "strip group %s: %d registers at %.3f ns" $station [llength $members] $reached]
 }
 pad_ahead $top_tap top_arrival $top_target {0.0 3.78}
+
+# The retiming flip-flops meet the partitions' clk_tx registers likewise
+proc retime_arrival {} {
+    return [lindex [register_arrivals clk_tx slow] 1]
+}
+set retime_target [expr {$pin_target(clk_tx) + [lindex $view_delay(clk_tx) 2]}]
+pad_ahead $retime_tap retime_arrival $retime_target {0.0 3.78}
 puts "clock pads inserted: $pad_count"
 
 # ----------------------------------------------------------------------------
