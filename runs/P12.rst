@@ -115,3 +115,56 @@ electrical    fail    1 pin over slew (``u_interval`` ``A_DIN[27]``,
 The capacitance misses are SRAM outputs that the buffering at SRAM pins
 did not take up, because repair_design had touched their nets first and
 then read them from placement.
+
+Whole run
+=========
+
+A whole run of the sign-off command (``-j 6``) was then started on the same
+layout, with the testbench of commit d941ee9, which folds two review cases
+into the design runs. It ran for 4 h 15 min beside the top's runs. Its
+results are given below, and every figure that it shares with the split
+runs above is the same.
+
+============  ======  =======================================================
+Check         Result  Figures and cause
+============  ======  =======================================================
+lock, design  pass
+size          open    as listed
+structure     pass
+antenna       pass
+placement     pass
+crossings     pass    6 of 6
+equiv         pass    with ``scan_enable`` and ``scan_mode`` at 0
+lvs           pass    12 of 12
+grid          pass
+routing       pass
+parasitics    pass
+corners       pass
+drc           pass    every deck with the density rules
+exceptions,   pass
+constrained,
+sdc
+clocks        pass
+bench         pass    16 of 16
+coverage      pass    98.4% of lines and 97.3% of branches
+macros        pass
+gatesim       pass    24 of 24, both netlists, every start
+mutants       pass    26 of 30 and 15 of 20 in control logic, as in run
+                      M1, with one more of each group proved equivalent
+power         pass    56.6 mW on the workload
+ir            pass    0.067% on VSS and 0.058% on VDD, against 2.0%
+record        fail    setup slack -0.050 ns against run P11's -0.973 ns in
+                      runs/signoff.csv, renewed afterwards
+slack         open    setup -0.050 ns, as above
+electrical    open    1 slew and 5 capacitance pins, as above
+rtl           fail    1,653 registers of the final netlist found no partner
+                      in the RTL and 38 stayed undecided; run alone
+                      (``--only rtl``) on the same netlist it passed 6 of 6
+                      items in 228 s
+============  ======  =======================================================
+
+The rtl check of the whole run ran while the machine was fully loaded, and
+its folder shows that it ended after ABC's first pass, with a conflict
+limit of 100. Run alone afterwards (``build/signoff/p12_rtl``), it went on to
+a limit of 3000, as run P11's did, and left no point open, so the check
+passes on this layout.

@@ -1,17 +1,33 @@
 name,figure,value
+egress_dispatcher,bench_line_rate_pct,99.5
+egress_dispatcher,bench_tt_jitter_ns,0
+egress_dispatcher,bench_tt_latency_max_cycles,14
+egress_dispatcher,cell_area_um2,327283
+egress_dispatcher,core_area_um2,1.88479e+07
+egress_dispatcher,die_area_um2,1.91075e+07
+egress_dispatcher,excepted_endpoints,5184
+egress_dispatcher,exceptions,10
+egress_dispatcher,hold_slack_ns,0.092116
+egress_dispatcher,max_delays_ns,8
+egress_dispatcher,period_ns,10
+egress_dispatcher,power_mw,12.6457
+egress_dispatcher,setup_slack_ns,0.17036
+egress_dispatcher,synth_cells,9076
+egress_dispatcher,timed_endpoints,17213
+egress_dispatcher,wire_length_um,3.74268e+06
 egress_partition,bench_line_rate_pct,99.5
 egress_partition,bench_tt_jitter_ns,0
 egress_partition,bench_tt_latency_max_cycles,14
-egress_partition,cell_area_um2,1.37182e+06
+egress_partition,cell_area_um2,1.37508e+06
 egress_partition,core_area_um2,4.03068e+06
 egress_partition,die_area_um2,4.11821e+06
 egress_partition,excepted_endpoints,23738
 egress_partition,exceptions,16
-egress_partition,hold_slack_ns,0.07511
+egress_partition,hold_slack_ns,0.075016
 egress_partition,max_delays_ns,8
 egress_partition,period_ns,10
-egress_partition,power_mw,56.613
-egress_partition,setup_slack_ns,-0.97251
+egress_partition,power_mw,56.5923
+egress_partition,setup_slack_ns,-0.050098
 egress_partition,synth_cells,54425
 egress_partition,timed_endpoints,70383
-egress_partition,wire_length_um,4.64905e+06
+egress_partition,wire_length_um,4.65014e+06

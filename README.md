@@ -14,14 +14,16 @@ schedule in the south strip, the RC interval SRAM above the schedule, and the lo
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS, repaired twice after
-routing and filled (runs P11 and P12). At sign-off its DRC with the density rules, LVS, IR drop, clocks and hold are clean,
-it misses setup by 0.05 ns on two frame buffer read endpoints, six pins of the RC interval SRAM exceed their slew or
-capacitance limit, and the synthesized cell count is 226 over its limit. The top is routed and filled on the views of run
-P11's partition (run T8). Its setup and hold are met at sign-off except on the transmit chains' scan outputs in func mode
-(-1.18 ns), 164 ports reach a partition pin with no buffer, and its gate-level simulation fails on a one-octet burst in
-transmit reset. Its DRC, LVS and IR drop have not been judged on this layout, because their runs needed more memory than the
-machine held beside the other runs. The outline at 52% partition utilization is derived in the specification, section 10.1,
-and not yet built. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
+routing and filled (runs P11 and P12). At sign-off its DRC with the density rules, LVS, IR drop, clocks, hold, coverage,
+mutants, gate-level simulation and rtl check pass, it misses setup by 0.05 ns on two frame buffer read endpoints, six pins
+of the RC interval SRAM exceed their slew or capacitance limit, and the synthesized cell count is 226 over its limit. The
+top is routed and filled on run P12's partition views (run T9). At sign-off its setup, hold, recovery and removal are met in
+both modes at every corner, and its IR drop, clocks, power, gate-level simulation, equivalence and rtl checks pass. 166
+ports reach logic with no buffer, mostly the ingress ports, which face their partition's pins with no row between, and 10
+pins exceed the 300 fF capacitance limit. The top's DRC and LVS have not been judged: they need a partition run with both
+passed on the same GDS, which ended late in the session, and the top's deck run started on it was stopped unfinished. The
+outline at 52% partition utilization is derived in the specification, section 10.1, and not yet built. Every open item
+stands in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ The targets of the specification against the measured figures are given below, w
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 61,993 placed, 69,006 after the tree and two repair rounds (frozen RTL) | runs P10, P12 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
-| Top's own cells, placed | about 13,000 | 11,258 placed, 15,106 after the tree and repair | runs T6, T8 |
+| Top's own cells, placed | about 13,000 | 11,258 placed, 15,169 after the tree and repair | runs T6, T9 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2414.88 x 1924.02 um) | run P10 |
@@ -41,22 +43,23 @@ The targets of the specification against the measured figures are given below, w
 | Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all at the RC interval SRAM (21 and 18 in run P11) | run P12 sign-off |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.16 ns, skew 0.42 ns, port skew 0.21 ns | run P12 sign-off |
 | IR drop, partition | 2.0% | 0.067% with the top straps as sources | run P12 sign-off |
+| IR drop, top | 1.0% | 0.061% (VDD), 0.058% (VSS) | run T9 sign-off |
 | Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules (Metal2 35.5%, Metal3 36.2%) | run P12 sign-off |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the frozen RTL's routed top and partition | run S3 |
-| Four-state reset check | no unknown control output | passes on both routed levels (frozen RTL) | run S3 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T9 and partition of run P12 | run S4 |
+| Four-state reset check | no unknown control output | passes on both routed levels (runs P12, T9) | run S4 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.7% and 98.1% (top), 98.3% and 97.2% (partition), before the review runs | signoff coverage |
+| Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition), bench of commit d941ee9 | signoff coverage, run P12 sign-off |
 | Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5) | run T6 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.09 and 0.30 ns, clk_tx 2.41 and 0.26 ns | run C3 |
-| Top setup and hold, sign-off | met | met, but for -1.18 ns on the transmit chains' scan outputs in func mode | run T8 sign-off |
-| Flat setup and hold across both levels, func, slow corner | met | -0.38 ns setup inside partition3 (run P11's partition), +0.70 ns across the boundary, hold +0.04 ns (fast) | run C3 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.05 and 0.32 ns, clk_tx 2.36 and 0.11 ns | run C4 |
+| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.17 ns, hold +0.09 ns) | run T9 sign-off |
+| Flat setup and hold across both levels, func, slow corner | met | -0.19 ns setup inside partition2 (the partition's own path), +0.49 ns across the boundary, hold +0.04 ns (fast); shift -0.56 ns on the bypassed core reset | run C4 |
 | Total net capacitance at global route against extracted | within 5% | +8.3% | run C2 |
 | Nets over 200 um within 15% of extracted | at least 90% | 52.5% | run C2 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic (least pessimism 0.08 ns, clock tree) | run C3 |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top) | run M1 |
+| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.08 ns (clock tree, run P11), top 0.21 ns (repaired, run T9) | runs C3, C4 |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top, design bench alone) | runs M2 and P12 sign-off |
 
 ## Tools
 
