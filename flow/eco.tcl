@@ -58,8 +58,6 @@ estimate_parasitics -placement
 read_spef -corner slow $out_dir/5_2_route_slow.spef
 read_spef -corner fast $out_dir/5_2_route_fast.spef
 
-repair_design -slew_margin 15 -cap_margin 15
-
 # SRAM pins
 #
 # SRAMs block Metal1 to Metal4, so a net from an SRAM pin to a register
@@ -68,7 +66,11 @@ repair_design -slew_margin 15 -cap_margin 15
 # leaves such nets over their limits, so each one gets a buffer here. An
 # output drives a buffer at its pin, and an input is driven by one beside
 # its far driver.
-proc limit_violators {} {
+#
+# A net that repair_design touches is read from placement afterwards, and
+# 5 SRAM outputs over their limits in extraction passed there (run P12).
+# The pins over a limit before repair_design are therefore kept too.
+proc limit_check {} {
     global report_dir
     report_check_types -max_slew -max_capacitance -violators -scene slow > $report_dir/5_3_eco_limits.rpt
     set pins {}
@@ -78,8 +80,24 @@ proc limit_violators {} {
         }
     }
     close $file
+    return $pins
+}
+
+proc limit_violators {} {
+    global extracted_violators
+    set pins {}
+    foreach pin [concat $extracted_violators [limit_check]] {
+        if {[get_pins -quiet $pin] ne ""} {
+            lappend pins $pin
+        }
+    }
     return [lsort -unique $pins]
 }
+
+set extracted_violators [limit_check]
+puts "eco: [llength $extracted_violators] pins over their limits in extraction"
+
+repair_design -slew_margin 15 -cap_margin 15
 
 set sram_pin_buffer sg13g2_buf_4
 set sram_pin_driver sg13g2_buf_8
@@ -163,10 +181,12 @@ foreach entry $tree_buffers {
 }
 puts "eco: $upsized of [llength $tree_buffers] reset tree buffers upsized"
 
-# Hold buffers keep 0.1 ns of setup slack, because the one that the
-# previous round put on the RC interval SRAM's data path missed setup once
-# routed (run P11).
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+# Setup is repaired to 0.15 ns, because the paths that the previous round
+# changed lost up to 0.24 ns between its estimate and the routed
+# extraction (run P12). Hold buffers keep 0.1 ns of setup slack, because
+# the one that run P11 put on the RC interval SRAM's data path missed
+# setup once routed.
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05 -max_buffer_percent 10
 
 # The incremental route starts only now, because the resizer stops with
