@@ -43,7 +43,8 @@ freeze from 52% utilization, so this outline is a trial.
 The top floorplan script computes the die from the partition abstract and the
 widths below. The row holds ``partition0``, ``partition1``, the top logic,
 ``partition2`` and ``partition3`` with a channel between neighbours, above a
-south strip for the top's long buses, their repeaters and both clock trunks.
+south strip for the top's long buses, their repeaters and both clock trunks,
+and below a north band for the buffers of the north ports.
 
 =======================  ============  ==========================================
 Item                     Value (um)    Basis
@@ -52,15 +53,18 @@ West and east margins    2 x 10.08     21 sites of 0.48 um each
 Partitions               4 x 2260.32   partition abstract
 Channels                 4 x 39.84     planned as at most 40 um
 Top logic                499.68        planned as about 0.5 mm
-Die width                9720.48       sum, a whole number of sites
+Die width                9720.96       sum, rounded up to a whole site
 South strip              120.96        90.72 until run T3 overflowed it
 Partition height         1821.96       partition abstract
+North band               22.68         six rows, one in the partitions' halo
 South and north margins  2 x 11.34     three rows of 3.78 um each
-Die height               1965.60       sum, a whole number of rows
+Die height               1988.28       sum, a whole number of rows
 =======================  ============  ==========================================
 
-The die is therefore 9720.48 um x 1965.60 um (19.11 mm2), with an aspect ratio
-of 4.95:1 against the planned 5:1. It supersedes the estimate of 8.0 mm x
+The die is therefore 9720.96 um x 1988.28 um (19.33 mm2), with an aspect ratio
+of 4.89:1 against the planned 5:1. The north band was added in run T10,
+because without it each ingress port met its partition's pin 11 um away with
+no buffer between. It supersedes the estimate of 8.0 mm x
 1.6 mm in the Egress Dispatcher Specification, section 10.1. It is computed from
 the scripts and has not yet been produced by a top placement, and it is a trial
 outline until RTL freeze.
@@ -116,9 +120,10 @@ Partition  Metal1     0.44        rows      rails along every row
 Partition  Metal5     1.80        22.68 um  over each SRAM, across its Metal4 supply pins
 Partition  TopMetal1  3.00        75.60 um  north to south, the partition's supply pins
 Top        Metal1     0.44        rows      rails along every row
-Top        TopMetal1  3.00        75.60 um  north to south over the top logic and strip
+Top        TopMetal1  3.00        75.60 um  north to south over the top logic, strip and
+                                            north band
 Top        TopMetal2  5.00        60.00 um  east to west over the whole die, the block's
-                                            supply pins
+                                            supply pins, one pair in the north band
 =========  =========  ==========  ========  ============================================
 
 The top reaches each partition by vias from its TopMetal2 straps down to the
@@ -289,7 +294,7 @@ The open items that affect integration are listed below.
 =====================================================  =======================================
 Item                                                   Effect on integration
 =====================================================  =======================================
-Outline of the frozen RTL derived, not yet built       die of 10338.72 x 2067.66 um (21.38
+Outline of the frozen RTL derived, not yet built       die of 10396.32 x 2079.00 um (21.61
                                                        mm2) against the planned 12.8 mm2,
                                                        pins move with it
 68,818 cells per partition after the tree and repair   as above
@@ -298,8 +303,9 @@ Routed views are of the trial netlist                  top timing and budgets mo
                                                        frozen RTL's views
 Top clock figures rest on the placed partition's       insertion delay and skew to be measured
 view (run T6)                                          again flat on routed views
-Ingress inputs miss hold by up to 0.36 ns at the fast  the partition takes that margin at its
-corner, with no row for a buffer above a partition     ingress inputs
+Ingress ports buffered in the north band (run T10),    hold on the ingress inputs is repaired
+judged only at global route on the placed partition's  at the top, to be judged again once
+views                                                  routed
 Top's ``clk_tx`` trunk of 1.4 ns counts against the    ``txN_`` and scan output budgets
 ``clk_tx`` port budgets                                reduced by 1.4 ns
 IR drop measured only from the partition's own pins    drop allowed in the chip's grid unknown

@@ -951,24 +951,25 @@ Cells and SRAMs                                   2.362 mm2
 Utilization on the trial outline                  59% (core 2240.16 x 1799.28 um, 4.03 mm2)
 Trial routed netlist (run P9)                     2.220 mm2, 55% on the same core
 Partition core at 52%                             4.54 mm2
-Partition outline at RTL freeze                   2414.88 x 1924.02 um (core 2394.72 x 1901.34)
+Partition outline at RTL freeze                   2429.28 x 1912.68 um (core 2409.12 x 1890.00)
 Utilization on that core                          51.9%
 Top logic width                                   0.5 mm (499.68 um)
 Channels (four, at most 40 um)                    4 x 39.84 um
 South strip for the top's buses and clock trunks  120.96 um
-Die at RTL freeze                                 10338.72 x 2067.66 um, 5.00:1
-Die area at RTL freeze                            21,376,958 um2 (21.38 mm2)
+North band for the north ports' buffers           22.68 um
+Die at RTL freeze                                 10396.32 x 2079.00 um, 5.00:1
+Die area at RTL freeze                            21,613,949 um2 (21.61 mm2)
 ================================================  ==========================================
 
 The die width is four partitions plus the top logic, the four channels and
 edge margins of 10.08 um (4W + 499.68 + 159.36 + 20.16 um for a partition of
-width W), and its height is the partition plus the south strip and edge
-margins of 11.34 um (H + 120.96 + 22.68 um). A ratio of exactly 5:1 then needs
-W = 1.25H + 9.75 um. The partition keeps core insets of 10.08 um and 11.34 um,
+width W), and its height is the partition plus the south strip, the north
+band and edge margins of 11.34 um (H + 120.96 + 22.68 + 22.68 um). A ratio of
+exactly 5:1 then needs W = 1.25H + 38.10 um. The partition keeps core insets of 10.08 um and 11.34 um,
 so its core is (W - 20.16) by (H - 22.68) um, and at 52% that core holds
 2.362 mm2. Solving for H and rounding to whole rows (3.78 um) and sites
 (0.48 um) gives the outline in the table. The trial outline of the first
-placements, 2260.32 by 1821.96 um in a die of 9720.48 by 1965.60 um, stays in
+placements, 2260.32 by 1821.96 um in a die of 9720.96 by 1988.28 um, stays in
 the flow until the outline above is built; the plan's 1.82 by 1.50 mm rested
 on 0.45 mm2 of cells, against the 1.370 mm2 measured.
 
@@ -992,7 +993,10 @@ The partitions stand in a row, ``partition0`` at the west, with the top logic
 between ``partition1`` and ``partition2``. A strip of 121 um along the south
 edge carries the top's long buses, their pipeline registers and repeaters, and
 both clock trunks. The ``ingressK_`` pins lie on the north edge above their
-partitions and the ``monitor_`` pins at the centre of the north edge. The
+partitions and the ``monitor_`` pins at the centre of the north edge. A band
+of six rows (22.68 um) between the partitions and the north edge holds a
+buffer for every north port, and the global placer is kept out of it above
+the partitions, so that it holds only those buffers and their diodes. The
 ``tx0_`` to ``tx11_`` pins lie on the south edge in port order from west to
 east, with the clock and reset pins at the centre. The scan pins lie on the west
 edge in front of the strip, below ``partition0``, because the partition's

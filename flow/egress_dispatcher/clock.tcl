@@ -585,6 +585,33 @@ proc clock_report {path} {
 clock_report $report_dir/4_1_clock_tree.txt
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port but the clocks gets a buffer beside its pin, those on the
+# north edge in the band above the partitions. Case analysis holds
+# scan_mode, which buffer_ports skips, so it is lifted here.
+lassign $driver_cell port_buffer
+unset_case_analysis [get_ports scan_mode]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set_case_analysis 0 [get_ports scan_mode]
+
+set bare {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core clk_tx}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend bare [$bterm getName]
+            break
+        }
+    }
+}
+puts "ports without a buffer of their own: [llength $bare] [lrange $bare 0 9]"
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -596,28 +623,6 @@ read_constraints
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# No row lies above the partitions, so a repair buffer on a net from a
-# north pin straight into a partition could not be placed. Those nets are
-# left as they are, and any hold miss on them stays in the reports.
-set north_nets 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[lindex [$bterm getFirstPinLocation] 2] <= [ord::microns_to_dbu $row_bottom] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set direct 1
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            set direct 0
-        }
-    }
-    if {$direct} {
-        $net setDoNotTouch 1
-        incr north_nets
-    }
-}
-puts "north nets left untouched: $north_nets"
 
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl: top outline, partition row, south strip and pins
+# floorplan.tcl: top outline, partition row, strips and pins
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -24,9 +24,12 @@ set strip   120.96
 set die_width  [expr {2 * $margin + 4 * $block_width + 2 * $channel + $logic + 2 * $channel}]
 set die_width  [expr {ceil($die_width / 0.48) * 0.48}]
 
-# The core ends at the partitions' north edge, so no row lies beyond the
-# reach of the top's grid above them.
-set core_top   [expr {11.34 + ceil(($strip + $block_height) / 3.78) * 3.78}]
+# A band of rows runs along the north edge, above the partitions, for the
+# ingress and monitoring ports' buffers. Without it every ingress port met
+# its partition's pin straight, 11 um away, with no buffer between (run T9).
+# One row is lost to the partitions' halo.
+set band       [expr {6 * 3.78}]
+set core_top   [expr {11.34 + ceil(($strip + $block_height + $band) / 3.78 - 1e-6) * 3.78}]
 set die_height [expr {$core_top + 11.34}]
 start_floorplan [list 0 0 $die_width $die_height] [list $margin 11.34 [expr {$die_width - $margin}] $core_top]
 lassign [core_box] core_left core_bottom core_right core_top
@@ -41,7 +44,7 @@ if {[llength $partitions] != 4} {
 }
 
 # Every partition is placed R0, so port order holds along the south edge
-set row_bottom [expr {$core_top - $block_height}]
+set row_bottom [expr {$core_top - $band - $block_height}]
 set x $core_left
 set lefts {}
 foreach partition $partitions index {0 1 2 3} {
@@ -75,6 +78,15 @@ create_blockage -region [list $mouth_left $core_bottom [expr {$centre - $root_ga
 create_blockage -region [list [expr {$centre + $root_gap}] $core_bottom $mouth_right $row_bottom]
 create_blockage -region [list $core_left $core_bottom $mouth_left $row_bottom] -max_density 33
 create_blockage -region [list $mouth_right $core_bottom $core_right $row_bottom] -max_density 33
+
+# North band
+#
+# The band above the partitions is left to the port buffers of the clock
+# stage, so the global placer is kept out of it.
+set band_bottom [expr {$row_bottom + $block_height}]
+foreach left $lefts {
+    create_blockage -region [list $left $band_bottom [expr {$left + $block_width}] $core_top] -max_density 1
+}
 
 # ----------------------------------------------------------------------------
 # Pins

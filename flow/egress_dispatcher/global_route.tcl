@@ -12,7 +12,9 @@ set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal Metal1-$top_layer -clock Metal1-$top_layer
 
 set partitions [instances_of egress_partition]
-set row_bottom [lindex [bbox_of [lindex $partitions 0]] 1]
+lassign [bbox_of [lindex $partitions 0]] - row_bottom - row_top
+set middle   [expr {($row_bottom + $row_top) / 2.0}]
+set band_row [expr {$row_top + 2.0 + 3.78}]
 
 # ----------------------------------------------------------------------------
 # Clock network held
@@ -47,8 +49,8 @@ puts "clock nets held: [llength $held_nets], cells: [llength $held_cells]"
 # outputs, so repair_design leaves their nets alone however far they run
 # (up to 1 pF at sign-off, run T7). Each output that reaches top
 # cells or a south or west port gets a buffer in the row below its pin,
-# which repair_design can then size and repeat. The north nets are held by
-# the clock stage, since no row lies above the partitions.
+# which repair_design can then size and repeat. A north pin drives only its
+# port's buffer in the band above it.
 lassign $driver_cell pin_buffer
 set pin_buffers 0
 foreach partition $partitions {
@@ -62,6 +64,9 @@ foreach partition $partitions {
             continue
         }
         set box [$iterm getBBox]
+        if {[ord::dbu_to_microns [$box yMin]] > $middle} {
+            continue
+        }
         set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
         set pin_name [$partition getName]/[[$iterm getMTerm] getName]
         set name [string map {/ _ [ _ ] {}} $pin_name]
@@ -107,22 +112,18 @@ proc add_diode {net x y} {
     $diode setPlacementStatus PLACED
 }
 
-# The ingress pins face the die's north edge, 11 um from their ports, and
-# no row lies there, so they get no diode. Placed in the strip, a diode drew
-# each of those nets around its partition, with up to 10.8 ns of slew.
-set middle [expr {($row_bottom + [lindex [bbox_of [lindex $partitions 0]] 3]) / 2.0}]
+# An input's diode goes in the row beyond the south strip's pin buffers or
+# in the north band, on the pin's side.
 foreach partition $partitions {
     foreach iterm [$partition getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        if {[ord::dbu_to_microns [[$iterm getBBox] yMin]] > $middle} {
-            continue
-        }
         if {[$iterm isInputSignal]} {
             set box [$iterm getBBox]
-            add_diode $net [ord::dbu_to_microns [$box xMin]] [expr {$row_bottom - 2.0 - 2 * 3.78}]
+            set y [expr {[ord::dbu_to_microns [$box yMin]] > $middle ? $band_row : $row_bottom - 2.0 - 2 * 3.78}]
+            add_diode $net [ord::dbu_to_microns [$box xMin]] $y
             continue
         }
         foreach sink [$net getITerms] {

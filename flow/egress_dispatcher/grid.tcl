@@ -18,13 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# The top's rails rise by via stacks to TopMetal1 straps in the top logic
-# and the south strip. TopMetal2 straps run east-west over the whole die,
-# partitions included, and are the top's supply pins.
+# The top's rails rise by via stacks to TopMetal1 straps in the top logic,
+# the south strip and the north band. TopMetal2 straps run east-west over
+# the whole die, partitions included, and are the top's supply pins. One
+# pair of them lies in the north band, whose short TopMetal1 straps above
+# the partitions would otherwise be fed by nothing.
+lassign [core_box] core_left core_bottom core_right core_top
+set band_bottom [lindex [bbox_of [lindex [instances_of egress_partition] 0]] 3]
+set band_centre [expr {($band_bottom + 2.0 + $core_top) / 2.0}]
+set pair_offset [expr {fmod($band_centre - 7.5 - $core_bottom, 60.0)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.00 -spacing 4.0 -pitch 75.60 -offset 20.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 5.00 -spacing 5.0 -pitch 60.00 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.00 -spacing 5.0 -pitch 60.00 -offset $pair_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -36,8 +36,8 @@ The targets of the specification against the measured figures are given below, w
 | Top's own cells, placed | about 13,000 | 11,258 placed, 15,169 after the tree and repair | runs T6, T9 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
-| Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2414.88 x 1924.02 um) | run P10 |
-| Die outline at 52% | 5:1 | 10338.72 x 2067.66 um, 21.38 mm2 (derived, not yet built) | specification 10.1 |
+| Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2429.28 x 1912.68 um) | run P10 |
+| Die outline at 52% | 5:1 | 10396.32 x 2079.00 um, 21.61 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
 | clk_core setup and hold, partition, sign-off | met | -0.05 ns setup (frame buffer 1 read data, 2 endpoints), hold and shift-mode recovery met | run P12 sign-off |
 | Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all at the RC interval SRAM (21 and 18 in run P11) | run P12 sign-off |
