@@ -42,7 +42,9 @@ Clock tree                  +0.038      +0.679      -0.029     -
 Global route, repaired      -0.088      +1.598      -0.087     0 overflow
 ==========================  ==========  ==========  =========  ===========
 
-Setup is at the slow corner and hold at the fast one. The clock stage
+Setup is at the slow corner and hold at the fast one. Before the global
+route stage's repair, setup read -0.809 ns and hold -0.150 ns (fast) and
+-0.203 ns (slow, the figure in the run table). The clock stage
 reported ``ports without a buffer of their own: 0``, and the global route
 stage placed 1,152 diodes at the partitions' edges and 456 partition output
 buffers, with 15,878 standard cells in all. The setup miss lies in the
