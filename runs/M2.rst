@@ -7,7 +7,7 @@ modules, and the review runs ``first_cycle``, ``departure_race`` and
 ``management_burst`` caught the other three. A release run uses the design
 bench alone, so the top missed the bar of 26 there. The cases behind those
 three mutants now run inside the twelve design runs, and the ``mutants`` check
-was run again on the frozen RTL with the benches of commit 65c372d. The draw is
+was run again on the frozen RTL with the benches of commit 0b76fac, before its change to the transmit outputs. The draw is
 the same as in run M1.
 
 The counts are listed below. The design bench alone was measured with a copy

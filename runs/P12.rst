@@ -120,7 +120,8 @@ Whole run
 =========
 
 A whole run of the sign-off command (``-j 6``) was then started on the same
-layout, with the testbench of commit d941ee9, which folds two review cases
+layout, with the testbench of commit 0b76fac, before its change to the
+transmit outputs, which folds two review cases
 into the design runs. It ran for 4 h 15 min beside the top's runs. Its
 results are given below, and every figure that it shares with the split
 runs above is the same.

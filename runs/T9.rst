@@ -3,7 +3,7 @@ T9: Top Routed on Run P12's Partition
 ==============================================
 
 The top was built again on the views of run P12's partition (``make
-route-top``, commits cdc2734 and b5e40f8): synthesis and floorplan, the
+route-top``, with the flow of commit 70ea017): synthesis and floorplan, the
 clock stage, global and detailed route, extraction, the repair stage on the
 routed database, the final stage, stream-out and fill. Scan, grid and
 placement were taken from run T8's build, whose stamps matched.
@@ -38,7 +38,7 @@ The gate-level failure was traced to the testbench. A partition whose
 transmit reset synchronizer starts at 0 sees no reset edge, so its transmit
 registers keep their random start state until the first clk_tx edge, where
 the bench sampled them. Outputs in core reset were already judged from the
-second edge, and the transmit outputs now are too (commit 6500db0). The
+second edge, and the transmit outputs now are too (commit 0b76fac). The
 synthesized and final netlists of run T8 then passed all 24 gatesim items.
 
 Flow figures
@@ -82,7 +82,7 @@ output folder: the layout, timing and logic checks with ``--record``
 (``t9_main``), gatesim alone (``t9_gatesim``), and no deck run (see below).
 Coverage and mutants were left to continuous integration, which runs them
 at every landing; the top's coverage on the same RTL and the bench of
-commit d941ee9 read 98.8% of lines and 98.1% of branches by the design's
+commit 0b76fac, before its change to the transmit outputs, read 98.8% of lines and 98.1% of branches by the design's
 own bench alone.
 
 ============  ======  =======================================================

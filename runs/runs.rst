@@ -31,7 +31,7 @@ run has a short record in this folder, named after its identifier.
    "T6", "top", "placement", "+0.31 / 0", "+1.91", "+0.26", "0", "-", "-", "11,258", "9a3df90", "scan pins in front of the strip and a strip kept free at the logic's mouth clear the overflow; the clock trunks and global route follow in the run's record"
    "T7", "top", "routed", "-0.07 / -0.4", "+0.51", "-0.44", "0", "0", "-", "13,658", "0208863", "first routed top and first whole sign-off run at the top; a trunk buffer named like its net broke Yosys, now renamed; rerouted: -0.21 ns setup, +0.004 ns hold, not yet signed off"
    "T8", "top", "routed", "+0.01 / 0", "-1.20", "+0.05", "0", "0", "-", "15,106", "06ad0d0", "top on the frozen partition's views with repair at global route and after routing; sign-off setup and hold met but for the transmit scan outputs (-1.18 ns)"
-   "T9", "top", "routed", "+0.01 / 0", "+0.68", "+0.06", "0", "0", "-", "15,169", "b5e40f8", "top on run P12's views with the transmit scan chains retimed at the centre and drivers still over a limit upsized after routing; sign-off setup and hold met in both modes"
+   "T9", "top", "routed", "+0.01 / 0", "+0.68", "+0.06", "0", "0", "-", "15,169", "70ea017", "top on run P12's views with the transmit scan chains retimed at the centre and drivers still over a limit upsized after routing; sign-off setup and hold met in both modes"
    "T10", "top", "global route", "-0.09 / -0.1", "+1.60", "-0.20", "0", "-", "-", "15,878", "2d2dde3", "a north band of six rows with a TopMetal2 supply pair holds a buffer for every north port; on the placed partition's views no port is left without a buffer"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
