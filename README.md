@@ -51,7 +51,7 @@ The targets of the specification against the measured figures are given below, w
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition), bench of commit 0b76fac before its change to the transmit outputs | signoff coverage, run P12 sign-off |
+| Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition) | signoff coverage, clean checkout of commit f3b7c3b |
 | Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5) | run T6 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.05 and 0.32 ns, clk_tx 2.36 and 0.11 ns | run C4 |
 | Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.17 ns, hold +0.09 ns) | run T9 sign-off |
@@ -59,7 +59,7 @@ The targets of the specification against the measured figures are given below, w
 | Total net capacitance at global route against extracted | within 5% | +8.3% | run C2 |
 | Nets over 200 um within 15% of extracted | at least 90% | 52.5% | run C2 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.08 ns (clock tree, run P11), top 0.21 ns (repaired, run T9) | runs C3, C4 |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top, design bench alone) | runs M2 and P12 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top, design bench alone) | signoff mutants, clean checkout of commit f3b7c3b |
 
 ## Tools
 
