@@ -94,7 +94,7 @@ Other targets:
 | `make xcheck-netlist` | the four-state reset check of both levels' netlists in Icarus, and an unknown reset that must fail (`STAGE` as above) |
 | `make route-top` | the top's clock trunks, global and detailed route, final database and GDS with the partition's layout |
 | `make flat-timing`, `make flat-clock` | setup and hold, insertion delay and skew across both levels in sta, from sign-off's layouts and parasitics |
-| `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction, and global-route capacitance against extracted |
+| `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction (written to `flow/rc_fit.tcl`, which the flow does not read yet), and global-route capacitance against extracted |
 | `make margin-table` | each stage's margined WNS against sign-off's |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then every check above; fails when any fails |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
