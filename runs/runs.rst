@@ -24,6 +24,7 @@ run has a short record in this folder, named after its identifier.
    "P10", "partition", "global route", "-0.22 / -2.1", "+1.78", "-0.06", "0", "-", "59%", "68,818", "4f36357", "the review fixes add 9,300 cells; a fixed wire-load model for ABC keeps the buffers at the trial's share; gap fit's pending-trigger compare now limits"
    "P11", "partition", "routed", "-0.41 / -3.5", "+1.74", "+0.05", "0", "0", "59%", "68,978", "12ce6c3", "frozen RTL to GDS with repair after routing and fill; a hold buffer on the RC interval SRAM's data path undid the setup repair once routed; sign-off reads -0.11 ns"
    "P12", "partition", "routed", "-0.19 / -0.8", "+1.73", "+0.04", "0", "0", "59%", "69,006", "06ad0d0", "second repair round on P11's route: changed nets estimated from placement, SRAM pins buffered, reset chains upsized; slew and capacitance misses fall from 21 and 18 to 1 and 5"
+   "P13", "partition", "routed", "-0.02 / -0.1", "+1.73", "+0.05", "0", "0", "59%", "69,029", "f5e5a54", "clean rebuild repeats P11 to global route exactly; repair to a 0.15 ns setup margin with the extracted violator list: sign-off setup +0.029 ns, but the SRAM output buffers are legalised above the macro and 5 capacitance misses stay"
    "P14", "partition", "clock tree", "+0.01 / 0", "+2.19", "+0.07", "-", "-", "58%", "61,773", "b52f8c3", "reset trees of at most eight loads a buffer replace the placer's chains: the bypassed core reset arrives at 4.57 ns against 7.57 ns (8.0 ns bound)"
    "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
