@@ -13,17 +13,20 @@ The partition of the frozen RTL as placed in run P10: frame buffers 0 and 1 in t
 schedule in the south strip, the RC interval SRAM above the schedule, and the logic band between them.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS, repaired twice after
-routing and filled (runs P11 and P12). At sign-off its DRC with the density rules, LVS, IR drop, clocks, hold, coverage,
-mutants, gate-level simulation and rtl check pass, it misses setup by 0.05 ns on two frame buffer read endpoints, six pins
-of the RC interval SRAM exceed their slew or capacitance limit, and the synthesized cell count is 226 over its limit. The
-top is routed and filled on run P12's partition views (run T9). At sign-off its setup, hold, recovery and removal are met in
-both modes at every corner, and its IR drop, clocks, power, gate-level simulation, equivalence and rtl checks pass. 166
-ports reach logic with no buffer, mostly the ingress ports, which face their partition's pins with no row between, and 10
-pins exceed the 300 fF capacitance limit. The top's DRC and LVS have not been judged: they need a partition run with both
-passed on the same GDS, which ended late in the session, and the top's deck run started on it was stopped unfinished. The
-outline at 52% partition utilization is derived in the specification, section 10.1, and not yet built. Every open item
-stands in `signoff/pending`, and the runs are recorded in `runs/`.
+report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS, repaired after routing
+and filled (runs P11 to P13). At sign-off its DRC with the density rules, LVS, IR drop, clocks, coverage, mutants, gate-level
+simulation and rtl check pass (run P12), and setup, hold and shift-mode recovery are met in both modes at every corner (run
+P13, setup +0.029 ns). One pin of the RC interval SRAM is at its slew limit and four of its outputs and one register exceed
+their capacitance limit, and the synthesized cell count is 226 over its limit. The partition's reset trees are now rebuilt
+after global placement (run P14), which cuts the bypassed reset from 7.57 to 4.57 ns at the clock tree stage, but that
+placement is not yet routed. The top is routed and filled on run P12's partition views (run T9). At sign-off its setup,
+hold, recovery and removal are met in both modes at every corner, and its IR drop, clocks, power, gate-level simulation,
+equivalence and rtl checks pass. Its electrical check failed on 166 ports with no buffer, mostly the ingress ports, and 10
+capacitance pins. A band of rows north of the partitions now holds a buffer for every port (run T10, judged at global route
+only), and the repair stage keeps the pins over a limit in extraction, but the top has not been routed again with either.
+The top's DRC and LVS have not been judged: they need a partition run with both passed on the same GDS, and the top's deck
+run has never ended. The outline at 52% partition utilization is derived in the specification, section 10.1, and not yet
+built. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -31,7 +34,7 @@ The targets of the specification against the measured figures are given below, w
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 61,993 placed, 69,006 after the tree and two repair rounds (frozen RTL) | runs P10, P12 |
+| Partition cells, placed | about 17,000 | 61,993 placed, 69,029 after the tree and the repair after routing (frozen RTL) | runs P10, P13 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
 | Top's own cells, placed | about 13,000 | 11,258 placed, 15,169 after the tree and repair | runs T6, T9 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
@@ -39,8 +42,8 @@ The targets of the specification against the measured figures are given below, w
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2429.28 x 1912.68 um) | run P10 |
 | Die outline at 52% | 5:1 | 10396.32 x 2079.00 um, 21.61 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
-| clk_core setup and hold, partition, sign-off | met | -0.05 ns setup (frame buffer 1 read data, 2 endpoints), hold and shift-mode recovery met | run P12 sign-off |
-| Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all at the RC interval SRAM (21 and 18 in run P11) | run P12 sign-off |
+| clk_core setup and hold, partition, sign-off | met | met: setup +0.029 ns (frame buffer 1 read data), hold +0.075 ns, shift-mode recovery +1.280 ns | run P13 sign-off |
+| Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all but one at the RC interval SRAM (21 and 18 in run P11) | run P13 sign-off |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.16 ns, skew 0.42 ns, port skew 0.21 ns | run P12 sign-off |
 | IR drop, partition | 2.0% | 0.067% with the top straps as sources | run P12 sign-off |
 | IR drop, top | 1.0% | 0.061% (VDD), 0.058% (VSS) | run T9 sign-off |
@@ -52,12 +55,12 @@ The targets of the specification against the measured figures are given below, w
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition) | signoff coverage, clean checkout of commit f3b7c3b |
-| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5) | run T6 |
+| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also with the north band | runs T6, T10 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.05 and 0.32 ns, clk_tx 2.36 and 0.11 ns | run C4 |
 | Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.17 ns, hold +0.09 ns) | run T9 sign-off |
 | Flat setup and hold across both levels, func, slow corner | met | -0.19 ns setup inside partition2 (the partition's own path), +0.49 ns across the boundary, hold +0.04 ns (fast); shift -0.56 ns on the bypassed core reset | run C4 |
-| Total net capacitance at global route against extracted | within 5% | +8.3% | run C2 |
-| Nets over 200 um within 15% of extracted | at least 90% | 52.5% | run C2 |
+| Total net capacitance at global route against extracted | within 5% | +6.1% with the kit's layer values, +0.0% with values fitted to the same layout (not yet read by the flow) | run C5 |
+| Nets over 200 um within 15% of extracted | at least 90% | 51.2% with the kit's values, 60.7% fitted | run C5 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.08 ns (clock tree, run P11), top 0.21 ns (repaired, run T9) | runs C3, C4 |
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top, design bench alone) | signoff mutants, clean checkout of commit f3b7c3b |
 
