@@ -644,11 +644,16 @@ Transmit reset seen by the core side  tx to core  ``reset_sync`` (foreign reset)
 ---------
 
 Each partition has a two-stage ``reset_sync`` per domain, and the top has one
-for ``clk_core``, since it holds no ``clk_tx`` logic. Each asserts
-asynchronously and releases after two edges of its clock. In ``scan_mode`` it
-passes the raw reset pin. Every flip-flop takes its domain's asynchronous
-reset, the storage words of FIFOs, queues and tables included, so no tie cell
-is needed at a reset pin.
+for ``clk_core``, since its only ``clk_tx`` flip-flops, the four scan
+retiming stages, take no reset. Each asserts asynchronously and releases after
+two edges of its clock. In ``scan_mode`` it passes the raw reset pin. Every
+flip-flop takes its domain's asynchronous reset, the storage words of FIFOs,
+queues and tables included, so no tie cell is needed at a reset pin.
+
+Inside the partition each reset is carried by a buffer tree of at most eight
+loads a buffer, built after global placement. In ``shift`` the raw reset must
+reach every flip-flop within 8.0 ns of the top's pin, and the top's wire to
+the farthest partition takes about 2.0 ns of that.
 
 Each domain's reset is also carried into the other domain through a
 ``reset_sync``. The foreign reset clears the other side of every port FIFO, so a
