@@ -35,6 +35,7 @@ run has a short record in this folder, named after its identifier.
    "T8", "top", "routed", "+0.01 / 0", "-1.20", "+0.05", "0", "0", "-", "15,106", "06ad0d0", "top on the frozen partition's views with repair at global route and after routing; sign-off setup and hold met but for the transmit scan outputs (-1.18 ns)"
    "T9", "top", "routed", "+0.01 / 0", "+0.68", "+0.06", "0", "0", "-", "15,169", "70ea017", "top on run P12's views with the transmit scan chains retimed at the centre and drivers still over a limit upsized after routing; sign-off setup and hold met in both modes"
    "T10", "top", "global route", "-0.09 / -0.1", "+1.60", "-0.20", "0", "-", "-", "15,878", "2d2dde3", "a north band of six rows with a TopMetal2 supply pair holds a buffer for every north port; on the placed partition's views no port is left without a buffer"
+   "T11", "top", "global route", "-0.08 / -0.1", "+2.05", "-0.02", "0", "-", "-", "15,329", "fac2925", "the north band on run P13's routed views: no overflow, no electrical violation and no port without a buffer at global route; ready for detailed routing"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.
