@@ -22,8 +22,9 @@ after global placement (run P14), which cuts the bypassed reset from 7.57 to 4.5
 placement is not yet routed. The top is routed and filled on run P12's partition views (run T9). At sign-off its setup,
 hold, recovery and removal are met in both modes at every corner, and its IR drop, clocks, power, gate-level simulation,
 equivalence and rtl checks pass. Its electrical check failed on 166 ports with no buffer, mostly the ingress ports, and 10
-capacitance pins. A band of rows north of the partitions now holds a buffer for every port (run T10, judged at global route
-only), and the repair stage keeps the pins over a limit in extraction, but the top has not been routed again with either.
+capacitance pins. A band of rows north of the partitions now holds a buffer for every port, and on run P13's views the top
+reaches global route with no overflow and no electrical violation (runs T10, T11), but it has not been routed in detail
+with the band or with the repair stage's extracted violator list.
 The top's DRC and LVS have not been judged: they need a partition run with both passed on the same GDS, and the top's deck
 run has never ended. The outline at 52% partition utilization is derived in the specification, section 10.1, and not yet
 built. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
@@ -55,7 +56,7 @@ The targets of the specification against the measured figures are given below, w
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition) | signoff coverage, clean checkout of commit f3b7c3b |
-| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also with the north band | runs T6, T10 |
+| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also with the north band on run P13's views | runs T6, T11 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.05 and 0.32 ns, clk_tx 2.36 and 0.11 ns | run C4 |
 | Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.17 ns, hold +0.09 ns) | run T9 sign-off |
 | Flat setup and hold across both levels, func, slow corner | met | -0.19 ns setup inside partition2 (the partition's own path), +0.49 ns across the boundary, hold +0.04 ns (fast); shift -0.56 ns on the bypassed core reset | run C4 |
