@@ -14,6 +14,8 @@ foreach lef $macro_lefs {
 foreach block $blocks {
     read_lef $::env(BLOCK_VIEWS)/$block.lef
 }
+# The corner is named so that the fitted wire capacitance takes its scale.
+define_corners $corner
 foreach lib [set lib_$corner] {
     read_liberty $lib
 }
@@ -43,6 +45,7 @@ if {$stage eq "6_final"} {
     read_spef $out_dir/[dict get {slow 6_final_slow fast 6_final_fast typ 6_final} $corner].spef
 } else {
     source $::env(TECH_DIR)/rc.tcl
+    source $::env(FLOW_DIR)/rc_fit.tcl
     clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -sink_clustering_enable \
         -sink_clustering_size 8 -distance_between_buffers 100
     set_propagated_clock [all_clocks]

@@ -51,6 +51,9 @@ proc read_constraints {} {
         error "a constraint in $::env(SDC_FILE) matches nothing"
     }
     source $::env(TECH_DIR)/rc.tcl
+    # Layer and wire R and C fitted to this block's extraction replace the
+    # kit's values from placement on (scripts/rc_fit.py writes them).
+    source $::env(FLOW_DIR)/rc_fit.tcl
     set_dont_use $dont_use
 }
 

@@ -59,7 +59,7 @@ STAGE_ENV = DESIGN=$* \
             PLACE_DENSITY=$(DENSITY_$*) \
             SCAN_CHAINS="$(CHAINS_$*)"
 
-COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl \
+COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl $(FLOW_DIR)/rc_fit.tcl \
                 constraints/$*.func.sdc
 
 .PHONY: FORCE tech place-partition place-top route-partition cts-top global-route-top route-top views-partition \
@@ -301,7 +301,7 @@ VIEW_INPUTS_3_2_place = $(PARTITION_BUILD)/3_2_place.odb
 
 $(PARTITION_BUILD)/views.hash: $(VIEW_INPUTS_$(VIEW_STAGE)) FORCE
 	@$(STAMP) $@ $(VIEW_INPUTS_$(VIEW_STAGE)) \
-	    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/rc.tcl constraints/$(PARTITION).func.sdc \
+	    $(FLOW_DIR)/common.tcl $(FLOW_DIR)/abstract.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/rc.tcl $(FLOW_DIR)/rc_fit.tcl constraints/$(PARTITION).func.sdc \
 	    -- $(VIEW_STAGE)
 
 $(BLOCK_VIEW_FILES) $(VIEWS_DIR)/$(PARTITION).gds $(VIEWS_DIR)/$(PARTITION).v &: $(PARTITION_BUILD)/views.hash
