@@ -136,3 +136,25 @@ foreach name [dict keys $roots] {
     incr index
 }
 puts "reset trees: [dict size $roots] roots, [dict size $old_buffers] old buffers removed, $built buffers built"
+
+# ----------------------------------------------------------------------------
+# Pocket between the RC interval SRAM and the schedule
+# ----------------------------------------------------------------------------
+
+# The pocket's partial blockage holds the global placer to 40% there, but
+# the detailed placer takes every blockage that is not soft as a hard one:
+# it moved all cells out, the pocket stood empty in run P13, and the repair
+# buffers on the RC interval SRAM's outputs were legalised 133 to 137 um
+# from their pins. With the global placement done, the blockage is made
+# soft, so that its cells stay and later buffers find room beside the pins.
+set softened 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        $blockage setSoft
+        incr softened
+    }
+}
+if {$softened == 0} {
+    error "global_place_hook: no partial placement blockage to make soft"
+}
+puts "pocket: $softened partial blockage made soft"
