@@ -65,10 +65,20 @@ xcheck-netlist:
 	tests/xcheck.sh --expect-fail tests/cases/xcheck_reset_unknown.json $(PARTITION_DB)
 
 # ------------------------------------------------------------------------------
-# Layout picture of the README
+# Layout pictures of the README
 # ------------------------------------------------------------------------------
 
-pictures: doc/images/egress_partition_placed.png
+# Width and height in pixels, in the proportions of each level's die
+IMAGE_SIZE_egress_partition  := 1000 806
+IMAGE_SIZE_egress_dispatcher := 1800 368
+
+pictures: doc/images/egress_partition_placed.png doc/images/egress_partition_routed.png \
+          doc/images/egress_dispatcher_routed.png
+
+doc/images/%_routed.png: $(BUILD_DIR)/%/6_final.gds $(FLOW_DIR)/layout_image.py
+	mkdir -p doc/images
+	$(KLAYOUT) -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd png=$@ \
+	    -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*))
 
 doc/images/egress_partition_placed.png: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(FLOW_DIR)/image.py
 	mkdir -p doc/images
