@@ -31,16 +31,111 @@ proc members_of {net} {
     return [lsort $members]
 }
 
-set before_inst [dict create]
-foreach inst [$block getInsts] {
-    dict set before_inst [$inst getName] [placement_of $inst]
-}
-set before_net [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set before_net [$net getName] [members_of $net]
+proc take_snapshot {} {
+    global block before_inst before_net
+    set before_inst [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_inst [$inst getName] [placement_of $inst]
+    }
+    set before_net [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set before_net [$net getName] [members_of $net]
+        }
     }
 }
+
+# Only new and resized cells move. Every unchanged cell is locked while the
+# placer legalises, so that its wires stay valid.
+proc legalise_changes {} {
+    global block before_inst
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq [placement_of $inst]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# A net is routed again when its members changed or one of its cells was
+# added, resized or moved. Its old wire would otherwise reach pins that
+# are no longer there.
+proc mark_changed_nets {} {
+    global block before_inst before_net
+    set changed_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_inst $name] || [dict get $before_inst $name] ne [placement_of $inst]} {
+            dict set changed_insts $name 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set dirty [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [members_of $net]}]
+        if {!$dirty} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                    set dirty 1
+                    break
+                }
+            }
+        }
+        if {!$dirty} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+
+        # The incremental route takes up only the nets that it saw change, and
+        # the repair added its nets before it started. Each new net is made
+        # again here, with the same name and pins, so that it is routed.
+        if {![dict exists $before_net $name]} {
+            set iterms [$net getITerms]
+            set bterms [$net getBTerms]
+            set type [$net getSigType]
+            odb::dbNet_destroy $net
+            set net [odb::dbNet_create $block $name]
+            $net setSigType $type
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+            foreach bterm $bterms {
+                $bterm connect $net
+            }
+        }
+    }
+    puts "eco: [dict size $changed_insts] cells added, resized or moved, $rerouted nets to route again"
+}
+
+proc check_guides {} {
+    global block
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+            && [llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided]} {
+        error "eco: [llength $unguided] nets have neither wire nor route guide, first [lindex $unguided 0]"
+    }
+}
+
+take_snapshot
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -204,97 +299,21 @@ puts "eco: $upsized of [llength $tree_buffers] reset tree buffers upsized"
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05 -max_buffer_percent 10
 
+# Setup repair removes buffers too, and can leave their driver over its
+# fanout limit: 24 loads on one top net when this stage read the fitted
+# wire values on run T12's routed database. The limits are repaired once
+# more before legalisation.
+repair_design -slew_margin 15 -cap_margin 15
+
 # The incremental route starts only now, because the resizer stops with
 # GRT-0703 when it runs under it on the placement estimate. The nets that
 # the repair changed are marked for it below.
 global_route -start_incremental
 
-# Only new and resized cells move. Every unchanged cell is locked while the
-# placer legalises, so that its wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq [placement_of $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Wires of changed nets
-# ----------------------------------------------------------------------------
-
-# A net is routed again when its members changed or one of its cells was
-# added, resized or moved. Its old wire would otherwise reach pins that
-# are no longer there.
-set changed_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_inst $name] || [dict get $before_inst $name] ne [placement_of $inst]} {
-        dict set changed_insts $name 1
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    set dirty [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [members_of $net]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-                set dirty 1
-                break
-            }
-        }
-    }
-    if {!$dirty} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-
-    # The incremental route takes up only the nets that it saw change, and
-    # the repair added its nets before it started. Each new net is made
-    # again here, with the same name and pins, so that it is routed.
-    if {![dict exists $before_net $name]} {
-        set iterms [$net getITerms]
-        set bterms [$net getBTerms]
-        set type [$net getSigType]
-        odb::dbNet_destroy $net
-        set net [odb::dbNet_create $block $name]
-        $net setSigType $type
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-        foreach bterm $bterms {
-            $bterm connect $net
-        }
-    }
-}
-puts "eco: [dict size $changed_insts] cells added, resized or moved, $rerouted nets to route again"
-
+legalise_changes
+mark_changed_nets
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt -verbose
-
-set unguided {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
-        && [llength [$net getGuides]] == 0} {
-        lappend unguided [$net getName]
-    }
-}
-if {[llength $unguided]} {
-    error "eco: [llength $unguided] nets have neither wire nor route guide, first [lindex $unguided 0]"
-}
+check_guides
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changes
@@ -325,6 +344,87 @@ while {[antenna_nets $report_dir/5_3_antenna_$round.rpt] > 0 && $round < 3} {
     global_connect
     detailed_route -output_drc $report_dir/5_3_eco_drc_$round.rpt -verbose 1
 }
+
+# ----------------------------------------------------------------------------
+# Fanout after the antenna rounds
+# ----------------------------------------------------------------------------
+
+# Each antenna diode is a load, and Liberty's fanout limit of 8 binds: two
+# diodes on a reset tree net of seven loads left its buffer driving nine
+# (run T12). Such a net gives the half of its other loads farthest from
+# the driver to a new buffer among them, and the changes are routed again.
+# A driver over its limit by more than that is left for sign-off to list.
+# The antenna check of that route may add no diode, only jumpers.
+proc fanout_violators {} {
+    global report_dir
+    report_check_types -max_fanout -violators -scene slow > $report_dir/5_3_eco_fanout.rpt
+    set pins {}
+    foreach line [split [read [set file [open $report_dir/5_3_eco_fanout.rpt]]] "\n"] {
+        if {[regexp {^(\S+)\s+\d+\s+\d+\s.*\(VIOLATED\)} $line - pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return $pins
+}
+
+set fanout_pins [fanout_violators]
+puts "eco: [llength $fanout_pins] drivers over their fanout limit after the antenna rounds"
+if {[llength $fanout_pins]} {
+    take_snapshot
+    remove_fillers
+    global_route -start_incremental
+    set split 0
+    foreach name $fanout_pins {
+        set driver [sta::sta_to_db_pin [get_pins $name]]
+        lassign [$driver getAvgXY] - dx dy
+        set loads {}
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"] {
+            if {[get_property [get_cells -of_objects $load] ref_name] eq $diode_name} {
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
+            lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y [get_full_name $load]]
+        }
+        set far [lrange [lsort -integer -index 0 -decreasing $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        if {[llength $far] < 2} {
+            puts "eco: $name is over its fanout limit with fewer than four loads besides diodes, left as it is"
+            continue
+        }
+        set sx 0
+        set sy 0
+        set pins {}
+        foreach load $far {
+            lassign $load - x y pin
+            incr sx $x
+            incr sy $y
+            lappend pins $pin
+        }
+        incr split
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+            -location [list [ord::dbu_to_microns [expr {$sx / [llength $far]}]] [ord::dbu_to_microns [expr {$sy / [llength $far]}]]] \
+            -buffer_name fanout_buffer_$split -net_name fanout_net_$split
+    }
+    puts "eco: $split nets split for their fanout"
+    legalise_changes
+    mark_changed_nets
+    global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion_fanout.rpt -verbose
+    check_guides
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    incr round
+    detailed_route -output_drc $report_dir/5_3_eco_drc_$round.rpt -verbose 1
+    if {[antenna_nets $report_dir/5_3_antenna_$round.rpt] > 0} {
+        incr round
+        repair_antennas $diode_name -iterations 5 -ratio_margin 10 -jumper_only
+        detailed_route -output_drc $report_dir/5_3_eco_drc_$round.rpt -verbose 1
+        antenna_nets $report_dir/5_3_antenna_$round.rpt
+    }
+    set left [fanout_violators]
+    puts "eco: [llength $left] drivers still over their fanout limit [lrange $left 0 4]"
+}
+
 file copy -force $report_dir/5_3_eco_drc_$round.rpt $report_dir/5_3_eco_drc.rpt
 file copy -force $report_dir/5_3_antenna_$round.rpt $report_dir/5_3_antenna.rpt
 
