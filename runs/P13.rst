@@ -78,3 +78,48 @@ electrical    fail    1 pin over slew (the RC interval SRAM's ``A_DIN[18]``,
 
 Setup is met at sign-off for the first time on the frozen RTL's partition,
 0.029 ns against run P12's -0.050 ns.
+
+Whole run
+=========
+
+A whole run of the sign-off command (``-j 4``, output folder
+``p13_whole``) was then made on this layout from the checkout of commit
+fac2925, whose flow and benches are this run's. It ran beside the top's
+route and sign-off runs and run P15's build, and took over five hours.
+
+============  ======  =======================================================
+Check         Result  Figures and cause
+============  ======  =======================================================
+lock, design  pass
+size          open    as listed: 51,226 cells against 51,000
+structure     pass
+antenna       pass
+crossings     pass    6 of 6
+placement     pass
+lvs           pass    12 of 12
+equiv         pass    with ``scan_enable`` and ``scan_mode`` at 0
+grid          pass
+parasitics    pass
+corners       pass
+electrical    open    1 slew and 5 capacitance pins, as above
+slack         fail    every timing item passed, as above; the one failure
+                      is the pending row for run P12's setup miss, which
+                      that commit still held and later commits removed
+constrained,  pass
+clocks,
+exceptions,
+sdc
+bench         pass    16 of 16
+routing       pass
+drc           pass    3 of 3, with the density and the extra rules
+coverage      pass
+rtl           fail    under full load: 1,662 registers' next states and 95
+                      SRAM inputs read as different from the RTL, with 203
+                      RTL registers unpaired; run alone on the same netlist
+                      (``p13_rtl``, ``--only rtl``) it passed 6 of 6 items
+                      in 186 s, as run P12's did
+============  ======  =======================================================
+
+The rtl check thus fails only when the machine is loaded, twice now (runs
+P12 and P13), and passes alone on both netlists. Its result under load is
+not taken as a pass; a release run must run it on a quiet machine.

@@ -1,0 +1,60 @@
+==================================================================
+P15: Partition with Reset Trees, an Open Pocket and Fitted Wire RC
+==================================================================
+
+The partition of the frozen RTL was rebuilt from its floorplan to GDS in
+one make run (``make route-partition views-partition``) with three changes
+against run P13:
+
+- the reset trees of run P14, rebuilt after global placement (commit
+  b52f8c3);
+- the pocket between the RC interval SRAM and the schedule made soft after
+  global placement (commit 96e5ce4): the detailed placer takes any blockage
+  that is not soft as a hard one, and had left the pocket empty in run P13,
+  so that the interval SRAM's output buffers stood 133 to 137 um from their
+  pins;
+- the layer and wire R and C fitted to run P13's extraction (run C5), read
+  from placement on (commit 927c01d).
+
+The repair stage ran at commit a1419f8, with pins within 5% of a limit
+counted as over it and the fanout step after the antenna rounds. A first
+attempt at the repair stage stopped after 38 minutes with a Tcl error
+(``can't read "count"``) at a line that an edit of ``flow/eco.tcl`` in the
+same checkout had moved while the stage ran; OpenROAD reads its script as
+it runs it. The stage was run again from the routed database.
+
+================  ==========  =========  =========  ========  ======  =======================
+Stage             clk_core    clk_tx     clk_core   Overflow  Cells   Limits (slew, cap,
+                  setup (ns)  setup (ns) hold (ns)                    fanout)
+================  ==========  =========  =========  ========  ======  =======================
+Placement         -0.210      +0.490     -0.286     -         62,332  5, 0, 0
+Clock tree        -0.188      +1.615     +0.017     -         68,527  5, 0, 0
+Global route      -0.266      +1.524     +0.050     0         68,962  0, 0, 6
+Routed,           -0.548      +1.780     -0.066     -         68,991  8, 3, 8
+extracted
+Repaired          +0.082      +1.778     +0.030     -         69,098  0, 0, 0
+================  ==========  =========  =========  ========  ======  =======================
+
+Setup is at the slow corner and hold at the fast one. The placement hook
+removed 1,875 placer buffers from the reset nets and built 6 trees of 1,643
+buffers. 393 cells stand in the pocket after routing (none in run P13),
+and the SRAM output buffers now stand 22 to 23 um from their pins. Global
+routing ended with no overflow and 6,123,124 um of wire (6,116,544 um in
+run P13). Detailed routing took 2 hours and ended with no violation.
+
+Against run P13 the stages before routing read worse (clock tree -0.188
+against +0.013 ns, global route -0.266 against -0.216 ns with 152 failing
+endpoints against 27), and so did the routed extraction (-0.548 ns and 231
+endpoints against -0.345 ns and 26). The fitted wire values give placement
+and the clock tree about twice the resistance of the kit's layer average,
+and global route less per layer (a fifth on Metal2, 0.40 on Metal3, 0.87
+on Metal4 and 0.80 on Metal5), so the repair before routing saw different
+paths; this run alone does not separate that from the other two changes.
+
+The repair stage found 14 pins at or near their limits in extraction (48
+in run P13), buffered 5 SRAM outputs and 5 SRAM input nets, upsized no reset
+tree buffer (none is a sg13g2_buf_1 or _2 slewing over 0.35 ns),
+changed 165 cells and routed 405 nets again, and found no driver over its
+fanout limit after its antenna rounds. By the flow's own extraction the
+partition then meets setup and hold at both corners with no slew,
+capacitance or fanout violation.

@@ -7,27 +7,31 @@ held. The partition `egress_partition` serves three ports with five SRAMs and is
 `egress_dispatcher` holds the global time base, the in-band configuration decoder, the mode switch and the monitoring frame
 builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 
-![Placed partition](doc/images/egress_partition_placed.png)
+![Routed partition](doc/images/egress_partition_routed.png)
 
-The partition of the frozen RTL as placed in run P10: frame buffers 0 and 1 in the north strip, frame buffer 2 and the
-schedule in the south strip, the RC interval SRAM above the schedule, and the logic band between them.
+The partition of run P13 as routed (its GDS before fill, every layer): frame buffers 0 and 1 in the north strip, frame
+buffer 2 and the schedule in the south strip, the RC interval SRAM above the schedule with the pocket between them, and the
+logic band between the strips.
+
+![Routed top](doc/images/egress_dispatcher_routed.png)
+
+The top of run T12 as routed: four copies of the partition, the top logic in the south strip between the second and third,
+and the band of port buffers along the north edge.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The frozen RTL's partition is routed to GDS, repaired after routing
-and filled (runs P11 to P13). At sign-off its DRC with the density rules, LVS, IR drop, clocks, coverage, mutants, gate-level
-simulation and rtl check pass (run P12), and setup, hold and shift-mode recovery are met in both modes at every corner (run
-P13, setup +0.029 ns). One pin of the RC interval SRAM is at its slew limit and four of its outputs and one register exceed
-their capacitance limit, and the synthesized cell count is 226 over its limit. The partition's reset trees are now rebuilt
-after global placement (run P14), which cuts the bypassed reset from 7.57 to 4.57 ns at the clock tree stage, but that
-placement is not yet routed. The top is routed and filled on run P12's partition views (run T9). At sign-off its setup,
-hold, recovery and removal are met in both modes at every corner, and its IR drop, clocks, power, gate-level simulation,
-equivalence and rtl checks pass. Its electrical check failed on 166 ports with no buffer, mostly the ingress ports, and 10
-capacitance pins. A band of rows north of the partitions now holds a buffer for every port, and on run P13's views the top
-reaches global route with no overflow and no electrical violation (runs T10, T11), but it has not been routed in detail
-with the band or with the repair stage's extracted violator list.
-The top's DRC and LVS have not been judged: they need a partition run with both passed on the same GDS, and the top's deck
-run has never ended. The outline at 52% partition utilization is derived in the specification, section 10.1, and not yet
-built. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
+report, a review or a failing test, named in its commit. Both levels are routed to GDS. The partition of run P13 passed a
+whole sign-off run's DRC with the density rules, LVS, antennas, routing, grid, equivalence, crossings, clocks, bench and
+coverage, and met setup and hold in both modes at every corner; its SRAM pins stayed over their slew and capacitance limits,
+its synthesized cell count is 226 over the limit, and its rtl check failed while the machine was fully loaded (run P13).
+The partition was then rebuilt with reset trees after global placement, an open pocket below the RC interval SRAM and wire R
+and C fitted to extraction (run P15): at sign-off it meets setup (+0.242 ns) and hold (+0.071 ns) in both modes at every
+corner with no slew, capacitance or fanout violation, but it has not had a whole run. The top is routed and filled with the
+north band on run P13's views (run T12): at sign-off its layout, timing and logic checks passed but for one port buffer at
+308.5 fF against 300 fF, which the repair stage's second round removed, leaving one driver over its fanout limit through two
+antenna diodes. Flat across both levels (run C6), func setup misses by 0.012 ns inside a partition and the shift mode's
+bypassed reset by 0.346 ns through run P13's reset chain, which run P15's trees replace. The top's DRC, LVS and levels have not
+yet been judged, and the top has not been built on run P15's views. Every open item stands in `signoff/pending`, and the
+runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -35,34 +39,34 @@ The targets of the specification against the measured figures are given below, w
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 61,993 placed, 69,029 after the tree and the repair after routing (frozen RTL) | runs P10, P13 |
+| Partition cells, placed | about 17,000 | 62,332 placed, 69,098 after the tree and the repair after routing (frozen RTL) | run P15 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
-| Top's own cells, placed | about 13,000 | 11,258 placed, 15,169 after the tree and repair | runs T6, T9 |
+| Top's own cells, placed | about 13,000 | 11,258 placed, 15,368 after the tree, the north band's buffers and repair | runs T6, T12 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2429.28 x 1912.68 um) | run P10 |
 | Die outline at 52% | 5:1 | 10396.32 x 2079.00 um, 21.61 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
-| clk_core setup and hold, partition, sign-off | met | met: setup +0.029 ns (frame buffer 1 read data), hold +0.075 ns, shift-mode recovery +1.280 ns | run P13 sign-off |
-| Slew and capacitance, partition | Liberty's limits | 1 pin over slew and 5 over capacitance, all but one at the RC interval SRAM (21 and 18 in run P11) | run P13 sign-off |
+| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.242 ns, hold +0.071 ns; shift mode setup +3.551 ns | run P15 sign-off (`--only slack,electrical`) |
+| Slew, capacitance and fanout, partition | Liberty's limits | met (1 slew and 5 capacitance pins over in run P13, at the RC interval SRAM) | run P15 sign-off (`--only slack,electrical`) |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.16 ns, skew 0.42 ns, port skew 0.21 ns | run P12 sign-off |
 | IR drop, partition | 2.0% | 0.067% with the top straps as sources | run P12 sign-off |
-| IR drop, top | 1.0% | 0.061% (VDD), 0.058% (VSS) | run T9 sign-off |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules (Metal2 35.5%, Metal3 36.2%) | run P12 sign-off |
+| IR drop, top | 1.0% | 0.063% | run T12 sign-off (`--only layout,timing,logic`) |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P13 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T9 and partition of run P12 | run S4 |
-| Four-state reset check | no unknown control output | passes on both routed levels (runs P12, T9) | run S4 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T12 and partition of run P13 | run S5 |
+| Four-state reset check | no unknown control output | passes on both routed levels (runs P13, T12) | run S5 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition) | signoff coverage, clean checkout of commit f3b7c3b |
 | Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also with the north band on run P13's views | runs T6, T11 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.05 and 0.32 ns, clk_tx 2.36 and 0.11 ns | run C4 |
-| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.17 ns, hold +0.09 ns) | run T9 sign-off |
-| Flat setup and hold across both levels, func, slow corner | met | -0.19 ns setup inside partition2 (the partition's own path), +0.49 ns across the boundary, hold +0.04 ns (fast); shift -0.56 ns on the bypassed core reset | run C4 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.05 and 0.28 ns, clk_tx 2.36 and 0.20 ns | run C6 |
+| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.343 ns, hold +0.077 ns), first repair round | run T12 sign-off (`--only layout,timing,logic`) |
+| Flat setup and hold across both levels, func, slow corner | met | -0.012 ns setup inside partition2 (the partition's own worst path), +0.622 ns across the boundary, hold +0.026 ns (fast); shift -0.346 ns on run P13's bypassed core reset chain | run C6 |
 | Total net capacitance at global route against extracted | within 5% | +6.1% with the kit's layer values, +0.0% with values fitted to the same layout (not yet read by the flow) | run C5 |
 | Nets over 200 um within 15% of extracted | at least 90% | 51.2% with the kit's values, 60.7% fitted | run C5 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.08 ns (clock tree, run P11), top 0.21 ns (repaired, run T9) | runs C3, C4 |
+| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.210 ns (routed and repaired, run P15), top 0.21 ns (repaired, run T9) | runs P15, C4 |
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top, design bench alone) | signoff mutants, clean checkout of commit f3b7c3b |
 
 ## Tools
@@ -93,12 +97,12 @@ Other targets:
 | `make global-route-top` | diodes at the partitions' edge, global route, repair, antenna repair, strip track count |
 | `make bench` | the testbench's twelve runs through `signoff` |
 | `make model` | the Murphi models of the preemption sequence and the regulator (outside CI) |
-| `make pictures` | the layout picture above, from the placed partition |
+| `make pictures` | the layout pictures above, of both levels as routed from their GDS, and the placed partition's |
 | `make scan-sim` | every scan chain of both levels traced and flushed in Verilator, and a cut chain that must fail (`STAGE`, default `6_final`) |
 | `make xcheck-netlist` | the four-state reset check of both levels' netlists in Icarus, and an unknown reset that must fail (`STAGE` as above) |
 | `make route-top` | the top's clock trunks, global and detailed route, final database and GDS with the partition's layout |
 | `make flat-timing`, `make flat-clock` | setup and hold, insertion delay and skew across both levels in sta, from sign-off's layouts and parasitics |
-| `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction (written to `flow/rc_fit.tcl`, which the flow does not read yet), and global-route capacitance against extracted |
+| `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction (written to `flow/rc_fit.tcl`, which the flow reads from placement on), and global-route capacitance against extracted |
 | `make margin-table` | each stage's margined WNS against sign-off's |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then every check above; fails when any fails |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
