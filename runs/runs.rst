@@ -26,6 +26,7 @@ run has a short record in this folder, named after its identifier.
    "P12", "partition", "routed", "-0.19 / -0.8", "+1.73", "+0.04", "0", "0", "59%", "69,006", "06ad0d0", "second repair round on P11's route: changed nets estimated from placement, SRAM pins buffered, reset chains upsized; slew and capacitance misses fall from 21 and 18 to 1 and 5"
    "P13", "partition", "routed", "-0.02 / -0.1", "+1.73", "+0.05", "0", "0", "59%", "69,029", "f5e5a54", "clean rebuild repeats P11 to global route exactly; repair to a 0.15 ns setup margin with the extracted violator list: sign-off setup +0.029 ns, but the SRAM output buffers are legalised above the macro and 5 capacitance misses stay"
    "P14", "partition", "clock tree", "+0.01 / 0", "+2.19", "+0.07", "-", "-", "58%", "61,773", "b52f8c3", "reset trees of at most eight loads a buffer replace the placer's chains: the bypassed core reset arrives at 4.57 ns against 7.57 ns (8.0 ns bound)"
+   "P15", "partition", "routed", "+0.08 / 0", "+1.78", "+0.03", "0", "0", "59%", "69,098", "a1419f8", "reset trees, the pocket made soft and fitted wire RC: sign-off meets every slack item (setup +0.242 ns, hold +0.071 ns) and every slew, capacitance and fanout limit; worse before routing than run P13"
    "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"
@@ -36,6 +37,7 @@ run has a short record in this folder, named after its identifier.
    "T9", "top", "routed", "+0.01 / 0", "+0.68", "+0.06", "0", "0", "-", "15,169", "70ea017", "top on run P12's views with the transmit scan chains retimed at the centre and drivers still over a limit upsized after routing; sign-off setup and hold met in both modes"
    "T10", "top", "global route", "-0.09 / -0.1", "+1.60", "-0.20", "0", "-", "-", "15,878", "2d2dde3", "a north band of six rows with a TopMetal2 supply pair holds a buffer for every north port; on the placed partition's views no port is left without a buffer"
    "T11", "top", "global route", "-0.08 / -0.1", "+2.05", "-0.02", "0", "-", "-", "15,329", "fac2925", "the north band on run P13's routed views: no overflow, no electrical violation and no port without a buffer at global route; ready for detailed routing"
+   "T12", "top", "routed", "+0.16 / 0", "+1.08", "+0.05", "0", "0", "-", "15,368", "fac2925", "the north band routed to GDS on run P13's views; sign-off of the first repair round passed slack in both modes with one port buffer at 308.5 fF; the second round, counting pins within 5% of a limit, left one fanout pin from antenna diodes"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.
