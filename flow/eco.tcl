@@ -70,16 +70,31 @@ read_spef -corner fast $out_dir/5_2_route_fast.spef
 # A net that repair_design touches is read from placement afterwards, and
 # 5 SRAM outputs over their limits in extraction passed there (run P12).
 # The pins over a limit before repair_design are therefore kept too.
+#
+# A pin within 5% of its limit counts as over it. Nets rerouted beside the
+# repaired cells, and the final extraction, left pins just over their limits
+# that the check had passed: the RC interval SRAM's A_DIN[18] at 0.5954 ns
+# against 0.5952 ns (run P13) and a top port buffer at 308.5 fF against
+# 300 fF (run T12).
+set limit_margin 0.05
 proc limit_check {} {
-    global report_dir
-    report_check_types -max_slew -max_capacitance -violators -scene slow > $report_dir/5_3_eco_limits.rpt
+    global report_dir limit_margin
+    report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 -scene slow \
+        > $report_dir/5_3_eco_limits.rpt
     set pins {}
+    set checked 0
     foreach line [split [read [set file [open $report_dir/5_3_eco_limits.rpt]]] "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - pin]} {
-            lappend pins $pin
+        if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((VIOLATED|MET)\)} $line - pin limit value]} {
+            incr checked
+            if {$value > $limit * (1.0 - $limit_margin)} {
+                lappend pins $pin
+            }
         }
     }
     close $file
+    if {$checked == 0} {
+        error "eco: no slew or capacitance check could be read from $report_dir/5_3_eco_limits.rpt"
+    }
     return $pins
 }
 
