@@ -14,7 +14,7 @@ include murphi/Makefile
 SIGNOFF_RUN := signoff run -j 5
 LEVELS      := egress_partition egress_dispatcher
 
-.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench pictures signoff handoff scan-sim xcheck-netlist
+.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench mutants pictures signoff handoff scan-sim xcheck-netlist
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -22,14 +22,21 @@ LEVELS      := egress_partition egress_dispatcher
 
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
 
-# Lock, design, bench, coverage and mutants at both levels
+# Lock, design, bench and coverage at both levels. With the mutants the last
+# CI run took 170 of its 180 minutes, so they run in every whole sign-off
+# run and in 'make mutants', not here.
 ci-function: ci-function-top ci-function-partition
 
 ci-function-top:
-	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
+	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,bench,coverage --out build/signoff/ci_function_top
 
 ci-function-partition:
-	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_partition
+	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,bench,coverage --out build/signoff/ci_function_partition
+
+# Mutants of both levels, as sign-off draws them
+mutants:
+	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,mutants --out build/signoff/mutants_top
+	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,mutants --out build/signoff/mutants_partition
 
 ci-flow: place-partition
 
