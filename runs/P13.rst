@@ -120,6 +120,10 @@ rtl           fail    under full load: 1,662 registers' next states and 95
                       in 186 s, as run P12's did
 ============  ======  =======================================================
 
+The run's mutants, gatesim, macros, power, ir, goals and record checks had
+not ended when it was stopped at the session's close, after 5 h 20 min, so
+they have no result on this layout.
+
 The rtl check thus fails only when the machine is loaded, twice now (runs
 P12 and P13), and passes alone on both netlists. Its result under load is
 not taken as a pass; a release run must run it on a quiet machine.

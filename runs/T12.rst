@@ -51,3 +51,15 @@ against Liberty's fanout limit of 8. The repair stage does not yet look at
 fanout after its antenna rounds.
 
 The repair stage took 16 minutes, the final database 2 and the fill 14.
+
+Sign-off of the second round
+============================
+
+A whole sign-off run on the second round's layout (``t12_whole``) was
+started once the repair stage had ended, and the machine stopped it for
+want of memory after 20 minutes, its process at 13 GB beside the flat
+timing sessions of run C6; its extraction stands and was read by run C6.
+A second whole run (``t12_whole2``) passed lock, size, design, structure,
+equivalence and crossings, and was stopped at the session's close before
+its DRC and LVS decks had begun, its process at 16 GB. The second round's
+slack and electrical checks therefore have no sign-off result yet.

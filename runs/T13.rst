@@ -30,7 +30,7 @@ At the clock tree stage the transmit scan outputs ``scan_out[55]`` and
 in the strip to the west edge (+0.679 ns in run T11). That stage estimates
 wires from placement with the fitted signal values, about twice the kit's
 resistance per micron, which weighs heavily on these unbuffered nets of
-several millimetres; at global route, with per-layer values and the
-nets buffered, they meet setup. The values were fitted on the partition's
+several millimetres; at global route, after that stage's repair and
+with per-layer values, they meet setup. The values were fitted on the partition's
 nets, which are far shorter than the top's, and have not been fitted to
 the top's own extraction.

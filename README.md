@@ -29,8 +29,9 @@ corner with no slew, capacitance or fanout violation, but it has not had a whole
 north band on run P13's views (run T12): at sign-off its layout, timing and logic checks passed but for one port buffer at
 308.5 fF against 300 fF, which the repair stage's second round removed, leaving one driver over its fanout limit through two
 antenna diodes. Flat across both levels (run C6), func setup misses by 0.012 ns inside a partition and the shift mode's
-bypassed reset by 0.346 ns through run P13's reset chain, which run P15's trees replace. The top's DRC, LVS and levels have not
-yet been judged, and the top has not been built on run P15's views. Every open item stands in `signoff/pending`, and the
+bypassed reset by 0.346 ns through run P13's reset chain, which run P15's trees replace. On run P15's views the top meets setup and
+hold in both clocks at global route with no limit violation (run T13), not yet routed in detail. The top's DRC, LVS and
+levels have not yet been judged: both whole top runs on run T12 stopped before their decks, one for want of memory. Every open item stands in `signoff/pending`, and the
 runs are recorded in `runs/`.
 
 ## Targets and results
