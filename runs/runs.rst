@@ -38,7 +38,7 @@ run has a short record in this folder, named after its identifier.
    "T10", "top", "global route", "-0.09 / -0.1", "+1.60", "-0.20", "0", "-", "-", "15,878", "2d2dde3", "a north band of six rows with a TopMetal2 supply pair holds a buffer for every north port; on the placed partition's views no port is left without a buffer"
    "T11", "top", "global route", "-0.08 / -0.1", "+2.05", "-0.02", "0", "-", "-", "15,329", "fac2925", "the north band on run P13's routed views: no overflow, no electrical violation and no port without a buffer at global route; ready for detailed routing"
    "T12", "top", "routed", "+0.16 / 0", "+1.08", "+0.05", "0", "0", "-", "15,368", "fac2925", "the north band routed to GDS on run P13's views; sign-off of the first repair round passed slack in both modes with one port buffer at 308.5 fF; the second round, counting pins within 5% of a limit, left one fanout pin from antenna diodes"
-   "T13", "top", "global route", "+0.42 / 0", "+0.95", "+0.05", "0", "-", "-", "15,905", "5aaad80", "the top on run P15's views with the fitted wire values: setup and hold met in both clocks at global route with no limit violation; not yet routed in detail"
+   "T13", "top", "routed", "+0.23 / 0", "+1.07", "+0.06", "0", "0", "-", "15,942", "bb90046", "the top on run P15's views routed to GDS: sign-off passes every layout, timing and logic check (setup +0.507 ns, hold +0.079 ns, no slew, capacitance or fanout violation); flat timing across both levels passes (run C9)"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.
