@@ -9,30 +9,25 @@ builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 
 ![Routed partition](doc/images/egress_partition_routed.png)
 
-The partition of run P13 as routed (its GDS before fill, every layer): frame buffers 0 and 1 in the north strip, frame
+The partition of run P15 as routed (its GDS before fill, every layer): frame buffers 0 and 1 in the north strip, frame
 buffer 2 and the schedule in the south strip, the RC interval SRAM above the schedule with the pocket between them, and the
 logic band between the strips.
 
 ![Routed top](doc/images/egress_dispatcher_routed.png)
 
-The top of run T12 as routed: four copies of the partition, the top logic in the south strip between the second and third,
+The top of run T13 as routed: four copies of the partition, the top logic in the south strip between the second and third,
 and the band of port buffers along the north edge.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Both levels are routed to GDS. The partition of run P13 passed a
-whole sign-off run's DRC with the density rules, LVS, antennas, routing, grid, equivalence, crossings, clocks, bench and
-coverage, and met setup and hold in both modes at every corner; its SRAM pins stayed over their slew and capacitance limits,
-its synthesized cell count is 226 over the limit, and its rtl check failed while the machine was fully loaded (run P13).
-The partition was then rebuilt with reset trees after global placement, an open pocket below the RC interval SRAM and wire R
-and C fitted to extraction (run P15): at sign-off it meets setup (+0.242 ns) and hold (+0.071 ns) in both modes at every
-corner with no slew, capacitance or fanout violation, but it has not had a whole run. The top is routed and filled with the
-north band on run P13's views (run T12): at sign-off its layout, timing and logic checks passed but for one port buffer at
-308.5 fF against 300 fF, which the repair stage's second round removed, leaving one driver over its fanout limit through two
-antenna diodes. Flat across both levels (run C6), func setup misses by 0.012 ns inside a partition and the shift mode's
-bypassed reset by 0.346 ns through run P13's reset chain, which run P15's trees replace. On run P15's views the top meets setup and
-hold in both clocks at global route with no limit violation (run T13), not yet routed in detail. The top's DRC, LVS and
-levels have not yet been judged: both whole top runs on run T12 stopped before their decks, one for want of memory. Every open item stands in `signoff/pending`, and the
-runs are recorded in `runs/`.
+report, a review or a failing test, named in its commit. Both levels are routed to GDS. The partition of run P15 (reset trees
+after global placement, an open pocket below the RC interval SRAM, wire R and C fitted to extraction) meets setup (+0.242 ns)
+and hold (+0.071 ns) in both modes at every corner with no slew, capacitance or fanout violation, and its LVS passes; its
+whole sign-off run is open on its synthesized cell count, 226 over the limit. The top of run T13, built on run P15's views,
+passes every layout, timing and logic check of the sign-off command (setup +0.507 ns, hold +0.079 ns, IR drop 0.071%), and
+flat timing and clocks across both levels pass in both modes at both corners (run C9). The top's DRC, LVS and levels have not
+yet been judged, because they need a partition run in which DRC and LVS passed on the same GDS. After global route, 62.2% of
+the long nets' capacitance is within 15% of extraction against the 90% target, a limit of estimating coupling before detailed
+routing (run C8). Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -42,32 +37,32 @@ The targets of the specification against the measured figures are given below, w
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 62,332 placed, 69,098 after the tree and the repair after routing (frozen RTL) | run P15 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
-| Top's own cells, placed | about 13,000 | 11,258 placed, 15,368 after the tree, the north band's buffers and repair | runs T6, T12 |
+| Top's own cells, placed | about 13,000 | 11,258 placed, 15,942 after the tree, the north band's buffers, diodes and repair | runs T6, T13 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2429.28 x 1912.68 um) | run P10 |
 | Die outline at 52% | 5:1 | 10396.32 x 2079.00 um, 21.61 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
 | clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.242 ns, hold +0.071 ns; shift mode setup +3.551 ns | run P15 sign-off (`--only slack,electrical`) |
-| Slew, capacitance and fanout, partition | Liberty's limits | met (1 slew and 5 capacitance pins over in run P13, at the RC interval SRAM) | run P15 sign-off (`--only slack,electrical`) |
+| Slew, capacitance and fanout, partition | Liberty's limits | met | run P15 sign-off (`--only slack,electrical`) |
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 2.16 ns, skew 0.42 ns, port skew 0.21 ns | run P12 sign-off |
 | IR drop, partition | 2.0% | 0.067% with the top straps as sources | run P12 sign-off |
-| IR drop, top | 1.0% | 0.063% | run T12 sign-off (`--only layout,timing,logic`) |
+| IR drop, top | 1.0% | 0.071% (VDD), 0.058% (VSS) | run T13 sign-off (`--only layout,timing,logic`) |
 | Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P13 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T12 and partition of run P13 | run S5 |
-| Four-state reset check | no unknown control output | passes on both routed levels (runs P13, T12) | run S5 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T13 and partition of run P15 | run S6 |
+| Four-state reset check | no unknown control output | passes on both routed levels (runs P15, T13) | run S6 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition) | signoff coverage, clean checkout of commit f3b7c3b |
-| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also with the north band on run P13's views | runs T6, T11 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.05 and 0.28 ns, clk_tx 2.36 and 0.20 ns | run C6 |
-| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.343 ns, hold +0.077 ns), first repair round | run T12 sign-off (`--only layout,timing,logic`) |
-| Flat setup and hold across both levels, func, slow corner | met | -0.012 ns setup inside partition2 (the partition's own worst path), +0.622 ns across the boundary, hold +0.026 ns (fast); shift -0.346 ns on run P13's bypassed core reset chain | run C6 |
-| Total net capacitance at global route against extracted | within 5% | +6.1% with the kit's layer values, +0.0% with values fitted to the same layout (not yet read by the flow) | run C5 |
-| Nets over 200 um within 15% of extracted | at least 90% | 51.2% with the kit's values, 60.7% fitted | run C5 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.210 ns (routed and repaired, run P15), top 0.21 ns (repaired, run T9) | runs P15, C4 |
+| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also with the north band on run P15's views | runs T6, T13 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.56 and 0.44 ns, clk_tx 2.81 and 0.44 ns | run C9 |
+| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.507 ns, hold +0.079 ns), slew, capacitance and fanout met | run T13 sign-off (`--only layout,timing,logic`) |
+| Flat setup and hold across both levels | met | func +0.123 ns setup (slow, inside partition1), +1.113 ns across the boundary, hold +0.006 ns (fast, partition1 into the top); shift +0.698 ns | run C9 |
+| Total net capacitance at global route against extracted | within 5% | +0.15% with the fitted values, out of sample (+6.1% with the kit's) | runs C7, C5 |
+| Nets over 200 um within 15% of extracted | at least 90% | 62.2% with the fitted values (78.3% at best with gcell occupancy, not in the flow); the spread is coupling to the adjacent tracks | runs C7, C8 |
+| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.210 ns (routed and repaired, run P15), top 0.085 ns (global route, run T13) | runs P15, T13 |
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top, design bench alone) | signoff mutants, clean checkout of commit f3b7c3b |
 
 ## Tools
