@@ -58,3 +58,51 @@ changed 165 cells and routed 405 nets again, and found no driver over its
 fanout limit after its antenna rounds. By the flow's own extraction the
 partition then meets setup and hold at both corners with no slew,
 capacitance or fanout violation.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/egress_partition.toml -j 8`` at commit bb90046
+(``build/signoff/p15_whole``, 3 hours 10 minutes beside the top's routing
+and checks) ended FAIL on two items, and every other check passed. The
+results are listed below.
+
+===============================  ===================================================
+Check                            Result
+===============================  ===================================================
+size                             open: 51,226 cells against 51,000 (pending)
+record                           fail: setup slack +0.242 ns against -0.050 ns and
+                                 23,736 excepted endpoints against 23,738 in
+                                 ``runs/signoff.csv``, which held run P13's figures
+slack, electrical, corners       pass: setup +0.242 ns, hold +0.071 ns, every slew,
+                                 capacitance and fanout limit met
+clocks                           pass: port skew 0.307 ns on clk_core, 0.017 ns on
+                                 clk_tx, slow corner
+drc                              pass: 862 rules with the density and extra rules
+lvs                              pass: 12 of 12, no open or short
+power, ir                        pass: 57.05 mW on the workload at the typical
+                                 corner, drop 0.084% on VDD and VSS (limit 2.0%)
+bench, gatesim, coverage         pass: 16 runs, 24 netlist items, lines 98.4% and
+                                 branches 97.3%
+mutants                          pass: 26 of 30 and 15 of 20 in control logic
+equiv, rtl, structure,           pass
+crossings, antenna, routing,
+grid, placement, macros,
+sdc, constrained, exceptions
+===============================  ===================================================
+
+The record was renewed from this layout with ``--only slack,exceptions,
+constrained --record`` (``build/signoff/p15_record``), as the command
+prescribes after a change that moves its figures. The rtl check passed
+this time under a load of about seven.
+
+The stage margins against this run leave no stage optimistic, with 0.210 ns
+of pessimism at the least:
+
+.. code-block:: text
+
+   stage              wns_ns  margin_ns  margined_ns  signoff_ns  optimism_ns
+   placement          -0.210     +0.300       -0.510      +0.242       -0.752
+   clock tree         -0.188     +0.200       -0.388      +0.242       -0.630
+   global route       -0.266     +0.000       -0.266      +0.242       -0.508
+   routed and repaired   +0.082     +0.050       +0.032      +0.242       -0.210
