@@ -106,3 +106,13 @@ of pessimism at the least:
    clock tree         -0.188     +0.200       -0.388      +0.242       -0.630
    global route       -0.266     +0.000       -0.266      +0.242       -0.508
    routed and repaired   +0.082     +0.050       +0.032      +0.242       -0.210
+
+The partition's own clock tree was measured after the run in sta, on the
+run's netlist and slow-corner parasitics with the func constraints and
+propagated clocks (``report_clock_latency``). clk_core reaches its sinks
+between 1.83 and 2.82 ns, with SRAM clock pins up to 2.81 ns and port FIFO
+word registers behind their clock gates the latest, against the tree's
+budget of 2.5 ns. clk_tx reaches its sinks between 0.77 and 1.02 ns. The
+sign-off figure of 2.33 ns is the mean over port registers. The budget is
+therefore missed by 0.32 ns and is listed as pending, while the insertion
+flat across both levels stays within 5.1 ns (run C9).

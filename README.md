@@ -21,11 +21,12 @@ and the band of port buffers along the north edge.
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Both levels are routed to GDS. The partition of run P15 (reset trees
 after global placement, an open pocket below the RC interval SRAM, wire R and C fitted to extraction) meets setup (+0.242 ns)
-and hold (+0.071 ns) in both modes at every corner with no slew, capacitance or fanout violation, and its LVS passes; its
-whole sign-off run is open on its synthesized cell count, 226 over the limit. The top of run T13, built on run P15's views,
+and hold (+0.071 ns) in both modes at every corner with no slew, capacitance or fanout violation; its whole sign-off run
+passes DRC, LVS, power, IR, the bench on RTL and netlists, coverage and mutants, and is open on its synthesized cell count,
+226 over the limit (a lower ABC delay bias meets the count but costs 0.45 ns of setup, run Z1). The top of run T13, built on run P15's views,
 passes every layout, timing and logic check of the sign-off command (setup +0.507 ns, hold +0.079 ns, IR drop 0.071%), and
-flat timing and clocks across both levels pass in both modes at both corners (run C9). The top's DRC, LVS and levels have not
-yet been judged, because they need a partition run in which DRC and LVS passed on the same GDS. After global route, 62.2% of
+flat timing and clocks across both levels pass in both modes at both corners (run C9). The top's LVS passes with the partition's
+own run behind it; its DRC has not yet ended a run, and its levels check waits for a partition run that says PASS. After global route, 62.2% of
 the long nets' capacitance is within 15% of extraction against the 90% target, a limit of estimating coupling before detailed
 routing (run C8). Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
 
@@ -45,10 +46,12 @@ The targets of the specification against the measured figures are given below, w
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
 | clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.242 ns, hold +0.071 ns; shift mode setup +3.551 ns | run P15 sign-off (`--only slack,electrical`) |
 | Slew, capacitance and fanout, partition | Liberty's limits | met | run P15 sign-off (`--only slack,electrical`) |
-| Partition clock tree, clk_core, slow corner | 2.5 ns | 2.16 ns, skew 0.42 ns, port skew 0.21 ns | run P12 sign-off |
-| IR drop, partition | 2.0% | 0.067% with the top straps as sources | run P12 sign-off |
-| IR drop, top | 1.0% | 0.071% (VDD), 0.058% (VSS) | run T13 sign-off (`--only layout,timing,logic`) |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P13 whole sign-off run |
+| Partition clock tree, clk_core, slow corner | 2.5 ns | 1.83 to 2.82 ns over all sinks (missed by 0.32 ns), port registers' mean 2.33 ns, port skew 0.31 ns | run P15 whole sign-off run, sta |
+| IR drop, partition | 2.0% | 0.084% with the top straps as sources | run P15 whole sign-off run |
+| IR drop, top | 1.0% | 0.071% (VDD), 0.058% (VSS), from the top's cells alone: the partitions' current through the top's grid is not measured | run T13 sign-off (`--only layout,timing,logic`) |
+| Top LVS | clean | clean, the partition as a black box that passed its own run | run T13 decks run |
+| Power, workload, typical corner | none given | 57.05 mW a partition, 241 mW in all | runs P15, T13 sign-off |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P15 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T13 and partition of run P15 | run S6 |
 | Four-state reset check | no unknown control output | passes on both routed levels (runs P15, T13) | run S6 |
