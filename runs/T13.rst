@@ -91,6 +91,21 @@ leave no stage optimistic. The least pessimism is 0.085 ns, at global route.
    global route       +0.422     +0.000       +0.422      +0.507       -0.085
    routed and repaired   +0.234     +0.050       +0.184      +0.507       -0.323
 
-DRC, LVS and levels were not run here. The top's decks need a partition
+DRC, LVS and levels were not run there. The top's decks need a partition
 run in which DRC and LVS passed on run P15's GDS, and its levels check a
 partition run that says PASS.
+
+Once run P15's whole run had ended, ``--only layout,timing,logic --record``
+(``build/signoff/t13_record``) renewed the top's figures in
+``runs/signoff.csv``. Its power counts each partition with the 57.05 mW of
+its own run, 241 mW in all, while the first run, made before that report
+existed, counted the top's cells alone. The IR drop read the same 0.071% in
+both, so the top's grid under the partitions' current is not measured
+(pending row ``top_ir_hierarchy``).
+
+``--only drc,lvs,levels -j 8`` (``build/signoff/t13_decks``) then found run
+P15's whole run. Holding the GDS to the database took its process to about
+16 GB for 35 minutes. LVS (2,671 s) and DRC with the density and extra rules (5,758 s) passed
+every item, with the partition taken as a black box that passed in its own
+run, and each failed only on its stale pending row, since removed. Levels is
+open, because run P15's whole run does not say PASS.

@@ -25,8 +25,8 @@ and hold (+0.071 ns) in both modes at every corner with no slew, capacitance or 
 passes DRC, LVS, power, IR, the bench on RTL and netlists, coverage and mutants, and is open on its synthesized cell count,
 226 over the limit (a lower ABC delay bias meets the count but costs 0.45 ns of setup, run Z1). The top of run T13, built on run P15's views,
 passes every layout, timing and logic check of the sign-off command (setup +0.507 ns, hold +0.079 ns, IR drop 0.071%), and
-flat timing and clocks across both levels pass in both modes at both corners (run C9). The top's LVS passes with the partition's
-own run behind it; its DRC has not yet ended a run, and its levels check waits for a partition run that says PASS. After global route, 62.2% of
+flat timing and clocks across both levels pass in both modes at both corners (run C9). The top's DRC and LVS pass with the partition's
+own run behind it, and its levels check waits for a partition run that says PASS. After global route, 62.2% of
 the long nets' capacitance is within 15% of extraction against the 90% target, a limit of estimating coupling before detailed
 routing (run C8). Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
 
@@ -49,7 +49,7 @@ The targets of the specification against the measured figures are given below, w
 | Partition clock tree, clk_core, slow corner | 2.5 ns | 1.83 to 2.82 ns over all sinks (missed by 0.32 ns), port registers' mean 2.33 ns, port skew 0.31 ns | run P15 whole sign-off run, sta |
 | IR drop, partition | 2.0% | 0.084% with the top straps as sources | run P15 whole sign-off run |
 | IR drop, top | 1.0% | 0.071% (VDD), 0.058% (VSS), from the top's cells alone: the partitions' current through the top's grid is not measured | run T13 sign-off (`--only layout,timing,logic`) |
-| Top LVS | clean | clean, the partition as a black box that passed its own run | run T13 decks run |
+| Top DRC and LVS | clean | clean, DRC with the density and extra rules, the partition as a black box that passed its own run | run T13 decks run |
 | Power, workload, typical corner | none given | 57.05 mW a partition, 241 mW in all | runs P15, T13 sign-off |
 | Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P15 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
