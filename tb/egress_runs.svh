@@ -1038,10 +1038,27 @@
   localparam int RESTART_VL  = 40;
   localparam int RESTART_BAG = 8;
 
+  // VLs of the model's variant cases on every partition. Writes beside an
+  // admission run on two partitions at a time, so that only one management
+  // frame at a time passes the decoder, and bursts on local port 1.
+  localparam int BESIDE_VL      = 44;
+  localparam int BESIDE_BAG     = 8;
+  localparam int BESIDE_TRIALS  = 4;
+  localparam int BESIDE_FIRST   = 6;
+  localparam int BESIDE_NEXT    = 80;
+  localparam int BESIDE_STAGGER = 80;
+  localparam int BURST_VL       = 42;
+  localparam int BURST_BAG      = 1;
+  localparam int BURST_TRIALS   = 2;
+  localparam int BURST_FIRST    = -6;
+  localparam int BURST_STAGGER  = 50;
+  localparam int VARIANT_LIMIT  = 4000;
+
   frame_item spaced_first[SPACED];
   frame_item spaced_between[SPACED];
   frame_item spaced_second[SPACED];
   frame_item high_frames[PARTITIONS][$];
+  bit        variants_done = 0;
 
   task automatic run_regulator();
     frame_item slow[$];
@@ -1059,6 +1076,16 @@
       plan_vl_partition.push_back(k);
       plan_bag.push_back(RESTART_BAG);
     end
+    for (int k = 0; k < PARTITIONS; k++) begin
+      plan_vl.push_back(BURST_VL);
+      plan_vl_partition.push_back(k);
+      plan_bag.push_back(BURST_BAG);
+      for (int i = 0; i < 2; i++) begin
+        plan_vl.push_back(BESIDE_VL + i);
+        plan_vl_partition.push_back(k);
+        plan_bag.push_back(BESIDE_BAG);
+      end
+    end
     for (int k = 0; k < SPACED; k++) begin
       plan_vl.push_back(SHARED_VL);
       plan_vl_partition.push_back(k);
@@ -1072,8 +1099,11 @@
     power_on();
     configure_rc();
     fork
-      for (int k = 0; k < PARTITIONS; k++)
-        restart_on_write(k);
+      begin
+        for (int k = 0; k < PARTITIONS; k++)
+          restart_on_write(k);
+        variant_cases();
+      end
     join_none
     for (int k = 0; k < SPACED; k++)
       fork
@@ -1100,6 +1130,9 @@
     monitor_hold = 0;
 
     wait_cycles(2600);
+    for (int i = 0; i < VARIANT_LIMIT && !variants_done; i++)
+      @(edge_done);
+    check(variants_done, "regulator variant cases not finished");
     for (int i = 1; i < slow.size(); i++)
       check_interval(slow[i - 1], slow[i], 2.0 * unit);
     foreach (slow[i])
@@ -1186,6 +1219,141 @@
     check(second.departure_ns - second.last_time <= RC_START_NS + TX_PERIOD,
           $sformatf("VL %0d frame on port %0d after a bag write left %0.0f ns after its last word", RESTART_VL, port,
                     second.departure_ns - second.last_time));
+  endtask
+
+  // ==========================================================================
+  // Regulator model variants: writes beside an admission, bursts of one VL
+  // ==========================================================================
+
+  task automatic variant_cases();
+    wait_quiet(2000);
+    fork
+      for (int j = 0; j < BESIDE_TRIALS; j++)
+        write_beside_admission(0, j, BESIDE_FIRST + 2 * j);
+      begin
+        wait_cycles(BESIDE_STAGGER);
+        for (int j = 0; j < BESIDE_TRIALS; j++)
+          write_beside_admission(2, j, BESIDE_FIRST + 2 * j + 1);
+      end
+    join
+    for (int k = 0; k < PARTITIONS; k++)
+      fork
+        automatic int partition = k;
+        begin
+          wait_cycles(BURST_STAGGER * partition);
+          for (int j = 0; j < BURST_TRIALS; j++)
+            burst_trial(partition, BURST_FIRST + PARTITIONS * j + partition);
+        end
+      join_none
+    wait fork;
+    variants_done = 1;
+  endtask
+
+  // Every RC frame so far has left and no write is in flight
+  task automatic wait_quiet(int limit);
+    for (int i = 0; i < limit; i++) begin
+      bit busy = landing_time.size() > 0;
+      for (int p = 0; p < PORTS; p++)
+        if (model.rc_queue[p].size() > 0)
+          busy = 1;
+      for (int k = 0; k < 4; k++)
+        if (urgent[k].size() > 0 || bulk[k].size() > 0 || stream_frame[k] != null)
+          busy = 1;
+      if (!busy)
+        return;
+      @(edge_done);
+    end
+    fail("regulator run not quiet before its variant cases");
+  endtask
+
+  // Sent on an idle port within the RC start of its last word
+  function automatic void check_at_once(frame_item item, string name);
+    check(item.delivered, $sformatf("%s not sent", name));
+    if (item.delivered)
+      check(item.departure_ns - item.last_time <= RC_START_NS + TX_PERIOD,
+            $sformatf("%s left %0.0f ns after its last word", name, item.departure_ns - item.last_time));
+  endfunction
+
+  // A frame of VL 44 or 45 reads its entry fresh, with a bag of 10.24 us,
+  // while a write of bag 0 to the same entry arrives, one cycle later at
+  // each trial. The write must wait for the write-back, so that the next
+  // frame of the VL is the first after the write and leaves at once. A write
+  // that lands before the read gives that frame bag 0, so the next one
+  // leaves at once either way. The second record makes the other VL fresh
+  // with the long bag for the next trial.
+  task automatic write_beside_admission(int partition, int trial, int offset);
+    config_record_t records[$];
+    int port = 3 * partition;
+    int link = BESIDE_VL + trial % 2;
+    frame_item admitted = make_frame(CLASS_RC, port, 60, link, -1, 0);
+    frame_item next = make_frame(CLASS_RC, port, 60, link, -1, 0);
+
+    records.push_back(record(partition, 16'h0400 + link, 64'h0));
+    records.push_back(record(partition, 16'h0400 + (link ^ 1), 64'(BESIDE_BAG)));
+    urgent[(partition + 1) % 4].push_back(make_management(records));
+    wait_cycles(offset);
+    urgent[partition].push_back(admitted);
+    wait_taken(admitted);
+    wait_cycles(BESIDE_NEXT);
+    urgent[partition].push_back(next);
+    wait_delivered(next, BESIDE_BAG * REGULATOR_UNIT + 300);
+    if (verbose)
+      $display("write beside admission on port %0d at offset %0d: last words %0.1f, %0.1f, first octets %0.1f, %0.1f",
+               port, offset, admitted.last_time, next.last_time, admitted.departure_ns, next.departure_ns);
+    check_at_once(admitted, $sformatf("fresh frame of VL %0d on port %0d at offset %0d", link, port, offset));
+    check_at_once(next, $sformatf("frame of VL %0d on port %0d after a write beside an admission at offset %0d", link,
+                                  port, offset));
+  endtask
+
+  // Four frames of VL 42 (bag 1.28 us) on local port 1, after a bag write.
+  // The first is exempt from the bound of the last frame before the write
+  // and leaves at once. The second is admitted 16 cycles after the first,
+  // the closest that the stream allows, so it must read the fresh bit that
+  // the first has just cleared and keep the bag. The third is queued when
+  // the second departs and takes its bound then. The last word of the fourth
+  // is taken a set number of cycles from the third one's departure, which
+  // moves by one cycle from trial to trial, so that its admission passes the
+  // departure and the write of its last time. The next trial's bag write
+  // follows the fourth admission, so the fourth frame keeps its bound.
+  task automatic burst_trial(int partition, int offset);
+    config_record_t records[$];
+    frame_item frames[4];
+    int port = 3 * partition + 1;
+    real interval = real'(BURST_BAG * REGULATOR_UNIT) * core_period;
+    real arrival;
+
+    foreach (frames[i])
+      frames[i] = make_frame(CLASS_RC, port, 60, BURST_VL, -1, 0);
+    for (int i = 0; i < 3; i++)
+      urgent[partition].push_back(frames[i]);
+    wait_delivered(frames[1], 3 * BURST_BAG * REGULATOR_UNIT);
+
+    // The third frame departs about a bag after the second one's first octet
+    arrival = frames[1].departure_ns + interval + real'(offset - frames[3].words.size()) * core_period;
+    while ($realtime < arrival)
+      @(edge_done);
+    records.push_back(record(partition, 16'h0400 + BURST_VL, 64'(BURST_BAG)));
+    urgent[partition].push_back(frames[3]);
+    urgent[partition].push_back(make_management(records));
+    wait_delivered(frames[3], 3 * BURST_BAG * REGULATOR_UNIT);
+    if (verbose)
+      foreach (frames[i])
+        $display("burst on port %0d at offset %0d: frame %0d last word %0.1f first octet %0.1f", port, offset, i,
+                 frames[i].last_time, frames[i].departure_ns);
+
+    check_at_once(frames[0], $sformatf("first frame of VL %0d on port %0d after a bag write (offset %0d)", BURST_VL,
+                                       port, offset));
+    for (int i = 1; i < 4; i++) begin
+      real spacing = frames[i].departure_ns - frames[i - 1].departure_ns;
+      check(frames[i - 1].delivered && frames[i].delivered,
+            $sformatf("frame %0d or %0d of VL %0d on port %0d not sent (offset %0d)", i - 1, i, BURST_VL, port,
+                      offset));
+      if (frames[i - 1].delivered && frames[i].delivered)
+        check(spacing >= interval - 1.0 &&
+              spacing <= interval + REGULATOR_UNIT * core_period + RC_START_NS + TX_PERIOD,
+              $sformatf("frame %0d of VL %0d on port %0d at offset %0d left %0.0f ns after frame %0d, bag %0.0f ns",
+                        i, BURST_VL, port, offset, spacing, i - 1, interval));
+    end
   endtask
 
   // Port 9 carries nothing else, so each frame leaves as soon as it is both
