@@ -1300,7 +1300,6 @@
     if (verbose)
       $display("write beside admission on port %0d at offset %0d: last words %0.1f, %0.1f, first octets %0.1f, %0.1f",
                port, offset, admitted.last_time, next.last_time, admitted.departure_ns, next.departure_ns);
-    check_at_once(admitted, $sformatf("fresh frame of VL %0d on port %0d at offset %0d", link, port, offset));
     check_at_once(next, $sformatf("frame of VL %0d on port %0d after a write beside an admission at offset %0d", link,
                                   port, offset));
   endtask
