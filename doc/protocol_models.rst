@@ -280,36 +280,82 @@ From spacing 4 on the model passes as it stands. The ingress stream guarantees
 each entry. The specification's scrub (section 2.2) removes it, and the model
 does not contain the scrub.
 
-The testbench cases that reproduce them are listed below.
+The testbench cases that reproduce them are listed below. All but the idle
+wrap are cases of the testbench's ``regulator`` run, which drives them at the
+ports once its other traffic has left.
 
 =====================  =========================================================
 Variant                Testbench case
 =====================  =========================================================
-no stall               RC interval write to a VL in the cycle after that VL's
-                       admission, check the next frame of the VL is eligible
-                       at once.
+no stall               An RC interval write of bag 0 to a fresh VL with a bag of
+                       10.24 us, sent so that it reaches the partition a few
+                       cycles before or after an admission of that VL, at 8
+                       offsets one cycle apart. Check that the next frame of
+                       the VL leaves at once.
 strict interval        Two frames of one VL with a bag write between them,
                        check the second frame's eligible time equals its
                        admission time.
-no enqueue bound       A frame of a VL whose last word arrives within a few
-                       cycles after its predecessor's first word is granted,
-                       check the first octets are at least a bag apart.
-no successor update    A long frame of a VL held by the schedule and a short
-                       frame of the same VL behind it, check the short one
-                       leaves after the long one and at least a bag after it.
-spacing 1 to 3         Back-to-back 60-octet RC frames of one VL, with an RC
-                       interval write to the same VL after each admission,
-                       check each eligible time and every config_done.
+no enqueue bound       A frame of a VL (bag 1.28 us) whose last word is taken
+                       at one of 8 cycles around the departure of its
+                       predecessor, one offset per burst. Check the first
+                       octets are at least a bag apart.
+no successor update    A frame of the same VL queued while its predecessor
+                       waits for the bound of the frame before. Check it
+                       leaves at least a bag after its predecessor.
+spacing 1 to 3         An RC interval write after the admission of a frame of
+                       the VL, then two 60-octet frames of the VL back to back.
+                       Check the first is exempt from the earlier frame's bound
+                       and leaves at once, and the second leaves at least a bag
+                       after the first.
 idle wrap              One frame of a VL, then 2^19 + 1 steps of silence
                        (forced time counter), check the next frame is eligible
                        at its admission.
 =====================  =========================================================
 
-Only the strict-interval case is in the testbench, in its ``regulator`` run,
-and it was seen to fail on a copy of the RTL whose bag write does not set
-fresh. The no-stall, departure and spacing cases are not written yet. The
-idle-wrap case needs 16.8 ms of idle time or a forced counter, which the
-testbench cannot provide within a run, so it is not covered.
+The last three cases share one burst of four frames, which runs twice on
+local port 1 of every partition. The ingress stream admits frames at least
+16 cycles apart (Egress Dispatcher Specification, section 8.7), so the
+spacings of 1 to 3 cycles cannot be driven at the ports. The spacing case
+runs at 16 cycles, the closest that the stream allows, and the stale read
+and the lost write-back that the model found there were brought back in
+copies of the RTL instead. The idle-wrap case needs 16.8 ms of idle time or a
+forced counter, which the testbench cannot provide within a run, so it is not
+covered.
+
+Each case was run on a copy of the RTL, outside the repository, with one line
+changed to bring back the fault that the model found. The strict-interval case
+was seen to fail on a copy whose bag write does not set fresh. The other
+changes and their results are given in the table below. Every case passed on
+the unchanged RTL, and the ``regulator`` run grew from 56 us to 68 us of
+simulated time.
+
+=====================  ================================================  ===========================================
+Case                   Line changed in the copy                          Result on the copy
+=====================  ================================================  ===========================================
+no stall               ``rc_regulator``: the bag write waits only for    fails at 4 of 8 offsets, the next frame
+                       cycles that use the SRAM port, ``config_issue =   leaves 9.6 us after its last word
+                       config_write && !(admit_valid || request_valid
+                       || write_back || scrub_read || scrub_data) &&
+                       ...`` in place of ``!busy``
+no enqueue bound       ``buffer_manager``: ``apply = 1'b0``, so a frame  fails at 4 of 8 offsets, first octets
+                       enqueued after its predecessor's departure does   672 ns apart for a bag of 1,280 ns
+                       not take the port's bound
+no successor update    ``buffer_manager``: ``update_now = 1'b0``, so     fails in all 8 bursts, 672 ns apart
+                       the queued successor keeps its eligible time
+spacing 1 and 2        ``rc_regulator``: write-back mask                 fails in all 8 bursts, the second frame
+                       ``32'h000FFFFF`` in place of ``32'h800FFFFF``,    672 ns after the first
+                       so the write-back leaves fresh set
+spacing 3              ``rc_regulator``: ``write_back = 1'b0``, so the   fails in all 8 bursts, the second frame
+                       write-back never takes the port                   672 ns after the first
+spacing, bag write     ``rc_regulator``: the bag write stores fresh as   the first frame after the write leaves
+                       0                                                 628 ns after its last word in all 4
+                                                                         second bursts
+=====================  ================================================  ===========================================
+
+The copies without a successor update, with fresh left set and without the
+write-back also fail the run's older interval checks of VLs 10 and 11, and the
+copy whose bag write stores fresh as 0 fails its restart case, before the new
+cases start.
 
 3.4 Left Out
 ------------
