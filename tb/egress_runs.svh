@@ -1040,18 +1040,18 @@
 
   // VLs of the model's variant cases on every partition. Writes beside an
   // admission run on two partitions at a time, so that only one management
-  // frame at a time passes the decoder, and bursts on local port 1.
+  // frame at a time passes the decoder, and trains of frames on local port 1.
   localparam int BESIDE_VL      = 44;
   localparam int BESIDE_BAG     = 8;
   localparam int BESIDE_TRIALS  = 4;
   localparam int BESIDE_FIRST   = 6;
   localparam int BESIDE_NEXT    = 80;
   localparam int BESIDE_STAGGER = 80;
-  localparam int BURST_VL       = 42;
-  localparam int BURST_BAG      = 1;
-  localparam int BURST_TRIALS   = 2;
-  localparam int BURST_FIRST    = -6;
-  localparam int BURST_STAGGER  = 50;
+  localparam int TRAIN_VL       = 42;
+  localparam int TRAIN_BAG      = 1;
+  localparam int TRAIN_TRIALS   = 2;
+  localparam int TRAIN_FIRST    = -6;
+  localparam int TRAIN_STAGGER  = 50;
   localparam int VARIANT_LIMIT  = 4000;
 
   frame_item spaced_first[SPACED];
@@ -1077,9 +1077,9 @@
       plan_bag.push_back(RESTART_BAG);
     end
     for (int k = 0; k < PARTITIONS; k++) begin
-      plan_vl.push_back(BURST_VL);
+      plan_vl.push_back(TRAIN_VL);
       plan_vl_partition.push_back(k);
-      plan_bag.push_back(BURST_BAG);
+      plan_bag.push_back(TRAIN_BAG);
       for (int i = 0; i < 2; i++) begin
         plan_vl.push_back(BESIDE_VL + i);
         plan_vl_partition.push_back(k);
@@ -1222,7 +1222,7 @@
   endtask
 
   // ==========================================================================
-  // Regulator model variants: writes beside an admission, bursts of one VL
+  // Regulator model variants: writes beside an admission, trains of one VL
   // ==========================================================================
 
   task automatic variant_cases();
@@ -1240,9 +1240,9 @@
       fork
         automatic int partition = k;
         begin
-          wait_cycles(BURST_STAGGER * partition);
-          for (int j = 0; j < BURST_TRIALS; j++)
-            burst_trial(partition, BURST_FIRST + PARTITIONS * j + partition);
+          wait_cycles(TRAIN_STAGGER * partition);
+          for (int j = 0; j < TRAIN_TRIALS; j++)
+            train_trial(partition, TRAIN_FIRST + PARTITIONS * j + partition);
         end
       join_none
     wait fork;
@@ -1314,44 +1314,44 @@
   // moves by one cycle from trial to trial, so that its admission passes the
   // departure and the write of its last time. The next trial's bag write
   // follows the fourth admission, so the fourth frame keeps its bound.
-  task automatic burst_trial(int partition, int offset);
+  task automatic train_trial(int partition, int offset);
     config_record_t records[$];
     frame_item frames[4];
     int port = 3 * partition + 1;
-    real interval = real'(BURST_BAG * REGULATOR_UNIT) * core_period;
+    real interval = real'(TRAIN_BAG * REGULATOR_UNIT) * core_period;
     real arrival;
 
     foreach (frames[i])
-      frames[i] = make_frame(CLASS_RC, port, 60, BURST_VL, -1, 0);
+      frames[i] = make_frame(CLASS_RC, port, 60, TRAIN_VL, -1, 0);
     for (int i = 0; i < 3; i++)
       urgent[partition].push_back(frames[i]);
-    wait_delivered(frames[1], 3 * BURST_BAG * REGULATOR_UNIT);
+    wait_delivered(frames[1], 3 * TRAIN_BAG * REGULATOR_UNIT);
 
     // The third frame departs about a bag after the second one's first octet
     arrival = frames[1].departure_ns + interval + real'(offset - frames[3].words.size()) * core_period;
     while ($realtime < arrival)
       @(edge_done);
-    records.push_back(record(partition, 16'h0400 + BURST_VL, 64'(BURST_BAG)));
+    records.push_back(record(partition, 16'h0400 + TRAIN_VL, 64'(TRAIN_BAG)));
     urgent[partition].push_back(frames[3]);
     urgent[partition].push_back(make_management(records));
-    wait_delivered(frames[3], 3 * BURST_BAG * REGULATOR_UNIT);
+    wait_delivered(frames[3], 3 * TRAIN_BAG * REGULATOR_UNIT);
     if (verbose)
       foreach (frames[i])
-        $display("burst on port %0d at offset %0d: frame %0d last word %0.1f first octet %0.1f", port, offset, i,
+        $display("train on port %0d at offset %0d: frame %0d last word %0.1f first octet %0.1f", port, offset, i,
                  frames[i].last_time, frames[i].departure_ns);
 
-    check_at_once(frames[0], $sformatf("first frame of VL %0d on port %0d after a bag write (offset %0d)", BURST_VL,
+    check_at_once(frames[0], $sformatf("first frame of VL %0d on port %0d after a bag write (offset %0d)", TRAIN_VL,
                                        port, offset));
     for (int i = 1; i < 4; i++) begin
       real spacing = frames[i].departure_ns - frames[i - 1].departure_ns;
       check(frames[i - 1].delivered && frames[i].delivered,
-            $sformatf("frame %0d or %0d of VL %0d on port %0d not sent (offset %0d)", i - 1, i, BURST_VL, port,
+            $sformatf("frame %0d or %0d of VL %0d on port %0d not sent (offset %0d)", i - 1, i, TRAIN_VL, port,
                       offset));
       if (frames[i - 1].delivered && frames[i].delivered)
         check(spacing >= interval - 1.0 &&
               spacing <= interval + REGULATOR_UNIT * core_period + RC_START_NS + TX_PERIOD,
               $sformatf("frame %0d of VL %0d on port %0d at offset %0d left %0.0f ns after frame %0d, bag %0.0f ns",
-                        i, BURST_VL, port, offset, spacing, i - 1, interval));
+                        i, TRAIN_VL, port, offset, spacing, i - 1, interval));
     end
   endtask
 
