@@ -24,15 +24,18 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks. Trunk buffers stand 200 um apart, because at 100 um the
-# trunk took 16 levels and clk_core's slow insertion delay exceeded the
-# partition's budget of 2.5 ns.
+# most 8 sinks. Trunk buffers stand 400 um apart: at 200 um each H-tree
+# branch took a repeater of its own, and the slowest clk_core sink came
+# 0.38 ns later at the slow corner.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
-    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200
+    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 400
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
+
+# The tree's root stands in the core's centre, 980 um from the clock pin on
+# the south edge, and the pin's own driver would take that wire alone.
+repair_clock_nets -max_wire_length 500
 detailed_placement
 estimate_parasitics -placement
 report_stage 4_1_tree
@@ -43,6 +46,97 @@ puts [exec head -9 $report_dir/4_1_tree.txt]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Delay buffer trim
+# ----------------------------------------------------------------------------
+
+# The tree builder pads branches with delay buffers from its own delay model,
+# which overshoots: with the padding, clock-gated FIFO words arrived 0.2 ns
+# after the latest unpadded branch. A delay buffer is taken out where every
+# sink below it still arrives no earlier than the earliest sink of the clock,
+# one buffer a branch each round.
+proc clock_path {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set path {}
+    while {1} {
+        set driver ""
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[$sink isOutputSignal]} {
+                set driver $sink
+            }
+        }
+        if {$driver eq ""} {
+            return $path
+        }
+        set inst [$driver getInst]
+        lappend path [$inst getName]
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return $path
+        }
+    }
+}
+
+proc surplus_delay_buffers {clock step} {
+    set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+    set earliest 1e9
+    set unpadded 0.0
+    set cones [dict create]
+    set partners [dict create]
+    dict for {pin corners} [dict get $arrivals $clock] {
+        set time [expr {[dict get $corners slow] * 1e9}]
+        set earliest [expr {min($earliest, $time)}]
+        set pads [lsearch -all -inline [clock_path $pin] delaybuf_*]
+        if {![llength $pads]} {
+            set unpadded [expr {max($unpadded, $time)}]
+        }
+        foreach pad $pads {
+            if {[dict exists $cones $pad]} {
+                lassign [dict get $cones $pad] low high
+                dict set cones $pad [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+            } else {
+                dict set cones $pad [list $time $time]
+            }
+            foreach other $pads {
+                dict set partners $pad $other 1
+            }
+        }
+    }
+    puts [format "%s: earliest %.3f ns, latest unpadded %.3f ns, %d delay buffers" \
+              $clock $earliest $unpadded [dict size $cones]]
+
+    set order {}
+    dict for {pad cone} $cones {
+        lappend order [list $pad {*}$cone]
+    }
+    set chosen {}
+    set blocked [dict create]
+    foreach entry [lsort -real -decreasing -index 2 $order] {
+        lassign $entry pad low high
+        if {$high <= $unpadded || $low - $step < $earliest || [dict exists $blocked $pad]} {
+            continue
+        }
+        lappend chosen $pad
+        foreach other [dict keys [dict get $partners $pad]] {
+            dict set blocked $other 1
+        }
+    }
+    return $chosen
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+    set pads [surplus_delay_buffers clk_core 0.13]
+    if {![llength $pads]} {
+        break
+    }
+    puts "delay buffer trim, round $round: [llength $pads] removed"
+    remove_buffers {*}$pads
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew
