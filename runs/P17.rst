@@ -1,0 +1,93 @@
+==========================================
+P17: Partition Clock Tree Within Budget
+==========================================
+
+Run P16 placed the latest clk_core sinks of the partition at 2.93 ns in the
+flow's estimate at the slow corner, against the tree's budget of 2.5 ns. This
+run traced that tree level by level on run P16's ``4_cts.odb``, changed the
+tree stage (commit 6b908e2) and rebuilt the partition from its placement,
+which is unchanged.
+
+Cause
+-----
+
+The slowest path ran from the clock pin to word 13 of port 1's FIFO, behind
+its clock gate. Its clock path, late and at the slow corner, was made up as
+follows.
+
+======================================  ==========  ===================================
+Part of the path                        Delay (ns)  Cells
+======================================  ==========  ===================================
+Clock pin to the tree's root            0.71        pin driver, ``clkbuf_0``
+Delay buffers under the root            0.34        ``delaybuf_90`` to ``92``
+H-tree levels 1 to 4 with repeaters     0.83        six ``sg13g2_buf_16``
+Delay buffers above the leaf            0.45        ``delaybuf_79`` to ``81``
+Leaf buffer                             0.11        ``clkbuf_leaf_87``
+Clock gate                              0.22        ``sg13g2_slgcp_1``
+Gated subtree (fanout 8, two levels)    0.41        two ``sg13g2_buf_16``
+======================================  ==========  ===================================
+
+Three causes stood out. The tree's root stood in the core's centre, 980 um
+from the clock pin on the south edge, and the wire to it was left to the
+pin's driver (0.214 pF, a 0.57 ns slew at the root). Trunk buffers 200 um
+apart gave every H-tree branch a repeater of its own. And the tree builder
+balanced the gated branches with delay buffers from its own delay model,
+which overshot: only 272 of the 11,209 clk_core sinks had no delay buffer on
+their path, the latest of them (a queue entry behind its clock gate) came at
+2.61 ns, and the padded FIFO words 0.3 ns after it.
+
+Fix
+---
+
+Trial trees were built from run P16's placement with the tree stage alone
+(no timing repair), each judged by the flow's estimate of clk_core's
+arrivals at the slow corner.
+
+==========================================  ========  ========  ==========
+Tree                                        Min (ns)  Max (ns)  Spread (ns)
+==========================================  ========  ========  ==========
+Trunk buffers 200 um apart (run P16)        2.336     2.927     0.591
+300 um                                      2.195     2.658     0.464
+400 um                                      2.072     2.551     0.479
+600 um                                      2.068     2.661     0.593
+800 um                                      1.966     2.614     0.648
+200 um, levels balanced                     2.336     2.927     0.591
+400 um, no insertion delay                  1.534     2.574     1.040
+400 um, pin wire repeated every 500 um      1.963     2.495     0.532
+==========================================  ========  ========  ==========
+
+Balancing levels (at 200 um) and a delay buffer derate of 0.5 or 0.7 (at
+400 um) changed nothing, and leaving out the sinks' insertion delay doubled
+the spread for no gain in the latest arrival.
+The tree stage now spaces trunk buffers 400 um apart, repeats the clock
+pin's wire every 500 um (the pin then sees 0.033 pF), and takes out delay
+buffers whose every sink still arrives no earlier than the clock's earliest
+sink, one a branch each round. Two rounds took out 8 of 56 delay buffers.
+
+Results
+-------
+
+The tree stage's own report (``reports/4_cts_clocks.txt``) reads as
+follows.
+
+==========  ======  ========  ========  ========  ==========
+Clock       Corner  Min (ns)  Mean (ns) Max (ns)  Spread (ns)
+==========  ======  ========  ========  ========  ==========
+clk_core    slow    1.933     2.234     2.426     0.493
+clk_core    fast    0.895     1.077     1.231     0.335
+clk_tx      slow    1.040     1.172     1.208     0.168
+clk_tx      fast    0.508     0.573     0.598     0.090
+==========  ======  ========  ========  ========  ==========
+
+Timing after the tree's repair and after global route compares with run
+P16 and run P15 as below (slow corner setup, fast corner hold).
+
+=============  ===============  ===============  ======
+Stage          P15/P16 setup    P17 setup        Cells
+=============  ===============  ===============  ======
+Clock tree     -0.188           -0.011           68,212
+Global route   -0.266           -0.214           -
+=============  ===============  ===============  ======
+
+Global route has no overflow (Metal2 54.4%, Metal3 53.8% used), and hold
+after repair is +0.018 ns at the tree and +0.050 ns at global route.
