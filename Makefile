@@ -100,7 +100,7 @@ TIMING_DIR  := $(BUILD_DIR)/timing
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 STA         := sta -no_splash -exit
 
-.PHONY: flat-placed flat-timing flat-clock rc-extract rc-estimate rc-fit rc-correlate margin-table
+.PHONY: flat-placed flat-timing flat-clock partition-clock partition-clock-bad rc-extract rc-estimate rc-fit rc-correlate margin-table
 
 # Flat runs read sign-off's layouts and parasitics. FLAT_FROM=placed reads
 # netlists written from the placed databases with estimated parasitics.
@@ -145,6 +145,24 @@ flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 
 flat-clock: $(FLAT_INPUTS) scripts/flat_clock.tcl
 	$(call flat_sessions,flat_clock,func.slow func.fast)
+
+# The partition's own tree against its budget, on sign-off's layout. The
+# placed partition's session tree, with trunk buffers 100 um apart, is over
+# the budget and must fail.
+partition-clock: $(FLAT_ROOT_signoff)/$(PARTITION)/layout/final.v scripts/partition_clock.tcl
+	TECH_DIR=$(TECH_DIR) CLOCK_PARTITION=$(FLAT_ROOT_signoff)/$(PARTITION) \
+	    CLOCK_REPORT=$(TIMING_DIR)/partition_clock.rpt $(STA) scripts/partition_clock.tcl
+
+partition-clock-bad: $(TIMING_DIR)/placed/$(PARTITION)/layout/final.v scripts/partition_clock.tcl
+	@if TECH_DIR=$(TECH_DIR) CLOCK_PARTITION=$(TIMING_DIR)/placed/$(PARTITION) \
+	    CLOCK_REPORT=$(TIMING_DIR)/partition_clock_bad.rpt $(STA) scripts/partition_clock.tcl \
+	    > $(TIMING_DIR)/partition_clock_bad.log 2>&1; then \
+	    echo "partition-clock-bad: an over-budget tree passed"; exit 1; \
+	elif grep -q "^partition clock FAIL: clk_core .* over 2.5 ns" $(TIMING_DIR)/partition_clock_bad.log; then \
+	    echo "partition-clock-bad: failed as it must"; \
+	else \
+	    echo "partition-clock-bad: failed for another reason, see $(TIMING_DIR)/partition_clock_bad.log"; exit 1; \
+	fi
 
 # Extraction with the kit's nominal rules, as sign-off extracts, of a routed
 # block, and the estimator's view of its global route
@@ -199,7 +217,7 @@ margin-table:
 # Both levels are rebuilt to GDS, the partition is signed off before the top,
 # whose levels check reads the partition's report, and every own check runs
 # even when an earlier one fails. The target fails when any of them fails.
-OWN_CHECKS := scan-sim xcheck-netlist flat-timing flat-clock rc-correlate margin-table
+OWN_CHECKS := scan-sim xcheck-netlist partition-clock partition-clock-bad flat-timing flat-clock rc-correlate margin-table
 
 signoff: route-partition views-partition route-top
 	@status=0; \
