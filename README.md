@@ -101,6 +101,7 @@ Other targets:
 | `make scan-sim` | every scan chain of both levels traced and flushed in Verilator, and a cut chain that must fail (`STAGE`, default `6_final`) |
 | `make xcheck-netlist` | the four-state reset check of both levels' netlists in Icarus, and an unknown reset that must fail (`STAGE` as above) |
 | `make route-top` | the top's clock trunks, global and detailed route, final database and GDS with the partition's layout |
+| `make partition-clock` | the partition's own clock tree against its 2.5 ns budget (late arrival, slow corner) on sign-off's layout; `make partition-clock-bad` runs it on the placed partition's 100 um session tree, which must fail |
 | `make flat-timing`, `make flat-clock` | setup and hold, insertion delay and skew across both levels in sta, from sign-off's layouts and parasitics |
 | `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction (written to `flow/rc_fit.tcl`, which the flow reads from placement on), and global-route capacitance against extracted |
 | `make margin-table` | each stage's margined WNS against sign-off's |
