@@ -36,6 +36,52 @@ estimate_parasitics -placement
 # The tree's root stands in the core's centre, 980 um from the clock pin on
 # the south edge, and the pin's own driver would take that wire alone.
 repair_clock_nets -max_wire_length 500
+
+# At 400 um a small gated branch gets a single level, and its root drove 16
+# loads, over the kit's fanout limit of 8. Such a net's loads are split by
+# position into groups of at most 8, each behind a new clock buffer, so
+# every sink of the branch keeps the same depth.
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach load $group {
+            lassign $load x y inst term
+            lappend pins [get_pins "[$inst getName]/$term"]
+            incr sx $x
+            incr sy $y
+        }
+        incr split
+        insert_buffer -buffer_cell $clock_root -load_pins $pins \
+            -location [list [ord::dbu_to_microns [expr {$sx / [llength $group]}]] \
+                           [ord::dbu_to_microns [expr {$sy / [llength $group]}]]] \
+            -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+    }
+}
+puts "clock fanout: $split buffers added"
 detailed_placement
 estimate_parasitics -placement
 report_stage 4_1_tree

@@ -353,7 +353,9 @@ while {[antenna_nets $report_dir/5_3_antenna_$round.rpt] > 0 && $round < 3} {
 # diodes on a reset tree net of seven loads left its buffer driving nine
 # (run T12). Such a net gives the half of its other loads farthest from
 # the driver to a new buffer among them, and the changes are routed again.
-# A driver over its limit by more than that is left for sign-off to list.
+# A driver over its limit by more than that, or one on a clock net, where a
+# weak buffer on half the loads would skew the branch by 0.5 ns, is left for
+# sign-off to list.
 # The antenna check of that route may add no diode, only jumpers.
 proc fanout_violators {} {
     global report_dir
@@ -377,6 +379,10 @@ if {[llength $fanout_pins]} {
     set split 0
     foreach name $fanout_pins {
         set driver [sta::sta_to_db_pin [get_pins $name]]
+        if {[[$driver getNet] getSigType] eq "CLOCK"} {
+            puts "eco: clock net of $name is over its fanout limit, left for sign-off to list"
+            continue
+        }
         lassign [$driver getAvgXY] - dx dy
         set loads {}
         foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"] {
