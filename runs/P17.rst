@@ -91,3 +91,31 @@ Global route   -0.266           -0.214           -
 
 Global route has no overflow (Metal2 54.4%, Metal3 53.8% used), and hold
 after repair is +0.018 ns at the tree and +0.050 ns at global route.
+
+First route
+-----------
+
+The first build of the new tree (commit 6b908e2) routed with no violation
+after 35 minutes of detailed routing, and its extraction read -0.247 ns of
+setup before the repair on the routed database, which brought it to
++0.094 ns. Hold then read -0.179 ns at the fast corner (191 endpoints) and
+-0.331 ns at the slow one, all on scan shift paths of the buffer manager's
+sync entries, such as this one from the final report:
+
+.. code-block:: text
+
+     9  0.238  0.116  0.203  1.867 ^ clkbuf_0_u_buffer_manager.g_pool[0].g_sync_entry[3].entry_clock/X (sg13g2_buf_16)
+     8  0.286  0.461  0.529  2.396 ^ fanout_buffer_432626/X (sg13g2_buf_4)
+     5  0.036  0.057  0.300  2.696 ^ clkbuf_4_9__f_u_buffer_manager.g_pool[0].g_sync_entry[3].entry_clock/X (sg13g2_buf_16)
+                                  -0.331   slack (VIOLATED)
+
+At 400 um the tree builder gave each of the 12 sync-entry branches a single
+level, whose root drove 16 loads against the kit's fanout limit of 8. The
+routed repair's fanout step, written for signal nets that antenna diodes
+push over the limit, then gave half of each root's loads to an
+``sg13g2_buf_4``, which put 0.53 ns into one half of the branch. The tree
+stage now splits every clock net over 8 loads into groups of at most 8,
+each behind a new clock buffer, so that the branch keeps one depth (24
+buffers on this placement, no clock net over 8 loads after them), and the
+routed repair leaves clock nets alone (commit 3e295d1). The partition was
+built again from the tree stage.
