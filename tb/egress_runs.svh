@@ -1034,6 +1034,8 @@
   localparam int SHARED_VL   = 41;
   localparam int SHARED_BAG  = 8;
   localparam int HIGH_VL     = 200;
+  localparam int QUEUED_VL   = 43;
+  localparam int QUEUED_BAG  = 8;
   localparam int SPACED      = 3;
   localparam int RESTART_VL  = 40;
   localparam int RESTART_BAG = 8;
@@ -1093,6 +1095,9 @@
       plan_vl.push_back(HIGH_VL);
       plan_vl_partition.push_back(k);
       plan_bag.push_back(0);
+      plan_vl.push_back(QUEUED_VL);
+      plan_vl_partition.push_back(k);
+      plan_bag.push_back(QUEUED_BAG);
     end
     watchdog_ns = 250000.0;
 
@@ -1143,11 +1148,12 @@
       check_interval(spaced_first[k], spaced_second[k], real'(SHARED_BAG) * unit);
       check(spaced_between[k].delivered,
             $sformatf("frame between the frames of VL %0d on port %0d not delivered", SHARED_VL, 3 * k + 1));
-      check(high_frames[k].size() == 5, $sformatf("%0d frames made for port %0d", high_frames[k].size(), 3 * k + 2));
+      check(high_frames[k].size() == 7, $sformatf("%0d frames made for port %0d", high_frames[k].size(), 3 * k + 2));
       foreach (high_frames[k][i])
         check(high_frames[k][i].delivered,
               $sformatf("frame %0d of %0d on port %0d not delivered (VL %0d)", i, high_frames[k].size(), 3 * k + 2,
                         high_frames[k][i].vl));
+      check_waiting_second(k);
     end
     finish_run(1);
   endtask
@@ -1175,21 +1181,42 @@
   // Local port 2 queues frames of VL 200 behind a long frame, so that
   // entries with bit 7 of their VL set move down the queue before they are
   // picked. Each later frame of VL 200 waits behind the one before and must
-  // be released when that one is picked. The array holds a queue for every
-  // partition, because Verilator 5.046 keeps only the last of several pushes
-  // in a row to an element of an array of queues whose size is not a power
-  // of two, when the index is a variable.
+  // be released when that one is picked. Ahead of the long frame goes a
+  // frame of VL 43 (bag 10.24 us), and the second frame of VL 43 comes
+  // behind the first frame after the long one. It is admitted within the bag
+  // of the first, after that one has left and the long frame has been
+  // picked, so it enters queue entry 1 with an eligible time still to come,
+  // which must be kept there and moved down with it. The array holds a queue
+  // for every partition, because Verilator 5.046 keeps only the last of
+  // several pushes in a row to an element of an array of queues whose size
+  // is not a power of two, when the index is a variable.
   task automatic queue_high_link(int partition);
     int port = 3 * partition + 2;
     int queued = bulk[partition].size();
-    for (int i = 0; i < 5; i++)
-      high_frames[partition].push_back(make_frame(CLASS_RC, port, i == 0 ? 1514 : 100,
-                                                  i < 2 ? rc_vl_base + 2 : HIGH_VL, -1, 0));
+    for (int i = 0; i < 7; i++)
+      high_frames[partition].push_back(make_frame(CLASS_RC, port, i == 1 ? 1514 : 100,
+                                                  i == 0 || i == 3 ? QUEUED_VL :
+                                                  i < 3 ? rc_vl_base + 2 : HIGH_VL, -1, 0));
     foreach (high_frames[partition][i])
       bulk[partition].push_back(high_frames[partition][i]);
     check(bulk[partition].size() == queued + high_frames[partition].size(),
           $sformatf("%0d of the frames of port %0d queued on stream %0d", bulk[partition].size() - queued, port,
                     partition));
+  endtask
+
+  // The second frame of VL 43 was stored within the bag of the first one's
+  // departure, while the frame ahead of it in the queue still waited for the
+  // long frame, so it entered queue entry 1 not yet eligible.
+  task automatic check_waiting_second(int partition);
+    frame_item first = high_frames[partition][0];
+    frame_item ahead = high_frames[partition][2];
+    frame_item second = high_frames[partition][3];
+    real interval = real'(QUEUED_BAG * REGULATOR_UNIT) * core_period;
+    if (!(first.delivered && ahead.delivered && second.delivered))
+      return;
+    check(second.last_time < first.departure_ns + interval - 1000.0 && ahead.departure_ns > second.last_time,
+          $sformatf("second frame of VL %0d on port %0d stored at %0.0f ns, first left %0.0f ns, frame ahead %0.0f ns",
+                    QUEUED_VL, 3 * partition + 2, second.last_time, first.departure_ns, ahead.departure_ns));
   endtask
 
   // A bag write between two frames of VL 40 restarts the VL, so the second
