@@ -1148,7 +1148,7 @@
       check_interval(spaced_first[k], spaced_second[k], real'(SHARED_BAG) * unit);
       check(spaced_between[k].delivered,
             $sformatf("frame between the frames of VL %0d on port %0d not delivered", SHARED_VL, 3 * k + 1));
-      check(high_frames[k].size() == 7, $sformatf("%0d frames made for port %0d", high_frames[k].size(), 3 * k + 2));
+      check(high_frames[k].size() == 6, $sformatf("%0d frames made for port %0d", high_frames[k].size(), 3 * k + 2));
       foreach (high_frames[k][i])
         check(high_frames[k][i].delivered,
               $sformatf("frame %0d of %0d on port %0d not delivered (VL %0d)", i, high_frames[k].size(), 3 * k + 2,
@@ -1183,20 +1183,21 @@
   // picked. Each later frame of VL 200 waits behind the one before and must
   // be released when that one is picked. Ahead of the long frame goes a
   // frame of VL 43 (bag 10.24 us), and the second frame of VL 43 comes
-  // behind the first frame after the long one. It is admitted within the bag
-  // of the first, after that one has left and the long frame has been
-  // picked, so it enters queue entry 1 with an eligible time still to come,
-  // which must be kept there and moved down with it. The array holds a queue
-  // for every partition, because Verilator 5.046 keeps only the last of
-  // several pushes in a row to an element of an array of queues whose size
-  // is not a power of two, when the index is a variable.
+  // between the first two of VL 200. It is admitted within the bag of the
+  // first, after that one has left and while the first of VL 200 waits for
+  // the long frame, so it enters queue entry 1 with an eligible time still
+  // to come, which must be kept there and moved down with it. The second of
+  // VL 200 then moves from entry 2 to entry 1 when the first is picked. The
+  // array holds a queue for every partition, because Verilator 5.046 keeps
+  // only the last of several pushes in a row to an element of an array of
+  // queues whose size is not a power of two, when the index is a variable.
   task automatic queue_high_link(int partition);
     int port = 3 * partition + 2;
     int queued = bulk[partition].size();
-    for (int i = 0; i < 7; i++)
+    for (int i = 0; i < 6; i++)
       high_frames[partition].push_back(make_frame(CLASS_RC, port, i == 1 ? 1514 : 100,
                                                   i == 0 || i == 3 ? QUEUED_VL :
-                                                  i < 3 ? rc_vl_base + 2 : HIGH_VL, -1, 0));
+                                                  i == 1 ? rc_vl_base + 2 : HIGH_VL, -1, 0));
     foreach (high_frames[partition][i])
       bulk[partition].push_back(high_frames[partition][i]);
     check(bulk[partition].size() == queued + high_frames[partition].size(),
