@@ -4,10 +4,9 @@ M3: Partition Control Survivors of Run P15
 
 Run P15's whole sign-off run left five survivors in the partition's draw of
 control mutants that had not been analysed. The run's ``mutants.csv`` is not
-kept, so the draw was listed again with sign-off's own draw (``mutate.Logic``
-and ``draw`` at seed 0, read from ``/opt/signoff`` without a run), and the
-numbers below are those of ``mutants.csv`` (the control draw holds numbers 90
-to 149). The mutants check of this run (section 4) drew the same 150.
+kept. The mutants check of this run (section 4) drew the same 150 mutants,
+and the numbers below are those of its ``mutants.csv`` (the control draw
+holds numbers 90 to 149).
 
 ======  =================================================================  ==========================
 Number  Mutant                                                             Verdict
