@@ -14,7 +14,9 @@ include murphi/Makefile
 SIGNOFF_RUN := signoff run -j 5
 LEVELS      := egress_partition egress_dispatcher
 
-.PHONY: ci ci-function ci-function-top ci-function-partition ci-flow ci-early bench mutants pictures signoff handoff scan-sim xcheck-netlist
+CI_RUNS := ci-mutants-top ci-coverage-top ci-mutants-partition ci-coverage-partition ci-bench-top ci-bench-partition
+
+.PHONY: ci ci-function $(CI_RUNS) ci-flow ci-early bench mutants pictures signoff handoff scan-sim xcheck-netlist
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -22,28 +24,44 @@ LEVELS      := egress_partition egress_dispatcher
 
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
 
-# Lock, design, bench and coverage at both levels. With the mutants the last
-# CI run took 170 of its 180 minutes, so they run in every whole sign-off
-# run and in 'make mutants', not here.
-ci-function: ci-function-top ci-function-partition
+# Every function check builds the testbench for itself, and a build holds one
+# core for about 27 minutes against under a minute of simulation. So each
+# check is a run of its own and the builds overlap. The top's coverage and
+# mutants build the design bench and then the review bench, and they set
+# the length of CI.
+ci-function: $(CI_RUNS)
 
-ci-function-top:
-	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,bench,coverage --out build/signoff/ci_function_top
+CONFIG_top       := signoff/$(TOP).toml
+CONFIG_partition := signoff/$(PARTITION).toml
 
-ci-function-partition:
-	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,bench,coverage --out build/signoff/ci_function_partition
+# Cores of each run. With the flow's four, what 'make -j6 ci' runs at once
+# never takes more than 15.
+JOBS_mutants-top        := 5
+JOBS_mutants-partition  := 2
+JOBS_coverage-top       := 2
+JOBS_coverage-partition := 1
+JOBS_bench-top          := 1
+JOBS_bench-partition    := 1
+
+$(CI_RUNS): ci-%:
+	signoff run -j $(JOBS_$*) $(CONFIG_$(lastword $(subst -, ,$*))) --only lock,design,$(firstword $(subst -, ,$*)) \
+	    --out build/signoff/ci_$(subst -,_,$*)
+
+# A build peaks at about 7.3 GB, so CI runs the two benches one after the
+# other and never holds more than five builds in memory
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+ci-bench-partition: | ci-bench-top
+endif
 
 # Mutants of both levels, as sign-off draws them
-mutants:
-	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --only lock,design,mutants --out build/signoff/mutants_top
-	$(SIGNOFF_RUN) signoff/egress_partition.toml --only lock,design,mutants --out build/signoff/mutants_partition
+mutants: ci-mutants-top ci-mutants-partition
 
 ci-flow: place-partition
 
 # Constraints on the placed partition and on the top's netlist
 ci-early: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(TOP)/1_synth.v
-	$(SIGNOFF_RUN) signoff/egress_partition.toml --early $(BUILD_DIR)/$(PARTITION)/3_2_place.odb
-	$(SIGNOFF_RUN) signoff/egress_dispatcher.toml --early $(BUILD_DIR)/$(TOP)/1_synth.v
+	signoff run -j 4 signoff/egress_partition.toml --early $(BUILD_DIR)/$(PARTITION)/3_2_place.odb
+	signoff run -j 4 signoff/egress_dispatcher.toml --early $(BUILD_DIR)/$(TOP)/1_synth.v
 
 # ------------------------------------------------------------------------------
 # Working targets

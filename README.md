@@ -78,11 +78,12 @@ counts as signed off. `make model` also needs rumur (Debian package `rumur`).
 
 The test command, which continuous integration runs from `.ci/run`:
 
-    make -j3 ci
+    make -j6 ci
 
-It runs `signoff run --only lock,design,bench,coverage` at both levels, places the partition through detailed
-placement, runs `signoff run --early` on the placed partition and on the top's netlist, and holds the placed partition to its
-floorplan and scan targets (`scripts/check_floorplan.py`, with a committed bad case that must fail).
+It runs `signoff run --only lock,design` with each of bench, coverage and mutants at both levels, every check in a run of
+its own so that their testbench builds overlap, places the partition through detailed placement, runs `signoff run --early`
+on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan targets
+(`scripts/check_floorplan.py`, with a committed bad case that must fail).
 
 Other targets:
 
@@ -95,7 +96,7 @@ Other targets:
 | `make cts-top` | the top's clock trunks, its register tree, balancing against the partition's view, timing repair |
 | `make global-route-top` | diodes at the partitions' edge, global route, repair, antenna repair, strip track count |
 | `make bench` | the testbench's twelve runs through `signoff` |
-| `make mutants` | the sign-off command's mutants at both levels; out of CI, whose last run took 170 of its 180 minutes with them; they run in every whole sign-off run |
+| `make mutants` | the sign-off command's mutants at both levels, as CI runs them |
 | `make model` | the Murphi models of the preemption sequence and the regulator (outside CI) |
 | `make pictures` | the layout pictures above, of both levels as routed from their GDS, and the placed partition's |
 | `make scan-sim` | every scan chain of both levels traced and flushed in Verilator, and a cut chain that must fail (`STAGE`, default `6_final`) |
