@@ -24,24 +24,25 @@ CI_RUNS := ci-mutants-top ci-coverage-top ci-mutants-partition ci-coverage-parti
 
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
 
-# Every function check builds the testbench for itself, and a build holds one
-# core for about 27 minutes against under a minute of simulation. So each
-# check is a run of its own and the builds overlap. The top's coverage and
-# mutants build the design bench and then the review bench, and they set
-# the length of CI.
+# A sign-off run builds the testbench once for every check and bench, one
+# build after the other, and a build holds one core for about 27 minutes
+# against under a minute of simulation. So each check is a run of its own
+# and the builds overlap. The top's coverage and mutants build the design
+# bench and then the review bench, and they set the length of CI.
 ci-function: $(CI_RUNS)
 
 CONFIG_top       := signoff/$(TOP).toml
 CONFIG_partition := signoff/$(PARTITION).toml
 
 # Cores of each run. With the flow's four, what 'make -j6 ci' runs at once
-# never takes more than 15.
+# never takes more than 15. The top's mutants get the most because their
+# simulation comes last on the longest path.
 JOBS_mutants-top        := 5
-JOBS_mutants-partition  := 2
+JOBS_mutants-partition  := 1
 JOBS_coverage-top       := 2
 JOBS_coverage-partition := 1
-JOBS_bench-top          := 1
-JOBS_bench-partition    := 1
+JOBS_bench-top          := 2
+JOBS_bench-partition    := 2
 
 $(CI_RUNS): ci-%:
 	signoff run -j $(JOBS_$*) $(CONFIG_$(lastword $(subst -, ,$*))) --only lock,design,$(firstword $(subst -, ,$*)) \
