@@ -11,7 +11,8 @@ minutes on one core with a peak of 7.3 GB. The twelve runs of the design
 bench then take 32.7 s of CPU in all.
 
 A sign-off run builds the bench once for every check and every bench of a
-check, one build after the other, even where the sources are the same. At
+check, one build after the other (seen at two and three cores), even where
+the sources are the same. At
 the top, coverage and mutants each build the design bench and the review
 bench, and the two binaries are byte-identical. With bench and coverage in
 one run for each level, as CI ran them, the top's run held three builds in
