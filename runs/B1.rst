@@ -72,8 +72,22 @@ coverage, partition                       1      36
 flow, views and early checks              4      9
 ========================================  =====  ====================
 
-CI with the mutants of both levels is thus expected to take about 75
-minutes. The same parts in the former schedule take about 88 minutes
+Four of these paths were then run from a clean clone of the branch, with
+an empty home folder and the cores that CI gives them, two or three at a
+time. All passed, as listed below.
+
+=============================================================  =====  ========
+Targets                                                        Cores  Wall (s)
+=============================================================  =====  ========
+``ci-flow ci-early check-floorplan check-floorplan-bad``       4      524
+``ci-bench-top``                                               2      1,901
+``ci-coverage-partition``                                      1      2,205
+``ci-mutants-partition``                                       1      3,566
+=============================================================  =====  ========
+
+The bench's runs took 44 s of CPU there against 32.7 s before, on a busier
+machine. CI with the mutants of both levels is thus expected to take about
+75 minutes. The same parts in the former schedule take about 88 minutes
 without mutants (bench and coverage of the top in one run) and about 160
 minutes with them.
 
