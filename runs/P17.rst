@@ -85,7 +85,7 @@ P16 and run P15 as below (slow corner setup, fast corner hold).
 =============  ===============  ===============  ======
 Stage          P15/P16 setup    P17 setup        Cells
 =============  ===============  ===============  ======
-Clock tree     -0.188           -0.011           68,212
+Clock tree     -0.188           -0.011           68,207
 Global route   -0.266           -0.214           -
 =============  ===============  ===============  ======
 
@@ -119,3 +119,26 @@ each behind a new clock buffer, so that the branch keeps one depth (24
 buffers on this placement, no clock net over 8 loads after them), and the
 routed repair leaves clock nets alone (commit 3e295d1). The partition was
 built again from the tree stage.
+
+Second route
+------------
+
+The tree stage added 24 clock buffers for the sync-entry branches, and its
+arrivals and repaired timing equal the first build's within 1 ps (clk_core
+mean 2.235 ns, no fanout violation left). Detailed routing took 37 minutes
+and ended with no violation, and the routed repair found no driver over its
+fanout limit after the antenna rounds.
+
+=========================  =============  =============  ======
+Stage                      Setup (ns)     Hold (ns)      Cells
+=========================  =============  =============  ======
+Clock tree                 -0.011         +0.018         68,206
+Global route               -0.197         +0.051         -
+Routed, extracted          -0.260         +0.007         -
+Routed and repaired        +0.082         +0.010         68,705
+=========================  =============  =============  ======
+
+Setup is the slow corner's and hold the fast corner's, both with 5% OCV,
+as the flow's stage reports give them. Run P15 read -0.266 ns at global
+route and +0.082 ns setup and +0.03 ns hold after its routed repair. The
+final report has no slew, capacitance or fanout violation.
