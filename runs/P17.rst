@@ -142,3 +142,49 @@ Setup is the slow corner's and hold the fast corner's, both with 5% OCV,
 as the flow's stage reports give them. Run P15 read -0.266 ns at global
 route and +0.082 ns setup and +0.03 ns hold after its routed repair. The
 final report has no slew, capacitance or fanout violation.
+
+Sign-off
+--------
+
+The sign-off command ran the logic, layout and timing groups on the routed
+partition (``signoff run -j 5 signoff/egress_partition.toml --only
+logic,layout,timing``, ``build/signoff/egress_partition``, 42 minutes). All
+19 checks that ran pass but the synthesized cell count (51,226 against
+51,000, unchanged and pending as ``egress_partition:size``). Its figures
+compare with run P15's whole run as follows.
+
+==================================  ===========  ===========
+Figure                              P15          P17
+==================================  ===========  ===========
+Setup slack, worst (ns)             +0.242       +0.222
+Hold slack, worst (ns)              +0.071       +0.040
+clk_core mean arrival, slow (ns)    2.33         1.995
+Port skew (ns)                      0.31         0.132
+Power, workload (mW)                57.05        56.22
+Static IR drop                      0.084%       0.138%
+Utilization                         59%          58.7%
+Placed cells                        69,098       68,705
+==================================  ===========  ===========
+
+The project's own check of the tree (``make partition-clock``) reads the
+sign-off layout's netlist and slow-corner parasitics with the func
+constraints and propagated clocks, and judges the late arrival at every
+register and SRAM clock pin against the 2.5 ns budget:
+
+.. code-block:: text
+
+   clock      sinks   early_ns    mean_ns    late_ns  spread_ns  latest_sink
+   clk_core   11209      1.593      2.123      2.307      0.715  u_buffer_manager.slot_length[206]$_DFF_PN0_/CLK
+   clk_tx       267      0.791      1.033      1.054      0.262  g_port[0].u_strobe_sync.data_out$_DFF_PN0_/CLK
+   partition clock PASS
+
+Its failing case (``make partition-clock-bad``) runs the same check on the
+placed partition with the session tree that its timing views once had
+(trunk buffers 100 um apart), which reaches 3.616 ns and fails. Hold has
+less margin than in run P15 (+0.040 against +0.071 ns), which matters for
+flat timing, where run C9 read +0.006 ns across the boundary.
+
+Not run here: the function checks (bench, gatesim, coverage, mutants), the
+decks (started beside the top's routing, see the run table), and the
+project checks (levels, record). The partition has therefore not passed a
+whole run at its own level.

@@ -28,7 +28,7 @@ run has a short record in this folder, named after its identifier.
    "P14", "partition", "clock tree", "+0.01 / 0", "+2.19", "+0.07", "-", "-", "58%", "61,773", "b52f8c3", "reset trees of at most eight loads a buffer replace the placer's chains: the bypassed core reset arrives at 4.57 ns against 7.57 ns (8.0 ns bound)"
    "P15", "partition", "routed", "+0.08 / 0", "+1.78", "+0.03", "0", "0", "59%", "69,098", "a1419f8", "reset trees, the pocket made soft and fitted wire RC: sign-off meets every slack item (setup +0.242 ns, hold +0.071 ns) and every slew, capacitance and fanout limit; worse before routing than run P13; its whole sign-off run passes DRC, LVS, power, IR, bench, gatesim and mutants and is open only on its cell count"
    "P16", "partition", "clock tree", "-0.19 / -1.0", "+1.62", "+0.02", "-", "-", "-", "68,527", "ae865cd", "the flow rebuilt on a new machine to its tree stage gives run P15's placement and tree figures again; the tree's slow insertion reaches 2.93 ns in the flow's estimate, over the 2.5 ns budget"
-   "P17", "partition", "global route", "-0.21 / -6.0", "+1.57", "+0.05", "0", "-", "59%", "68,212", "6b908e2", "trunk buffers 400 um apart, the clock pin's wire repeated and surplus delay buffers trimmed: the tree's slow insertion falls from 2.93 to 2.43 ns in the flow's estimate; setup after the tree -0.011 ns"
+   "P17", "partition", "routed", "+0.08 / 0", "+1.54", "+0.01", "0", "0", "59%", "68,705", "3e295d1", "trunk buffers 400 um apart, the clock pin's wire repeated, surplus delay buffers trimmed and clock nets held to 8 loads: the tree's late arrival is 2.31 ns against the 2.5 ns budget on sign-off's layout (2.93 ns estimated in run P16); sign-off setup +0.222 ns, hold +0.040 ns, port skew 0.13 ns, every logic, layout and timing check passes but the cell count"
    "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"
