@@ -9,7 +9,7 @@ builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 
 ![Routed partition](doc/images/egress_partition_routed.png)
 
-The partition of run P15 as routed (its GDS before fill, every layer): frame buffers 0 and 1 in the north strip, frame
+The partition of run P17 as routed (its GDS before fill, every layer): frame buffers 0 and 1 in the north strip, frame
 buffer 2 and the schedule in the south strip, the RC interval SRAM above the schedule with the pocket between them, and the
 logic band between the strips.
 
@@ -19,16 +19,20 @@ The top of run T13 as routed: four copies of the partition, the top logic in the
 and the band of port buffers along the north edge.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Both levels are routed to GDS. The partition of run P15 (reset trees
-after global placement, an open pocket below the RC interval SRAM, wire R and C fitted to extraction) meets setup (+0.242 ns)
-and hold (+0.071 ns) in both modes at every corner with no slew, capacitance or fanout violation; its whole sign-off run
-passes DRC, LVS, power, IR, the bench on RTL and netlists, coverage and mutants, and is open on its synthesized cell count,
-226 over the limit (a lower ABC delay bias meets the count but costs 0.45 ns of setup, run Z1). The top of run T13, built on run P15's views,
-passes every layout, timing and logic check of the sign-off command (setup +0.507 ns, hold +0.079 ns, IR drop 0.071%), and
-flat timing and clocks across both levels pass in both modes at both corners (run C9). The top's DRC and LVS pass with the partition's
-own run behind it, and its levels check waits for a partition run that says PASS. After global route, 62.2% of
-the long nets' capacitance is within 15% of extraction against the 90% target, a limit of estimating coupling before detailed
-routing (run C8). Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
+report, a review or a failing test, named in its commit. Both levels are routed to GDS. The partition of run P17 (the clock
+tree of commit 3e295d1: trunk buffers 400 um apart, the clock pin's wire repeated, surplus delay buffers trimmed, clock nets
+held to 8 loads) passes every logic, layout and timing check of the sign-off command: setup +0.222 ns and hold +0.040 ns
+in both modes at every corner, no slew, capacitance or fanout violation, power 56.2 mW and IR drop 0.138%. Its tree reaches
+its last sink at 2.31 ns against the 2.5 ns budget (the project's own check), and its synthesized cell count stays 226 over
+the limit (a lower ABC delay bias meets the count but costs 0.45 ns of setup, run Z1). The partition has not passed a whole
+run at its own level since run P15, whose whole run passed DRC, LVS, the bench on RTL and netlists, coverage and mutants
+and was open only on the cell count; run P17's function checks and decks are not yet run. The top of run T13, built on run
+P15's views, passes every layout, timing and logic check of the sign-off command (setup +0.507 ns, hold +0.079 ns, IR drop
+0.071%), and flat timing and clocks across both levels pass in both modes at both corners (run C9); the top has not yet
+been signed off on run P17's views. The top's DRC and LVS pass with the partition's own run behind it, and its levels
+check waits for a partition run that says PASS. After global route, 62.2% of the long nets' capacitance is within 15% of
+extraction against the 90% target, a limit of estimating coupling before detailed routing (run C8). Every open item stands
+in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -36,7 +40,7 @@ The targets of the specification against the measured figures are given below, w
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 62,332 placed, 69,098 after the tree and the repair after routing (frozen RTL) | run P15 |
+| Partition cells, placed | about 17,000 | 62,332 placed, 68,705 after the tree and the repair after routing (frozen RTL) | run P17 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
 | Top's own cells, placed | about 13,000 | 11,258 placed, 15,942 after the tree, the north band's buffers, diodes and repair | runs T6, T13 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
@@ -44,14 +48,14 @@ The targets of the specification against the measured figures are given below, w
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2429.28 x 1912.68 um) | run P10 |
 | Die outline at 52% | 5:1 | 10396.32 x 2079.00 um, 21.61 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
-| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.242 ns, hold +0.071 ns; shift mode setup +3.551 ns | run P15 sign-off (`--only slack,electrical`) |
-| Slew, capacitance and fanout, partition | Liberty's limits | met | run P15 sign-off (`--only slack,electrical`) |
-| Partition clock tree, clk_core, slow corner | 2.5 ns | 1.83 to 2.82 ns over all sinks (missed by 0.32 ns), port registers' mean 2.33 ns, port skew 0.31 ns | run P15 whole sign-off run, sta |
-| IR drop, partition | 2.0% | 0.084% with the top straps as sources | run P15 whole sign-off run |
+| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.222 ns, hold +0.040 ns; shift mode setup +3.714 ns | run P17 sign-off (`--only logic,layout,timing`) |
+| Slew, capacitance and fanout, partition | Liberty's limits | met | run P17 sign-off (`--only logic,layout,timing`) |
+| Partition clock tree, slow corner | 2.5 ns | clk_core 1.59 to 2.31 ns (early to late) over all register and SRAM clock pins, clk_tx 0.79 to 1.05 ns; port skew 0.13 ns (2.82 ns and 0.31 ns in run P15) | run P17, `make partition-clock` on its sign-off layout |
+| IR drop, partition | 2.0% | 0.138% with the top straps as sources | run P17 sign-off (`--only logic,layout,timing`) |
 | IR drop, top | 1.0% | 0.071% (VDD), 0.058% (VSS), from the top's cells alone: the partitions' current through the top's grid is not measured | run T13 sign-off (`--only layout,timing,logic`) |
 | Top DRC and LVS | clean | clean, DRC with the density and extra rules, the partition as a black box that passed its own run | run T13 decks run |
-| Power, workload, typical corner | none given | 57.05 mW a partition, 241 mW in all | runs P15, T13 sign-off |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P15 whole sign-off run |
+| Power, workload, typical corner | none given | 56.22 mW a partition (run P17); 241 mW in all with run P15's 57.05 mW a partition (run T13) | runs P17, T13 sign-off |
+| Partition DRC, LVS, routing, antennas, grid | clean | routing, antennas and grid clean (run P17); DRC with the density and extra rules and LVS clean in run P15's whole run | runs P17, P15 |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T13 and partition of run P15 | run S6 |
 | Four-state reset check | no unknown control output | passes on both routed levels (runs P15, T13) | run S6 |
@@ -66,7 +70,7 @@ The targets of the specification against the measured figures are given below, w
 | Total net capacitance at global route against extracted | within 5% | +0.15% with the fitted values, out of sample (+6.1% with the kit's) | runs C7, C5 |
 | Nets over 200 um within 15% of extracted | at least 90% | 62.2% with the fitted values (78.3% at best with gcell occupancy, not in the flow); the spread is coupling to the adjacent tracks | runs C7, C8 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.210 ns (routed and repaired, run P15), top 0.085 ns (global route, run T13) | runs P15, T13 |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition), 26 and 17 (top, design bench alone) | signoff mutants, clean checkout of commit f3b7c3b |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 16 (partition, run M3), 27 and 17 (top, run B1) | signoff mutants |
 
 ## Tools
 
