@@ -44,6 +44,60 @@
     check(count == 4, $sformatf("%0d CRC vectors read", count));
   endtask
 
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  // Every run task starts from an initial block of its own once run_test has
+  // selected a run. Called from one case statement, all runs were inlined
+  // into a single coroutine of 25 MB of C++, which took GCC about half an
+  // hour. Each call stays inside an if, because Verilator's function split
+  // otherwise parts a fork from its sync variable and the C++ fails.
+  typedef enum int {
+    RUN_NONE,
+    RUN_WORKLOAD,
+    RUN_TT_TIMING,
+    RUN_PREEMPT,
+    RUN_MODE_SWITCH,
+    RUN_TIME_CORRECTION,
+    RUN_RESET_TX,
+    RUN_RESET_CORE,
+    RUN_FLOOD,
+    RUN_CONFIG_ERRORS,
+    RUN_SYNC_CARRY,
+    RUN_SATURATE,
+    RUN_REGULATOR,
+    RUN_BLOCK_REUSE,
+    RUN_SWITCH_CUTOFF,
+    RUN_CORRECTION_GUARD,
+    RUN_VL_ORDER,
+    RUN_MANAGEMENT_BURST,
+    RUN_FIRST_CYCLE,
+    RUN_DEPARTURE_RACE
+  } run_t;
+
+  run_t selected_run = RUN_NONE;
+
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_WORKLOAD)         run_workload(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_TT_TIMING)        run_tt_timing(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_PREEMPT)          run_preempt(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_MODE_SWITCH)      run_mode_switch(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_TIME_CORRECTION)  run_time_correction(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_RESET_TX)         run_reset_tx(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_RESET_CORE)       run_reset_core(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_FLOOD)            run_flood(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_CONFIG_ERRORS)    run_config_errors(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SYNC_CARRY)       run_sync_carry(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SATURATE)         run_saturate(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_REGULATOR)        run_regulator(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_BLOCK_REUSE)      run_block_reuse(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SWITCH_CUTOFF)    run_switch_cutoff(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_CORRECTION_GUARD) run_correction_guard(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_VL_ORDER)         run_vl_order(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_MANAGEMENT_BURST) run_management_burst(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_FIRST_CYCLE)      run_first_cycle(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_DEPARTURE_RACE)   run_departure_race(); end
+
   task automatic run_test();
     set_defaults();
     check_crc_vectors();
@@ -64,25 +118,25 @@
       tt_feeder();
     join_none
     case (test_name)
-      "workload":        run_workload();
-      "tt_timing":       run_tt_timing();
-      "preempt":         run_preempt();
-      "mode_switch":     run_mode_switch();
-      "time_correction": run_time_correction();
-      "reset_tx":        run_reset_tx();
-      "reset_core":      run_reset_core();
-      "flood":           run_flood();
-      "config_errors":   run_config_errors();
-      "sync_carry":      run_sync_carry();
-      "saturate":        run_saturate();
-      "regulator":       run_regulator();
-      "block_reuse":     run_block_reuse();
-      "switch_cutoff":   run_switch_cutoff();
-      "correction_guard": run_correction_guard();
-      "vl_order":        run_vl_order();
-      "management_burst": run_management_burst();
-      "first_cycle":     run_first_cycle();
-      "departure_race":  run_departure_race();
+      "workload":         selected_run = RUN_WORKLOAD;
+      "tt_timing":        selected_run = RUN_TT_TIMING;
+      "preempt":          selected_run = RUN_PREEMPT;
+      "mode_switch":      selected_run = RUN_MODE_SWITCH;
+      "time_correction":  selected_run = RUN_TIME_CORRECTION;
+      "reset_tx":         selected_run = RUN_RESET_TX;
+      "reset_core":       selected_run = RUN_RESET_CORE;
+      "flood":            selected_run = RUN_FLOOD;
+      "config_errors":    selected_run = RUN_CONFIG_ERRORS;
+      "sync_carry":       selected_run = RUN_SYNC_CARRY;
+      "saturate":         selected_run = RUN_SATURATE;
+      "regulator":        selected_run = RUN_REGULATOR;
+      "block_reuse":      selected_run = RUN_BLOCK_REUSE;
+      "switch_cutoff":    selected_run = RUN_SWITCH_CUTOFF;
+      "correction_guard": selected_run = RUN_CORRECTION_GUARD;
+      "vl_order":         selected_run = RUN_VL_ORDER;
+      "management_burst": selected_run = RUN_MANAGEMENT_BURST;
+      "first_cycle":      selected_run = RUN_FIRST_CYCLE;
+      "departure_race":   selected_run = RUN_DEPARTURE_RACE;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
