@@ -25,10 +25,10 @@ CI_RUNS := ci-mutants-top ci-coverage-top ci-mutants-partition ci-coverage-parti
 ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
 
 # A sign-off run builds the testbench once for every check and bench, one
-# build after the other, and a build holds one core for about 27 minutes
-# against under a minute of simulation. So each check is a run of its own
-# and the builds overlap. The top's coverage and mutants build the design
-# bench and then the review bench, and they set the length of CI.
+# build after the other, and a build takes under three minutes at four
+# cores against under a minute of simulation. So each check is a run of its
+# own and the builds overlap. The top's coverage and mutants build the
+# design bench and then the review bench, and they set the length of CI.
 ci-function: $(CI_RUNS)
 
 CONFIG_top       := signoff/$(TOP).toml
@@ -48,8 +48,8 @@ $(CI_RUNS): ci-%:
 	signoff run -j $(JOBS_$*) $(CONFIG_$(lastword $(subst -, ,$*))) --only lock,design,$(firstword $(subst -, ,$*)) \
 	    --out build/signoff/ci_$(subst -,_,$*)
 
-# A build peaks at about 7.3 GB, so CI runs the two benches one after the
-# other and never holds more than five builds in memory
+# CI runs the two benches one after the other and never holds more than
+# five builds in memory. A build peaks at about 1.4 GB in a sign-off run.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 ci-bench-partition: | ci-bench-top
 endif
