@@ -1,0 +1,89 @@
+=========================================
+B2: Testbench Runs Split for Build Time
+=========================================
+
+The testbench started every run from one case statement in ``run_test``,
+and Verilator inlined all nineteen run tasks into the coroutine of that
+single process. The C++ file that held it was 25 MB, and GCC at -O1
+compiled it in about half an hour on one core with a peak of 7.3 GB, while
+all runs of the bench simulate in well under a minute.
+
+Every run task is now started from an initial block of its own. The block
+waits until ``run_test`` has set ``selected_run``, which is written once at
+time 0, and then calls its task if it is the selected run. Selection by
+``+test=``, the phase check ahead of the run, the unknown-run failure and
+every run task are unchanged. The largest C++ file is 2.1 MB.
+
+A first version placed the call straight after the wait. Verilator then
+split each inlined run into several functions (``--output-split-cfuncs``,
+which sign-off sets), and a fork's sync variable was left in another
+function than the fork itself, so GCC stopped on 78 functions:
+
+.. code-block:: text
+
+   Vbench_egress_dispatcher_tb__0.cpp:2762:112: error: '__Vfork_3__sync' was not declared in this scope
+
+With the call inside an ``if``, each run stays in one function and the
+bench compiles.
+
+1 Equivalence
+=============
+
+The bench was built before (commit 030fea0) and after the change with the
+Verilator command of a sign-off bench run, and each binary ran all twenty
+plusargs of both levels, the review runs included, with
+``+verilator+seed+1`` and ``+period_ns=10`` as sign-off adds them. Every run
+passed, and the output of every run was identical before and after once
+Verilator's closing report (wall time, CPU and speed) was left out. The
+simulated end time of each run is the same. An unknown run
+(``+test=bogus``) fails in both with the same lines. The twelve runs of the
+partition's sign-off run before and after also printed the same logs, the
+sign-off probe's lines included.
+
+2 Build and Run Times
+=====================
+
+Times come from the time stamps of each run folder's build log, C++ compile
+log, binary and run logs, and peak memory from ``/usr/bin/time -v`` around
+the whole sign-off run. The run before the change was made at ``-j 2``,
+beside a build of the split bench, and the runs after it at ``-j 4``. The
+compile before the change is one file for nearly all of its time, so its
+second core made little difference. Other builds shared the machine
+throughout.
+
+============================  ==================  ===================  ===================
+Figure                        Partition, before   Partition, after     Top, after
+============================  ==================  ===================  ===================
+Cores (``-j``)                2                   4                    4
+Verilator conversion (s)      57                  17                   14
+C++ compile (s)               1,779               146                  149
+Peak memory (GB)              7.3                 1.4                  1.4
+Twelve runs, CPU (s)          34.3                31.2                 41.8
+Bench check (s)               1,855               173                  176
+Whole run, wall (s)           1,856               173                  177
+============================  ==================  ===================  ===================
+
+A build of the split bench with the same command and ``make -j 2`` took 149
+s of wall time, 277 s of CPU and 2.2 GB at its peak. With both binaries
+running their runs side by side, the twelve runs of the top took 39.4 s of CPU
+before and 37.0 s after, and all twenty runs 76.6 s and 79.1 s, so the
+split costs no simulation time beyond the machine's spread. The top's
+sign-off run noted that its runs took 42 s in all, over the 40 s that the
+sign-off command asks for, on a machine that was busy with other builds.
+
+3 Not Checked
+=============
+
+Coverage, gatesim and mutants were not run on the split bench,
+and CI was not run as a whole, so the schedule and core counts of CI were
+not measured again. The review runs were compared only in the builds made
+by hand, because the top's bench check runs the twelve design runs alone.
+
+4 Commands
+==========
+
+The sign-off runs were made from the project's root as::
+
+    signoff run -j 2 signoff/egress_partition.toml --only lock,design,bench --out build/signoff/tbd_before_partition
+    signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/tbd_bench_top
+    signoff run -j 4 signoff/egress_partition.toml --only lock,design,bench --out build/signoff/tbd_bench_partition
