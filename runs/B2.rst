@@ -29,23 +29,29 @@ bench compiles.
 1 Equivalence
 =============
 
-The bench was built before (commit 030fea0) and after the change with the
-Verilator command of a sign-off bench run, and each binary ran all twenty
+The bench before the change (commit 030fea0) is the binary of the
+partition's sign-off bench run, and the bench after it was built by hand
+with that run's Verilator and make commands. Each binary ran all twenty
 plusargs of both levels, the review runs included, with
 ``+verilator+seed+1`` and ``+period_ns=10`` as sign-off adds them. Every run
 passed, and the output of every run was identical before and after once
 Verilator's closing report (wall time, CPU and speed) was left out. The
 simulated end time of each run is the same. An unknown run
-(``+test=bogus``) fails in both with the same lines. The twelve runs of the
-partition's sign-off run before and after also printed the same logs, the
-sign-off probe's lines included.
+(``+test=bogus``) fails in both with the same lines.
+
+The sign-off runs agree as well. The twelve runs of the partition's bench
+check printed the same logs before and after, the sign-off command's probe
+lines included, and the twelve runs of the top's bench check printed the
+same lines as the binary before the change, with only the probe lines
+differing, because the probe is bound to the level under test.
 
 2 Build and Run Times
 =====================
 
 Times come from the time stamps of each run folder's build log, C++ compile
-log, binary and run logs, and peak memory from ``/usr/bin/time -v`` around
-the whole sign-off run. The run before the change was made at ``-j 2``,
+log, binary and run logs, the runs' CPU from the simulation time in the
+run's report, and peak memory from ``/usr/bin/time -v`` around the whole
+sign-off run. The run before the change was made at ``-j 2``,
 beside a build of the split bench, and the runs after it at ``-j 4``. The
 compile before the change is one file for nearly all of its time, so its
 second core made little difference. Other builds shared the machine
@@ -63,19 +69,19 @@ Bench check (s)               1,855               173                  176
 Whole run, wall (s)           1,856               173                  177
 ============================  ==================  ===================  ===================
 
-A build of the split bench with the same command and ``make -j 2`` took 149
-s of wall time, 277 s of CPU and 2.2 GB at its peak. With both binaries
-running their runs side by side, the twelve runs of the top took 39.4 s of CPU
-before and 37.0 s after, and all twenty runs 76.6 s and 79.1 s, so the
-split costs no simulation time beyond the machine's spread. The top's
+The build of the split bench by hand, at ``make -j 2``, took 149 s of wall
+time, 277 s of CPU and 2.2 GB at its peak. With both binaries running their
+runs side by side, the twelve runs of the top took 39.4 s of CPU before and
+37.0 s after, and all twenty runs 76.6 s and 79.1 s, so the split costs no
+simulation time beyond the machine's spread. The top's
 sign-off run noted that its runs took 42 s in all, over the 40 s that the
 sign-off command asks for, on a machine that was busy with other builds.
 
 3 Not Checked
 =============
 
-Coverage, gatesim and mutants were not run on the split bench,
-and CI was not run as a whole, so the schedule and core counts of CI were
+Coverage, gatesim and mutants were not run on the split bench, and CI
+was not run as a whole, so the schedule and core counts of CI were
 not measured again. The review runs were compared only in the builds made
 by hand, because the top's bench check runs the twelve design runs alone.
 
