@@ -73,19 +73,43 @@ The build of the split bench by hand, at ``make -j 2``, took 149 s of wall
 time, 277 s of CPU and 2.2 GB at its peak. With both binaries running their
 runs side by side, the twelve runs of the top took 39.4 s of CPU before and
 37.0 s after, and all twenty runs 76.6 s and 79.1 s, so the split costs no
-simulation time beyond the machine's spread. The top's
-sign-off run noted that its runs took 42 s in all, over the 40 s that the
+simulation time beyond the machine's spread. The top's sign-off run noted that its runs took 42 s in all, over the 40 s that the
 sign-off command asks for, on a machine that was busy with other builds.
 
-3 Not Checked
+3 Mutants of the Partition
+==========================
+
+The partition's mutants were run on the split bench at ``-j 4`` and passed
+with the counts and survivors of run M3: 26 of 30 over all modules
+(survivors 8, 12, 23 and 24) and 16 of 20 in control logic (survivors 92,
+93, 96 and 107), with one mutant of each draw proved equivalent and
+replaced. The whole run took 678 s of wall time with a peak of 1.4 GB,
+against 2,512 s at ``-j 2`` for the bench as committed (run B1). Its parts
+are listed below.
+
+==================================  ========
+Part                                Time (s)
+==================================  ========
+Reading and mutation of the RTL     7
+Verilator conversion                17
+C++ compile                         138
+Baseline runs, twice                28
+Mutants and proofs                  487
+==================================  ========
+
+The report lists each survivor, for example::
+
+    note: survivor 96 (control): rtl/partition/egress_pipeline.sv:532: u_egress_pipeline.s2_context inverted
+
+4 Not Checked
 =============
 
-Coverage, gatesim and mutants were not run on the split bench, and CI
-was not run as a whole, so the schedule and core counts of CI were
+Coverage, gatesim and the top's mutants were not run on the split bench,
+and CI was not run as a whole, so the schedule and core counts of CI were
 not measured again. The review runs were compared only in the builds made
 by hand, because the top's bench check runs the twelve design runs alone.
 
-4 Commands
+5 Commands
 ==========
 
 The sign-off runs were made from the project's root as::
@@ -93,3 +117,4 @@ The sign-off runs were made from the project's root as::
     signoff run -j 2 signoff/egress_partition.toml --only lock,design,bench --out build/signoff/tbd_before_partition
     signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/tbd_bench_top
     signoff run -j 4 signoff/egress_partition.toml --only lock,design,bench --out build/signoff/tbd_bench_partition
+    signoff run -j 4 signoff/egress_partition.toml --only lock,design,mutants --out build/signoff/tbd_mutants_partition
