@@ -51,11 +51,10 @@ differing, because the probe is bound to the level under test.
 Times come from the time stamps of each run folder's build log, C++ compile
 log, binary and run logs, the runs' CPU from the simulation time in the
 run's report, and peak memory from ``/usr/bin/time -v`` around the whole
-sign-off run. The run before the change was made at ``-j 2``,
-beside a build of the split bench, and the runs after it at ``-j 4``. The
-compile before the change is one file for nearly all of its time, so its
-second core made little difference. Other builds shared the machine
-throughout.
+sign-off run. The run before the change was made at ``-j 2``, beside a
+build of the split bench, and the runs after it at ``-j 4``. The compile
+before the change is one file for nearly all of its time, so its second
+core made little difference. Other builds shared the machine throughout.
 
 ============================  ==================  ===================  ===================
 Figure                        Partition, before   Partition, after     Top, after
@@ -73,8 +72,9 @@ The build of the split bench by hand, at ``make -j 2``, took 149 s of wall
 time, 277 s of CPU and 2.2 GB at its peak. With both binaries running their
 runs side by side, the twelve runs of the top took 39.4 s of CPU before and
 37.0 s after, and all twenty runs 76.6 s and 79.1 s, so the split costs no
-simulation time beyond the machine's spread. The top's sign-off run noted that its runs took 42 s in all, over the 40 s that the
-sign-off command asks for, on a machine that was busy with other builds.
+simulation time beyond the machine's spread. The top's sign-off run noted
+that its runs took 42 s in all, over the 40 s that the sign-off command asks
+for, on a machine that was busy with other builds.
 
 3 Mutants of the Partition
 ==========================
