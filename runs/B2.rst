@@ -54,7 +54,7 @@ run's report, and peak memory from ``/usr/bin/time -v`` around the whole
 sign-off run. The run before the change was made at ``-j 2``, beside a
 build of the split bench, and the runs after it at ``-j 4``. The compile
 before the change is one file for nearly all of its time, so its second
-core made little difference. Other builds shared the machine throughout.
+core made little difference. Other builds ran on the machine throughout.
 
 ============================  ==================  ===================  ===================
 Figure                        Partition, before   Partition, after     Top, after
