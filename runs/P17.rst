@@ -184,7 +184,13 @@ placed partition with the session tree that its timing views once had
 less margin than in run P15 (+0.040 against +0.071 ns), which matters for
 flat timing, where run C9 read +0.006 ns across the boundary.
 
-Not run here: the function checks (bench, gatesim, coverage, mutants), the
-decks (started beside the top's routing, see the run table), and the
-project checks (levels, record). The partition has therefore not passed a
-whole run at its own level.
+The decks ran beside the top's routing (``signoff run -j 3
+signoff/egress_partition.toml --only decks``, ``build/signoff/p17_decks``):
+LVS passed its 12 items in 1,258 s and DRC with the density and extra rules
+its 3 items in 3,393 s, with the SRAMs as black boxes. The scan shift
+simulation (14 chains, 4,184 bits) and the four-state reset check pass on
+the routed partition too.
+
+Not run on this layout: the function checks (bench, gatesim, coverage,
+mutants) and the project checks (levels, record). The partition has
+therefore not passed a whole run at its own level.
