@@ -29,3 +29,17 @@ or fanout violation. Against run T13 (+0.234 ns setup, +0.055 ns hold after
 the routed repair) clk_core setup has 0.09 ns less margin. Its worst path now
 lies inside the top logic, from the configuration decoder's execute record
 to its status period register, not across a partition boundary.
+
+Sign-off
+========
+
+``signoff run -j 4 signoff/egress_dispatcher.toml --only
+layout,timing,logic`` (``build/signoff/egress_dispatcher``, 7 minutes) passed
+all 20 checks that ran: setup +0.374 ns and hold +0.077 ns in both modes at
+every corner (shift setup +1.191 ns), no slew, capacitance or fanout
+violation, port skew 0.176 ns, and IR drop 0.058% at 12.63 mW. Its power
+counts the top's cells alone (macro power 0 mW), because the partition's
+run that it found was not a whole one. The scan shift simulation (60
+chains, 18,649 bits) and the four-state reset check pass on the routed top.
+Not run: the function checks, DRC, LVS and the project checks (levels,
+record). Flat timing and clocks across both levels are run C10.

@@ -41,6 +41,7 @@ run has a short record in this folder, named after its identifier.
    "T11", "top", "global route", "-0.08 / -0.1", "+2.05", "-0.02", "0", "-", "-", "15,329", "fac2925", "the north band on run P13's routed views: no overflow, no electrical violation and no port without a buffer at global route; ready for detailed routing"
    "T12", "top", "routed", "+0.16 / 0", "+1.08", "+0.05", "0", "0", "-", "15,368", "fac2925", "the north band routed to GDS on run P13's views; sign-off of the first repair round passed slack in both modes with one port buffer at 308.5 fF; the second round, counting pins within 5% of a limit, left one fanout pin from antenna diodes"
    "T13", "top", "routed", "+0.23 / 0", "+1.07", "+0.06", "0", "0", "-", "15,942", "bb90046", "the top on run P15's views routed to GDS: sign-off passes every layout, timing and logic check (setup +0.507 ns, hold +0.079 ns, no slew, capacitance or fanout violation); flat timing across both levels passes (run C9)"
+   "T14", "top", "routed", "+0.14 / 0", "+0.46", "+0.05", "0", "0", "-", "16,064", "99358d8", "the top on run P17's views: sign-off setup +0.374 ns, hold +0.077 ns, every layout, timing and logic check passes; flat timing and clocks pass (run C10), port-path skew 0.690 ns against 0.7 ns"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.
