@@ -26,11 +26,11 @@ in both modes at every corner, no slew, capacitance or fanout violation, power 5
 its last sink at 2.31 ns against the 2.5 ns budget (the project's own check), and its synthesized cell count stays 226 over
 the limit (a lower ABC delay bias meets the count but costs 0.45 ns of setup, run Z1). The partition has not passed a whole
 run at its own level since run P15, whose whole run passed DRC, LVS, the bench on RTL and netlists, coverage and mutants
-and was open only on the cell count; run P17's function checks and decks are not yet run. The top of run T13, built on run
-P15's views, passes every layout, timing and logic check of the sign-off command (setup +0.507 ns, hold +0.079 ns, IR drop
-0.071%), and flat timing and clocks across both levels pass in both modes at both corners (run C9); the top has not yet
-been signed off on run P17's views. The top's DRC and LVS pass with the partition's own run behind it, and its levels
-check waits for a partition run that says PASS. After global route, 62.2% of the long nets' capacitance is within 15% of
+and was open only on the cell count; run P17's DRC and LVS pass, and its function checks are not yet run. The top of run T14, built on run P17's views,
+passes every layout, timing and logic check of the sign-off command (setup +0.374 ns, hold +0.077 ns, IR drop 0.058%), and
+flat timing and clocks across both levels pass in both modes at both corners (run C10), with the port-path skew at 0.690 ns
+against 0.7 ns. The top's DRC and LVS passed on run T13 with the partition's own run behind it and have not been run on
+run T14, and its levels check waits for a partition run that says PASS. After global route, 62.2% of the long nets' capacitance is within 15% of
 extraction against the 90% target, a limit of estimating coupling before detailed routing (run C8). Every open item stands
 in `signoff/pending`, and the runs are recorded in `runs/`.
 
@@ -42,7 +42,7 @@ The targets of the specification against the measured figures are given below, w
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 62,332 placed, 68,705 after the tree and the repair after routing (frozen RTL) | run P17 |
 | Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
-| Top's own cells, placed | about 13,000 | 11,258 placed, 15,942 after the tree, the north band's buffers, diodes and repair | runs T6, T13 |
+| Top's own cells, placed | about 13,000 | 11,258 placed (run T6), 16,064 after the tree, the north band's buffers, diodes and repair (run T14) | runs T6, T14 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2429.28 x 1912.68 um) | run P10 |
@@ -52,21 +52,21 @@ The targets of the specification against the measured figures are given below, w
 | Slew, capacitance and fanout, partition | Liberty's limits | met | run P17 sign-off (`--only logic,layout,timing`) |
 | Partition clock tree, slow corner | 2.5 ns | clk_core 1.59 to 2.31 ns (early to late) over all register and SRAM clock pins, clk_tx 0.79 to 1.05 ns; port skew 0.13 ns (2.82 ns and 0.31 ns in run P15) | run P17, `make partition-clock` on its sign-off layout |
 | IR drop, partition | 2.0% | 0.138% with the top straps as sources | run P17 sign-off (`--only logic,layout,timing`) |
-| IR drop, top | 1.0% | 0.071% (VDD), 0.058% (VSS), from the top's cells alone: the partitions' current through the top's grid is not measured | run T13 sign-off (`--only layout,timing,logic`) |
-| Top DRC and LVS | clean | clean, DRC with the density and extra rules, the partition as a black box that passed its own run | run T13 decks run |
+| IR drop, top | 1.0% | 0.058% from the top's cells alone (12.63 mW, run T14); the partitions' current through the top's grid is not measured (0.071% with it counted in run T13) | run T14 sign-off (`--only layout,timing,logic`) |
+| Top DRC and LVS | clean | clean on run T13 (DRC with the density and extra rules, the partition as a black box that passed its own run); not run on run T14 | run T13 decks run |
 | Power, workload, typical corner | none given | 56.22 mW a partition (run P17); 241 mW in all with run P15's 57.05 mW a partition (run T13) | runs P17, T13 sign-off |
-| Partition DRC, LVS, routing, antennas, grid | clean | routing, antennas and grid clean (run P17); DRC with the density and extra rules and LVS clean in run P15's whole run | runs P17, P15 |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P17 sign-off and decks run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T13 and partition of run P15 | run S6 |
-| Four-state reset check | no unknown control output | passes on both routed levels (runs P15, T13) | run S6 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T14 and partition of run P17 (also runs T13 and P15, run S6) | runs T14, P17 |
+| Four-state reset check | no unknown control output | passes on both routed levels (runs P17 and T14; runs P15 and T13 in run S6) | runs T14, P17 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition) | signoff coverage, clean checkout of commit f3b7c3b |
-| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also with the north band on run P15's views | runs T6, T13 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.56 and 0.44 ns, clk_tx 2.81 and 0.44 ns | run C9 |
-| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.507 ns, hold +0.079 ns), slew, capacitance and fanout met | run T13 sign-off (`--only layout,timing,logic`) |
-| Flat setup and hold across both levels | met | func +0.123 ns setup (slow, inside partition1), +1.113 ns across the boundary, hold +0.006 ns (fast, partition1 into the top); shift +0.698 ns | run C9 |
+| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also on run P17's views; the south strip's busiest cut uses 34.1% of its tracks | runs T6, T14 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.13 and 0.690 ns (10 ps to spare: the four copies receive clk_core 0.6 ns apart), clk_tx 2.82 and 0.43 ns | run C10 |
+| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.374 ns, hold +0.077 ns), slew, capacitance and fanout met | run T14 sign-off (`--only layout,timing,logic`) |
+| Flat setup and hold across both levels | met | func +0.082 ns setup (slow, inside partition0), +0.495 ns across the boundary, hold +0.010 ns (fast, inside partition3), +0.149 ns across the boundary; shift +1.166 ns | run C10 |
 | Total net capacitance at global route against extracted | within 5% | +0.15% with the fitted values, out of sample (+6.1% with the kit's) | runs C7, C5 |
 | Nets over 200 um within 15% of extracted | at least 90% | 62.2% with the fitted values (78.3% at best with gcell occupancy, not in the flow); the spread is coupling to the adjacent tracks | runs C7, C8 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.210 ns (routed and repaired, run P15), top 0.085 ns (global route, run T13) | runs P15, T13 |
