@@ -15,7 +15,7 @@ logic band between the strips.
 
 ![Routed top](doc/images/egress_dispatcher_routed.png)
 
-The top of run T13 as routed: four copies of the partition, the top logic in the south strip between the second and third,
+The top of run T14 as routed: four copies of the partition, the top logic in the south strip between the second and third,
 and the band of port buffers along the north edge.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
