@@ -194,3 +194,14 @@ the routed partition too.
 Not run on this layout: the function checks (bench, gatesim, coverage,
 mutants) and the project checks (levels, record). The partition has
 therefore not passed a whole run at its own level.
+
+The stage margins against this sign-off run (``make margin-table``) leave
+no stage optimistic, with 0.190 ns of pessimism at the least:
+
+.. code-block:: text
+
+   stage              wns_ns  margin_ns  margined_ns  signoff_ns  optimism_ns
+   placement          -0.210     +0.300       -0.510      +0.222       -0.732
+   clock tree         -0.011     +0.200       -0.211      +0.222       -0.433
+   global route       -0.197     +0.000       -0.197      +0.222       -0.419
+   routed and repaired   +0.082     +0.050       +0.032      +0.222       -0.190

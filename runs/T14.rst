@@ -43,3 +43,16 @@ run that it found was not a whole one. The scan shift simulation (60
 chains, 18,649 bits) and the four-state reset check pass on the routed top.
 Not run: the function checks, DRC, LVS and the project checks (levels,
 record). Flat timing and clocks across both levels are run C10.
+
+The top's stage margins against this run (``make margin-table
+MARGIN_LEVEL=egress_dispatcher``) leave global route 0.187 ns optimistic,
+within the 0.2 ns allowed but close to it (0.085 ns pessimistic in run
+T13), because global route now reads +0.561 ns and sign-off +0.374 ns.
+
+.. code-block:: text
+
+   stage              wns_ns  margin_ns  margined_ns  signoff_ns  optimism_ns
+   placement          -0.504     +0.300       -0.804      +0.374       -1.178
+   clock tree         -1.796     +0.200       -1.996      +0.374       -2.370
+   global route       +0.561     +0.000       +0.561      +0.374       +0.187
+   routed and repaired   +0.144     +0.050       +0.094      +0.374       -0.280

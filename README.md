@@ -69,7 +69,7 @@ The targets of the specification against the measured figures are given below, w
 | Flat setup and hold across both levels | met | func +0.082 ns setup (slow, inside partition0), +0.495 ns across the boundary, hold +0.010 ns (fast, inside partition3), +0.149 ns across the boundary; shift +1.166 ns | run C10 |
 | Total net capacitance at global route against extracted | within 5% | +0.15% with the fitted values, out of sample (+6.1% with the kit's) | runs C7, C5 |
 | Nets over 200 um within 15% of extracted | at least 90% | 62.2% with the fitted values (78.3% at best with gcell occupancy, not in the flow); the spread is coupling to the adjacent tracks | runs C7, C8 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | no stage optimistic: partition least pessimism 0.210 ns (routed and repaired, run P15), top 0.085 ns (global route, run T13) | runs P15, T13 |
+| Stage margins, optimism against sign-off | at most 0.2 ns | partition: no stage optimistic, least pessimism 0.190 ns (routed and repaired, run P17); top: global route 0.187 ns optimistic (run T14) | runs P17, T14 |
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 16 (partition, run M3), 27 and 17 (top, run B1) | signoff mutants |
 
 ## Tools
