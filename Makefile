@@ -35,11 +35,11 @@ CONFIG_top       := signoff/$(TOP).toml
 CONFIG_partition := signoff/$(PARTITION).toml
 
 # Cores of each run. With the flow's four, what 'make -j6 ci' runs at once
-# never takes more than 15. The top's mutants get the most because their
-# simulation comes last on the longest path.
-JOBS_mutants-top        := 5
-JOBS_mutants-partition  := 1
-JOBS_coverage-top       := 2
+# never takes more than 15. The mutants of both levels get the most, because
+# their simulation outlasts every build once the bench builds in minutes.
+JOBS_mutants-top        := 4
+JOBS_mutants-partition  := 3
+JOBS_coverage-top       := 1
 JOBS_coverage-partition := 1
 JOBS_bench-top          := 2
 JOBS_bench-partition    := 2
