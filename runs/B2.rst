@@ -101,13 +101,19 @@ The report lists each survivor, for example::
 
     note: survivor 96 (control): rtl/partition/egress_pipeline.sv:532: u_egress_pipeline.s2_context inverted
 
-4 Not Checked
-=============
+4 CI From a Clean Clone
+=======================
 
-Coverage, gatesim and the top's mutants were not run on the split bench,
-and CI was not run as a whole, so the schedule and core counts of CI were
-not measured again. The review runs were compared only in the builds made
-by hand, because the top's bench check runs the twelve design runs alone.
+CI was then run whole from a clean clone of commit 5ba996e (``.ci/run``
+with an empty home and a fresh build folder, ``make -j6 ci``) on the same
+machine, while two flow runs and a sign-off run of the partition's decks
+shared it. It passed in 35 minutes 52 seconds. Every check of the function
+runs ended within 20 minutes (the top's mutants at five cores at
+20 minutes 21 seconds), and the partition's mutants at one core then ran
+on alone, so CI now gives the mutants of both levels four and three cores
+and coverage one each. The review runs were compared only in the builds
+made by hand, because the top's bench check runs the twelve design runs
+alone.
 
 5 Commands
 ==========
