@@ -108,7 +108,7 @@ CI was then run whole from a clean clone of commit 5ba996e (``.ci/run``
 with an empty home and a fresh build folder, ``make -j6 ci``) on the same
 machine, while two flow runs and a sign-off run of the partition's decks
 shared it. It passed in 35 minutes 52 seconds. Every check of the function
-runs ended within 20 minutes (the top's mutants at five cores at
+runs ended within 21 minutes (the top's mutants at five cores at
 20 minutes 21 seconds), and the partition's mutants at one core then ran
 on alone, so CI now gives the mutants of both levels four and three cores
 and coverage one each. The review runs were compared only in the builds
