@@ -111,7 +111,9 @@ shared it. It passed in 35 minutes 52 seconds. Every check of the function
 runs ended within 21 minutes (the top's mutants at five cores at
 20 minutes 21 seconds), and the partition's mutants at one core then ran
 on alone, so CI now gives the mutants of both levels four and three cores
-and coverage one each. The review runs were compared only in the builds
+and coverage one each. CI from a clean clone of commit 6c1986f, with those
+cores and the machine otherwise idle, then passed in 22 minutes
+39 seconds, the top's mutants last. The review runs were compared only in the builds
 made by hand, because the top's bench check runs the twelve design runs
 alone.
 
