@@ -27,7 +27,32 @@ if {$stage eq "6_final"} {
     set ::clock_tree_built 1
 }
 read_db $out_dir/$stage.odb
-read_sdc $::env(SDC_FILE)
+
+# write_timing_model counts a port's driving cell into every arc of the
+# view, the clock ports' too, and set_drive does not take it off: with it,
+# the fast view's clock-to-output came out 20 to 30 ps late, which the top
+# would read as hold margin that the flat design does not have. The view is
+# written from the constraints without their driving cells, and the top
+# times its own drivers into the partition's pins.
+set sdc_file [open $::env(SDC_FILE)]
+set sdc_lines {}
+set dropped 0
+foreach line [split [read $sdc_file] "\n"] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        incr dropped
+        continue
+    }
+    lappend sdc_lines $line
+}
+close $sdc_file
+if {$dropped == 0} {
+    error "no set_driving_cell found in $::env(SDC_FILE); the view's constraints were not checked"
+}
+set view_sdc $::env(BUILD_DIR)/view_${corner}.sdc
+set sdc_file [open $view_sdc w]
+puts $sdc_file [join $sdc_lines "\n"]
+close $sdc_file
+read_sdc $view_sdc
 
 # Without their exceptions the resets keep recovery and removal arcs in the
 # view, so the top can bound its own wire to them.
@@ -52,7 +77,4 @@ if {$stage eq "6_final"} {
     estimate_parasitics -placement
 }
 
-# The driving cell on the clock ports would be counted into every arc of
-# the view, so the inputs are driven ideally here.
-set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -155,7 +155,7 @@ place-top: $(BUILD_DIR)/$(TOP)/3_2_place.odb $(BUILD_DIR)/$(TOP)/reports/3_2_pla
 # timing view, so its stages are rules of their own.
 
 $(BUILD_DIR)/$(TOP)/clock.hash: $(BUILD_DIR)/%/clock.hash: $(BUILD_DIR)/%/3_2_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/clock.tcl $(BLOCK_VIEW_FILES) -- $(TOP_LAYER_$*)
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/clock.tcl $(FLOW_DIR)/$*/clock_procs.tcl $(BLOCK_VIEW_FILES) -- $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/$(TOP)/4_cts.odb: $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/clock.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/4_cts.log $(FLOW_DIR)/$*/clock.tcl
@@ -222,7 +222,7 @@ $(BUILD_DIR)/%/5_2_route_fast.spef: $(BUILD_DIR)/%/5_2_route_slow.spef ;
 
 $(BUILD_DIR)/%/eco.hash: $(BUILD_DIR)/%/5_2_route_slow.spef FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/$*/5_2_route.odb $(BUILD_DIR)/$*/5_2_route_slow.spef $(BUILD_DIR)/$*/5_2_route_fast.spef \
-	    $(COMMON_INPUTS) $(FLOW_DIR)/eco.tcl $(wildcard $(FLOW_DIR)/$*/eco_hook.tcl) $(FLOW_DIR)/parasitics.tcl $(RCX_RULES) \
+	    $(COMMON_INPUTS) $(FLOW_DIR)/eco.tcl $(wildcard $(FLOW_DIR)/$*/eco_hook.tcl $(FLOW_DIR)/$*/clock_procs.tcl) $(FLOW_DIR)/parasitics.tcl $(RCX_RULES) \
 	    -- $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/%/5_3_eco.odb: $(BUILD_DIR)/%/eco.hash
