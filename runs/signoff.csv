@@ -18,16 +18,16 @@ egress_dispatcher,wire_length_um,3.78034e+06
 egress_partition,bench_line_rate_pct,99.5
 egress_partition,bench_tt_jitter_ns,0
 egress_partition,bench_tt_latency_max_cycles,14
-egress_partition,cell_area_um2,1.37508e+06
+egress_partition,cell_area_um2,1.3755e+06
 egress_partition,core_area_um2,4.03068e+06
 egress_partition,die_area_um2,4.11821e+06
 egress_partition,excepted_endpoints,23736
 egress_partition,exceptions,16
-egress_partition,hold_slack_ns,0.071132
+egress_partition,hold_slack_ns,0.039768
 egress_partition,max_delays_ns,8
 egress_partition,period_ns,10
-egress_partition,power_mw,56.5923
-egress_partition,setup_slack_ns,0.241959
+egress_partition,power_mw,56.2155
+egress_partition,setup_slack_ns,0.222471
 egress_partition,synth_cells,54425
 egress_partition,timed_endpoints,70382
-egress_partition,wire_length_um,4.65014e+06
+egress_partition,wire_length_um,4.63781e+06
