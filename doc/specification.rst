@@ -1063,6 +1063,18 @@ follows:
   transmit scan chains is padded the same way, to the partitions' ``clk_tx``
   registers.
 
+The placement estimate reads the long trunk wires slower than they route, so
+the repair stage on the routed database balances the clocks once more from
+the routed extraction. It measures each partition clock pin, and each group
+of the top's registers below a tap, at the slow corner, and pads every pin up
+to the latest partition pin of its clock. A group of the top's registers is
+padded or, where it comes late, loses pads from its chain, until its mean
+arrival equals that pin arrival plus the view's midpoint. The number of pads
+is the deficit divided by the delay of one pad stage, measured on the pads
+that the clock stage made. On run T14 the four ``clk_core`` pins were reached
+between 1.40 and 1.99 ns after routing, where the estimate had them within
+0.07 ns (Egress Dispatcher Runs, run T15).
+
 The four retiming flip-flops stand beside the ``clk_tx`` root. Without them
 the chains of ``partition3`` and ``partition1`` crossed up to 9 mm of die to
 the west edge, 1.18 ns over the scan ports' budget in ``func`` (Egress

@@ -205,3 +205,28 @@ no stage optimistic, with 0.190 ns of pessimism at the least:
    clock tree         -0.011     +0.200       -0.211      +0.222       -0.433
    global route       -0.197     +0.000       -0.197      +0.222       -0.419
    routed and repaired   +0.082     +0.050       +0.032      +0.222       -0.190
+
+Whole sign-off run
+==================
+
+The whole run (``signoff run -j 6 signoff/egress_partition.toml --record``,
+``build/signoff/egress_partition``, 48 minutes, commit 5ada383) says SIGNOFF
+OPEN: 27 checks pass, and the cell count (51,226 against 51,000,
+``egress_partition:size``) is open, as listed. The checks that had not run on
+this layout before pass with it:
+
+========  ===================================================================
+Check     Result
+========  ===================================================================
+bench     16 of 16 items, line rate 99.50%, TT latency 14 cycles, jitter 0 ns
+gatesim   24 of 24 items, each run passes from seeds 1 to 3 and all ones
+coverage  lines 98.41% (1,551 of 1,576), branches 97.31% (506 of 520)
+mutants   26 of 30 caught, 16 of 20 in control logic
+power     56.22 mW on the workload, 100% of 239,720 pins annotated
+ir        VDD 0.138% (1.66 mV), VSS 0.088% (1.06 mV), against 2%
+lvs       12 of 12 items, 761 s
+drc       3 of 3 items with the density and extra rules, 2,876 s
+========  ===================================================================
+
+Setup is +0.222 ns and hold +0.040 ns, as in the partial runs above. The
+run recorded its figures in ``runs/signoff.csv``.

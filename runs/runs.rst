@@ -28,7 +28,7 @@ run has a short record in this folder, named after its identifier.
    "P14", "partition", "clock tree", "+0.01 / 0", "+2.19", "+0.07", "-", "-", "58%", "61,773", "b52f8c3", "reset trees of at most eight loads a buffer replace the placer's chains: the bypassed core reset arrives at 4.57 ns against 7.57 ns (8.0 ns bound)"
    "P15", "partition", "routed", "+0.08 / 0", "+1.78", "+0.03", "0", "0", "59%", "69,098", "a1419f8", "reset trees, the pocket made soft and fitted wire RC: sign-off meets every slack item (setup +0.242 ns, hold +0.071 ns) and every slew, capacitance and fanout limit; worse before routing than run P13; its whole sign-off run passes DRC, LVS, power, IR, bench, gatesim and mutants and is open only on its cell count"
    "P16", "partition", "clock tree", "-0.19 / -1.0", "+1.62", "+0.02", "-", "-", "-", "68,527", "ae865cd", "the flow rebuilt on a new machine to its tree stage gives run P15's placement and tree figures again; the tree's slow insertion reaches 2.93 ns in the flow's estimate, over the 2.5 ns budget"
-   "P17", "partition", "routed", "+0.08 / 0", "+1.54", "+0.01", "0", "0", "59%", "68,705", "3e295d1", "trunk buffers 400 um apart, the clock pin's wire repeated, surplus delay buffers trimmed and clock nets held to 8 loads: the tree's late arrival is 2.31 ns against the 2.5 ns budget on sign-off's layout (2.93 ns estimated in run P16); sign-off setup +0.222 ns, hold +0.040 ns, port skew 0.13 ns, every logic, layout and timing check passes but the cell count"
+   "P17", "partition", "routed", "+0.08 / 0", "+1.54", "+0.01", "0", "0", "59%", "68,705", "3e295d1", "trunk buffers 400 um apart, the clock pin's wire repeated, surplus delay buffers trimmed and clock nets held to 8 loads: the tree's late arrival is 2.31 ns against the 2.5 ns budget on sign-off's layout (2.93 ns estimated in run P16); sign-off setup +0.222 ns, hold +0.040 ns, port skew 0.13 ns, every logic, layout and timing check passes but the cell count; its whole sign-off run passes bench, gatesim, coverage, mutants, DRC and LVS too and is open only on the cell count"
    "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"
@@ -42,6 +42,7 @@ run has a short record in this folder, named after its identifier.
    "T12", "top", "routed", "+0.16 / 0", "+1.08", "+0.05", "0", "0", "-", "15,368", "fac2925", "the north band routed to GDS on run P13's views; sign-off of the first repair round passed slack in both modes with one port buffer at 308.5 fF; the second round, counting pins within 5% of a limit, left one fanout pin from antenna diodes"
    "T13", "top", "routed", "+0.23 / 0", "+1.07", "+0.06", "0", "0", "-", "15,942", "bb90046", "the top on run P15's views routed to GDS: sign-off passes every layout, timing and logic check (setup +0.507 ns, hold +0.079 ns, no slew, capacitance or fanout violation); flat timing across both levels passes (run C9)"
    "T14", "top", "routed", "+0.14 / 0", "+0.46", "+0.05", "0", "0", "-", "16,064", "99358d8", "the top on run P17's views: sign-off setup +0.374 ns, hold +0.077 ns, every layout, timing and logic check passes; flat timing and clocks pass (run C10), port-path skew 0.690 ns against 0.7 ns"
+   "T15", "top", "routed", "+0.18 / 0", "+1.12", "+0.05", "0", "0", "-", "16,063", "ea87a3e", "views written without the driving cell, and the trunk balanced again on the routed extraction (40 pads added, 7 removed): flat port-path skew 0.289 ns against 0.7 ns (0.690 ns in run T14, run C11); sign-off setup +0.472 ns, hold +0.077 ns, IR drop 0.056% with the partitions' current; global route 0.031 ns optimistic"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.
