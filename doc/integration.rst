@@ -156,26 +156,32 @@ Top tree, die pin to partition clock pin  at most 2.6 ns
 ========================================  ==============
 
 The neighbours balance their clocks to the 5.1 ns, so a change to it must be
-agreed with them. The partition's timing views carry an estimated latency of
-2.39 to 2.80 ns on ``clk_core`` and 0.81 to 1.01 ns on ``clk_tx`` from a tree
-built only in the session that writes the view. Against those views the top's
-trunks measured the figures below at the slow corner after its clock stage
-(Egress Dispatcher Runs, run T6), before routing.
+agreed with them. The partition's timing views come from the routed partition
+and carry a clock tree path of 1.61 to 2.12 ns on ``clk_core`` and 0.73 to
+0.90 ns on ``clk_tx`` at the slow corner, as run T15 read the views of run
+P17 (Egress Dispatcher Runs).
+The top pads its branches against those views in its clock stage and again
+from the routed extraction after detailed routing. The figures below were
+measured on the routed top of run T15 and, flat across both levels, in run
+C11 (Egress Dispatcher Runs), at the slow corner.
 
 =================================================  ===============  ===============
 Figure                                             ``clk_core``     ``clk_tx``
 =================================================  ===============  ===============
-Top tree, die pin to partition clock pin           1.46 to 1.49 ns  1.40 to 1.43 ns
-Top's own registers                                3.84 to 4.40 ns  none
-Insertion delay, die pin to any register (flat)    at most 4.40 ns  at most 2.53 ns
-Skew over all registers of both levels (flat)      0.63 ns          0.41 ns
+Top tree, die pin to partition clock pin           1.76 to 2.01 ns  1.64 to 1.87 ns
+Insertion delay, die pin to any register (flat)    4.02 ns          2.68 ns
+Skew over registers on port paths (flat)           0.29 ns          0.04 ns
 =================================================  ===============  ===============
+
+The pin figures run from the earliest early arrival to the latest late one
+over the four partitions. At the fast corner the same pins are reached at
+0.75 to 0.93 ns and 0.70 to 0.85 ns.
 
 The top's only ``clk_tx`` registers are four flip-flops beside the root that
 retime the partitions' transmit scan chains, padded to the partitions'
-``clk_tx`` registers (2.33 ns at the slow corner in run T9). The ``txN_``
-outputs pass the top without a register, so they count from the clock's edge
-at the die pin, and the 1.4 ns of the trunk is taken from their budgets.
+``clk_tx`` registers. The ``txN_`` outputs pass the top without a register,
+so they count from the clock's edge at the die pin, and the trunk's 1.6 to
+1.9 ns are taken from their budgets.
 
 6 Resets
 ========
@@ -257,17 +263,20 @@ Bits           Chains                                       Clock
 
 In ``shift`` both clocks run at 20 MHz with ``scan_enable`` and ``scan_mode``
 high, and both resets must be held high, because the raw resets then reach the
-flip-flops. The clock gates open with ``scan_enable``. In run P6 the partition's
-``clk_core`` chains held 806 or 807 flip-flops and its ``clk_tx`` chain 267.
-The top's chain lengths are not yet recorded. The RTL ties ``scan_out`` to 0,
-and the chains exist only in the flow's netlist, stitched at placement.
+flip-flops. The clock gates open with ``scan_enable``. In runs P17 and T15
+the partition's ``clk_core`` chains hold 861 or 862 flip-flops and its
+``clk_tx`` chain 267, and the top's four chains 638 or 639. Each partition's
+``clk_tx`` chain leaves the partition through one more flip-flop beside the
+top's ``clk_tx`` root, which retimes it on the way to the west edge. The RTL
+ties ``scan_out`` to 0, and the chains exist only in the flow's netlist,
+stitched at placement.
 
 10 Hand-off Views
 =================
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``. They
-are listed below. The routed views so far are those of the trial netlist
-(runs P9 and T7); the frozen RTL is placed and globally routed (run P10).
+are listed below, as built from the routed partition of run P17 and the routed
+top of run T15.
 
 ==================================  ===========================  ================================
 View                                Built by                     State
@@ -275,13 +284,12 @@ View                                Built by                     State
 Partition abstract (LEF)            ``make views-partition``     from the routed partition
 Partition timing (Liberty), slow,   ``make views-partition``     from the routed partition and
 fast and typical                                                 its extraction, one corner per
-                                                                 session
-Partition GDS, netlist and SPEF     ``make route-partition``     routed trial netlist (run P9),
-                                                                 no metal fill
-Top GDS, netlist and SPEF           ``make route-top``           routed trial netlist (run T7),
-                                                                 to be routed again
-Top LEF and Liberty                 ``make handoff``             written from the routed top,
-                                                                 not yet built
+                                                                 session, without the driving
+                                                                 cells of the constraints
+Partition GDS, netlist and SPEF     ``make route-partition``     routed and filled (run P17)
+Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T15)
+Top LEF and Liberty                 ``make handoff``             written from the routed top as
+                                                                 the partition's are
 Constraints (SDC), both modes       committed in                 source files of both levels
                                     ``constraints/``
 ==================================  ===========================  ================================
@@ -294,22 +302,16 @@ The open items that affect integration are listed below.
 =====================================================  =======================================
 Item                                                   Effect on integration
 =====================================================  =======================================
-Outline of the frozen RTL derived, not yet built       die of 10396.32 x 2079.00 um (21.61
-                                                       mm2) against the planned 12.8 mm2,
-                                                       pins move with it
-68,818 cells per partition after the tree and repair   as above
-(run P10) against the estimate of 17,000
-Routed views are of the trial netlist                  top timing and budgets move with the
-                                                       frozen RTL's views
-Top clock figures rest on the placed partition's       insertion delay and skew to be measured
-view (run T6)                                          again flat on routed views
-Ingress ports buffered in the north band (run T10),    hold on the ingress inputs is repaired
-judged only at global route on the placed partition's  at the top, to be judged again once
-views                                                  routed
-Top's ``clk_tx`` trunk of 1.4 ns counts against the    ``txN_`` and scan output budgets
-``clk_tx`` port budgets                                reduced by 1.4 ns
-IR drop measured only from the partition's own pins    drop allowed in the chip's grid unknown
-(0.08%, run P9), not at the top                        until the top's drop is measured
+Outline for 52% partition utilization derived, not     die of 10396.32 x 2079.00 um (21.61
+built; the routed top, with partitions at 59%, is      mm2) against the planned 12.8 mm2,
+19.33 mm2 (run T15)                                    pins move with it
+68,705 cells per partition after the tree and repair   as above
+(run P17) against the estimate of 17,000
+Top's ``clk_tx`` trunk of 1.6 to 1.9 ns counts         ``txN_`` and scan output budgets
+against the ``clk_tx`` port budgets                    reduced by as much
+IR drop measured with the top's TopMetal2 straps as    the chip's grid adds its own drop to
+ideal sources: 0.056% at the top with the partitions'  the block's 0.19% (0.046% from the
+current, 0.138% inside a partition (runs T15, P17)     top and 0.138% inside a partition)
 Fixes of findings R10 to R12 not yet reviewed, R12     Egress Dispatcher Design Review,
 not covered by the testbench                           section 1
 R14 line-rate goal met with no margin                  a port's triggers at least about 100 us
