@@ -34,10 +34,11 @@ ci-function: $(CI_RUNS)
 CONFIG_top       := signoff/$(TOP).toml
 CONFIG_partition := signoff/$(PARTITION).toml
 
-# Cores of each run. With the flow's four, what 'make -j6 ci' runs at once
-# never takes more than 15. The mutants of both levels get the most, because
-# their simulation outlasts every build once the bench builds in minutes.
-JOBS_mutants-top        := 4
+# Cores of each run. The top's mutants set the length of CI (22 minutes 39
+# seconds at four cores, run B2), so they get six, and the two benches wait
+# for the flow and the early checks, whose four cores they then take over:
+# what 'make -j6 ci' runs at once never takes more than 15.
+JOBS_mutants-top        := 6
 JOBS_mutants-partition  := 3
 JOBS_coverage-top       := 1
 JOBS_coverage-partition := 1
@@ -48,9 +49,11 @@ $(CI_RUNS): ci-%:
 	signoff run -j $(JOBS_$*) $(CONFIG_$(lastword $(subst -, ,$*))) --only lock,design,$(firstword $(subst -, ,$*)) \
 	    --out build/signoff/ci_$(subst -,_,$*)
 
-# CI runs the two benches one after the other and never holds more than
-# five builds in memory. A build peaks at about 1.4 GB in a sign-off run.
+# CI runs the two benches one after the other, after the flow and the early
+# checks, and never holds more than five builds in memory. A build peaks at
+# about 1.4 GB in a sign-off run.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
+ci-bench-top: | ci-early
 ci-bench-partition: | ci-bench-top
 endif
 
