@@ -114,3 +114,28 @@ found no unknown control output after reset at either level (16 credits on
 each of the top's 4 streams), and its unknown reset failed as it must.
 
 Flat timing and clocks on this top are run C11.
+
+Whole sign-off run
+==================
+
+The whole run (``signoff run -j 6 signoff/egress_dispatcher.toml --record``,
+``build/signoff/egress_dispatcher``, 49 minutes, started once the
+partition's whole run of run P17 had written its power) says SIGNOFF OPEN:
+29 checks pass, and ``levels`` is open because the partition's own run says
+OPEN on its cell count (``egress_dispatcher:levels``, as listed). The checks
+that had not run on this layout pass:
+
+========  ===================================================================
+Check     Result
+========  ===================================================================
+bench     16 of 16 items, line rate 99.50%, TT latency 14 cycles, jitter 0 ns
+gatesim   24 of 24 items
+coverage  lines 98.78% (2,016 of 2,041), branches 98.10% (671 of 684)
+mutants   27 of 30 caught, 17 of 20 in control logic
+lvs       10 of 10 items, 172,898 instances, 15,504 nets and 428 ports
+drc       3 of 3 items with the density and extra rules, 2,733 s
+goals     line rate 99.5% against at least 99.5%
+========  ===================================================================
+
+The survivors are 7, 24 and 26 over all modules, whose reasons stand in
+``signoff/pending``, and 104, 107 and 109 in control logic.

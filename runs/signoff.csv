@@ -2,19 +2,19 @@ name,figure,value
 egress_dispatcher,bench_line_rate_pct,99.5
 egress_dispatcher,bench_tt_jitter_ns,0
 egress_dispatcher,bench_tt_latency_max_cycles,14
-egress_dispatcher,cell_area_um2,334407
+egress_dispatcher,cell_area_um2,336413
 egress_dispatcher,core_area_um2,1.90679e+07
 egress_dispatcher,die_area_um2,1.9328e+07
 egress_dispatcher,excepted_endpoints,5180
 egress_dispatcher,exceptions,10
-egress_dispatcher,hold_slack_ns,0.078532
+egress_dispatcher,hold_slack_ns,0.07687
 egress_dispatcher,max_delays_ns,8
 egress_dispatcher,period_ns,10
-egress_dispatcher,power_mw,240.961
-egress_dispatcher,setup_slack_ns,0.507058
+egress_dispatcher,power_mw,237.524
+egress_dispatcher,setup_slack_ns,0.471834
 egress_dispatcher,synth_cells,9076
 egress_dispatcher,timed_endpoints,17211
-egress_dispatcher,wire_length_um,3.78034e+06
+egress_dispatcher,wire_length_um,3.80654e+06
 egress_partition,bench_line_rate_pct,99.5
 egress_partition,bench_tt_jitter_ns,0
 egress_partition,bench_tt_latency_max_cycles,14
