@@ -59,3 +59,15 @@ register of ``partition0`` at 3.976 ns.
 
 At the fast corner the figures are 1.808 ns and 0.190 ns for clk_core, and
 1.200 ns and 0.059 ns for clk_tx.
+
+Hold inside a copy
+==================
+
+The worst flat hold runs from ``u_egress_pipeline.s1_address[0]`` to the
+``B_ADDR[0]`` pin of frame buffer 2's SRAM in ``partition0``. The SRAM's
+clock branch carries seven delay buffers and reaches ``B_CLK`` 0.23 ns after
+the register's clock. Read alone in sta, from the partition's own netlist,
+parasitics and constraints at the fast corner, the same path has +0.010 ns
+too, so the top's trunk costs it nothing. The partition's sign-off run reads
++0.040 ns as its worst hold, and the 30 ps between the two readings lies in
+the partition's own timing, not in the hierarchy.
