@@ -69,5 +69,8 @@ clock branch carries seven delay buffers and reaches ``B_CLK`` 0.23 ns after
 the register's clock. Read alone in sta, from the partition's own netlist,
 parasitics and constraints at the fast corner, the same path has +0.010 ns
 too, so the top's trunk costs it nothing. The partition's sign-off run reads
-+0.040 ns as its worst hold, and the 30 ps between the two readings lies in
-the partition's own timing, not in the hierarchy.
++0.040 ns as its worst hold over all paths, so it reads this path at least
+30 ps better than the project's own sta session of the same netlist and
+parasitics does. The difference lies between the two readings of the
+partition, not in the hierarchy, and the flat figure is taken as the one
+that binds.
