@@ -15,24 +15,21 @@ logic band between the strips.
 
 ![Routed top](doc/images/egress_dispatcher_routed.png)
 
-The top of run T14 as routed: four copies of the partition, the top logic in the south strip between the second and third,
+The top of run T15 as routed: four copies of the partition, the top logic in the south strip between the second and third,
 and the band of port buffers along the north edge.
 
 **Status: not signed off.** RTL freeze is declared at commit a461589: from there on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Both levels are routed to GDS. The partition of run P17 (the clock
-tree of commit 3e295d1: trunk buffers 400 um apart, the clock pin's wire repeated, surplus delay buffers trimmed, clock nets
-held to 8 loads) passes every logic, layout and timing check of the sign-off command: setup +0.222 ns and hold +0.040 ns
-in both modes at every corner, no slew, capacitance or fanout violation, power 56.2 mW and IR drop 0.138%. Its tree reaches
-its last sink at 2.31 ns against the 2.5 ns budget (the project's own check), and its synthesized cell count stays 226 over
-the limit (a lower ABC delay bias meets the count but costs 0.45 ns of setup, run Z1). The partition has not passed a whole
-run at its own level since run P15, whose whole run passed DRC, LVS, the bench on RTL and netlists, coverage and mutants
-and was open only on the cell count; run P17's DRC and LVS pass, and its function checks are not yet run. The top of run T14, built on run P17's views,
-passes every layout, timing and logic check of the sign-off command (setup +0.374 ns, hold +0.077 ns, IR drop 0.058%), and
-flat timing and clocks across both levels pass in both modes at both corners (run C10), with the port-path skew at 0.690 ns
-against 0.7 ns. The top's DRC and LVS passed on run T13 with the partition's own run behind it and have not been run on
-run T14, and its levels check waits for a partition run that says PASS. After global route, 62.2% of the long nets' capacitance is within 15% of
-extraction against the 90% target, a limit of estimating coupling before detailed routing (run C8). Every open item stands
-in `signoff/pending`, and the runs are recorded in `runs/`.
+report, a review or a failing test, named in its commit. Both levels are routed to GDS and have had a whole run of the
+sign-off command on their current layouts. The partition of run P17 passes 27 checks, DRC, LVS, the bench on RTL and
+netlists, coverage and mutants among them, with setup +0.222 ns, hold +0.040 ns and IR drop 0.138%. It is open only on its
+synthesized cell count, 226 over the limit (a lower ABC delay bias meets the count but costs 0.45 ns of setup, run Z1).
+The top of run T15, built on run P17's views and with its clock trunks balanced again after routing, passes 29 checks
+(setup +0.472 ns, hold +0.077 ns, IR drop 0.056% with the partitions' own power) and is open only on its levels check,
+which needs a partition run that says PASS. Flat timing and clocks across both levels pass in both modes at both corners
+(run C11): port-path skew is 0.289 ns against 0.7 ns, and the least flat hold is +0.010 ns, on a path inside a partition
+copy that reads the same alone. After global route, 62.2% of the long nets' capacitance is within 15% of extraction
+against the 90% target, a limit of estimating coupling before detailed routing (run C8). Every open item stands in
+`signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -41,36 +38,36 @@ The targets of the specification against the measured figures are given below, w
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 62,332 placed, 68,705 after the tree and the repair after routing (frozen RTL) | run P17 |
-| Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P11 sign-off |
-| Top's own cells, placed | about 13,000 | 11,258 placed (run T6), 16,064 after the tree, the north band's buffers, diodes and repair (run T14) | runs T6, T14 |
+| Partition logic cells, synthesized | at most 51,000 (1.5 x 34,000) | 51,226, buffers and ties aside (frozen RTL) | run P17 whole sign-off run |
+| Top's own cells, placed | about 13,000 | 11,258 placed (run T6), 16,063 after the tree, the north band's buffers, diodes, clock pads and repair (run T15) | runs T6, T15 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization | 52% | 59% on the trial outline at global route; outline for 52% derived (2429.28 x 1912.68 um) | run P10 |
 | Die outline at 52% | 5:1 | 10396.32 x 2079.00 um, 21.61 mm2 (derived, not yet built) | specification 10.1 |
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
-| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.222 ns, hold +0.040 ns; shift mode setup +3.714 ns | run P17 sign-off (`--only logic,layout,timing`) |
-| Slew, capacitance and fanout, partition | Liberty's limits | met | run P17 sign-off (`--only logic,layout,timing`) |
+| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.222 ns, hold +0.040 ns; shift mode setup +3.714 ns | run P17 whole sign-off run |
+| Slew, capacitance and fanout, partition | Liberty's limits | met | run P17 whole sign-off run |
 | Partition clock tree, slow corner | 2.5 ns | clk_core 1.59 to 2.31 ns (early to late) over all register and SRAM clock pins, clk_tx 0.79 to 1.05 ns; port skew 0.13 ns (2.82 ns and 0.31 ns in run P15) | run P17, `make partition-clock` on its sign-off layout |
-| IR drop, partition | 2.0% | 0.138% with the top straps as sources | run P17 sign-off (`--only logic,layout,timing`) |
-| IR drop, top | 1.0% | 0.058% from the top's cells alone (12.63 mW, run T14); the partitions' current through the top's grid is not measured (0.071% with it counted in run T13) | run T14 sign-off (`--only layout,timing,logic`) |
-| Top DRC and LVS | clean | clean on run T13 (DRC with the density and extra rules, the partition as a black box that passed its own run); not run on run T14 | run T13 decks run |
-| Power, workload, typical corner | none given | 56.22 mW a partition (run P17); 241 mW in all with run P15's 57.05 mW a partition (run T13) | runs P17, T13 sign-off |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P17 sign-off and decks run |
+| IR drop, partition | 2.0% | 0.138% (VDD) and 0.088% (VSS) with the top straps as sources | run P17 whole sign-off run |
+| IR drop, top | 1.0% | 0.056% with each partition's own 56.22 mW counted; the partitions' supply pins see 0.046% | run T15 sign-off |
+| Top DRC and LVS | clean | clean on run T15 (DRC with the density and extra rules, the partition as a black box that passed its own DRC) | run T15 whole sign-off run |
+| Power, workload, typical corner | none given | 56.22 mW a partition, 237.5 mW in all (12.7 mW the top's own cells) | runs P17, T15 sign-off |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density and extra rules | run P17 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T14 and partition of run P17 (also runs T13 and P15, run S6) | runs T14, P17 |
-| Four-state reset check | no unknown control output | passes on both routed levels (runs P17 and T14; runs P15 and T13 in run S6) | runs T14, P17 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T15 with four partitions of run P17 (18,649 bits), and the partition's 14 alone | runs T15, P17 |
+| Four-state reset check | no unknown control output | passes on both routed levels (runs P17 and T15) | runs T15, P17 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged | at least 99.5% | 99.50% (seed 1) | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.4% and 97.3% (partition) | signoff coverage, clean checkout of commit f3b7c3b |
-| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5), also on run P17's views; the south strip's busiest cut uses 34.1% of its tracks | runs T6, T14 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.13 and 0.690 ns (10 ps to spare: the four copies receive clk_core 0.6 ns apart), clk_tx 2.82 and 0.43 ns | run C10 |
-| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.374 ns, hold +0.077 ns), slew, capacitance and fanout met | run T14 sign-off (`--only layout,timing,logic`) |
-| Flat setup and hold across both levels | met | func +0.082 ns setup (slow, inside partition0), +0.495 ns across the boundary, hold +0.010 ns (fast, inside partition3), +0.149 ns across the boundary; shift +1.166 ns | run C10 |
+| Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.41% and 97.31% (partition, run P17 whole sign-off run) | signoff coverage |
+| Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5); the south strip's busiest cut uses 34.2% of its tracks | runs T6, T15 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.02 and 0.289 ns, clk_tx 2.68 and 0.039 ns, with the trunk balanced again after routing (0.690 ns in run C10) | run C11 |
+| Top setup and hold, sign-off | met | met in both modes at every corner (setup +0.472 ns, hold +0.077 ns), slew, capacitance and fanout met | run T15 whole sign-off run |
+| Flat setup and hold across both levels | met | func +0.082 ns setup (slow, inside partition0), +0.756 ns across the boundary, hold +0.010 ns (fast, inside partition0; +0.040 ns in the partition's own run), +0.164 ns across the boundary; shift +1.204 ns | run C11 |
 | Total net capacitance at global route against extracted | within 5% | +0.15% with the fitted values, out of sample (+6.1% with the kit's) | runs C7, C5 |
 | Nets over 200 um within 15% of extracted | at least 90% | 62.2% with the fitted values (78.3% at best with gcell occupancy, not in the flow); the spread is coupling to the adjacent tracks | runs C7, C8 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | partition: no stage optimistic, least pessimism 0.190 ns (routed and repaired, run P17); top: global route 0.187 ns optimistic (run T14) | runs P17, T14 |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 16 (partition, run M3), 27 and 17 (top, run B1) | signoff mutants |
+| Stage margins, optimism against sign-off | at most 0.2 ns | partition: no stage optimistic, least pessimism 0.190 ns (routed and repaired, run P17); top: global route 0.031 ns optimistic (run T15) | runs P17, T15 |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 16 (partition), 27 and 17 (top) | whole sign-off runs of runs P17 and T15 |
 
 ## Tools
 
