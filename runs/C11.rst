@@ -74,3 +74,12 @@ too, so the top's trunk costs it nothing. The partition's sign-off run reads
 parasitics does. The difference lies between the two readings of the
 partition, not in the hierarchy, and the flat figure is taken as the one
 that binds.
+
+The worst flat setup path, from ``g_queue[1].count[3]`` to
+``g_entry[3].eligible_word[16]`` of the buffer manager, reads +0.082 ns in
+the partition alone in sta as well, where the partition's sign-off run reads
++0.222 ns as its worst setup. Both paths inside a copy therefore read the
+same flat and alone, and the project's sta sessions read them 30 ps (hold)
+and 0.14 ns (setup) worse than sign-off does. The cause of that difference
+was not found in this run. Flat timing is judged on the project's own
+readings, which are the more pessimistic.
