@@ -99,6 +99,53 @@
     check(model.status_values[1][COUNT_DROPPED] == 0,
           $sformatf("port 1 dropped %0d frames after the cut frames released their blocks",
                     model.status_values[1][COUNT_DROPPED]));
+    append_behind_walk();
+  endtask
+
+  // Port 7 has never stored a frame, so every next-block link of partition 2
+  // pool 1 still reads block 0. A frame of VL 102 (bag 10.24 us) waits in
+  // block 0 behind its predecessor while two frames are cut back to back in
+  // blocks 1 to 7 and 8. The short chain is appended behind block 7 while
+  // the long one is walked. Linked anywhere else, the walk would go on from
+  // block 7 to block 0 and free it, so the next frame would be written over
+  // the waiting one before it leaves.
+  task automatic append_behind_walk();
+    config_record_t records[$];
+    frame_item opener;
+    frame_item waiting;
+    frame_item cut_long;
+    frame_item cut_short;
+    frame_item overwriter;
+    int queued;
+
+    records.push_back(record(2, 16'h0800 + 1, 64'h1));
+    records.push_back(record(2, 16'h0400 + 102, 64'd8));
+    records.push_back(record(2, 16'h0400 + 103, 64'd0));
+    write_stream(2, records);
+
+    opener = make_frame(CLASS_RC, 7, 64, 102, -1, 0);
+    urgent[2].push_back(opener);
+    wait_delivered(opener, 2000);
+    check(opener.delivered, "first frame of VL 102 never left port 7");
+
+    waiting = make_frame(CLASS_RC, 7, 64, 102, -1, 0);
+    cut_long = broken_frame(tag_word(CLASS_RC, 1, 0, 1514, 103), 100, 1, 7);
+    cut_short = broken_frame(tag_word(CLASS_RC, 1, 0, 200, 103), 2, 1, 7);
+    queued = urgent[2].size();
+    urgent[2].push_back(waiting);
+    urgent[2].push_back(cut_long);
+    urgent[2].push_back(cut_short);
+    check(urgent[2].size() == queued + 3, $sformatf("%0d of 3 walk cases queued", urgent[2].size() - queued));
+    wait_taken(cut_short);
+    wait_cycles(100);
+
+    overwriter = make_frame(CLASS_RC, 7, 64, 103, -1, 0);
+    urgent[2].push_back(overwriter);
+    wait_delivered(overwriter, 2000);
+    check(overwriter.delivered, "frame stored after the appended walk never left port 7");
+    check(!waiting.delivered, "second frame of VL 102 left port 7 within its bag");
+    wait_delivered(waiting, 2000);
+    check(waiting.delivered, "frame held across the appended walk never left port 7");
   endtask
 
   // ==========================================================================
