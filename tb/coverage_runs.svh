@@ -100,10 +100,11 @@
           $sformatf("port 1 dropped %0d frames after the cut frames released their blocks",
                     model.status_values[1][COUNT_DROPPED]));
     append_behind_walk();
+    pulse_after_pick();
   endtask
 
   // Port 7 has never stored a frame, so every next-block link of partition 2
-  // pool 1 still reads block 0. A frame of VL 102 (bag 10.24 us) waits in
+  // pool 1 still reads block 0. A frame of VL 102 (bag 5.12 us) waits in
   // block 0 behind its predecessor while two frames are cut back to back in
   // blocks 1 to 7 and 8. The short chain is appended behind block 7 while
   // the long one is walked. Linked anywhere else, the walk would go on from
@@ -119,7 +120,7 @@
     int queued;
 
     records.push_back(record(2, 16'h0800 + 1, 64'h1));
-    records.push_back(record(2, 16'h0400 + 102, 64'd8));
+    records.push_back(record(2, 16'h0400 + 102, 64'd4));
     records.push_back(record(2, 16'h0400 + 103, 64'd0));
     write_stream(2, records);
 
@@ -146,6 +147,97 @@
     check(!waiting.delivered, "second frame of VL 102 left port 7 within its bag");
     wait_delivered(waiting, 2000);
     check(waiting.delivered, "frame held across the appended walk never left port 7");
+  endtask
+
+  // Each trial queues a frame of VL 106 on local port 0 or 2 of partition 3
+  // and behind it two frames of VL 104 and one of VL 105, all bag 0. The
+  // first frame of VL 104 is picked once the one ahead closes, in the cycle
+  // that ends 1,115 ns after the trial starts at the bench's seed. A transmit
+  // reset pulse of 2 ns, placed 3 ns after a clk_core edge, holds the port in
+  // reset for exactly two cycles: the cycle of the pick and the next in the
+  // first trial on each port, the two after the pick in the second. Either way
+  // the picked frame is flushed before its first word enters the pipeline, so
+  // it never departs, and the port is free again three cycles after the pick.
+  // The second frame of VL 104 is then the head and eligible, and being older
+  // than the frame of VL 105 it must leave first. The frame ahead, which the
+  // pulse cuts on the wire, and the picked one may each be counted as sent or
+  // as dropped.
+  localparam int  PULSE_TRIALS    = 4;
+  localparam real PULSE_PERIOD_NS = 3840.0;
+  localparam real PULSE_LEAD_NS   = 1080.0;
+
+  task automatic pulse_after_pick();
+    config_record_t records[$];
+    frame_item ahead[PULSE_TRIALS];
+    frame_item picked[PULSE_TRIALS];
+    frame_item second[PULSE_TRIALS];
+    frame_item other[PULSE_TRIALS];
+    real start;
+    int queued;
+    int in_order = 0;
+
+    records.push_back(record(3, 16'h0800, 64'h1));
+    records.push_back(record(3, 16'h0800 + 2, 64'h1));
+    records.push_back(record(3, 16'h0400 + 104, 64'd0));
+    records.push_back(record(3, 16'h0400 + 105, 64'd0));
+    records.push_back(record(3, 16'h0400 + 106, 64'd0));
+    write_stream(3, records);
+
+    // Trials start on a grid of 128 clk_core and 160 clk_tx cycles, so that
+    // the scrub reads and the clock phases repeat from one trial to the next
+    start = ($floor($realtime / 1280.0) + 1.0) * 1280.0;
+    $display("pulse after pick: %0d trials from %0.1f ns", PULSE_TRIALS, start);
+    for (int n = 0; n < PULSE_TRIALS; n++) begin
+      int port = (n < 2) ? 9 : 11;
+      #(start + n * PULSE_PERIOD_NS - $realtime);
+      ahead[n] = make_frame(CLASS_RC, port, 120, 106, -1, 0);
+      picked[n] = make_frame(CLASS_RC, port, 60, 104, -1, 0);
+      second[n] = make_frame(CLASS_RC, port, 60, 104, -1, 0);
+      other[n] = make_frame(CLASS_RC, port, 60, 105, -1, 0);
+      queued = urgent[3].size();
+      urgent[3].push_back(ahead[n]);
+      urgent[3].push_back(picked[n]);
+      urgent[3].push_back(second[n]);
+      urgent[3].push_back(other[n]);
+      check(urgent[3].size() == queued + 4, $sformatf("%0d of 4 frames of pulse trial %0d queued",
+                                                      urgent[3].size() - queued, n));
+      for (int i = 0; i < 2; i++) begin
+        model.count_event(port, COUNT_RC_SENT, $realtime, $realtime + PULSE_PERIOD_NS, 1);
+        model.count_event(port, COUNT_DROPPED, $realtime, $realtime + PULSE_PERIOD_NS, 1);
+      end
+
+      #(PULSE_LEAD_NS + (n % 2) * core_period + 8.0);
+      rst_tx_n = 0;
+      model.transmit_reset($realtime);
+      foreach (observer[p]) begin
+        observer[p].allow_abort = 1;
+        observer[p].require_idle = 1;
+      end
+      #(2.0);
+      rst_tx_n = 1;
+      model.transmit_release($realtime);
+      foreach (observer[p]) begin
+        observer[p].require_idle = 0;
+        observer[p].restart();
+      end
+      #(4.0 * TX_PERIOD);
+      foreach (observer[p])
+        observer[p].allow_abort = 0;
+    end
+
+    wait_delivered(second[PULSE_TRIALS - 1], 1000);
+    wait_delivered(other[PULSE_TRIALS - 1], 1000);
+    for (int n = 0; n < PULSE_TRIALS; n++) begin
+      check(!picked[n].delivered, $sformatf("pulse trial %0d: picked frame of VL 104 not flushed", n));
+      check(second[n].delivered && other[n].delivered,
+            $sformatf("pulse trial %0d: frames behind the picked one not both sent", n));
+      check(second[n].departure_ns < other[n].departure_ns,
+            $sformatf("pulse trial %0d: frame of VL 105 left port %0d ahead of the older head of VL 104", n,
+                      other[n].port));
+      if (second[n].delivered && other[n].delivered && second[n].departure_ns < other[n].departure_ns)
+        in_order++;
+    end
+    $display("pulse after pick: %0d of %0d trials kept the head of VL 104 first", in_order, PULSE_TRIALS);
   endtask
 
   // ==========================================================================
