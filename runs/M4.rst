@@ -189,18 +189,36 @@ reasons stand in signoff/pending. Both bars (26 of 30 and 14 of 20) are met.
 The ``config_errors`` run now ends at 89 us of simulated time instead of
 63 us, still ahead of the first cluster boundary at 100 us, which a run
 without a schedule must not reach. For that reason the bag of VL 102 was cut
-from the 10.24 us of the first version to 5.12 us. The run's CPU time on the
-copy of the RTL was 0.47 to 0.57 s before the change and 0.68 to 0.83 s after
-it (five runs of each, alternated, on a shared machine). The twelve design
-runs took 22.5 s of wall time together on the same copy, against the bench's limit of
-40 s.
+from the 10.24 us of the first version to 5.12 us.
+
+The bench checks below were run one after the other on the shared machine,
+the first with the bench of commit e377d9d put back for the run.
+
+===================================  ======  ====================  ======================
+Check                                Result  ``config_errors``     Simulation of all runs
+===================================  ======  ====================  ======================
+``bench_m4_before``, commit e377d9d  PASS    1.31 s                40.1 s
+``bench_m4``, commit df1f4cc         PASS    2.35 s                39.5 s
+``bench_m4_after``, commit df1f4cc   PASS    2.29 s                49.4 s
+===================================  ======  ====================  ======================
+
+The third column is the run's wall time, and the last is sign-off's
+``rtl_simulation_s``, which varied with the load by more than the change. The
+``config_errors`` run gained about 1 s. The twelve runs were already near the
+bench's limit of 40 s before the change, and sign-off noted the first and the
+last check as slow for gatesim and mutants. On the copy of the RTL of section
+3 the run's CPU time was 0.47 to 0.57 s before and 0.68 to 0.83 s after the
+change (five runs of each, alternated).
 
 6 Commands
 ==========
 
 The checks were run from the project's root, one after the other, at the
-commits named in section 4::
+commits named in sections 4 and 5::
 
     signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,mutants --out build/signoff/mutants_m4a
     signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,mutants --out build/signoff/mutants_m4b
     signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,mutants --out build/signoff/mutants_m4c
+    signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/bench_m4
+    signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/bench_m4_before
+    signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/bench_m4_after
