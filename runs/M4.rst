@@ -169,10 +169,14 @@ are those of the design's own bench alone, which is what binds at a release.
 Check                 Commit   All       Control   Control survivors        Time
 ====================  =======  ========  ========  =======================  ========
 Run T15's whole run   ea87a3e  27 of 30  17 of 20  104, 107, 109            -
-``mutants_m4a``       e51b097  27 of 30  18 of 20  107, 109                 1,362 s
-``mutants_m4b``       723b30d  27 of 30  18 of 20  107, 109                 1,339 s
-``mutants_m4c``       f51a4f5  27 of 30  19 of 20  109                      1,418 s
+``mutants_m4a``       b2e3e10  27 of 30  18 of 20  107, 109                 1,362 s
+``mutants_m4b``       -        27 of 30  18 of 20  107, 109                 1,339 s
+``mutants_m4c``       6083605  27 of 30  19 of 20  109                      1,418 s
 ====================  =======  ========  ========  =======================  ========
+
+The check ``mutants_m4b`` ran on a first version of the pulse trials, on port 9
+alone, which left mutant 107 alive. Commit 6083605 holds that version together
+with the trials on port 11 that catch it.
 
 Mutant 104 was caught by the ``config_errors`` run from the first check on,
 and mutant 107 by the same run in the third, in its trials on port 11::
@@ -198,8 +202,8 @@ the first with the bench of commit e377d9d put back for the run.
 Check                                Result  ``config_errors``     Simulation of all runs
 ===================================  ======  ====================  ======================
 ``bench_m4_before``, commit e377d9d  PASS    1.31 s                40.1 s
-``bench_m4``, commit df1f4cc         PASS    2.35 s                39.5 s
-``bench_m4_after``, commit df1f4cc   PASS    2.29 s                49.4 s
+``bench_m4``, commit e8ef00c         PASS    2.35 s                39.5 s
+``bench_m4_after``, commit e8ef00c   PASS    2.29 s                49.4 s
 ===================================  ======  ====================  ======================
 
 The third column is the run's wall time, and the last is sign-off's

@@ -67,7 +67,7 @@ The targets of the specification against the measured figures are given below, w
 | Total net capacitance at global route against extracted | within 5% | +0.15% with the fitted values, out of sample (+6.1% with the kit's) | runs C7, C5 |
 | Nets over 200 um within 15% of extracted | at least 90% | 62.2% with the fitted values (78.3% at best with gcell occupancy, not in the flow); the spread is coupling to the adjacent tracks | runs C7, C8 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | partition: no stage optimistic, least pessimism 0.190 ns (routed and repaired, run P17); top: global route 0.031 ns optimistic (run T15) | runs P17, T15 |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 16 (partition), 27 and 17 (top) | whole sign-off runs of runs P17 and T15 |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 16 (partition, run P17 whole sign-off run), 27 and 19 (top, run M4 with the framing phase's new cases; 27 and 17 in run T15) | signoff mutants |
 
 ## Tools
 
