@@ -28,3 +28,8 @@ bench, partition       2      223         16 of 16 items
 The placed partition was written 6 minutes 47 seconds after the start. The
 top's mutants and coverage now end together, so a further cut of CI's length
 needs both of them shortened.
+
+CI from a clean clone of commit 24a6fb7, whose framing phase gained the
+cases of run M4, passed in 1,239 s (20 minutes 39 seconds), with the top's
+mutants at 19 of 20 in control logic. Each mutant reruns the longer
+``config_errors`` run, so the aim of 20 minutes is missed by 39 seconds.
