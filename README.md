@@ -84,7 +84,7 @@ The test command, which continuous integration runs from `.ci/run`:
 It runs `signoff run --only lock,design` with each of bench, coverage and mutants at both levels, every check in a run of
 its own so that their testbench builds overlap, places the partition through detailed placement, runs `signoff run --early`
 on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan targets
-(`scripts/check_floorplan.py`, with a committed bad case that must fail). From a clean clone it passed in 18 minutes (run B3).
+(`scripts/check_floorplan.py`, with a committed bad case that must fail). From a clean clone it passed in 21 minutes (run B3), 39 seconds over the 20 minutes aimed at.
 
 Other targets:
 
