@@ -226,3 +226,14 @@ commits named in sections 4 and 5::
     signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/bench_m4
     signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/bench_m4_before
     signoff run -j 4 signoff/egress_dispatcher.toml --only lock,design,bench --out build/signoff/bench_m4_after
+
+6 Netlists
+==========
+
+With the new cases, the bench and the gate-level simulation of the routed
+netlists pass at both levels (``signoff run -j 6 ... --only
+lock,design,bench,gatesim``, ``build/signoff/m4_gatesim_top`` and
+``build/signoff/m4_gatesim_partition``, commit 6643274): 24 of 24 gatesim
+items at the top in 398 s and at the partition in 654 s, on the layouts of
+runs T15 and P17. CI of commit 24a6fb7 ran the bench, coverage and mutants of
+both levels with them (run B3).
