@@ -195,7 +195,7 @@ The ``config_errors`` run now ends at 89 us of simulated time instead of
 without a schedule must not reach. For that reason the bag of VL 102 was cut
 from the 10.24 us of the first version to 5.12 us.
 
-The bench checks below were run one after the other on the shared machine,
+The bench checks below were run one after the other on a busy machine,
 the first with the bench of commit e377d9d put back for the run.
 
 ===================================  ======  ====================  ======================
