@@ -420,17 +420,18 @@ def edit(arguments):
         edits = [instance["spans"]["SCD"]]
         value = "1'b0"
         print(f"fault: SCD of {target}, flip-flop {fault['position']} of chain {fault['chain']}, set to {value}")
-    elif fault["kind"] == "unknown_input":
-        port = module.canonical(fault["port"])
+    elif fault["kind"] in ("unknown_input", "unknown_net"):
+        name = fault["port"] if fault["kind"] == "unknown_input" else fault["net"]
+        net = module.canonical(name)
         edits = []
         for instance in module.instances:
             for pin, bits in instance["pins"].items():
-                if [module.canonical(bit) for bit in bits] == [port]:
+                if [module.canonical(bit) for bit in bits] == [net] and not netlist.is_output(instance, pin):
                     edits.append(instance["spans"][pin])
         if not edits:
-            sys.exit(f"netlist: nothing reads {fault['port']}")
+            sys.exit(f"netlist: nothing reads {name}")
         value = "1'bx"
-        print(f"fault: {len(edits)} pins on {fault['port']} set to {value}")
+        print(f"fault: {len(edits)} pins on {name} set to {value}")
     else:
         sys.exit(f"netlist: unknown fault {fault['kind']}")
 
@@ -439,6 +440,65 @@ def edit(arguments):
         text = text[:start] + value + text[end:]
     with open(arguments.output, "w") as file:
         file.write(text)
+    return 0
+
+
+# ----------------------------------------------------------------------------
+# Reset probes for the four-state check
+# ----------------------------------------------------------------------------
+
+RESET_PINS = ("RESET_B", "SET_B")
+SYNC_FLOP = re.compile(r"(u_\w*reset\w*\.stages\[1\]|u_\w*side_sync\.data_out)\$")
+
+
+def reference(name):
+    return name + " " if name.startswith("\\") else name
+
+
+# Every net at an asynchronous reset or set pin, and the output of every reset
+# synchronizer and of each side's view of the other domain's reset, all of
+# which are high once both resets have been released in func
+def probes(arguments):
+    netlist = Netlist(arguments.netlist)
+    found = []
+    counts = {}
+
+    def walk(module, path):
+        seen = set()
+        for instance in module.instances:
+            cell = instance["cell"]
+            if cell in netlist.modules:
+                walk(netlist.modules[cell], path + [reference(instance["name"])])
+                continue
+            bits = [instance["pins"][pin][0] for pin in RESET_PINS if instance["pins"].get(pin)]
+            if SYNC_FLOP.search(instance["name"]) and instance["pins"].get("Q"):
+                bits.append(instance["pins"]["Q"][0])
+            for bit in bits:
+                net = module.canonical(bit)
+                if net.startswith("'") or net in seen:
+                    continue
+                seen.add(net)
+                found.append(".".join(path + [reference(bit)]))
+        syncs = sum(1 for instance in module.instances if SYNC_FLOP.search(instance["name"]))
+        counts[module.name] = (len(seen), syncs)
+
+    walk(netlist.modules[arguments.top], arguments.prefix.split("."))
+    for name, (nets, syncs) in counts.items():
+        print(f"probes: {name}: {nets} reset nets, {syncs} synchronizer outputs")
+        if not nets or not syncs:
+            sys.exit(f"netlist: {name} has no reset net or no reset synchronizer to probe")
+
+    with open(arguments.output, "w") as file:
+        file.write(f"localparam int PROBES = {len(found)};\n\n")
+        file.write("wire [PROBES-1:0] probe_value;\nstring probe_name [PROBES];\n\n")
+        for index, name in enumerate(found):
+            file.write(f"assign probe_value[{index}] = {name};\n")
+        file.write("\ninitial begin\n")
+        for index, name in enumerate(found):
+            label = name.replace("\\", "").replace(" ", "")
+            file.write(f'  probe_name[{index}] = "{label}";\n')
+        file.write("end\n")
+    print(f"probes: {len(found)} in {arguments.output}")
     return 0
 
 
@@ -455,8 +515,13 @@ def main():
     fault.add_argument("--case", required=True)
     fault.add_argument("--output", required=True)
     fault.add_argument("netlist")
+    probe = commands.add_parser("probes")
+    probe.add_argument("--top", required=True)
+    probe.add_argument("--prefix", required=True, help="hierarchical path of the top in the bench")
+    probe.add_argument("--output", required=True)
+    probe.add_argument("netlist", nargs="+")
     arguments = parser.parse_args()
-    return chains(arguments) if arguments.command == "chains" else edit(arguments)
+    return {"chains": chains, "edit": edit, "probes": probes}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

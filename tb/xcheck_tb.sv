@@ -37,6 +37,7 @@ module xcheck_tb #(
   integer     cycles;
   integer     failures;
   integer     credits[STREAMS];
+  integer     failing_resets;
 
   // ==========================================================================
   // Design under test: the top, or one partition with its top side idle
@@ -170,6 +171,36 @@ module xcheck_tb #(
   end
 
   // ==========================================================================
+  // Reset nets of a netlist
+  // ==========================================================================
+
+  // An idle transmitter loads zeros whatever its reset does, so an unknown
+  // transmit reset never reaches a pin while no frame is sent. The reset
+  // nets themselves are read instead, listed from the netlist by the script.
+`ifdef XCHECK_PROBES
+  `include "xcheck_probes.svh"
+
+  task automatic check_reset_nets;
+    integer first;
+    if (probe_value !== {PROBES{1'b1}}) begin
+      failures = failures + 1;
+      if (failing_resets == 0) begin
+        first = -1;
+        for (int p = 0; p < PROBES; p++) begin
+          if (probe_value[p] !== 1'b1) begin
+            failing_resets = failing_resets + 1;
+            if (first < 0)
+              first = p;
+          end
+        end
+        $display("XCHECK reset nets: %0d of %0d not high at %0t, first %s = %b", failing_resets, PROBES,
+                 $time, probe_name[first], probe_value[first]);
+      end
+    end
+  endtask
+`endif
+
+  // ==========================================================================
   // Clocks and resets
   // ==========================================================================
 
@@ -192,6 +223,7 @@ module xcheck_tb #(
     scan_mode = 1'b0;
     cycles = 0;
     failures = 0;
+    failing_resets = 0;
     for (int s = 0; s < STREAMS; s++)
       credits[s] = 0;
     #103.0;
@@ -227,6 +259,9 @@ module xcheck_tb #(
         $display("XCHECK partition controls %b%b%b at %0t", config_done, manage_request, status_event_valid,
                  $time);
       end
+`ifdef XCHECK_PROBES
+      check_reset_nets();
+`endif
     end
     if (cycles == SETTLE + CHECK_CYCLES) begin
       for (int s = 0; s < STREAMS; s++) begin
@@ -235,10 +270,13 @@ module xcheck_tb #(
           $display("XCHECK stream %0d returned %0d credits after reset, expected %0d", s, credits[s], CREDITS);
         end
       end
-      if (failures == 0)
+      if (failures == 0) begin
         $display("XCHECK PASS: no unknown control output in %0d cycles, %0d credits on each of %0d streams",
                  CHECK_CYCLES, CREDITS, STREAMS);
-      else
+`ifdef XCHECK_PROBES
+        $display("XCHECK PASS: %0d reset nets high in every cycle", PROBES);
+`endif
+      end else
         $display("XCHECK FAIL: %0d samples with unknown control outputs or wrong credit counts", failures);
       $finish;
     end

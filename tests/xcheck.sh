@@ -23,6 +23,7 @@ fi
 level=egress_dispatcher
 build=$root/build/bench/xcheck
 design=()
+probes=()
 cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 
 # The top's RTL, or netlists written from databases (the level's own first),
@@ -31,7 +32,7 @@ if [ $# -eq 0 ]; then
   mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("designs/egress_dispatcher.json"))["files"]))')
 elif [[ $1 == *.odb ]]; then
   level=$(basename "$(dirname "$1")")
-  build=$root/build/xcheck/$level-$(basename "$1" .odb)${case_file:+-bad}
+  build=$root/build/xcheck/$level-$(basename "$1" .odb)${case_file:+-$(basename "$case_file" .json)}
   for database in "$@"; do
     if [ ! -f "$database" ]; then
       echo "XCHECK FAIL: no database $database"
@@ -52,6 +53,14 @@ elif [[ $1 == *.odb ]]; then
   sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.05) (\2, /' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     > "$build/sg13g2_stdcell.v"
   cells[1]=$build/sg13g2_stdcell.v
+
+  # Reset nets are listed from the netlists as written, ahead of any fault
+  prefix=$([ "$level" = egress_dispatcher ] && echo g_top.dut || echo g_partition.dut)
+  python3 scripts/netlist.py probes --top "$level" --prefix "$prefix" --output "$build/xcheck_probes.svh" \
+    "${design[@]}" > "$build/probes.log" ||
+    { cat "$build/probes.log"; echo "XCHECK FAIL: no reset nets to probe"; exit 1; }
+  cat "$build/probes.log"
+  probes=(-DXCHECK_PROBES -I "$build")
 else
   design=("$@")
 fi
@@ -76,8 +85,8 @@ models=(
 # ----------------------------------------------------------------------------
 
 top_level=$([ "$level" = egress_dispatcher ] && echo 1 || echo 0)
-iverilog -g2012 -gno-specify -DFUNCTIONAL -s xcheck_tb -P xcheck_tb.TOP_LEVEL=$top_level -o "$build/xcheck.vvp" \
-  "${models[@]}" "${cells[@]}" "${design[@]}" tb/xcheck_tb.sv > "$build/build.log" 2>&1 ||
+iverilog -g2012 -gno-specify -DFUNCTIONAL -s xcheck_tb -P xcheck_tb.TOP_LEVEL=$top_level "${probes[@]}" \
+  -o "$build/xcheck.vvp" "${models[@]}" "${cells[@]}" "${design[@]}" tb/xcheck_tb.sv > "$build/build.log" 2>&1 ||
   { tail -20 "$build/build.log"; echo "XCHECK FAIL: the bench does not build"; exit 1; }
 vvp -n "$build/xcheck.vvp" > "$build/run.log" 2>&1 || true
 grep -v '^VCD\|\$finish' "$build/run.log" | tail -12
