@@ -92,6 +92,9 @@ xcheck-netlist:
 	tests/xcheck.sh $(PARTITION_DB)
 	tests/xcheck.sh $(TOP_DB) $(PARTITION_DB)
 	tests/xcheck.sh --expect-fail tests/cases/xcheck_reset_unknown.json $(PARTITION_DB)
+	tests/xcheck.sh --expect-fail tests/cases/xcheck_tx_reset_unknown.json $(PARTITION_DB)
+	tests/xcheck.sh --expect-fail tests/cases/xcheck_tx_sync_unknown.json $(PARTITION_DB)
+	tests/xcheck.sh --expect-fail tests/cases/xcheck_top_tx_reset_unknown.json $(TOP_DB) $(PARTITION_DB)
 
 # ------------------------------------------------------------------------------
 # Layout pictures of the README
