@@ -277,7 +277,8 @@ module xcheck_tb #(
         $display("XCHECK PASS: %0d reset nets high in every cycle", PROBES);
 `endif
       end else
-        $display("XCHECK FAIL: %0d samples with unknown control outputs or wrong credit counts", failures);
+        $display("XCHECK FAIL: %0d samples with unknown control outputs, reset nets not high or wrong credit counts",
+                 failures);
       $finish;
     end
   end
