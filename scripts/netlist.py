@@ -484,7 +484,7 @@ def probes(arguments):
 
     walk(netlist.modules[arguments.top], arguments.prefix.split("."))
     for name, (nets, syncs) in counts.items():
-        print(f"probes: {name}: {nets} reset nets, {syncs} synchronizer outputs")
+        print(f"probes: {name}: {nets} nets, {syncs} of them synchronizer outputs")
         if not nets or not syncs:
             sys.exit(f"netlist: {name} has no reset net or no reset synchronizer to probe")
 
