@@ -124,6 +124,9 @@ STA         := sta -no_splash -exit
 
 .PHONY: flat-placed flat-timing flat-clock partition-clock partition-clock-bad rc-extract rc-estimate rc-fit rc-correlate margin-table
 
+# Own sessions read sign-off's standard-cell Liberty, the flow platform's
+SIGNOFF_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 # Flat runs read sign-off's layouts and parasitics. FLAT_FROM=placed reads
 # netlists written from the placed databases with estimated parasitics.
 FLAT_FROM         ?= signoff
@@ -133,8 +136,8 @@ FLAT_TOP          ?= $(FLAT_ROOT_$(FLAT_FROM))/$(TOP)
 FLAT_PARTITION    ?= $(FLAT_ROOT_$(FLAT_FROM))/$(PARTITION)
 FLAT_REPORTS      ?= $(TIMING_DIR)/flat_$(FLAT_FROM)
 FLAT_INPUTS       := $(FLAT_TOP)/layout/final.v $(FLAT_PARTITION)/layout/final.v scripts/flat_load.tcl
-FLAT_ENV           = TECH_DIR=$(TECH_DIR) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
-                     FLAT_REPORTS=$(FLAT_REPORTS)
+FLAT_ENV           = TECH_DIR=$(TECH_DIR) SIGNOFF_LIB_DIR=$(SIGNOFF_LIB_DIR) FLAT_TOP=$(FLAT_TOP) \
+                     FLAT_PARTITION=$(FLAT_PARTITION) FLAT_REPORTS=$(FLAT_REPORTS)
 
 # Databases are named by absolute path here, which no rule of the flow
 # matches, so these targets read them and never start a flow stage
@@ -172,11 +175,11 @@ flat-clock: $(FLAT_INPUTS) scripts/flat_clock.tcl
 # placed partition's session tree, with trunk buffers 100 um apart, is over
 # the budget and must fail.
 partition-clock: $(FLAT_ROOT_signoff)/$(PARTITION)/layout/final.v scripts/partition_clock.tcl
-	TECH_DIR=$(TECH_DIR) CLOCK_PARTITION=$(FLAT_ROOT_signoff)/$(PARTITION) \
+	TECH_DIR=$(TECH_DIR) SIGNOFF_LIB_DIR=$(SIGNOFF_LIB_DIR) CLOCK_PARTITION=$(FLAT_ROOT_signoff)/$(PARTITION) \
 	    CLOCK_REPORT=$(TIMING_DIR)/partition_clock.rpt $(STA) scripts/partition_clock.tcl
 
 partition-clock-bad: $(TIMING_DIR)/placed/$(PARTITION)/layout/final.v scripts/partition_clock.tcl
-	@if TECH_DIR=$(TECH_DIR) CLOCK_PARTITION=$(TIMING_DIR)/placed/$(PARTITION) \
+	@if TECH_DIR=$(TECH_DIR) SIGNOFF_LIB_DIR=$(SIGNOFF_LIB_DIR) CLOCK_PARTITION=$(TIMING_DIR)/placed/$(PARTITION) \
 	    CLOCK_REPORT=$(TIMING_DIR)/partition_clock_bad.rpt $(STA) scripts/partition_clock.tcl \
 	    > $(TIMING_DIR)/partition_clock_bad.log 2>&1; then \
 	    echo "partition-clock-bad: an over-budget tree passed"; exit 1; \

@@ -21,7 +21,8 @@ set corner_name  [dict get $corner_names $corner]
 # ----------------------------------------------------------------------------
 
 source $::env(TECH_DIR)/setup.tcl
-foreach lib [set lib_$corner] {
+source [file dirname [info script]]/signoff_liberty.tcl
+foreach lib [signoff_liberty [set lib_$corner]] {
     read_liberty $lib
 }
 

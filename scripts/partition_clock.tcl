@@ -16,7 +16,8 @@ set failed {}
 # ----------------------------------------------------------------------------
 
 source $::env(TECH_DIR)/setup.tcl
-foreach lib $lib_slow {
+source [file dirname [info script]]/signoff_liberty.tcl
+foreach lib [signoff_liberty $lib_slow] {
     read_liberty $lib
 }
 read_verilog $block_dir/layout/final.v
