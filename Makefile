@@ -122,7 +122,8 @@ TIMING_DIR  := $(BUILD_DIR)/timing
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 STA         := sta -no_splash -exit
 
-.PHONY: flat-placed flat-timing flat-clock partition-clock partition-clock-bad rc-extract rc-estimate rc-fit rc-correlate margin-table
+.PHONY: flat-placed flat-timing flat-clock partition-timing partition-clock partition-clock-bad rc-extract rc-estimate rc-fit \
+        rc-correlate margin-table
 
 # Own sessions read sign-off's standard-cell Liberty, the flow platform's
 SIGNOFF_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -159,9 +160,9 @@ define flat_sessions
 	        > $(FLAT_REPORTS)/$(1)_$$run.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for run in $(2); do grep -qE '^(flat|clock) ' $(FLAT_REPORTS)/$(1)_$$run.log || \
+	for run in $(2); do grep -qE '^(flat|clock|partition) ' $(FLAT_REPORTS)/$(1)_$$run.log || \
 	    { echo "$(1) $$run: no result, see $(FLAT_REPORTS)/$(1)_$$run.log"; status=1; continue; }; \
-	    awk '/^(flat|clock) /{found=1} found && !/^Warning/' $(FLAT_REPORTS)/$(1)_$$run.log; done; \
+	    awk '/^(flat|clock|partition) /{found=1} found && !/^Warning/' $(FLAT_REPORTS)/$(1)_$$run.log; done; \
 	exit $$status
 endef
 
@@ -170,6 +171,10 @@ flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 
 flat-clock: $(FLAT_INPUTS) scripts/flat_clock.tcl
 	$(call flat_sessions,flat_clock,func.slow func.fast)
+
+# The partition alone on sign-off's layout, against sign-off's own figures
+partition-timing: $(FLAT_PARTITION)/layout/final.v scripts/partition_timing.tcl scripts/signoff_liberty.tcl
+	$(call flat_sessions,partition_timing,func.slow func.fast shift.slow shift.fast)
 
 # The partition's own tree against its budget, on sign-off's layout. The
 # placed partition's session tree, with trunk buffers 100 um apart, is over
@@ -242,7 +247,8 @@ margin-table:
 # Both levels are rebuilt to GDS, the partition is signed off before the top,
 # whose levels check reads the partition's report, and every own check runs
 # even when an earlier one fails. The target fails when any of them fails.
-OWN_CHECKS := scan-sim xcheck-netlist partition-clock partition-clock-bad flat-timing flat-clock rc-correlate margin-table
+OWN_CHECKS := scan-sim xcheck-netlist partition-timing partition-clock partition-clock-bad flat-timing flat-clock rc-correlate \
+              margin-table
 
 signoff: route-partition views-partition route-top
 	@status=0; \
