@@ -47,7 +47,7 @@ The targets of the specification against the measured figures are given below, w
 | clk_core WNS, partition, frozen RTL | met at sign-off | +0.01 ns after the tree, -0.22 ns at global route (estimates) | run P10 |
 | clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.222 ns, hold +0.040 ns; shift mode setup +3.714 ns | run P17 whole sign-off run |
 | Slew, capacitance and fanout, partition | Liberty's limits | met | run P17 whole sign-off run |
-| Partition clock tree, slow corner | 2.5 ns | clk_core 1.59 to 2.31 ns (early to late) over all register and SRAM clock pins, clk_tx 0.79 to 1.05 ns; port skew 0.13 ns (2.82 ns and 0.31 ns in run P15) | run P17, `make partition-clock` on its sign-off layout |
+| Partition clock tree, slow corner | 2.5 ns | clk_core 1.62 to 2.28 ns (early to late) over all register and SRAM clock pins, clk_tx 0.81 to 1.04 ns, with sign-off's cell Liberty (1.59 to 2.31 ns with the kit's); port skew 0.13 ns (2.82 ns and 0.31 ns in run P15) | runs P17, C12, `make partition-clock` on its sign-off layout |
 | IR drop, partition | 2.0% | 0.138% (VDD) and 0.088% (VSS) with the top straps as sources | run P17 whole sign-off run |
 | IR drop, top | 1.0% | 0.056% with each partition's own 56.22 mW counted; the partitions' supply pins see 0.046% | run T15 sign-off |
 | Top DRC and LVS | clean | clean on run T15 (DRC with the density and extra rules, the partition as a black box that passed its own DRC) | run T15 whole sign-off run |
@@ -104,6 +104,7 @@ Other targets:
 | `make xcheck-netlist` | the four-state reset check of both levels' netlists in Icarus, and an unknown reset that must fail (`STAGE` as above) |
 | `make route-top` | the top's clock trunks, global and detailed route, final database and GDS with the partition's layout |
 | `make partition-clock` | the partition's own clock tree against its 2.5 ns budget (late arrival, slow corner) on sign-off's layout; `make partition-clock-bad` runs it on the placed partition's 100 um session tree, which must fail |
+| `make partition-timing` | the partition alone in sta, both modes at both corners, from sign-off's layout and parasitics; fails when its worst setup or hold is more than 5 ps from sign-off's |
 | `make flat-timing`, `make flat-clock` | setup and hold, insertion delay and skew across both levels in sta, from sign-off's layouts and parasitics |
 | `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction (written to `flow/rc_fit.tcl`, which the flow reads from placement on), and global-route capacitance against extracted |
 | `make margin-table` | each stage's margined WNS against sign-off's |
