@@ -152,9 +152,10 @@ Results
 
 The own sessions on run P17 gave the figures below, before (kit files, as in
 run C11) and after (platform files). Partition figures are from
-``make partition-timing``, flat ones from the two func sessions of
-``flat_timing.tcl`` with the environment that ``make flat-timing`` gives
-them, on the top of run T15 (``build/signoff/t15``).
+``make partition-timing``, flat ones from the func sessions of
+``flat_timing.tcl`` and ``flat_clock.tcl`` with the environment that ``make
+flat-timing flat-clock`` gives them, on the top of run T15
+(``build/signoff/t15``).
 
 ======================================  ============  ============  ==========
 Figure (ns)                             Before        After         Sign-off
@@ -174,6 +175,10 @@ Flat, func slow hold between levels     +0.520        +0.597        -
 Flat, func fast setup                   +3.854        +3.879        -
 Flat, func fast hold                    +0.010        +0.040        -
 Flat, func fast hold between levels     +0.164        +0.213        -
+Flat clk_core insertion, slow           4.017         4.019         -
+Flat clk_core port-path skew, slow      0.289         0.290         -
+Flat clk_core insertion, fast           1.808         1.810         -
+Flat clk_core port-path skew, fast      0.190         0.190         -
 Partition clk_core late arrival         2.307         2.277         -
 Partition clk_core spread               0.715         0.655         -
 ======================================  ============  ============  ==========
@@ -189,19 +194,22 @@ The flat func slow worst setup path is now sign-off's own, inside
    setup  between      0.823 top         partition3  partition3/tx0_data[0]$_DFF_PN0_/SCD
    hold   between      0.597 partition1  top         in_manage_data[43]$_DFF_PN0_/D
 
-``partition-clock`` passes (2.277 ns against 2.5 ns), and
-``partition-clock-bad`` still fails on the placed partition's session tree
-(3.577 ns) as it must.
+The flat clock figures barely move, because they take the mean of a sink's
+early and late arrivals, in which the two ends of each range cancel. The time bus margins of the four copies grow by 0.08 ns in
+setup and 0.06 ns in hold at the slow corner. ``partition-clock`` passes
+(2.277 ns against 2.5 ns), and ``partition-clock-bad`` still fails on the
+placed partition's session tree (3.577 ns) as it must.
 
 Not checked
 ===========
 
-The flat shift sessions and both flat clock sessions were not rerun, because
-the whole flat set takes about 15 minutes at two threads (the func pair took
-4 minutes 53 seconds), so the clock
-insertion and port-path skew of run C11 stand at the kit's reading. The
-margin table was not rerun since its inputs did not change. The typical
-corner was not compared. The partition's timing views and the top's own
+The two flat shift sessions were not rerun, because the whole flat set takes
+about 13 minutes at two threads (the func timing pair took 4 minutes 53
+seconds and the clock pair 3 minutes 30 seconds), so run C11's shift figures
+stand at the kit's reading. ``make partition-timing`` and ``make
+flat-timing`` start four sessions at once, so their sessions were run two at
+a time by hand with the same environment. The margin table was not rerun
+since its inputs did not change. The typical corner was not compared. The partition's timing views and the top's own
 sign-off figures were not recharacterised with the platform's files. Which
 revision describes the cells better is not judged here. The kit's ranges are
 the more pessimistic data, and sign-off binds with revision 0.1.3.
