@@ -110,8 +110,9 @@ Test
 
 Only the standard-cell Liberty file was changed in an sta session of the
 partition alone, on sign-off's netlist and parasitics. A third reading used
-the kit's revision 0.1.4 with its range lines deleted, and it agrees with
-sign-off to 0.34 ps at every endpoint. The ranges alone therefore account for
+the kit's revision 0.1.4 with its range lines deleted. It agrees with
+sign-off to 0.34 ps at every endpoint of the slow corner (the fast corner was
+compared on its worst paths only). The ranges alone therefore account for
 the difference, and the two revisions' other edits (some delay, transition
 and power tables, footprints and conditions) move no endpoint by more than
 that.
