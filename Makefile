@@ -125,7 +125,11 @@ TIMING_DIR  := $(BUILD_DIR)/timing
 SIGNOFF_DIR := $(BUILD_DIR)/signoff
 STA         := sta -no_splash -exit
 
-.PHONY: flat-placed flat-timing flat-clock partition-clock partition-clock-bad rc-extract rc-estimate rc-fit rc-correlate margin-table
+.PHONY: flat-placed flat-timing flat-clock partition-timing partition-clock partition-clock-bad rc-extract rc-estimate rc-fit \
+        rc-correlate margin-table
+
+# Own sessions read sign-off's standard-cell Liberty, the flow platform's
+SIGNOFF_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # Flat runs read sign-off's layouts and parasitics. FLAT_FROM=placed reads
 # netlists written from the placed databases with estimated parasitics.
@@ -136,8 +140,8 @@ FLAT_TOP          ?= $(FLAT_ROOT_$(FLAT_FROM))/$(TOP)
 FLAT_PARTITION    ?= $(FLAT_ROOT_$(FLAT_FROM))/$(PARTITION)
 FLAT_REPORTS      ?= $(TIMING_DIR)/flat_$(FLAT_FROM)
 FLAT_INPUTS       := $(FLAT_TOP)/layout/final.v $(FLAT_PARTITION)/layout/final.v scripts/flat_load.tcl
-FLAT_ENV           = TECH_DIR=$(TECH_DIR) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
-                     FLAT_REPORTS=$(FLAT_REPORTS)
+FLAT_ENV           = TECH_DIR=$(TECH_DIR) SIGNOFF_LIB_DIR=$(SIGNOFF_LIB_DIR) FLAT_TOP=$(FLAT_TOP) \
+                     FLAT_PARTITION=$(FLAT_PARTITION) FLAT_REPORTS=$(FLAT_REPORTS)
 
 # Databases are named by absolute path here, which no rule of the flow
 # matches, so these targets read them and never start a flow stage
@@ -159,9 +163,9 @@ define flat_sessions
 	        > $(FLAT_REPORTS)/$(1)_$$run.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for run in $(2); do grep -qE '^(flat|clock) ' $(FLAT_REPORTS)/$(1)_$$run.log || \
+	for run in $(2); do grep -qE '^(flat|clock|partition) ' $(FLAT_REPORTS)/$(1)_$$run.log || \
 	    { echo "$(1) $$run: no result, see $(FLAT_REPORTS)/$(1)_$$run.log"; status=1; continue; }; \
-	    awk '/^(flat|clock) /{found=1} found && !/^Warning/' $(FLAT_REPORTS)/$(1)_$$run.log; done; \
+	    awk '/^(flat|clock|partition) /{found=1} found && !/^Warning/' $(FLAT_REPORTS)/$(1)_$$run.log; done; \
 	exit $$status
 endef
 
@@ -171,15 +175,19 @@ flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 flat-clock: $(FLAT_INPUTS) scripts/flat_clock.tcl
 	$(call flat_sessions,flat_clock,func.slow func.fast)
 
+# The partition alone on sign-off's layout, against sign-off's own figures
+partition-timing: $(FLAT_PARTITION)/layout/final.v scripts/partition_timing.tcl scripts/signoff_liberty.tcl
+	$(call flat_sessions,partition_timing,func.slow func.fast shift.slow shift.fast)
+
 # The partition's own tree against its budget, on sign-off's layout. The
 # placed partition's session tree, with trunk buffers 100 um apart, is over
 # the budget and must fail.
 partition-clock: $(FLAT_ROOT_signoff)/$(PARTITION)/layout/final.v scripts/partition_clock.tcl
-	TECH_DIR=$(TECH_DIR) CLOCK_PARTITION=$(FLAT_ROOT_signoff)/$(PARTITION) \
+	TECH_DIR=$(TECH_DIR) SIGNOFF_LIB_DIR=$(SIGNOFF_LIB_DIR) CLOCK_PARTITION=$(FLAT_ROOT_signoff)/$(PARTITION) \
 	    CLOCK_REPORT=$(TIMING_DIR)/partition_clock.rpt $(STA) scripts/partition_clock.tcl
 
 partition-clock-bad: $(TIMING_DIR)/placed/$(PARTITION)/layout/final.v scripts/partition_clock.tcl
-	@if TECH_DIR=$(TECH_DIR) CLOCK_PARTITION=$(TIMING_DIR)/placed/$(PARTITION) \
+	@if TECH_DIR=$(TECH_DIR) SIGNOFF_LIB_DIR=$(SIGNOFF_LIB_DIR) CLOCK_PARTITION=$(TIMING_DIR)/placed/$(PARTITION) \
 	    CLOCK_REPORT=$(TIMING_DIR)/partition_clock_bad.rpt $(STA) scripts/partition_clock.tcl \
 	    > $(TIMING_DIR)/partition_clock_bad.log 2>&1; then \
 	    echo "partition-clock-bad: an over-budget tree passed"; exit 1; \
@@ -242,7 +250,8 @@ margin-table:
 # Both levels are rebuilt to GDS, the partition is signed off before the top,
 # whose levels check reads the partition's report, and every own check runs
 # even when an earlier one fails. The target fails when any of them fails.
-OWN_CHECKS := scan-sim xcheck-netlist partition-clock partition-clock-bad flat-timing flat-clock rc-correlate margin-table
+OWN_CHECKS := scan-sim xcheck-netlist partition-timing partition-clock partition-clock-bad flat-timing flat-clock rc-correlate \
+              margin-table
 
 signoff: route-partition views-partition route-top
 	@status=0; \
