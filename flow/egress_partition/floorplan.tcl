@@ -8,11 +8,16 @@ source $::env(FLOW_DIR)/common.tcl
 # Outline
 # ----------------------------------------------------------------------------
 
-# Outline of 2260.32 x 1821.96 um, which puts the first placement's cell and
-# SRAM area (2.05 mm2) at 51% of the core. The core keeps 21 sites and three
-# rows clear of the die edge, room for the pins' own keep-out.
+# Outline at RTL freeze, from 52% of cells and SRAMs over the core. The
+# core keeps 21 sites and three rows clear of the die edge, room for the
+# pins' own keep-out.
+set die_width   2429.28
+set die_height  1912.68
+set inset_x     10.08
+set inset_y     11.34
 read_libraries
-start_floorplan {0 0 2260.32 1821.96} {10.08 11.34 2250.24 1810.62}
+start_floorplan [list 0 0 $die_width $die_height] \
+    [list $inset_x $inset_y [expr {$die_width - $inset_x}] [expr {$die_height - $inset_y}]]
 lassign [core_box] core_left core_bottom core_right core_top
 
 # ----------------------------------------------------------------------------
