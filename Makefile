@@ -22,7 +22,7 @@ CI_RUNS := ci-mutants-top ci-coverage-top ci-mutants-partition ci-coverage-parti
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad utilization-bad
 
 # A sign-off run builds the testbench once for every check and bench, one
 # build after the other, and a build takes under three minutes at four
@@ -239,7 +239,7 @@ margin-table:
 # Both levels are rebuilt to GDS, the partition is signed off before the top,
 # whose levels check reads the partition's report, and every own check runs
 # even when an earlier one fails. The target fails when any of them fails.
-OWN_CHECKS := scan-sim xcheck-netlist partition-clock partition-clock-bad flat-timing flat-clock rc-correlate margin-table
+OWN_CHECKS := utilization utilization-bad scan-sim xcheck-netlist partition-clock partition-clock-bad flat-timing flat-clock rc-correlate margin-table
 
 signoff: route-partition views-partition route-top
 	@status=0; \

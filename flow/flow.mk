@@ -63,7 +63,7 @@ COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.
                 constraints/$*.func.sdc
 
 .PHONY: FORCE tech place-partition place-top route-partition cts-top global-route-top route-top views-partition \
-        check-floorplan check-floorplan-bad clean-flow
+        check-floorplan check-floorplan-bad utilization utilization-bad clean-flow
 .SECONDARY:
 FORCE:
 
@@ -327,6 +327,14 @@ check-floorplan: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb
 # The committed bad case must fail the check, or the check has lost its teeth
 check-floorplan-bad:
 	python3 scripts/check_floorplan.py --expect-fail tests/cases/floorplan_bad.json $(PARTITION)
+
+# Utilization of the routed partition, with its placement and tree
+utilization: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(PARTITION)/4_cts.odb \
+             $(BUILD_DIR)/$(PARTITION)/6_final.odb
+	python3 scripts/utilization.py $(BUILD_DIR)/$(PARTITION) | tee $(BUILD_DIR)/$(PARTITION)/reports/utilization.txt
+
+utilization-bad:
+	python3 scripts/utilization.py --expect-fail tests/cases/utilization_bad.json
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(BUILD_DIR)/$(PARTITION) $(BUILD_DIR)/$(TOP)
