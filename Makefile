@@ -101,13 +101,20 @@ xcheck-netlist:
 IMAGE_SIZE_egress_partition  := 1000 806
 IMAGE_SIZE_egress_dispatcher := 1800 368
 
+# Supply straps drawn for each level, and the length of a pin's mark in um
+IMAGE_GRID_egress_partition  := 126/0
+IMAGE_GRID_egress_dispatcher := 134/0
+IMAGE_PIN_egress_partition   := 10
+IMAGE_PIN_egress_dispatcher  := 20
+
 pictures: doc/images/egress_partition_placed.png doc/images/egress_partition_routed.png \
           doc/images/egress_dispatcher_routed.png
 
-doc/images/%_routed.png: $(BUILD_DIR)/%/6_final.gds $(FLOW_DIR)/layout_image.py
+doc/images/%_routed.png: $(BUILD_DIR)/%/6_fill.gds $(FLOW_DIR)/layout_image.py
 	mkdir -p doc/images
 	$(KLAYOUT) -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd png=$@ \
-	    -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*))
+	    -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*)) \
+	    -rd grid=$(IMAGE_GRID_$*) -rd pin_mark=$(IMAGE_PIN_$*)
 
 doc/images/egress_partition_placed.png: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(FLOW_DIR)/image.py
 	mkdir -p doc/images
