@@ -22,7 +22,7 @@ CI_RUNS := ci-mutants-top ci-coverage-top ci-mutants-partition ci-coverage-parti
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad utilization-bad
 
 # A sign-off run builds the testbench once for every check and bench, one
 # build after the other, and a build takes under three minutes at four
@@ -104,13 +104,20 @@ xcheck-netlist:
 IMAGE_SIZE_egress_partition  := 1000 806
 IMAGE_SIZE_egress_dispatcher := 1800 368
 
+# Supply straps drawn for each level, and the length of a pin's mark in um
+IMAGE_GRID_egress_partition  := 126/0
+IMAGE_GRID_egress_dispatcher := 134/0
+IMAGE_PIN_egress_partition   := 10
+IMAGE_PIN_egress_dispatcher  := 20
+
 pictures: doc/images/egress_partition_placed.png doc/images/egress_partition_routed.png \
           doc/images/egress_dispatcher_routed.png
 
-doc/images/%_routed.png: $(BUILD_DIR)/%/6_final.gds $(FLOW_DIR)/layout_image.py
+doc/images/%_routed.png: $(BUILD_DIR)/%/6_fill.gds $(FLOW_DIR)/layout_image.py
 	mkdir -p doc/images
 	$(KLAYOUT) -r $(FLOW_DIR)/layout_image.py -rd gds=$< -rd png=$@ \
-	    -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*))
+	    -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*)) \
+	    -rd grid=$(IMAGE_GRID_$*) -rd pin_mark=$(IMAGE_PIN_$*)
 
 doc/images/egress_partition_placed.png: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(FLOW_DIR)/image.py
 	mkdir -p doc/images
@@ -250,7 +257,7 @@ margin-table:
 # Both levels are rebuilt to GDS, the partition is signed off before the top,
 # whose levels check reads the partition's report, and every own check runs
 # even when an earlier one fails. The target fails when any of them fails.
-OWN_CHECKS := scan-sim xcheck-netlist partition-timing partition-clock partition-clock-bad flat-timing flat-clock rc-correlate \
+OWN_CHECKS := utilization utilization-bad scan-sim xcheck-netlist partition-timing partition-clock partition-clock-bad flat-timing flat-clock rc-correlate \
               margin-table
 
 signoff: route-partition views-partition route-top
