@@ -185,6 +185,56 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Frame buffer clocks
+# ----------------------------------------------------------------------------
+
+# A frame buffer's read data leave 7.9 ns after its clock at the slow corner,
+# and the read paths to the pipeline limited the partition after the tree
+# (-0.19 ns), while the frame buffers' address and write inputs kept over
+# 2 ns of setup and only 40 ps of hold. The delay buffers that serve only a
+# frame buffer's clock pins are taken out, so the frame buffers are clocked
+# about 0.7 ns ahead of the registers: the read paths gain 0.75 ns and the
+# inputs' hold 0.2 ns on the outline at RTL freeze.
+proc sram_pad_chain {iterm} {
+    set pads {}
+    set below [$iterm getInst]
+    while {1} {
+        set net [$iterm getNet]
+        set driver ""
+        set shared 0
+        foreach sink [$net getITerms] {
+            if {[$sink isOutputSignal]} {
+                set driver $sink
+            } elseif {[$sink getInst] ne $below && ![[[$sink getInst] getMaster] isBlock]} {
+                set shared 1
+            }
+        }
+        if {$driver eq "" || $shared || ![string match delaybuf_* [[$driver getInst] getName]]} {
+            return $pads
+        }
+        set below [$driver getInst]
+        lappend pads [$below getName]
+        set iterm [$below findITerm A]
+    }
+}
+
+set early {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_1024x32_c2_bm_bist"} {
+        continue
+    }
+    foreach term {A_CLK B_CLK} {
+        lappend early {*}[sram_pad_chain [$inst findITerm $term]]
+    }
+}
+set early [lsort -unique $early]
+puts "frame buffer clocks: [llength $early] delay buffers removed"
+if {[llength $early]} {
+    remove_buffers {*}$early
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
 
