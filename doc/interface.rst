@@ -863,7 +863,7 @@ next frame of its VL           its admission, is not held by the departure of a 
                                across the write.
 RC interval SRAM, scrub        The scrub yields to admissions, departure writes and configuration writes and
                                is abandoned when an admission starts or a departure is written during it, so
-                               it never sets fresh after either.
+                               it never replaces a last time written after its read.
 RC frames of one VL on one     Leave in arrival order, with first octets at least the bag plus 50 ns apart
 port                           (section 6.3).
 Two admissions of one VL       At least 16 cycles apart (tag and 15 words), which is longer than one

@@ -130,15 +130,26 @@ VL carries frames.
 
 The modulo order holds only while a VL's last time lies less than
 2\ :sup:`19` steps in the past. The regulator therefore scrubs one entry every
-128 cycles, visiting each entry every 327.68 us, and sets fresh with the mask on
-[31] when the last time lies 2\ :sup:`17` to 2\ :sup:`19` - 1 steps (4.19 ms to
-16.8 ms) in the past. The lower bound exceeds the largest bag (81,880 steps), so
-a scrub never shortens an interval. A last time lies at most one frame's line
-backlog (about 1 us) ahead of the count, so a future last time is never taken for
-a past one. A scrub write is abandoned when an admission starts or a departure is
-written after its read, because that departure may have renewed the entry. The
-regulator model shows the fault that the scrub removes (its idle wrap variant)
-but does not contain the scrub itself.
+128 cycles, visiting each entry every 327.68 us. When the last time read lies
+2\ :sup:`17` to 2\ :sup:`19` - 1 steps (4.19 ms to 16.8 ms) in the past, the
+scrub writes last = now - 2\ :sup:`17` (mod 2\ :sup:`20`) with the mask on
+[19:0] and leaves fresh as it is. The value of now is sampled one cycle before
+the write, so the written last time lies 2\ :sup:`17` or 2\ :sup:`17` + 1 steps
+in the past, and the next visit finds it in the same range and writes it again.
+A last time lies at most one frame's line backlog (about 1 us) ahead of the
+count, so a future last time is never taken for a past one.
+
+A scrub never shortens an interval. The last time that it reads and the one that
+it writes both lie more than the largest bag (81,880 steps) in the past, so a
+frame admitted after the scrub gets max(now, last + 40 x bag) = now, as it would
+without the scrub. Because fresh is not set, that frame has no restart flag, and
+a predecessor still queued on the port or a bound still kept for the port holds
+it as described above. A scrub that set fresh instead would let such a frame
+leave directly after its predecessor. A scrub write is abandoned when an
+admission starts or a departure is written after its read, because that
+departure may have renewed the entry, so the scrub never replaces a later last
+time with an older one. The regulator model contains the scrub (Egress
+Dispatcher Protocol Models, section 3).
 
 A VL whose frames arrive exactly one bag apart gains the extra spacing above at
 every frame, so its backlog grows by one frame in about every bag / 0.1 us
@@ -556,9 +567,11 @@ Departure write  ``rc_regulator``  the departure time with the mask on [19:0], i
 Scrub read       ``rc_regulator``  once every 128 cycles, in a cycle with no admission in
                                    flight, no departure write and no configuration write
                                    waiting
-Scrub write      ``rc_regulator``  two cycles after the scrub read, mask on [31],
-                                   abandoned when an admission has started or a
-                                   departure has been written since the scrub read
+Scrub write      ``rc_regulator``  two cycles after the scrub read, now - 2\ :sup:`17`
+                                   with the mask on [19:0], only when the last time
+                                   read lies 2\ :sup:`17` to 2\ :sup:`19` - 1 steps in
+                                   the past, abandoned when an admission has started
+                                   or a departure has been written since the scrub read
 Write            configuration     {1, bag} with the mask on [31:20], in a cycle with no
                                    admission in flight and no departure write waiting
 ===============  ================  ======================================================
