@@ -21,16 +21,16 @@ with a named error. The variants keep the checks
 honest and give the counterexamples below. The target fails when the design
 version reports an error or a deadlock, or when a variant passes.
 
-The results of the last run (3 threads for the design models, 1 for the
+The results of the last run (2 threads for the design models, 1 for the
 variants) are given in the table below.
 
 =========================  ===========  ==========  ========  =================
 Model                      States       Rules       Time      Result
 =========================  ===========  ==========  ========  =================
-preemption                 3,727,430    7,603,849   140 s     no error
-regulator                  602,025      4,832,856   24 s      no error
-regulator, spacing 4       369,173      3,050,082   30 s      no error
-whole ``make model``                                267 s     pass
+preemption                 3,727,430    7,603,849   108 s     no error
+regulator                  1,152,907    11,843,992  73 s      no error
+regulator, spacing 4       698,573      7,028,318   65 s      no error
+whole ``make model``                                306 s     pass
 =========================  ===========  ==========  ========  =================
 
 Both design models also pass their liveness properties (every frame can still
@@ -183,7 +183,8 @@ property of the schedule.
 
 The model runs the regulator cycle by cycle for one VL on one port, with the
 single-port interval SRAM, the admission pipeline, the RC queue of the VL (two
-descriptors), the port's departure register and its pending last-time write.
+descriptors), the port's departure register, its pending last-time write and
+the scrub.
 An admission is announced in one cycle, reads the entry in the next, has its
 data out one cycle later, computes its eligible time in the cycle after that
 and writes back and enqueues in the fourth cycle after the read, as the RTL
@@ -196,13 +197,34 @@ frame's grants guarantee. The time counter is 3 bits wide in the model, starts
 at 6 so that it wraps during the run, and may advance by one step in any cycle.
 The bag is 1 or 2 steps.
 
+The scrub may read the entry in any cycle in which the RTL's scrub may start,
+with no admission in flight, no departure write and no bag write waiting, and
+at any distance from the previous scrub. It writes two cycles after its read,
+as the RTL does, unless an admission has started or a departure has been
+written in between. Its write has the lowest priority on the port apart from
+bag writes, which wait for it.
+
+The model's time cannot run the 2\ :sup:`17` steps at which the scrub acts, so
+a last time that lies 2\ :sup:`17` to 2\ :sup:`19` - 1 steps in the past is held
+as an old flag in place of a value. The entry starts either configured (fresh,
+last time 0) or idle (not fresh, last time old), which stands for a VL whose
+last frame left long ago. An admission that reads an old last time is eligible
+at once, and the scrub writes an old entry as old again, with fresh unchanged.
+A departure write or a write-back replaces the flag by its time. This keeps the
+order of the scrub's read and write against admissions, departures and bag
+writes, and the value that each of them reads. It leaves out the age arithmetic,
+which the specification argues (section 2.2). A last time turns old only at the
+start, and the 128-cycle cadence, a late visit and an age beyond 2\ :sup:`19`
+steps are not modelled.
+
 The checks are listed below.
 
 =====================  =========================================================
 Check                  Error when
 =====================  =========================================================
-spacing                a frame without the restart flag is dispatched before its
-                       predecessor's departure plus the bag, in true time
+spacing                a frame is dispatched before its predecessor's departure
+                       plus the bag, in true time, with no bag write of the VL
+                       landed between the two frames' reads
 eligible time          the modular result differs from max(now, last + bag) in
                        true time
 stale read             a read returns a fresh bit that an earlier admission has
@@ -237,9 +259,16 @@ that gives a different eligible time.
 
 A bag write restarts its VL. The first frame admitted after it has the restart
 flag, is eligible at once and is not held by a departure of an earlier frame.
+The spacing check takes this exemption from the bag writes themselves, not from
+the restart flag, so that it also catches a restart flag set by anything else.
+
+The scrub writes last = now - 2\ :sup:`17` and leaves fresh alone. A frame
+admitted after it is eligible at once without the restart flag, so a queued
+predecessor and the port's bound still hold it.
 
 The entry starts configured, because the SRAM is not reset and an entry must be
-written before its VL carries frames.
+written before its VL carries frames, or idle, so that the scrub finds an old
+last time.
 
 3.3 Findings
 ------------
@@ -269,16 +298,37 @@ spacing 1              Two admissions in consecutive cycles. The second read
                        returns the fresh bit that the first write-back has not
                        yet cleared, and the same holds at spacing 2.
 spacing 3              The second read meets the first write-back on the port.
+scrub sets fresh       The VL starts idle. A frame is admitted and queued, a
+                       scrub sets fresh and the frame departs. The next frame
+                       reads fresh = 1, gets the restart flag, skips the port's
+                       bound and leaves 6 cycles after its predecessor, within
+                       the same step.
+scrub after departure  The VL starts idle. A frame departs in the cycle of a
+                       scrub read, and the scrub writes the old last time over
+                       its departure write. Once the port has sent a frame of
+                       another VL and dropped the bound, the next frame of the
+                       VL reads the old time, is eligible at once and leaves
+                       within a bag.
 idle wrap              The VL is idle for more than half the counter range. The
                        modular compare takes last + bag for a future time, and
                        the frame is held for up to half a counter period.
 =====================  =========================================================
 
+The scrub that sets fresh is the earlier rule of the specification. Its variant
+treats the scrub's fresh bit as a restart, so that the stale read check accepts
+it and the spacing check, which does not exempt such a frame, gives the
+counterexample. A variant that keeps the scrub write after an admission has
+started was also run by hand and passes (1,187,194 states). An admission started
+in the cycle after the scrub read takes the port from the scrub write, and one
+started in the cycle of the write reads after it, so no admission reads between
+the scrub's read and its write. The RTL keeps the rule.
+
 From spacing 4 on the model passes as it stands. The ingress stream guarantees
 16. The idle wrap holds for the 20-bit count as well, at 2\ :sup:`19` steps
 (16.8 ms), and after a core reset, since the count restarts while the SRAM keeps
-each entry. The specification's scrub (section 2.2) removes it, and the model
-does not contain the scrub.
+each entry. The scrub removes it for the 20-bit count (specification,
+section 2.2). The model's scrub acts only on the old flag, so the idle wrap
+variant of the 3-bit counter fails with the scrub in place.
 
 The testbench cases that reproduce them are listed below. All but the idle
 wrap are cases of the testbench's ``regulator`` run, which drives them at the
@@ -320,7 +370,8 @@ runs at 16 cycles, the closest that the stream allows, and the stale read
 and the lost write-back that the model found there were brought back in
 copies of the RTL instead. The idle-wrap case needs 16.8 ms of idle time or a
 forced counter, which the testbench cannot provide within a run, so it is not
-covered.
+covered. The scrub variants need a VL idle for 2\ :sup:`17` steps (4.19 ms) and
+are not covered either.
 
 Each case was run on a copy of the RTL, outside the repository, with one line
 changed to bring back the fault that the model found. The strict-interval case
@@ -364,10 +415,13 @@ The model has one VL on one port, two descriptors, a bag of 1 or 2 steps, a
 3-bit time counter and a first-octet time at most one step ahead. Other VLs
 and the other ports appear only as departures and bag writes that take the SRAM
 port and the port register, so frames of one VL on several ports are not
-modelled. Bag writes set fresh without changing the bag. It leaves out dropped
-frames (which are never admitted), the scrub, the head flag of the queue, the
-gap-fit pipeline between a frame turning eligible and its departure, the
-rounding of the first-octet time and its error at the pins, and the
+modelled. Bag writes set fresh without changing the bag. A scrub of another
+entry takes the same cycles from admissions, departure writes and bag writes as
+a scrub of the VL's own entry, so the model scrubs only its own. The scrub's
+cadence and age arithmetic are left out as described in section 3.1. The model
+also leaves out dropped frames (which are never admitted), the head flag of the
+queue, the gap-fit pipeline between a frame turning eligible and its departure,
+the rounding of the first-octet time and its error at the pins, and the
 configuration decoder beyond one outstanding write. The model detects
 eligibility by comparison with the counter, while the RTL detects the step in
 which the counter equals the eligible time, which relies on a step lasting at

@@ -64,6 +64,8 @@ model-variants:
 	$(call model_variant,regulator_strict_interval,regulator,$(call REGULATOR_VARIANT,3),frame dispatched less than one bag)
 	$(call model_variant,regulator_no_enqueue_bound,regulator,$(call REGULATOR_VARIANT,4),frame dispatched less than one bag)
 	$(call model_variant,regulator_no_successor_update,regulator,$(call REGULATOR_VARIANT,5),frame dispatched less than one bag)
+	$(call model_variant,regulator_scrub_sets_fresh,regulator,$(call REGULATOR_VARIANT,6),frame dispatched less than one bag)
+	$(call model_variant,regulator_scrub_after_departure,regulator,$(call REGULATOR_VARIANT,7),frame dispatched less than one bag)
 	$(call model_variant,regulator_spacing_1,regulator,$(call REGULATOR_SPACING,1),read returns a stale)
 	$(call model_variant,regulator_spacing_3,regulator,$(call REGULATOR_SPACING,3),read and write-back on the single port)
 	$(call model_variant,regulator_idle_wrap,regulator,-e 's/^  TIME_MAX   : 4;/  TIME_MAX   : 8;/',eligible time differs from max)

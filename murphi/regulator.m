@@ -1,5 +1,5 @@
 -- ============================================================================
--- regulator.m: RC regulator with admissions and departure writes
+-- regulator.m: RC regulator with admissions, departures and scrub
 -- ============================================================================
 
 -- ============================================================================
@@ -22,6 +22,8 @@ const
 --   VARIANT 3   interval also required across a configuration write
 --   VARIANT 4   no departure bound at enqueue, only the last-time write
 --   VARIANT 5   no update of the queued successor at a departure
+--   VARIANT 6   scrub sets fresh, taken as a restart
+--   VARIANT 7   scrub write kept after a departure write
 --   SPACING 1   admissions in consecutive cycles, without a bypass
 --   TIME_MAX 8  a VL idle for more than half the time counter range
 
@@ -38,15 +40,19 @@ type
   queue_size : 0..QUEUE_MAX;
   queue_slot : 0..QUEUE_MAX-1;
 
+  -- old: last lies 2^17 to 2^19 - 1 steps in the past, with last undefined
   entry : record
     fresh : boolean;
+    old   : boolean;
     last  : time_reg;
   end;
 
+  -- exempt: reference, a bag write of the VL landed since the previous read
   descriptor : record
     eligible : time_reg;
     ready    : boolean;
     restart  : boolean;
+    exempt   : boolean;
   end;
 
 -- ============================================================================
@@ -68,16 +74,19 @@ var
   out_data       : entry;
   out_last       : true_time;
   out_stale      : boolean;
+  out_exempt     : boolean;
   compute_valid  : boolean;
   compute_data   : entry;
   compute_last   : true_time;
   compute_stale  : boolean;
+  compute_exempt : boolean;
   write_valid    : boolean;
   write_eligible : time_reg;
   write_now      : boolean;
   write_fresh    : boolean;
   write_true     : true_time;
   write_stale    : boolean;
+  write_exempt   : boolean;
   since          : 1..SPACING;
 
   -- RC queue of the VL, oldest at index 0
@@ -96,6 +105,11 @@ var
   pending_wait   : 0..WRITE_MAX;
   since_dispatch : 1..DISPATCH;
 
+  -- scrub of the entry: read, data out, then write
+  scrub_read     : boolean;
+  scrub_data     : boolean;
+  scrub_found    : boolean;
+
   -- configuration write, of this VL or another
   config_valid   : boolean;
   config_own     : boolean;
@@ -106,6 +120,7 @@ var
   true_bound     : true_time;
   has_bound      : boolean;
   restart        : boolean;
+  configured     : boolean;
 
 -- ============================================================================
 -- Time arithmetic
@@ -130,11 +145,17 @@ end;
 -- ============================================================================
 
 -- The entry starts configured (fresh), because the SRAM is not reset and an
--- entry must be written before its VL carries frames.
-ruleset initial_bag : bag_range do
-  startstate "configured entry"
-    memory.fresh := true;
-    memory.last := 0;
+-- entry must be written before its VL carries frames, or idle, with its last
+-- departure long past and fresh long cleared.
+ruleset initial_bag : bag_range; idle : boolean do
+  startstate "configured or idle entry"
+    memory.fresh := !idle;
+    memory.old := idle;
+    if idle then
+      undefine memory.last;
+    else
+      memory.last := 0;
+    endif;
     bag := initial_bag;
     now := OFFSET;
 
@@ -143,16 +164,19 @@ ruleset initial_bag : bag_range do
     undefine out_data;
     undefine out_last;
     undefine out_stale;
+    undefine out_exempt;
     compute_valid := false;
     undefine compute_data;
     undefine compute_last;
     undefine compute_stale;
+    undefine compute_exempt;
     write_valid := false;
     undefine write_eligible;
     undefine write_now;
     undefine write_fresh;
     undefine write_true;
     undefine write_stale;
+    undefine write_exempt;
     since := SPACING;
 
     count := 0;
@@ -169,6 +193,10 @@ ruleset initial_bag : bag_range do
     undefine pending_wait;
     since_dispatch := DISPATCH;
 
+    scrub_read := false;
+    scrub_data := false;
+    undefine scrub_found;
+
     config_valid := false;
     undefine config_own;
 
@@ -176,7 +204,8 @@ ruleset initial_bag : bag_range do
     undefine true_last;
     undefine true_bound;
     has_bound := false;
-    restart := true;
+    restart := !idle;
+    configured := !idle;
   end;
 end;
 
@@ -187,12 +216,16 @@ end;
 -- admit: an admission of this VL. request: 0 none, 1 a bag write of
 -- this VL, 2 one of another VL. dispatch: 0 none, 1 the oldest queued frame
 -- of this VL, 2 a frame of another VL. A departing frame's first-octet time
--- lies ahead steps after now.
-ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead : 0..1 do
+-- lies ahead steps after now. scrub: a scrub read of the entry, in any cycle
+-- in which the RTL's scrub may start, at any distance from the last one.
+ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead : 0..1;
+        scrub : boolean do
   rule "cycle"
     (!admit | (since >= SPACING & count + (read_valid ? 1 : 0) + (out_valid ? 1 : 0)
                                   + (compute_valid ? 1 : 0) + (write_valid ? 1 : 0) < QUEUE_MAX))
     & (request = 0 | !config_valid)
+    & (!scrub | !(admit | read_valid | out_valid | compute_valid | write_valid
+                  | scrub_read | scrub_data | config_valid | write_pending))
     & (!tick | true_now < TIME_MAX)
     & (dispatch = 0 | (since_dispatch >= DISPATCH & (dispatch = 2 | (count > 0 & queue[0].ready))))
   ==>
@@ -200,6 +233,7 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
     read_port   : boolean;
     back_port   : boolean;
     write_port  : boolean;
+    scrub_port  : boolean;
     config_port : boolean;
     busy        : boolean;
     eligible    : time_reg;
@@ -218,7 +252,8 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
       error "read and write-back on the single port in one cycle";
     endif;
     write_port := write_pending & !read_port & !back_port;
-    busy := admit | read_valid | out_valid | compute_valid | write_valid;
+    scrub_port := scrub_data & scrub_found & !admit & !read_port & !back_port & !write_port;
+    busy := admit | read_valid | out_valid | compute_valid | write_valid | scrub_read | scrub_data;
     if VARIANT = 1 then
       config_port := config_valid & !write_pending & !read_port & !back_port;
     else
@@ -231,6 +266,7 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
         error "write-back clears the fresh bit of a later configuration write";
       endif;
       memory.fresh := false;
+      memory.old := false;
       memory.last := write_eligible;
       true_last := write_true;
     endif;
@@ -238,6 +274,7 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
     -- departure write of the last time, which leaves fresh alone
     if write_port then
       if pending_own then
+        memory.old := false;
         memory.last := pending_last;
         true_last := pending_true;
       endif;
@@ -253,11 +290,24 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
       pending_wait := pending_wait + 1;
     endif;
 
+    -- scrub write of an idle entry: last = now - 2^17, which is old again
+    if scrub_port then
+      if VARIANT = 6 then
+        memory.fresh := true;
+        restart := true;
+      else
+        memory.old := true;
+        undefine memory.last;
+        undefine true_last;
+      endif;
+    endif;
+
     -- configuration write of fresh and bag
     if config_port then
       if config_own then
         memory.fresh := true;
         restart := true;
+        configured := true;
         if out_valid then
           out_stale := true;
         endif;
@@ -283,6 +333,7 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
       endif;
       queue[count].ready := write_now & !apply;
       queue[count].restart := write_fresh;
+      queue[count].exempt := write_exempt;
       loaded := true;
     endif;
 
@@ -313,11 +364,13 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
       undefine write_fresh;
       undefine write_true;
       undefine write_stale;
+      undefine write_exempt;
     endif;
 
-    -- eligible time from the data read two cycles ago
+    -- eligible time from the data read two cycles ago. An old last time plus
+    -- the largest bag still lies 2^17 - 81,880 steps or more in the past.
     if compute_valid then
-      if compute_data.fresh then
+      if compute_data.fresh | compute_data.old then
         eligible := now;
         expected := true_now;
       else
@@ -338,26 +391,30 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
       write_fresh := compute_data.fresh;
       write_true := design;
       write_stale := compute_stale;
+      write_exempt := compute_exempt;
       compute_valid := false;
       undefine compute_data;
       undefine compute_last;
       undefine compute_stale;
+      undefine compute_exempt;
     endif;
 
     -- data out of the SRAM moves to the compute stage
     if out_valid then
       compute_valid := true;
       compute_data := out_data;
-      if out_data.fresh then
+      if out_data.fresh | out_data.old then
         undefine compute_last;
       else
         compute_last := out_last;
       endif;
       compute_stale := out_stale;
+      compute_exempt := out_exempt;
       out_valid := false;
       undefine out_data;
       undefine out_last;
       undefine out_stale;
+      undefine out_exempt;
     endif;
 
     -- admission read
@@ -371,12 +428,14 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
       restart := false;
       out_valid := true;
       out_data := memory;
-      if memory.fresh then
+      if memory.fresh | memory.old then
         undefine out_last;
       else
         out_last := true_last;
       endif;
       out_stale := false;
+      out_exempt := configured;
+      configured := false;
       read_valid := false;
     endif;
 
@@ -389,7 +448,7 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
       reference := (now + ahead) % MODULUS;
       if dispatch = 1 then
         head := queue[0];
-        if (!head.restart | VARIANT = 3) & has_bound & true_now < true_bound then
+        if (!head.exempt | VARIANT = 3) & has_bound & true_now < true_bound then
           error "frame dispatched less than one bag after its predecessor";
         endif;
         for i : queue_slot do
@@ -422,6 +481,25 @@ ruleset admit : boolean; request : 0..2; tick : boolean; dispatch : 0..2; ahead 
     endif;
     if !bound_valid then
       undefine bound;
+    endif;
+
+    -- scrub stages, the data dropped when an admission starts or a departure
+    -- is written after the read
+    if scrub_data then
+      scrub_data := false;
+      undefine scrub_found;
+    endif;
+    if scrub_read then
+      scrub_read := false;
+      if !admit & (VARIANT = 7 | !write_port) then
+        scrub_data := true;
+      else
+        undefine scrub_found;
+      endif;
+    endif;
+    if scrub then
+      scrub_read := true;
+      scrub_found := memory.old;
     endif;
 
     -- new admission, read in the next cycle
@@ -461,6 +539,9 @@ cover "admission read before the departure write, enqueued after it"
 
 cover "time counter wraps with frames queued"
   count > 0 & now < OFFSET;
+
+cover "scrub writes an idle entry with a frame of the VL queued"
+  scrub_data & scrub_found & count > 0;
 
 liveness "configuration writes land"
   !config_valid;
