@@ -140,16 +140,19 @@ module rc_regulator (
   // ==========================================================================
 
   // The modulo order of last times holds only within half the counter range,
-  // so one entry per 128 cycles is read and marked fresh when its last time
-  // lies 2^17 to 2^19 - 1 steps in the past. The scrub gives way to
-  // admissions, departures and configuration writes, and is dropped when an
-  // admission starts or a departure is written before its own write.
+  // so one entry per 128 cycles is read and its last time rewritten as
+  // now - 2^17 when it lies 2^17 to 2^19 - 1 steps in the past. Fresh is left
+  // alone, so a queued predecessor still bounds the VL's next frame. The
+  // scrub gives way to admissions, departures and configuration writes, and
+  // is dropped when an admission starts or a departure is written before its
+  // own write.
   logic        scrub_issue;
   logic        scrub_read;
   logic        scrub_data;
   logic [7:0]  scrub_link;
   logic [19:0] scrub_age;
   logic        scrub_write;
+  logic [19:0] scrub_last;
 
   assign scrub_issue = prescale == 7'd0 && !busy && !config_write && departure_request == 3'b000;
   assign scrub_age   = interval_now - data[19:0];
@@ -160,11 +163,17 @@ module rc_regulator (
       scrub_read <= 1'b0;
       scrub_data <= 1'b0;
       scrub_link <= '0;
+      scrub_last <= '0;
     end else begin
       scrub_read <= scrub_issue;
       scrub_data <= scrub_read && !admit_valid && !departure_write;
       if (scrub_issue) begin
         scrub_link <= scrub_link + 8'd1;
+      end
+      // Registered a cycle ahead to keep the subtract off the SRAM data input.
+      // The written time is then 2^17 or 2^17 + 1 steps old.
+      if (scrub_read) begin
+        scrub_last <= interval_now - 20'h20000;
       end
     end
   end
@@ -177,6 +186,8 @@ module rc_regulator (
                      || scrub_read || scrub_data;
   assign config_issue = config_write && !busy && !config_done && departure_request == 3'b000;
 
+  // The scrub write is selected by scrub_data alone, and its age compare gates
+  // only enable and write, to keep the compare off the address and data inputs.
   always_comb begin
     sram_enable     = 1'b0;
     sram_write      = 1'b0;
@@ -198,12 +209,12 @@ module rc_regulator (
     end else if (scrub_issue) begin
       sram_enable  = 1'b1;
       sram_address = scrub_link;
-    end else if (scrub_write && !admit_valid) begin
-      sram_enable     = 1'b1;
-      sram_write      = 1'b1;
+    end else if (scrub_data) begin
+      sram_enable     = scrub_write && !admit_valid;
+      sram_write      = scrub_write && !admit_valid;
       sram_address    = scrub_link - 8'd1;
-      sram_write_data = 32'h80000000;
-      sram_write_mask = 32'h80000000;
+      sram_write_data = {12'd0, scrub_last};
+      sram_write_mask = 32'h000FFFFF;
     end else if (config_issue) begin
       sram_enable     = 1'b1;
       sram_write      = 1'b1;
