@@ -267,7 +267,10 @@ Reason  Condition
 
 A legal TT or RC frame for a disabled port is dropped and counted in
 ``dropped``. A legal frame that finds no room is dropped and counted as the
-Egress Dispatcher Specification states in section 2.4.
+Egress Dispatcher Specification states in section 2.4. A TT frame finds its room
+at the tag word. An RC frame takes each block as its words arrive, and is
+dropped at the first word whose block it cannot take. Its remaining words are
+then discarded, and the stream is never stalled.
 
 5.5 Management Records
 ----------------------
@@ -738,7 +741,9 @@ Counter  Name           Counts
 3        ``tt_missed``  triggers that sent nothing (empty slot or port in transmit reset)
 =======  =============  ==================================================================
 
-Frames dropped by the legality checks and replaced TT frames are not counted.
+Each dropped frame is counted once, including an RC frame dropped after its
+tag. Frames dropped by the legality checks and replaced TT frames are not
+counted.
 
 10.2 Diagnostic Events
 ----------------------
@@ -846,6 +851,9 @@ Resource or case               Outcome
 Frame buffer, port A and B     Never on one address in one cycle. A frame is read only after its last word is
                                written, and a block is written again only after its last word has been read
                                and the block freed. The macro's collision behaviour is never used.
+Free list, read and write of   A block freed by a read and a block taken by an RC or TT write in one cycle are
+one port                       both applied. The write never takes the block freed in that cycle, and a block
+                               freed in cycle t can be taken from cycle t + 2 on.
 Schedule SRAM, sequencer and   The sequencer reads first and a write waits for a free cycle. Writes go only
 configuration write            to the inactive half and none is accepted while a switch is pending, so a
                                write never meets an entry that the sequencer reads or prefetches.

@@ -253,24 +253,40 @@ Frames are stored and forwarded. Each port has a 1024x32 two-port frame buffer
 of 64 blocks of 16 words, a free list of blocks and a next-block table in
 flip-flops. A frame occupies a chain of ceil(ceil(L / 4) / 16) blocks for L
 octets, so the longest frame (1514 octets, 379 words) takes 24 blocks. The tag
-is not stored. The blocks are counted and the descriptor is reserved at the tag
-word, so a frame is admitted or dropped before its first data word.
+is not stored.
 
-The admission rules are listed below. A dropped frame is counted in its port's
-``dropped`` counter and never stalls the stream.
+A frame is accepted or dropped at its tag word by the rules below. A TT frame's
+blocks are counted at the tag, so an accepted TT frame is always stored whole.
+The descriptor or sync entry of a frame is held from its tag.
 
 ===============  ===============================================================
-Frame            Admitted when
+Frame            Accepted at the tag when
 ===============  ===============================================================
-RC               the port is enabled, an RC descriptor is free and at least 24
-                 blocks stay free after the frame's blocks are taken
+RC               the port is enabled and an RC descriptor is free
 TT               the port is enabled and the frame's blocks are free
 RC or TT sync    as above, and a sync table entry of the port is free
 ===============  ===============================================================
 
-The 24 blocks are the TT block reserve of section 8.4. A frame becomes eligible
-for dispatch only once its last word is written. A block returns to the free
-list once its last word has been read. The RC queue of a port holds
+An RC frame reserves no blocks at its tag. It takes each block from the free
+list when its first word in that block is written, provided that a block is
+free and that the RC frames of its port hold fewer than 40 blocks between
+them. Blocks held by TT frames do not count against this limit, which leaves
+the TT block reserve of section 8.4. An RC frame whose next block cannot be
+taken is dropped at that word. Its chain returns to the free list, its
+descriptor and sync entry are released, and the rest of its words are
+discarded. Its blocks stop counting against the limit two cycles after the
+word at which it is dropped, and return to the free list at most one per cycle
+from then on.
+
+A dropped frame is counted once in its port's ``dropped`` counter, at its tag
+or at the word where it is dropped, and never stalls the stream. A frame
+becomes eligible for dispatch only once its last word is written, so an RC frame
+dropped while it is written is never admitted by the regulator (section 2.2)
+and never reaches gap fit. A block returns to the free list once its last word
+has been read. A read that frees a block and a write that takes one in the same
+cycle both take effect, and the write never takes the block freed in that
+cycle. A block freed in cycle t no longer counts against the RC limit from
+cycle t + 1 and can be taken from cycle t + 2. The RC queue of a port holds
 ``RC_QUEUE_DEPTH`` descriptors in arrival order, each holding the first block,
 length, eligible time, sync flag and sync entry, VL index, bag, restart flag and
 head flag (section 2.2).
@@ -284,8 +300,8 @@ later word to the earlier one, against the order of transmission. The buffer
 manager therefore takes the transparent clock and an arrival stamp at ingress
 and keeps them in a sync table of 4 entries per port. The RC descriptor or TT
 slot of a sync frame holds its sync flag and the number of its entry. A sync
-frame is admitted only when its port has a free entry, in addition to the rules
-of section 2.4. One that finds all 4 entries in use is dropped and counted in
+frame is accepted at its tag only when its port has a free entry, in addition to
+the rules of section 2.4. One that finds all 4 entries in use is dropped and counted in
 ``dropped``. An entry is freed when its corrected octets have been formed, or
 when its frame is dropped or replaced before that.
 
@@ -762,11 +778,21 @@ stream is never the limit.
 8.4 TT Block Reserve
 --------------------
 
-The longest frame takes 24 blocks (section 2.4). RC frames may use at most 40 of
-a port's 64 blocks, so a TT frame of any length finds room while the TT frames
-held by the port take no more than 24 blocks between them. Without the reserve,
-16 queued RC frames of 250 octets (4 blocks each) take all 64 blocks and the
-next TT frame is lost.
+The longest frame takes 24 blocks (section 2.4). The RC frames of a port hold
+at most 40 of its 64 blocks between them, which leaves a reserve of 24, so a TT
+frame of any length finds room while the TT frames held by the port take no
+more than 24 blocks between them. Without the reserve, 16 queued RC frames of
+250 octets (4 blocks each) take all 64 blocks and the next TT frame is lost.
+
+Only blocks held by RC frames count against the 40, so TT frames that wait for
+their triggers never hold back an RC frame. An RC frame takes its blocks as its
+words are written, not at its tag. Frames of 1514 octets that reach one port
+back to back at line rate therefore all fit, because the frame being sent frees
+its blocks about as fast as the next one takes them, and the two hold little
+more than 24 blocks between them. Had each frame taken all its blocks at its
+tag, the next tag, about 0.2 us after the last word of its predecessor, would
+find the predecessor still holding 23 or 24 blocks, and every second frame
+would be dropped.
 
 8.5 Schedule Capacity
 ---------------------
