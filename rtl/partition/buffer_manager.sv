@@ -28,6 +28,7 @@ module buffer_manager #(
   // Block release and next-block lookup for the pipeline
   input  logic [2:0]  free_valid,
   input  logic [5:0]  free_block [3],
+  input  logic [2:0]  free_rc,
   input  logic [2:0]  lookup_request,
   input  logic [5:0]  lookup_block [3],
   output logic [5:0]  lookup_next  [3],
@@ -101,7 +102,7 @@ module buffer_manager #(
   localparam logic [9:0] REASON_FRAMING = 10'd4;
   localparam logic [9:0] REASON_CREDIT  = 10'd5;
 
-  localparam logic [6:0] TT_RESERVE  = 7'd24;
+  localparam logic [5:0] RC_LIMIT = 6'd40;
 
   // The tag word reaches reception two cycles after its pin register
   localparam logic [23:0] ARRIVAL_UNITS = 24'd10;
@@ -231,6 +232,8 @@ module buffer_manager #(
   logic [63:0] free_map       [3];
   logic [6:0]  free_count     [3];
   logic [5:0]  free_candidate [3];
+  logic [2:0]  candidate_valid;
+  logic [5:0]  rc_blocks      [3];
   logic [3:0]  sync_used      [3];
   logic [1:0]  sync_candidate [3];
   logic [2:0]  sync_available;
@@ -268,7 +271,10 @@ module buffer_manager #(
   logic        room_rc;
   logic        frame_end;
   logic        frame_broken;
+  logic        block_start;
+  logic        block_room;
   logic        allocate;
+  logic        starve;
   logic [5:0]  allocated_block;
   logic        management_busy;
 
@@ -276,15 +282,19 @@ module buffer_manager #(
   assign data_seen = word_valid && !word_first && receiving;
 
   assign room_tt  = free_count[tag_port] >= {2'd0, tag_blocks} && (!tag_sync || sync_available[tag_port]);
-  assign room_rc  = free_count[tag_port] >= {2'd0, tag_blocks} + TT_RESERVE && (!tag_sync || sync_available[tag_port])
-                 && !queue_count_full[tag_port];
+  assign room_rc  = (!tag_sync || sync_available[tag_port]) && !queue_count_full[tag_port];
   assign admit_tt = tag_seen && !word_last && tag_legal && tag_class == 2'd0 && port_enable[tag_port] && room_tt;
   assign admit_rc = tag_seen && !word_last && tag_legal && tag_class == 2'd1 && port_enable[tag_port] && room_rc;
 
   assign frame_end    = data_seen && word_last && frame_index == frame_words - 9'd1;
   assign frame_broken = (data_seen && (word_last != (frame_index == frame_words - 9'd1)))
                      || (tag_seen && receiving);
-  assign allocate        = data_seen && storing && !frame_broken && frame_index[3:0] == 4'd0;
+  // An RC frame takes each block as it reaches it, and is dropped at the first
+  // word whose block is not free or would pass the RC limit of its port
+  assign block_start     = data_seen && storing && !frame_broken && frame_index[3:0] == 4'd0;
+  assign block_room      = frame_class == 2'd0 || (candidate_valid[frame_port] && rc_blocks[frame_port] < RC_LIMIT);
+  assign allocate        = block_start && block_room;
+  assign starve          = block_start && !block_room;
   assign allocated_block = free_candidate[frame_port];
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -330,6 +340,9 @@ module buffer_manager #(
         storing    <= 1'b0;
         managing   <= 1'b0;
       end
+      if (starve) begin
+        storing <= 1'b0;
+      end
       if (allocate) begin
         frame_block     <= allocated_block;
         frame_allocated <= frame_allocated + 5'd1;
@@ -342,7 +355,7 @@ module buffer_manager #(
 
   // Frame buffer write
   for (genvar p = 0; p < 3; p++) begin : g_write
-    assign write_enable[p] = data_seen && storing && !frame_broken && frame_port == 2'(p);
+    assign write_enable[p] = data_seen && storing && !frame_broken && !starve && frame_port == 2'(p);
   end
   assign write_address = {allocate ? allocated_block : frame_block, frame_index[3:0]};
   assign write_data    = word_data;
@@ -359,6 +372,7 @@ module buffer_manager #(
   logic [4:0]  release_unused;
   logic        release_sync;
   logic [1:0]  release_sync_tag;
+  logic        release_rc;
 
   logic        truncate;
   logic        replace;
@@ -372,7 +386,7 @@ module buffer_manager #(
   logic        slot_sync      [3][8];
   logic [1:0]  slot_sync_tag  [3][8];
 
-  assign truncate       = storing && frame_broken;
+  assign truncate       = storing && (frame_broken || starve);
   assign fill_slot      = frame_link[2:0];
   assign slot_taken_now = take[frame_port] && take_slot[frame_port] == fill_slot;
   assign replace        = frame_end && storing && frame_class == 2'd0
@@ -392,14 +406,16 @@ module buffer_manager #(
       release_unused   <= '0;
       release_sync     <= 1'b0;
       release_sync_tag <= '0;
+      release_rc       <= 1'b0;
     end else begin
       release_valid <= truncate || replace;
       release_port  <= frame_port;
+      release_rc    <= truncate && frame_class == 2'd1;
       if (truncate) begin
         release_head     <= frame_first_block;
         release_tail     <= frame_block;
         release_count    <= frame_allocated;
-        release_unused   <= frame_blocks - frame_allocated;
+        release_unused   <= (frame_class == 2'd0) ? frame_blocks - frame_allocated : 5'd0;
         release_sync     <= frame_sync;
         release_sync_tag <= frame_sync_tag;
       end else begin
@@ -459,6 +475,8 @@ module buffer_manager #(
     logic [63:0] taken;
     logic [1:0]  free_events;
     logic        reserve;
+    logic        rc_taken;
+    logic        rc_freed;
 
     assign releasing = release_valid && release_port == 2'(p);
     // The pipeline's reads take the lookup first and the walk waits a cycle
@@ -536,23 +554,42 @@ module buffer_manager #(
     end
 
     assign free_events = {1'b0, walk_step} + {1'b0, free_valid[p]};
-    assign reserve     = (admit_tt || admit_rc) && tag_port == 2'(p);
+    assign reserve     = admit_tt && tag_port == 2'(p);
+    assign rc_taken    = allocate && frame_port == 2'(p) && frame_class == 2'd1;
+    assign rc_freed    = free_valid[p] && free_rc[p];
 
+    // TT frames reserve their blocks in the count at the tag, RC frames take
+    // them from it one at a time. The candidate is registered from the map,
+    // so a block freed in cycle t can be taken from cycle t + 2 on.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        free_map[p]       <= '1;
-        free_count[p]     <= 7'd64;
-        free_candidate[p] <= '0;
+        free_map[p]        <= '1;
+        free_count[p]      <= 7'd64;
+        free_candidate[p]  <= '0;
+        candidate_valid[p] <= 1'b1;
       end else begin
         free_map[p] <= (free_map[p] | freed) & ~taken;
         free_count[p] <= free_count[p] + {5'd0, free_events}
                        + ((releasing) ? {2'd0, release_unused} : 7'd0)
-                       - (reserve ? {2'd0, tag_blocks} : 7'd0);
+                       - (reserve ? {2'd0, tag_blocks} : 7'd0)
+                       - {6'd0, rc_taken};
+        candidate_valid[p] <= free_map[p] != 64'd0;
         for (int b = 63; b >= 0; b--) begin
           if (free_map[p][b]) begin
             free_candidate[p] <= 6'(b);
           end
         end
+      end
+    end
+
+    // RC blocks of the port. A truncated RC chain leaves the count when it is
+    // handed to the walk, ahead of its return to the free map.
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        rc_blocks[p] <= '0;
+      end else begin
+        rc_blocks[p] <= rc_blocks[p] + {5'd0, rc_taken} - {5'd0, rc_freed}
+                      - ((releasing && release_rc) ? {1'd0, release_count} : 6'd0);
       end
     end
 
@@ -674,7 +711,7 @@ module buffer_manager #(
   logic        pending_sync;
   logic [1:0]  pending_sync_tag;
 
-  assign admit_valid = frame_end && storing && frame_class == 2'd1;
+  assign admit_valid = frame_end && storing && !starve && frame_class == 2'd1;
   assign admit_link  = frame_link;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -1074,8 +1111,9 @@ module buffer_manager #(
       if (!reset_n) begin
         dropped[p] <= 1'b0;
       end else begin
-        dropped[p] <= tag_seen && !word_last && tag_legal && tag_class != 2'd2 && tag_port == 2'(p)
-                   && !admit_tt && !admit_rc;
+        dropped[p] <= (tag_seen && !word_last && tag_legal && tag_class != 2'd2 && tag_port == 2'(p)
+                    && !admit_tt && !admit_rc)
+                   || (starve && frame_port == 2'(p));
       end
     end
   end

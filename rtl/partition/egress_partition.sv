@@ -229,6 +229,7 @@ module egress_partition #(
   logic [31:0]               buffer_read_data [3];
   logic [2:0]                free_valid;
   logic [5:0]                free_block     [3];
+  logic [2:0]                free_rc;
   logic [2:0]                lookup_request;
   logic [5:0]                lookup_block   [3];
   logic [5:0]                lookup_next    [3];
@@ -294,6 +295,7 @@ module egress_partition #(
     .write_data      (buffer_write_data),
     .free_valid      (free_valid),
     .free_block      (free_block),
+    .free_rc         (free_rc),
     .lookup_request  (lookup_request),
     .lookup_block    (lookup_block),
     .lookup_next     (lookup_next),
@@ -579,6 +581,7 @@ module egress_partition #(
     .sync_release      (sync_release),
     .free_valid        (free_valid),
     .free_block        (free_block),
+    .free_rc           (free_rc),
     .read_enable       (buffer_read),
     .read_address      (buffer_read_address),
     .read_data         (buffer_read_data),

@@ -34,6 +34,7 @@ module egress_pipeline (
   output logic [3:0]  sync_release  [3],
   output logic [2:0]  free_valid,
   output logic [5:0]  free_block    [3],
+  output logic [2:0]  free_rc,
 
   // Frame buffer reads
   output logic [2:0]  read_enable,
@@ -723,6 +724,7 @@ module egress_pipeline (
 
   logic [2:0] release_valid [2];
   logic [5:0] release_block [2][3];
+  logic [2:0] release_rc    [2];
   logic [2:0] drop_free;
   logic [5:0] drop_block [3];
 
@@ -733,16 +735,22 @@ module egress_pipeline (
         release_valid[1][p] <= 1'b0;
         release_block[0][p] <= '0;
         release_block[1][p] <= '0;
+        release_rc[0][p]    <= 1'b0;
+        release_rc[1][p]    <= 1'b0;
       end else begin
         release_valid[0][p] <= grant && grant_port == 2'(p) && port_block_end[p];
         release_block[0][p] <= grant_block;
+        release_rc[0][p]    <= port_context[p] == 1'(RC);
         release_valid[1][p] <= release_valid[0][p];
         release_block[1][p] <= release_block[0][p];
+        release_rc[1][p]    <= release_rc[0][p];
       end
     end
 
+    // The RC context carries only RC frames, so the context names the class
     assign free_valid[p] = release_valid[1][p] || drop_free[p];
     assign free_block[p] = release_valid[1][p] ? release_block[1][p] : drop_block[p];
+    assign free_rc[p]    = release_valid[1][p] ? release_rc[1][p] : drop_context[p] == 1'(RC);
   end
 
   // ==========================================================================
