@@ -257,7 +257,7 @@ is not stored.
 
 A frame is accepted or dropped at its tag word by the rules below. A TT frame's
 blocks are counted at the tag, so an accepted TT frame is always stored whole.
-The descriptor or sync entry of a frame is held from its tag.
+The RC descriptor and the sync entry of a frame are held from its tag.
 
 ===============  ===============================================================
 Frame            Accepted at the tag when
@@ -785,14 +785,14 @@ more than 24 blocks between them. Without the reserve, 16 queued RC frames of
 250 octets (4 blocks each) take all 64 blocks and the next TT frame is lost.
 
 Only blocks held by RC frames count against the 40, so TT frames that wait for
-their triggers never hold back an RC frame. An RC frame takes its blocks as its
-words are written, not at its tag. Frames of 1514 octets that reach one port
-back to back at line rate therefore all fit, because the frame being sent frees
-its blocks about as fast as the next one takes them, and the two hold little
-more than 24 blocks between them. Had each frame taken all its blocks at its
-tag, the next tag, about 0.2 us after the last word of its predecessor, would
-find the predecessor still holding 23 or 24 blocks, and every second frame
-would be dropped.
+their triggers hold back no RC frame while they stay within the reserve. An RC
+frame takes its blocks as its words are written, not at its tag. Frames of 1514
+octets that reach one port back to back at line rate therefore all fit, because
+the frame being sent frees its blocks about as fast as the next one takes them,
+and the two hold little more than 24 blocks between them. Had each frame taken
+all its blocks at its tag, the next tag, about 0.2 us after the last word of its
+predecessor, would find the predecessor still holding 23 or 24 blocks, and every
+second frame would be dropped.
 
 8.5 Schedule Capacity
 ---------------------
