@@ -167,6 +167,8 @@ Port                      Dir  Width  Clock         Budget  Meaning
 ``time_mode``             in   1      ``clk_core``  6.0 ns  active schedule mode
 ``time_pending_mode``     in   1      ``clk_core``  6.0 ns  mode that becomes active at the boundary
 ``time_switch``           in   1      ``clk_core``  6.0 ns  a switch happens at the next boundary
+``time_length_changed``   in   1      ``clk_core``  6.0 ns  cluster cycle length new or unknown
+                                                            (section 9.1)
 ``time_valid``            in   1      ``clk_core``  6.0 ns  time is valid
 ``config_valid``          in   1      ``clk_core``  6.0 ns  one write (section 9.2)
 ``config_address``        in   16     ``clk_core``  6.0 ns  partition address (section 8.2)
@@ -303,7 +305,9 @@ Global time is a tick of 10 ns (20 bits) within the cluster cycle and a cluster
 cycle number (8 bits, wrapping). Global time is tick 0 of cycle 0 in the cycle
 that edge E+2 begins and advances one tick per ``clk_core`` cycle. Tick n of
 cycle 0 therefore begins at edge E+2+n while no correction is applied. The
-tick wraps to 0 at CLUSTER_LENGTH and the cycle number then advances.
+tick wraps to 0 at CLUSTER_LENGTH and the cycle number then advances. A
+CLUSTER_LENGTH write issued in cluster cycle k by global time applies from
+cycle k + 1, so a cluster cycle in progress keeps its length.
 
 A correction is slewed in. A negative one holds the tick in every cycle until
 it is used up. A positive one advances the tick by 2 in one cycle,
@@ -364,6 +368,14 @@ tick (saturated at 4,095), which a positive correction can gain before the
 trigger (section 6.1). P is predicted from D at one tick per cycle, whether or
 not a correction is being slewed.
 
+D of a trigger in the next cluster cycle, and of the pending mode's first
+trigger, is counted through the length of the current cluster cycle, which the
+partition takes from the cycle before. While that length is unknown, D is
+counted as if the next cluster cycle began in the sample cycle, which only
+shortens it. The length is unknown until the second boundary after reset and
+in every sample cycle that follows a cycle in which the partition's pin
+register held ``time_length_changed`` high (section 9.1).
+
 Gap fit starts an eligible RC frame, or resumes a preempted one, whole exactly
 when it fits. A preempting port otherwise cuts it at the latest word boundary
 c of the Egress Dispatcher Specification, section 2.3, which applies the same
@@ -375,7 +387,7 @@ P, no legal frame or fragment fits.
 
 While a mode switch is pending, P belongs to the earlier of the active mode's
 next trigger within the current cluster cycle and the pending mode's first
-trigger, counted from the boundary (section 8.5).
+trigger, counted from the boundary as above (section 8.5).
 
 Consecutive triggers of one port must lie at least the earlier TT frame's wire
 octets plus 12 octets of gap plus 90 ns apart, which holds 40 ns and the
@@ -620,7 +632,8 @@ The top (target 4) has the registers below. Data bits not listed are ignored.
 Address  Name             Reset  Content
 =======  ===============  =====  =========================================================
 0x0000   CLUSTER_LENGTH   10000  [19:0] ticks per cluster cycle, at least 1,401. Applies
-                                 from the next boundary.
+                                 from the next boundary (section 6.1). The first cycle
+                                 with a new length is flagged on ``time_length_changed``.
 0x0001   TIME_CORRECTION  0      [15:0] signed ticks. Replaces whatever remains of the
                                  previous correction, since a new correction is
                                  measured against time that already contains it.
@@ -651,7 +664,8 @@ acceptance (global tick t + 4 without a correction) for a request accepted at
 once, and from tick 0 for a request that waited. From then until a port's
 first entry of the pending mode has been read, and again in the first cycle of
 the new mode, gap fit picks no RC frame or fragment for that port. Afterwards it plans against the earlier of that
-entry's trigger, counted from the boundary, and the port's next trigger of the
+entry's trigger, counted from the boundary or, while the length of the current
+cluster cycle is unknown, from the sample, and the port's next trigger of the
 active mode within the current cluster cycle (section 6.2). Every RC frame or
 fragment, including one picked before the flag, ends with its gap before the
 TT start of the new mode's first trigger, because the cutoff covers the
@@ -677,6 +691,15 @@ while the top's core logic is in reset. Because of the two register stages in
 the top, the partition's pin register first samples it high at edge E+4, which
 begins tick 2 of cycle 0, and samples global time from then on. A partition
 fires no trigger while ``time_valid`` is low.
+
+``time_length_changed`` is high throughout every cluster cycle whose length
+differs from that of the cycle before, and throughout cycle 0, which has none
+before it. It is also high in the last ``clk_core`` cycle of every cluster cycle
+and in the first three cycles of the next. A CLUSTER_LENGTH write issued in the
+last four ticks of a cluster cycle is known to the time base only in those
+first cycles, and the partition acts on the flag one cycle after its pin
+register samples it. In a cluster cycle with the length of the one before, the
+flag is low from the fourth ``clk_core`` cycle up to the last.
 
 9.2 Configuration Write
 -----------------------

@@ -188,13 +188,37 @@ octets, with D the ticks from the sample to the trigger (saturated at 4,095),
 S the planned RC start, both counted from the sample cycle, and
 G = ceil(D / 256). D is taken as cycles whether or not a
 correction is being slewed, because the guard covers the ticks that time can
-gain meanwhile. A trigger in the next cluster cycle is reached through the
-cluster length, which the partition learns from the last tick before each
-boundary. The first boundary after reset does not set it, so until a later
-boundary has passed, a trigger in the next cycle counts as if that cycle began
-now, which only shortens the window. Gap fit treats every armed trigger as a TT
-start, even one whose slot turns out empty, and picks nothing while the next
-entry of the port is being read.
+gain meanwhile. Gap fit treats every armed trigger as a TT start, even one
+whose slot turns out empty, and picks nothing while the next entry of the port
+is being read.
+
+A trigger in the next cluster cycle is reached through the length of the
+current one. The CLUSTER_LENGTH register lives in the top, so the partition
+learns each cycle's length from its last tick before the boundary and takes it
+for the cycle that follows. A correction moves ticks but not the length, and
+every cycle shows its last tick (Interface, section 6.1), so the learned length
+is exact for the cycle that ended. It is wrong for the next cycle only when that
+cycle has a new length. The time base therefore raises ``time_length_changed`` throughout every cluster cycle whose
+length differs from that of the cycle before, and throughout cycle 0 after
+reset (Interface, section 9.1). While the flag is high, and until the second
+boundary after reset, gap fit treats the length of the current cycle as
+unknown. A trigger in the next cycle then counts as if that cycle began now,
+which only shortens the window. The pending mode's first trigger is counted in
+the same way, and the cut of a preemptable frame is planned from the same
+distance. At the end of a cycle of unknown length the partition learns its
+true length from the last tick, as after any other cycle.
+
+The flag is also high in the last ``clk_core`` cycle of every cluster cycle and
+in the first three cycles of the next. A CLUSTER_LENGTH write issued in the last
+four ticks of a cycle applies from the next boundary, but the count, which runs
+three ticks ahead, is then already wrapping or has wrapped, so the flag for the
+new length is formed up to three cycles after the new cycle has begun. Gap fit
+registers the flag into the state that holds the learned length, to keep it off
+the distance compare, so it acts one cycle late, and the cycle ahead of the
+boundary covers tick 0. The length is therefore unknown at ticks 0 to 3 of
+every cluster cycle, which can hold a pick that rests on a trigger of the next
+cycle or of the pending mode for up to four cycles, and the window of the last
+tick is one tick short.
 
 A mode switch adds a second trigger to the window. From the cycle in which the
 partition's pin register holds the switch flag until the port's first entry of
@@ -203,9 +227,16 @@ cycle of the new mode, gap fit picks nothing for the port. Once the entry is hel
 boundary, the port's next trigger is the earlier of two. The first is the
 active mode's armed trigger, when it lies within the current cluster cycle.
 The second is the pending mode's first trigger, counted from the boundary
-through the cluster length. An entry of the active mode armed for the next
-cluster cycle is ignored, because the switch replaces it. A pending list that
-is empty adds no trigger.
+through the cluster length, or from now while that length is unknown. An entry
+of the active mode armed for the next cluster cycle is ignored, because the
+switch replaces it. A pending list that is empty adds no trigger.
+
+A mode switch and a length change at the same boundary need no further rule.
+The pending trigger is counted through the length of the cycle that ends at the
+switch, which that cycle's own flag covers, and the first cycle of the new mode
+carries the flag for its new length. A cycle that has a new length and a
+pending switch therefore limits the port's RC frames to those that end before
+the pending trigger's tick, counted from the sample.
 
 A hold port starts only a frame that fits whole, which is the oldest eligible
 frame that fits. A preempting port takes the oldest eligible frame when it fits
@@ -329,6 +360,10 @@ pending mode and a switch flag travel on ``time_``, and each sequencer
 prefetches the first entry of each of its ports in the pending mode into a
 second register, which it takes at the boundary. The new mode is then active in all partitions in the same cycle.
 
+A CLUSTER_LENGTH write applies from the next boundary by global time, and the
+first cluster cycle with the new length is flagged on ``time_`` so that gap fit
+does not plan it with the old one (section 2.3).
+
 The monitoring frame builder sends periodic status frames with the counters of
 all 12 ports, and one time-stamped diagnostic frame per event, on ``monitor_``.
 Its buffering is in flip-flops.
@@ -383,8 +418,8 @@ The units of the top are listed below.
 Unit                   Function
 =====================  ================================================================
 ``global_time_base``   Tick and cluster cycle counters running 3 ticks ahead of global
-                       time, slewed corrections, one register bank for the four
-                       ``time_`` buses.
+                       time, slewed corrections, length-change flag, one register
+                       bank for the four ``time_`` buses.
 ``mode_switch``        Cutoff, pending mode and switch flag, switch at the boundary,
                        MODE_SWITCHED.
 ``config_decoder``     Round-robin intake of management frames, record checks, one
@@ -587,9 +622,9 @@ Port FIFO storage                                   3 x 16   44    2,112
 Preempted-frame state (CRC, offset, block, counts)  3        51    153
 Armed and prefetched schedule entries               3 x 2    38    228
 Counters                                            12       16    192
-Pin registers                                                      225
+Pin registers                                                      226
 Pipeline, regulator, gap fit and control                           1,390
-Total in ``clk_core``                                              11,012
+Total in ``clk_core``                                              11,013
 ==================================================  =======  ====  ==========
 
 Sync fields kept with every descriptor and slot would take 6,048 flip-flops
@@ -811,6 +846,12 @@ whole hundred ticks. A request that arrives later waits and becomes pending at
 tick 0 of the next cluster cycle, so CLUSTER_LENGTH must be at least 1,401
 ticks for that tick to lie before the cutoff too. The decoder refuses a smaller
 length (Interface, section 8.1).
+
+The cutoff is judged against the length of the current cluster cycle, which
+the top holds, so a CLUSTER_LENGTH change at the boundary ahead of a switch
+needs no allowance. A cycle of unknown length (section 2.3) only shortens the
+windows that gap fit plans, and the frames committed before the switch flag
+are bounded above without reference to gap fit's learned length.
 
 The prefetch chain after acceptance is given below, up to the last of the
 three ports, when no other schedule read competes.
