@@ -31,6 +31,7 @@ module egress_partition #(
   input  logic        time_mode,
   input  logic        time_pending_mode,
   input  logic        time_switch,
+  input  logic        time_length_changed,
   input  logic        time_valid,
 
   input  logic        config_valid,
@@ -137,6 +138,7 @@ module egress_partition #(
   logic        time_mode_pin;
   logic        time_pending_mode_pin;
   logic        time_switch_pin;
+  logic        time_length_changed_pin;
   logic        time_valid_pin;
   logic        config_valid_pin;
   logic [15:0] config_address_pin;
@@ -146,37 +148,39 @@ module egress_partition #(
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      ingress_valid_pin     <= 1'b0;
-      ingress_first_pin     <= 1'b0;
-      ingress_last_pin      <= 1'b0;
-      ingress_data_pin      <= '0;
-      time_tick_pin         <= '0;
-      time_cycle_pin        <= '0;
-      time_mode_pin         <= 1'b0;
-      time_pending_mode_pin <= 1'b0;
-      time_switch_pin       <= 1'b0;
-      time_valid_pin        <= 1'b0;
-      config_valid_pin      <= 1'b0;
-      config_address_pin    <= '0;
-      config_data_pin       <= '0;
-      manage_grant_pin      <= 1'b0;
-      status_address_pin    <= '0;
+      ingress_valid_pin       <= 1'b0;
+      ingress_first_pin       <= 1'b0;
+      ingress_last_pin        <= 1'b0;
+      ingress_data_pin        <= '0;
+      time_tick_pin           <= '0;
+      time_cycle_pin          <= '0;
+      time_mode_pin           <= 1'b0;
+      time_pending_mode_pin   <= 1'b0;
+      time_switch_pin         <= 1'b0;
+      time_length_changed_pin <= 1'b0;
+      time_valid_pin          <= 1'b0;
+      config_valid_pin        <= 1'b0;
+      config_address_pin      <= '0;
+      config_data_pin         <= '0;
+      manage_grant_pin        <= 1'b0;
+      status_address_pin      <= '0;
     end else begin
-      ingress_valid_pin     <= ingress_valid;
-      ingress_first_pin     <= ingress_first;
-      ingress_last_pin      <= ingress_last;
-      ingress_data_pin      <= ingress_data;
-      time_tick_pin         <= time_tick;
-      time_cycle_pin        <= time_cycle;
-      time_mode_pin         <= time_mode;
-      time_pending_mode_pin <= time_pending_mode;
-      time_switch_pin       <= time_switch;
-      time_valid_pin        <= time_valid;
-      config_valid_pin      <= config_valid;
-      config_address_pin    <= config_address;
-      config_data_pin       <= config_data;
-      manage_grant_pin      <= manage_grant;
-      status_address_pin    <= status_address;
+      ingress_valid_pin       <= ingress_valid;
+      ingress_first_pin       <= ingress_first;
+      ingress_last_pin        <= ingress_last;
+      ingress_data_pin        <= ingress_data;
+      time_tick_pin           <= time_tick;
+      time_cycle_pin          <= time_cycle;
+      time_mode_pin           <= time_mode;
+      time_pending_mode_pin   <= time_pending_mode;
+      time_switch_pin         <= time_switch;
+      time_length_changed_pin <= time_length_changed;
+      time_valid_pin          <= time_valid;
+      config_valid_pin        <= config_valid;
+      config_address_pin      <= config_address;
+      config_data_pin         <= config_data;
+      manage_grant_pin        <= manage_grant;
+      status_address_pin      <= status_address;
     end
   end
 
@@ -515,42 +519,43 @@ module egress_partition #(
   gap_fit #(
     .RC_QUEUE_DEPTH (RC_QUEUE_DEPTH)
   ) u_gap_fit (
-    .clock            (clk_core),
-    .reset_n          (core_reset_n),
-    .port_enable      (port_enable),
-    .port_preempt     (port_preempt),
-    .port_reset       (port_reset),
-    .queue_valid      (queue_valid),
-    .queue_length     (queue_length),
-    .queue_ready      (queue_ready),
-    .queue_head       (queue_head),
-    .queue_block      (queue_block),
-    .queue_sync       (queue_sync),
-    .queue_sync_tag   (queue_sync_tag),
-    .time_tick        (time_tick_pin),
-    .time_cycle       (time_cycle_pin),
-    .trigger_armed    (trigger_armed),
-    .trigger_known    (trigger_known),
-    .trigger_tick     (trigger_tick),
-    .trigger_cycle    (trigger_cycle),
-    .pending_armed    (pending_armed),
-    .pending_tick     (pending_tick),
-    .line_ahead       (line_ahead),
-    .express_busy     (express_busy),
-    .rc_busy          (rc_busy),
-    .suspended        (suspended),
-    .suspended_octets (suspended_octets),
-    .pick_valid       (pick_valid),
-    .pick_resume      (pick_resume),
-    .pick_final       (pick_final),
-    .pick_preempt     (pick_preempt),
-    .pick_block       (pick_block),
-    .pick_length      (pick_length),
-    .pick_words       (pick_words),
-    .pick_sync        (pick_sync),
-    .pick_sync_tag    (pick_sync_tag),
-    .remove_valid     (remove_valid),
-    .remove_index     (remove_index)
+    .clock               (clk_core),
+    .reset_n             (core_reset_n),
+    .port_enable         (port_enable),
+    .port_preempt        (port_preempt),
+    .port_reset          (port_reset),
+    .queue_valid         (queue_valid),
+    .queue_length        (queue_length),
+    .queue_ready         (queue_ready),
+    .queue_head          (queue_head),
+    .queue_block         (queue_block),
+    .queue_sync          (queue_sync),
+    .queue_sync_tag      (queue_sync_tag),
+    .time_tick           (time_tick_pin),
+    .time_cycle          (time_cycle_pin),
+    .time_length_changed (time_length_changed_pin),
+    .trigger_armed       (trigger_armed),
+    .trigger_known       (trigger_known),
+    .trigger_tick        (trigger_tick),
+    .trigger_cycle       (trigger_cycle),
+    .pending_armed       (pending_armed),
+    .pending_tick        (pending_tick),
+    .line_ahead          (line_ahead),
+    .express_busy        (express_busy),
+    .rc_busy             (rc_busy),
+    .suspended           (suspended),
+    .suspended_octets    (suspended_octets),
+    .pick_valid          (pick_valid),
+    .pick_resume         (pick_resume),
+    .pick_final          (pick_final),
+    .pick_preempt        (pick_preempt),
+    .pick_block          (pick_block),
+    .pick_length         (pick_length),
+    .pick_words          (pick_words),
+    .pick_sync           (pick_sync),
+    .pick_sync_tag       (pick_sync_tag),
+    .remove_valid        (remove_valid),
+    .remove_index        (remove_index)
   );
 
   egress_pipeline u_egress_pipeline (

@@ -26,6 +26,7 @@ module gap_fit #(
   // Global time and next triggers
   input  logic [19:0] time_tick,
   input  logic [7:0]  time_cycle,
+  input  logic        time_length_changed,
   input  logic [2:0]  trigger_armed,
   input  logic [2:0]  trigger_known,
   input  logic [19:0] trigger_tick  [3],
@@ -76,29 +77,36 @@ module gap_fit #(
   // The cluster length register lives in the top, so the partition takes the
   // last tick before each boundary instead. The first cycle after reset is
   // skipped, because the length is usually written during it. Until a later
-  // cycle has ended, a trigger in the next cycle is treated as if that cycle
-  // began now, which only shortens the window. A length written later is
-  // taken only from the second cycle that has it.
+  // cycle has ended, and in every cycle that the top flags as having a new
+  // length, a trigger in the next cycle is treated as if that cycle began
+  // now, which only shortens the window.
   logic [7:0]  previous_cycle;
   logic [19:0] previous_tick;
   logic [19:0] cluster_length;
+  logic        cluster_length_learned;
   logic        cluster_length_known;
   logic        boundary_seen;
 
+  // The flag is registered here to keep it off the distance compare. It
+  // acts one cycle late, and the top raises it from the last tick of every
+  // cycle to cover tick 0 of the next, which also hides the learned length
+  // in the cycle in which it is updated.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      previous_cycle       <= '0;
-      previous_tick        <= '0;
-      cluster_length       <= '0;
-      cluster_length_known <= 1'b0;
-      boundary_seen        <= 1'b0;
+      previous_cycle         <= '0;
+      previous_tick          <= '0;
+      cluster_length         <= '0;
+      cluster_length_learned <= 1'b0;
+      cluster_length_known   <= 1'b0;
+      boundary_seen          <= 1'b0;
     end else begin
-      previous_cycle <= time_cycle;
-      previous_tick  <= time_tick;
+      previous_cycle       <= time_cycle;
+      previous_tick        <= time_tick;
+      cluster_length_known <= cluster_length_learned && !time_length_changed;
       if (time_cycle != previous_cycle) begin
-        cluster_length       <= previous_tick + 20'd1;
-        cluster_length_known <= boundary_seen;
-        boundary_seen        <= 1'b1;
+        cluster_length         <= previous_tick + 20'd1;
+        cluster_length_learned <= boundary_seen;
+        boundary_seen          <= 1'b1;
       end
     end
   end

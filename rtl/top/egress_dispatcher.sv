@@ -187,6 +187,7 @@ module egress_dispatcher (
   logic        time_mode;
   logic        time_pending_mode;
   logic        time_switch;
+  logic        time_length_changed;
   logic        time_valid;
 
   logic [19:0] now_tick;
@@ -194,25 +195,26 @@ module egress_dispatcher (
   logic        now_mode;
 
   global_time_base u_time_base (
-    .clk               (clk_core),
-    .rst_n             (core_reset_n),
-    .length_write      (length_write),
-    .length_value      (length_value),
-    .correction_valid  (correction_valid),
-    .correction        (correction),
-    .active_mode       (active_mode),
-    .pending_mode      (pending_mode),
-    .switch_pending    (switch_pending),
-    .cycle_length      (cycle_length),
-    .boundary          (boundary),
-    .wrapped           (wrapped),
-    .step              (step),
-    .time_tick         (time_tick),
-    .time_cycle        (time_cycle),
-    .time_mode         (time_mode),
-    .time_pending_mode (time_pending_mode),
-    .time_switch       (time_switch),
-    .time_valid        (time_valid)
+    .clk                 (clk_core),
+    .rst_n               (core_reset_n),
+    .length_write        (length_write),
+    .length_value        (length_value),
+    .correction_valid    (correction_valid),
+    .correction          (correction),
+    .active_mode         (active_mode),
+    .pending_mode        (pending_mode),
+    .switch_pending      (switch_pending),
+    .cycle_length        (cycle_length),
+    .boundary            (boundary),
+    .wrapped             (wrapped),
+    .step                (step),
+    .time_tick           (time_tick),
+    .time_cycle          (time_cycle),
+    .time_mode           (time_mode),
+    .time_pending_mode   (time_pending_mode),
+    .time_switch         (time_switch),
+    .time_length_changed (time_length_changed),
+    .time_valid          (time_valid)
   );
 
   mode_switch u_mode_switch (
@@ -314,6 +316,7 @@ module egress_dispatcher (
   logic        stage_mode;
   logic        stage_pending_mode;
   logic        stage_switch;
+  logic        stage_length_changed;
   logic        stage_valid;
   logic [3:0]  stage_config_valid;
   logic [15:0] stage_config_address;
@@ -330,6 +333,7 @@ module egress_dispatcher (
       stage_mode           <= 1'b0;
       stage_pending_mode   <= 1'b0;
       stage_switch         <= 1'b0;
+      stage_length_changed <= 1'b0;
       stage_valid          <= 1'b0;
       stage_config_valid   <= 4'd0;
       stage_config_address <= 16'd0;
@@ -342,6 +346,7 @@ module egress_dispatcher (
       stage_mode           <= time_mode;
       stage_pending_mode   <= time_pending_mode;
       stage_switch         <= time_switch;
+      stage_length_changed <= time_length_changed;
       stage_valid          <= time_valid;
       stage_config_valid   <= config_valid;
       stage_config_address <= config_address;
@@ -392,6 +397,7 @@ module egress_dispatcher (
     .time_mode           (stage_mode),
     .time_pending_mode   (stage_pending_mode),
     .time_switch         (stage_switch),
+    .time_length_changed (stage_length_changed),
     .time_valid          (stage_valid),
     .config_valid        (stage_config_valid[0]),
     .config_address      (stage_config_address),
@@ -437,6 +443,7 @@ module egress_dispatcher (
     .time_mode           (stage_mode),
     .time_pending_mode   (stage_pending_mode),
     .time_switch         (stage_switch),
+    .time_length_changed (stage_length_changed),
     .time_valid          (stage_valid),
     .config_valid        (stage_config_valid[1]),
     .config_address      (stage_config_address),
@@ -482,6 +489,7 @@ module egress_dispatcher (
     .time_mode           (stage_mode),
     .time_pending_mode   (stage_pending_mode),
     .time_switch         (stage_switch),
+    .time_length_changed (stage_length_changed),
     .time_valid          (stage_valid),
     .config_valid        (stage_config_valid[2]),
     .config_address      (stage_config_address),
@@ -527,6 +535,7 @@ module egress_dispatcher (
     .time_mode           (stage_mode),
     .time_pending_mode   (stage_pending_mode),
     .time_switch         (stage_switch),
+    .time_length_changed (stage_length_changed),
     .time_valid          (stage_valid),
     .config_valid        (stage_config_valid[3]),
     .config_address      (stage_config_address),

@@ -25,6 +25,7 @@ module global_time_base (
   output logic        time_mode,
   output logic        time_pending_mode,
   output logic        time_switch,
+  output logic        time_length_changed,
   output logic        time_valid
 );
 
@@ -41,6 +42,8 @@ module global_time_base (
   logic        [7:0]  slew_wait;
   logic               slew_ready;
   logic        [19:0] written_length;
+  logic        [19:0] ended_length;
+  logic               length_changed;
   logic        [2:0]  boundary_delay;
   logic               pause;
 
@@ -192,25 +195,41 @@ module global_time_base (
     end
   end
 
+  // The ended length resets to 0, which the decoder never writes, so cycle 0
+  // counts as changed. A write taken at once lands up to three cycles after
+  // the wrap, and the partitions register the flag before use, so it is also
+  // raised from the last tick through that window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ended_length <= 20'd0;
+    end else if (boundary) begin
+      ended_length <= cycle_length;
+    end
+  end
+
+  assign length_changed = cycle_length != ended_length || boundary || wrapped;
+
   // ==========================================================================
   // Time bank
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_tick         <= 20'd0;
-      time_cycle        <= 8'd0;
-      time_mode         <= 1'b0;
-      time_pending_mode <= 1'b0;
-      time_switch       <= 1'b0;
-      time_valid        <= 1'b0;
+      time_tick           <= 20'd0;
+      time_cycle          <= 8'd0;
+      time_mode           <= 1'b0;
+      time_pending_mode   <= 1'b0;
+      time_switch         <= 1'b0;
+      time_length_changed <= 1'b0;
+      time_valid          <= 1'b0;
     end else begin
-      time_tick         <= tick;
-      time_cycle        <= cycle;
-      time_mode         <= active_mode;
-      time_pending_mode <= pending_mode;
-      time_switch       <= switch_pending;
-      time_valid        <= 1'b1;
+      time_tick           <= tick;
+      time_cycle          <= cycle;
+      time_mode           <= active_mode;
+      time_pending_mode   <= pending_mode;
+      time_switch         <= switch_pending;
+      time_length_changed <= length_changed;
+      time_valid          <= 1'b1;
     end
   end
 
