@@ -198,15 +198,15 @@ learns each cycle's length from its last tick before the boundary and takes it
 for the cycle that follows. A correction moves ticks but not the length, and
 every cycle shows its last tick (Interface, section 6.1), so the learned length
 is exact for the cycle that ended. It is wrong for the next cycle only when that
-cycle has a new length. The time base therefore raises ``time_length_changed`` throughout every cluster cycle whose
-length differs from that of the cycle before, and throughout cycle 0 after
-reset (Interface, section 9.1). While the flag is high, and until the second
-boundary after reset, gap fit treats the length of the current cycle as
-unknown. A trigger in the next cycle then counts as if that cycle began now,
-which only shortens the window. The pending mode's first trigger is counted in
-the same way, and the cut of a preemptable frame is planned from the same
-distance. At the end of a cycle of unknown length the partition learns its
-true length from the last tick, as after any other cycle.
+cycle has a new length. The time base therefore raises ``time_length_changed``
+throughout every cluster cycle whose length differs from that of the cycle
+before, and throughout cycle 0 after reset (Interface, section 9.1). While the
+flag is high, and until the second boundary after reset, gap fit treats the
+length of the current cycle as unknown. A trigger in the next cycle then counts
+as if that cycle began now, which only shortens the window. The pending mode's
+first trigger is counted in the same way, and the cut of a preemptable frame is
+planned from the same distance. At the end of a cycle of unknown length the
+partition learns its true length from the last tick, as after any other cycle.
 
 The flag is also high in the last ``clk_core`` cycle of every cluster cycle and
 in the first three cycles of the next. A CLUSTER_LENGTH write issued in the last
@@ -215,10 +215,10 @@ three ticks ahead, is then already wrapping or has wrapped, so the flag for the
 new length is formed up to three cycles after the new cycle has begun. Gap fit
 registers the flag into the state that holds the learned length, to keep it off
 the distance compare, so it acts one cycle late, and the cycle ahead of the
-boundary covers tick 0. The length is therefore unknown at ticks 0 to 3 of
-every cluster cycle, which can hold a pick that rests on a trigger of the next
-cycle or of the pending mode for up to four cycles, and the window of the last
-tick is one tick short.
+boundary covers tick 0. The length is therefore unknown in the first four
+cycles of every cluster cycle (ticks 0 to 3 without a correction), which can
+hold a pick that rests on a trigger of the next cycle or of the pending mode
+for up to four cycles, and the window of the last tick is one tick short.
 
 A mode switch adds a second trigger to the window. From the cycle in which the
 partition's pin register holds the switch flag until the port's first entry of
@@ -847,12 +847,6 @@ tick 0 of the next cluster cycle, so CLUSTER_LENGTH must be at least 1,401
 ticks for that tick to lie before the cutoff too. The decoder refuses a smaller
 length (Interface, section 8.1).
 
-The cutoff is judged against the length of the current cluster cycle, which
-the top holds, so a CLUSTER_LENGTH change at the boundary ahead of a switch
-needs no allowance. A cycle of unknown length (section 2.3) only shortens the
-windows that gap fit plans, and the frames committed before the switch flag
-are bounded above without reference to gap fit's learned length.
-
 The prefetch chain after acceptance is given below, up to the last of the
 three ports, when no other schedule read competes.
 
@@ -878,6 +872,12 @@ long before it. While a switch is pending, a positive correction also pauses
 in the last 16 ticks of the cluster cycle (finding R10), so these ticks always
 last 16 cycles. The pause is kept as a bound on the chain that does not rest
 on the cutoff.
+
+The cutoff is judged against the length of the current cluster cycle, which
+the top holds, so a CLUSTER_LENGTH change at the boundary ahead of a switch
+needs no allowance. A cycle of unknown length (section 2.3) only shortens the
+windows that gap fit plans, and the frames committed before the switch flag
+are bounded above without reference to gap fit's learned length.
 
 8.7 Regulator Spacing
 ---------------------
