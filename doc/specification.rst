@@ -205,7 +205,9 @@ flag is high, and until the second boundary after reset, gap fit treats the
 length of the current cycle as unknown. A trigger in the next cycle then counts
 as if that cycle began now, which only shortens the window. The pending mode's
 first trigger is counted in the same way, and the cut of a preemptable frame is
-planned from the same distance. At the end of a cycle of unknown length the
+planned from the same distance. That distance does not fall as the cycle runs
+on, so a preempting port can send a long frame as a run of short fragments up
+to the boundary, one per window. At the end of a cycle of unknown length the
 partition learns its true length from the last tick, as after any other cycle.
 
 The flag is also high in the last ``clk_core`` cycle of every cluster cycle and
@@ -218,7 +220,7 @@ the distance compare, so it acts one cycle late, and the cycle ahead of the
 boundary covers tick 0. The length is therefore unknown in the first four
 cycles of every cluster cycle (ticks 0 to 3 without a correction), which can
 hold a pick that rests on a trigger of the next cycle or of the pending mode
-for up to four cycles, and the window of the last tick is one tick short.
+for up to four cycles.
 
 A mode switch adds a second trigger to the window. From the cycle in which the
 partition's pin register holds the switch flag until the port's first entry of
