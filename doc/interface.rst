@@ -574,10 +574,28 @@ Address        Name          Reset  Content
                                     preempt (0 hold, 1 preempt).
 =============  ============  =====  ================================================
 
-An enabled port starts to walk its schedule at the next cluster-cycle boundary
-after the enable has landed and sends RC frames at once. A disabled port fires
-no trigger and starts no frame. A frame already started, including all
-fragments of a preempted frame, is completed. Frames queued before the port was
+An enable of a disabled port makes the partition read index 0 of the port's list
+and arm it for the cluster cycle after the one in which the read ends, which is
+4 to 6 cycles after the write has landed. An enable that lands at least 7 cycles
+before a boundary therefore starts the port's walk at that boundary, and an
+entry at tick 0 fires at its trigger edge. A later enable starts the walk at
+that boundary or at the next one, and its first trigger is never late. While a
+mode switch is pending, the port takes the prefetched entry at the boundary of
+the switch like every other port, so it starts the new mode's list there however
+late the enable lands. An enable that lands in the first cycle of the new mode
+starts the walk at the boundary after it. The port starts no RC frame until its
+first entry is held, and plans its RC frames against it from then on
+(section 6.2). An index 0 with valid clear gives no trigger, as for any empty
+list. A write that sets the enable bit of an enabled port changes only its
+preempt bit.
+
+A disabled port fires no trigger and starts no frame, and an enable after a
+disable starts again from index 0. A frame already started, including all
+fragments of a preempted frame, is completed. The remainder of a frame preempted
+before the disable is planned against no trigger, and it can end up to 25 us
+after the disable (a TT frame of 1,514 octets followed by a remainder of 1,454
+octets). A port must stay disabled that long before it is enabled again, because
+its first TT frame can otherwise start late. Frames queued before the port was
 disabled stay queued. A change of the preempt bit applies from the next frame
 that gap fit starts. A frame keeps the mode that its port had when its first
 fragment started, so a preempted frame is finished with continuations after a

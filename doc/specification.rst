@@ -45,6 +45,27 @@ correction makes the tick skip or repeat a value. A trigger dispatches the slot'
 frame as an express frame. A trigger that finds the slot empty sends nothing
 and raises TT_MISSING.
 
+A PORT_CONTROL write that enables a disabled port makes the sequencer read
+index 0 of the port's list at once, through the arbitration of section 5.3.
+The read takes the active mode, or the pending mode while a switch is pending.
+It ends 4 cycles after the write has landed, or up to 6 when the other two
+ports read their next entries in the same cycles. The entry is armed for the
+cluster cycle after the one in which the read ends, and the port walks on from
+it at the boundary. An enable that lands at least 7 cycles before a boundary
+therefore arms its port before that boundary, so an entry at tick 0 fires at
+tick 0. A later enable can arm the port for the cluster cycle after that one
+instead, so that its first entry never fires late. An index 0 with valid clear
+arms nothing, as for any empty list.
+
+At the boundary of a mode switch every port takes its prefetched entry
+(section 2.6), so a port enabled while the switch is pending starts the new
+mode's list at tick 0 even when its own read has not ended. A port enabled in
+the first cycle of the new mode ignores the prefetched entry and waits for its
+own read. The read of an enable can hold a prefetch back by one cycle, which
+the margin of section 8.6 covers. A disable drops the armed entry and any
+read in flight, so the next enable starts again from index 0. A write that
+leaves the enable bit set changes nothing in the walk.
+
 2.2 Rate-Constrained Frames
 ---------------------------
 
@@ -194,7 +215,10 @@ boundary. The first boundary after reset does not set it, so until a later
 boundary has passed, a trigger in the next cycle counts as if that cycle began
 now, which only shortens the window. Gap fit treats every armed trigger as a TT
 start, even one whose slot turns out empty, and picks nothing while the next
-entry of the port is being read.
+entry of the port is being read. This includes the cycle in which the port is
+enabled and the read of index 0 that follows (section 2.1), so an enabled port
+starts no RC frame before its first trigger is held. That trigger lies in the
+next cluster cycle and is counted through the cluster length.
 
 A mode switch adds a second trigger to the window. From the cycle in which the
 partition's pin register holds the switch flag until the port's first entry of
@@ -242,7 +266,10 @@ of the port starts, and only express frames are sent between its fragments.
 The preemption mode of the port is taken for each frame when its first fragment
 starts. A frame started as preemptable is finished with continuations when the
 port is set to hold meanwhile, and a frame started on a hold port is sent whole
-as an express frame. The fragment rules at the pins are given in the Interface,
+as an express frame. A disabled port has no trigger, so the remainder of a
+frame preempted before the disable is sent whole as soon as the line allows.
+The Interface, section 8.2, therefore keeps the port disabled until that
+remainder has ended. The fragment rules at the pins are given in the Interface,
 section 7.5. The preemption model found each of these rules necessary
 (Egress Dispatcher Protocol Models, sections 2.2 and 2.3).
 
@@ -529,9 +556,11 @@ is used as below.
 ======  ======================  ========================================================
 Access  User                    When
 ======  ======================  ========================================================
-Read    ``schedule_sequencer``  after each trigger for the next entry, at each boundary
-                                for index 0, and once per port for the prefetch of a
-                                pending mode. The prefetch has priority.
+Read    ``schedule_sequencer``  after each trigger for the next entry, for index 0 when
+                                a port is enabled or a boundary finds its list unfinished
+                                or empty, and once per port for the prefetch of a pending
+                                mode. Entry reads go first, lowest port first, and a
+                                prefetch takes a cycle that none of them uses.
 Write   configuration           a write to the inactive half, in a cycle without a read.
                                 None is accepted while a switch is pending.
 ======  ======================  ========================================================
