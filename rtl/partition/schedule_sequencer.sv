@@ -206,6 +206,7 @@ module schedule_sequencer (
     logic [19:0] prefetch_tick;
     logic [2:0]  prefetch_slot;
     logic        read_pending;
+    logic        starting;
 
     logic        current_valid;
     logic        current_last;
@@ -240,7 +241,10 @@ module schedule_sequencer (
       end
     end
 
-    assign fire_now = walking && current_valid && current_cycle == time_cycle && time_tick >= current_tick;
+    // A port enabled in the cycle of a switch must not fire the prefetched
+    // entry, because it starts from its own read of index 0
+    assign fire_now = walking && walking_previous && current_valid && current_cycle == time_cycle
+                   && time_tick >= current_tick;
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
@@ -257,6 +261,7 @@ module schedule_sequencer (
         load_mode[p]     <= 1'b0;
         generation[p]    <= 1'b0;
         read_pending     <= 1'b0;
+        starting         <= 1'b0;
         fire[p]          <= 1'b0;
         fire_entry[p]    <= '0;
       end else begin
@@ -271,12 +276,19 @@ module schedule_sequencer (
           read_pending    <= 1'b1;
         end
 
+        // A switch arms every port from its prefetch register
+        if (switch_now) begin
+          starting <= 1'b0;
+        end
+
         if (!walking) begin
           armed_valid     <= 1'b0;
           load_request[p] <= 1'b0;
           read_pending    <= 1'b0;
+          starting        <= 1'b0;
           generation[p]   <= !generation[p];
         end else if (!walking_previous) begin
+          starting        <= 1'b1;
           load_request[p] <= 1'b1;
           load_index[p]   <= 6'd0;
           load_cycle[p]   <= time_cycle + 8'd1;
@@ -326,13 +338,21 @@ module schedule_sequencer (
           load_mode[p]    <= time_mode;
         end else if (response && !data_prefetch) begin
           read_pending <= 1'b0;
+          starting     <= 1'b0;
           if (entry_valid) begin
             armed_valid <= 1'b1;
             armed_last  <= entry_last;
             armed_tick  <= entry_tick;
             armed_slot  <= entry_slot;
-            armed_cycle <= load_cycle[p];
             armed_index <= load_index[p];
+            // The first entry after an enable is armed for the cycle after
+            // the one in which it is read, so that a read that ends after the
+            // boundary never fires it late
+            if (starting) begin
+              armed_cycle <= time_cycle + 8'd1;
+            end else begin
+              armed_cycle <= load_cycle[p];
+            end
           end else if (load_index[p] != 6'd0) begin
             load_request[p] <= 1'b1;
             load_index[p]   <= 6'd0;
@@ -376,11 +396,13 @@ module schedule_sequencer (
     // From the switch flag until the pending mode's first entry has landed,
     // the port's next trigger is unknown, as during any entry read, and again
     // in the cycle of the switch, while the armed registers still hold the
-    // old mode's entry. An entry armed for the next cluster cycle is hidden
-    // while the switch is pending, because the switch replaces it.
+    // old mode's entry. It is also unknown in the cycle of an enable, before
+    // the read of index 0 is requested. An entry armed for the next cluster
+    // cycle is hidden while the switch is pending, because the switch
+    // replaces it.
     assign trigger_armed[p] = walking && armed_valid && !(time_switch && armed_cycle != time_cycle);
-    assign trigger_known[p] = !walking || (!load_request[p] && !read_pending && !(time_switch && !prefetch_valid)
-                                           && !switch_now);
+    assign trigger_known[p] = !walking || (walking_previous && !load_request[p] && !read_pending
+                                           && !(time_switch && !prefetch_valid) && !switch_now);
     assign trigger_tick[p]  = armed_tick;
     assign trigger_cycle[p] = armed_cycle;
     assign pending_armed[p] = walking && time_switch && prefetch_valid && prefetch_entry;
