@@ -241,10 +241,7 @@ module schedule_sequencer (
       end
     end
 
-    // A port enabled in the cycle of a switch must not fire the prefetched
-    // entry, because it starts from its own read of index 0
-    assign fire_now = walking && walking_previous && current_valid && current_cycle == time_cycle
-                   && time_tick >= current_tick;
+    assign fire_now = walking && current_valid && current_cycle == time_cycle && time_tick >= current_tick;
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
@@ -266,7 +263,10 @@ module schedule_sequencer (
         fire_entry[p]    <= '0;
       end else begin
         walking_previous <= walking;
-        fire[p]          <= fire_now;
+        // A port enabled in the cycle of a switch must not fire the prefetched
+        // entry, because it starts from its own read of index 0. The walk
+        // below already gives the enable priority over the fire.
+        fire[p]          <= fire_now && walking_previous;
         if (fire_now) begin
           fire_entry[p] <= {time_mode, current_index, current_slot};
         end
