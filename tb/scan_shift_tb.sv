@@ -79,6 +79,7 @@ module scan_shift_tb #(
       .time_pending_mode (1'b0),
       .time_switch       (1'b0),
       .time_valid        (1'b0),
+      .time_length_changed (1'b0),
       .config_valid      (1'b0),
       .config_address    (16'h0),
       .config_data       (64'h0),

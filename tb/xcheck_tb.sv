@@ -149,6 +149,7 @@ module xcheck_tb #(
       .time_pending_mode  (1'b0),
       .time_switch        (1'b0),
       .time_valid         (1'b0),
+      .time_length_changed (1'b0),
       .config_valid       (1'b0),
       .config_address     (16'h0),
       .config_data        (64'h0),
