@@ -90,6 +90,7 @@ class egress_model;
   // seen every frame whose tag came before them.
   real         status_pending_ns[$];
   int          status_pending_value[$];
+  real         status_delay_ns = 6000.0;
 
   // ==========================================================================
   // Figures
@@ -794,7 +795,7 @@ class egress_model;
   localparam real SNAPSHOT_WINDOW_NS = 3000.0;
 
   function void check_status(real now_ns);
-    while (status_pending_ns.size() > 0 && (status_pending_ns[0] < now_ns - 6000.0 || now_ns < 0.0)) begin
+    while (status_pending_ns.size() > 0 && (status_pending_ns[0] < now_ns - status_delay_ns || now_ns < 0.0)) begin
       real arrival_ns = status_pending_ns.pop_front();
       for (int p = 0; p < PORTS; p++)
         for (int c = 0; c < 4; c++) begin

@@ -86,7 +86,8 @@ top      = "egress_dispatcher_tb"
 files    = ["model/egress_model_pkg.sv", "tb/egress_dispatcher_tb.sv"]
 inc      = ["model", "tb"]
 plusargs = ["+test=block_reuse", "+test=switch_cutoff", "+test=correction_guard", "+test=vl_order",
-            "+test=management_burst", "+test=first_cycle", "+test=departure_race"]
+            "+test=management_burst", "+test=first_cycle", "+test=departure_race",
+            "+test=line_rate_blocks", "+test=length_change", "+test=late_enable", "+test=scrub_spacing"]
 
 # ------------------------------------------------------------------------------
 # Goals

@@ -155,6 +155,8 @@ module egress_dispatcher_tb;
   bit          stream_pause[4] = '{default: 0};
   int          credit_wait[4] = '{default: 0};
   int          credit_wait_max[4] = '{default: 0};
+  real         stream_word_ns[4] = '{default: 0.0};
+  real         stream_tag_ns[4] = '{default: 0.0};
   int unsigned next_id = 0;
 
   // Configuration writes in flight
@@ -334,7 +336,7 @@ module egress_dispatcher_tb;
       credit_wait[k] = 0;
     end
 
-    if (stream_frame[k] != null && stream_credit[k] > 0) begin
+    if (stream_frame[k] != null && stream_credit[k] > 0 && word_due(k, now)) begin
       int w = stream_word[k];
       ingress_valid[k] <= 1;
       ingress_first[k] <= stream_frame[k].tag_first[w];
@@ -354,6 +356,16 @@ module egress_dispatcher_tb;
       ingress_last[k] <= 0;
     end
   endtask
+
+  // A paced stream sends word w of a frame no earlier than w word times
+  // after its tag, as a cut-through source at line rate would
+  function automatic bit word_due(int k, real now);
+    if (stream_word_ns[k] == 0.0)
+      return 1;
+    if (stream_word[k] == 0)
+      stream_tag_ns[k] = now;
+    return now >= stream_tag_ns[k] + real'(stream_word[k]) * stream_word_ns[k] - 0.5;
+  endfunction
 
   // Last word of a frame taken by the design
   function automatic void frame_taken(frame_item item, real now);
@@ -834,6 +846,7 @@ module egress_dispatcher_tb;
   `include "egress_runs.svh"
   `include "coverage_runs.svh"
   `include "review_runs.svh"
+  `include "rule_runs.svh"
 
 endmodule
 

@@ -73,7 +73,11 @@
     RUN_VL_ORDER,
     RUN_MANAGEMENT_BURST,
     RUN_FIRST_CYCLE,
-    RUN_DEPARTURE_RACE
+    RUN_DEPARTURE_RACE,
+    RUN_LINE_RATE_BLOCKS,
+    RUN_LENGTH_CHANGE,
+    RUN_LATE_ENABLE,
+    RUN_SCRUB_SPACING
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -97,6 +101,10 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_MANAGEMENT_BURST) run_management_burst(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_FIRST_CYCLE)      run_first_cycle(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_DEPARTURE_RACE)   run_departure_race(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LINE_RATE_BLOCKS) run_line_rate_blocks(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LENGTH_CHANGE)    run_length_change(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LATE_ENABLE)      run_late_enable(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SCRUB_SPACING)    run_scrub_spacing(); end
 
   task automatic run_test();
     set_defaults();
@@ -137,6 +145,10 @@
       "management_burst": selected_run = RUN_MANAGEMENT_BURST;
       "first_cycle":      selected_run = RUN_FIRST_CYCLE;
       "departure_race":   selected_run = RUN_DEPARTURE_RACE;
+      "line_rate_blocks": selected_run = RUN_LINE_RATE_BLOCKS;
+      "length_change":    selected_run = RUN_LENGTH_CHANGE;
+      "late_enable":      selected_run = RUN_LATE_ENABLE;
+      "scrub_spacing":    selected_run = RUN_SCRUB_SPACING;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();

@@ -1,0 +1,538 @@
+// ============================================================================
+// rule_runs.svh: directed runs for the review's settled rules
+// ============================================================================
+
+  // ==========================================================================
+  // Full-size RC frames at line rate, with and without TT frames held
+  // ==========================================================================
+
+  localparam int  RATE_FRAMES       = 8;
+  localparam int  RATE_HELD_FRAMES  = 4;
+  localparam int  RATE_PORT         = 3;
+  localparam int  RATE_HELD_PORT    = 0;
+  localparam int  RATE_TT_LENGTH    = 350;
+  localparam int  RATE_TT_TICK      = 90000;
+  localparam int  RATE_TT_SPACING   = 2000;
+  localparam int  RATE_TT_HELD      = 3;
+  localparam real RATE_WORD_NS      = 32.0;
+
+  // 1514 frame octets, FCS, gap and preamble of a 1 Gb/s source
+  localparam real RATE_FRAME_NS     = 1538.0 * 8.0;
+
+  frame_item rate_frames[QUEUE_PORTS][$];
+
+  // A cut-through source at 1 Gb/s: one tag per wire frame time, then one
+  // data word every 32 ns, so the next tag follows the last word by about
+  // 0.2 us, as the frame before starts on the wire
+  task automatic feed_line_rate(int port, int count);
+    real start = $realtime;
+    for (int i = 0; i < count; i++) begin
+      frame_item item = make_frame(CLASS_RC, port, 1514, rc_vl_base + port % 3, -1, 0);
+      while ($realtime < start + real'(i) * RATE_FRAME_NS)
+        @(edge_done);
+      rate_frames[port].push_back(item);
+      bulk[port / 3].push_back(item);
+    end
+  endtask
+
+  task automatic run_line_rate_blocks();
+    int ports[2] = '{RATE_PORT, RATE_HELD_PORT};
+    int counts[2] = '{RATE_FRAMES, RATE_HELD_FRAMES};
+    int lost = 0;
+    int held_blocks = 0;
+    real tag_gap = 1.0e9;
+    real tag_after_start = 1.0e9;
+    real finished;
+
+    // One cluster cycle covers the run. The three TT frames of port 0 wait
+    // for triggers near its end, and hold 6 blocks each meanwhile.
+    cluster = 100000;
+    status_period = 5000;
+    tt_length_min = RATE_TT_LENGTH;
+    tt_length_max = RATE_TT_LENGTH;
+    enable_ports(RATE_HELD_PORT, RATE_HELD_PORT, 0, 0);
+    enable_ports(RATE_PORT, RATE_PORT, 0, 0);
+    for (int i = 0; i < RATE_TT_HELD; i++)
+      add_entry(WORK, RATE_HELD_PORT, RATE_TT_TICK + RATE_TT_SPACING * i, i);
+    tt_feed[RATE_HELD_PORT] = 1;
+    observer[RATE_PORT].keep_log = 1;
+    observer[RATE_HELD_PORT].keep_log = 1;
+    watchdog_ns = 400000.0;
+
+    // A line-rate frame's drop is known to the model only at its last word
+    model.status_delay_ns = 2.0 * RATE_FRAME_NS;
+
+    bring_up();
+    for (int s = 0; s < RATE_TT_HELD; s++)
+      if (model.slot_item[RATE_HELD_PORT][s] != null)
+        held_blocks += model.slot_item[RATE_HELD_PORT][s].blocks;
+    check(held_blocks == RATE_TT_HELD * frame_blocks(RATE_TT_LENGTH),
+          $sformatf("TT slots of port %0d hold %0d blocks before the RC frames", RATE_HELD_PORT, held_blocks));
+
+    // Both streams paced at line rate at once
+    stream_word_ns[RATE_PORT / 3] = RATE_WORD_NS;
+    stream_word_ns[RATE_HELD_PORT / 3] = RATE_WORD_NS;
+    foreach (credit_wait_max[k])
+      credit_wait_max[k] = 0;
+    fork
+      feed_line_rate(RATE_PORT, RATE_FRAMES);
+      feed_line_rate(RATE_HELD_PORT, RATE_HELD_FRAMES);
+    join
+    finished = $realtime + 3.0 * RATE_FRAME_NS;
+    while ($realtime < finished && !(rate_frames[RATE_PORT][RATE_FRAMES - 1].delivered &&
+                                    rate_frames[RATE_HELD_PORT][RATE_HELD_FRAMES - 1].delivered))
+      @(edge_done);
+    wait_status(2);
+
+    // Every frame stored and sent, none counted as dropped
+    foreach (ports[n]) begin
+      int port = ports[n];
+      check(rate_frames[port].size() == counts[n],
+            $sformatf("%0d of %0d line-rate frames made for port %0d", rate_frames[port].size(), counts[n], port));
+      foreach (rate_frames[port][i]) begin
+        frame_item item = rate_frames[port][i];
+        if (!item.delivered)
+          lost++;
+        check(item.delivered, $sformatf("line-rate frame %0d of %0d on port %0d not sent (tag at %0.0f ns)", i,
+                                        counts[n], port, item.tag_time));
+        if (i > 0) begin
+          frame_item previous = rate_frames[port][i - 1];
+          if (item.tag_time - previous.last_time < tag_gap)
+            tag_gap = item.tag_time - previous.last_time;
+          if (previous.delivered && item.tag_time - previous.departure_ns < tag_after_start)
+            tag_after_start = item.tag_time - previous.departure_ns;
+        end
+      end
+      check(model.status_values[port][COUNT_DROPPED] == 0,
+            $sformatf("port %0d dropped counter %0d after line-rate frames", port,
+                      model.status_values[port][COUNT_DROPPED]));
+    end
+    for (int s = 0; s < RATE_TT_HELD; s++)
+      check(model.slot_item[RATE_HELD_PORT][s] != null && !model.slot_item[RATE_HELD_PORT][s].drop_certain,
+            $sformatf("TT frame of slot %0d on port %0d no longer held", s, RATE_HELD_PORT));
+    check(credit_wait_max[RATE_PORT / 3] <= CREDIT_WAIT_LIMIT && credit_wait_max[RATE_HELD_PORT / 3] <= CREDIT_WAIT_LIMIT,
+          $sformatf("line-rate streams waited %0d and %0d cycles for credit", credit_wait_max[RATE_PORT / 3],
+                    credit_wait_max[RATE_HELD_PORT / 3]));
+
+    // The case is met only if each tag came shortly after the last word of
+    // the frame before, while that frame still held nearly all its blocks
+    check(tag_gap > 100.0 && tag_gap < 400.0 && tag_after_start < 2000.0,
+          $sformatf("tags came %0.0f ns after the last word and %0.0f ns after the first octet of the frame before",
+                    tag_gap, tag_after_start));
+    $display("FIGURE line_rate_frames_lost %0d", lost);
+    $display("FIGURE line_rate_dropped_port%0d %0d", RATE_PORT, model.status_values[RATE_PORT][COUNT_DROPPED]);
+    $display("FIGURE line_rate_dropped_port%0d %0d", RATE_HELD_PORT,
+             model.status_values[RATE_HELD_PORT][COUNT_DROPPED]);
+    $display("FIGURE line_rate_tt_held_blocks %0d", held_blocks);
+    $display("FIGURE line_rate_tag_after_last_word_ns %0d", int'(tag_gap));
+    $display("FIGURE line_rate_tag_after_first_octet_ns %0d", int'(tag_after_start));
+    stream_word_ns[RATE_PORT / 3] = 0.0;
+    stream_word_ns[RATE_HELD_PORT / 3] = 0.0;
+    finish_run(1);
+  endtask
+
+  // ==========================================================================
+  // Cluster length shortened while the partition plans on the old one
+  // ==========================================================================
+
+  localparam int CHANGE_HOLD_PORT    = 0;
+  localparam int CHANGE_CUT_PORT     = 3;
+  localparam int CHANGE_FIRST_TICK   = 100;
+  localparam int CHANGE_LAST_TICK    = 3000;
+  localparam int CHANGE_LENGTH       = 5000;
+  localparam int CHANGE_LANDING      = 2000;
+  localparam int CHANGE_STORED       = 4700;
+
+  // Express burst of a 64-octet TT frame starting after the trigger
+  function automatic int first_tt_after(int port, real trigger_ns);
+    foreach (observer[port].log_start[i])
+      if (observer[port].log_kind[i] == BURST_EXPRESS && observer[port].log_octets[i] == 64 &&
+          observer[port].log_start[i] >= trigger_ns)
+        return i;
+    return -1;
+  endfunction
+
+  // TT start within the latency limit of its trigger edge
+  function automatic real check_tt_start(int port, real trigger_ns, string name);
+    int tt = first_tt_after(port, trigger_ns);
+    real latency;
+    check(tt >= 0, $sformatf("%s on port %0d not sent", name, port));
+    if (tt < 0)
+      return -1.0;
+    latency = observer[port].log_start[tt] - trigger_ns;
+    check(latency >= TT_LATENCY_MIN_NS && latency <= TT_LATENCY_MAX_CYCLES * core_period,
+          $sformatf("%s on port %0d starts %0.1f ns after its trigger edge", name, port, latency));
+    return latency;
+  endfunction
+
+  // Every part of an RC frame sent ahead of the TT frame ends with its gap
+  // before the TT start
+  function automatic void check_clear_of_tt(int port, frame_item item, real trigger_ns, string name);
+    int tt = first_tt_after(port, trigger_ns);
+    check(item.delivered, $sformatf("%s on port %0d not sent", name, port));
+    if (tt < 0)
+      return;
+    foreach (observer[port].log_id[i])
+      if (observer[port].log_id[i] == item.id && observer[port].log_start[i] < observer[port].log_start[tt])
+        check(idle_octets(observer[port].log_end[i], observer[port].log_start[tt]) >= MIN_GAP_OCTETS,
+              $sformatf("%s on port %0d ends %0.1f octets before the TT start", name, port,
+                        idle_octets(observer[port].log_end[i], observer[port].log_start[tt])));
+  endfunction
+
+  task automatic run_length_change();
+    int base;
+    real trigger_ns;
+    real latency[2];
+    config_record_t records[$];
+    frame_item whole;
+    frame_item cut;
+
+    // Port 0 holds and port 3 preempts. Each fires at ticks 100 and 3000.
+    cluster = 10000;
+    tt_length_min = 64;
+    tt_length_max = 64;
+    enable_ports(CHANGE_HOLD_PORT, CHANGE_HOLD_PORT, 0, 0);
+    enable_ports(CHANGE_CUT_PORT, CHANGE_CUT_PORT, 1, 1);
+    foreach (latency[n]) begin
+      int port = n == 0 ? CHANGE_HOLD_PORT : CHANGE_CUT_PORT;
+      add_entry(WORK, port, CHANGE_FIRST_TICK, 0);
+      add_entry(WORK, port, CHANGE_LAST_TICK, 1);
+      tt_feed[port] = 1;
+      observer[port].keep_log = 1;
+    end
+    watchdog_ns = 600000.0;
+
+    // The boundary after the first cycle of mode 1 sets the learned length
+    bring_up();
+    base = model.cycle;
+
+    // CLUSTER_LENGTH 5000 lands at tick 2000, for the cycle after
+    records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(CHANGE_LENGTH)));
+    wait_time(base + 1, CHANGE_LANDING - LAND_CYCLES - 5);
+    send_management(0, make_management(records));
+    wait_cycles(LAND_CYCLES + 10);
+    check(model.next_cluster_length == CHANGE_LENGTH && model.cycle == base + 1,
+          $sformatf("cluster length write landed in cycle %0d at tick %0d", model.cycle, model.tick));
+
+    // Long RC frames stored at tick 4700 of the short cycle, 400 ticks
+    // before the trigger at tick 100 of the next
+    wait_time(base + 2, 0);
+    check(model.cluster_length == CHANGE_LENGTH, "short cluster cycle not predicted");
+    whole = make_frame(CLASS_RC, CHANGE_HOLD_PORT, 1514, rc_vl_base, -1, 0);
+    cut = make_frame(CLASS_RC, CHANGE_CUT_PORT, 1514, rc_vl_base, -1, 0);
+    wait_time(base + 2, CHANGE_STORED - whole.words.size() - 4);
+    bulk[CHANGE_HOLD_PORT / 3].push_back(whole);
+    bulk[CHANGE_CUT_PORT / 3].push_back(cut);
+    wait_time(base + 3, CHANGE_FIRST_TICK);
+    trigger_ns = $realtime;
+    wait_time(base + 3, CHANGE_LAST_TICK - 500);
+
+    $display("length_change: RC frames stored at ticks %0d and %0d of the short cycle",
+             int'((whole.last_time - trigger_ns) / core_period) + CHANGE_LENGTH + CHANGE_FIRST_TICK,
+             int'((cut.last_time - trigger_ns) / core_period) + CHANGE_LENGTH + CHANGE_FIRST_TICK);
+    latency[0] = check_tt_start(CHANGE_HOLD_PORT, trigger_ns, "TT frame at tick 100 after the short cycle");
+    latency[1] = check_tt_start(CHANGE_CUT_PORT, trigger_ns, "TT frame at tick 100 after the short cycle");
+    check_clear_of_tt(CHANGE_HOLD_PORT, whole, trigger_ns, "RC frame stored late in the short cycle");
+    check_clear_of_tt(CHANGE_CUT_PORT, cut, trigger_ns, "RC frame stored late in the short cycle");
+    $display("FIGURE length_change_tt_latency_port%0d_ns %0d", CHANGE_HOLD_PORT, int'($ceil(latency[0])));
+    $display("FIGURE length_change_tt_latency_port%0d_ns %0d", CHANGE_CUT_PORT, int'($ceil(latency[1])));
+    $display("FIGURE length_change_rc_start_port%0d_ns %0d", CHANGE_HOLD_PORT,
+             whole.delivered ? int'(whole.departure_ns - trigger_ns) : 0);
+    $display("FIGURE length_change_rc_start_port%0d_ns %0d", CHANGE_CUT_PORT,
+             cut.delivered ? int'(cut.departure_ns - trigger_ns) : 0);
+    print_latency_figures();
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Port enabled late in a cluster cycle
+  // ==========================================================================
+
+  localparam int ENABLE_TICK     = 8000;
+  localparam int ENABLE_SECOND   = 9300;
+  localparam int ENABLE_OFF_TICK = 1000;
+  localparam int ENABLE_RC_TICK  = 50;
+  localparam int ENABLE_MID_TICK = 5000;
+  localparam int ENABLE_SETTLE   = 300;
+
+  // Ports of the late enables. Ports 0, 1, 3 to 5 and 10 have been
+  // disabled since reset. Ports 6 and 9 walked their lists until they were
+  // disabled early in the first cycle of mode 1, and port 7 until early in
+  // the second, before its trigger at tick 5000. Port 1 is enabled before
+  // the partition has learned the cluster length, the others after. Ports
+  // 0 and 6 get two long RC frames and port 1 one. Ports 3 to 5 and 9 fire
+  // at tick 0, and ports 7 and 10 at tick 5000, which has passed when they
+  // are enabled.
+  int enable_rc_port[3]   = '{1, 0, 6};
+  int enable_rc_cycle[3]  = '{0, 1, 1};
+  int enable_idle_port[4] = '{3, 4, 5, 9};
+  int enable_mid_port[2]  = '{7, 10};
+  frame_item pair[8];
+
+  task automatic enable_late(int cycle_number, int ports[$]);
+    config_record_t records[$];
+    foreach (ports[i])
+      records.push_back(record(ports[i] / 3, 16'h0800 + ports[i] % 3, 64'h1));
+    wait_time(cycle_number, ENABLE_TICK - LAND_CYCLES - 12);
+    fork
+      write_records(records);
+    join_none
+    foreach (ports[i])
+      while (!model.port_enable[ports[i]] && model.cycle == cycle_number)
+        @(edge_done);
+    foreach (ports[i])
+      check(model.port_enable[ports[i]], $sformatf("late enable of port %0d did not land in its cycle", ports[i]));
+    $display("late_enable: enables of cycle %0d landed by tick %0d", cycle_number, model.tick);
+
+    // The decoder lands writes to one partition one after another, later
+    // than the model's estimate, and a frame whose tag comes before its
+    // port's enable is dropped
+    wait_cycles(ENABLE_SETTLE);
+  endtask
+
+  // Two long RC frames: the first is picked at once, the second at about
+  // tick 9700, once the first has freed most of its blocks. Port 1 gets the
+  // first alone, which waits for the TT frame and keeps its 24 blocks.
+  task automatic queue_late_pair(int cycle_number, int port);
+    int n = 2 * (port == 1 ? 0 : port == 0 ? 1 : 2);
+    pair[n] = make_frame(CLASS_RC, port, 1514, rc_vl_base + port % 3, -1, 0);
+    pair[n + 1] = make_frame(CLASS_RC, port, 1514, rc_vl_base + port % 3, -1, 0);
+    bulk[port / 3].push_back(pair[n]);
+    if (port == 1)
+      return;
+    wait_time(cycle_number, ENABLE_SECOND);
+    bulk[port / 3].push_back(pair[n + 1]);
+  endtask
+
+  task automatic run_late_enable();
+    int base;
+    int queue[$];
+    real trigger_ns[4];
+    real enabled_ns;
+    real latency;
+    real latency_most = 0.0;
+    config_record_t records[$];
+
+    cluster = 10000;
+    tt_length_min = 64;
+    tt_length_max = 64;
+    foreach (enable_rc_port[n]) begin
+      add_entry(WORK, enable_rc_port[n], ENABLE_RC_TICK, 0);
+      observer[enable_rc_port[n]].keep_log = 1;
+    end
+    foreach (enable_idle_port[n]) begin
+      add_entry(WORK, enable_idle_port[n], 0, 0);
+      observer[enable_idle_port[n]].keep_log = 1;
+    end
+    foreach (enable_mid_port[n]) begin
+      add_entry(WORK, enable_mid_port[n], ENABLE_MID_TICK, 0);
+      observer[enable_mid_port[n]].keep_log = 1;
+    end
+    foreach (plan_enable[p])
+      if (p == 6 || p == 7 || p == 9) begin
+        plan_enable[p] = 1;
+        tt_feed[p] = 1;
+      end
+    watchdog_ns = 500000.0;
+
+    bring_up();
+    base = model.cycle;
+
+    // Ports 6 and 9 disabled after their first triggers
+    records.push_back(record(6 / 3, 16'h0800 + 6 % 3, 64'h0));
+    records.push_back(record(9 / 3, 16'h0800 + 9 % 3, 64'h0));
+    wait_time(base, ENABLE_OFF_TICK);
+    write_records(records);
+    check(!model.port_enable[6] && !model.port_enable[9], "ports 6 and 9 not disabled");
+
+    // Port 1 enabled at tick 8000 of the first cycle of mode 1
+    queue = '{1};
+    enable_late(base, queue);
+    urgent[0].push_back(make_frame(CLASS_TT, 1, 64, 0, 0, 0));
+    queue_late_pair(base, 1);
+
+    // Port 7 disabled before its trigger in the second cycle
+    records.delete();
+    records.push_back(record(7 / 3, 16'h0800 + 7 % 3, 64'h0));
+    wait_time(base + 1, ENABLE_OFF_TICK);
+    write_records(records);
+    check(!model.port_enable[7], "port 7 not disabled");
+
+    // The others at tick 8000 of the second
+    queue = '{0, 3, 4, 5, 6, 7, 9, 10};
+    enable_late(base + 1, queue);
+    enabled_ns = $realtime;
+    urgent[0].push_back(make_frame(CLASS_TT, 0, 64, 0, 0, 0));
+    for (int p = 3; p <= 5; p++)
+      urgent[1].push_back(make_frame(CLASS_TT, p, 64, 0, 0, 0));
+    urgent[3].push_back(make_frame(CLASS_TT, 10, 64, 0, 0, 0));
+    fork
+      queue_late_pair(base + 1, 0);
+      queue_late_pair(base + 1, 6);
+    join
+    wait_time(base + 2, 0);
+    trigger_ns[2] = $realtime;
+    wait_time(base + 2, ENABLE_RC_TICK);
+    trigger_ns[1] = $realtime;
+    wait_time(base + 2, ENABLE_MID_TICK);
+    trigger_ns[3] = $realtime;
+    wait_time(base + 2, ENABLE_MID_TICK + 500);
+
+    // No correction is applied, so the trigger of port 1 lies one cluster
+    // cycle earlier
+    trigger_ns[0] = trigger_ns[1] - real'(cluster) * core_period;
+
+    foreach (enable_rc_port[n]) begin
+      int port = enable_rc_port[n];
+      real trigger = trigger_ns[enable_rc_cycle[n]];
+      int tt;
+      latency = check_tt_start(port, trigger, "TT frame at tick 50 after a late enable");
+      $display("FIGURE late_enable_tt_latency_port%0d_ns %0d", port, int'($ceil(latency)));
+      if (latency < 0.0 || latency > latency_most)
+        latency_most = latency < 0.0 ? 1.0e6 : latency;
+      check_clear_of_tt(port, pair[2 * n], trigger, "first RC frame after a late enable");
+      if (port != 1)
+        check_clear_of_tt(port, pair[2 * n + 1], trigger, "second RC frame after a late enable");
+      tt = first_tt_after(port, trigger);
+      if (tt >= 0 && pair[2 * n + 1].delivered)
+        check(pair[2 * n + 1].departure_ns > observer[port].log_start[tt],
+              $sformatf("second RC frame after a late enable left port %0d ahead of the TT frame", port));
+
+      // Once the partition knows the cluster length, the first frame fits
+      // ahead of the trigger of tick 50
+      if (enable_rc_cycle[n] == 1 && tt >= 0 && pair[2 * n].delivered)
+        check(pair[2 * n].departure_ns < observer[port].log_start[tt],
+              $sformatf("first RC frame after a late enable on port %0d did not leave ahead of the TT frame, where it fits",
+                        port));
+      $display("late_enable: port %0d RC frames stored %0.0f and %0.0f ns before the trigger, first octets %0.0f and %0.0f ns after it",
+               port, trigger - pair[2 * n].last_time, port == 1 ? 0.0 : trigger - pair[2 * n + 1].last_time,
+               pair[2 * n].delivered ? pair[2 * n].departure_ns - trigger : 0.0,
+               port != 1 && pair[2 * n + 1].delivered ? pair[2 * n + 1].departure_ns - trigger : 0.0);
+    end
+    $display("FIGURE late_enable_tick50_latency_max_ns %0d", int'($ceil(latency_most)));
+    latency_most = 0.0;
+    foreach (enable_idle_port[n]) begin
+      latency = check_tt_start(enable_idle_port[n], trigger_ns[2], "TT frame at tick 0 after a late enable");
+      $display("late_enable: port %0d TT frame of tick 0 starts %0.1f ns after its trigger edge", enable_idle_port[n],
+               latency);
+      if (latency < 0.0 || latency > latency_most)
+        latency_most = latency < 0.0 ? 1.0e6 : latency;
+    end
+    $display("FIGURE late_enable_tick0_latency_max_ns %0d", int'($ceil(latency_most)));
+
+    // No trigger between the enable and the next cycle's tick 5000
+    latency_most = 0.0;
+    foreach (enable_mid_port[n]) begin
+      int port = enable_mid_port[n];
+      latency = check_tt_start(port, trigger_ns[3], "TT frame at tick 5000 after a late enable");
+      check(first_tt_after(port, enabled_ns) == first_tt_after(port, trigger_ns[3]),
+            $sformatf("port %0d sent a TT frame between its late enable and its next trigger", port));
+      $display("late_enable: port %0d TT frame of tick 5000 starts %0.1f ns after its trigger edge", port, latency);
+      if (latency < 0.0 || latency > latency_most)
+        latency_most = latency < 0.0 ? 1.0e6 : latency;
+    end
+    $display("FIGURE late_enable_tick5000_latency_max_ns %0d", int'($ceil(latency_most)));
+    print_latency_figures();
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Scrub of an entry whose VL has a frame queued
+  // ==========================================================================
+
+  localparam int  SCRUB_VL          = 9;
+  localparam int  SCRUB_BAG         = 40;
+  localparam int  SCRUB_PORT        = 0;
+  localparam int  SCRUB_CLUSTER     = 500000;
+  localparam int  SCRUB_HOLD_FIRST  = 405000;
+  localparam int  SCRUB_HOLD_STEP   = 1000;
+  localparam int  SCRUB_HOLD_COUNT  = 53;
+  localparam real SCRUB_BOUND_NS    = 131072.0 * 32.0;
+  localparam real SCRUB_ROUND_NS    = 327680.0;
+  localparam real SCRUB_AHEAD_NS    = 80000.0;
+  localparam real SCRUB_BEHIND_NS   = 10000.0;
+
+  // Triggers every 10 us hold a 1514-octet frame on a hold port, because it
+  // never fits between two of them. The hold spans a whole scrub round
+  // after the VL's last time has passed the scrub bound, so the scrub visits
+  // the entry while the frame waits, whatever the scrub's phase.
+  task automatic run_scrub_spacing();
+    int base;
+    real first_ns;
+    real hold_end_ns;
+    real interval = real'(SCRUB_BAG * REGULATOR_UNIT) * core_period;
+    frame_item earlier;
+    frame_item ahead;
+    frame_item behind;
+
+    cluster = SCRUB_CLUSTER;
+    tt_length_min = 64;
+    tt_length_max = 64;
+    enable_ports(SCRUB_PORT, SCRUB_PORT, 0, 0);
+    for (int i = 0; i < SCRUB_HOLD_COUNT; i++)
+      add_entry(WORK, SCRUB_PORT, SCRUB_HOLD_FIRST + SCRUB_HOLD_STEP * i, i % SLOTS);
+    plan_vl.push_back(SCRUB_VL);
+    plan_vl_partition.push_back(SCRUB_PORT / 3);
+    plan_bag.push_back(SCRUB_BAG);
+    observer[SCRUB_PORT].keep_log = 1;
+    watchdog_ns = 5200000.0;
+
+    bring_up();
+    base = model.cycle;
+    for (int s = 0; s < SLOTS; s++)
+      urgent[SCRUB_PORT / 3].push_back(make_frame(CLASS_TT, SCRUB_PORT, 64, 0, s, 0));
+    tt_feed[SCRUB_PORT] = 1;
+
+    // Last frame of the VL before the long silence
+    earlier = make_frame(CLASS_RC, SCRUB_PORT, 64, SCRUB_VL, -1, 0);
+    bulk[SCRUB_PORT / 3].push_back(earlier);
+    wait_delivered(earlier, 2000);
+    check(earlier.delivered, $sformatf("first frame of VL %0d not sent", SCRUB_VL));
+    first_ns = earlier.departure_ns;
+    hold_end_ns = model.regulator_origin_ns + real'(DEFAULT_CLUSTER) * core_period +
+                  real'(SCRUB_HOLD_FIRST + SCRUB_HOLD_STEP * (SCRUB_HOLD_COUNT - 1)) * core_period;
+
+    // Frame A is stored before the last time passes the bound, frame B a
+    // scrub round after it, while A still waits
+    ahead = make_frame(CLASS_RC, SCRUB_PORT, 1514, SCRUB_VL, -1, 0);
+    behind = make_frame(CLASS_RC, SCRUB_PORT, 64, SCRUB_VL, -1, 0);
+    while ($realtime < first_ns + SCRUB_BOUND_NS - SCRUB_AHEAD_NS - real'(ahead.words.size()) * core_period)
+      @(edge_done);
+    check(model.cycle == base && model.tick > SCRUB_HOLD_FIRST + SCRUB_HOLD_STEP,
+          $sformatf("frame A of VL %0d sent at tick %0d of cycle %0d, outside the hold", SCRUB_VL, model.tick,
+                    model.cycle));
+    bulk[SCRUB_PORT / 3].push_back(ahead);
+    while ($realtime < first_ns + SCRUB_BOUND_NS + SCRUB_ROUND_NS + SCRUB_BEHIND_NS)
+      @(edge_done);
+    bulk[SCRUB_PORT / 3].push_back(behind);
+    wait_taken(behind);
+    check(!ahead.wire_started && behind.last_time < hold_end_ns - 2000.0,
+          $sformatf("frame B of VL %0d stored at %0.0f ns, after frame A left or the hold ended at %0.0f ns", SCRUB_VL,
+                    behind.last_time, hold_end_ns));
+
+    // Frame B may leave no earlier than a bag after A
+    while (!behind.delivered && $realtime < hold_end_ns + interval + 40000.0)
+      @(edge_done);
+    $display("scrub_spacing: VL %0d first octets at %0.0f, %0.0f and %0.0f ns, A stored %0.0f ns and B %0.0f ns after the first",
+             SCRUB_VL, earlier.departure_ns, ahead.departure_ns, behind.departure_ns, ahead.last_time - first_ns,
+             behind.last_time - first_ns);
+    check_spacing(earlier, ahead, interval);
+    check_spacing(ahead, behind, interval);
+    $display("FIGURE scrub_spacing_ns %0d", behind.delivered && ahead.delivered ?
+             int'(behind.departure_ns - ahead.departure_ns) : -1);
+    $display("FIGURE scrub_bag_ns %0d", int'(interval));
+    $display("FIGURE scrub_age_at_a_us %0d", int'((ahead.last_time - first_ns) / 1000.0));
+    $display("FIGURE scrub_age_at_b_us %0d", int'((behind.last_time - first_ns) / 1000.0));
+    $display("FIGURE scrub_sim_time_us %0d", int'($realtime / 1000.0));
+    tt_feed[SCRUB_PORT] = 0;
+    finish_run(0);
+  endtask
+
+  // First octets of consecutive frames of a VL at least a bag apart
+  function automatic void check_spacing(frame_item first, frame_item second, real interval);
+    check(first.delivered && second.delivered, $sformatf("frame of VL %0d not sent", first.vl));
+    if (first.delivered && second.delivered)
+      check(second.departure_ns - first.departure_ns >= interval - 1.0,
+            $sformatf("frames of VL %0d start %0.0f ns apart on port %0d for a bag of %0.0f ns", first.vl,
+                      second.departure_ns - first.departure_ns, first.port, interval));
+  endfunction
