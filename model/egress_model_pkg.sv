@@ -23,7 +23,7 @@ package egress_model_pkg;
   localparam int SLOTS                 = 8;
   localparam int BLOCKS_PER_PORT       = 64;
   localparam int BLOCK_WORDS           = 16;
-  localparam int TT_RESERVE_BLOCKS     = 24;
+  localparam int RC_BLOCK_LIMIT        = 40;
   localparam int QUEUE_DEPTH_MIN       = 8;
   localparam int QUEUE_DEPTH_MAX       = 32;
   localparam int INPUT_FIFO_WORDS      = 16;

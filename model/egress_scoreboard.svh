@@ -61,6 +61,8 @@ class egress_model;
   frame_item   rc_queue[QUEUE_PORTS][$];
   frame_item   by_id[int unsigned];
   int          blocks_used[PORTS];
+  real         rc_end_ns[QUEUE_PORTS][$];
+  int          rc_end_blocks[QUEUE_PORTS][$];
   int          fired_port[$];
   int          fired_slot[$];
   real         empty_trigger_ns[QUEUE_PORTS][$];
@@ -376,8 +378,12 @@ class egress_model;
     end
     if (address >= 16'h0800 && address <= 16'h0802) begin
       port = partition * 3 + address[1:0];
-      if (data[0] && !port_enable[port])
-        sequence_done[port] = 1;
+      // An enable of a disabled port arms index 0 for the next cluster cycle
+      if (data[0] && !port_enable[port]) begin
+        sequence_index[port] = 0;
+        sequence_done[port] = 0;
+        armed_cycle[port] = (cycle + 1) & 8'hFF;
+      end
       if (data[1] != port_preempt[port]) begin
         preempt_before[port] = port_preempt[port];
         preempt_changed_ns[port] = landing_ns;
@@ -426,6 +432,8 @@ class egress_model;
     if (item.kind == CLASS_RC) begin
       int free_pessimistic;
       int free_optimistic;
+      int held_most;
+      int held_least;
       int queued = rc_queue[item.port].size();
       int now_unit;
       int eligible_unit;
@@ -433,13 +441,21 @@ class egress_model;
         drop(item, now_ns, 0);
         return;
       end
-      free_pessimistic = BLOCKS_PER_PORT - blocks_used[item.port];
+
+      // The descriptor is taken at the tag, and the blocks word by word up
+      // to the limit of the port's RC frames. Blocks that other frames free
+      // during the write count only against a drop that is certain.
+      held_most = rc_blocks_held(item.port, item.tag_time, 0, now_ns);
+      held_least = rc_blocks_held(item.port, item.tag_time, 1, now_ns);
+      free_pessimistic = BLOCKS_PER_PORT - blocks_used[item.port] - rc_blocks_freed(item.port, item.tag_time);
       free_optimistic = free_blocks(item.port, now_ns);
-      if (free_optimistic - item.blocks < TT_RESERVE_BLOCKS || queued >= QUEUE_DEPTH_MAX) begin
+      if (held_least + item.blocks > RC_BLOCK_LIMIT || free_optimistic < item.blocks ||
+          queued >= QUEUE_DEPTH_MAX) begin
         drop(item, now_ns, 0);
         return;
       end
-      if (free_pessimistic - item.blocks < TT_RESERVE_BLOCKS || queued >= QUEUE_DEPTH_MIN) begin
+      if (held_most + item.blocks > RC_BLOCK_LIMIT || free_pessimistic < item.blocks ||
+          queued >= QUEUE_DEPTH_MIN) begin
         item.drop_possible = 1;
         count_event(item.port, COUNT_DROPPED, item.tag_time, now_ns + 1000.0, 1);
       end
@@ -448,6 +464,12 @@ class egress_model;
         vl_uncertain[partition][item.vl] = 1;
       admitted_ns[partition][item.vl] = now_ns;
       now_unit = int'($floor((now_ns - regulator_origin_ns) / (REGULATOR_UNIT * core_period_ns)));
+
+      // A scrub rewrites a last time lying 2^17 steps or more back as
+      // exactly 2^17 steps back, further than any bag, and leaves fresh
+      // clear. After a long silence a frame is therefore eligible at its
+      // admission, gets no restart flag and still takes the bound of a frame
+      // of its VL queued ahead.
       if (fresh[partition][item.vl])
         eligible_unit = now_unit;
       else
@@ -484,15 +506,44 @@ class egress_model;
   endfunction
 
   // Blocks of a frame on the wire, in the port FIFO or next in line may
-  // already be free, so only a drop that holds without them is certain.
+  // already be free, and a frame that may have been dropped may hold none,
+  // so only a drop that holds without them is certain.
+  function bit blocks_maybe_free(int port, int index, int next);
+    frame_item item = rc_queue[port][index];
+    return item.wire_started || item.fate_free || item.drop_possible || index == next;
+  endfunction
+
   function int free_blocks(int port, real now_ns);
     int result = BLOCKS_PER_PORT - blocks_used[port];
     int next = first_eligible(port, now_ns);
     foreach (rc_queue[port][i])
-      if (rc_queue[port][i].wire_started || rc_queue[port][i].fate_free || i == next)
+      if (blocks_maybe_free(port, i, next))
         result += rc_queue[port][i].blocks;
     foreach (tt_in_flight[port][i])
       result += tt_in_flight[port][i].blocks;
+    return result;
+  endfunction
+
+  // Blocks held by the port's RC frames during a write that began at the
+  // given tag: at most those of every queued frame and of every frame sent
+  // since, at least those of the queued frames that cannot have been read.
+  function int rc_blocks_held(int port, real since_ns, bit least, real now_ns);
+    int result = 0;
+    int next = first_eligible(port, now_ns);
+    foreach (rc_queue[port][i])
+      if (!least || !blocks_maybe_free(port, i, next))
+        result += rc_queue[port][i].blocks;
+    if (!least)
+      result += rc_blocks_freed(port, since_ns);
+    return result;
+  endfunction
+
+  // A sent frame's blocks are freed before its last octet leaves
+  function int rc_blocks_freed(int port, real since_ns);
+    int result = 0;
+    foreach (rc_end_ns[port][i])
+      if (rc_end_ns[port][i] > since_ns)
+        result += rc_end_blocks[port][i];
     return result;
   endfunction
 
@@ -658,6 +709,12 @@ class egress_model;
     rc_queue[item.port].delete(position);
     rc_departed(item, frame.first_octet_ns);
     blocks_used[item.port] -= item.blocks;
+    while (rc_end_ns[item.port].size() > 0 && rc_end_ns[item.port][0] < frame.end_ns - 100000.0) begin
+      void'(rc_end_ns[item.port].pop_front());
+      void'(rc_end_blocks[item.port].pop_front());
+    end
+    rc_end_ns[item.port].push_back(frame.end_ns);
+    rc_end_blocks[item.port].push_back(item.blocks);
     delivered_rc++;
     item.fragments = frame.fragments;
     count_event(item.port, COUNT_RC_SENT, frame.first_octet_ns - 2000.0, frame.end_ns + 200.0,
@@ -721,6 +778,8 @@ class egress_model;
         rc_queue[p][i].fate_free = 1;
       tt_in_flight[p].delete();
       rc_queue[p].delete();
+      rc_end_ns[p].delete();
+      rc_end_blocks[p].delete();
       empty_trigger_ns[p].delete();
       blocks_used[p] = 0;
       for (int c = 0; c < 4; c++)
