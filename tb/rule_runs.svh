@@ -142,6 +142,9 @@
   localparam int CHANGE_LENGTH       = 5000;
   localparam int CHANGE_LANDING      = 2000;
   localparam int CHANGE_STORED       = 4700;
+  localparam int CHANGE_SWITCH_HOLD  = 6;
+  localparam int CHANGE_SWITCH_CUT   = 9;
+  localparam int CHANGE_REQUEST      = 2500;
 
   // Express burst of a 64-octet TT frame starting after the trigger
   function automatic int first_tt_after(int port, real trigger_ns);
@@ -179,67 +182,113 @@
                         idle_octets(observer[port].log_end[i], observer[port].log_start[tt])));
   endfunction
 
+  // CLUSTER_LENGTH write landing at tick 2000 of a cycle
+  task automatic write_length_at(int cycle_number, int length);
+    config_record_t records[$];
+    records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(length)));
+    wait_time(cycle_number, CHANGE_LANDING - LAND_CYCLES - 5);
+    send_management(0, make_management(records));
+    wait_cycles(LAND_CYCLES + 10);
+    check(model.next_cluster_length == length && model.cycle == cycle_number,
+          $sformatf("cluster length write landed in cycle %0d at tick %0d", model.cycle, model.tick));
+  endtask
+
+  // A long RC frame for each port, stored at tick 4700 of the cycle
+  task automatic store_late(int cycle_number, int hold_port, int cut_port, output frame_item whole,
+                            output frame_item cut);
+    whole = make_frame(CLASS_RC, hold_port, 1514, rc_vl_base + hold_port % 3, -1, 0);
+    cut = make_frame(CLASS_RC, cut_port, 1514, rc_vl_base + cut_port % 3, -1, 0);
+    wait_time(cycle_number, CHANGE_STORED - whole.words.size() - 4);
+    bulk[hold_port / 3].push_back(whole);
+    bulk[cut_port / 3].push_back(cut);
+  endtask
+
+  task automatic check_change_case(int hold_port, int cut_port, frame_item whole, frame_item cut, real trigger_ns,
+                                   string name);
+    real latency[2];
+    $display("length_change: %s, RC frames stored %0.0f and %0.0f ns before the trigger", name,
+             trigger_ns - whole.last_time, trigger_ns - cut.last_time);
+    latency[0] = check_tt_start(hold_port, trigger_ns, $sformatf("TT frame at tick 100 %s", name));
+    latency[1] = check_tt_start(cut_port, trigger_ns, $sformatf("TT frame at tick 100 %s", name));
+    check_clear_of_tt(hold_port, whole, trigger_ns, $sformatf("RC frame stored late %s", name));
+    check_clear_of_tt(cut_port, cut, trigger_ns, $sformatf("RC frame stored late %s", name));
+    $display("FIGURE length_change_tt_latency_port%0d_ns %0d", hold_port, int'($ceil(latency[0])));
+    $display("FIGURE length_change_tt_latency_port%0d_ns %0d", cut_port, int'($ceil(latency[1])));
+    $display("FIGURE length_change_rc_start_port%0d_ns %0d", hold_port,
+             whole.delivered ? int'(whole.departure_ns - trigger_ns) : 0);
+    $display("FIGURE length_change_rc_start_port%0d_ns %0d", cut_port,
+             cut.delivered ? int'(cut.departure_ns - trigger_ns) : 0);
+  endtask
+
   task automatic run_length_change();
     int base;
     real trigger_ns;
-    real latency[2];
     config_record_t records[$];
     frame_item whole;
     frame_item cut;
 
-    // Port 0 holds and port 3 preempts. Each fires at ticks 100 and 3000.
+    // Ports 0 and 6 hold, ports 3 and 9 preempt. Ports 0 and 3 fire at
+    // ticks 100 and 3000 of mode 1. Ports 6 and 9 fire at tick 3000 of mode
+    // 1 and at tick 100 of mode 0, which becomes active after a second
+    // short cycle.
     cluster = 10000;
     tt_length_min = 64;
     tt_length_max = 64;
-    enable_ports(CHANGE_HOLD_PORT, CHANGE_HOLD_PORT, 0, 0);
-    enable_ports(CHANGE_CUT_PORT, CHANGE_CUT_PORT, 1, 1);
-    foreach (latency[n]) begin
-      int port = n == 0 ? CHANGE_HOLD_PORT : CHANGE_CUT_PORT;
-      add_entry(WORK, port, CHANGE_FIRST_TICK, 0);
-      add_entry(WORK, port, CHANGE_LAST_TICK, 1);
-      tt_feed[port] = 1;
-      observer[port].keep_log = 1;
-    end
-    watchdog_ns = 600000.0;
+    enable_ports(CHANGE_HOLD_PORT, CHANGE_CUT_PORT, 0, 1);
+    enable_ports(CHANGE_SWITCH_HOLD, CHANGE_SWITCH_CUT, 0, 1);
+    plan_enable[1] = 0;
+    plan_enable[2] = 0;
+    plan_enable[7] = 0;
+    plan_enable[8] = 0;
+    foreach (plan_enable[p])
+      if (plan_enable[p]) begin
+        if (p == CHANGE_HOLD_PORT || p == CHANGE_CUT_PORT)
+          add_entry(WORK, p, CHANGE_FIRST_TICK, 0);
+        add_entry(WORK, p, CHANGE_LAST_TICK, 1);
+        tt_feed[p] = 1;
+        observer[p].keep_log = 1;
+      end
+    watchdog_ns = 800000.0;
 
     // The boundary after the first cycle of mode 1 sets the learned length
     bring_up();
     base = model.cycle;
 
-    // CLUSTER_LENGTH 5000 lands at tick 2000, for the cycle after
-    records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(CHANGE_LENGTH)));
-    wait_time(base + 1, CHANGE_LANDING - LAND_CYCLES - 5);
-    send_management(0, make_management(records));
-    wait_cycles(LAND_CYCLES + 10);
-    check(model.next_cluster_length == CHANGE_LENGTH && model.cycle == base + 1,
-          $sformatf("cluster length write landed in cycle %0d at tick %0d", model.cycle, model.tick));
-
-    // Long RC frames stored at tick 4700 of the short cycle, 400 ticks
-    // before the trigger at tick 100 of the next
+    // CLUSTER_LENGTH 5000 lands at tick 2000, for the cycle after, whose
+    // long RC frames are stored 400 ticks before the next trigger
+    write_length_at(base + 1, CHANGE_LENGTH);
     wait_time(base + 2, 0);
     check(model.cluster_length == CHANGE_LENGTH, "short cluster cycle not predicted");
-    whole = make_frame(CLASS_RC, CHANGE_HOLD_PORT, 1514, rc_vl_base, -1, 0);
-    cut = make_frame(CLASS_RC, CHANGE_CUT_PORT, 1514, rc_vl_base, -1, 0);
-    wait_time(base + 2, CHANGE_STORED - whole.words.size() - 4);
-    bulk[CHANGE_HOLD_PORT / 3].push_back(whole);
-    bulk[CHANGE_CUT_PORT / 3].push_back(cut);
+    store_late(base + 2, CHANGE_HOLD_PORT, CHANGE_CUT_PORT, whole, cut);
     wait_time(base + 3, CHANGE_FIRST_TICK);
     trigger_ns = $realtime;
     wait_time(base + 3, CHANGE_LAST_TICK - 500);
+    check_change_case(CHANGE_HOLD_PORT, CHANGE_CUT_PORT, whole, cut, trigger_ns, "after the short cycle");
 
-    $display("length_change: RC frames stored at ticks %0d and %0d of the short cycle",
-             int'((whole.last_time - trigger_ns) / core_period) + CHANGE_LENGTH + CHANGE_FIRST_TICK,
-             int'((cut.last_time - trigger_ns) / core_period) + CHANGE_LENGTH + CHANGE_FIRST_TICK);
-    latency[0] = check_tt_start(CHANGE_HOLD_PORT, trigger_ns, "TT frame at tick 100 after the short cycle");
-    latency[1] = check_tt_start(CHANGE_CUT_PORT, trigger_ns, "TT frame at tick 100 after the short cycle");
-    check_clear_of_tt(CHANGE_HOLD_PORT, whole, trigger_ns, "RC frame stored late in the short cycle");
-    check_clear_of_tt(CHANGE_CUT_PORT, cut, trigger_ns, "RC frame stored late in the short cycle");
-    $display("FIGURE length_change_tt_latency_port%0d_ns %0d", CHANGE_HOLD_PORT, int'($ceil(latency[0])));
-    $display("FIGURE length_change_tt_latency_port%0d_ns %0d", CHANGE_CUT_PORT, int'($ceil(latency[1])));
-    $display("FIGURE length_change_rc_start_port%0d_ns %0d", CHANGE_HOLD_PORT,
-             whole.delivered ? int'(whole.departure_ns - trigger_ns) : 0);
-    $display("FIGURE length_change_rc_start_port%0d_ns %0d", CHANGE_CUT_PORT,
-             cut.delivered ? int'(cut.departure_ns - trigger_ns) : 0);
+    // Back to 10000 ticks, and mode 0 written for ports 6 and 9
+    records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(cluster)));
+    add_entry(OTHER, CHANGE_SWITCH_HOLD, CHANGE_FIRST_TICK, 2);
+    add_entry(OTHER, CHANGE_SWITCH_CUT, CHANGE_FIRST_TICK, 2);
+    schedule_records(OTHER, records);
+    write_records(records);
+    check(model.cycle == base + 3 && model.next_cluster_length == cluster,
+          $sformatf("length and schedule writes landed at tick %0d of cycle %0d", model.tick, model.cycle));
+    urgent[CHANGE_SWITCH_HOLD / 3].push_back(make_frame(CLASS_TT, CHANGE_SWITCH_HOLD, 64, 0, 2, 0));
+    urgent[CHANGE_SWITCH_CUT / 3].push_back(make_frame(CLASS_TT, CHANGE_SWITCH_CUT, 64, 0, 2, 0));
+
+    // A second short cycle, in which a switch to mode 0 is pending. Its
+    // first trigger is counted from the boundary.
+    write_length_at(base + 4, CHANGE_LENGTH);
+    request_mode_at(base + 5, CHANGE_REQUEST, OTHER);
+    check(model.switch_pending && model.cluster_length == CHANGE_LENGTH,
+          "switch in the second short cycle not predicted");
+    store_late(base + 5, CHANGE_SWITCH_HOLD, CHANGE_SWITCH_CUT, whole, cut);
+    wait_time(base + 6, CHANGE_FIRST_TICK);
+    trigger_ns = $realtime;
+    check(model.active_mode == OTHER, "mode 0 not active after the second short cycle");
+    wait_time(base + 6, CHANGE_LAST_TICK - 500);
+    check_change_case(CHANGE_SWITCH_HOLD, CHANGE_SWITCH_CUT, whole, cut, trigger_ns,
+                      "of the pending mode after the short cycle");
     print_latency_figures();
     finish_run(0);
   endtask
