@@ -316,6 +316,12 @@
   int enable_rc_cycle[3]  = '{0, 1, 1};
   int enable_idle_port[4] = '{3, 4, 5, 9};
   int enable_mid_port[2]  = '{7, 10};
+
+  // Ports 2, 8 and 11 have been disabled since reset and are enabled at
+  // tick 8000 while a switch to mode 0 is pending. Port 8 fires at tick 50
+  // of mode 0 and gets two long RC frames, ports 2 and 11 fire at tick 0.
+  int enable_switch_port[3] = '{8, 2, 11};
+  localparam int ENABLE_REQUEST = 7000;
   frame_item pair[8];
 
   task automatic enable_late(int cycle_number, int ports[$]);
@@ -343,7 +349,7 @@
   // tick 9700, once the first has freed most of its blocks. Port 1 gets the
   // first alone, which waits for the TT frame and keeps its 24 blocks.
   task automatic queue_late_pair(int cycle_number, int port);
-    int n = 2 * (port == 1 ? 0 : port == 0 ? 1 : 2);
+    int n = 2 * (port == 1 ? 0 : port == 0 ? 1 : port == 6 ? 2 : 3);
     pair[n] = make_frame(CLASS_RC, port, 1514, rc_vl_base + port % 3, -1, 0);
     pair[n + 1] = make_frame(CLASS_RC, port, 1514, rc_vl_base + port % 3, -1, 0);
     bulk[port / 3].push_back(pair[n]);
@@ -358,6 +364,7 @@
     int queue[$];
     real trigger_ns[4];
     real enabled_ns;
+    real switch_ns;
     real latency;
     real latency_most = 0.0;
     config_record_t records[$];
@@ -427,6 +434,28 @@
     trigger_ns[3] = $realtime;
     wait_time(base + 2, ENABLE_MID_TICK + 500);
 
+    // Mode 0 written and requested, then the last enables while it is
+    // pending
+    records.delete();
+    add_entry(OTHER, enable_switch_port[0], ENABLE_RC_TICK, 0);
+    add_entry(OTHER, enable_switch_port[1], 0, 0);
+    add_entry(OTHER, enable_switch_port[2], 0, 0);
+    foreach (enable_switch_port[n])
+      observer[enable_switch_port[n]].keep_log = 1;
+    schedule_records(OTHER, records);
+    write_records(records);
+    request_mode_at(base + 2, ENABLE_REQUEST, OTHER);
+    check(model.switch_pending, "switch to mode 0 not pending before the last enables");
+    queue = '{8, 2, 11};
+    enable_late(base + 2, queue);
+    foreach (enable_switch_port[n])
+      urgent[enable_switch_port[n] / 3].push_back(make_frame(CLASS_TT, enable_switch_port[n], 64, 0, 0, 0));
+    queue_late_pair(base + 2, enable_switch_port[0]);
+    wait_time(base + 3, ENABLE_RC_TICK);
+    switch_ns = $realtime - real'(ENABLE_RC_TICK) * core_period;
+    check(model.active_mode == OTHER, "mode 0 not active after the late enables");
+    wait_time(base + 3, 3000);
+
     // No correction is applied, so the trigger of port 1 lies one cluster
     // cycle earlier
     trigger_ns[0] = trigger_ns[1] - real'(cluster) * core_period;
@@ -481,6 +510,25 @@
         latency_most = latency < 0.0 ? 1.0e6 : latency;
     end
     $display("FIGURE late_enable_tick5000_latency_max_ns %0d", int'($ceil(latency_most)));
+
+    // First triggers of the pending mode
+    latency_most = 0.0;
+    foreach (enable_switch_port[n]) begin
+      int port = enable_switch_port[n];
+      real trigger = switch_ns + (n == 0 ? real'(ENABLE_RC_TICK) * core_period : 0.0);
+      latency = check_tt_start(port, trigger, "TT frame of the new mode after a late enable in a pending switch");
+      $display("late_enable: port %0d TT frame of the new mode starts %0.1f ns after its trigger edge", port, latency);
+      if (latency < 0.0 || latency > latency_most)
+        latency_most = latency < 0.0 ? 1.0e6 : latency;
+    end
+    check_clear_of_tt(enable_switch_port[0], pair[6], switch_ns + real'(ENABLE_RC_TICK) * core_period,
+                      "first RC frame after a late enable in a pending switch");
+    check_clear_of_tt(enable_switch_port[0], pair[7], switch_ns + real'(ENABLE_RC_TICK) * core_period,
+                      "second RC frame after a late enable in a pending switch");
+    $display("late_enable: port %0d RC frames first octets %0.0f and %0.0f ns after the trigger", enable_switch_port[0],
+             pair[6].delivered ? pair[6].departure_ns - switch_ns - real'(ENABLE_RC_TICK) * core_period : 0.0,
+             pair[7].delivered ? pair[7].departure_ns - switch_ns - real'(ENABLE_RC_TICK) * core_period : 0.0);
+    $display("FIGURE late_enable_new_mode_latency_max_ns %0d", int'($ceil(latency_most)));
     print_latency_figures();
     finish_run(0);
   endtask
