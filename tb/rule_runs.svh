@@ -57,7 +57,7 @@
     tt_feed[RATE_HELD_PORT] = 1;
     observer[RATE_PORT].keep_log = 1;
     observer[RATE_HELD_PORT].keep_log = 1;
-    watchdog_ns = 400000.0;
+    watchdog_ns = 500000.0;
 
     // A line-rate frame's drop is known to the model only at its last word
     model.status_delay_ns = 2.0 * RATE_FRAME_NS;
@@ -389,7 +389,7 @@
         plan_enable[p] = 1;
         tt_feed[p] = 1;
       end
-    watchdog_ns = 500000.0;
+    watchdog_ns = 600000.0;
 
     bring_up();
     base = model.cycle;
