@@ -184,6 +184,64 @@ for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
 }
 
+# The first trim keeps every sink at or after the clock's earliest one, so a
+# delay buffer shared by early and late sinks stays, and on the outline at
+# RTL freeze the gated FIFO words under one such pair arrived 0.33 ns after
+# the latest unpadded branch, at 2.64 ns against the tree's budget of 2.5 ns.
+# A shared delay buffer is also taken out when that brings the latest sink
+# earlier and the clock's spread stays within 0.55 ns, about what the first
+# trim leaves, one buffer each round.
+proc late_delay_buffer {clock step spread_limit} {
+    set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+    set times {}
+    set members [dict create]
+    set index 0
+    dict for {pin corners} [dict get $arrivals $clock] {
+        lappend times [expr {[dict get $corners slow] * 1e9}]
+        foreach pad [lsearch -all -inline [clock_path $pin] delaybuf_*] {
+            dict lappend members $pad $index
+        }
+        incr index
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set best ""
+    set best_latest $latest
+    dict for {pad cone} $members {
+        set inside [dict create]
+        foreach member $cone {
+            dict set inside $member 1
+        }
+        set low 1e9
+        set high -1e9
+        set index 0
+        foreach time $times {
+            if {[dict exists $inside $index]} {
+                set time [expr {$time - $step}]
+            }
+            set low [expr {min($low, $time)}]
+            set high [expr {max($high, $time)}]
+            incr index
+        }
+        if {$high < $best_latest - 0.01 && $high - $low <= max($latest - $earliest, $spread_limit)} {
+            set best $pad
+            set best_latest $high
+        }
+    }
+    puts [format "%s: %.3f to %.3f ns, %s" $clock $earliest $latest \
+              [expr {$best eq "" ? "no delay buffer to take out" : "taking out $best"}]]
+    return $best
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+    set pad [late_delay_buffer clk_core 0.10 0.55]
+    if {$pad eq ""} {
+        break
+    }
+    remove_buffers $pad
+    estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------------
 # Frame buffer clocks
 # ----------------------------------------------------------------------------
