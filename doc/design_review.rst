@@ -17,6 +17,12 @@ R20 come from a second review of the plan, which worked cases through it in
 the same way. Each has a testbench run that was run on the design as it stood:
 R17, R18 and R19 failed there and were fixed in the RTL, while R16 and R20
 passed, because the design already departs from the plan at those points.
+R21 to R25 come from a review of the fixes of R10 to R20 and of the outline
+set at RTL freeze, made from the requirements and the documents alone. Each of
+R21 to R24 has a directed run that was first run on the frozen RTL. R21, R22
+and R24 failed there and were fixed in the RTL. The case of R23 passed, and the
+three narrower faults found while working on it were fixed. R25 was shown
+wrong.
 
 ===  ========  ============================================  ========================================  ==================================
 Id   Severity  Failing case                                  Fix                                       Covered by
@@ -99,16 +105,14 @@ R11  high      At ``RC_QUEUE_DEPTH`` 16 the partition holds  A sync table of 4 e
                cells on which the outline and the            per chain, and the outline is recomputed
                17,000-cell estimate rest.                    from the measured area at RTL freeze.
 R12  high      A VL with a bag of 1 unit sends a frame and   The regulator scrubs one RC interval      The idle wrap variant of the
-               is then idle for 0.68 s (2\ :sup:`19` +       entry every 128 cycles, so each entry is  regulator model shows the fault
-               10,000 units). Its next frame computes last   visited every 256 units, and sets fresh   (Egress Dispatcher Protocol
-               + bag modulo 2\ :sup:`20` as 514,289 units    on an entry whose last time lies 4,096    Models, section 3.3). The scrub is
-               later than now, and is held 0.66 s. A VL      to 2\ :sup:`19` units in the past. A      in neither model, and a testbench
-               idle between 0.67 s and 1.34 s is held up to  scrub yields to admissions and            case with a forced regulator
-               0.67 s.                                       configuration writes and is abandoned     counter is not possible, because
-                                                             when an admission starts during it.       the testbench does not reach
-                                                                                                       inside the design. Open: 0.67 s
-                                                                                                       of idle time is beyond the
-                                                                                                       testbench's run time.
+               is then idle for 0.68 s (2\ :sup:`19` +       entry every 128 cycles, so each entry is  regulator model shows the fault,
+               10,000 units). Its next frame computes last   visited every 256 units, and ages an      and the model's scrub variants the
+               + bag modulo 2\ :sup:`20` as 514,289 units    entry whose last time lies 4,096 to 2\    scrub's order (Egress Dispatcher
+               later than now, and is held 0.66 s. A VL      :sup:`19` units in the past, by the rule  Protocol Models, section 3.3).
+               idle between 0.67 s and 1.34 s is held up to  that R24 settles. A scrub yields to       Open: 0.67 s of idle time is
+               0.67 s.                                       admissions and configuration writes and   beyond the testbench's run time.
+                                                             is abandoned when an admission starts
+                                                             during it.
 R13  medium    A +1 correction is being slewed at tick L-2   A 2-tick advance never crosses the        The time correction testbench run,
                of a cluster cycle of length L. Time steps    boundary, so the last tick of every       whose model applies the same rule
                from L-2 to tick 0 of the next cycle, and a   cycle is always seen.
@@ -162,6 +166,51 @@ R20  high      Four streams deliver a 1518-octet             A partition holds o
                FIFO, credits stop, and a TT frame behind     while one is held, or is longer, so the   frames behind them; fails when a
                it misses its trigger.                        stream never stalls. Already so in the    stream waits for credit
                                                              design.
+R21  high      Full-size RC frames reach one port paced at   The RC frames of a port hold at most 40   The ``line_rate_blocks`` run:
+               line rate, as a cut-through 1 Gb/s source     blocks between them, TT blocks aside. An  eight line-paced frames on one
+               delivers them. Each reserved all its 24       RC frame takes its blocks one at a time   port and four beside three held TT
+               blocks at its tag and needed 24 free after,   as its words are written, and is dropped  frames, none dropped. On the
+               so B's tag, 0.2 us after A's last word,       at the word whose block would break the   frozen RTL frames 1, 3, 5 and 7
+               found 40 or 41 free and B was dropped, and    limit, its chain freed (Specification,    and all four beside the TT frames
+               so was every second frame. The rule also      sections 2.4 and 8.4).                    were dropped
+               counted TT blocks: three waiting 350-octet
+               TT frames (18 blocks) made every 1514-octet
+               RC frame drop with the RC queue empty.
+R22  medium    CLUSTER_LENGTH falls from 10,000 to 5,000 in  The time base raises                      The ``length_change`` run, with
+               cycle k. In cycle k+1 gap fit still counted   ``time_length_changed`` on ``time_``      hold and preempting ports and a
+               the distance to index 0 of cycle k+2 (tick    throughout every cycle whose length       switch pending in the shortened
+               100) through the old length, 4,095 saturated  differs from the one before, and gap fit  cycle. On the frozen RTL the TT
+               against 400 ticks, started a 1514-octet RC    then treats the cycle's length as         frames of tick 100 started 8,482
+               frame, and the TT frame started 8.5 us late.  unknown, as after reset (Specification,   ns after their trigger edge on all
+               A preempting port did not cut, and the        section 2.3).                             four ports
+               pending mode's first trigger was counted the
+               same way.
+R23  high      A port enabled at tick 8,000 sends RC frames  The enable cycle and the read of index 0  The ``late_enable`` run: ports
+               at once but walks its schedule only from the  count as an entry being read, an enable   enabled late in a cycle with RC
+               next boundary, so a 1514-octet frame runs     closer to the boundary than the read      frames queued and entries at ticks
+               into the TT frame of tick 50. The design      starts the port a cycle later, and a      0 and 50, and enables while a
+               already read index 0 when the enable landed   port enabled in a switch's first cycle    switch is pending. The finding's
+               and armed it for the next cycle, so this      is armed from the prefetch                own case passes on the frozen RTL
+               case passed. Three narrower faults remained:  (Specification, section 2.1; Interface,
+               in the cycle of the enable gap fit saw the    section 8.2).
+               trigger as known with nothing armed, an
+               enable in the last 5 cycles armed index 0
+               after the boundary, and an enable in the
+               first cycle of a mode switch fired the
+               prefetched entry and skipped the rest of the
+               list.
+R24  medium    VL 9 (bag 800 units) departed at time 0. At   The scrub writes last as now minus 2\     The ``scrub_spacing`` run, over
+               4.40 ms its frame A is admitted and waits     :sup:`17` steps, older than the largest   one scrub round after the age
+               behind older frames. At 4.48 ms the scrub     bag, and leaves fresh as it is, so B has  bound; on the frozen RTL two
+               finds the last time over 2\ :sup:`17` steps   no restart flag and is held by A's        frames of VL 9 started 12,304 ns
+               old and sets fresh, and frame B then reads    departure (Specification, section 2.2).   apart for a bag of 51,200 ns. The
+               fresh, takes the restart flag and leaves                                                regulator model now holds the
+               12.3 us after A against a bag of 1.024 ms.                                              scrub, and its old-scrub variant
+                                                                                                       fails
+R25  wrong     The transmit and credit budgets were said to  None. Port budgets count from the mean    The top's sign-off port check,
+               leave out the clock trunk at the top.         clock arrival at the port registers, to   which met every port budget on run
+                                                             which the neighbours balance along the    T15
+                                                             outline.
 ===  ========  ============================================  ========================================  ==================================
 
 2 Watch Items
