@@ -346,5 +346,6 @@ package egress_model_pkg;
 
   `include "egress_port_observer.svh"
   `include "egress_scoreboard.svh"
+  `include "egress_line_account.svh"
 
 endpackage

@@ -29,6 +29,12 @@ class egress_port_observer;
   longint       window_cycles;
   longint       window_used;
 
+  // Last burst, for the line-rate account
+  real          last_start;
+  bit           last_cut;
+  int unsigned  last_id;
+  int           last_offset;
+
   // Results and permissions
   observed_frame done[$];
   int unsigned  started[$];
@@ -64,12 +70,6 @@ class egress_port_observer;
   endfunction
 
   function void sample(bit enable, bit error, byte unsigned data, real sampled_ns);
-    if (window_open) begin
-      window_cycles++;
-      if (enable)
-        window_used++;
-    end
-
     if (require_idle)
       check(!enable && !error && data == 0,
             $sformatf("port %0d not idle in transmit reset (enable %0b error %0b data %02h)",
@@ -105,6 +105,13 @@ class egress_port_observer;
         idle_cycles++;
       end
     end
+
+    // The 12 octet times of gap after a burst count as used
+    if (window_open) begin
+      window_cycles++;
+      if (enable || idle_cycles <= MIN_GAP_OCTETS)
+        window_used++;
+    end
   endfunction
 
   // The frame is named by the identifier at octets 14 to 17 of its first part
@@ -135,8 +142,8 @@ class egress_port_observer;
     bit [31:0] received;
     int index;
 
-    if (window_open)
-      window_used += MIN_GAP_OCTETS;
+    last_start = burst_start;
+    last_cut = 0;
 
     if (burst_error) begin
       if (!allow_abort)
@@ -200,6 +207,7 @@ class egress_port_observer;
         partial_start = burst_start;
         partial_fragments = 1;
         fragments_seen++;
+        note_cut(body, 0);
       end else begin
         reject("preemptable start with neither FCS nor mCRC");
       end
@@ -232,6 +240,7 @@ class egress_port_observer;
       end else if (received == (crc ^ 32'hFFFF_0000)) begin
         check_fragment(body.size(), 1);
         partial_count++;
+        note_cut(partial, partial.size() - body.size());
       end else begin
         reject("continuation with neither FCS nor mCRC");
       end
@@ -240,6 +249,14 @@ class egress_port_observer;
 
     reject($sformatf("unknown preamble (%0d x 55, then %02h %02h)", leading, burst[leading],
                      burst[7]));
+  endfunction
+
+  // A non-final fragment ends the burst, so the account can ask how far it
+  // could have run before the TT start
+  function void note_cut(octet_queue_t head, int offset);
+    last_cut = 1;
+    last_id = head.size() >= 18 ? {head[14], head[15], head[16], head[17]} : 0;
+    last_offset = offset;
   endfunction
 
   function void check_fragment(int octets, bit continuation);

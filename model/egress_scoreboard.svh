@@ -64,6 +64,8 @@ class egress_model;
   int          fired_port[$];
   int          fired_slot[$];
   real         empty_trigger_ns[QUEUE_PORTS][$];
+  real         trigger_edges[QUEUE_PORTS][$];
+  bit          trigger_empty[QUEUE_PORTS][$];
   real         tx_reset_start;
   real         tx_reset_end;
   bit          tx_in_reset;
@@ -243,6 +245,8 @@ class egress_model;
     expected_event expected;
     fired_port.push_back(port);
     fired_slot.push_back(slot);
+    trigger_edges[port].push_back(now_ns);
+    trigger_empty[port].push_back(item == null || reset_window);
     if (reset_window) begin
       // A trigger in transmit reset counts as missed; near its edges either outcome is allowed.
       bit within_reset = tx_in_reset && now_ns > tx_reset_start + 100.0;
@@ -508,6 +512,39 @@ class egress_model;
         return i;
     end
     return -1;
+  endfunction
+
+  // Lengths of the candidates that gap fit may pick, oldest first
+  function void eligible_lengths(int port, real now_ns, ref int lengths[$]);
+    lengths.delete();
+    foreach (rc_queue[port][i]) begin
+      frame_item item = rc_queue[port][i];
+      bit behind = 0;
+      for (int j = 0; j < i; j++)
+        if (rc_queue[port][j].vl == item.vl && !rc_queue[port][j].wire_started)
+          behind = 1;
+      if (!item.wire_started && !behind && item.eligible_ns <= now_ns &&
+          (!item.spacing_known || item.spacing_ns <= now_ns))
+        lengths.push_back(item.length);
+    end
+  endfunction
+
+  // Trigger edge of the TT frame that starts at the given time, if any
+  function real tt_start_trigger(int port, real start_ns);
+    foreach (trigger_edges[port][i])
+      if (!trigger_empty[port][i] && start_ns >= trigger_edges[port][i] + TT_LATENCY_MIN_NS - 1.0 &&
+          start_ns <= trigger_edges[port][i] + TT_LATENCY_MAX_CYCLES * core_period_ns + 1.0)
+        return trigger_edges[port][i];
+    return -1.0;
+  endfunction
+
+  // Trigger edge of an empty slot whose planned TT start lies in the interval
+  function real empty_tt_start(int port, real after_ns, real until_ns);
+    foreach (trigger_edges[port][i])
+      if (trigger_empty[port][i] && trigger_edges[port][i] + PLANNED_TT_START_NS > after_ns &&
+          trigger_edges[port][i] + PLANNED_TT_START_NS <= until_ns)
+        return trigger_edges[port][i];
+    return -1.0;
   endfunction
 
   function void drop(frame_item item, real now_ns, bit optional);

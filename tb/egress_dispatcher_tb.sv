@@ -27,6 +27,7 @@ module egress_dispatcher_tb;
   random_source random;
   egress_model  model;
   egress_port_observer observer[PORTS];
+  egress_line_account  account[PORTS];
 
   // ==========================================================================
   // Design under test
@@ -196,8 +197,6 @@ module egress_dispatcher_tb;
   int          refill_slot[$];
   real         refill_time[$];
   bit          verbose = 0;
-  int          idle_with_work[PORTS] = '{default: 0};
-  int          idle_without_work[PORTS] = '{default: 0};
 
   // ==========================================================================
   // Clocks and watchdog
@@ -232,8 +231,11 @@ module egress_dispatcher_tb;
       ingress_data[k] = '0;
     model = new(core_period);
     model.verbose = verbose;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       observer[p] = new(p);
+      account[p] = new(p, model, observer[p]);
+      account[p].detail = $test$plusargs("line_detail");
+    end
     watchdog_ns = 400000.0;
 
     fork
@@ -431,12 +433,7 @@ module egress_dispatcher_tb;
       observer[p].sample(tx_enable[p], tx_error[p], tx_data[p], $realtime);
       model.check_quiet(p, tx_enable[p], $realtime);
       model.collect(observer[p]);
-      if (observer[p].window_open && !tx_enable[p]) begin
-        if (model.first_eligible(p, $realtime) >= 0)
-          idle_with_work[p]++;
-        else
-          idle_without_work[p]++;
-      end
+      account[p].sample(tx_enable[p], $realtime);
     end
   end
 

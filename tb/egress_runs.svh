@@ -171,11 +171,13 @@
   task automatic run_workload();
     int  base;
     real lowest = 100.0;
+    real lowest_raw = 100.0;
     int  lowest_port = 0;
 
-    // One TT frame per port in a 100 us cluster cycle. Each trigger costs up
-    // to 84 octet times of guard, in which no legal frame or fragment fits,
-    // so the figure depends on how dense the schedule is.
+    // One TT frame per port in a 100 us cluster cycle. Ahead of each trigger
+    // up to 86 octet times and the guard stay idle, in which no legal frame
+    // or fragment fits, so the raw utilization depends on how dense the
+    // schedule is.
     cluster = 10000;
     status_period = 5000;
     rc_length_min = 200;
@@ -199,19 +201,30 @@
       observer[p].window_cycles = 0;
       observer[p].window_used = 0;
       observer[p].window_open = 1;
+      account[p].restart();
     end
     wait_time(base + 2, 0);
     foreach (observer[p]) begin
-      real value = observer[p].utilization();
+      real value;
+      real raw = observer[p].utilization();
       observer[p].window_open = 0;
-      $display("port %0d utilization %0.2f %% over %0d octet times, idle %0d with and %0d without a frame queued",
-               p, value, observer[p].window_cycles, idle_with_work[p], idle_without_work[p]);
+      account[p].finish($realtime);
+      value = account[p].line_rate();
+      $display("port %0d line rate %0.2f %%, raw %0.2f %% of %0d octet times, idle %0d: %0d unusable, %0d margin, %0d guard, %0d dispatcher, %0d feed",
+               p, value, raw, observer[p].window_cycles, account[p].idle_octets, account[p].unusable,
+               account[p].margin_loss, account[p].guard_loss, account[p].dispatcher_loss, account[p].feed_loss);
+      check(account[p].idle_octets + observer[p].window_used == observer[p].window_cycles,
+            $sformatf("port %0d idle account of %0d octet times disagrees with the window", p,
+                      account[p].idle_octets));
       if (value < lowest) begin
         lowest = value;
         lowest_port = p;
       end
+      if (raw < lowest_raw)
+        lowest_raw = raw;
     end
     $display("FIGURE line_rate_pct %0.2f", lowest);
+    $display("FIGURE line_rate_raw_pct %0.2f", lowest_raw);
     print_latency_figures();
     check(lowest >= 99.5, $sformatf("port %0d reaches %0.2f %% of line rate", lowest_port, lowest));
     finish_run(1);
