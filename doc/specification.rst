@@ -717,6 +717,41 @@ is lower (about 93% for frames of 1514 octets, check words included). Round robi
 busy ports one cycle in three, or 0.333 words per cycle, which is more than a
 port consumes. The first TT words take one cycle each from the round robin.
 
+Line rate is measured at the pins of each port over whole cluster cycles in
+which every RC queue of the port stays backlogged, and the goal of 99.5%
+applies to the lowest port. An octet time is used when it carries an octet of
+a frame or fragment or lies in the 12-octet gap after one. Line rate is the
+used octet times divided by the octet times of the window less those excluded
+below. The raw utilization divides by the whole window.
+
+Only idle time ahead of a TT start is excluded, and only the part that no
+transmission allowed by the Interface could have used. That transmission
+either extends the port's last fragment up to its latest legal cut, or starts
+at the first idle octet in which a frame or fragment fits, chosen by the pick
+rule of section 2.3 from the candidates eligible in that octet. It is judged
+by the fit condition of the Interface, section 6.2, against the TT start at
+the pins, with the margin, and with the guard of a sample taken 186 ns ahead of
+the transmission, the latest sample from which it can start there. The idle
+octet times that it leaves fall into the groups below. A trigger whose slot is
+empty holds its planned TT start, 136 ns after the trigger edge.
+
+=====================================================================================  ========
+Idle octet time                                                                        Excluded
+=====================================================================================  ========
+No frame or fragment fits (under 84 octet times)                                       yes
+Beyond the last legal cut (a word boundary, or 60 octets left for the final fragment)  yes
+Margin of 16 ns                                                                        yes
+Correction guard                                                                       yes
+Eligible frame queued that the transmission above would carry                          no
+No frame eligible, and a frame of some length would have fitted                        no
+Away from a TT start                                                                   no
+=====================================================================================  ========
+
+The guard is excluded even when no correction is being slewed, because gap fit
+cannot know that none will be written before the trigger. A guard larger than
+that of the latest sample, as charged by a pick sampled early on a busy port,
+is counted as lost.
+
 8.2 Port FIFO Depth
 -------------------
 
