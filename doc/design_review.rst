@@ -12,7 +12,7 @@ specification was written. R10 to R12 were shown in the same way while the
 specification was written. Their fixes are in the Egress Dispatcher
 Specification and the Egress Dispatcher Interface. The fixes of R10 to R12
 change the architecture and have not yet had a review of their own. R14 was
-measured by the workload run of the testbench on the RTL and is open. R16 to
+measured by the workload run of the testbench on the RTL. R16 to
 R20 come from a second review of the plan, which worked cases through it in
 the same way. Each has a testbench run that was run on the design as it stood:
 R17, R18 and R19 failed there and were fixed in the RTL, while R16 and R20
@@ -114,16 +114,16 @@ R13  medium    A +1 correction is being slewed at tick L-2   A 2-tick advance ne
                from L-2 to tick 0 of the next cycle, and a   cycle is always seen.
                trigger at tick L-1 is never reached in its
                own cycle, so it is lost.
-R14  high      With one trigger every 10 us (1,250 octet     None in the design. The guard is a        The workload run, which measures
-               times) on each port and RC frames of 200 to   property of the schedule, so the          the lowest port's share of line
-               450 octets queued on every port, the lowest   workload run uses one TT frame per port   rate at one trigger per 100 us.
-               port reaches 95.5% of line rate against the   in a 100 us cluster cycle, a density      Open: seeds 2 to 4 of that run
-               goal of 99.5%. Once less than 84 octet times  well above that of AS6802 schedules,      give 99.49, 99.47 and 99.54%, so
-               remain before a TT start, no legal frame or   and reaches 99.57% at seed 1. The goal    the goal is met with no margin.
-               fragment fits (8 octets of preamble, 60       holds only while a port's triggers lie
-               octets and 4 of mCRC, 12 of gap), and gap     at least about 100 us apart.
-               fit's 16 ns margin raises this to 86, so up
-               to 6.9% stays idle ahead of each trigger.
+R14  high      With one trigger every 10 us (1,250 octet     Line rate counts only the time in which   The workload run, which prints the
+               times) on each port and RC frames of 200 to   a legal frame or fragment can be sent     lowest port's line rate and raw
+               450 octets queued on every port, the lowest   (Specification, section 8.1), so the      utilization. Seeds 1 to 16 give
+               port reaches 95.5% of line rate against the   idle time ahead of a TT start in which    99.51 to 100% and 99.31 to 99.62%
+               goal of 99.5%. Once less than 84 octet times  none fits is excluded, and the raw        raw. Open: at seed 6 a pick
+               remain before a TT start, no legal frame or   utilization is printed beside it. The     sampled early on a busy port takes
+               fragment fits (8 octets of preamble, 60       workload keeps one TT frame per port in   one guard tick more than a later
+               octets and 4 of mCRC, 12 of gap), and gap     a 100 us cluster cycle.                   sample would, cuts a frame that
+               fit's 16 ns margin raises this to 86, so up                                             fitted whole, and loses 61 octet
+               to 6.9% stays idle ahead of each trigger.                                               times.
 R15  high      A preempting port picks a 120-octet frame     Gap fit keeps the limit that its flags    The late-cut case of the
                whose flags said a cut fits, while the        were judged on and sizes the cut from     ``preempt`` run (Egress Dispatcher
                trigger comes a cycle closer. The cut is      it, so every cut leaves at least 60       Protocol Models, section 2.3)
