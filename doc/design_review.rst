@@ -117,13 +117,13 @@ R13  medium    A +1 correction is being slewed at tick L-2   A 2-tick advance ne
 R14  high      With one trigger every 10 us (1,250 octet     Line rate counts only the time in which   The workload run, which prints the
                times) on each port and RC frames of 200 to   a legal frame or fragment can be sent     lowest port's line rate and raw
                450 octets queued on every port, the lowest   (Specification, section 8.1), so the      utilization. Seeds 1 to 16 give
-               port reaches 95.5% of line rate against the   idle time ahead of a TT start in which    99.51 to 100% and 99.31 to 99.62%
-               goal of 99.5%. Once less than 84 octet times  none fits is excluded, and the raw        raw. Open: at seed 6 a pick
-               remain before a TT start, no legal frame or   utilization is printed beside it. The     sampled early on a busy port takes
-               fragment fits (8 octets of preamble, 60       workload keeps one TT frame per port in   one guard tick more than a later
-               octets and 4 of mCRC, 12 of gap), and gap     a 100 us cluster cycle.                   sample would, cuts a frame that
-               fit's 16 ns margin raises this to 86, so up                                             fitted whole, and loses 61 octet
-               to 6.9% stays idle ahead of each trigger.                                               times.
+               port reaches 95.5% of line rate against the   idle time ahead of a TT start in which    100% and 99.31 to 99.62% raw. A
+               goal of 99.5%. Once less than 84 octet times  none fits is excluded, and the raw        pick sampled early on a busy port
+               remain before a TT start, no legal frame or   utilization is printed beside it. The     took one guard tick more than a
+               fragment fits (8 octets of preamble, 60       workload keeps one TT frame per port in   later sample, which cost 61 octet
+               octets and 4 of mCRC, 12 of gap), and gap     a 100 us cluster cycle.                   times at seed 6 until gap fit
+               fit's 16 ns margin raises this to 86, so up                                             waited for the guard to drop
+               to 6.9% stays idle ahead of each trigger.                                               (Specification, section 2.3).
 R15  high      A preempting port picks a 120-octet frame     Gap fit keeps the limit that its flags    The late-cut case of the
                whose flags said a cut fits, while the        were judged on and sizes the cut from     ``preempt`` run (Egress Dispatcher
                trigger comes a cycle closer. The cut is      it, so every cut leaves at least 60       Protocol Models, section 2.3)

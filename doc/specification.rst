@@ -196,6 +196,13 @@ now, which only shortens the window. Gap fit treats every armed trigger as a TT
 start, even one whose slot turns out empty, and picks nothing while the next
 entry of the port is being read.
 
+A preempting port whose eligible candidates would all be cut waits for the
+guard to drop while its queued line time lasts. The pick is held while D is not
+a multiple of 256 and the queued line time is at least the planned RC start of
+93 units plus 5 units for each of the D mod 256 ticks. F stays the same while
+the queued line time drains, so the wait loses nothing, and the frame gains the
+tick that the guard gives up.
+
 A mode switch adds a second trigger to the window. From the cycle in which the
 partition's pin register holds the switch flag until the port's first entry of
 the pending mode has been prefetched (section 2.6), and again in the first

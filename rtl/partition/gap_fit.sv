@@ -110,6 +110,7 @@ module gap_fit #(
   logic [11:0] ticks_to_trigger [3];
   logic [13:0] backlog          [3];
   logic [10:0] fit_limit        [3];
+  logic [2:0]  guard_wait;
   logic [20:0] cycle_left;
 
   assign cycle_left = cluster_length_known ? {1'b0, cluster_length} - {1'b0, time_tick} : 21'd0;
@@ -186,6 +187,22 @@ module gap_fit #(
     assign slack         = 15'(({1'b0, trigger_units} - {1'b0, start_units} - 17'(MARGIN_UNITS + 24 * 4)
                               - {10'd0, guard_units}) >> 2);
 
+    // The guard drops a tick once the distance reaches a multiple of 256,
+    // while the limit stays as it is as long as the queued line time covers
+    // the planned RC start. A cut picked before that drop is shorter than
+    // needed, so gap fit waits for it when the line time ahead allows.
+    logic [13:0] wait_units;
+
+    assign wait_units = {4'd0, ticks_to_trigger[p][7:0], 2'b00} + {6'd0, ticks_to_trigger[p][7:0]}
+                      + 14'(RC_START_UNITS);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n)
+        guard_wait[p] <= 1'b0;
+      else
+        guard_wait[p] <= ticks_to_trigger[p][7:0] != 8'd0 && wait_units <= backlog[p];
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         fit_limit[p] <= '0;
@@ -211,6 +228,7 @@ module gap_fit #(
   logic [RC_QUEUE_DEPTH-1:0] entry_fits     [3];
   logic [RC_QUEUE_DEPTH-1:0] entry_cuttable [3];
   logic [2:0]                cut_possible;
+  logic [2:0]                flag_wait;
   logic [10:0]               flag_limit     [3];
 
   for (genvar p = 0; p < 3; p++) begin : g_flags
@@ -234,9 +252,11 @@ module gap_fit #(
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         cut_possible[p] <= 1'b0;
+        flag_wait[p]    <= 1'b0;
         flag_limit[p]   <= '0;
       end else begin
         cut_possible[p] <= port_preempt[p] && fit_limit[p] >= 11'd60;
+        flag_wait[p]    <= guard_wait[p];
         flag_limit[p]   <= fit_limit[p];
       end
     end
@@ -256,6 +276,7 @@ module gap_fit #(
     logic [RC_QUEUE_DEPTH-1:0] candidates;
     logic [INDEX_BITS-1:0]     oldest;
     logic                      found;
+    logic                      whole_found;
     logic                      resume_fits;
     logic                      resume_cuttable;
     logic                      idle;
@@ -273,6 +294,8 @@ module gap_fit #(
       end
     end
 
+    // A frame that would only be cut waits for the guard to drop
+    assign whole_found     = |(entry_eligible[p] & entry_fits[p]);
     assign resume_fits     = suspended_octets[p] <= fit_limit[p];
     // A preempted frame is finished with continuations whatever the port's
     // enable and preempt bits have become since it started
@@ -288,7 +311,8 @@ module gap_fit #(
         stage_a_index[p]  <= '0;
         stage_a_limit[p]  <= '0;
       end else begin
-        stage_a_valid[p]  <= idle && (suspended[p] ? (resume_fits || resume_cuttable) : found);
+        stage_a_valid[p]  <= idle && (suspended[p] ? (resume_fits || resume_cuttable)
+                                                   : found && (whole_found || !flag_wait[p]));
         stage_a_resume[p] <= suspended[p];
         stage_a_fits[p]   <= suspended[p] ? resume_fits : entry_fits[p][oldest];
         stage_a_index[p]  <= oldest;
