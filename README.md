@@ -58,7 +58,7 @@ The targets of the specification against the measured figures are given below, w
 | Four-state reset check | no unknown control output after reset | passes on both routed levels (runs P17 and T15), with every reset net and synchronizer output high (1,443 nets a partition, 6,193 at the top); unknown transmit resets, which show at no pin while no frame is sent, fail at both levels | runs T15, P17, X2 |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 to 4 ns | bench, workload and tt_timing |
-| Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.50% at seed 1, 99.31 to 99.62% | bench, workload |
+| Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.8% and 98.1% (top, design bench alone), 98.41% and 97.31% (partition, run P17 whole sign-off run) | signoff coverage |
 | Top's global route | no overflow before detailed routing | overflow 0 (179 in run T5); the south strip's busiest cut uses 34.2% of its tracks | runs T6, T15 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.02 and 0.289 ns, clk_tx 2.68 and 0.039 ns, with the trunk balanced again after routing (0.690 ns in run C10) | run C11 |
