@@ -57,6 +57,11 @@ package egress_model_pkg;
   localparam int MIN_FRAGMENT_OCTETS   = 60;
   localparam real ORDER_WINDOW_NS      = 400.0;
   localparam real MODE_WINDOW_NS       = 500.0;
+  // An enable landing fewer cycles than this before a boundary may start its
+  // port at that boundary or at the next one. The window is widened by the
+  // lag of a real landing behind the bench's estimate.
+  localparam int ENABLE_ARM_CYCLES     = 7;
+  localparam int ENABLE_LAND_LAG       = 6;
 
   // Frame classes of the tag word
   localparam int CLASS_TT         = 0;
@@ -275,6 +280,7 @@ package egress_model_pkg;
     real           departure_ns;
     real           trigger_ns;
     real           trigger_tolerance_ns;
+    real           trigger_later_ns;
     longint        trigger_entry;
     real           spacing_ns;
     bit            spacing_known;

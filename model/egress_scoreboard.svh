@@ -51,6 +51,8 @@ class egress_model;
   int          sequence_index[PORTS];
   bit          sequence_done[PORTS];
   int          armed_cycle[PORTS];
+  bit          start_open[PORTS];
+  int          start_open_cycle[PORTS];
 
   // ==========================================================================
   // Frames in the design
@@ -128,6 +130,7 @@ class egress_model;
       sequence_index[p] = 0;
       sequence_done[p] = 0;
       armed_cycle[p] = 0;
+      start_open[p] = 0;
     end
     cluster_length = DEFAULT_CLUSTER;
     next_cluster_length = DEFAULT_CLUSTER;
@@ -209,8 +212,11 @@ class egress_model;
       pending_mode = waiting_mode;
       switch_cycle = (cycle + 1) & 8'hFF;
     end
-    foreach (armed_cycle[p])
+    foreach (armed_cycle[p]) begin
       restart_sequence(p);
+      if (start_open[p] && cycle == ((start_open_cycle[p] + 2) & 8'hFF))
+        start_open[p] = 0;
+    end
   endfunction
 
   function void restart_sequence(int port);
@@ -264,15 +270,23 @@ class egress_model;
       count_event(port, COUNT_TT_SENT, now_ns - tolerance - 50.0, now_ns + tolerance + 300.0, 1);
       return;
     end
+    // A port whose start is open fires its first cycle's entries then or a
+    // cluster cycle later, so an empty slot in either cycle proves nothing
     if (item == null) begin
-      if (tolerance == 0.0)
+      bit open = start_open[port] && (cycle == start_open_cycle[port] ||
+                                      cycle == ((start_open_cycle[port] + 1) & 8'hFF));
+      if (tolerance == 0.0 && !open)
         empty_trigger_ns[port].push_back(now_ns);
       expected = expect_event(CODE_TT_MISSING, port, detail, now_ns - tolerance - 50.0,
-                              now_ns + tolerance + 300.0);
-      count_event(port, COUNT_TT_MISSED, now_ns - tolerance - 50.0, now_ns + tolerance + 300.0, 0);
+                              now_ns + tolerance + 300.0 + (open ? real'(cluster_length) * core_period_ns : 0.0));
+      expected.optional = open;
+      count_event(port, COUNT_TT_MISSED, now_ns - tolerance - 50.0, now_ns + tolerance + 300.0, open);
       return;
     end
     item.trigger_ns = now_ns;
+    item.trigger_later_ns = 0.0;
+    if (start_open[port] && cycle == start_open_cycle[port])
+      item.trigger_later_ns = now_ns + real'(cluster_length) * core_period_ns;
     item.trigger_tolerance_ns = tolerance;
     item.trigger_entry = longint'(cycle) * cluster_length + schedule[port / 3][active_mode][port % 3][detail[8:3]][61:42];
     tt_in_flight[port].push_back(item);
@@ -280,7 +294,8 @@ class egress_model;
     // The frame counts once its last word enters the pipeline, which the port
     // FIFO's credit holds back until the frame is nearly on the wire.
     count_event(port, COUNT_TT_SENT, now_ns - tolerance - 50.0,
-                now_ns + tolerance + 300.0 + real'(item.length) * OCTET_NS, 0);
+                now_ns + tolerance + 300.0 + real'(item.length) * OCTET_NS +
+                (item.trigger_later_ns > 0.0 ? real'(cluster_length) * core_period_ns : 0.0), 0);
   endfunction
 
   // A trigger whose slot is empty still holds its TT start. An octet sampled
@@ -378,11 +393,17 @@ class egress_model;
     end
     if (address >= 16'h0800 && address <= 16'h0802) begin
       port = partition * 3 + address[1:0];
-      // An enable of a disabled port arms index 0 for the next cluster cycle
+      // An enable of a disabled port arms index 0 for the next cluster
+      // cycle. One that lands in the last cycles before a boundary may start
+      // the port a cycle later instead, unless a switch at that boundary
+      // hands the port its prefetched entry.
       if (data[0] && !port_enable[port]) begin
         sequence_index[port] = 0;
         sequence_done[port] = 0;
         armed_cycle[port] = (cycle + 1) & 8'hFF;
+        start_open[port] = tick >= cluster_length - ENABLE_ARM_CYCLES - ENABLE_LAND_LAG &&
+                           !(switch_pending && switch_cycle == ((cycle + 1) & 8'hFF));
+        start_open_cycle[port] = (cycle + 1) & 8'hFF;
       end
       if (data[1] != port_preempt[port]) begin
         preempt_before[port] = port_preempt[port];
@@ -683,6 +704,8 @@ class egress_model;
     check(!frame.preemptable, $sformatf("%s sent as a preemptable frame", item.describe()));
     delivered_tt++;
     latency = frame.first_octet_ns - item.trigger_ns;
+    if (item.trigger_later_ns > 0.0 && latency > TT_LATENCY_MAX_CYCLES * core_period_ns + item.trigger_tolerance_ns)
+      latency = frame.first_octet_ns - item.trigger_later_ns;
     if (item.trigger_tolerance_ns == 0.0 && !item.fate_free)
       latencies[item.port].push_back(latency);
     check(latency >= TT_LATENCY_MIN_NS - item.trigger_tolerance_ns &&
