@@ -389,7 +389,7 @@
         plan_enable[p] = 1;
         tt_feed[p] = 1;
       end
-    watchdog_ns = 600000.0;
+    watchdog_ns = 1300000.0;
 
     bring_up();
     base = model.cycle;
@@ -529,8 +529,241 @@
              pair[6].delivered ? pair[6].departure_ns - switch_ns - real'(ENABLE_RC_TICK) * core_period : 0.0,
              pair[7].delivered ? pair[7].departure_ns - switch_ns - real'(ENABLE_RC_TICK) * core_period : 0.0);
     $display("FIGURE late_enable_new_mode_latency_max_ns %0d", int'($ceil(latency_most)));
+
+    run_enable_edges(base + 3);
     print_latency_figures();
     finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Enables at the edges of a cluster cycle
+  // ==========================================================================
+
+  localparam int EDGE_QUEUED_PORT   = 3;
+  localparam int EDGE_QUEUED_STORE  = 4400;
+  localparam int EDGE_QUEUED_OFF    = 4500;
+  localparam int EDGE_QUEUED_ON     = 9500;
+  localparam int EDGE_QUEUED_LATER  = 5000;
+  localparam int EDGE_SWITCH_PORT   = 4;
+  localparam int EDGE_SWITCH_ON     = 2500;
+  localparam int EDGE_REQUEST       = 7000;
+  localparam int EDGE_SWEEP_SLOT    = 5;
+  localparam int EDGE_SWEEP_OFF     = 300;
+
+  // The first enable of a management frame lands ENABLE_LAND_LAG cycles
+  // after the bench's estimate and the others follow on consecutive cycles,
+  // as measured at the partitions, so the sends are moved ahead by the lag.
+  // The ten landings lie 10 cycles to 1 cycle before a boundary.
+  int edge_switch_tick[3]   = '{2000, 4000, 6000};
+  int edge_sweep_port[10]   = '{0, 6, 9, 1, 7, 10, 2, 8, 5, 11};
+  int edge_sweep_group[10]  = '{0, 0, 0, 1, 1, 1, 2, 2, 3, 3};
+  int edge_group_first[4]   = '{10, 7, 4, 2};
+  int edge_land_cycle[10];
+  int edge_land_tick[10];
+
+  // Enables of one group, landing on consecutive cycles from the given
+  // number of cycles before the boundary
+  task automatic land_sweep_group(int cycle_number, int group);
+    config_record_t records[$];
+    int first = -1;
+    foreach (edge_sweep_port[n])
+      if (edge_sweep_group[n] == group) begin
+        records.push_back(record(edge_sweep_port[n] / 3, 16'h0800 + edge_sweep_port[n] % 3, 64'h1));
+        if (first < 0)
+          first = n;
+      end
+    wait_time(cycle_number, cluster - edge_group_first[group] - ENABLE_LAND_LAG - LAND_CYCLES - 3 * records.size() - 2);
+    fork
+      send_management(0, make_management(records));
+    join_none
+    while (!model.port_enable[edge_sweep_port[first]])
+      @(edge_done);
+    for (int n = first; n < first + records.size(); n++) begin
+      edge_land_cycle[n] = model.cycle;
+      edge_land_tick[n] = model.tick + ENABLE_LAND_LAG + n - first;
+    end
+    foreach (records[i])
+      while (!model.port_enable[edge_sweep_port[first + i]])
+        @(edge_done);
+  endtask
+
+  // Ports of a group disabled once their first trigger has passed, so that
+  // their empty slots do not fill the event queue
+  task automatic disable_sweep_group(int group);
+    config_record_t records[$];
+    foreach (edge_sweep_port[n])
+      if (edge_sweep_group[n] == group)
+        records.push_back(record(edge_sweep_port[n] / 3, 16'h0800 + edge_sweep_port[n] % 3, 64'h0));
+    write_records(records);
+  endtask
+
+  task automatic land_enable_at(int cycle_number, int tick, int port, bit [63:0] data);
+    config_record_t records[$];
+    records.push_back(record(port / 3, 16'h0800 + port % 3, data));
+    wait_time(cycle_number, tick - ENABLE_LAND_LAG - LAND_CYCLES - 5);
+    send_management(0, make_management(records));
+    while (model.port_enable[port] != data[0])
+      @(edge_done);
+  endtask
+
+  // Cycles from the enable's landing to the boundary
+  function automatic int cycles_ahead(int n, int cycle_number);
+    if (edge_land_cycle[n] != cycle_number)
+      return -edge_land_tick[n];
+    return cluster - edge_land_tick[n];
+  endfunction
+
+  task automatic run_enable_edges(int first_cycle);
+    config_record_t records[$];
+    frame_item queued;
+    real boundary_ns[8];
+    real latency;
+    real latency_most = 0.0;
+    int fired_first = 0;
+    int fired_next = 0;
+    int late_points = 0;
+    int later_starts = 0;
+
+    // Mode 1 rewritten for the three cases. Port 3 walks two entries and
+    // later keeps an RC frame queued while it is disabled, port 4 waits for
+    // the new mode, and ten ports fire at tick 0 from a TT frame stored
+    // before their disable.
+    for (int p = 0; p < PORTS; p++) begin
+      plan_tick[WORK][p].delete();
+      plan_slot[WORK][p].delete();
+    end
+    add_entry(WORK, EDGE_QUEUED_PORT, ENABLE_RC_TICK, 0);
+    add_entry(WORK, EDGE_QUEUED_PORT, EDGE_QUEUED_LATER, 1);
+    foreach (edge_switch_tick[i])
+      add_entry(WORK, EDGE_SWITCH_PORT, edge_switch_tick[i], i + 1);
+    foreach (edge_sweep_port[n]) begin
+      add_entry(WORK, edge_sweep_port[n], 0, EDGE_SWEEP_SLOT);
+      tt_feed[edge_sweep_port[n]] = 0;
+      observer[edge_sweep_port[n]].keep_log = 1;
+    end
+    observer[EDGE_QUEUED_PORT].keep_log = 1;
+    observer[EDGE_SWITCH_PORT].keep_log = 1;
+    schedule_records(WORK, records);
+    write_records(records);
+    for (int i = 0; i < 3; i++)
+      urgent[EDGE_SWITCH_PORT / 3].push_back(make_frame(CLASS_TT, EDGE_SWITCH_PORT, 64, 0, i + 1, 0));
+    foreach (edge_sweep_port[n])
+      urgent[edge_sweep_port[n] / 3].push_back(make_frame(CLASS_TT, edge_sweep_port[n], 64, 0, EDGE_SWEEP_SLOT, 0));
+    wait_cycles(ENABLE_SETTLE);
+    records.delete();
+    foreach (edge_sweep_port[n])
+      records.push_back(record(edge_sweep_port[n] / 3, 16'h0800 + edge_sweep_port[n] % 3, 64'h0));
+    records.push_back(record(EDGE_SWITCH_PORT / 3, 16'h0800 + EDGE_SWITCH_PORT % 3, 64'h0));
+    write_records(records);
+    for (int p = 0; p < PORTS; p++)
+      check(model.port_enable[p] == (p == EDGE_QUEUED_PORT),
+            $sformatf("port %0d %s before the edge cases", p, model.port_enable[p] ? "enabled" : "disabled"));
+    request_mode_at(first_cycle, EDGE_REQUEST, WORK);
+    check(model.switch_pending, "switch to mode 1 not pending before the edge cases");
+
+    // Port 4 enabled at tick 2500 of the first cycle of mode 1, after the
+    // tick of its prefetched first entry
+    wait_time(first_cycle + 1, 0);
+    boundary_ns[1] = $realtime;
+    land_enable_at(first_cycle + 1, EDGE_SWITCH_ON, EDGE_SWITCH_PORT, 64'h1);
+    $display("late_enable: port %0d enabled at tick %0d of the first cycle of mode 1", EDGE_SWITCH_PORT, model.tick);
+
+    // A long RC frame kept queued on port 3 across its disable, and the
+    // enable at tick 9500 of the same cycle
+    queued = make_frame(CLASS_RC, EDGE_QUEUED_PORT, 1514, rc_vl_base + EDGE_QUEUED_PORT % 3, -1, 0);
+    wait_time(first_cycle + 1, EDGE_QUEUED_STORE - queued.words.size() - 4);
+    bulk[EDGE_QUEUED_PORT / 3].push_back(queued);
+    land_enable_at(first_cycle + 1, EDGE_QUEUED_OFF, EDGE_QUEUED_PORT, 64'h0);
+    wait_time(first_cycle + 1, EDGE_QUEUED_LATER + 300);
+    check(queued.accepted && !queued.wire_started,
+          $sformatf("RC frame of port %0d not held queued across its disable", EDGE_QUEUED_PORT));
+    land_enable_at(first_cycle + 1, EDGE_QUEUED_ON, EDGE_QUEUED_PORT, 64'h1);
+    $display("late_enable: port %0d enabled again at tick %0d with its RC frame queued", EDGE_QUEUED_PORT, model.tick);
+    wait_cycles(50);
+    urgent[EDGE_QUEUED_PORT / 3].push_back(make_frame(CLASS_TT, EDGE_QUEUED_PORT, 64, 0, 0, 0));
+
+    // Enables swept over the last 10 cycles of four cluster cycles
+    for (int group = 0; group < 4; group++) begin
+      land_sweep_group(first_cycle + 1 + group, group);
+      wait_time(first_cycle + 2 + group, 0);
+      boundary_ns[2 + group] = $realtime;
+      wait_time(first_cycle + 2 + group, EDGE_SWEEP_OFF);
+      if (group > 0)
+        disable_sweep_group(group - 1);
+    end
+    wait_time(first_cycle + 6, 0);
+    boundary_ns[6] = $realtime;
+    wait_time(first_cycle + 6, 300);
+
+    // Queued RC frame planned against the first trigger
+    latency = check_tt_start(EDGE_QUEUED_PORT, boundary_ns[2] + real'(ENABLE_RC_TICK) * core_period,
+                             "TT frame at tick 50 after an enable with an RC frame queued");
+    check_clear_of_tt(EDGE_QUEUED_PORT, queued, boundary_ns[2] + real'(ENABLE_RC_TICK) * core_period,
+                      "RC frame queued across a disable");
+    $display("FIGURE late_enable_queued_tt_latency_ns %0d", int'($ceil(latency)));
+    $display("FIGURE late_enable_queued_rc_start_ns %0d",
+             queued.delivered ? int'(queued.departure_ns - boundary_ns[2] - real'(ENABLE_RC_TICK) * core_period) : 0);
+
+    // Enable in the first cycle of the new mode. The walk starts at the
+    // next boundary and fires each entry once.
+    foreach (edge_switch_tick[i]) begin
+      real trigger = boundary_ns[2] + real'(edge_switch_tick[i]) * core_period;
+      foreach (observer[EDGE_SWITCH_PORT].log_start[j]) begin
+        real start = observer[EDGE_SWITCH_PORT].log_start[j];
+        if (observer[EDGE_SWITCH_PORT].log_kind[j] != BURST_EXPRESS || observer[EDGE_SWITCH_PORT].log_octets[j] != 64)
+          continue;
+        if (start >= boundary_ns[1] && start < boundary_ns[2] && i == 0)
+          fired_first++;
+        if (start >= trigger && start < trigger + 1000.0)
+          fired_next++;
+      end
+      latency = check_tt_start(EDGE_SWITCH_PORT, trigger, $sformatf("TT frame of entry %0d after an enable in the first cycle of the new mode", i));
+      $display("late_enable: port %0d entry %0d at tick %0d starts %0.1f ns after its trigger edge", EDGE_SWITCH_PORT,
+               i, edge_switch_tick[i], latency);
+    end
+    check(fired_first == 0, $sformatf("port %0d fired %0d entries in the first cycle of the new mode, in which it was enabled",
+                                      EDGE_SWITCH_PORT, fired_first));
+    check(fired_next == 3, $sformatf("port %0d fired %0d of its 3 entries in the cycle after its enable",
+                                     EDGE_SWITCH_PORT, fired_next));
+    $display("FIGURE late_enable_switch_cycle_fired %0d", fired_first);
+    $display("FIGURE late_enable_next_cycle_fired %0d", fired_next);
+
+    // Enable sweep. An enable at least 7 cycles ahead starts its port at
+    // the boundary, a later one there or a cycle later, and no trigger is
+    // late.
+    foreach (edge_sweep_port[n]) begin
+      int port = edge_sweep_port[n];
+      int cycle_number = first_cycle + 1 + edge_sweep_group[n];
+      int ahead = cycles_ahead(n, cycle_number);
+      int tt = first_tt_after(port, boundary_ns[1 + edge_sweep_group[n]]);
+      real on_time = boundary_ns[2 + edge_sweep_group[n]];
+      real start;
+      bit later;
+      check(tt >= 0, $sformatf("TT frame of port %0d not sent after its enable %0d cycles before a boundary", port, ahead));
+      if (tt < 0)
+        continue;
+      start = observer[port].log_start[tt];
+      later = start > on_time + real'(cluster) * core_period - 1000.0;
+      latency = start - (later ? on_time + real'(cluster) * core_period : on_time);
+      check(latency >= TT_LATENCY_MIN_NS && latency <= TT_LATENCY_MAX_CYCLES * core_period,
+            $sformatf("TT frame of tick 0 on port %0d starts %0.1f ns after its trigger edge, enable %0d cycles before the boundary",
+                      port, latency, ahead));
+      check(!later || ahead < ENABLE_ARM_CYCLES,
+            $sformatf("port %0d enabled %0d cycles before a boundary started a cycle later", port, ahead));
+      if (ahead < ENABLE_ARM_CYCLES)
+        late_points++;
+      if (later)
+        later_starts++;
+      if (latency > latency_most)
+        latency_most = latency;
+      $display("FIGURE late_enable_sweep_port%0d_ahead_cycles %0d", port, ahead);
+      $display("FIGURE late_enable_sweep_port%0d_latency_ns %0d", port, int'($ceil(latency)));
+      $display("late_enable: port %0d enabled %0d cycles before the boundary, TT frame %0.1f ns after tick 0 of the %s cycle",
+               port, ahead, latency, later ? "second" : "next");
+    end
+    check(late_points >= 5, $sformatf("only %0d enables landed within 7 cycles of a boundary", late_points));
+    $display("FIGURE late_enable_sweep_latency_max_ns %0d", int'($ceil(latency_most)));
+    $display("FIGURE late_enable_sweep_later_starts %0d", later_starts);
   endtask
 
   // ==========================================================================
