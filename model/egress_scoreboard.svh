@@ -395,14 +395,14 @@ class egress_model;
       port = partition * 3 + address[1:0];
       // An enable of a disabled port arms index 0 for the next cluster
       // cycle. One that lands in the last cycles before a boundary may start
-      // the port a cycle later instead, unless a switch at that boundary
-      // hands the port its prefetched entry.
+      // the port a cycle later instead. That holds at a switch as well,
+      // because a real landing behind the estimate can fall in the first
+      // cycle of the new mode.
       if (data[0] && !port_enable[port]) begin
         sequence_index[port] = 0;
         sequence_done[port] = 0;
         armed_cycle[port] = (cycle + 1) & 8'hFF;
-        start_open[port] = tick >= cluster_length - ENABLE_ARM_CYCLES - ENABLE_LAND_LAG &&
-                           !(switch_pending && switch_cycle == ((cycle + 1) & 8'hFF));
+        start_open[port] = tick >= cluster_length - ENABLE_ARM_CYCLES - ENABLE_LAND_LAG;
         start_open_cycle[port] = (cycle + 1) & 8'hFF;
       end
       if (data[1] != port_preempt[port]) begin
@@ -704,7 +704,7 @@ class egress_model;
     check(!frame.preemptable, $sformatf("%s sent as a preemptable frame", item.describe()));
     delivered_tt++;
     latency = frame.first_octet_ns - item.trigger_ns;
-    if (item.trigger_later_ns > 0.0 && latency > TT_LATENCY_MAX_CYCLES * core_period_ns + item.trigger_tolerance_ns)
+    if (item.trigger_later_ns > 0.0 && frame.first_octet_ns > item.trigger_later_ns)
       latency = frame.first_octet_ns - item.trigger_later_ns;
     if (item.trigger_tolerance_ns == 0.0 && !item.fate_free)
       latencies[item.port].push_back(latency);
