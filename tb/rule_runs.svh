@@ -544,57 +544,86 @@
   localparam int EDGE_QUEUED_OFF    = 4500;
   localparam int EDGE_QUEUED_ON     = 9500;
   localparam int EDGE_QUEUED_LATER  = 5000;
-  localparam int EDGE_SWITCH_PORT   = 4;
-  localparam int EDGE_SWITCH_ON     = 2500;
+  localparam int EDGE_SWITCH_AHEAD  = -1;
   localparam int EDGE_REQUEST       = 7000;
   localparam int EDGE_SWEEP_SLOT    = 5;
   localparam int EDGE_SWEEP_OFF     = 300;
 
   // The first enable of a management frame lands ENABLE_LAND_LAG cycles
-  // after the bench's estimate and the others follow on consecutive cycles,
-  // as measured at the partitions, so the sends are moved ahead by the lag.
-  // The ten landings lie 10 cycles to 1 cycle before a boundary.
-  int edge_switch_tick[3]   = '{2000, 4000, 6000};
-  int edge_sweep_port[10]   = '{0, 6, 9, 1, 7, 10, 2, 8, 5, 11};
-  int edge_sweep_group[10]  = '{0, 0, 0, 1, 1, 1, 2, 2, 3, 3};
-  int edge_group_first[4]   = '{10, 7, 4, 2};
-  int edge_land_cycle[10];
-  int edge_land_tick[10];
+  // after the bench's estimate and the others follow on consecutive cycles
+  // when they go to different partitions, as measured at the partitions,
+  // so the sends are moved ahead by the lag. The eight landings of the
+  // sweep lie 8 cycles to 1 cycle before a boundary. The three enables
+  // around the boundary of the switch land 1 to 3 cycles after it, where
+  // the partitions see the switch.
+  int edge_switch_port[3]   = '{2, 8, 11};
+  int edge_switch_tick[3]   = '{0, 2000, 4000};
+  int edge_sweep_port[8]    = '{0, 6, 9, 1, 7, 10, 4, 5};
+  int edge_sweep_group[8]   = '{0, 0, 0, 1, 1, 1, 2, 3};
+  int edge_group_first[4]   = '{8, 5, 2, 1};
+  int edge_land_cycle[8];
+  int edge_land_tick[8];
+  int edge_switch_cycle[3];
+  int edge_switch_land[3];
 
-  // Enables of one group, landing on consecutive cycles from the given
-  // number of cycles before the boundary
-  task automatic land_sweep_group(int cycle_number, int group);
+  // Enables landing on consecutive cycles from the given number of cycles
+  // before the boundary of the cycle, with the estimated landings returned
+  task automatic land_enables(int cycle_number, int ports[$], int first_ahead, output int land_cycle[$],
+                              output int land_tick[$]);
     config_record_t records[$];
-    int first = -1;
-    foreach (edge_sweep_port[n])
-      if (edge_sweep_group[n] == group) begin
-        records.push_back(record(edge_sweep_port[n] / 3, 16'h0800 + edge_sweep_port[n] % 3, 64'h1));
-        if (first < 0)
-          first = n;
-      end
-    wait_time(cycle_number, cluster - edge_group_first[group] - ENABLE_LAND_LAG - LAND_CYCLES - 3 * records.size() - 2);
+    foreach (ports[i])
+      records.push_back(record(ports[i] / 3, 16'h0800 + ports[i] % 3, 64'h1));
+    wait_time(cycle_number, cluster - first_ahead - ENABLE_LAND_LAG - LAND_CYCLES - 3 * records.size() - 2);
     fork
       send_management(0, make_management(records));
     join_none
-    while (!model.port_enable[edge_sweep_port[first]])
+    while (!model.port_enable[ports[0]])
       @(edge_done);
-    for (int n = first; n < first + records.size(); n++) begin
-      edge_land_cycle[n] = model.cycle;
-      edge_land_tick[n] = model.tick + ENABLE_LAND_LAG + n - first;
+    land_cycle.delete();
+    land_tick.delete();
+    foreach (ports[i]) begin
+      int tick = model.tick + ENABLE_LAND_LAG + i;
+      land_cycle.push_back(tick >= cluster ? model.cycle + 1 : model.cycle);
+      land_tick.push_back(tick >= cluster ? tick - cluster : tick);
     end
-    foreach (records[i])
-      while (!model.port_enable[edge_sweep_port[first + i]])
+    foreach (ports[i])
+      while (!model.port_enable[ports[i]])
         @(edge_done);
   endtask
 
-  // Ports of a group disabled once their first trigger has passed, so that
-  // their empty slots do not fill the event queue
-  task automatic disable_sweep_group(int group);
+  task automatic land_sweep_group(int cycle_number, int group);
+    int ports[$];
+    int land_cycle[$];
+    int land_tick[$];
+    int first = -1;
+    foreach (edge_sweep_port[n])
+      if (edge_sweep_group[n] == group) begin
+        ports.push_back(edge_sweep_port[n]);
+        if (first < 0)
+          first = n;
+      end
+    land_enables(cycle_number, ports, edge_group_first[group], land_cycle, land_tick);
+    foreach (ports[i]) begin
+      edge_land_cycle[first + i] = land_cycle[i];
+      edge_land_tick[first + i] = land_tick[i];
+    end
+  endtask
+
+  // Ports disabled once their first triggers have passed, so that their
+  // empty slots do not fill the event queue
+  task automatic disable_ports(int ports[$]);
     config_record_t records[$];
+    foreach (ports[i])
+      records.push_back(record(ports[i] / 3, 16'h0800 + ports[i] % 3, 64'h0));
+    write_records(records);
+  endtask
+
+  task automatic disable_sweep_group(int group);
+    int ports[$];
     foreach (edge_sweep_port[n])
       if (edge_sweep_group[n] == group)
-        records.push_back(record(edge_sweep_port[n] / 3, 16'h0800 + edge_sweep_port[n] % 3, 64'h0));
-    write_records(records);
+        ports.push_back(edge_sweep_port[n]);
+    disable_ports(ports);
   endtask
 
   task automatic land_enable_at(int cycle_number, int tick, int port, bit [63:0] data);
@@ -606,11 +635,11 @@
       @(edge_done);
   endtask
 
-  // Cycles from the enable's landing to the boundary
-  function automatic int cycles_ahead(int n, int cycle_number);
-    if (edge_land_cycle[n] != cycle_number)
-      return -edge_land_tick[n];
-    return cluster - edge_land_tick[n];
+  // Cycles from an enable's landing to the end of the given cycle
+  function automatic int cycles_ahead(int land_cycle, int land_tick, int cycle_number);
+    if (land_cycle != cycle_number)
+      return -land_tick;
+    return cluster - land_tick;
   endfunction
 
   task automatic run_enable_edges(int first_cycle);
@@ -619,41 +648,48 @@
     real boundary_ns[8];
     real latency;
     real latency_most = 0.0;
-    int fired_first = 0;
-    int fired_next = 0;
     int late_points = 0;
     int later_starts = 0;
+    int switch_ports[$];
+    int land_cycle[$];
+    int land_tick[$];
 
     // Mode 1 rewritten for the three cases. Port 3 walks two entries and
-    // later keeps an RC frame queued while it is disabled, port 4 waits for
-    // the new mode, and ten ports fire at tick 0 from a TT frame stored
-    // before their disable.
+    // later keeps an RC frame queued while it is disabled. Ports 2, 8 and 11
+    // are enabled at the switch to mode 1 and eight ports near later
+    // boundaries, all from TT frames stored before their disable.
     for (int p = 0; p < PORTS; p++) begin
       plan_tick[WORK][p].delete();
       plan_slot[WORK][p].delete();
     end
     add_entry(WORK, EDGE_QUEUED_PORT, ENABLE_RC_TICK, 0);
     add_entry(WORK, EDGE_QUEUED_PORT, EDGE_QUEUED_LATER, 1);
-    foreach (edge_switch_tick[i])
-      add_entry(WORK, EDGE_SWITCH_PORT, edge_switch_tick[i], i + 1);
+    foreach (edge_switch_port[n]) begin
+      foreach (edge_switch_tick[i])
+        add_entry(WORK, edge_switch_port[n], edge_switch_tick[i], i + 1);
+      tt_feed[edge_switch_port[n]] = 0;
+      observer[edge_switch_port[n]].keep_log = 1;
+      switch_ports.push_back(edge_switch_port[n]);
+    end
     foreach (edge_sweep_port[n]) begin
       add_entry(WORK, edge_sweep_port[n], 0, EDGE_SWEEP_SLOT);
       tt_feed[edge_sweep_port[n]] = 0;
       observer[edge_sweep_port[n]].keep_log = 1;
     end
     observer[EDGE_QUEUED_PORT].keep_log = 1;
-    observer[EDGE_SWITCH_PORT].keep_log = 1;
     schedule_records(WORK, records);
     write_records(records);
-    for (int i = 0; i < 3; i++)
-      urgent[EDGE_SWITCH_PORT / 3].push_back(make_frame(CLASS_TT, EDGE_SWITCH_PORT, 64, 0, i + 1, 0));
+    foreach (edge_switch_port[n])
+      for (int i = 0; i < 3; i++)
+        urgent[edge_switch_port[n] / 3].push_back(make_frame(CLASS_TT, edge_switch_port[n], 64, 0, i + 1, 0));
     foreach (edge_sweep_port[n])
       urgent[edge_sweep_port[n] / 3].push_back(make_frame(CLASS_TT, edge_sweep_port[n], 64, 0, EDGE_SWEEP_SLOT, 0));
     wait_cycles(ENABLE_SETTLE);
     records.delete();
     foreach (edge_sweep_port[n])
       records.push_back(record(edge_sweep_port[n] / 3, 16'h0800 + edge_sweep_port[n] % 3, 64'h0));
-    records.push_back(record(EDGE_SWITCH_PORT / 3, 16'h0800 + EDGE_SWITCH_PORT % 3, 64'h0));
+    foreach (edge_switch_port[n])
+      records.push_back(record(edge_switch_port[n] / 3, 16'h0800 + edge_switch_port[n] % 3, 64'h0));
     write_records(records);
     for (int p = 0; p < PORTS; p++)
       check(model.port_enable[p] == (p == EDGE_QUEUED_PORT),
@@ -661,12 +697,14 @@
     request_mode_at(first_cycle, EDGE_REQUEST, WORK);
     check(model.switch_pending, "switch to mode 1 not pending before the edge cases");
 
-    // Port 4 enabled at tick 2500 of the first cycle of mode 1, after the
-    // tick of its prefetched first entry
+    // Ports 2, 8 and 11 enabled just after the boundary of the switch
+    land_enables(first_cycle, switch_ports, EDGE_SWITCH_AHEAD, land_cycle, land_tick);
+    foreach (switch_ports[n]) begin
+      edge_switch_cycle[n] = land_cycle[n];
+      edge_switch_land[n] = land_tick[n];
+    end
     wait_time(first_cycle + 1, 0);
-    boundary_ns[1] = $realtime;
-    land_enable_at(first_cycle + 1, EDGE_SWITCH_ON, EDGE_SWITCH_PORT, 64'h1);
-    $display("late_enable: port %0d enabled at tick %0d of the first cycle of mode 1", EDGE_SWITCH_PORT, model.tick);
+    boundary_ns[1] = $realtime - real'(model.tick) * core_period;
 
     // A long RC frame kept queued on port 3 across its disable, and the
     // enable at tick 9500 of the same cycle
@@ -690,6 +728,10 @@
       wait_time(first_cycle + 2 + group, EDGE_SWEEP_OFF);
       if (group > 0)
         disable_sweep_group(group - 1);
+      if (group == 0) begin
+        wait_time(first_cycle + 2, edge_switch_tick[2] + EDGE_SWEEP_OFF);
+        disable_ports(switch_ports);
+      end
     end
     wait_time(first_cycle + 6, 0);
     boundary_ns[6] = $realtime;
@@ -704,29 +746,38 @@
     $display("FIGURE late_enable_queued_rc_start_ns %0d",
              queued.delivered ? int'(queued.departure_ns - boundary_ns[2] - real'(ENABLE_RC_TICK) * core_period) : 0);
 
-    // Enable in the first cycle of the new mode. The walk starts at the
-    // next boundary and fires each entry once.
-    foreach (edge_switch_tick[i]) begin
-      real trigger = boundary_ns[2] + real'(edge_switch_tick[i]) * core_period;
-      foreach (observer[EDGE_SWITCH_PORT].log_start[j]) begin
-        real start = observer[EDGE_SWITCH_PORT].log_start[j];
-        if (observer[EDGE_SWITCH_PORT].log_kind[j] != BURST_EXPRESS || observer[EDGE_SWITCH_PORT].log_octets[j] != 64)
+    // Enables at the switch. A port walks the new mode's list from the
+    // switch while it is pending, or from the next boundary when it lands in
+    // the first cycle of the new mode, and fires each entry once.
+    foreach (edge_switch_port[n]) begin
+      int port = edge_switch_port[n];
+      int ahead = cycles_ahead(edge_switch_cycle[n], edge_switch_land[n], first_cycle);
+      int fired[2] = '{0, 0};
+      int walked;
+      foreach (observer[port].log_start[j]) begin
+        real start = observer[port].log_start[j];
+        if (observer[port].log_kind[j] != BURST_EXPRESS || observer[port].log_octets[j] != 64)
           continue;
-        if (start >= boundary_ns[1] && start < boundary_ns[2] && i == 0)
-          fired_first++;
-        if (start >= trigger && start < trigger + 1000.0)
-          fired_next++;
+        for (int c = 0; c < 2; c++)
+          if (start >= boundary_ns[1 + c] && start < boundary_ns[2 + c])
+            fired[c]++;
       end
-      latency = check_tt_start(EDGE_SWITCH_PORT, trigger, $sformatf("TT frame of entry %0d after an enable in the first cycle of the new mode", i));
-      $display("late_enable: port %0d entry %0d at tick %0d starts %0.1f ns after its trigger edge", EDGE_SWITCH_PORT,
-               i, edge_switch_tick[i], latency);
+      check((fired[0] == 3 && fired[1] == 0) || (fired[0] == 0 && fired[1] == 3),
+            $sformatf("port %0d enabled %0d cycles before the switch fired %0d entries in the first cycle of the new mode and %0d in the next",
+                      port, ahead, fired[0], fired[1]));
+      walked = fired[0] == 3 ? 1 : 2;
+      foreach (edge_switch_tick[i]) begin
+        latency = check_tt_start(port, boundary_ns[walked] + real'(edge_switch_tick[i]) * core_period,
+                                 $sformatf("TT frame of entry %0d after an enable at the switch", i));
+        if (latency > latency_most)
+          latency_most = latency;
+      end
+      $display("FIGURE late_enable_switch_port%0d_ahead_cycles %0d", port, ahead);
+      $display("FIGURE late_enable_switch_port%0d_fired_first_cycle %0d", port, fired[0]);
+      $display("FIGURE late_enable_switch_port%0d_fired_next_cycle %0d", port, fired[1]);
     end
-    check(fired_first == 0, $sformatf("port %0d fired %0d entries in the first cycle of the new mode, in which it was enabled",
-                                      EDGE_SWITCH_PORT, fired_first));
-    check(fired_next == 3, $sformatf("port %0d fired %0d of its 3 entries in the cycle after its enable",
-                                     EDGE_SWITCH_PORT, fired_next));
-    $display("FIGURE late_enable_switch_cycle_fired %0d", fired_first);
-    $display("FIGURE late_enable_next_cycle_fired %0d", fired_next);
+    $display("FIGURE late_enable_switch_latency_max_ns %0d", int'($ceil(latency_most)));
+    latency_most = 0.0;
 
     // Enable sweep. An enable at least 7 cycles ahead starts its port at
     // the boundary, a later one there or a cycle later, and no trigger is
@@ -734,7 +785,7 @@
     foreach (edge_sweep_port[n]) begin
       int port = edge_sweep_port[n];
       int cycle_number = first_cycle + 1 + edge_sweep_group[n];
-      int ahead = cycles_ahead(n, cycle_number);
+      int ahead = cycles_ahead(edge_land_cycle[n], edge_land_tick[n], cycle_number);
       int tt = first_tt_after(port, boundary_ns[1 + edge_sweep_group[n]]);
       real on_time = boundary_ns[2 + edge_sweep_group[n]];
       real start;
