@@ -389,7 +389,7 @@
         plan_enable[p] = 1;
         tt_feed[p] = 1;
       end
-    watchdog_ns = 600000.0;
+    watchdog_ns = 1300000.0;
 
     bring_up();
     base = model.cycle;
@@ -529,8 +529,292 @@
              pair[6].delivered ? pair[6].departure_ns - switch_ns - real'(ENABLE_RC_TICK) * core_period : 0.0,
              pair[7].delivered ? pair[7].departure_ns - switch_ns - real'(ENABLE_RC_TICK) * core_period : 0.0);
     $display("FIGURE late_enable_new_mode_latency_max_ns %0d", int'($ceil(latency_most)));
+
+    run_enable_edges(base + 3);
     print_latency_figures();
     finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // Enables at the edges of a cluster cycle
+  // ==========================================================================
+
+  localparam int EDGE_QUEUED_PORT   = 3;
+  localparam int EDGE_QUEUED_STORE  = 4400;
+  localparam int EDGE_QUEUED_OFF    = 4500;
+  localparam int EDGE_QUEUED_ON     = 9500;
+  localparam int EDGE_QUEUED_LATER  = 5000;
+  localparam int EDGE_SWITCH_AHEAD  = -1;
+  localparam int EDGE_REQUEST       = 7000;
+  localparam int EDGE_SWEEP_SLOT    = 5;
+  localparam int EDGE_SWEEP_OFF     = 300;
+
+  // The first enable of a management frame lands ENABLE_LAND_LAG cycles
+  // after the bench's estimate and the others follow on consecutive cycles
+  // when they go to different partitions, as measured at the partitions,
+  // so the sends are moved ahead by the lag. The eight landings of the
+  // sweep lie 8 cycles to 1 cycle before a boundary. The three enables
+  // around the boundary of the switch land 1 to 3 cycles after it, where
+  // the partitions see the switch.
+  int edge_switch_port[3]   = '{2, 8, 11};
+  int edge_switch_tick[3]   = '{0, 2000, 4000};
+  int edge_sweep_port[8]    = '{0, 6, 9, 1, 7, 10, 4, 5};
+  int edge_sweep_group[8]   = '{0, 0, 0, 1, 1, 1, 2, 3};
+  int edge_group_first[4]   = '{8, 5, 2, 1};
+  int edge_land_cycle[8];
+  int edge_land_tick[8];
+  int edge_switch_cycle[3];
+  int edge_switch_land[3];
+
+  // Enables landing on consecutive cycles from the given number of cycles
+  // before the boundary of the cycle, with the estimated landings returned
+  task automatic land_enables(int cycle_number, int ports[$], int first_ahead, output int land_cycle[$],
+                              output int land_tick[$]);
+    config_record_t records[$];
+    foreach (ports[i])
+      records.push_back(record(ports[i] / 3, 16'h0800 + ports[i] % 3, 64'h1));
+    wait_time(cycle_number, cluster - first_ahead - ENABLE_LAND_LAG - LAND_CYCLES - 3 * records.size() - 2);
+    fork
+      send_management(0, make_management(records));
+    join_none
+    while (!model.port_enable[ports[0]])
+      @(edge_done);
+    land_cycle.delete();
+    land_tick.delete();
+    foreach (ports[i]) begin
+      int tick = model.tick + ENABLE_LAND_LAG + i;
+      land_cycle.push_back(tick >= cluster ? model.cycle + 1 : model.cycle);
+      land_tick.push_back(tick >= cluster ? tick - cluster : tick);
+    end
+    foreach (ports[i])
+      while (!model.port_enable[ports[i]])
+        @(edge_done);
+  endtask
+
+  task automatic land_sweep_group(int cycle_number, int group);
+    int ports[$];
+    int land_cycle[$];
+    int land_tick[$];
+    int first = -1;
+    foreach (edge_sweep_port[n])
+      if (edge_sweep_group[n] == group) begin
+        ports.push_back(edge_sweep_port[n]);
+        if (first < 0)
+          first = n;
+      end
+    land_enables(cycle_number, ports, edge_group_first[group], land_cycle, land_tick);
+    foreach (ports[i]) begin
+      edge_land_cycle[first + i] = land_cycle[i];
+      edge_land_tick[first + i] = land_tick[i];
+    end
+  endtask
+
+  // Ports disabled once their first triggers have passed, so that their
+  // empty slots do not fill the event queue
+  task automatic disable_ports(int ports[$]);
+    config_record_t records[$];
+    foreach (ports[i])
+      records.push_back(record(ports[i] / 3, 16'h0800 + ports[i] % 3, 64'h0));
+    write_records(records);
+  endtask
+
+  task automatic disable_sweep_group(int group);
+    int ports[$];
+    foreach (edge_sweep_port[n])
+      if (edge_sweep_group[n] == group)
+        ports.push_back(edge_sweep_port[n]);
+    disable_ports(ports);
+  endtask
+
+  task automatic land_enable_at(int cycle_number, int tick, int port, bit [63:0] data);
+    config_record_t records[$];
+    records.push_back(record(port / 3, 16'h0800 + port % 3, data));
+    wait_time(cycle_number, tick - ENABLE_LAND_LAG - LAND_CYCLES - 5);
+    send_management(0, make_management(records));
+    while (model.port_enable[port] != data[0])
+      @(edge_done);
+  endtask
+
+  // Cycles from an enable's landing to the end of the given cycle
+  function automatic int cycles_ahead(int land_cycle, int land_tick, int cycle_number);
+    if (land_cycle != cycle_number)
+      return -land_tick;
+    return cluster - land_tick;
+  endfunction
+
+  task automatic run_enable_edges(int first_cycle);
+    config_record_t records[$];
+    frame_item queued;
+    real boundary_ns[8];
+    real latency;
+    real latency_most = 0.0;
+    int late_points = 0;
+    int later_starts = 0;
+    int switch_ports[$];
+    int land_cycle[$];
+    int land_tick[$];
+
+    // Mode 1 rewritten for the three cases. Port 3 walks two entries and
+    // later keeps an RC frame queued while it is disabled. Ports 2, 8 and 11
+    // are enabled at the switch to mode 1 and eight ports near later
+    // boundaries, all from TT frames stored before their disable.
+    for (int p = 0; p < PORTS; p++) begin
+      plan_tick[WORK][p].delete();
+      plan_slot[WORK][p].delete();
+    end
+    add_entry(WORK, EDGE_QUEUED_PORT, ENABLE_RC_TICK, 0);
+    add_entry(WORK, EDGE_QUEUED_PORT, EDGE_QUEUED_LATER, 1);
+    foreach (edge_switch_port[n]) begin
+      foreach (edge_switch_tick[i])
+        add_entry(WORK, edge_switch_port[n], edge_switch_tick[i], i + 1);
+      tt_feed[edge_switch_port[n]] = 0;
+      observer[edge_switch_port[n]].keep_log = 1;
+      switch_ports.push_back(edge_switch_port[n]);
+    end
+    foreach (edge_sweep_port[n]) begin
+      add_entry(WORK, edge_sweep_port[n], 0, EDGE_SWEEP_SLOT);
+      tt_feed[edge_sweep_port[n]] = 0;
+      observer[edge_sweep_port[n]].keep_log = 1;
+    end
+    observer[EDGE_QUEUED_PORT].keep_log = 1;
+    schedule_records(WORK, records);
+    write_records(records);
+    foreach (edge_switch_port[n])
+      for (int i = 0; i < 3; i++)
+        urgent[edge_switch_port[n] / 3].push_back(make_frame(CLASS_TT, edge_switch_port[n], 64, 0, i + 1, 0));
+    foreach (edge_sweep_port[n])
+      urgent[edge_sweep_port[n] / 3].push_back(make_frame(CLASS_TT, edge_sweep_port[n], 64, 0, EDGE_SWEEP_SLOT, 0));
+    wait_cycles(ENABLE_SETTLE);
+    records.delete();
+    foreach (edge_sweep_port[n])
+      records.push_back(record(edge_sweep_port[n] / 3, 16'h0800 + edge_sweep_port[n] % 3, 64'h0));
+    foreach (edge_switch_port[n])
+      records.push_back(record(edge_switch_port[n] / 3, 16'h0800 + edge_switch_port[n] % 3, 64'h0));
+    write_records(records);
+    for (int p = 0; p < PORTS; p++)
+      check(model.port_enable[p] == (p == EDGE_QUEUED_PORT),
+            $sformatf("port %0d %s before the edge cases", p, model.port_enable[p] ? "enabled" : "disabled"));
+    request_mode_at(first_cycle, EDGE_REQUEST, WORK);
+    check(model.switch_pending, "switch to mode 1 not pending before the edge cases");
+
+    // Ports 2, 8 and 11 enabled just after the boundary of the switch
+    land_enables(first_cycle, switch_ports, EDGE_SWITCH_AHEAD, land_cycle, land_tick);
+    foreach (switch_ports[n]) begin
+      edge_switch_cycle[n] = land_cycle[n];
+      edge_switch_land[n] = land_tick[n];
+    end
+    wait_time(first_cycle + 1, 0);
+    boundary_ns[1] = $realtime - real'(model.tick) * core_period;
+
+    // A long RC frame kept queued on port 3 across its disable, and the
+    // enable at tick 9500 of the same cycle
+    queued = make_frame(CLASS_RC, EDGE_QUEUED_PORT, 1514, rc_vl_base + EDGE_QUEUED_PORT % 3, -1, 0);
+    wait_time(first_cycle + 1, EDGE_QUEUED_STORE - queued.words.size() - 4);
+    bulk[EDGE_QUEUED_PORT / 3].push_back(queued);
+    land_enable_at(first_cycle + 1, EDGE_QUEUED_OFF, EDGE_QUEUED_PORT, 64'h0);
+    wait_time(first_cycle + 1, EDGE_QUEUED_LATER + 300);
+    check(queued.accepted && !queued.wire_started,
+          $sformatf("RC frame of port %0d not held queued across its disable", EDGE_QUEUED_PORT));
+    land_enable_at(first_cycle + 1, EDGE_QUEUED_ON, EDGE_QUEUED_PORT, 64'h1);
+    $display("late_enable: port %0d enabled again at tick %0d with its RC frame queued", EDGE_QUEUED_PORT, model.tick);
+    wait_cycles(50);
+    urgent[EDGE_QUEUED_PORT / 3].push_back(make_frame(CLASS_TT, EDGE_QUEUED_PORT, 64, 0, 0, 0));
+
+    // Enables swept over the last 10 cycles of four cluster cycles
+    for (int group = 0; group < 4; group++) begin
+      land_sweep_group(first_cycle + 1 + group, group);
+      wait_time(first_cycle + 2 + group, 0);
+      boundary_ns[2 + group] = $realtime;
+      wait_time(first_cycle + 2 + group, EDGE_SWEEP_OFF);
+      if (group > 0)
+        disable_sweep_group(group - 1);
+      if (group == 0) begin
+        wait_time(first_cycle + 2, edge_switch_tick[2] + EDGE_SWEEP_OFF);
+        disable_ports(switch_ports);
+      end
+    end
+    wait_time(first_cycle + 6, 0);
+    boundary_ns[6] = $realtime;
+    wait_time(first_cycle + 6, 300);
+
+    // Queued RC frame planned against the first trigger
+    latency = check_tt_start(EDGE_QUEUED_PORT, boundary_ns[2] + real'(ENABLE_RC_TICK) * core_period,
+                             "TT frame at tick 50 after an enable with an RC frame queued");
+    check_clear_of_tt(EDGE_QUEUED_PORT, queued, boundary_ns[2] + real'(ENABLE_RC_TICK) * core_period,
+                      "RC frame queued across a disable");
+    $display("FIGURE late_enable_queued_tt_latency_ns %0d", int'($ceil(latency)));
+    $display("FIGURE late_enable_queued_rc_start_ns %0d",
+             queued.delivered ? int'(queued.departure_ns - boundary_ns[2] - real'(ENABLE_RC_TICK) * core_period) : 0);
+
+    // Enables at the switch. A port walks the new mode's list from the
+    // switch while it is pending, or from the next boundary when it lands in
+    // the first cycle of the new mode, and fires each entry once.
+    foreach (edge_switch_port[n]) begin
+      int port = edge_switch_port[n];
+      int ahead = cycles_ahead(edge_switch_cycle[n], edge_switch_land[n], first_cycle);
+      int fired[2] = '{0, 0};
+      int walked;
+      foreach (observer[port].log_start[j]) begin
+        real start = observer[port].log_start[j];
+        if (observer[port].log_kind[j] != BURST_EXPRESS || observer[port].log_octets[j] != 64)
+          continue;
+        for (int c = 0; c < 2; c++)
+          if (start >= boundary_ns[1 + c] && start < boundary_ns[2 + c])
+            fired[c]++;
+      end
+      check((fired[0] == 3 && fired[1] == 0) || (fired[0] == 0 && fired[1] == 3),
+            $sformatf("port %0d enabled %0d cycles before the switch fired %0d entries in the first cycle of the new mode and %0d in the next",
+                      port, ahead, fired[0], fired[1]));
+      walked = fired[0] == 3 ? 1 : 2;
+      foreach (edge_switch_tick[i]) begin
+        latency = check_tt_start(port, boundary_ns[walked] + real'(edge_switch_tick[i]) * core_period,
+                                 $sformatf("TT frame of entry %0d after an enable at the switch", i));
+        if (latency > latency_most)
+          latency_most = latency;
+      end
+      $display("FIGURE late_enable_switch_port%0d_ahead_cycles %0d", port, ahead);
+      $display("FIGURE late_enable_switch_port%0d_fired_first_cycle %0d", port, fired[0]);
+      $display("FIGURE late_enable_switch_port%0d_fired_next_cycle %0d", port, fired[1]);
+    end
+    $display("FIGURE late_enable_switch_latency_max_ns %0d", int'($ceil(latency_most)));
+    latency_most = 0.0;
+
+    // Enable sweep. An enable at least 7 cycles ahead starts its port at
+    // the boundary, a later one there or a cycle later, and no trigger is
+    // late.
+    foreach (edge_sweep_port[n]) begin
+      int port = edge_sweep_port[n];
+      int cycle_number = first_cycle + 1 + edge_sweep_group[n];
+      int ahead = cycles_ahead(edge_land_cycle[n], edge_land_tick[n], cycle_number);
+      int tt = first_tt_after(port, boundary_ns[1 + edge_sweep_group[n]]);
+      real on_time = boundary_ns[2 + edge_sweep_group[n]];
+      real start;
+      bit later;
+      check(tt >= 0, $sformatf("TT frame of port %0d not sent after its enable %0d cycles before a boundary", port, ahead));
+      if (tt < 0)
+        continue;
+      start = observer[port].log_start[tt];
+      later = start > on_time + real'(cluster) * core_period - 1000.0;
+      latency = start - (later ? on_time + real'(cluster) * core_period : on_time);
+      check(latency >= TT_LATENCY_MIN_NS && latency <= TT_LATENCY_MAX_CYCLES * core_period,
+            $sformatf("TT frame of tick 0 on port %0d starts %0.1f ns after its trigger edge, enable %0d cycles before the boundary",
+                      port, latency, ahead));
+      check(!later || ahead < ENABLE_ARM_CYCLES,
+            $sformatf("port %0d enabled %0d cycles before a boundary started a cycle later", port, ahead));
+      if (ahead < ENABLE_ARM_CYCLES)
+        late_points++;
+      if (later)
+        later_starts++;
+      if (latency > latency_most)
+        latency_most = latency;
+      $display("FIGURE late_enable_sweep_port%0d_ahead_cycles %0d", port, ahead);
+      $display("FIGURE late_enable_sweep_port%0d_latency_ns %0d", port, int'($ceil(latency)));
+      $display("late_enable: port %0d enabled %0d cycles before the boundary, TT frame %0.1f ns after tick 0 of the %s cycle",
+               port, ahead, latency, later ? "second" : "next");
+    end
+    check(late_points >= 5, $sformatf("only %0d enables landed within 7 cycles of a boundary", late_points));
+    $display("FIGURE late_enable_sweep_latency_max_ns %0d", int'($ceil(latency_most)));
+    $display("FIGURE late_enable_sweep_later_starts %0d", later_starts);
   endtask
 
   // ==========================================================================
