@@ -185,17 +185,17 @@ R22  medium    CLUSTER_LENGTH falls from 10,000 to 5,000 in  The time base raise
                A preempting port did not cut, and the        section 2.3).                             four ports
                pending mode's first trigger was counted the
                same way.
-R23  high      A port enabled at tick 8,000 sends RC frames  The enable cycle and the read of index 0  The ``late_enable`` run: ports
-               at once but walks its schedule only from the  count as an entry being read, an enable   enabled late in a cycle with RC
-               next boundary, so a 1514-octet frame runs     closer to the boundary than the read      frames queued and entries at ticks
-               into the TT frame of tick 50. The design      starts the port a cycle later, and a      0 and 50, and enables while a
-               already read index 0 when the enable landed   port enabled in a switch's first cycle    switch is pending. The finding's
-               and armed it for the next cycle, so this      is armed from the prefetch                own case passes on the frozen RTL
-               case passed. Three narrower faults remained:  (Specification, section 2.1; Interface,
-               in the cycle of the enable gap fit saw the    section 8.2).
-               trigger as known with nothing armed, an
-               enable in the last 5 cycles armed index 0
-               after the boundary, and an enable in the
+R23  high      A port enabled at tick 8,000 sends RC frames  The enable cycle and the read of index 0  The ``late_enable`` run. The
+               at once but walks its schedule only from the  count as an entry being read, an enable   finding's own case passes on the
+               next boundary, so a 1514-octet frame runs     closer to the boundary than the read      frozen RTL. With an RC frame
+               into the TT frame of tick 50. The design      starts the port a cycle later, and a      queued before a disable, the TT
+               already read index 0 when the enable landed   port enabled in a switch's first cycle    frame of tick 50 started 6,870 ns
+               and armed it for the next cycle, so this      is armed from the prefetch                late there, and tick-0 entries
+               case passed. Three narrower faults remained:  (Specification, section 2.1; Interface,   after enables 3 and 4 cycles
+               in the cycle of the enable gap fit saw the    section 8.2).                             before the boundary 154 and 146 ns
+               trigger as known with nothing armed, an                                                 after their trigger edges. Open:
+               enable in the last 5 cycles armed index 0                                               the run does not reach the
+               after the boundary, and an enable in the                                                switch's first cycle
                first cycle of a mode switch fired the
                prefetched entry and skipped the rest of the
                list.
