@@ -1126,10 +1126,10 @@ band and edge margins of 11.34 um (H + 120.96 + 22.68 + 22.68 um). A ratio of
 exactly 5:1 then needs W = 1.25H + 38.10 um. The partition keeps core insets of 10.08 um and 11.34 um,
 so its core is (W - 20.16) by (H - 22.68) um, and at 52% that core holds
 2.362 mm2. Solving for H and rounding to whole rows (3.78 um) and sites
-(0.48 um) gives the outline in the table. The trial outline of the first
-placements, 2260.32 by 1821.96 um in a die of 9720.96 by 1988.28 um, stays in
-the flow until the outline above is built; the plan's 1.82 by 1.50 mm rested
-on 0.45 mm2 of cells, against the 1.370 mm2 measured.
+(0.48 um) gives the outline in the table. The flow builds this outline from
+run P18 on. The first placements and routes used a trial outline of 2260.32 by
+1821.96 um in a die of 9720.96 by 1988.28 um, and the plan's 1.82 by 1.50 mm
+rested on 0.45 mm2 of cells, against the 1.370 mm2 measured.
 
 10.2 Partition
 --------------
