@@ -145,6 +145,8 @@
   localparam int CHANGE_SWITCH_HOLD  = 6;
   localparam int CHANGE_SWITCH_CUT   = 9;
   localparam int CHANGE_REQUEST      = 2500;
+  localparam int CHANGE_EARLY_LEAD   = 500;
+  localparam int CHANGE_EARLY_LENGTH = 112;
 
   // Express burst of a 64-octet TT frame starting after the trigger
   function automatic int first_tt_after(int port, real trigger_ns);
@@ -220,8 +222,27 @@
              cut.delivered ? int'(cut.departure_ns - trigger_ns) : 0);
   endtask
 
+  // A frame stored in the first cycle of mode 1 leaves after the TT frame of
+  // the next cycle
+  task automatic check_first_length_case(int port, frame_item item, real trigger_ns);
+    int tt = first_tt_after(port, trigger_ns);
+    int rc = -1;
+    foreach (observer[port].log_id[i])
+      if (rc < 0 && observer[port].log_id[i] == item.id)
+        rc = i;
+    check(item.delivered, $sformatf("RC frame stored late in the first cycle of mode 1 on port %0d not sent", port));
+    check(tt >= 0 && rc > tt,
+          $sformatf("RC frame stored late in the first cycle of mode 1 left port %0d ahead of the TT frame at tick 100 of the next cycle",
+                    port));
+    if (rc >= 0)
+      $display("length_change: RC frame on port %0d stored %0.0f ns before the trigger at tick 100 after the second boundary starts %0.0f ns after it",
+               port, trigger_ns - item.last_time, observer[port].log_start[rc] - trigger_ns);
+  endtask
+
   task automatic run_length_change();
     int base;
+    frame_item early_whole;
+    frame_item early_cut;
     real trigger_ns;
     config_record_t records[$];
     frame_item whole;
@@ -254,9 +275,27 @@
     bring_up();
     base = model.cycle;
 
+    // The first cycle of mode 1 keeps the reset length, so its length flag
+    // is low. Its length still counts as unknown until the second boundary
+    // after reset, which leaves the trigger at tick 100 of the next cycle 100
+    // ticks away. Frames of 112 octets, too short to be cut, stored 500
+    // ticks before the boundary would fit through the length, but must wait
+    // for that TT frame.
+    check(base == 1 && model.cluster_length == cluster,
+          $sformatf("first cycle of mode 1 is cycle %0d of %0d ticks", base, model.cluster_length));
+    early_whole = make_frame(CLASS_RC, CHANGE_HOLD_PORT, CHANGE_EARLY_LENGTH, rc_vl_base + CHANGE_HOLD_PORT % 3, -1, 0);
+    early_cut = make_frame(CLASS_RC, CHANGE_CUT_PORT, CHANGE_EARLY_LENGTH, rc_vl_base + CHANGE_CUT_PORT % 3, -1, 0);
+    wait_time(base, cluster - CHANGE_EARLY_LEAD - early_whole.words.size() - 4);
+    bulk[CHANGE_HOLD_PORT / 3].push_back(early_whole);
+    bulk[CHANGE_CUT_PORT / 3].push_back(early_cut);
+    wait_time(base + 1, CHANGE_FIRST_TICK);
+    trigger_ns = $realtime;
+
     // CLUSTER_LENGTH 5000 lands at tick 2000, for the cycle after, whose
     // long RC frames are stored 400 ticks before the next trigger
     write_length_at(base + 1, CHANGE_LENGTH);
+    check_first_length_case(CHANGE_HOLD_PORT, early_whole, trigger_ns);
+    check_first_length_case(CHANGE_CUT_PORT, early_cut, trigger_ns);
     wait_time(base + 2, 0);
     check(model.cluster_length == CHANGE_LENGTH, "short cluster cycle not predicted");
     store_late(base + 2, CHANGE_HOLD_PORT, CHANGE_CUT_PORT, whole, cut);
