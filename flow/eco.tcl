@@ -4,7 +4,9 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
-set_thread_count 6
+# Twelve threads: this stage runs alone on the build's longest path, and
+# results repeat at this count
+set_thread_count 12
 set ::clock_tree_built 1
 load_stage $out_dir/5_2_route.odb
 
