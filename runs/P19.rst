@@ -52,3 +52,25 @@ Routed repair            -0.018      +0.041     69,015  4 endpoints below 0 in t
 
 Utilization (``make utilization``) is 47.99% at placement, 52.15% after the
 tree and 52.22% after routing, within the window of 51% to 53%.
+
+Whole sign-off
+==============
+
+``signoff run -j 6 signoff/egress_partition.toml --record`` on this build
+(report ``build/signoff/egress_partition``) said SIGNOFF FAIL on one check,
+``drc``, with one rule:
+
+.. code-block:: text
+
+   M3Fil.h  Metal3 and its fill below 25% in an 800 um window at (1200, 800)
+
+Every other check passed: setup +0.231 ns, hold +0.073 ns, power 57.769 mW,
+IR drop, LVS, the gate-level simulation, the bench, coverage, mutants, the
+size limit (54,374 cells) and the die-area goal (4,646,435 um2). The
+figures are in ``runs/signoff.csv``.
+
+A scan of the filled Metal3 (drawing and filler) in 800 um windows stepped
+by 200 um found the lowest at 24.70% at (1000, 400), with 24.75%, 24.88%
+and 24.99% beside it, all in the logic between the memory columns, where
+the routes leave channels that the 1 um fill squares meet only where their
+lattice happens to fall. The fix is in the fill stage (run P20).
