@@ -72,6 +72,27 @@ FINE_PATTERNS = {
     "Metal":     ((1.42, 1.42),   (1.00, 1.00)),
 }
 
+# Even so, Metal3 stayed under the 25% minimum of an 800 um window in the
+# logic between the memory columns (24.70%, run P19): its routes leave
+# channels along their direction, and a square of that lattice lands in a
+# channel of four or five free tracks only where the lattice happens to
+# fall, and fills at most 70% of its length. So before the squares, bars
+# 1 um across and 2.58 um along are laid along each routing layer's
+# direction, centred half a track off the tracks, where such a channel has
+# its middle. The flow's tracks lie on the cells' grid from the die's
+# origin, 0.42 um apart in y and 0.48 um in x, as the routing layers'
+# directions in the kit's technology LEF give them. Each pass keeps bars a
+# whole number of tracks apart (at least 1.42 um), and the passes take each
+# offset in turn.
+#   layer       direction      track pitch  bars across  along: pitch, size
+TRACK_BARS = {
+    "Metal2":   ("vertical",    0.48,        3,           3.00, 2.58),
+    "Metal3":   ("horizontal",  0.42,        4,           3.00, 2.58),
+    "Metal4":   ("vertical",    0.48,        3,           3.00, 2.58),
+    "Metal5":   ("horizontal",  0.42,        4,           3.00, 2.58),
+}
+BAR_WIDTH = 1.00
+
 # GatPoly fill crosses each Activ fill square as a bar, 0.2 um past both of
 # its sides, as the kit's own filler draws it (GFil.j).
 GATPOLY_BAR_HEIGHT = 1.00
@@ -289,13 +310,41 @@ def lattice(box, pitch, size, phase):
 PHASES = [(0, 0), (1, 0), (0, 1), (1, 1)]
 
 
-def fill_tile(free, tile, passes, gap, wanted):
+def track_bars(name, tile):
+    """Lattices of bars along the layer, centred between its tracks."""
+    direction, track, count, along_pitch, along_size = TRACK_BARS[name]
+    track, along_pitch, along_size, width = to_dbu(track), to_dbu(along_pitch), to_dbu(along_size), to_dbu(BAR_WIDTH)
+    across_pitch = track * count
+    # Absolute centre of a bar across the tracks, and where the tile's
+    # lattice puts it, give each pass its offset
+    horizontal = direction == "horizontal"
+    pitch = [along_pitch, across_pitch] if horizontal else [across_pitch, along_pitch]
+    size = [along_size, width] if horizontal else [width, along_size]
+    axis = 1 if horizontal else 0
+    origin = tile.bottom if horizontal else tile.left
+    lattices = []
+    for index in range(count):
+        centre = track // 2 + index * track
+        offset = (centre - (origin - pitch[axis] + pitch[axis] // 2)) % pitch[axis]
+        for half in (0, 1):
+            phase = [0, 0]
+            phase[axis] = offset
+            phase[1 - axis] = pitch[1 - axis] // 2 * half
+            lattices.append((pitch, size, phase))
+    return lattices
+
+
+def fill_tile(free, tile, passes, gap, wanted, bars=()):
     shapes = pya.Region()
     shapes.merged_semantics = False
     room = free & pya.Region(tile.enlarged(-gap // 2, -gap // 2))
-    for pitch, size in passes:
-        for phase in PHASES:
-            placed = lattice(tile, pitch, size, [pitch[0] // 2 * phase[0], pitch[1] // 2 * phase[1]]).inside(room)
+    for index, (pitch, size) in enumerate(passes):
+        # The bars go in ahead of the last pass, the fine squares
+        phases = [(pitch, size, [pitch[0] // 2 * phase[0], pitch[1] // 2 * phase[1]]) for phase in PHASES]
+        if bars and index == len(passes) - 1:
+            phases = list(bars) + phases
+        for pitch, size, offset in phases:
+            placed = lattice(tile, pitch, size, offset).inside(room)
             shapes += placed
             if shapes.area() >= wanted:
                 return shapes
@@ -383,7 +432,8 @@ for name, number, kind, keepouts, lower, upper in FILLS:
             if kind in FINE_PATTERNS:
                 fine_pitch, fine_size = FINE_PATTERNS[kind]
                 passes.append(([to_dbu(value) for value in fine_pitch], [to_dbu(value) for value in fine_size]))
-            shapes = fill_tile(free, tile, passes, gap, need * tile.area())
+            along = track_bars(name, tile) if kind in FINE_PATTERNS and name in TRACK_BARS else ()
+            shapes = fill_tile(free, tile, passes, gap, need * tile.area(), along)
             added.append(shapes)
 
             # GatPoly bars across the Activ squares, less those that come
