@@ -1131,6 +1131,13 @@ run P18 on. The first placements and routes used a trial outline of 2260.32 by
 1821.96 um in a die of 9720.96 by 1988.28 um, and the plan's 1.82 by 1.50 mm
 rested on 0.45 mm2 of cells, against the 1.370 mm2 measured.
 
+Built on this outline with the RTL of the second review's fixes (runs P19 and
+P20, which give the same databases up to the repair after routing), the
+project's utilization script (``make utilization``) measures cells and macros
+over the 4.553 mm2 core at 47.99% after placement, 52.15% after the tree and
+52.22% after routing and repair (1.386 mm2 of cells and 0.992 mm2 of SRAMs),
+within the 51% to 53% set here.
+
 10.2 Partition
 --------------
 
