@@ -22,7 +22,9 @@ set channel 39.84
 set logic   499.68
 set strip   120.96
 set die_width  [expr {2 * $margin + 4 * $block_width + 2 * $channel + $logic + 2 * $channel}]
-set die_width  [expr {ceil($die_width / 0.48) * 0.48}]
+# Rounded up to whole sites; the tolerance keeps an exact multiple, which
+# the quotient's floating-point error would otherwise push a site over
+set die_width  [expr {ceil($die_width / 0.48 - 1e-6) * 0.48}]
 
 # A band of rows runs along the north edge, above the partitions, for the
 # ingress and monitoring ports' buffers. Without it every ingress port met
