@@ -31,6 +31,7 @@ run has a short record in this folder, named after its identifier.
    "P17", "partition", "routed", "+0.08 / 0", "+1.54", "+0.01", "0", "0", "59%", "68,705", "3e295d1", "trunk buffers 400 um apart, the clock pin's wire repeated, surplus delay buffers trimmed and clock nets held to 8 loads: the tree's late arrival is 2.31 ns against the 2.5 ns budget on sign-off's layout (2.93 ns estimated in run P16); sign-off setup +0.222 ns, hold +0.040 ns, port skew 0.13 ns, every logic, layout and timing check passes but the cell count; its whole sign-off run passes bench, gatesim, coverage, mutants, DRC and LVS too and is open only on the cell count"
    "P18", "partition", "detailed route", "-0.42 / -33.0", "+1.97", "-0.00", "0", "-", "-", "-", "c6987c6", "the frozen RTL on the outline at RTL freeze: setup after placement falls to -0.83 ns, and after the tree the frame buffers' read paths miss by 0.19 ns because their clocks were padded to 2.62 ns; the tree stage now clocks the frame buffers ahead of the registers; stopped after detailed route for run P19"
    "P19", "partition", "routed", "-0.02 / -0.0", "-", "+0.04", "0", "1", "52.2%", "69,015", "2255d94", "the RTL with findings R21 to R24 fixed, on the outline at RTL freeze: utilization 52.22% after routing; its whole sign-off run passes setup (+0.231 ns), hold (+0.073 ns), IR, LVS, bench, gatesim, coverage, mutants, size and the die-area goal, and fails only Metal3's 800 um window density (24.70% against 25%), now filled with bars between the tracks"
+   "P20", "partition", "signed off", "-0.02 / -0.0", "+1.57", "+0.04", "0", "0", "52.2%", "69,015", "473df85", "run P19 rebuilt from empty on a new machine, detailed route at twelve threads (32 minutes) and fill with bars between the tracks: Metal3's lowest 800 um window 29.27% (24.70%); whole sign-off SIGNOFF PASS, setup +0.231 ns, hold +0.073 ns, IR 0.137%, 51,187 cells against 78,000"
    "T1", "top", "placement", "-10.83 / -5115", "+2.53", "-14.8", "-", "-", "-", "11,019", "pre", "a partition view without a clock tree carried 15.25 ns of latency"
    "T3", "top", "placement", "-2.28 / -46.6", "+1.82", "+0.35", "235", "-", "-", "11,015", "pre", "a ripple compare in the time base; the south strip overflows beside the top logic"
    "T4", "top", "placement", "+0.81 / 0", "+1.82", "+0.29", "296", "-", "-", "11,204", "36925a3", "setup met with margin after the Sklansky adders and the late step; the strip at 121 um still overflows at the top logic's mouth"
