@@ -48,6 +48,20 @@ set checks [list setup max all {} hold min all {} \
                  setup max between [list -through $boundary] hold min between [list -through $boundary]]
 set limits [dict create setup [expr {$corner eq "slow"}] hold 1]
 
+# The paths that the outline stretches most, each read on its own: the
+# time_ bus into each partition copy, which must reach all four in the same
+# cycle, and the monitoring stream across the die to and from its pins.
+# They are part of the whole design's worst paths above as well.
+foreach instance $instances {
+    set pins [get_pins -quiet $instance/time_*]
+    if {[llength $pins]} {
+        lappend checks setup max "time_[string range $instance end end]" [list -through $pins]
+        lappend checks hold min "time_[string range $instance end end]" [list -through $pins]
+    }
+}
+lappend checks setup max monitor [list -to [get_ports monitor_*]] hold min monitor [list -to [get_ports monitor_*]]
+lappend checks setup max credit [list -from [get_ports monitor_credit]] hold min credit [list -from [get_ports monitor_credit]]
+
 set rows {}
 foreach {check side scope options} $checks {
     set path [worst_path $side {*}$options]
