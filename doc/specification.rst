@@ -1247,33 +1247,36 @@ insertion to the partitions' ``clk_tx`` pins is taken from their budgets.
 
 The estimates and the measured counts are given below. The estimates are as
 placed, after tie insertion and repair, and the clock tree adds about 15%. The
-synthesis counts are Yosys figures at the typical corner, from a flat synthesis
-of the partition to the kit's standard cells with the typical Liberty and the
-SRAMs as black boxes.
+partition's synthesis count at depth 8 is the sign-off command's count of the
+flow's netlist, buffers and ties aside; the other synthesis counts are Yosys
+figures at the typical corner, from a flat synthesis to the kit's standard
+cells with the typical Liberty and the SRAMs as black boxes.
 
-=====================================  ================  ============================  ================  ================  ===========
-Level                                  Estimate (cells)  Synthesis (cells)             Placed            Routed            SRAM macros
-=====================================  ================  ============================  ================  ================  ===========
-``egress_partition`` at depth 8, each  17,000            35,952 (Yosys, typical        52,473 (run P7)   not yet measured  5
-                                                         corner), 10,693 flip-flops;
-                                                         52,796 in the flow (slow
-                                                         corner, 9,891 of them
-                                                         buffers, run P7)
-``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built         not built         5
+=====================================  ================  ============================  ==================  ====================  ===========
+Level                                  Estimate (cells)  Synthesis (cells)             Placed              Routed and repaired   SRAM macros
+=====================================  ================  ============================  ==================  ====================  ===========
+``egress_partition`` at depth 8, each  17,000            51,187, buffers and ties      62,359 (run P20)    69,015 (run P20)      5
+                                                         aside (sign-off's count of
+                                                         the flow's netlist, run P20)
+``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built           not built             5
+                                                         corner, before the review
+                                                         fixes)
+``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         12,375 (run T18)    16,599 (run T18)      0
                                                          corner)
-``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         11,258 (run T6)   not yet measured  0
-                                                         corner)
-Whole design                           81,000            not yet measured              not yet measured  not yet measured  20
-=====================================  ================  ============================  ================  ================  ===========
+Whole design                           81,000            not measured as one           261,811             292,659               20
+=====================================  ================  ============================  ==================  ====================  ===========
 
-The partition misses its estimate of 17,000 cells by a factor of about 2.1 at
-synthesis and 3.1 as placed, and it does so at every accepted depth. The flow
+The whole design's counts are four partitions and the top's own cells. It
+is 3.6 times the estimate of 81,000 as routed.
+
+The partition misses its estimate of 17,000 cells by a factor of about 3.0 at
+synthesis and 3.7 as placed, and it does so at every accepted depth. The flow
 maps for delay at the slow corner, so its count is higher than the typical
 Yosys figure. The cause is the storage that the function
 requires, which is held in flip-flops: the port FIFOs, the next-block tables,
 the RC queues, the sync table, the input FIFO and the management frame hold
-(section 5.5). Its 10,693 flip-flops alone are 63% of the estimate, before
+(section 5.5). Its 11,527 flip-flops (run P20) alone are 68% of the estimate, before
 their load enables and the logic that uses them. ``RC_QUEUE_DEPTH`` is the only
 size parameter, and halving it from 16 to 8 removes 4,364 cells, about 180 per
 descriptor. It is therefore set to 8, the smallest accepted value. The outline
-of section 10.1 rests on the estimate and is recomputed from the placed area.
+of section 10.1 rests on the measured area, not on the estimate.
