@@ -97,3 +97,43 @@ the trial outline). The long nets stay at 60.9% (62.2% in run C7), the same
 spread from coupling to neighbours that the detailed router decides, so the
 listed row ``rc_correlation`` stands with its three attempts; the new
 outline shows no cause that the global route could model.
+
+Own checks on the signed-off layout
+===================================
+
+``make partition-timing`` (the partition alone in sta, sign-off's Liberty
+and parasitics) equals sign-off in both modes at both corners, within
+0.1 ps: func setup +0.231 ns and hold +0.246 ns (slow), +0.073 ns hold
+(fast); shift setup +3.473 ns (slow).
+
+``make partition-clock``, the partition's own tree at the slow corner on
+sign-off's layout, against its budget of 2.5 ns, and ``make
+partition-clock-bad``, which failed as it must:
+
+.. code-block:: text
+
+   clock      sinks   early_ns    mean_ns    late_ns  spread_ns  latest_sink
+   clk_core   11268      1.215      2.069      2.319      1.104  u_buffer_manager.g_pool[0].next_block[177]$_DFF_PN0_/CLK
+   clk_tx       267      0.630      0.862      0.904      0.274  g_port[0].u_port_transmitter.word[0]$_DFFE_PN0P_/CLK
+   partition clock PASS
+
+The larger outline leaves the tree's late arrival at 2.319 ns of the 2.5 ns
+budget, where the trial outline gave 2.31 ns (run P17); the early end is the
+frame buffers, clocked ahead on purpose (run P19). Sign-off's port skew over
+the 248 clk_core port registers is 0.226 ns.
+
+``make margin-table``: no stage is optimistic against sign-off.
+
+.. code-block:: text
+
+   stage              wns_ns  margin_ns  margined_ns  signoff_ns  optimism_ns
+   placement          -0.972     +0.300       -1.272      +0.231       -1.503
+   clock tree         -0.005     +0.200       -0.205      +0.231       -0.436
+   global route       -0.142     +0.000       -0.142      +0.231       -0.373
+   routed and repaired   -0.018     +0.050       -0.068      +0.231       -0.299
+   margin_table PASS
+
+The partition's global route used 46.6% of Metal2 and 46.7% of Metal3 with
+no overflow; the pocket and the SRAM strips' detours show in no overflow
+and in no setup path through them among sign-off's worst, which are the
+frame buffers' read data.
