@@ -276,3 +276,78 @@ foreach name [limit_violators] {
     }
 }
 puts "eco: $upsized drivers upsized and $isolated isolated by a buffer for their limits"
+
+# ----------------------------------------------------------------------------
+# Residual antennas
+# ----------------------------------------------------------------------------
+
+# A gate that the stage's diode rounds and its jumper leave over the antenna
+# ratio gets a diode of its own: placed on the gate's cell, legalised beside
+# it with every other cell locked, and its net routed again. On run T18 a
+# repeater's input at the end of 1.3 mm of Metal3 in the south strip read
+# 348 against 200; repair_antennas found it five times and placed nothing,
+# and sign-off's antenna check failed on it. The step must follow the
+# stage's last routing round, so it is registered to run as the stage
+# starts to write its database; the partition's stage, which has needed no
+# such step, stays as it is.
+proc antenna_violations {report} {
+    set pairs {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line - net] || [regexp {^\s+Pin:\s+(\S+)} $line - pin]} {
+            continue
+        }
+        if {[string match *VIOLATED* $line] && [lsearch -exact $pairs [list $net $pin]] < 0} {
+            lappend pairs [list $net $pin]
+        }
+    }
+    close $file
+    return $pairs
+}
+
+proc residual_antennas {args} {
+    global block report_dir round diode_cell fill_cells
+    trace remove execution write_db enter residual_antennas
+    set diode_name [lindex $diode_cell 0]
+    set residual [antenna_violations $report_dir/5_3_antenna_$round.rpt]
+    puts "eco: [llength $residual] gates over the antenna ratio after the repair rounds"
+    if {![llength $residual]} {
+        return
+    }
+    take_snapshot
+    remove_fillers
+    global_route -start_incremental
+    set added 0
+    set diode_master [[ord::get_db] findMaster $diode_name]
+    foreach pair $residual {
+        lassign $pair net_name pin_name
+        set slash [string last / $pin_name]
+        set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set net [$block findNet $net_name]
+        if {$gate eq "NULL" || $gate eq "" || $net eq "NULL" || $net eq ""} {
+            error "eco: antenna gate $pin_name on $net_name not found"
+        }
+        incr added
+        set diode [odb::dbInst_create $block $diode_master residual_diode_$added]
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        puts "eco: diode residual_diode_$added for $pin_name on $net_name"
+    }
+    legalise_changes
+    mark_changed_nets
+    global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion_antenna.rpt -verbose
+    check_guides
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    incr round
+    detailed_route -output_drc $report_dir/5_3_eco_drc_$round.rpt -verbose 1
+    set left [antenna_nets $report_dir/5_3_antenna_$round.rpt]
+    puts "eco: $left nets over the antenna ratio after the residual diodes"
+    file copy -force $report_dir/5_3_eco_drc_$round.rpt $report_dir/5_3_eco_drc.rpt
+    file copy -force $report_dir/5_3_antenna_$round.rpt $report_dir/5_3_antenna.rpt
+}
+trace add execution write_db enter residual_antennas
