@@ -77,3 +77,45 @@ partition's stage is unchanged):
    eco: diode residual_diode_1 for wire13601/A on net10743
    [INFO ANT-0002] Found 0 net violations.
    eco: 0 nets over the antenna ratio after the residual diodes
+
+Figures of T19: 16,600 cells, setup +0.228 ns and hold +0.061 ns in the
+flow's view. The die is 10396.32 by 2079.00 um (21,613,949 um2).
+
+Partial sign-off
+================
+
+For want of time for a whole run (about 50 minutes, mostly DRC), ``signoff
+run -j 10 --only layout,timing,logic,levels,goals --out build/signoff/t19``
+ran 22 checks: 21 pass, among them antenna (0 nets), slack (setup +0.508 ns,
+hold +0.088 ns), electrical, clocks, IR drop (VDD 0.073%, VSS 0.065%),
+power (244.5 mW), routing, grid and levels (the partition's run P20 says
+PASS). ``goals`` fails only on the line-rate goal, which reads the bench's
+figure and no bench ran; both die-area items pass. DRC, LVS, the bench, the
+gate-level simulation, coverage and mutants were not run on this layout.
+
+Own checks
+==========
+
+``make flat-timing FLAT_TOP=build/signoff/t19`` (sign-off's layouts and
+parasitics of runs P20 and T19) passes in both modes at both corners. The
+paths that the larger outline stretches, read on their own:
+
+.. code-block:: text
+
+   flat func  slow setup  between      1.161 ns  top to partition3
+   flat func  slow setup  time_0       3.093 ns  top to partition0
+   flat func  slow setup  time_1       4.183 ns  top to partition1
+   flat func  slow setup  time_2       3.912 ns  top to partition2
+   flat func  slow setup  time_3       3.092 ns  top to partition3
+   flat func  slow setup  monitor      4.038 ns  top to top
+   flat func  fast hold   all          0.067 ns  top to top
+   flat func  fast hold   time_2       0.424 ns  top to partition2
+   flat shift slow setup  all          1.238 ns  top to top
+
+The ``time_`` bus reaches all four partitions within the cycle with at
+least 3.09 ns to spare, and the monitoring stream meets its 5.0 ns budget
+with 4.04 ns. ``make scan-sim`` flushed all 60 chains (18,691 bits) and the
+partition's 14 (4,195 bits), and its cut chain failed as it must. ``make
+xcheck-netlist`` passes at both levels and its four unknown-reset cases
+fail as they must. ``make flat-clock`` and the top's margin table were not
+run on this layout.
