@@ -844,6 +844,8 @@ module egress_dispatcher_tb;
   `include "coverage_runs.svh"
   `include "review_runs.svh"
   `include "rule_runs.svh"
+  `include "frame_runs.svh"
+  `include "interval_runs.svh"
 
 endmodule
 

@@ -77,7 +77,15 @@
     RUN_LINE_RATE_BLOCKS,
     RUN_LENGTH_CHANGE,
     RUN_LATE_ENABLE,
-    RUN_SCRUB_SPACING
+    RUN_SCRUB_SPACING,
+    RUN_SLOT_TAIL,
+    RUN_HOLD_PICK,
+    RUN_TX_RESET_LINE,
+    RUN_TX_DRIFT,
+    RUN_LONG_ENTRY,
+    RUN_SHARED_VL,
+    RUN_BAG_WRITE,
+    RUN_RESET_SRAM
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -105,6 +113,14 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LENGTH_CHANGE)    run_length_change(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LATE_ENABLE)      run_late_enable(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SCRUB_SPACING)    run_scrub_spacing(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SLOT_TAIL)         run_slot_tail(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_HOLD_PICK)         run_hold_pick(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_TX_RESET_LINE)     run_tx_reset_line(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_TX_DRIFT)          run_tx_drift(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LONG_ENTRY)        run_long_entry(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SHARED_VL)         run_shared_vl(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_BAG_WRITE)         run_bag_write(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_RESET_SRAM)        run_reset_sram(); end
 
   task automatic run_test();
     set_defaults();
@@ -149,6 +165,14 @@
       "length_change":    selected_run = RUN_LENGTH_CHANGE;
       "late_enable":      selected_run = RUN_LATE_ENABLE;
       "scrub_spacing":    selected_run = RUN_SCRUB_SPACING;
+      "slot_tail":        selected_run = RUN_SLOT_TAIL;
+      "hold_pick":        selected_run = RUN_HOLD_PICK;
+      "tx_reset_line":    selected_run = RUN_TX_RESET_LINE;
+      "tx_drift":         selected_run = RUN_TX_DRIFT;
+      "long_entry":       selected_run = RUN_LONG_ENTRY;
+      "shared_vl":        selected_run = RUN_SHARED_VL;
+      "bag_write":        selected_run = RUN_BAG_WRITE;
+      "reset_sram":       selected_run = RUN_RESET_SRAM;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
