@@ -106,8 +106,9 @@ set_input_delay {*}$tx_edge   -min 0.0 $test_controls -add_delay
 # ----------------------------------------------------------------------------
 
 # Each reset is asserted asynchronously and released through a two-stage
-# synchronizer, so only a bound on its wire to the synchronizer is kept.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n}]
+# synchronizer, so only a bound on its wire to the synchronizer is kept. The
+# partition's share of the block's 8.0 ns is 6.0 ns, as in shift.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n}]
 # The raw reset meets no hold window that the synchronizer doesn't absorb
 set_false_path -hold -from [get_ports {rst_core_n rst_tx_n}]
 

@@ -85,8 +85,10 @@ set_input_delay {*}$tx_edge   -min  0.0 $test_controls -add_delay
 # ----------------------------------------------------------------------------
 
 # In shift the raw reset reaches every flip-flop past the bypassed
-# synchronizers, so its wire is bounded and not timed for hold.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n}]
+# synchronizers, so its wire is bounded and not timed for hold. The block's
+# 8.0 ns from the top's pin leaves the partition 6.0 ns, the top's wire to
+# the farthest partition taking 2.0 ns.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_tx_n}]
 # The reset is held inactive during shift, so no hold window applies
 set_false_path -hold -from [get_ports {rst_core_n rst_tx_n}]
 

@@ -754,8 +754,9 @@ queues and tables included, so no tie cell is needed at a reset pin.
 
 Inside the partition each reset is carried by a buffer tree of at most eight
 loads a buffer, built after global placement. In ``shift`` the raw reset must
-reach every flip-flop within 8.0 ns of the top's pin, and the top's wire to
-the farthest partition takes about 2.0 ns of that.
+reach every flip-flop within 8.0 ns of the top's pin. The top's wire to the
+farthest partition takes about 2.0 ns of that, so the partition's own bound
+is 6.0 ns from its pin in both modes (section 9.2).
 
 Each domain's reset is also carried into the other domain through a
 ``reset_sync``. The foreign reset clears the other side of every port FIFO, so a
@@ -1076,7 +1077,9 @@ is split 6 ns to the top and 4 ns to the partition, so the partition sees an
 external delay of 6.0 ns on its ports toward the top. The ingress stream passes
 the top without logic, so the partition gets the top's 4.0 ns plus 0.5 ns for
 the top's wire. The transmit outputs get the top's 3.2 ns plus the same 0.5 ns.
-The figures are given below.
+Both raw resets must reach every flip-flop within 8.0 ns of the top's pin, of
+which the top's wire takes about 2.0 ns, so the partition bounds each to
+6.0 ns from its own pin. The figures are given below.
 
 ================================================  ============  =================  =================
 Ports                                             Clock         Input              Output
@@ -1086,6 +1089,7 @@ Ports                                             Clock         Input           
 ``time_``, ``config_``, ``manage_``, ``status_``  ``clk_core``  6.0 ns             6.0 ns
 ``scan_`` in ``func``                             chain clock   20% of the period  20% of the period
 Every port in ``shift``                           both          10 ns              10 ns
+``rst_core_n``, ``rst_tx_n`` to every flip-flop   none          6.0 ns
 ================================================  ============  =================  =================
 
 10 Floorplan
