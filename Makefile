@@ -248,22 +248,42 @@ MARGIN_LEVEL ?= $(PARTITION)
 
 margin-table:
 	python3 scripts/margin_table.py --reports $(BUILD_DIR)/$(MARGIN_LEVEL)/reports \
-	    --signoff $(SIGNOFF_DIR)/$(MARGIN_LEVEL)/report.json --margins scripts/margin_stages.tcl
+	    --signoff $(SIGNOFF_DIR)/$(MARGIN_LEVEL)/report.json --margins flow/margins.tcl
 
 # ------------------------------------------------------------------------------
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 
-# Both levels are rebuilt to GDS, the partition is signed off before the top,
-# whose levels check reads the partition's report, and every own check runs
-# even when an earlier one fails. The target fails when any of them fails.
-OWN_CHECKS := utilization utilization-bad scan-sim xcheck-netlist partition-timing partition-clock partition-clock-bad flat-timing flat-clock rc-correlate \
-              margin-table
+# Both levels are rebuilt to GDS. The partition is signed off while the top
+# is routed (make -j2), and the top after it, since the top's levels check
+# reads the partition's report. Every own check runs even when an earlier
+# one fails, and the target fails unless both levels say SIGNOFF PASS and
+# every own check passes.
+OWN_CHECKS := utilization utilization-bad scan-sim xcheck-netlist partition-timing partition-clock partition-clock-bad \
+              flat-timing flat-clock rc-correlate margin-table margin-table-top
 
-signoff: route-partition views-partition route-top
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-partition signoff-top margin-table-top
+
+signoff-partition: route-partition views-partition
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml; echo $$? > $(SIGNOFF_DIR)/$(PARTITION).exit
+
+signoff-top: route-top signoff-partition
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml; echo $$? > $(SIGNOFF_DIR)/$(TOP).exit
+
+margin-table-top:
+	$(MAKE) margin-table MARGIN_LEVEL=$(TOP)
+
+signoff: signoff-top
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	for level in $(LEVELS); do \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", "none"))' \
+	               $(SIGNOFF_DIR)/$$level/report.json 2>/dev/null || echo none); \
+	    echo "$$level: SIGNOFF $$verdict, exit $$(cat $(SIGNOFF_DIR)/$$level.exit)"; \
+	    [ "$$verdict" = PASS ] || status=1; \
+	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; done; \
 	exit $$status
 

@@ -9,6 +9,7 @@ set out_dir     $::env(BUILD_DIR)
 set report_dir  $::env(REPORT_DIR)
 set flow_dir    $::env(FLOW_DIR)
 source $::env(TECH_DIR)/setup.tcl
+source $::env(FLOW_DIR)/margins.tcl
 
 # ----------------------------------------------------------------------------
 # Libraries

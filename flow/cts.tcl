@@ -323,7 +323,7 @@ puts [exec cat $report_dir/4_cts_clocks.txt]
 
 # Setup first, then hold at both corners with a margin of 50 ps, since a
 # margin of 30 ps has been seen to vanish by sign-off on this kit
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin $stage_margin(4_cts) -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

@@ -256,10 +256,9 @@ if {[file exists $hook]} {
 
 # Reset trees
 #
-# The placer's buffering of both resets left chains of up to twelve
-# sg13g2_buf_1, 8.7 ns from rst_core_n to the registers' RESET_B, which
-# the shift mode's 8.0 ns bound on the bypassed reset misses (run P11).
-# Every buffer of the trees whose output slews over 0.35 ns is upsized.
+# The placer buffers both resets with chains of sg13g2_buf_1, too slow for
+# the partition's 6.0 ns bound on the bypassed reset in shift. Every buffer
+# of the trees whose output slews over 0.35 ns is upsized.
 set tree_buffers {}
 set seen [dict create]
 set front [get_nets -of_objects [get_pins -hierarchical */RESET_B]]
@@ -293,12 +292,9 @@ foreach entry $tree_buffers {
 }
 puts "eco: $upsized of [llength $tree_buffers] reset tree buffers upsized"
 
-# Setup is repaired to 0.15 ns, because the paths that the previous round
-# changed lost up to 0.24 ns between its estimate and the routed
-# extraction (run P12). Hold buffers keep 0.1 ns of setup slack, because
-# the one that run P11 put on the RC interval SRAM's data path missed
-# setup once routed.
-repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+# Hold buffers keep 0.1 ns of setup slack, because a hold buffer on the RC
+# interval SRAM's data path can miss setup once routed.
+repair_timing -setup -setup_margin $stage_margin(5_3_eco) -skip_last_gasp
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05 -max_buffer_percent 10
 
 # Setup repair removes buffers too, and can leave their driver over its

@@ -59,7 +59,7 @@ STAGE_ENV = DESIGN=$* \
             PLACE_DENSITY=$(DENSITY_$*) \
             SCAN_CHAINS="$(CHAINS_$*)"
 
-COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl $(FLOW_DIR)/rc_fit.tcl \
+COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/margins.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl $(FLOW_DIR)/rc_fit.tcl \
                 constraints/$*.func.sdc
 
 .PHONY: FORCE tech place-partition place-top route-partition cts-top global-route-top route-top views-partition \

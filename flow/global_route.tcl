@@ -85,9 +85,8 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 puts [exec head -9 $report_dir/5_1_grt_before_repair.txt]
 
-# Hold is repaired whenever a corner misses it. Setup is repaired only
-# below -0.3 ns, because the global route's estimate reads setup worse than
-# the extracted layout does.
+# Hold is repaired whenever a corner misses it, and setup only below the
+# stage's margin
 set hold_miss 0
 set setup_miss 0
 foreach clock {clk_core clk_tx} {
@@ -98,14 +97,14 @@ foreach clock {clk_core clk_tx} {
         }
     }
     lassign [clock_slack $clock slow max] least worst
-    if {$worst < -0.3} {
+    if {$worst < $stage_margin(5_1_grt)} {
         set setup_miss 1
     }
 }
 if {$hold_miss || $setup_miss} {
     global_route -start_incremental
     if {$setup_miss} {
-        repair_timing -setup -setup_margin 0.0
+        repair_timing -setup -setup_margin $stage_margin(5_1_grt)
     }
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
     detailed_placement

@@ -36,6 +36,9 @@ source $flow_dir/stitch.tcl
 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+if {[worst_slack -max] < $stage_margin(3_2_place)} {
+    repair_timing -setup -setup_margin $stage_margin(3_2_place) -skip_last_gasp
+}
 
 detailed_placement
 optimize_mirroring

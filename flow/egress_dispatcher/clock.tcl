@@ -535,7 +535,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $stage_margin(4_cts) -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 
 detailed_placement

@@ -190,7 +190,7 @@ puts [exec head -9 $report_dir/5_1_grt_before_repair.txt]
 # afresh, because in incremental mode repair_design had not ended its first
 # pass after 15 minutes.
 repair_design -slew_margin 50 -cap_margin 50
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin $stage_margin(5_1_grt) -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 30
 
 # Repeaters on nets that cross a partition land inside its outline, up to
