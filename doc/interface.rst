@@ -24,7 +24,8 @@ Egress Dispatcher Specification.
 ----------
 
 The two clocks are asynchronous to each other. The port tables give the clock
-of each port.
+of each port. ``clk_tx`` is 125 MHz plus or minus 100 ppm (IEEE 802.3,
+GTX_CLK), and every figure of this document holds across that range.
 
 ============  ========  =========  =========================================
 Clock         ``func``  ``shift``  Ports in its domain
@@ -71,13 +72,17 @@ Ports          ``rst_core_n`` asserted alone                         ``rst_tx_n`
                in progress stops without its last word. Credit
                pulses are ignored and the top's count restarts at
                zero (section 11.1).
-``txN_``       A frame in progress is ended (section 7.5). Then      ``txN_enable``, ``txN_error`` and ``txN_data``
-               ``txN_enable`` stays low until the core side of the   are 0 from the assertion until a new frame
-               port has left reset and sends a new frame.            starts after the release.
-Core state     Queues, held frames, TT slots, time base, registers,  The port is granted nothing. The rest of the
-               credits and counters restart from their reset         frame in flight is dropped and its blocks are
-               values. The active mode is 0 and all ports are        freed (section 10.1 gives its count). A
-               disabled.                                             trigger of the port raises TT_MISSING.
+``txN_``       A frame in progress, or one started just after the    ``txN_enable``, ``txN_error`` and ``txN_data``
+               assertion, is ended (section 7.5). Then               are 0 from the assertion until a new frame
+               ``txN_enable`` stays low until the core side of the   starts after the release.
+               port has left reset and sends a new frame.
+Core state     Queues, held frames, TT slots, time base, registers,  The port is granted nothing. The frame in
+               credits and counters restart from their reset         flight, a preempted frame waiting for its
+               values. The active mode is 0 and all ports are        continuation and the frames of the port already
+               disabled.                                             taken or picked are lost, their blocks are
+                                                                     freed, and each is counted once (section 10.1).
+                                                                     A trigger of the port raises TT_MISSING and
+                                                                     keeps the slot's frame (section 8.3).
 =============  ====================================================  ==============================================
 
 Because the regulator's time restarts and the SRAM contents are kept, every RC
@@ -211,8 +216,9 @@ the final word are ignored. Frames carry no FCS.
 ----------
 
 The credit unit is one word. The sender may send a word only while it holds
-credit, and each word sent uses one credit. A word sent without credit is
-lost and raises BAD_FRAME with reason 5.
+credit, and each word sent uses one credit. Sending without credit is
+forbidden. Such a word may be accepted or lost, and a lost word raises
+BAD_FRAME with reason 5.
 
 The sender's count restarts at zero when ``rst_core_n`` is asserted, and
 ``ingress_credit`` is low while the partition's core logic is in reset. After
@@ -222,7 +228,9 @@ and the last no later than edge E+32. From then on the partition returns one
 pulse for each word that leaves its input FIFO, the words of dropped frames
 included. The partition takes a word out of the FIFO in every cycle in which it
 holds one, so the pulse for a word sampled at edge t is sampled by the sender
-no later than edge t+6. A word may be sent in the cycle after the credit for it
+no later than edge t+6. The pulses for words sampled before the last initial
+pulse follow it in order, one a cycle, and the bound of t+6 holds from then
+on. A word may be sent in the cycle after the credit for it
 has been sampled. A transmit reset has no effect on the credit.
 
 5.3 Tag Word
@@ -252,7 +260,9 @@ Reasons 1 to 3 are checked at the tag word, in the order listed and before
 reason 4. A frame that fails one is dropped and raises BAD_FRAME with the reason as
 its detail. Its remaining words, and any word that follows outside a frame, are
 discarded up to the next word with ``first`` high, with one diagnostic for the
-whole run.
+whole run. A tag inside a frame that fails reason 1, 2 or 3 raises that reason
+alone, and the interrupted frame is dropped without a diagnostic of its own. A
+legal tag inside a frame raises reason 4 with the port of the interrupted frame.
 
 ======  =============================================================================
 Reason  Condition
@@ -264,7 +274,7 @@ Reason  Condition
 4       ``first`` or ``last`` out of place: a tag with ``last`` high, ``last`` before
         or not on word 1 + ceil(length / 4), ``first`` inside a frame (which then
         starts a new frame), or a word with ``first`` low outside a frame
-5       word sent without credit (input FIFO full)
+5       word sent without credit and lost
 ======  =============================================================================
 
 A legal TT or RC frame for a disabled port is dropped and counted in
@@ -318,8 +328,8 @@ at most once in any 256 consecutive cycles, and by 1 in the others, so over any
 n consecutive cycles global time gains at most ceil(n / 256) ticks. A
 correction of +50 ticks therefore takes at least 12,545 cycles. For a
 TIME_CORRECTION write issued in cycle c, the first hold or 2-tick advance is
-seen between cycles c + 4 and c + 5, so the tick of cycle c + 5 equals that of
-cycle c + 4 for a negative correction and exceeds it by 2 for a positive one. A 2-tick advance that would come less than
+seen between cycles c + 5 and c + 6, so the tick of cycle c + 6 equals that of
+cycle c + 5 for a negative correction and exceeds it by 2 for a positive one. A 2-tick advance that would come less than
 256 cycles after the previous one, also one of an earlier correction, waits
 until 256 cycles have passed. A 2-tick advance never crosses the boundary, so
 the last tick of every cluster cycle is seen and a trigger there is never
@@ -340,13 +350,15 @@ sampled high for its first preamble octet. The TT latency is the time from the
 trigger edge to the TT start, and the jitter of a port is the spread of its TT
 latency over all its TT frames. The limits are given below.
 
-==================================  ============================
+==================================  ==========================================
 Figure                              Limit
-==================================  ============================
-TT latency                          100 ns to 140 ns (14 cycles)
+==================================  ==========================================
+TT latency                          at least 100 ns, and at most 10 ``clk_core``
+                                    periods plus 5 ``clk_tx`` periods (140 ns
+                                    at the rated clocks)
 TT jitter per port                  at most 20 ns
 Interframe gap ahead of a TT frame  at least 12 octets
-==================================  ============================
+==================================  ==========================================
 
 These hold under any RC load, any preemption setting and any number of
 coinciding triggers, so an RC frame or fragment always ends, with its gap,
@@ -532,10 +544,13 @@ fragment carries at least 60 frame octets and the remainder L - c is at least
 resumed after the TT frame and its gap, before any other RC frame of the port
 starts. A continuation may itself be cut under the same rules.
 
-When ``rst_core_n`` is asserted while a port has ``txN_enable`` high, the port
-sends within 4 ``clk_tx`` cycles one octet with ``txN_enable`` and ``txN_error``
-high and ``txN_data`` 0x00, and then drops ``txN_enable``. The octets between the
-assertion and that octet have ``txN_error`` low and carry no guarantee. A frame
+When ``rst_core_n`` is asserted, a port that is transmitting sends, no later
+than the fifth ``clk_tx`` edge after the assertion, one octet with
+``txN_enable`` and ``txN_error`` high and ``txN_data`` 0x00, and then drops
+``txN_enable``. A frame that ends before that octet ends normally with its FCS,
+and a frame that starts after the assertion is ended by that octet too. The
+octets between the assertion and the error octet have ``txN_error`` low and
+carry no guarantee. A frame
 that waits for its continuation is abandoned without an error octet. When
 ``rst_tx_n`` is asserted, the port's outputs fall to 0 at once.
 
@@ -554,7 +569,8 @@ issued once that partition has no write outstanding, and it is outstanding until
 the top samples its ``config_done``. Writes to different partitions can be
 outstanding together. A MODE_REQUEST is issued once no partition write is
 outstanding. The other top writes are issued without waiting and land at once.
-A record is never issued before the one ahead of it.
+A record is never issued before the one ahead of it, and records that need not
+wait are issued in consecutive cycles.
 
 A refused record changes nothing and raises WRITE_REFUSED with source 0xFF and
 the reason below as its detail.
@@ -640,7 +656,8 @@ Each enabled port walks its list in the active half from index 0 upward in
 every cluster cycle, up to an entry with last set or valid clear. Ticks ascend
 within a list. An entry fires at its trigger edge (section 6.1) and sends the
 frame held in its slot as an express frame, which empties the slot. An empty
-slot, or a port in transmit reset, sends nothing and raises TT_MISSING. An
+slot, or a port in transmit reset, sends nothing and raises TT_MISSING. A port in
+transmit reset keeps the slot's frame. An
 entry whose tick is not reached before the boundary is skipped without a
 diagnostic, and the list restarts at index 0 in the next cluster cycle.
 
@@ -862,9 +879,10 @@ time one cycle late, and a period has elapsed in the cycle in which the count
 reaches STATUS_PERIOD ticks. The count then starts again, so
 periods follow each other without a gap. A status frame is time stamped in the
 cycle after its period has elapsed, so without a correction consecutive status
-frames are stamped exactly STATUS_PERIOD ticks apart. A period that elapses
-while the previous status frame is still being read, waits, or is being sent
-produces no frame. A period that elapses while the last word of that frame
+frames are stamped exactly STATUS_PERIOD ticks apart. Without a correction,
+the first status frame after a write of P issued in cycle c is stamped with the
+global time of cycle c + 2 + P. A period that elapses while the previous status
+frame is still being read, waits, or is being sent produces no frame. A period that elapses while the last word of that frame
 waits to be sent, which is up to 3 cycles when credit is available, may produce
 a frame or not. Writing 0 stops the periods at once, and any write restarts
 the count.
