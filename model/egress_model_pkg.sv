@@ -286,6 +286,8 @@ package egress_model_pkg;
     bit            spacing_known;
     int            blocks;
     int            fragments;
+    real           clock_error_ns;
+    bit            clock_checked;
 
     function new();
       slot = -1;

@@ -720,6 +720,8 @@ class egress_model;
         clock_out = (clock_out << 8) | frame.octets[i];
       residence_ns = frame.first_octet_ns - item.tag_time;
       added_ns = real'(longint'(clock_out - item.clock_in)) / 65536.0;
+      item.clock_error_ns = added_ns - residence_ns;
+      item.clock_checked = 1;
       check(added_ns - residence_ns <= RESIDENCE_TOLERANCE && residence_ns - added_ns <= RESIDENCE_TOLERANCE,
             $sformatf("%s correction %0.1f ns for a residence of %0.1f ns", item.describe(), added_ns,
                       residence_ns));

@@ -23,6 +23,7 @@ module egress_dispatcher_tb;
   int unsigned  seed;
   real          core_period;
   real          tx_phase;
+  real          tx_period = TX_PERIOD;
   real          watchdog_ns;
   random_source random;
   egress_model  model;
@@ -242,9 +243,16 @@ module egress_dispatcher_tb;
 
     fork
       forever #(core_period / 2.0) clk_core = ~clk_core;
+      // Edges are placed from an origin, because a period off by 100 ppm
+      // differs from the nominal one by less than the time precision
       begin
+        real edge_ns = tx_phase;
         #(tx_phase);
-        forever #(TX_PERIOD / 2.0) clk_tx = ~clk_tx;
+        forever begin
+          edge_ns += tx_period / 2.0;
+          #(edge_ns - $realtime);
+          clk_tx = ~clk_tx;
+        end
       end
       watchdog();
     join_none
