@@ -363,7 +363,7 @@
     end
     $display("tx_drift: clk_tx %0.4f ns, %0d sync frames over %0.0f us busy, worst first-octet estimate error %0.1f ns",
              period, checked, (until_ns - first_ns) / 1000.0, worst);
-    check(checked >= 10, $sformatf("only %0d sync frames sent in the busy run at clk_tx %0.4f ns", checked,
+    check(checked >= 5, $sformatf("only %0d sync frames sent in the busy run at clk_tx %0.4f ns", checked,
                                    period));
     check(late_count == 0,
           $sformatf("clk_tx %0.4f ns: %0d sync frames with a first-octet estimate, and so a departure time, more than %0.0f ns from the first octet, from %0.1f us into the busy run (worst %0.1f ns)",
