@@ -246,7 +246,8 @@ module egress_dispatcher_tb;
       // Edges are placed from an origin, because a period off by 100 ppm
       // differs from the nominal one by less than the time precision
       begin
-        real edge_ns = tx_phase;
+        real edge_ns;
+        edge_ns = tx_phase;
         #(tx_phase);
         forever begin
           edge_ns += tx_period / 2.0;
