@@ -375,9 +375,14 @@ module egress_pipeline (
     assign line_write   = line_valid && line_port == 2'(p);
     assign line_ahead[p] = line_free[p] - now_units;
 
+    // A transmit reset ends the line at once, and a line write in flight
+    // from the last grant before it is dropped
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         line_free[p] <= '0;
+        line_idle[p] <= 1'b1;
+      end else if (port_reset) begin
+        line_free[p] <= now_units;
         line_idle[p] <= 1'b1;
       end else begin
         line_idle[p] <= !line_pending && !line_write
