@@ -70,6 +70,9 @@ module egress_pipeline (
   localparam logic [23:0] TT_LATENCY_UNITS = 24'd63;
   localparam logic [23:0] RC_LATENCY_UNITS = 24'd43;
 
+  // First octet to the cycle after its first word's read is seen, in 2 ns units
+  localparam logic [11:0] PROBE_UNITS = 12'd37;
+
   localparam int EXPRESS = 0;
   localparam int RC      = 1;
 
@@ -370,10 +373,59 @@ module egress_pipeline (
   for (genvar p = 0; p < 3; p++) begin : g_line
     logic        line_pending;
     logic        line_write;
+    logic [4:0]  probe_distance;
+    logic [11:0] probe_error;
+    logic        probe_armed;
+    logic        probe_hit;
+    logic [4:0]  probe_pointer;
+    logic [11:0] probe_reference;
+    logic        trim_up;
+    logic        trim_down;
 
     assign line_pending = s1_valid && s1_first && s1_port == 2'(p);
     assign line_write   = line_valid && line_port == 2'(p);
     assign line_ahead[p] = line_free[p] - now_units;
+
+    // Line time held to the transmitter. The synchronized read pointer passes
+    // the first word of a transmission 58 ns to 68 ns after its first octet.
+    // Each transmission moves the line time 2 ns towards that reference,
+    // which outpaces the 1.3 ns that clk_tx 100 ppm off drifts in a frame.
+    assign probe_distance = fifo_read_pointer[p] - probe_pointer;
+    assign probe_error    = probe_reference - now_units[11:0];
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        probe_armed     <= 1'b0;
+        probe_hit       <= 1'b0;
+        probe_pointer   <= '0;
+        probe_reference <= '0;
+        trim_up         <= 1'b0;
+        trim_down       <= 1'b0;
+      end else if (port_reset) begin
+        probe_armed <= 1'b0;
+        probe_hit   <= 1'b0;
+        trim_up     <= 1'b0;
+        trim_down   <= 1'b0;
+      end else begin
+        probe_hit <= probe_armed && !probe_distance[4];
+        if (line_pending) begin
+          probe_armed   <= 1'b1;
+          probe_pointer <= grant_pointer[p];
+        end else if (probe_armed && !probe_distance[4]) begin
+          probe_armed <= 1'b0;
+        end
+        if (line_write) begin
+          probe_reference <= line_start[11:0] + PROBE_UNITS;
+        end
+        if (probe_hit) begin
+          trim_up   <= probe_error[11];
+          trim_down <= !probe_error[11] && probe_error != 12'd0;
+        end else if (!line_write) begin
+          trim_up   <= 1'b0;
+          trim_down <= 1'b0;
+        end
+      end
+    end
 
     // A transmit reset ends the line at once, and a line write in flight
     // from the last grant before it is dropped
@@ -389,6 +441,8 @@ module egress_pipeline (
                      && (line_ahead[p] >= 24'h800000 || line_ahead[p] < 24'd5 + RC_LATENCY_UNITS);
         if (line_write) begin
           line_free[p] <= line_start + {11'd0, line_octets, 2'b00};
+        end else if (trim_up || trim_down) begin
+          line_free[p] <= line_free[p] + {{23{trim_down}}, 1'b1};
         end
       end
     end
