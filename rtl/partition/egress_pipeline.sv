@@ -428,7 +428,9 @@ module egress_pipeline (
     end
 
     // A transmit reset ends the line at once, and a line write in flight
-    // from the last grant before it is dropped
+    // from the last grant before it is dropped. An idle line follows the
+    // time, because a line time left behind it by 2^23 units (16.8 ms) would
+    // wrap and read as a busy line.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         line_free[p] <= '0;
@@ -443,6 +445,8 @@ module egress_pipeline (
           line_free[p] <= line_start + {11'd0, line_octets, 2'b00};
         end else if (trim_up || trim_down) begin
           line_free[p] <= line_free[p] + {{23{trim_down}}, 1'b1};
+        end else if (line_idle[p]) begin
+          line_free[p] <= now_units;
         end
       end
     end
