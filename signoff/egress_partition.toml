@@ -133,3 +133,14 @@ reason = "core reset, released through reset_sync in its own domain and carried 
 scheme = "qualified"
 from   = ["g_port[*].u_port_fifo.g_word[*].word"]
 reason = "port FIFO words, read only below the write pointer synchronized into clk_tx, so a word is stable for two cycles before it is read"
+
+# ------------------------------------------------------------------------------
+# Directed cases of the partition's faults, beyond the twelve runs
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "egress_dispatcher_tb"
+files    = ["model/egress_model_pkg.sv", "tb/egress_dispatcher_tb.sv"]
+inc      = ["model", "tb"]
+plusargs = ["+test=slot_tail", "+test=hold_pick", "+test=tx_reset_line", "+test=tx_drift", "+test=long_entry",
+            "+test=shared_vl", "+test=bag_write"]

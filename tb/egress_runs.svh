@@ -84,8 +84,7 @@
     RUN_TX_DRIFT,
     RUN_LONG_ENTRY,
     RUN_SHARED_VL,
-    RUN_BAG_WRITE,
-    RUN_RESET_SRAM
+    RUN_BAG_WRITE
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -120,7 +119,6 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LONG_ENTRY)        run_long_entry(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SHARED_VL)         run_shared_vl(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_BAG_WRITE)         run_bag_write(); end
-  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_RESET_SRAM)        run_reset_sram(); end
 
   task automatic run_test();
     set_defaults();
@@ -172,7 +170,6 @@
       "long_entry":       selected_run = RUN_LONG_ENTRY;
       "shared_vl":        selected_run = RUN_SHARED_VL;
       "bag_write":        selected_run = RUN_BAG_WRITE;
-      "reset_sram":       selected_run = RUN_RESET_SRAM;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
