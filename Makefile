@@ -16,7 +16,7 @@ LEVELS      := egress_partition egress_dispatcher
 
 CI_RUNS := ci-mutants-top ci-coverage-top ci-mutants-partition ci-coverage-partition ci-bench-top ci-bench-partition
 
-.PHONY: ci ci-function $(CI_RUNS) ci-flow ci-early bench mutants pictures signoff handoff scan-sim xcheck-netlist
+.PHONY: ci ci-function $(CI_RUNS) ci-flow ci-early bench mutants pictures signoff handoff scan-sim xcheck-netlist sram-reset
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -95,6 +95,9 @@ xcheck-netlist:
 	tests/xcheck.sh --expect-fail tests/cases/xcheck_tx_reset_unknown.json $(PARTITION_DB)
 	tests/xcheck.sh --expect-fail tests/cases/xcheck_tx_sync_unknown.json $(PARTITION_DB)
 	tests/xcheck.sh --expect-fail tests/cases/xcheck_top_tx_reset_unknown.json $(TOP_DB) $(PARTITION_DB)
+
+sram-reset:
+	tests/sram_reset.sh
 
 # ------------------------------------------------------------------------------
 # Layout pictures of the README

@@ -56,6 +56,7 @@ The targets of the specification against the measured figures are given below, w
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T19 with four partitions of run P20 (18,691 bits), and the partition's 14 alone (4,195 bits); a cut chain fails as it must | `make scan-sim` |
 | Four-state reset check | no unknown control output after reset | passes on both routed levels (1,450 reset nets a partition, 6,224 at the top); four unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
+| `make sram-reset` | the partition's RTL in Icarus with the core reset asserted just ahead of an SRAM write; every control, address, data and mask pin of its five macros must change only within 2.5 ns after a clk_core rising edge |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
