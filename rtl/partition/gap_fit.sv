@@ -236,6 +236,7 @@ module gap_fit #(
   logic [RC_QUEUE_DEPTH-1:0] entry_fits     [3];
   logic [RC_QUEUE_DEPTH-1:0] entry_cuttable [3];
   logic [2:0]                cut_possible;
+  logic [2:0]                flag_preempt;
   logic [2:0]                flag_wait;
   logic [10:0]               flag_limit     [3];
 
@@ -256,14 +257,17 @@ module gap_fit #(
 
     // A first fragment needs room for 60 octets and its mCRC. The limit the
     // flags were judged on is kept with them, because the cut must be sized
-    // from that limit: a fresher, smaller one could cut under 60 octets.
+    // from that limit: a fresher, smaller one could cut under 60 octets. The
+    // preempt bit they were judged on is kept as well.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         cut_possible[p] <= 1'b0;
+        flag_preempt[p] <= 1'b0;
         flag_wait[p]    <= 1'b0;
         flag_limit[p]   <= '0;
       end else begin
         cut_possible[p] <= port_preempt[p] && fit_limit[p] >= 11'd60;
+        flag_preempt[p] <= port_preempt[p];
         flag_wait[p]    <= guard_wait[p];
         flag_limit[p]   <= fit_limit[p];
       end
@@ -277,6 +281,7 @@ module gap_fit #(
   logic [2:0]  stage_a_valid;
   logic [2:0]  stage_a_resume;
   logic [2:0]  stage_a_fits;
+  logic [2:0]  stage_a_preempt;
   logic [INDEX_BITS-1:0] stage_a_index [3];
   logic [10:0] stage_a_limit [3];
 
@@ -313,18 +318,20 @@ module gap_fit #(
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        stage_a_valid[p]  <= 1'b0;
-        stage_a_resume[p] <= 1'b0;
-        stage_a_fits[p]   <= 1'b0;
-        stage_a_index[p]  <= '0;
-        stage_a_limit[p]  <= '0;
+        stage_a_valid[p]   <= 1'b0;
+        stage_a_resume[p]  <= 1'b0;
+        stage_a_fits[p]    <= 1'b0;
+        stage_a_preempt[p] <= 1'b0;
+        stage_a_index[p]   <= '0;
+        stage_a_limit[p]   <= '0;
       end else begin
-        stage_a_valid[p]  <= idle && (suspended[p] ? (resume_fits || resume_cuttable)
-                                                   : found && (whole_found || !flag_wait[p]));
-        stage_a_resume[p] <= suspended[p];
-        stage_a_fits[p]   <= suspended[p] ? resume_fits : entry_fits[p][oldest];
-        stage_a_index[p]  <= oldest;
-        stage_a_limit[p]  <= suspended[p] ? fit_limit[p] : flag_limit[p];
+        stage_a_valid[p]   <= idle && (suspended[p] ? (resume_fits || resume_cuttable)
+                                                    : found && (whole_found || !flag_wait[p]));
+        stage_a_resume[p]  <= suspended[p];
+        stage_a_fits[p]    <= suspended[p] ? resume_fits : entry_fits[p][oldest];
+        stage_a_preempt[p] <= flag_preempt[p];
+        stage_a_index[p]   <= oldest;
+        stage_a_limit[p]   <= suspended[p] ? fit_limit[p] : flag_limit[p];
       end
     end
   end
@@ -346,6 +353,14 @@ module gap_fit #(
     assign remainder_words = 9'((length - 11'd60) >> 2);
     assign cut_words       = (window_words < remainder_words) ? window_words : remainder_words;
 
+    // The frame takes the port's mode of this cycle. A pick whose flags were
+    // judged on the other mode is dropped and made again, because a
+    // PORT_CONTROL write landing in between would otherwise send a frame
+    // sized as a cut with the express kind, or the reverse.
+    logic mode_kept;
+
+    assign mode_kept = stage_a_resume[p] || stage_a_preempt[p] == port_preempt[p];
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         pick_valid[p]    <= 1'b0;
@@ -360,7 +375,7 @@ module gap_fit #(
         remove_valid[p]  <= 1'b0;
         remove_index[p]  <= '0;
       end else begin
-        pick_valid[p]    <= stage_a_valid[p] && !port_reset;
+        pick_valid[p]    <= stage_a_valid[p] && mode_kept && !port_reset;
         pick_resume[p]   <= stage_a_resume[p];
         pick_final[p]    <= stage_a_fits[p];
         pick_preempt[p]  <= port_preempt[p];
@@ -369,7 +384,7 @@ module gap_fit #(
         pick_words[p]    <= stage_a_fits[p] ? whole_words : cut_words;
         pick_sync[p]     <= queue_sync[p][stage_a_index[p]] && !stage_a_resume[p];
         pick_sync_tag[p] <= queue_sync_tag[p][stage_a_index[p]];
-        remove_valid[p]  <= stage_a_valid[p] && !stage_a_resume[p] && !port_reset;
+        remove_valid[p]  <= stage_a_valid[p] && !stage_a_resume[p] && mode_kept && !port_reset;
         remove_index[p]  <= stage_a_index[p];
       end
     end
