@@ -130,12 +130,20 @@ module schedule_sequencer (
   logic        data_generation;
   logic [63:39] data;
 
+  // The macro's pins come from registers without the asynchronous reset, so
+  // that a reset asserted just ahead of an edge cannot move them inside the
+  // macro's setup and hold window and corrupt a kept entry. Every request
+  // behind them is cleared by the reset, so they load idle values at the
+  // first edge in reset.
+  always_ff @(posedge clock) begin
+    sram_enable     <= issue_valid || issue_write;
+    sram_write      <= issue_write;
+    sram_address    <= issue_write ? config_address : issue_address;
+    sram_write_data <= config_data;
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      sram_enable       <= 1'b0;
-      sram_write        <= 1'b0;
-      sram_address      <= '0;
-      sram_write_data   <= '0;
       pending_config    <= 1'b0;
       config_done       <= 1'b0;
       access_valid      <= 1'b0;
@@ -152,10 +160,6 @@ module schedule_sequencer (
       data_generation   <= 1'b0;
       data              <= '0;
     end else begin
-      sram_enable       <= issue_valid || issue_write;
-      sram_write        <= issue_write;
-      sram_address      <= issue_write ? config_address : issue_address;
-      sram_write_data   <= config_data;
       pending_config    <= issue_write;
       config_done       <= pending_config;
       access_valid      <= issue_valid;
