@@ -153,8 +153,9 @@ module gap_fit #(
       end
     end
 
-    // While a mode switch is pending, the new mode's first trigger counts
-    // from the boundary and can come before the armed one
+    // The next cluster cycle's first trigger, given while a mode switch is
+    // pending or while the armed entry can lie beyond the current cycle,
+    // counts from the boundary and can come before the armed one
     assign pending_distance = pending_armed[p] ? cycle_left + {1'b0, pending_tick[p]} : '1;
 
     // Both distances are saturated well beyond the longest frame before the

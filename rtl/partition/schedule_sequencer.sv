@@ -50,6 +50,9 @@ module schedule_sequencer (
   output logic [19:0] pending_tick  [3]
 );
 
+  // Shortest CLUSTER_LENGTH that a write can set
+  localparam logic [19:0] MINIMUM_LENGTH = 20'd1401;
+
   // ==========================================================================
   // Boundary and mode switch
   // ==========================================================================
@@ -112,7 +115,7 @@ module schedule_sequencer (
     end
   end
 
-  assign issue_address = issue_prefetch ? {time_pending_mode, issue_port, 6'd0}
+  assign issue_address = issue_prefetch ? {next_mode, issue_port, 6'd0}
                                         : {load_mode[issue_port], issue_port, load_index[issue_port]};
   assign issue_write   = config_write && !issue_valid && !pending_config && !config_done;
 
@@ -120,14 +123,17 @@ module schedule_sequencer (
   logic        access_prefetch;
   logic [1:0]  access_port;
   logic        access_generation;
+  logic        access_mode;
   logic        read_valid;
   logic        read_prefetch;
   logic [1:0]  read_port;
   logic        read_generation;
+  logic        read_mode;
   logic        data_valid;
   logic        data_prefetch;
   logic [1:0]  data_port;
   logic        data_generation;
+  logic        data_mode;
   logic [63:39] data;
 
   // The macro's pins come from registers without the asynchronous reset, so
@@ -150,14 +156,17 @@ module schedule_sequencer (
       access_prefetch   <= 1'b0;
       access_port       <= '0;
       access_generation <= 1'b0;
+      access_mode       <= 1'b0;
       read_valid        <= 1'b0;
       read_prefetch     <= 1'b0;
       read_port         <= '0;
       read_generation   <= 1'b0;
+      read_mode         <= 1'b0;
       data_valid        <= 1'b0;
       data_prefetch     <= 1'b0;
       data_port         <= '0;
       data_generation   <= 1'b0;
+      data_mode         <= 1'b0;
       data              <= '0;
     end else begin
       pending_config    <= issue_write;
@@ -166,14 +175,17 @@ module schedule_sequencer (
       access_prefetch   <= issue_prefetch;
       access_port       <= issue_port;
       access_generation <= generation[issue_port];
+      access_mode       <= issue_address[8];
       read_valid        <= access_valid;
       read_prefetch     <= access_prefetch;
       read_port         <= access_port;
       read_generation   <= access_generation;
+      read_mode         <= access_mode;
       data_valid        <= read_valid;
       data_prefetch     <= read_prefetch;
       data_port         <= read_port;
       data_generation   <= read_generation;
+      data_mode         <= read_mode;
       data              <= sram_read_data[63:39];
     end
   end
@@ -205,6 +217,7 @@ module schedule_sequencer (
     logic [7:0]  armed_cycle;
     logic [5:0]  armed_index;
     logic        prefetch_valid;
+    logic        prefetch_mode;
     logic        prefetch_entry;
     logic        prefetch_last;
     logic [19:0] prefetch_tick;
@@ -221,15 +234,32 @@ module schedule_sequencer (
     logic        fire_now;
     logic        response;
     logic        issued;
+    logic        copy_next;
+    logic        copy_active;
+    logic        restart_now;
+    logic        take_copy;
 
     assign walking  = port_enable[p] && time_valid;
     assign response = data_valid && data_port == 2'(p) && data_generation == generation[p];
     assign issued   = issue_valid && issue_port == 2'(p);
 
+    // The prefetch register holds index 0 of the list that the next cluster
+    // cycle starts, tagged with its mode
+    assign copy_next   = prefetch_valid && prefetch_mode == next_mode;
+    assign copy_active = prefetch_valid && prefetch_mode == time_mode;
+
+    // A boundary that finds the port's walk still in the cycle that ended,
+    // as after an entry beyond the cycle's length, restarts the list from
+    // the prefetch register, so that index 0 fires on time
+    assign restart_now = boundary && walking_previous && !starting && copy_active
+                      && !(armed_valid && armed_cycle == time_cycle);
+    assign take_copy   = switch_now || restart_now;
+
     // The prefetched entry replaces the armed one in the cycle of the switch
+    // or the restart
     always_comb begin
-      if (switch_now) begin
-        current_valid = prefetch_valid && prefetch_entry;
+      if (take_copy) begin
+        current_valid = copy_active && prefetch_entry;
         current_last  = prefetch_last;
         current_tick  = prefetch_tick;
         current_slot  = prefetch_slot;
@@ -309,26 +339,26 @@ module schedule_sequencer (
             load_cycle[p] <= time_cycle;
             load_mode[p]  <= time_mode;
           end
-          if (switch_now) begin
+          if (take_copy) begin
             generation[p] <= !generation[p];
             read_pending  <= 1'b0;
           end
-        end else if (switch_now) begin
-          armed_valid     <= prefetch_valid && prefetch_entry;
+        end else if (take_copy) begin
+          armed_valid     <= current_valid;
           armed_last      <= prefetch_last;
           armed_tick      <= prefetch_tick;
           armed_slot      <= prefetch_slot;
           armed_cycle     <= time_cycle;
           armed_index     <= 6'd0;
-          load_request[p] <= !prefetch_valid;
+          load_request[p] <= !copy_active;
           load_index[p]   <= 6'd0;
           load_cycle[p]   <= time_cycle;
           load_mode[p]    <= time_mode;
           generation[p]   <= !generation[p];
           read_pending    <= 1'b0;
         end else if (boundary && armed_valid && armed_cycle != time_cycle) begin
-          // An entry left over from the cycle that just ended is dropped and
-          // the list restarts, late, within the new cycle
+          // Without the prefetch register the list restarts, late, within
+          // the new cycle
           armed_valid     <= 1'b0;
           load_request[p] <= 1'b1;
           load_index[p]   <= 6'd0;
@@ -367,11 +397,21 @@ module schedule_sequencer (
       end
     end
 
-    // Prefetch of entry 0 of the pending mode
+    // Prefetch of index 0 of the next cluster cycle's mode, read again only
+    // when that mode changes
+    logic prefetch_busy;
+    logic prefetch_landing;
+
+    assign prefetch_landing = data_valid && data_prefetch && data_port == 2'(p);
+    assign prefetch_busy    = prefetch_request[p] || (issued && issue_prefetch) || prefetch_landing
+                           || (access_valid && access_prefetch && access_port == 2'(p))
+                           || (read_valid && read_prefetch && read_port == 2'(p));
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         prefetch_request[p] <= 1'b0;
         prefetch_valid      <= 1'b0;
+        prefetch_mode       <= 1'b0;
         prefetch_entry      <= 1'b0;
         prefetch_last       <= 1'b0;
         prefetch_tick       <= '0;
@@ -380,36 +420,40 @@ module schedule_sequencer (
         if (issued && issue_prefetch) begin
           prefetch_request[p] <= 1'b0;
         end
-        if (!time_switch || switch_now) begin
-          prefetch_request[p] <= 1'b0;
-          prefetch_valid      <= 1'b0;
-        end else if (!prefetch_valid && !prefetch_request[p] && !(issued && issue_prefetch)
-                     && !(data_valid && data_prefetch && data_port == 2'(p)) && !(read_valid && read_prefetch && read_port == 2'(p))
-                     && !(access_valid && access_prefetch && access_port == 2'(p))) begin
-          prefetch_request[p] <= 1'b1;
-        end else if (data_valid && data_prefetch && data_port == 2'(p)) begin
+        if (prefetch_landing) begin
           prefetch_valid <= 1'b1;
+          prefetch_mode  <= data_mode;
           prefetch_entry <= entry_valid;
           prefetch_last  <= entry_last;
           prefetch_tick  <= entry_tick;
           prefetch_slot  <= entry_slot;
+        end else if (!copy_next && !prefetch_busy) begin
+          prefetch_request[p] <= 1'b1;
         end
       end
     end
 
     // From the switch flag until the pending mode's first entry has landed,
     // the port's next trigger is unknown, as during any entry read, and again
-    // in the cycle of the switch, while the armed registers still hold the
-    // old mode's entry. It is also unknown in the cycle of an enable, before
-    // the read of index 0 is requested. An entry armed for the next cluster
-    // cycle is hidden while the switch is pending, because the switch
-    // replaces it.
+    // in the cycle of a switch or a restart, while the armed registers still
+    // hold the entry that the prefetched one replaces. It is also unknown in
+    // the cycle of an enable, before the read of index 0 is requested. An
+    // entry armed for the next cluster cycle is hidden while the switch is
+    // pending, because the switch replaces it.
+    //
+    // Index 0 of the next cluster cycle goes to gap fit as a second trigger
+    // while a switch is pending, and while the armed entry lies in the
+    // current cycle at a tick that the shortest legal cycle does not reach,
+    // because the cycle can end before it. Gap fit plans against the nearer
+    // of the two.
     assign trigger_armed[p] = walking && armed_valid && !(time_switch && armed_cycle != time_cycle);
-    assign trigger_known[p] = !walking || (walking_previous && !load_request[p] && !read_pending
-                                           && !(time_switch && !prefetch_valid) && !switch_now);
+    assign trigger_known[p] = !walking || (walking_previous && !load_request[p] && !read_pending && copy_next
+                                           && !take_copy);
     assign trigger_tick[p]  = armed_tick;
     assign trigger_cycle[p] = armed_cycle;
-    assign pending_armed[p] = walking && time_switch && prefetch_valid && prefetch_entry;
+    assign pending_armed[p] = walking && copy_next && prefetch_entry
+                           && (time_switch || (armed_valid && armed_cycle == time_cycle
+                                               && armed_tick >= MINIMUM_LENGTH));
     assign pending_tick[p]  = prefetch_tick;
   end
 
