@@ -179,9 +179,7 @@ over the four partitions. At the fast corner the same pins are reached at
 
 The top's only ``clk_tx`` registers are four flip-flops beside the root that
 retime the partitions' transmit scan chains, padded to the partitions'
-``clk_tx`` registers. The ``txN_`` outputs pass the top without a register,
-so they count from the clock's edge at the die pin, and the trunk's 1.6 to
-1.9 ns are taken from their budgets.
+``clk_tx`` registers.
 
 6 Resets
 ========
@@ -307,8 +305,6 @@ built; the routed top, with partitions at 59%, is      mm2) against the planned 
 19.33 mm2 (run T15)                                    pins move with it
 68,705 cells per partition after the tree and repair   as above
 (run P17) against the estimate of 17,000
-Top's ``clk_tx`` trunk of 1.6 to 1.9 ns counts         ``txN_`` and scan output budgets
-against the ``clk_tx`` port budgets                    reduced by as much
 IR drop measured with the top's TopMetal2 straps as    the chip's grid adds its own drop to
 ideal sources: 0.056% at the top with the partitions'  the block's 0.19% (0.046% from the
 current, 0.138% inside a partition (runs T15, P17)     top and 0.138% inside a partition)

@@ -659,7 +659,13 @@ frame held in its slot as an express frame, which empties the slot. An empty
 slot, or a port in transmit reset, sends nothing and raises TT_MISSING. A port in
 transmit reset keeps the slot's frame. An
 entry whose tick is not reached before the boundary is skipped without a
-diagnostic, and the list restarts at index 0 in the next cluster cycle.
+diagnostic, and the list restarts at index 0 in the next cluster cycle, whose
+index 0 fires at its trigger edge. While a port's armed entry lies in the
+current cluster cycle at tick 1,401 or later, gap fit plans against the earlier
+of that entry and index 0 of the next cluster cycle, whose distance is counted
+through the current cycle's length as in section 6.2, or from the sample cycle
+while that length is unknown. A frame cut for index 0 resumes after index 0's
+TT frame and its gap, as after any trigger.
 
 8.4 Top Address Map
 -------------------

@@ -66,6 +66,15 @@ the margin of section 8.6 covers. A disable drops the armed entry and any
 read in flight, so the next enable starts again from index 0. A write that
 leaves the enable bit set changes nothing in the walk.
 
+Each port also holds index 0 of the list that the next cluster cycle starts in
+its prefetch register, read after reset and again whenever the mode of the
+next cycle changes. A boundary that finds the port's armed entry not reached,
+because its tick lies beyond the cycle's length, takes index 0 from that
+register in the boundary cycle, so index 0 fires at its trigger edge. While the
+armed entry lies at tick 1,401 or later, which the shortest legal cycle does
+not reach, gap fit plans against the earlier of that entry and index 0 of the
+next cycle (Interface, section 8.3).
+
 2.2 Rate-Constrained Frames
 ---------------------------
 
@@ -628,10 +637,11 @@ is used as below.
 Access  User                    When
 ======  ======================  ========================================================
 Read    ``schedule_sequencer``  after each trigger for the next entry, for index 0 when
-                                a port is enabled or a boundary finds its list unfinished
-                                or empty, and once per port for the prefetch of a pending
-                                mode. Entry reads go first, lowest port first, and a
-                                prefetch takes a cycle that none of them uses.
+                                a port is enabled or a boundary finds its list empty, and
+                                once per port for the prefetch of index 0 of the next
+                                cycle's mode, after reset and when that mode changes.
+                                Entry reads go first, lowest port first, and a prefetch
+                                takes a cycle that none of them uses.
 Write   configuration           a write to the inactive half, in a cycle without a read.
                                 None is accepted while a switch is pending.
 ======  ======================  ========================================================
@@ -750,7 +760,12 @@ for ``clk_core``, since its only ``clk_tx`` flip-flops, the four scan
 retiming stages, take no reset. Each asserts asynchronously and releases after
 two edges of its clock. In ``scan_mode`` it passes the raw reset pin. Every
 flip-flop takes its domain's asynchronous reset, the storage words of FIFOs,
-queues and tables included, so no tie cell is needed at a reset pin.
+queues and tables included, so no tie cell is needed at a reset pin. The
+registers that drive the SRAMs' control, address, data and mask pins are the
+exception. A reset asserted just ahead of a clock edge would move those pins
+inside the macro's setup and hold window and could corrupt an entry that the
+reset keeps, so they take no reset and load idle values at the first edge in
+reset, from request logic that the reset clears.
 
 Inside the partition each reset is carried by a buffer tree of at most eight
 loads a buffer, built after global placement. In ``shift`` the raw reset must
@@ -1242,9 +1257,7 @@ between 1.40 and 1.99 ns after routing, where the estimate had them within
 The four retiming flip-flops stand beside the ``clk_tx`` root. Without them
 the chains of ``partition3`` and ``partition1`` crossed up to 9 mm of die to
 the west edge, 1.18 ns over the scan ports' budget in ``func`` (Egress
-Dispatcher Runs, run T8). The ``txN_`` outputs pass the top without a
-register, so they count from the clock's edge at the die pin, and the trunk's
-insertion to the partitions' ``clk_tx`` pins is taken from their budgets.
+Dispatcher Runs, run T8).
 
 12 Size
 =======

@@ -10,7 +10,7 @@
   localparam int LINE_FOLLOW      = 550;
   localparam int BURST_TRIGGERS   = 6;
   localparam int BURST_SPACING    = 1240;
-  localparam int BURST_FIRST_TICK = 1000;
+  localparam int BURST_FIRST_TICK = 1400;
   localparam int BURST_FOLLOW     = 600;
   localparam int BURST_LAST_TICK  = 20000;
 
@@ -44,9 +44,10 @@
     real idle_most = 0.0;
 
     // One cluster cycle covers the whole run, so the TT list of port 3 is
-    // walked once and port 0 never sees a trigger. The trigger after the
-    // burst lies far enough ahead for the RC frame, since a trigger of the
-    // next cycle would count from now until a second boundary has passed.
+    // walked once and port 0 never sees a trigger. The cycle's length is not
+    // yet known to the partition, so after the burst the RC frame is planned
+    // against index 0 of the next cycle counted from now (Interface 8.3),
+    // and the first trigger lies far enough into the cycle for it to fit.
     cluster = 100000;
     status_period = 5000;
     enable_ports(3, 3, 0, 0);
@@ -298,8 +299,11 @@
     observer[9].keep_log = 1;
     watchdog_ns = 450000.0;
 
+    // The partition knows the cycle's length from the second boundary after
+    // reset, and only then plans against the entry at the guarded trigger
     bring_up();
-    base = model.cycle;
+    base = model.cycle + 1;
+    wait_time(base, 0);
 
     // The hold port's frame ends 8.6 ticks plus the guard ahead of the TT
     // start, and the preempting port's first fragment is cut against it
