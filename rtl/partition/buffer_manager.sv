@@ -354,10 +354,14 @@ module buffer_manager #(
   end
 
   // Frame buffer write
+  logic [5:0] write_block;
+
+  assign write_block = allocate ? allocated_block : frame_block;
+
   for (genvar p = 0; p < 3; p++) begin : g_write
     assign write_enable[p] = data_seen && storing && !frame_broken && !starve && frame_port == 2'(p);
   end
-  assign write_address = {allocate ? allocated_block : frame_block, frame_index[3:0]};
+  assign write_address = {write_block, frame_index[3:0]};
   assign write_data    = word_data;
 
   // ==========================================================================
@@ -676,6 +680,7 @@ module buffer_manager #(
         .gated_clock (slot_clock)
       );
 
+      // The last word may take a new block, which is then the tail
       always_ff @(posedge slot_clock or negedge reset_n) begin
         if (!reset_n) begin
           slot_block[p][s]    <= '0;
@@ -685,7 +690,7 @@ module buffer_manager #(
           slot_sync_tag[p][s] <= '0;
         end else begin
           slot_block[p][s]    <= frame_first_block;
-          slot_tail[p][s]     <= frame_block;
+          slot_tail[p][s]     <= write_block;
           slot_length[p][s]   <= frame_length;
           slot_sync[p][s]     <= frame_sync;
           slot_sync_tag[p][s] <= frame_sync_tag;
