@@ -881,9 +881,11 @@ module buffer_manager #(
 
     // A frame enqueued after the departure of its predecessor takes the bound
     // here, because its own read may have come before the last-time write.
-    // A frame admitted fresh follows a bag write and is exempt.
-    assign apply            = bound_valid[p] && dispatched_link[p] == pending_link && !eligible_fresh;
+    // The bound belongs only to the next frame of the VL, so a frame with one
+    // of its VL still queued ahead waits for that one's departure instead. A
+    // frame admitted fresh follows a bag write and is exempt.
     assign enqueue_blocked  = same_pending != '0;
+    assign apply            = bound_valid[p] && dispatched_link[p] == pending_link && !eligible_fresh && !enqueue_blocked;
     assign enqueue_eligible = (apply && enqueue_later) ? bound[p] : eligible_time;
     assign enqueue_ready    = eligible_now && !apply;
 
