@@ -355,14 +355,25 @@ module buffer_manager #(
 
   // Frame buffer write
   logic [5:0] write_block;
+  logic       write_word;
 
   assign write_block = allocate ? allocated_block : frame_block;
+  assign write_word  = data_seen && storing && !frame_broken && !starve;
 
-  for (genvar p = 0; p < 3; p++) begin : g_write
-    assign write_enable[p] = data_seen && storing && !frame_broken && !starve && frame_port == 2'(p);
+  // The macro pins come from registers without asynchronous reset, so that an
+  // assertion of the core reset between edges never moves them inside the
+  // macro's setup and hold window. Each word lands one cycle later.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      write_enable <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        write_enable[p] <= write_word && frame_port == 2'(p);
+      end
+    end
+    write_address <= {write_block, frame_index[3:0]};
+    write_data    <= word_data;
   end
-  assign write_address = {write_block, frame_index[3:0]};
-  assign write_data    = word_data;
 
   // ==========================================================================
   // Releases of whole chains, applied one cycle after the event
