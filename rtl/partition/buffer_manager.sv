@@ -764,6 +764,7 @@ module buffer_manager #(
   logic [10:0] dispatched_bag  [3];
   logic        unblock         [3];
   logic [19:0] bound           [3];
+  logic [7:0]  bound_link      [3];
   logic        bound_valid     [3];
   logic        update          [3];
 
@@ -861,11 +862,14 @@ module buffer_manager #(
       end
     end
 
-    // Frame departed: hold its bound until it passes or the next pick, and
-    // have the regulator write the last time
+    // Frame departed: hold its bound and VL until the count reaches it, the
+    // port picks another frame of that VL or the port departs again, and have
+    // the regulator write the last time. A pick of another VL keeps it,
+    // because the write may still wait behind those of the other ports.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         bound[p]             <= '0;
+        bound_link[p]        <= '0;
         bound_valid[p]       <= 1'b0;
         update[p]            <= 1'b0;
         departure_request[p] <= 1'b0;
@@ -874,11 +878,12 @@ module buffer_manager #(
         update[p] <= departure_valid[p];
         if (departure_valid[p]) begin
           bound[p]             <= departure_bound;
+          bound_link[p]        <= dispatched_link[p];
           bound_valid[p]       <= bound_future;
           departure_request[p] <= 1'b1;
           departure_last[p]    <= departure_time;
         end else begin
-          if (remove_valid[p] || bound[p] == interval_now) begin
+          if ((remove_valid[p] && queue_link[remove_index[p]] == bound_link[p]) || bound[p] == interval_now) begin
             bound_valid[p] <= 1'b0;
           end
           if (departure_grant[p]) begin
@@ -888,7 +893,7 @@ module buffer_manager #(
       end
     end
 
-    assign departure_link[p] = dispatched_link[p];
+    assign departure_link[p] = bound_link[p];
 
     // A frame enqueued after the departure of its predecessor takes the bound
     // here, because its own read may have come before the last-time write.
@@ -896,7 +901,7 @@ module buffer_manager #(
     // of its VL still queued ahead waits for that one's departure instead. A
     // frame admitted fresh follows a bag write and is exempt.
     assign enqueue_blocked  = same_pending != '0;
-    assign apply            = bound_valid[p] && dispatched_link[p] == pending_link && !eligible_fresh && !enqueue_blocked;
+    assign apply            = bound_valid[p] && bound_link[p] == pending_link && !eligible_fresh && !enqueue_blocked;
     assign enqueue_eligible = (apply && enqueue_later) ? bound[p] : eligible_time;
     assign enqueue_ready    = eligible_now && !apply;
 

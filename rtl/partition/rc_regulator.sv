@@ -63,7 +63,6 @@ module rc_regulator (
   logic        data_valid;
   logic [31:0] data;
   logic [7:0]  data_link;
-  logic [7:0]  write_link;
 
   logic        fresh;
   logic [10:0] bag;
@@ -72,6 +71,7 @@ module rc_regulator (
   logic [19:0] ahead;
   logic [19:0] eligible;
   logic        immediate;
+  logic        write_back;
   logic        config_issue;
   logic        busy;
 
@@ -85,7 +85,6 @@ module rc_regulator (
       data_valid     <= 1'b0;
       data           <= '0;
       data_link      <= '0;
-      write_link     <= '0;
       eligible_valid <= 1'b0;
       eligible_now   <= 1'b0;
       eligible_fresh <= 1'b0;
@@ -98,7 +97,6 @@ module rc_regulator (
       data_valid     <= read_valid;
       data           <= sram_read_data;
       data_link      <= request_link;
-      write_link     <= data_link;
       eligible_valid <= data_valid;
       eligible_now   <= immediate;
       eligible_fresh <= fresh;
@@ -120,19 +118,59 @@ module rc_regulator (
   // Departure writes
   // ==========================================================================
 
-  // A departure write takes any cycle that the admission leaves free. An
-  // admission that read the entry before the write gets the departure from
-  // the buffer manager's port register instead.
-  logic       write_back;
-  logic       departure_write;
-  logic [1:0] departure_port;
+  // A departure reads its entry and writes its last time only when that is
+  // later than the stored one, so that a departure of the VL on another port
+  // written after it never moves the entry back. Departures are taken one at
+  // a time, which also keeps a departure from reading an entry whose earlier
+  // departure write is still in flight. The read takes any cycle that the
+  // admission leaves free, and the write waits one cycle when an admission
+  // read takes its cycle.
+  logic        departure_issue;
+  logic [1:0]  departure_port;
+  logic        departure_read;
+  logic        departure_wait;
+  logic        departure_data;
+  logic        departure_held;
+  logic        departure_idle;
+  logic [7:0]  departure_entry;
+  logic [19:0] departure_time;
+  logic [19:0] departure_ahead;
+  logic        departure_later;
+  logic        departure_store;
+  logic        departure_write;
 
-  assign write_back      = eligible_valid && eligible_fresh;
-  assign departure_write = departure_request != 3'b000 && !request_valid && !write_back;
+  assign write_back      = data_valid && fresh;
+  assign departure_idle  = !(departure_read || departure_wait || departure_data || departure_held);
+  assign departure_issue = departure_request != 3'b000 && departure_idle && !admit_valid && !write_back;
   assign departure_port  = departure_request[0] ? 2'd0 : (departure_request[1] ? 2'd1 : 2'd2);
 
   for (genvar p = 0; p < 3; p++) begin : g_grant
-    assign departure_grant[p] = departure_write && departure_port == 2'(p);
+    assign departure_grant[p] = departure_issue && departure_port == 2'(p);
+  end
+
+  assign departure_ahead = departure_time - data[19:0];
+  assign departure_later = departure_ahead != 20'd0 && departure_ahead < 20'h80000;
+  assign departure_store = departure_data && departure_later;
+  assign departure_write = (departure_store || departure_held) && !admit_valid;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      departure_read  <= 1'b0;
+      departure_wait  <= 1'b0;
+      departure_data  <= 1'b0;
+      departure_held  <= 1'b0;
+      departure_entry <= '0;
+      departure_time  <= '0;
+    end else begin
+      departure_read <= departure_issue;
+      departure_wait <= departure_read;
+      departure_data <= departure_wait;
+      departure_held <= (departure_store || departure_held) && admit_valid;
+      if (departure_issue) begin
+        departure_entry <= departure_link[departure_port];
+        departure_time  <= departure_last[departure_port];
+      end
+    end
   end
 
   // ==========================================================================
@@ -144,36 +182,33 @@ module rc_regulator (
   // now - 2^17 when it lies 2^17 to 2^19 - 1 steps in the past. Fresh is left
   // alone, so a queued predecessor still bounds the VL's next frame. The
   // scrub gives way to admissions, departures and configuration writes, and
-  // is dropped when an admission starts or a departure is written before its
-  // own write.
+  // is dropped when an admission or a departure starts before its own write.
   logic        scrub_issue;
   logic        scrub_read;
+  logic        scrub_wait;
   logic        scrub_data;
+  logic        scrub_abandon;
   logic [7:0]  scrub_link;
   logic [19:0] scrub_age;
   logic        scrub_write;
-  logic [19:0] scrub_last;
 
-  assign scrub_issue = prescale == 7'd0 && !busy && !config_write && departure_request == 3'b000;
-  assign scrub_age   = interval_now - data[19:0];
-  assign scrub_write = scrub_data && scrub_age >= 20'h20000 && scrub_age < 20'h80000;
+  assign scrub_issue   = prescale == 7'd0 && !busy && !config_write && departure_request == 3'b000;
+  assign scrub_abandon = admit_valid || departure_issue;
+  assign scrub_age     = interval_now - data[19:0];
+  assign scrub_write   = scrub_data && !scrub_abandon && scrub_age >= 20'h20000 && scrub_age < 20'h80000;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       scrub_read <= 1'b0;
+      scrub_wait <= 1'b0;
       scrub_data <= 1'b0;
       scrub_link <= '0;
-      scrub_last <= '0;
     end else begin
       scrub_read <= scrub_issue;
-      scrub_data <= scrub_read && !admit_valid && !departure_write;
+      scrub_wait <= scrub_read && !scrub_abandon;
+      scrub_data <= scrub_wait && !scrub_abandon;
       if (scrub_issue) begin
         scrub_link <= scrub_link + 8'd1;
-      end
-      // Registered a cycle ahead to keep the subtract off the SRAM data input.
-      // The written time is then 2^17 or 2^17 + 1 steps old.
-      if (scrub_read) begin
-        scrub_last <= interval_now - 20'h20000;
       end
     end
   end
@@ -182,46 +217,77 @@ module rc_regulator (
   // SRAM port
   // ==========================================================================
 
-  assign busy         = admit_valid || request_valid || read_valid || data_valid || eligible_valid
-                     || scrub_read || scrub_data;
-  assign config_issue = config_write && !busy && !config_done && departure_request == 3'b000;
+  // A configuration write is held while an admission lies between its read
+  // and its write-back, whose write would clear the fresh bit again. It may
+  // go between a departure's read and write, or a scrub's, because those
+  // write only the last time. It takes the scrub write's cycle, which drops
+  // that write until the next visit.
+  logic admission_busy;
 
-  // The scrub write is selected by scrub_data alone, and its age compare gates
-  // only enable and write, to keep the compare off the address and data inputs.
+  assign admission_busy = admit_valid || request_valid || read_valid || data_valid || eligible_valid;
+  assign busy           = admission_busy || !departure_idle || scrub_read || scrub_wait || scrub_data;
+  assign config_issue   = config_write && !config_done && !admission_busy && !departure_write && !departure_issue;
+
+  // Every access is chosen one cycle ahead and registered. The pin registers
+  // have no asynchronous reset, so an assertion of the core reset between
+  // edges never moves the macro's pins inside its setup and hold window.
+  // The written time of a scrub lies 2^17 or 2^17 + 1 steps in the past.
+  logic        next_enable;
+  logic        next_write;
+  logic [7:0]  next_address;
+  logic [31:0] next_data;
+  logic [31:0] next_mask;
+
   always_comb begin
-    sram_enable     = 1'b0;
-    sram_write      = 1'b0;
-    sram_address    = request_link;
-    sram_write_data = {12'd0, eligible_time};
-    sram_write_mask = 32'h800FFFFF;
-    if (request_valid) begin
-      sram_enable = 1'b1;
+    next_enable  = 1'b0;
+    next_write   = 1'b0;
+    next_address = admit_link;
+    next_data    = {12'd0, interval_now};
+    next_mask    = 32'h800FFFFF;
+    if (admit_valid) begin
+      next_enable = 1'b1;
     end else if (write_back) begin
-      sram_enable     = 1'b1;
-      sram_write      = 1'b1;
-      sram_address    = write_link;
+      next_enable  = 1'b1;
+      next_write   = 1'b1;
+      next_address = data_link;
     end else if (departure_write) begin
-      sram_enable     = 1'b1;
-      sram_write      = 1'b1;
-      sram_address    = departure_link[departure_port];
-      sram_write_data = {12'd0, departure_last[departure_port]};
-      sram_write_mask = 32'h000FFFFF;
-    end else if (scrub_issue) begin
-      sram_enable  = 1'b1;
-      sram_address = scrub_link;
-    end else if (scrub_data) begin
-      sram_enable     = scrub_write && !admit_valid;
-      sram_write      = scrub_write && !admit_valid;
-      sram_address    = scrub_link - 8'd1;
-      sram_write_data = {12'd0, scrub_last};
-      sram_write_mask = 32'h000FFFFF;
+      next_enable  = 1'b1;
+      next_write   = 1'b1;
+      next_address = departure_entry;
+      next_data    = {12'd0, departure_time};
+      next_mask    = 32'h000FFFFF;
+    end else if (departure_issue) begin
+      next_enable  = 1'b1;
+      next_address = departure_link[departure_port];
     end else if (config_issue) begin
-      sram_enable     = 1'b1;
-      sram_write      = 1'b1;
-      sram_address    = config_link;
-      sram_write_data = {1'b1, config_bag, 20'd0};
-      sram_write_mask = 32'hFFF00000;
+      next_enable  = 1'b1;
+      next_write   = 1'b1;
+      next_address = config_link;
+      next_data    = {1'b1, config_bag, 20'd0};
+      next_mask    = 32'hFFF00000;
+    end else if (scrub_issue) begin
+      next_enable  = 1'b1;
+      next_address = scrub_link;
+    end else if (scrub_data) begin
+      next_enable  = scrub_write;
+      next_write   = scrub_write;
+      next_address = scrub_link - 8'd1;
+      next_data    = {12'd0, interval_now - 20'h20000};
+      next_mask    = 32'h000FFFFF;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      sram_enable <= 1'b0;
+      sram_write  <= 1'b0;
+    end else begin
+      sram_enable <= next_enable;
+      sram_write  <= next_write;
+    end
+    sram_address    <= next_address;
+    sram_write_data <= next_data;
+    sram_write_mask <= next_mask;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
