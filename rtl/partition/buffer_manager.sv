@@ -862,10 +862,12 @@ module buffer_manager #(
       end
     end
 
-    // Frame departed: hold its bound and VL until the count reaches it, the
-    // port picks another frame of that VL or the port departs again, and have
-    // the regulator write the last time. A pick of another VL keeps it,
-    // because the write may still wait behind those of the other ports.
+    // Frame departed: hold its bound and VL for the next frame of that VL on
+    // the port, and have the regulator write the last time. The bound ends
+    // when that frame is enqueued or is found queued in the cycle after the
+    // departure, when the count reaches it, or at the port's next departure.
+    // A pick of another VL keeps it, because the write may still wait behind
+    // those of the other ports.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         bound[p]             <= '0;
@@ -883,7 +885,8 @@ module buffer_manager #(
           departure_request[p] <= 1'b1;
           departure_last[p]    <= departure_time;
         end else begin
-          if ((remove_valid[p] && queue_link[remove_index[p]] == bound_link[p]) || bound[p] == interval_now) begin
+          if ((enqueue && bound_link[p] == pending_link) || (update[p] && oldest_link != '0)
+              || bound[p] == interval_now) begin
             bound_valid[p] <= 1'b0;
           end
           if (departure_grant[p]) begin
@@ -897,11 +900,9 @@ module buffer_manager #(
 
     // A frame enqueued after the departure of its predecessor takes the bound
     // here, because its own read may have come before the last-time write.
-    // The bound belongs only to the next frame of the VL, so a frame with one
-    // of its VL still queued ahead waits for that one's departure instead. A
-    // frame admitted fresh follows a bag write and is exempt.
+    // A frame admitted fresh follows a bag write and is exempt.
+    assign apply            = bound_valid[p] && bound_link[p] == pending_link && !eligible_fresh;
     assign enqueue_blocked  = same_pending != '0;
-    assign apply            = bound_valid[p] && bound_link[p] == pending_link && !eligible_fresh && !enqueue_blocked;
     assign enqueue_eligible = (apply && enqueue_later) ? bound[p] : eligible_time;
     assign enqueue_ready    = eligible_now && !apply;
 
