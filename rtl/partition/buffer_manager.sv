@@ -354,11 +354,26 @@ module buffer_manager #(
   end
 
   // Frame buffer write
-  for (genvar p = 0; p < 3; p++) begin : g_write
-    assign write_enable[p] = data_seen && storing && !frame_broken && !starve && frame_port == 2'(p);
+  logic [5:0] write_block;
+  logic       write_word;
+
+  assign write_block = allocate ? allocated_block : frame_block;
+  assign write_word  = data_seen && storing && !frame_broken && !starve;
+
+  // The macro pins come from registers without asynchronous reset, so that an
+  // assertion of the core reset between edges never moves them inside the
+  // macro's setup and hold window. Each word lands one cycle later.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      write_enable <= '0;
+    end else begin
+      for (int p = 0; p < 3; p++) begin
+        write_enable[p] <= write_word && frame_port == 2'(p);
+      end
+    end
+    write_address <= {write_block, frame_index[3:0]};
+    write_data    <= word_data;
   end
-  assign write_address = {allocate ? allocated_block : frame_block, frame_index[3:0]};
-  assign write_data    = word_data;
 
   // ==========================================================================
   // Releases of whole chains, applied one cycle after the event
@@ -676,6 +691,7 @@ module buffer_manager #(
         .gated_clock (slot_clock)
       );
 
+      // The last word may take a new block, which is then the tail
       always_ff @(posedge slot_clock or negedge reset_n) begin
         if (!reset_n) begin
           slot_block[p][s]    <= '0;
@@ -685,7 +701,7 @@ module buffer_manager #(
           slot_sync_tag[p][s] <= '0;
         end else begin
           slot_block[p][s]    <= frame_first_block;
-          slot_tail[p][s]     <= frame_block;
+          slot_tail[p][s]     <= write_block;
           slot_length[p][s]   <= frame_length;
           slot_sync[p][s]     <= frame_sync;
           slot_sync_tag[p][s] <= frame_sync_tag;
@@ -748,6 +764,7 @@ module buffer_manager #(
   logic [10:0] dispatched_bag  [3];
   logic        unblock         [3];
   logic [19:0] bound           [3];
+  logic [7:0]  bound_link      [3];
   logic        bound_valid     [3];
   logic        update          [3];
 
@@ -845,11 +862,16 @@ module buffer_manager #(
       end
     end
 
-    // Frame departed: hold its bound until it passes or the next pick, and
-    // have the regulator write the last time
+    // Frame departed: hold its bound and VL for the next frame of that VL on
+    // the port, and have the regulator write the last time. The bound ends
+    // when that frame is enqueued or is found queued in the cycle after the
+    // departure, when the count reaches it, or at the port's next departure.
+    // A pick of another VL keeps it, because the write may still wait behind
+    // those of the other ports.
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         bound[p]             <= '0;
+        bound_link[p]        <= '0;
         bound_valid[p]       <= 1'b0;
         update[p]            <= 1'b0;
         departure_request[p] <= 1'b0;
@@ -858,11 +880,13 @@ module buffer_manager #(
         update[p] <= departure_valid[p];
         if (departure_valid[p]) begin
           bound[p]             <= departure_bound;
+          bound_link[p]        <= dispatched_link[p];
           bound_valid[p]       <= bound_future;
           departure_request[p] <= 1'b1;
           departure_last[p]    <= departure_time;
         end else begin
-          if (remove_valid[p] || bound[p] == interval_now) begin
+          if ((enqueue && bound_link[p] == pending_link) || (update[p] && oldest_link != '0)
+              || bound[p] == interval_now) begin
             bound_valid[p] <= 1'b0;
           end
           if (departure_grant[p]) begin
@@ -872,12 +896,12 @@ module buffer_manager #(
       end
     end
 
-    assign departure_link[p] = dispatched_link[p];
+    assign departure_link[p] = bound_link[p];
 
     // A frame enqueued after the departure of its predecessor takes the bound
     // here, because its own read may have come before the last-time write.
     // A frame admitted fresh follows a bag write and is exempt.
-    assign apply            = bound_valid[p] && dispatched_link[p] == pending_link && !eligible_fresh;
+    assign apply            = bound_valid[p] && bound_link[p] == pending_link && !eligible_fresh;
     assign enqueue_blocked  = same_pending != '0;
     assign enqueue_eligible = (apply && enqueue_later) ? bound[p] : eligible_time;
     assign enqueue_ready    = eligible_now && !apply;
