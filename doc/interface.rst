@@ -455,10 +455,10 @@ different VLs on one port leave in the order in which gap fit picks them, which
 is the oldest eligible candidate first, so a frame may pass a frame of another
 VL that does not fit.
 
-Frames of one VL sent to several ports of a partition share its L. A frame
-admitted after a departure of the VL on any of those ports takes that
-departure's L, but a frame already queued is held only by departures on its own
-port.
+Frames of one VL sent to several ports of a partition share its L, which is
+the latest of their departures whatever the order in which they are written. A
+frame admitted after a departure of the VL on any of those ports takes that L,
+but a frame already queued is held only by departures on its own port.
 
 6.4 Sync-Frame Correction
 -------------------------
@@ -922,14 +922,16 @@ one port                       both applied. The write never takes the block fre
 Schedule SRAM, sequencer and   The sequencer reads first and a write waits for a free cycle. Writes go only
 configuration write            to the inactive half and none is accepted while a switch is pending, so a
                                write never meets an entry that the sequencer reads or prefetches.
-RC interval SRAM, regulator    An admission's read and write-back come first, then departure writes, and a
-and configuration write        configuration write waits for a cycle with no admission in flight and no
-                               departure write waiting. A write to an entry whose admission lies between its
+RC interval SRAM, regulator    An admission's read and write-back come first, then departures, one at a
+and configuration write        time, and a configuration write waits for a cycle with no admission in
+                               flight. A write to an entry whose admission lies between its
                                read and its write-back therefore waits for the write-back, so the fresh bit
                                that the write sets is never cleared. The write's bag, the admission's
                                eligible time and the departure's last time are never lost.
 RC departure and admission of  The frame admitted gets the eligible time that it would get if the departure
 one VL in nearby cycles        came first, whichever reaches the SRAM first (section 6.3).
+RC departures of one VL on     The VL's last time is the latest of the departures, whatever the order in
+several ports                  which they reach the SRAM, and each port keeps the spacing of section 6.3.
 RC interval write and the      The first frame of the VL admitted after the write has landed is eligible at
 next frame of its VL           its admission, is not held by the departure of a frame admitted before the
                                write, and the new bag applies from that frame on. The interval is not kept

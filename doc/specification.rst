@@ -109,9 +109,12 @@ departure time and the bound of the VL below::
     departure = ceil(t / 16) - 2
     bound     = departure + 40 x bag
 
-The regulator writes last = departure with the mask on [19:0], so fresh is left
-as it is. The oldest frame of the VL still queued on the port then takes the
-eligible time max(eligible, bound), unless its restart flag is set. A frame's
+The regulator reads the entry and writes last = departure with the mask on
+[19:0] only when the departure is later than the stored last time, so fresh is
+left as it is and the entry holds the latest departure of the VL on any port,
+whatever the order in which departures reach it. The oldest frame of the VL
+still queued on the port then takes the eligible time max(eligible, bound),
+unless its restart flag is set. A frame's
 eligible time is therefore the later of its eligible time from admission and
 its predecessor's departure plus the bag. A frame is eligible once the count
 has reached its eligible time.
@@ -126,17 +129,20 @@ idle port they are about the bag plus 0.1 us apart.
 
 A departure and an admission of the same VL in nearby cycles need no bypass
 into the regulator. The buffer manager registers the departure in the cycle
-after the estimate, applies the bound to the queued successor in the cycle
-after that, and keeps the bound for its port until the count reaches it or the
-port picks its next frame, which is at least 16 cycles after the departure.
-While the bound is kept, a frame of the same VL enqueued on that port without
-its restart flag takes max(eligible, bound) at enqueue. The regulator writes the
-departure within 4 cycles (section 8.7). An admission whose read comes after
-that write reads the new last time, and one whose read comes before it is
-enqueued at most 3 cycles after its read, so it is either queued when the
-successor is updated or meets the port's bound at enqueue. The result is the
-same as if the departure had come first. The regulator model checks this order
-(Egress Dispatcher Protocol Models, section 3).
+after the estimate, applies the bound to the oldest queued frame of the VL on
+the port in the cycle after that, and otherwise keeps the bound and its VL for
+the port. The next frame of that VL enqueued on the port without its restart
+flag then takes max(eligible, bound) at enqueue. The bound serves that one
+frame, and ends with it, when the count reaches it, or at the port's next
+departure, which is at least 16 cycles later. A pick of another VL leaves it.
+The regulator writes the departure within 13 cycles (section 8.7). An
+admission whose read comes after that write reads the new last time, and one
+whose read comes before it is enqueued by the 15th cycle after the departure,
+so it is either queued when the successor is updated or meets the port's bound
+at enqueue. The result is the same as if the departure had come first. The
+regulator model (Egress Dispatcher Protocol Models, section 3) checks the
+order with the earlier departure write of at most 4 cycles and has not been
+run on this one.
 
 A configuration write of a bag sets {1, bag} with the mask on [31:20], so the
 first frame of the VL admitted after the write is eligible at once. That frame
@@ -145,13 +151,15 @@ bag applies from it on. This restart is intended, and the interval across the
 write is not kept. While an admission of the same entry lies between its read
 and its write-back, the configuration write is held, because the write-back
 would otherwise clear the fresh bit that the write has just set. The regulator
-holds the write for an admission of any entry and for any departure write
-still pending.
+holds the write for an admission of any entry. A departure writes only bits
+19:0 and the configuration write only bits 31:20, so neither waits for the
+other.
 
 The rule holds between frames of one VL on one port. Frames of a VL sent to
 several ports of a partition share its entry, so a frame admitted after a
-departure of the VL on any of them is spaced from the departure last written,
-but a frame already queued on one port is not held by a departure on another.
+departure of the VL on any of them is spaced from the latest of those
+departures, but a frame already queued on one port is not held by a departure
+on another.
 
 A core reset restarts the count at 0 while the SRAM keeps every entry, so a
 stale last time can hold a frame for up to 2\ :sup:`19` steps (16.8 ms). Every
@@ -1018,14 +1026,13 @@ below 3 cycles of spacing and a read meeting a write-back at 3 (Egress
 Dispatcher Protocol Models, section 3.3).
 
 A port departs at most one frame in 16 cycles, because a frame takes a grant per
-data word. A departure write therefore finds at most the two other ports' writes
-ahead of it and loses at most the read and the write-back of one admission, so it
-lands within 4 cycles of its request. A configuration write waits at most
-10 cycles for a free port, which is a scrub read started before it (2 cycles), an
-admission (5 cycles from the last word to the write-back) and the departure
-writes of the three ports (3 cycles). ``config_done`` then rises at most
-14 cycles after ``config_valid`` is sampled, within the 16 cycles of the
-Interface, section 9.2.
+data word. A departure is a read of its entry and, when its time is later than
+the last time read, a masked write. Departures are handled one at a time,
+4 cycles each, after any admission, so a departure that finds the other two
+ports' departures and one admission ahead of it lands within 13 cycles of its
+request. A configuration write waits only for an admission in flight, at most
+6 cycles, and a scrub yields its cycle to it, so ``config_done`` rises within
+the 16 cycles of the Interface, section 9.2.
 
 8.8 Management Throughput
 -------------------------
