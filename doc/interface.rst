@@ -433,9 +433,9 @@ Admission         A frame admitted in step a gets the admission time e = a
                   step current in the cycle in which e is formed, at least 5
                   cycles after the edge at which the frame's last word is
                   sampled at the ingress pins.
-Departure         When a frame departs, L = ceil(t / 16) - 2, where t is the
-                  frame's planned first-octet time in the partition's 2 ns
-                  time. It lies within 16 ns of the first octet at the pins.
+Departure         When a frame departs, L becomes ceil(t / 16) - 2 when that
+                  is later than L, where t is the frame's planned first-octet
+                  time in the partition's 2 ns time. It lies within 16 ns of the first octet at the pins.
 Eligible time     max(e, D + 40n), with D the predecessor's departure value
                   of L. The first frame admitted after an RC_INTERVAL write
                   has the eligible time e.
