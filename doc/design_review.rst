@@ -22,7 +22,11 @@ set at RTL freeze, made from the requirements and the documents alone. Each of
 R21 to R24 has a directed run that was first run on the frozen RTL. R21, R22
 and R24 failed there and were fixed in the RTL. The case of R23 passed, and the
 three narrower faults found while working on it were fixed. R25 was shown
-wrong.
+wrong. R26 to R35 were shown at the ports of the design at RTL freeze, with
+legal input, and R36 was found while mending them. Each of R26 to R33 has a
+directed run or test that failed on the earlier RTL and passes after the mend.
+The mends of R29 and R30 change the design and have not had a review of their
+own.
 
 ===  ========  ============================================  ========================================  ==================================
 Id   Severity  Failing case                                  Fix                                       Covered by
@@ -211,6 +215,55 @@ R25  wrong     The transmit and credit budgets were said to  None. Port budgets 
                leave out the clock trunk at the top.         clock arrival at the port registers, to   which met every port budget on run
                                                              which the neighbours balance along the    T15
                                                              outline.
+R26  high      A TT frame of 1,284 octets is held in slot 0  A slot records as its tail the block of   The ``slot_tail`` run, which on
+               and a 60-octet one in slot 1. Both are        the frame's last word, also when that     the earlier RTL sent a frame with
+               replaced 16 to 40 cycles apart. The slot-1    word opens a new block.                   another frame's octets
+               chain is linked behind the 20th block of the
+               first chain, the 21st block is lost and a
+               held block is freed, so a later frame
+               overwrites it.
+R27  high      A PORT_CONTROL write to hold lands in the     The kind of a frame comes from the        The ``hold_pick`` run, sweeping
+               cycle in which gap fit picks B, sized as a    preempt bit of its cut decision. A pick   the write across the pick
+               cut. B starts with the express SFD, ends      whose bit has changed by stage B is
+               with an mCRC and is lost.                     dropped and made again.
+R28  high      rst_tx_n in mid-frame. The line time stays    A transmit reset sets the line time to    The ``tx_reset_line`` run
+               at the end of the cut frame, the next sync    the time and the line idle.
+               frame is corrected by 9.9 us and a frame on
+               the idle port waits 3.6 us.
+R29  high      clk_tx 100 ppm off its 125 MHz on a port      Each transmission's estimate is compared  The ``tx_drift`` run, 600 us busy
+               kept busy. The first-octet estimate drifts    with the synchronized FIFO read pointer,  at 100 ppm slow and fast
+               2.6 ns every 26 us, past 16 ns for the        which passes its first word 58 to 68 ns
+               departure and 40 ns for the correction.       after the first octet, and moves the
+                                                             line time 2 ns toward it.
+R30  high      An entry beyond the cluster length stays      Index 0 of the next cycle is held in the  The ``long_entry`` run, on hold
+               armed until the boundary. Index 0 of the      prefetch register and taken at the        and preempting ports and with
+               next cycle is read 4 to 5 cycles late, and    boundary. While the armed entry lies at   index 0 at tick 0
+               gap fit plans RC frames against the           tick 1,401 or later, gap fit plans
+               unreachable entry, so they overrun index 0's  against the earlier of it and index 0
+               TT start by up to 12 us.                      (Interface, section 8.3).
+R31  high      VL 5 on ports 0 and 2. An earlier departure   A departure writes the last time only     The ``shared_vl`` run, 24 trials
+               written later replaces a later one, and a     when it is later. A port's bound carries  of the write order
+               port's bound ends at a pick of another VL,    its VL and survives picks of other VLs.
+               so two frames on port 2 start 2.4 us apart
+               for a bag of 2.56 us.
+R32  medium    After an RC_INTERVAL write the second frame   A port's bound serves only the next       The ``bag_write`` run
+               of the VL takes the port's bound of the       frame of its VL and ends with it.
+               frame before the write and waits the old
+               bag.
+R33  medium    rst_core_n falls just ahead of the edge that  The registers that drive the pins of      ``make sram-reset``, which checks
+               samples a schedule write. The asynchronous    every SRAM take no reset and load idle    every pin of the five macros
+               clear moves the macro's enable, write and     values at the first edge in reset.        against the clock edge
+               address pins inside its setup and hold
+               window, and a kept entry can be written.
+R34  eased     The partition bounded both raw resets to 8.0  The partition's bound is 6.0 ns in both   The partition's sign-off
+               ns at its own pin, the whole block's bound    modes, after the top's 2.0 ns wire
+               at the top's pin.                             (Specification, section 9.2).
+R35  eased     The margin table judged stage margins that    The flow's stages repair to the margins   ``make margin-table`` at both
+               the flow did not repair to.                   of flow/margins.tcl, which the margin     levels
+                                                             table reads.
+R36  high      A port idles for 2\ :sup:`23` units (16.8     An idle line's time follows the time.     None. The case needs 16.8 ms of
+               ms). Its line time wraps and reads as a line                                            idle, beyond a run
+               busy for up to 16.8 ms.
 ===  ========  ============================================  ========================================  ==================================
 
 2 Watch Items
