@@ -140,7 +140,9 @@ reason = "port FIFO words, read only below the write pointer synchronized into c
 
 [[extra_bench]]
 top      = "egress_dispatcher_tb"
-files    = ["model/egress_model_pkg.sv", "tb/egress_dispatcher_tb.sv"]
+files    = ["rtl/top/config_decoder.sv", "rtl/top/egress_dispatcher.sv", "rtl/top/event_queue.sv",
+            "rtl/top/global_time_base.sv", "rtl/top/mode_switch.sv", "rtl/top/monitor_builder.sv",
+            "model/egress_model_pkg.sv", "tb/egress_dispatcher_tb.sv"]
 inc      = ["model", "tb"]
 plusargs = ["+test=slot_tail", "+test=hold_pick", "+test=tx_reset_line", "+test=tx_drift", "+test=long_entry",
             "+test=shared_vl", "+test=bag_write"]
