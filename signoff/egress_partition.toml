@@ -145,4 +145,5 @@ files    = ["rtl/top/config_decoder.sv", "rtl/top/egress_dispatcher.sv", "rtl/to
             "model/egress_model_pkg.sv", "tb/egress_dispatcher_tb.sv"]
 inc      = ["model", "tb"]
 plusargs = ["+test=slot_tail", "+test=hold_pick", "+test=tx_reset_line", "+test=tx_drift", "+test=long_entry",
-            "+test=shared_vl", "+test=bag_write"]
+            "+test=shared_vl", "+test=bag_write",
+            "+test=near_length"]

@@ -84,7 +84,8 @@
     RUN_TX_DRIFT,
     RUN_LONG_ENTRY,
     RUN_SHARED_VL,
-    RUN_BAG_WRITE
+    RUN_BAG_WRITE,
+    RUN_NEAR_LENGTH
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -119,6 +120,7 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LONG_ENTRY)        run_long_entry(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SHARED_VL)         run_shared_vl(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_BAG_WRITE)         run_bag_write(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_NEAR_LENGTH)       run_near_length(); end
 
   task automatic run_test();
     set_defaults();
@@ -170,6 +172,7 @@
       "long_entry":       selected_run = RUN_LONG_ENTRY;
       "shared_vl":        selected_run = RUN_SHARED_VL;
       "bag_write":        selected_run = RUN_BAG_WRITE;
+      "near_length":      selected_run = RUN_NEAR_LENGTH;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();

@@ -329,6 +329,7 @@
   // ==========================================================================
 
   localparam int  DRIFT_PORT    = 0;
+  localparam int  DRIFT_OTHER   = 2;
   localparam int  DRIFT_VL      = 40;
   localparam int  DRIFT_BAG     = 1;
   localparam real DRIFT_PPM     = 100.0;
@@ -342,17 +343,21 @@
   // lie within 16 ns of the first octet.
   task automatic drift_phase(real period, real first_ns, real until_ns, output real worst);
     int checked = 0;
+    int checked_other = 0;
     int late_count = 0;
     real first_over = -1.0;
     worst = 0.0;
     foreach (model.by_id[id]) begin
       frame_item item = model.by_id[id];
       real error;
-      if (item.kind != CLASS_RC || item.port != DRIFT_PORT || !item.sync || !item.clock_checked ||
+      if (item.kind != CLASS_RC || (item.port != DRIFT_PORT && item.port != DRIFT_OTHER) || !item.sync ||
+          !item.clock_checked ||
           item.departure_ns < first_ns || item.departure_ns > until_ns)
         continue;
       error = item.clock_error_ns;
       checked++;
+      if (item.port == DRIFT_OTHER)
+        checked_other++;
       if ((error < 0.0 ? -error : error) > (worst < 0.0 ? -worst : worst))
         worst = error;
       if (error > ESTIMATE_NS || error < -ESTIMATE_NS) begin
@@ -363,8 +368,9 @@
     end
     $display("tx_drift: clk_tx %0.4f ns, %0d sync frames over %0.0f us busy, worst first-octet estimate error %0.1f ns",
              period, checked, (until_ns - first_ns) / 1000.0, worst);
-    check(checked >= 5, $sformatf("only %0d sync frames sent in the busy run at clk_tx %0.4f ns", checked,
-                                   period));
+    check(checked - checked_other >= 5 && checked_other >= 5,
+          $sformatf("only %0d and %0d sync frames sent on the two ports in the busy run at clk_tx %0.4f ns",
+                    checked - checked_other, checked_other, period));
     check(late_count == 0,
           $sformatf("clk_tx %0.4f ns: %0d sync frames with a first-octet estimate, and so a departure time, more than %0.0f ns from the first octet, from %0.1f us into the busy run (worst %0.1f ns)",
                     period, late_count, ESTIMATE_NS, first_over / 1000.0, worst));
@@ -385,8 +391,10 @@
     wait_cycles(200);
     started = $realtime;
     feed_rc(DRIFT_PORT, DRIFT_PORT);
+    feed_rc(DRIFT_OTHER, DRIFT_OTHER);
     #(DRIFT_BUSY_NS);
     rc_feed[DRIFT_PORT] = 0;
+    rc_feed[DRIFT_OTHER] = 0;
     first = make_frame(CLASS_RC, DRIFT_PORT, 300, DRIFT_VL, -1, 0);
     second = make_frame(CLASS_RC, DRIFT_PORT, 300, DRIFT_VL, -1, 0);
     bulk[DRIFT_PORT / 3].push_back(first);
@@ -404,10 +412,10 @@
     $display("FIGURE tx_drift_estimate_error_%s_ns %0.1f", period > TX_PERIOD ? "slow" : "fast", worst);
   endtask
 
-  // Local port 0 has no trigger and sends RC frames of 250 to 350 octets
-  // back to back, about one in ten a sync frame, for 600 us with clk_tx
-  // 100 ppm slow, then after an idle pause for 600 us with clk_tx 100 ppm
-  // fast. The other ports stay idle.
+  // Local ports 0 and 2 have no trigger and send RC frames of 250 to 350
+  // octets back to back, about one in ten a sync frame, for 600 us with
+  // clk_tx 100 ppm slow, then after an idle pause for 600 us with clk_tx
+  // 100 ppm fast. The other ports stay idle.
   task automatic run_tx_drift();
     cluster = 10000;
     rc_depth = 4;
@@ -415,6 +423,7 @@
     rc_length_max = 350;
     rc_sync_every = 10;
     enable_ports(DRIFT_PORT, DRIFT_PORT, 0, 0);
+    enable_ports(DRIFT_OTHER, DRIFT_OTHER, 0, 0);
     plan_vl.push_back(DRIFT_VL);
     plan_vl_partition.push_back(DRIFT_PORT / 3);
     plan_bag.push_back(DRIFT_BAG);

@@ -302,3 +302,57 @@
     end
     finish_run(0);
   endtask
+
+  // ==========================================================================
+  // Entry just below the shortest cycle, in a cycle of unknown length
+  // ==========================================================================
+
+  localparam int NEAR_PORT    = 0;
+  localparam int NEAR_FIRST   = 50;
+  localparam int NEAR_SECOND  = 1390;
+  localparam int NEAR_CLUSTER = 3000;
+  localparam int NEAR_LENGTH  = 2900;
+  localparam int NEAR_OCTETS  = 1000;
+
+  // Port 0 holds the list {50, 1390} in cycles of 3000 ticks, and
+  // CLUSTER_LENGTH is written to 2900, so the partition does not know the
+  // length of the next cycle. Its entry at tick 1390 lies below 1,401 and is
+  // reached in every legal cycle, so gap fit plans against that entry alone
+  // (Interface 8.3), and a 1000-octet RC frame stored after the TT frame at
+  // tick 50 fits and leaves ahead of it.
+  task automatic run_near_length();
+    config_record_t records[$];
+    frame_item item;
+    real trigger_ns;
+    int base;
+
+    cluster = NEAR_CLUSTER;
+    enable_ports(NEAR_PORT, NEAR_PORT, 0, 0);
+    add_entry(WORK, NEAR_PORT, NEAR_FIRST, 0);
+    add_entry(WORK, NEAR_PORT, NEAR_SECOND, 1);
+    tt_feed[NEAR_PORT] = 1;
+    observer[NEAR_PORT].keep_log = 1;
+    watchdog_ns = 200000.0;
+
+    bring_up();
+    base = model.cycle + 1;
+    records.push_back(record(TARGET_TOP, REG_CLUSTER_LENGTH, 64'(NEAR_LENGTH)));
+    wait_time(base, 500);
+    send_management(0, make_management(records));
+    wait_time(base + 1, NEAR_FIRST + 10);
+    check(model.cluster_length == NEAR_LENGTH,
+          $sformatf("cluster length %0d in the cycle after the write", model.cluster_length));
+
+    item = make_frame(CLASS_RC, NEAR_PORT, NEAR_OCTETS, rc_vl_base + NEAR_PORT % 3, -1, 0);
+    bulk[NEAR_PORT / 3].push_back(item);
+    wait_time(base + 1, NEAR_SECOND);
+    trigger_ns = $realtime;
+    wait_cycles(200);
+    check(item.wire_started && item.departure_ns < trigger_ns,
+          $sformatf("RC frame stored after tick %0d of a cycle of unknown length left %0.0f ns after the trigger at tick %0d, before which it fits",
+                    NEAR_FIRST, item.wire_started ? item.departure_ns - trigger_ns : -1.0, NEAR_SECOND));
+    check_clear_of_tt(NEAR_PORT, item, trigger_ns, "RC frame stored after tick 50");
+    $display("near_length: RC frame of %0d octets starts %0.0f ns before the trigger at tick %0d", NEAR_OCTETS,
+             item.wire_started ? trigger_ns - item.departure_ns : -1.0, NEAR_SECOND);
+    finish_run(0);
+  endtask
