@@ -85,7 +85,8 @@
     RUN_LONG_ENTRY,
     RUN_SHARED_VL,
     RUN_BAG_WRITE,
-    RUN_NEAR_LENGTH
+    RUN_NEAR_LENGTH,
+    RUN_SWITCH_LATE
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -121,6 +122,7 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SHARED_VL)         run_shared_vl(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_BAG_WRITE)         run_bag_write(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_NEAR_LENGTH)       run_near_length(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SWITCH_LATE)       run_switch_late(); end
 
   task automatic run_test();
     set_defaults();
@@ -173,6 +175,7 @@
       "shared_vl":        selected_run = RUN_SHARED_VL;
       "bag_write":        selected_run = RUN_BAG_WRITE;
       "near_length":      selected_run = RUN_NEAR_LENGTH;
+      "switch_late":      selected_run = RUN_SWITCH_LATE;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();

@@ -327,6 +327,8 @@
     int base;
 
     cluster = NEAR_CLUSTER;
+    tt_length_min = 64;
+    tt_length_max = 64;
     enable_ports(NEAR_PORT, NEAR_PORT, 0, 0);
     add_entry(WORK, NEAR_PORT, NEAR_FIRST, 0);
     add_entry(WORK, NEAR_PORT, NEAR_SECOND, 1);
@@ -354,5 +356,59 @@
     check_clear_of_tt(NEAR_PORT, item, trigger_ns, "RC frame stored after tick 50");
     $display("near_length: RC frame of %0d octets starts %0.0f ns before the trigger at tick %0d", NEAR_OCTETS,
              item.wire_started ? trigger_ns - item.departure_ns : -1.0, NEAR_SECOND);
+    finish_run(0);
+  endtask
+
+  // ==========================================================================
+  // RC frame stored late in the cycle before a mode switch
+  // ==========================================================================
+
+  localparam int SWITCH_PORT    = 0;
+  localparam int SWITCH_CLUSTER = 3000;
+  localparam int SWITCH_OLD     = 1000;
+  localparam int SWITCH_NEW     = 100;
+  localparam int SWITCH_STORED  = 2300;
+
+  // Port 0 holds. Mode 1 fires at tick 1000 and mode 0 at tick 100. A mode
+  // request before the cutoff makes mode 0 active at the next boundary, and a
+  // 1514-octet RC frame stored at tick 2300 of that cycle would end long after
+  // tick 100 of the new mode, so gap fit must hold it for the new mode's first
+  // trigger (Interface 6.2 and 8.5).
+  task automatic run_switch_late();
+    config_record_t records[$];
+    frame_item item;
+    real trigger_ns;
+    int base;
+
+    cluster = SWITCH_CLUSTER;
+    tt_length_min = 64;
+    tt_length_max = 64;
+    enable_ports(SWITCH_PORT, SWITCH_PORT, 0, 0);
+    add_entry(WORK, SWITCH_PORT, SWITCH_OLD, 0);
+    tt_feed[SWITCH_PORT] = 1;
+    observer[SWITCH_PORT].keep_log = 1;
+    watchdog_ns = 200000.0;
+
+    bring_up();
+    base = model.cycle + 1;
+    add_entry(OTHER, SWITCH_PORT, SWITCH_NEW, 1);
+    schedule_records(OTHER, records);
+    write_records(records);
+    load_slots(OTHER);
+    records.delete();
+    records.push_back(record(TARGET_TOP, REG_MODE_REQUEST, 64'(OTHER)));
+    wait_time(base, 200);
+    send_management(0, make_management(records));
+
+    item = make_frame(CLASS_RC, SWITCH_PORT, 1514, rc_vl_base + SWITCH_PORT % 3, -1, 0);
+    wait_time(base, SWITCH_STORED - item.words.size() - 4);
+    check(model.switch_pending, "mode request not pending in the cycle before the switch");
+    bulk[SWITCH_PORT / 3].push_back(item);
+    wait_time(base + 1, SWITCH_NEW);
+    trigger_ns = $realtime;
+    check(model.active_mode == OTHER, "mode 0 not active after the switch");
+    wait_cycles(1600);
+    void'(check_tt_start(SWITCH_PORT, trigger_ns, "first TT frame of the new mode"));
+    check_clear_of_tt(SWITCH_PORT, item, trigger_ns, "RC frame stored before the switch");
     finish_run(0);
   endtask
