@@ -307,33 +307,34 @@
   // Entry just below the shortest cycle, in a cycle of unknown length
   // ==========================================================================
 
-  localparam int NEAR_PORT    = 0;
   localparam int NEAR_FIRST   = 50;
   localparam int NEAR_SECOND  = 1390;
   localparam int NEAR_CLUSTER = 3000;
   localparam int NEAR_LENGTH  = 2900;
-  localparam int NEAR_OCTETS  = 1000;
+  localparam int NEAR_OCTETS  = 400;
 
-  // Port 0 holds the list {50, 1390} in cycles of 3000 ticks, and
+  // Local ports 0 to 2 hold the list {50, 1390} in cycles of 3000 ticks, and
   // CLUSTER_LENGTH is written to 2900, so the partition does not know the
-  // length of the next cycle. Its entry at tick 1390 lies below 1,401 and is
+  // length of the next cycle. The entry at tick 1390 lies below 1,401 and is
   // reached in every legal cycle, so gap fit plans against that entry alone
-  // (Interface 8.3), and a 1000-octet RC frame stored after the TT frame at
-  // tick 50 fits and leaves ahead of it.
+  // (Interface 8.3), and a 400-octet RC frame stored on each port after the
+  // TT frame at tick 50 fits and leaves ahead of it.
   task automatic run_near_length();
     config_record_t records[$];
-    frame_item item;
+    frame_item item[3];
     real trigger_ns;
     int base;
 
     cluster = NEAR_CLUSTER;
     tt_length_min = 64;
     tt_length_max = 64;
-    enable_ports(NEAR_PORT, NEAR_PORT, 0, 0);
-    add_entry(WORK, NEAR_PORT, NEAR_FIRST, 0);
-    add_entry(WORK, NEAR_PORT, NEAR_SECOND, 1);
-    tt_feed[NEAR_PORT] = 1;
-    observer[NEAR_PORT].keep_log = 1;
+    enable_ports(0, 2, 0, 0);
+    for (int p = 0; p < 3; p++) begin
+      add_entry(WORK, p, NEAR_FIRST, 0);
+      add_entry(WORK, p, NEAR_SECOND, 1);
+      tt_feed[p] = 1;
+      observer[p].keep_log = 1;
+    end
     watchdog_ns = 200000.0;
 
     bring_up();
@@ -345,17 +346,21 @@
     check(model.cluster_length == NEAR_LENGTH,
           $sformatf("cluster length %0d in the cycle after the write", model.cluster_length));
 
-    item = make_frame(CLASS_RC, NEAR_PORT, NEAR_OCTETS, rc_vl_base + NEAR_PORT % 3, -1, 0);
-    bulk[NEAR_PORT / 3].push_back(item);
+    for (int p = 0; p < 3; p++) begin
+      item[p] = make_frame(CLASS_RC, p, NEAR_OCTETS, rc_vl_base + p, -1, 0);
+      bulk[0].push_back(item[p]);
+    end
     wait_time(base + 1, NEAR_SECOND);
     trigger_ns = $realtime;
     wait_cycles(200);
-    check(item.wire_started && item.departure_ns < trigger_ns,
-          $sformatf("RC frame stored after tick %0d of a cycle of unknown length left %0.0f ns after the trigger at tick %0d, before which it fits",
-                    NEAR_FIRST, item.wire_started ? item.departure_ns - trigger_ns : -1.0, NEAR_SECOND));
-    check_clear_of_tt(NEAR_PORT, item, trigger_ns, "RC frame stored after tick 50");
-    $display("near_length: RC frame of %0d octets starts %0.0f ns before the trigger at tick %0d", NEAR_OCTETS,
-             item.wire_started ? trigger_ns - item.departure_ns : -1.0, NEAR_SECOND);
+    for (int p = 0; p < 3; p++) begin
+      check(item[p].wire_started && item[p].departure_ns < trigger_ns,
+            $sformatf("RC frame on port %0d stored after tick %0d of a cycle of unknown length left %0.0f ns after the trigger at tick %0d, before which it fits",
+                      p, NEAR_FIRST, item[p].wire_started ? item[p].departure_ns - trigger_ns : -1.0, NEAR_SECOND));
+      check_clear_of_tt(p, item[p], trigger_ns, "RC frame stored after tick 50");
+      $display("near_length: RC frame of %0d octets on port %0d starts %0.0f ns before the trigger at tick %0d",
+               NEAR_OCTETS, p, item[p].wire_started ? trigger_ns - item[p].departure_ns : -1.0, NEAR_SECOND);
+    end
     finish_run(0);
   endtask
 
@@ -363,35 +368,37 @@
   // RC frame stored late in the cycle before a mode switch
   // ==========================================================================
 
-  localparam int SWITCH_PORT    = 0;
   localparam int SWITCH_CLUSTER = 3000;
   localparam int SWITCH_OLD     = 1000;
   localparam int SWITCH_NEW     = 100;
-  localparam int SWITCH_STORED  = 2300;
+  localparam int SWITCH_STORED  = 2950;
 
-  // Port 0 holds. Mode 1 fires at tick 1000 and mode 0 at tick 100. A mode
-  // request before the cutoff makes mode 0 active at the next boundary, and a
-  // 1514-octet RC frame stored at tick 2300 of that cycle would end long after
-  // tick 100 of the new mode, so gap fit must hold it for the new mode's first
-  // trigger (Interface 6.2 and 8.5).
+  // Local ports 0 to 2 hold. Mode 1 fires at tick 1000 and mode 0 at tick
+  // 100. A mode request before the cutoff makes mode 0 active at the next
+  // boundary, and a 1514-octet RC frame stored on each port from tick 2180 of
+  // that cycle would end long after tick 100 of the new mode, so gap fit must
+  // hold it for the new mode's first trigger (Interface 6.2 and 8.5).
   task automatic run_switch_late();
     config_record_t records[$];
-    frame_item item;
+    frame_item item[3];
     real trigger_ns;
     int base;
 
     cluster = SWITCH_CLUSTER;
     tt_length_min = 64;
     tt_length_max = 64;
-    enable_ports(SWITCH_PORT, SWITCH_PORT, 0, 0);
-    add_entry(WORK, SWITCH_PORT, SWITCH_OLD, 0);
-    tt_feed[SWITCH_PORT] = 1;
-    observer[SWITCH_PORT].keep_log = 1;
+    enable_ports(0, 2, 0, 0);
+    for (int p = 0; p < 3; p++) begin
+      add_entry(WORK, p, SWITCH_OLD, 0);
+      tt_feed[p] = 1;
+      observer[p].keep_log = 1;
+    end
     watchdog_ns = 200000.0;
 
     bring_up();
     base = model.cycle + 1;
-    add_entry(OTHER, SWITCH_PORT, SWITCH_NEW, 1);
+    for (int p = 0; p < 3; p++)
+      add_entry(OTHER, p, SWITCH_NEW, 1);
     schedule_records(OTHER, records);
     write_records(records);
     load_slots(OTHER);
@@ -400,15 +407,19 @@
     wait_time(base, 200);
     send_management(0, make_management(records));
 
-    item = make_frame(CLASS_RC, SWITCH_PORT, 1514, rc_vl_base + SWITCH_PORT % 3, -1, 0);
-    wait_time(base, SWITCH_STORED - item.words.size() - 4);
+    for (int p = 0; p < 3; p++)
+      item[p] = make_frame(CLASS_RC, p, 1514, rc_vl_base + p, -1, 0);
+    wait_time(base, SWITCH_STORED - 3 * item[0].words.size() - 4);
     check(model.switch_pending, "mode request not pending in the cycle before the switch");
-    bulk[SWITCH_PORT / 3].push_back(item);
+    for (int p = 0; p < 3; p++)
+      bulk[0].push_back(item[p]);
     wait_time(base + 1, SWITCH_NEW);
     trigger_ns = $realtime;
     check(model.active_mode == OTHER, "mode 0 not active after the switch");
     wait_cycles(1600);
-    void'(check_tt_start(SWITCH_PORT, trigger_ns, "first TT frame of the new mode"));
-    check_clear_of_tt(SWITCH_PORT, item, trigger_ns, "RC frame stored before the switch");
+    for (int p = 0; p < 3; p++) begin
+      void'(check_tt_start(p, trigger_ns, "first TT frame of the new mode"));
+      check_clear_of_tt(p, item[p], trigger_ns, "RC frame stored before the switch");
+    end
     finish_run(0);
   endtask
