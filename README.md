@@ -56,7 +56,6 @@ The targets of the specification against the measured figures are given below, w
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T19 with four partitions of run P20 (18,691 bits), and the partition's 14 alone (4,195 bits); a cut chain fails as it must | `make scan-sim` |
 | Four-state reset check | no unknown control output after reset | passes on both routed levels (1,450 reset nets a partition, 6,224 at the top); four unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
-| `make sram-reset` | the partition's RTL in Icarus with the core reset asserted just ahead of an SRAM write; every control, address, data and mask pin of its five macros must change only within 2.5 ns after a clk_core rising edge |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
@@ -85,7 +84,7 @@ The test command, which continuous integration runs from `.ci/run`:
 It runs `signoff run --only lock,design` with each of bench, coverage and mutants at both levels, every check in a run of
 its own so that their testbench builds overlap, places the partition through detailed placement, runs `signoff run --early`
 on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan targets
-(`scripts/check_floorplan.py`, with a committed bad case that must fail). From a clean clone of commit 71d3359 it passed in 28 minutes 14 seconds, beside a partition build on the same machine (run B4), over the 20 minutes aimed at: the top's mutants and coverage each rerun the extra bench.
+(`scripts/check_floorplan.py`, with a committed bad case that must fail), and runs `make sram-reset`. From a clean clone of commit 71d3359 it passed in 28 minutes 14 seconds, beside a partition build on the same machine (run B4), over the 20 minutes aimed at: the top's mutants and coverage each rerun the extra bench.
 
 Other targets:
 
@@ -103,6 +102,7 @@ Other targets:
 | `make pictures` | the layout pictures above, of both levels as routed from their GDS, and the placed partition's |
 | `make scan-sim` | every scan chain of both levels traced and flushed in Verilator, and a cut chain that must fail (`STAGE`, default `6_final`) |
 | `make xcheck-netlist` | the four-state reset check of both levels' netlists in Icarus, and an unknown reset that must fail (`STAGE` as above) |
+| `make sram-reset` | the partition's RTL in Icarus with the core reset asserted just ahead of an SRAM write; every control, address, data and mask pin of its five macros must change only within 2.5 ns after a clk_core rising edge |
 | `make route-top` | the top's clock trunks, global and detailed route, final database and GDS with the partition's layout |
 | `make partition-clock` | the partition's own clock tree against its 2.5 ns budget (late arrival, slow corner) on sign-off's layout; `make partition-clock-bad` runs it on the placed partition's 100 um session tree, which must fail |
 | `make partition-timing` | the partition alone in sta, both modes at both corners, from sign-off's layout and parasitics; fails when its worst setup or hold is more than 5 ps from sign-off's |
