@@ -39,6 +39,22 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# The enable of a held clock gate is held too, because repair_design stops
+# with RSZ-3006 when it would buffer in front of a held gate's GATE pin (the
+# monitor builder's snapshot gates, on the partition views of run P21). The
+# repair stage after routing repairs these nets with the gates free.
+foreach inst $held_cells {
+    set gate [$inst findITerm GATE]
+    if {$gate eq "NULL" || $gate eq ""} {
+        continue
+    }
+    set net [$gate getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 puts "clock nets held: [llength $held_nets], cells: [llength $held_cells]"
 
 # ----------------------------------------------------------------------------
