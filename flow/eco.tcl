@@ -297,6 +297,35 @@ puts "eco: $upsized of [llength $tree_buffers] reset tree buffers upsized"
 repair_timing -setup -setup_margin $stage_margin(5_3_eco) -skip_last_gasp
 repair_timing -hold -setup_margin 0.1 -hold_margin 0.05 -max_buffer_percent 10
 
+# A hold delay cell that drives an SRAM pin itself reaches the pin with a
+# slew over the macro's limit once routed (A_BM[31] of the RC interval SRAM
+# at 0.673 ns against 0.595 ns), so a driver is put between them
+set sram_hold_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+            dict lappend sram_hold_nets [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+set sram_hold_drivers 0
+dict for {net loads} $sram_hold_nets {
+    lassign [[[$block findNet $net] getFirstOutput] getAvgXY] - x y
+    incr sram_hold_drivers
+    insert_buffer -buffer_cell $sram_pin_driver -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_hold_buffer_$sram_hold_drivers -net_name sram_hold_net_$sram_hold_drivers
+}
+puts "eco: $sram_hold_drivers SRAM input nets driven by a hold delay cell given a driver"
+
 # Setup repair removes buffers too, and can leave their driver over its
 # fanout limit: 24 loads on one top net when this stage read the fitted
 # wire values on run T12's routed database. The limits are repaired once
@@ -427,6 +456,68 @@ if {[llength $fanout_pins]} {
     }
     set left [fanout_violators]
     puts "eco: [llength $left] drivers still over their fanout limit [lrange $left 0 4]"
+}
+
+# ----------------------------------------------------------------------------
+# Residual antennas
+# ----------------------------------------------------------------------------
+
+# A gate that the diode rounds, the jumpers and the fanout round leave over
+# the antenna ratio gets a diode of its own: placed on the gate's cell,
+# legalised beside it with every other cell locked, and its net routed
+# again. repair_antennas has found such a gate five times and placed
+# nothing, on a 1.3 mm strip net of the top (348 against 200) and on a
+# partition net that the fanout round split (308 against 200).
+proc antenna_violations {report} {
+    set pairs {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line - net] || [regexp {^\s+Pin:\s+(\S+)} $line - pin]} {
+            continue
+        }
+        if {[string match *VIOLATED* $line] && [lsearch -exact $pairs [list $net $pin]] < 0} {
+            lappend pairs [list $net $pin]
+        }
+    }
+    close $file
+    return $pairs
+}
+
+set residual [antenna_violations $report_dir/5_3_antenna_$round.rpt]
+puts "eco: [llength $residual] gates over the antenna ratio after the repair rounds"
+if {[llength $residual]} {
+    take_snapshot
+    remove_fillers
+    global_route -start_incremental
+    set added 0
+    set diode_master [[ord::get_db] findMaster $diode_name]
+    foreach pair $residual {
+        lassign $pair net_name pin_name
+        set slash [string last / $pin_name]
+        set gate [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set net [$block findNet $net_name]
+        if {$gate eq "NULL" || $gate eq "" || $net eq "NULL" || $net eq ""} {
+            error "eco: antenna gate $pin_name on $net_name not found"
+        }
+        incr added
+        set diode [odb::dbInst_create $block $diode_master residual_diode_$added]
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        puts "eco: diode residual_diode_$added for $pin_name on $net_name"
+    }
+    legalise_changes
+    mark_changed_nets
+    global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion_antenna.rpt -verbose
+    check_guides
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    incr round
+    detailed_route -output_drc $report_dir/5_3_eco_drc_$round.rpt -verbose 1
+    puts "eco: [antenna_nets $report_dir/5_3_antenna_$round.rpt] nets over the antenna ratio after the residual diodes"
 }
 
 file copy -force $report_dir/5_3_eco_drc_$round.rpt $report_dir/5_3_eco_drc.rpt
