@@ -44,11 +44,14 @@ run has a short record in this folder, named after its identifier.
    "T11", "top", "global route", "-0.08 / -0.1", "+2.05", "-0.02", "0", "-", "-", "15,329", "fac2925", "the north band on run P13's routed views: no overflow, no electrical violation and no port without a buffer at global route; ready for detailed routing"
    "T12", "top", "routed", "+0.16 / 0", "+1.08", "+0.05", "0", "0", "-", "15,368", "fac2925", "the north band routed to GDS on run P13's views; sign-off of the first repair round passed slack in both modes with one port buffer at 308.5 fF; the second round, counting pins within 5% of a limit, left one fanout pin from antenna diodes"
    "T13", "top", "routed", "+0.23 / 0", "+1.07", "+0.06", "0", "0", "-", "15,942", "bb90046", "the top on run P15's views routed to GDS: sign-off passes every layout, timing and logic check (setup +0.507 ns, hold +0.079 ns, no slew, capacitance or fanout violation); flat timing across both levels passes (run C9)"
+   "P21", "partition", "routed", "+0.08 / 0", "+1.75", "+0.02", "0", "0", "-", "70,399", "ffcfb1a", "the RTL of findings R26 to R36, the 6.0 ns reset bound and the stage margins, built by make signoff from a fresh clone: sign-off setup +0.282 ns, hold +0.047 ns, mutants 26 of 30; fails on one antenna gate (308 against 200) and one SRAM mask pin's slew (0.673 ns) behind a hold delay cell"
+   "P22", "partition", "routed", "+0.08 / 0", "+1.75", "+0.02", "0", "-", "-", "-", "53750fa", "run P21's routed partition repaired again with a diode for the residual antenna gate and a driver behind each hold delay cell on an SRAM pin: the flow's antenna report reads none"
    "T14", "top", "routed", "+0.14 / 0", "+0.46", "+0.05", "0", "0", "-", "16,064", "99358d8", "the top on run P17's views: sign-off setup +0.374 ns, hold +0.077 ns, every layout, timing and logic check passes; flat timing and clocks pass (run C10), port-path skew 0.690 ns against 0.7 ns"
    "T15", "top", "routed", "+0.18 / 0", "+1.12", "+0.05", "0", "0", "-", "16,063", "ea87a3e", "views written without the driving cell, and the trunk balanced again on the routed extraction (40 pads added, 7 removed): flat port-path skew 0.289 ns against 0.7 ns (0.690 ns in run T14, run C11); sign-off setup +0.472 ns, hold +0.077 ns, IR drop 0.056% with the partitions' current; global route 0.031 ns optimistic"
    "T17", "top", "routed", "+0.26 / 0", "+0.98", "+0.07", "0", "-", "-", "16,542", "473df85", "first top on the die at RTL freeze: the die came out one site wide (10396.80 um), a floating-point rounding, 947 um2 over the goal; not signed off"
    "T18", "top", "routed", "+0.23 / 0", "+1.59", "+0.06", "0", "-", "-", "16,599", "ff1f9b1", "die of 10396.32 x 2079.00 um, strip's busiest cut 38.0% of its tracks; sign-off stopped at one antenna on a 1.3 mm strip net (348 against 200) that repair_antennas could not mend"
    "T19", "top", "routed", "+0.23 / 0", "+1.59", "+0.06", "0", "-", "-", "16,600", "c546e6c", "a diode beside the residual antenna gate; partial sign-off passes 21 checks (setup +0.508 ns, hold +0.088 ns, IR 0.073%, levels PASS); flat timing passes, time_ bus +3.09 ns; whole run not made"
+   "T20", "top", "routed", "+0.26 / 0", "+1.45", "+0.05", "0", "-", "-", "16,630", "4a0cad5", "the top on run P21's views; its global route stopped with RSZ-3006 in front of a held clock gate until the gates' enables were held too; strip's busiest cut 34.9% of its tracks"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.
