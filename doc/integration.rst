@@ -12,8 +12,9 @@ and the MAC row to the south. It contains four placements of the partition
 ``egress_partition`` (three ports each) and the top logic, and runs on
 ``clk_core`` (100 MHz) and ``clk_tx`` (125 MHz), which are asynchronous. Its
 function and sizes are given in the Egress Dispatcher Specification and its
-ports in the Egress Dispatcher Interface. The flow ends at placement today, so
-a figure below that no placement run has measured is a plan or an estimate.
+ports in the Egress Dispatcher Interface. Both levels are routed, repaired
+after routing, filled and run through the sign-off command, and each figure
+below names the run that measured it (Egress Dispatcher Runs).
 
 2 Outline
 =========
@@ -21,21 +22,17 @@ a figure below that no placement run has measured is a plan or an estimate.
 2.1 Partition
 -------------
 
-The partition outline is sized from the cell and SRAM area of placement run P6
-(Egress Dispatcher Runs), which filled 77% of the earlier trial outline of
-1820 um x 1500 um. The derivation is given below.
+The partition outline is set at RTL freeze from 52% utilization of its core by
+cells and SRAMs, as the Egress Dispatcher Specification derives in section
+10.1. The figures are given below.
 
 ======================================  ===================================
 Item                                    Value
 ======================================  ===================================
-Cell and SRAM area, run P6              2.05 mm2
-Outline                                 2260.32 um x 1821.96 um, 4.118 mm2
-Core, inset by 10.08 um and 11.34 um    2240.16 um x 1799.28 um, 4.031 mm2
-Utilization of the core                 50.9%
+Outline                                 2429.28 um x 1912.68 um, 4.646 mm2
+Core, inset by 10.08 um and 11.34 um    2409.12 um x 1890.00 um, 4.553 mm2
+Cells and SRAMs over the core, routed   52.7% (2.40 mm2, run P21)
 ======================================  ===================================
-
-The Egress Dispatcher Specification, section 10.1, sets the outline at RTL
-freeze from 52% utilization, so this outline is a trial.
 
 2.2 Die
 -------
@@ -50,29 +47,25 @@ and below a north band for the buffers of the north ports.
 Item                     Value (um)    Basis
 =======================  ============  ==========================================
 West and east margins    2 x 10.08     21 sites of 0.48 um each
-Partitions               4 x 2260.32   partition abstract
+Partitions               4 x 2429.28   partition abstract
 Channels                 4 x 39.84     planned as at most 40 um
 Top logic                499.68        planned as about 0.5 mm
-Die width                9720.96       sum, rounded up to a whole site
-South strip              120.96        90.72 until run T3 overflowed it
-Partition height         1821.96       partition abstract
+Die width                10396.32      sum, a whole number of sites
+South strip              120.96        widened from 90.72 um for its buses
+Partition height         1912.68       partition abstract
 North band               22.68         six rows, one in the partitions' halo
 South and north margins  2 x 11.34     three rows of 3.78 um each
-Die height               1988.28       sum, a whole number of rows
+Die height               2079.00       sum, a whole number of rows
 =======================  ============  ==========================================
 
-The die is therefore 9720.96 um x 1988.28 um (19.33 mm2), with an aspect ratio
-of 4.89:1 against the planned 5:1. The north band was added in run T10,
-because without it each ingress port met its partition's pin 11 um away with
-no buffer between. It supersedes the estimate of 8.0 mm x
-1.6 mm in the Egress Dispatcher Specification, section 10.1. It is computed from
-the scripts and has not yet been produced by a top placement, and it is a trial
-outline until RTL freeze.
+The die is therefore 10396.32 um x 2079.00 um (21.61 mm2), with an aspect
+ratio of 5.00:1. It supersedes the estimate of 8.0 mm x 1.6 mm in the Egress
+Dispatcher Specification, section 10.1.
 
 All four partitions are placed at R0, so the port order holds along the south
-edge. They stand from y = 132.30 um to 1954.26 um above the strip, with their
-west edges at x = 10.08, 2310.24, 5149.92 and 7450.08 um, and the top logic
-lies from x = 4610.40 um to 5110.08 um. A halo of 2.0 um around each partition
+edge. They stand from y = 132.30 um to 2044.98 um above the strip, with their
+west edges at x = 10.08, 2479.20, 5487.84 and 7956.96 um, and the top logic
+lies from x = 4948.32 um to 5448.00 um. A halo of 2.0 um around each partition
 holds no top cells.
 
 3 Pins
@@ -86,19 +79,19 @@ are bounds, because each group follows the matching pins of its partition
 read from the top's placed database.
 
 =====================================  =====  ==================  ==============
-Pins                                   Edge   x (um)              Order
+Pins                                   Edge   Position (um)       Order
 =====================================  =====  ==================  ==============
-``ingress0_``                          north  725.7 to 1554.8     free
-``ingress1_``                          north  3025.8 to 3855.0    free
-``monitor_``                           north  4650.4 to 5070.0    free
-``ingress2_``                          north  5865.5 to 6694.7    free
-``ingress3_``                          north  8165.7 to 8994.9    free
-``tx0_`` to ``tx2_``                   south  1090.7 to 1445.8    by port
-``tx3_`` to ``tx5_``                   south  3390.9 to 3746.0    by port
-Clocks and resets                      south  4850.2 to 4870.2    free
-``tx6_`` to ``tx8_``                   south  6230.6 to 6585.7    by port
-``tx9_`` to ``tx11_``                  south  8530.8 to 8885.9    by port
-``scan_``                              west   whole edge          free
+``ingress0_``                          north  x 1188.2 to 1261.8  free
+``ingress1_``                          north  x 3657.3 to 3730.9  free
+``monitor_``                           north  x 4988.3 to 5408.0  free
+``ingress2_``                          north  x 6665.9 to 6739.5  free
+``ingress3_``                          north  x 9135.0 to 9208.6  free
+``tx0_`` to ``tx2_``                   south  x 1292.2 to 1340.1  by port
+``tx3_`` to ``tx5_``                   south  x 3761.4 to 3809.2  by port
+Clocks and resets                      south  x 5188.2 to 5208.2  free
+``tx6_`` to ``tx8_``                   south  x 6770.0 to 6817.8  by port
+``tx9_`` to ``tx11_``                  south  x 9239.1 to 9287.0  by port
+``scan_``                              west   y 13.3 to 128.3     free
 =====================================  =====  ==================  ==============
 
 Within a transmit group the ports follow each other west to east, each with its
@@ -134,7 +127,8 @@ chip. The Egress Dispatcher Specification, section 10.4, plans a Metal5 grid in
 the partition, but the script keeps Metal5 straps to the SRAMs, because core
 straps would block the via stacks from the rails to TopMetal1. The static IR
 drop limit of 3% per rail is planned as 2.0% inside a partition and 1.0% in the
-top. No IR drop analysis has been run.
+top. The sign-off command measures 0.061% inside a partition (run P21) and
+0.073% at the top with the partitions' own current (run T19).
 
 5 Clocks
 ========
@@ -186,7 +180,8 @@ retime the partitions' transmit scan chains, padded to the partitions'
 
 ``rst_core_n`` and ``rst_tx_n`` are active low and asserted asynchronously. From
 the south centre they reach the top's synchronizer and the two-stage
-synchronizers of each partition unsynchronized, within 8.0 ns. Release timing
+synchronizers of each partition unsynchronized, within 8.0 ns, of which the top's
+wire takes 2.0 ns and the partition 6.0 ns. Release timing
 is given in the Egress Dispatcher Interface, section 2.2. Each domain's reset is
 also carried into the other domain, so a port FIFO is cleared as a whole. The
 effect of a reset of one domain alone is summarized below and stated in full in
@@ -273,8 +268,8 @@ stitched at placement.
 =================
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``. They
-are listed below, as built from the routed partition of run P17 and the routed
-top of run T15.
+are listed below, as built from the routed partition of run P21 and the routed
+top of run T20.
 
 ==================================  ===========================  ================================
 View                                Built by                     State
@@ -284,8 +279,8 @@ Partition timing (Liberty), slow,   ``make views-partition``     from the routed
 fast and typical                                                 its extraction, one corner per
                                                                  session, without the driving
                                                                  cells of the constraints
-Partition GDS, netlist and SPEF     ``make route-partition``     routed and filled (run P17)
-Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T15)
+Partition GDS, netlist and SPEF     ``make route-partition``     routed and filled (run P21)
+Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T20)
 Top LEF and Liberty                 ``make handoff``             written from the routed top as
                                                                  the partition's are
 Constraints (SDC), both modes       committed in                 source files of both levels
@@ -300,16 +295,16 @@ The open items that affect integration are listed below.
 =====================================================  =======================================
 Item                                                   Effect on integration
 =====================================================  =======================================
-Outline for 52% partition utilization derived, not     die of 10396.32 x 2079.00 um (21.61
-built; the routed top, with partitions at 59%, is      mm2) against the planned 12.8 mm2,
-19.33 mm2 (run T15)                                    pins move with it
-68,705 cells per partition after the tree and repair   as above
-(run P17) against the estimate of 17,000
-IR drop measured with the top's TopMetal2 straps as    the chip's grid adds its own drop to
-ideal sources: 0.056% at the top with the partitions'  the block's 0.19% (0.046% from the
-current, 0.138% inside a partition (runs T15, P17)     top and 0.138% inside a partition)
-Fixes of findings R10 to R12 not yet reviewed, R12     Egress Dispatcher Design Review,
-not covered by the testbench                           section 1
-R14 line-rate goal met with no margin                  a port's triggers at least about 100 us
-                                                       apart in the schedule
+The partition of run P21 is not signed off: one        the layout handed over carries the
+antenna gate at 308 against 200 and one SRAM pin's     antenna and slew misses until the next
+slew at 0.673 ns against 0.595 ns; the repair stage    whole run; its timing, IR drop, DRC
+that mends both has run (run P22) but has not been     and LVS pass
+signed off
+The top of run T20 has no whole sign-off result on     the top's figures in these notes that
+these views                                            name run T19 rest on the earlier views
+70,399 cells per partition after the tree and repair   none beyond the area, which the outline
+(run P21) against the estimate of 17,000               at RTL freeze already holds
+The clock figures of section 5 were measured on the    the insertion delay and skew of the
+trial outline (runs T15 and C11)                       layout handed over are not yet measured
+                                                       flat
 =====================================================  =======================================
