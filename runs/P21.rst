@@ -71,6 +71,35 @@ Causes of the misses:
   bounded paths and wire length) moved with the mended RTL and the 6.0 ns
   reset bound. They are recorded again with the next passing whole run.
 
-The own checks of ``make signoff`` did not run, because the top's global
+Run P22 repeated the repair after routing on run P21's routed partition with
+both fixes (commit 53750fa): the residual step placed one diode and left no
+net over the ratio, and 69 SRAM input nets driven by a hold delay cell got a
+driver. ``signoff run -j 4 signoff/egress_partition.toml --only
+antenna,electrical,slack`` on its final database:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 50 s
+   PASS  electrical   19 of 19 items passed, 177 s
+   PASS  slack        39 of 39 items passed, 178 s
+
+Setup stays +0.282 ns and hold +0.047 ns. The rest of its whole run, DRC and
+LVS among them, has not been made on that layout.
+
+On run P21's sign-off layout ``make partition-clock`` reads clk_core at
+1.302 to 2.403 ns (mean 2.185 ns) and clk_tx at 0.810 to 1.053 ns, within
+the 2.5 ns budget, and ``make partition-timing`` equals sign-off in both
+modes at both corners. ``make margin-table`` finds no stage optimistic:
+
+.. code-block:: text
+
+   stage              wns_ns  margin_ns  margined_ns  signoff_ns  optimism_ns
+   placement          -0.928     -1.000       +0.072      +0.282       -0.210
+   clock tree         +0.005     +0.000       +0.005      +0.282       -0.277
+   global route       -0.136     -0.300       +0.164      +0.282       -0.118
+   routed and repaired   +0.082     +0.150       -0.068      +0.282       -0.350
+   margin_table PASS
+
+The other own checks of ``make signoff`` did not run, because the top's global
 route stopped with RSZ-3006 in front of a held clock gate on these views
 (run T20).

@@ -24,11 +24,11 @@ the partition of run P21 on the outline at RTL freeze. Its whole sign-off run sa
 antenna gate at 308 against 200, one SRAM mask pin's slew at 0.673 ns against 0.595 ns behind a hold delay cell, and the
 record, whose figures moved with the new RTL. The 26 other checks pass, among them setup +0.282 ns, hold +0.047 ns, IR drop
 0.061%, DRC with the density rules, LVS, bench, gate-level simulation, coverage and mutants (26 of 30). The repair stage now
-mends both layout misses, and on run P21's routed partition the flow's antenna report reads none (run P22), but that layout
-has not had a whole sign-off run. The top's global route stopped on the new views at a held clock gate (run T20); after the
-fix it was routed, and its whole sign-off run had not ended when this status was written. The own checks of `make signoff`
-(flat timing, flat clock, scan flush, four-state check, margin tables, RC correlation) were last run on runs P20 and T19,
-before the mends, and not on these layouts. Every open item stands in `signoff/pending`, and the runs are recorded in
+mends both layout misses: on run P21's routed partition repaired again (run P22) sign-off's antenna, electrical and slack
+checks pass in a partial run, but that layout has not had a whole sign-off run. The top's global route stopped on the new views at a held clock gate (run T20); after the
+fix it was routed, and its whole sign-off run had not ended when this status was written. Of the own checks of `make signoff`, utilization, partition timing, the partition's clock tree and its margin table pass
+on run P21; flat timing, flat clock, the scan flush, the four-state check, the top's margin table and RC correlation were
+last run on runs P20 and T19, before the mends. Every open item stands in `signoff/pending`, and the runs are recorded in
 `runs/`.
 
 ## Targets and results
@@ -47,12 +47,12 @@ The targets of the specification against the measured figures are given below, w
 | Partition outline | 2429.28 x 1912.68 um | built: die area 4,646,435 um2 (goal 4,600,000 to 4,647,000) | run P20 whole sign-off run |
 | Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T19 whole sign-off run |
 | clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.282 ns, hold +0.047 ns; shift mode setup +1.751 ns with the 6.0 ns reset bound | run P21 whole sign-off run |
-| Slew, capacitance and fanout, partition | Liberty's limits | missed at one pin: the RC interval SRAM's A_BM[31] at 0.673 ns against 0.595 ns, behind a hold delay cell; the repair stage now puts a driver there (run P22, not signed off) | run P21 whole sign-off run |
-| Partition clock tree, slow corner | 2.5 ns | clk_core 1.215 to 2.319 ns (early to late) over all register and SRAM clock pins, the early end being the frame buffers; clk_tx 0.630 to 0.904 ns; port skew 0.226 ns | run P20, `make partition-clock` on its sign-off layout |
+| Slew, capacitance and fanout, partition | Liberty's limits | missed at one pin: the RC interval SRAM's A_BM[31] at 0.673 ns against 0.595 ns, behind a hold delay cell; the repair stage now puts a driver there, and a partial sign-off run on the result passes its electrical check (run P22) | run P21 whole sign-off run |
+| Partition clock tree, slow corner | 2.5 ns | clk_core 1.302 to 2.403 ns (early to late) over all register and SRAM clock pins; clk_tx 0.810 to 1.053 ns; port skew 0.161 ns | run P21, `make partition-clock` on its sign-off layout |
 | IR drop, partition | 2.0% | 0.061% | run P21 whole sign-off run |
 | IR drop, top | 1.0% | 0.073% (VDD) and 0.065% (VSS) with the partitions' own power | run T19 whole sign-off run |
 | Power, workload, typical corner | none given | 58.74 mW a partition (run P21); 244.5 mW in all on the earlier layouts (run T19) | runs P21, T19 |
-| Partition DRC, LVS, routing, antennas, grid | clean | DRC with the density rules, LVS, routing and grid clean; one antenna gate at 308 against 200, which the repair stage now mends (run P22, not signed off) | run P21 whole sign-off run |
+| Partition DRC, LVS, routing, antennas, grid | clean | DRC with the density rules, LVS, routing and grid clean; one antenna gate at 308 against 200, which the repair stage now mends: the partial run of run P22 passes antennas | run P21 whole sign-off run |
 | Top DRC, LVS, antennas | clean | antennas clean after the residual diode (one net at 348 against 200 in run T18); routing and LVS-side layout checks pass; the top's DRC and LVS were not run on this layout (no whole run) | run T19 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T19 with four partitions of run P20 (18,691 bits), and the partition's 14 alone (4,195 bits); a cut chain fails as it must | `make scan-sim` |
