@@ -33,6 +33,25 @@ x = 4928.48 um, uses 34.9% of its tracks (Metal3 46.3%, Metal5 53.0%).
 Hold in the flow's view is +0.050 ns at the fast corner after the repair
 after routing.
 
-The top's whole sign-off run was started on this layout with the
-partition's report of run P21, which failed, so its levels check cannot
-pass. Its result is given in the README where the run ended in time.
+The top's whole sign-off run (``signoff run -j 8
+signoff/egress_dispatcher.toml``) was started on this layout with the
+partition's report of run P21, which failed, so its levels check could not
+pass. It was stopped after 2,300 s to end the session, before its mutants,
+DRC, levels and goals checks had ended. The checks that had ended all
+passed:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 66 s
+   PASS  electrical   19 of 19 items passed, 104 s
+   PASS  slack        39 of 39 items passed, 106 s
+   PASS  bench        16 of 16 items passed, 1444 s
+   PASS  coverage     6 of 6 items passed, 1959 s
+   PASS  ir           2 of 2 items passed, 2015 s
+   PASS  lvs          10 of 10 items passed, 2206 s
+   PASS  gatesim      24 of 24 items passed, 2293 s
+
+size, design, equiv, structure, crossings, placement, parasitics, corners,
+grid, clocks, constrained, routing, exceptions, sdc, macros, power and rtl
+passed as well. No report was written, so no figure of this run is quoted
+beyond these lines.

@@ -26,7 +26,9 @@ record, whose figures moved with the new RTL. The 26 other checks pass, among th
 0.061%, DRC with the density rules, LVS, bench, gate-level simulation, coverage and mutants (26 of 30). The repair stage now
 mends both layout misses: on run P21's routed partition repaired again (run P22) sign-off's antenna, electrical and slack
 checks pass in a partial run, but that layout has not had a whole sign-off run. The top's global route stopped on the new views at a held clock gate (run T20); after the
-fix it was routed, and its whole sign-off run had not ended when this status was written. Of the own checks of `make signoff`, utilization, partition timing, the partition's clock tree and its margin table pass
+fix it was routed (+0.258 ns setup in the flow's view). Its whole sign-off run was stopped after 2,300 s, before
+its mutants, DRC, levels and goals checks had ended, with 19 checks passed, slack, electrical, antenna, IR drop, LVS,
+bench, gate-level simulation and coverage among them (run T20). Of the own checks of `make signoff`, utilization, partition timing, the partition's clock tree and its margin table pass
 on run P21; flat timing, flat clock, the scan flush, the four-state check, the top's margin table and RC correlation were
 last run on runs P20 and T19, before the mends. Every open item stands in `signoff/pending`, and the runs are recorded in
 `runs/`.
