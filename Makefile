@@ -267,14 +267,20 @@ OWN_CHECKS := utilization utilization-bad scan-sim xcheck-netlist partition-timi
 
 SIGNOFF_JOBS ?= 8
 
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures (the
+# command's --record), for the first whole run after a change that moves
+# them; the file is then committed. Off by default, so that a run is judged
+# against the committed record.
+SIGNOFF_FLAGS := $(if $(SIGNOFF_RECORD),--record)
+
 .PHONY: signoff-partition signoff-top margin-table-top
 
 signoff-partition: route-partition views-partition
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(PARTITION).toml; echo $$? > $(SIGNOFF_DIR)/$(PARTITION).exit
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(PARTITION).toml; echo $$? > $(SIGNOFF_DIR)/$(PARTITION).exit
 
 signoff-top: route-top signoff-partition
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml; echo $$? > $(SIGNOFF_DIR)/$(TOP).exit
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml; echo $$? > $(SIGNOFF_DIR)/$(TOP).exit
 
 margin-table-top:
 	$(MAKE) margin-table MARGIN_LEVEL=$(TOP)
