@@ -855,6 +855,7 @@ module egress_dispatcher_tb;
   `include "rule_runs.svh"
   `include "frame_runs.svh"
   `include "interval_runs.svh"
+  `include "schedule_runs.svh"
 
 endmodule
 

@@ -86,7 +86,9 @@
     RUN_SHARED_VL,
     RUN_BAG_WRITE,
     RUN_NEAR_LENGTH,
-    RUN_SWITCH_LATE
+    RUN_SWITCH_LATE,
+    RUN_LIST_LAST,
+    RUN_INDEX0_EDGE
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -123,6 +125,8 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_BAG_WRITE)         run_bag_write(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_NEAR_LENGTH)       run_near_length(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SWITCH_LATE)       run_switch_late(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LIST_LAST)         run_list_last(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_INDEX0_EDGE)       run_index0_edge(); end
 
   task automatic run_test();
     set_defaults();
@@ -176,6 +180,8 @@
       "bag_write":        selected_run = RUN_BAG_WRITE;
       "near_length":      selected_run = RUN_NEAR_LENGTH;
       "switch_late":      selected_run = RUN_SWITCH_LATE;
+      "list_last":        selected_run = RUN_LIST_LAST;
+      "index0_edge":      selected_run = RUN_INDEX0_EDGE;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
