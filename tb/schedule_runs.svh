@@ -104,9 +104,21 @@
            model.by_id[id].kind == CLASS_TT;
   endfunction
 
+  // First TT frame within the latency of the edge, of the slot if given
+  function automatic int tt_burst_after(int port, real edge_ns, int slot);
+    foreach (observer[port].log_start[i])
+      if (is_tt_burst(port, i) && observer[port].log_start[i] >= edge_ns &&
+          observer[port].log_start[i] <= edge_ns + TT_LATENCY_MAX_CYCLES * core_period + TX_PERIOD &&
+          (slot < 0 || model.by_id[observer[port].log_id[i]].slot == slot))
+        return i;
+    return -1;
+  endfunction
+
   // Every expected trigger from from_ns up to until_ns: a full slot sends
   // its own frame within the TT latency of the trigger edge, an empty one
-  // sends nothing and is reported. No other TT frame leaves the ports.
+  // sends nothing and is reported. No other TT frame leaves the ports. The
+  // frame of index 0 can start within the latency of an empty trigger at
+  // the cycle's last ticks, so only frames of the empty slot count there.
   function automatic void check_walk(real from_ns, real until_ns, string name, output int sent, output int missing);
     int per_port[QUEUE_PORTS] = '{default: 0};
     bit tracked[QUEUE_PORTS] = '{default: 0};
@@ -124,18 +136,17 @@
         missing++;
         check(missing_reported(port, expect_detail[n], edge_ns),
               $sformatf("%s with an empty slot raised no TT_MISSING", entry));
-        foreach (observer[port].log_start[i])
-          check(!(is_tt_burst(port, i) && observer[port].log_start[i] >= edge_ns &&
-                  observer[port].log_start[i] <= edge_ns + TT_LATENCY_MAX_CYCLES * core_period + TX_PERIOD),
-                $sformatf("%s with an empty slot sent frame %0d", entry, observer[port].log_id[i]));
+        begin
+          int found = tt_burst_after(port, edge_ns, expect_slot[n]);
+          check(found < 0, $sformatf("%s with an empty slot sent frame %0d", entry,
+                                     found < 0 ? 0 : observer[port].log_id[found]));
+        end
       end else begin
-        int found = -1;
+        int found = tt_burst_after(port, edge_ns, expect_slot[n]);
         sent++;
         per_port[port]++;
-        foreach (observer[port].log_start[i])
-          if (found < 0 && is_tt_burst(port, i) && observer[port].log_start[i] >= edge_ns &&
-              observer[port].log_start[i] <= edge_ns + TT_LATENCY_MAX_CYCLES * core_period + TX_PERIOD)
-            found = i;
+        if (found < 0)
+          found = tt_burst_after(port, edge_ns, -1);
         check(found >= 0, $sformatf("%s sent no TT frame after its trigger edge", entry));
         if (found >= 0) begin
           frame_item item = model.by_id[observer[port].log_id[found]];
