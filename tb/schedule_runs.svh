@@ -295,7 +295,7 @@
     check_held(held, "list_last");
     $display("list_last: cycles %0d to %0d in mode 1, %0d to %0d in mode 0 ending at index 1, %0d to %0d in mode 1 ending at index 1",
              base, switched - 1, switched, returned - 1, returned, returned + 2);
-    $display("list_last: %0d triggers sent their frames, %0d empty ones raised TT_MISSING, %0d frames held behind the last entry stayed",
+    $display("list_last: %0d triggers with a frame, %0d with an empty slot and %0d frames held behind the last entry checked",
              sent, missing, held.size());
     check(sent == 5 * (4 * 3 + 2 * 6) - 1 && missing == 1,
           $sformatf("%0d triggers with a frame and %0d empty ones checked", sent, missing));
@@ -405,7 +405,7 @@
     wait_cycles(600);
 
     check_walk(from_ns, until_ns, "index0_edge", sent, missing);
-    $display("index0_edge: cycles %0d to %0d, %0d triggers sent their frames, %0d empty ones at L - k raised TT_MISSING",
+    $display("index0_edge: cycles %0d to %0d, %0d triggers with a frame and %0d with an empty slot at L - k checked",
              round_start[0] + 1, round_start[EDGE_ROUNDS - 1] + 1, sent, missing);
     check(sent == 2 * missing && missing == 4 * (2 * EDGE_ROUNDS - 1),
           $sformatf("%0d triggers with a frame and %0d empty ones checked", sent, missing));
