@@ -1,5 +1,5 @@
 // ============================================================================
-// egress_runs.svh: the first twelve runs of the top-level testbench
+// egress_runs.svh: run selection of the top-level testbench
 // ============================================================================
 
   // The cluster cycle stays longer than the mode-switch cutoff of 1400 ticks.

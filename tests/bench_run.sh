@@ -23,6 +23,7 @@ while [ $# -gt 0 ] && [ "$1" != -- ]; do
 done
 [ "${1:-}" = -- ] && shift
 extra=("$@")
+[ ${#runs[@]} -gt 0 ] || { echo "usage: tests/bench_run.sh BUILD_DIR RUN [RUN ...] [-- PLUSARG ...]" >&2; exit 2; }
 
 # ----------------------------------------------------------------------------
 # Build
