@@ -52,7 +52,12 @@ model-checks:
 
 PREEMPTION_VARIANT = -e 's/^  VARIANT         : 0;/  VARIANT         : $(1);/'
 REGULATOR_VARIANT  = -e 's/^  VARIANT    : 0;/  VARIANT    : $(1);/'
-REGULATOR_SPACING  = -e 's/^  SPACING    : 8;/  SPACING    : $(1);/'
+REGULATOR_SPACING  = -e 's/^  SPACING    : 16;/  SPACING    : $(1);/'
+REGULATOR_ONE      = -e 's/^  QUEUE_B    : 1;/  QUEUE_B    : 0;/'
+REGULATOR_QUIET    = -e 's/^  QUIET      : false;/  QUIET      : true;/'
+REGULATOR_ALONE    = $(REGULATOR_QUIET) -e 's/^  ALONE      : false;/  ALONE      : true;/'
+REGULATOR_IDLE     = -e 's/^  MODULUS    : 16;/  MODULUS    : 8;/' -e 's/^  OFFSET     : 14;/  OFFSET     : 6;/' \
+                     -e 's/^  TIME_MAX   : 4;/  TIME_MAX   : 8;/'
 
 model-variants:
 	$(call model_variant,preemption_start_anyway,preemption,$(call PREEMPTION_VARIANT,1),TT frame start blocked by a preemptable fragment)
@@ -60,12 +65,15 @@ model-variants:
 	$(call model_variant,preemption_unchecked_resume,preemption,$(call PREEMPTION_VARIANT,3),TT frame start blocked by a preemptable fragment)
 	$(call model_variant,preemption_remainder_in_words,preemption,$(call PREEMPTION_VARIANT,4),final fragment under 60 octets)
 	$(call model_variant,preemption_mode_not_latched,preemption,$(call PREEMPTION_VARIANT,5),express RC frame out of order)
-	$(call model_variant,regulator_no_stall,regulator,$(call REGULATOR_VARIANT,1),write-back clears the fresh bit)
-	$(call model_variant,regulator_strict_interval,regulator,$(call REGULATOR_VARIANT,3),frame dispatched less than one bag)
-	$(call model_variant,regulator_no_enqueue_bound,regulator,$(call REGULATOR_VARIANT,4),frame dispatched less than one bag)
-	$(call model_variant,regulator_no_successor_update,regulator,$(call REGULATOR_VARIANT,5),frame dispatched less than one bag)
-	$(call model_variant,regulator_scrub_sets_fresh,regulator,$(call REGULATOR_VARIANT,6),frame dispatched less than one bag)
-	$(call model_variant,regulator_scrub_after_departure,regulator,$(call REGULATOR_VARIANT,7),frame dispatched less than one bag)
-	$(call model_variant,regulator_spacing_1,regulator,$(call REGULATOR_SPACING,1),read returns a stale)
-	$(call model_variant,regulator_spacing_3,regulator,$(call REGULATOR_SPACING,3),read and write-back on the single port)
-	$(call model_variant,regulator_idle_wrap,regulator,-e 's/^  TIME_MAX   : 4;/  TIME_MAX   : 8;/',eligible time differs from max)
+	$(call model_variant,regulator_no_stall,regulator,$(call REGULATOR_VARIANT,1) $(REGULATOR_ONE),write-back clears the fresh bit)
+	$(call model_variant,regulator_strict_interval,regulator,$(call REGULATOR_VARIANT,3) $(REGULATOR_ONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_no_enqueue_bound,regulator,$(call REGULATOR_VARIANT,4) $(REGULATOR_ONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_no_successor_update,regulator,$(call REGULATOR_VARIANT,5) $(REGULATOR_ONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_scrub_sets_fresh,regulator,$(call REGULATOR_VARIANT,6) $(REGULATOR_ONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_write_in_order,regulator,$(call REGULATOR_VARIANT,8) $(REGULATOR_ALONE),departure write moves the last time back)
+	$(call model_variant,regulator_pick_ends_bound,regulator,$(call REGULATOR_VARIANT,9) $(REGULATOR_ALONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_bound_outlives_enqueue,regulator,$(call REGULATOR_VARIANT,10) $(REGULATOR_ALONE),frame takes a bound that is not its predecessor)
+	$(call model_variant,regulator_spacing_1,regulator,$(call REGULATOR_SPACING,1) $(REGULATOR_ONE),read returns a stale)
+	$(call model_variant,regulator_spacing_3,regulator,$(call REGULATOR_SPACING,3) $(REGULATOR_ONE),read and write-back on the single port)
+	$(call model_variant,regulator_idle_wrap,regulator,$(REGULATOR_IDLE) $(REGULATOR_ONE),eligible time differs from max)
+	$(call model_variant,regulator_write_max_12,regulator,-e 's/^  WRITE_MAX  : 13;/  WRITE_MAX  : 12;/',departure write waits too long)
