@@ -28,15 +28,14 @@ variants) are given in the table below.
 Model                      States       Rules       Time      Result
 =========================  ===========  ==========  ========  =================
 preemption                 3,727,430    7,603,849   108 s     no error
-regulator                  1,152,907    11,843,992  73 s      no error
-regulator, spacing 4       698,573      7,028,318   65 s      no error
-whole ``make model``                                306 s     pass
+regulator                                                     not finished
 =========================  ===========  ==========  ========  =================
 
-Both design models also pass their liveness properties (every frame can still
-be delivered, every configuration write and every departure write can still
-land) and rumur's deadlock check. The run at spacing 4 was made by hand on one
-thread and is not part of the target.
+The preemption model also passes its liveness properties (every frame can
+still be delivered) and rumur's deadlock check. The regulator model has not
+been run to its end since its departure path was brought in line with the
+RTL, so ``make model`` does not finish in a working day. Its partial runs and
+its variants are given in section 3.3.
 
 2 Preemption Model
 ==================
@@ -181,86 +180,132 @@ property of the schedule.
 3.1 Coverage
 ------------
 
-The model runs the regulator cycle by cycle for one VL on one port, with the
-single-port interval SRAM, the admission pipeline, the RC queue of the VL (two
-descriptors), the port's departure register, its pending last-time write and
-the scrub.
-An admission is announced in one cycle, reads the entry in the next, has its
-data out one cycle later, computes its eligible time in the cycle after that
-and writes back and enqueues in the fourth cycle after the read, as the RTL
-does. A departure takes the oldest queued frame when it is eligible, or stands
-for a frame of another VL of the port, and its first-octet time lies 0 or 1
-steps after the current step. Bag writes of the VL, or of another VL, arrive in
-any cycle, one at a time. Admissions come at most every 8 cycles and departures
-at most every 6, closer than the 16 cycles that the ingress stream and a
-frame's grants guarantee. The time counter is 3 bits wide in the model, starts
-at 6 so that it wraps during the run, and may advance by one step in any cycle.
-The bag is 1 or 2 steps.
+The model runs the regulator cycle by cycle for one VL that is sent to two
+ports of the partition, ports 0 and 2, and for the departures of all three
+ports. It holds the single-port interval SRAM, the admission pipeline, the
+departure path, the scrub, the configuration write and, for each of the two
+ports, the RC queue of the VL (two descriptors on port 0, one on port 2), the
+port's bound with its VL and its pending departure request. Every SRAM access
+takes effect in the cycle in which the regulator chooses it. The RTL
+registers that choice onto the macro's pins, which delays every access by the
+same one cycle, so the order of accesses is kept. The timing of each access
+is given in the table below, in cycles after the event that starts it, as in
+the RTL.
 
-The scrub may read the entry in any cycle in which the RTL's scrub may start,
-with no admission in flight, no departure write and no bag write waiting, and
-at any distance from the previous scrub. It writes two cycles after its read,
-as the RTL does, unless an admission has started or a departure has been
-written in between. Its write has the lowest priority on the port apart from
-bag writes, which wait for it.
+=====================  =========================================================
+Access                 Timing in the model
+=====================  =========================================================
+admission read         in the cycle of the admission
+write-back             3 cycles after the read, when the read found fresh = 1,
+                       with the eligible time computed in the same cycle
+enqueue                4 cycles after the read
+departure read         from the cycle after the departure on, in the first
+                       cycle with the departure path idle, no admission read
+                       and no write-back, ports 0, 1 and 2 in order
+departure write        3 cycles after its read when the departure is later
+                       than the last time read, or 4 when an admission read
+                       takes that cycle. The path is idle again after it.
+configuration write    in a cycle with no admission from its read to its
+                       enqueue, no departure read and no departure write
+scrub                  read in a cycle with nothing else in flight or waiting,
+                       write 3 cycles later when it found an old last time,
+                       dropped when an admission or a departure read starts
+                       in between or a configuration write takes its cycle
+=====================  =========================================================
+
+Admissions of the VL, for either port, come at least 16 cycles apart, and each
+port departs at most one frame in 16 cycles, as the ingress stream and a
+frame's grants guarantee (Egress Dispatcher Specification, section 8.7). One
+frame departs in the partition per cycle. A departure on port 0 or 2 takes the
+oldest queued frame of the VL when it is eligible, with a first-octet time 0 or
+1 steps after the current step, or stands for a frame of another VL, as does
+every departure on port 1. The departure of another VL writes its own entry or
+finds it later and writes nothing. Bag writes of the VL, or of another VL,
+arrive in any cycle, one at a time. The time counter is 4 bits wide in the
+model, starts at 14 so that it wraps during the run, and may advance by one
+step in any cycle, 4 steps in all. The bag is 1 or 2 steps.
 
 The model's time cannot run the 2\ :sup:`17` steps at which the scrub acts, so
 a last time that lies 2\ :sup:`17` to 2\ :sup:`19` - 1 steps in the past is held
 as an old flag in place of a value. The entry starts either configured (fresh,
 last time 0) or idle (not fresh, last time old), which stands for a VL whose
 last frame left long ago. An admission that reads an old last time is eligible
-at once, and the scrub writes an old entry as old again, with fresh unchanged.
-A departure write or a write-back replaces the flag by its time. This keeps the
-order of the scrub's read and write against admissions, departures and bag
-writes, and the value that each of them reads. It leaves out the age arithmetic,
-which the specification argues (section 2.2). A last time turns old only at the
-start, and the 128-cycle cadence, a late visit and an age beyond 2\ :sup:`19`
-steps are not modelled.
+at once, a departure finds its time later than an old one, and the scrub writes
+an old entry as old again, with fresh unchanged. A departure write or a
+write-back replaces the flag by its time. This keeps the order of the scrub's
+read and write against admissions, departures and bag writes, and the value
+that each of them reads. It leaves out the age arithmetic, which the
+specification argues (section 2.2). A last time turns old only at the start,
+and the 128-cycle cadence, a late visit and an age beyond 2\ :sup:`19` steps are
+not modelled.
 
 The checks are listed below.
 
 =====================  =========================================================
 Check                  Error when
 =====================  =========================================================
-spacing                a frame is dispatched before its predecessor's departure
-                       plus the bag, in true time, with no bag write of the VL
-                       landed between the two frames' reads
+spacing                a frame is dispatched on a port before the departure of
+                       the previous frame of the VL on that port plus the bag,
+                       in true time, with no bag write of the VL landed between
+                       the two frames' reads
 eligible time          the modular result differs from max(now, last + bag) in
                        true time
+departure compare      the modular compare of a departure with the last time
+                       read differs from the compare in true time
+departure order        a departure writes a time earlier than the departure
+                       time stored in the entry, or does not write a later one
+bound                  a frame takes its port's bound while the previous frame
+                       of the VL on the port is still queued
 stale read             a read returns a fresh bit that an earlier admission has
                        already cleared, or misses one that a bag write has set
 lost write             a write-back clears a fresh bit set by a later bag write
-port                   a read and a write-back need the port in one cycle
-departure write        a departure write waits more than 2 cycles, is still
-                       pending at the next departure, or cannot land at all
-                       (liveness)
+port                   a read and a write-back need the port in one cycle, or a
+                       departure write and a write-back do
+departure write        a departure write is decided more than 13 cycles after
+                       its departure, a request is still pending at the port's
+                       next departure, or a write cannot land at all (liveness)
 configuration write    a bag write cannot land at all (liveness)
 =====================  =========================================================
 
 3.2 Decisions
 -------------
 
-Reads and write-backs take the port first, then departure writes. A bag write
-waits for a cycle with no admission in flight and no departure write waiting,
-which holds it while an admission of the same entry lies between its read and
-its write-back. Without this stall the write-back clears the fresh bit that the
-bag write has just set.
+Reads and write-backs take the port first, then departure writes and
+departure reads. A bag write waits for a cycle with no admission in flight and
+no departure read or write, which holds it while an admission of the same
+entry lies between its read and its write-back. Without this stall the
+write-back clears the fresh bit that the bag write has just set. A bag write
+may land between a departure's read and its write, because the two write
+different bits.
 
 An admission writes back only when it read fresh = 1, and then sets last to
 now. Otherwise last is changed only by departures, so it always lies close to
 the current step.
 
+A departure reads its entry and writes its time only when that is later than
+the last time read. Departures are taken one at a time, so no other departure
+writes the entry between a departure's read and its write, and the entry
+holds the latest departure of the VL on either port, in whatever order the
+ports' requests are served. A departure that waits behind the other two ports
+and an admission is decided 13 cycles after it, and the model reaches that
+cycle.
+
 A departure and an admission of the VL in nearby cycles are ordered without a
-bypass into the regulator. The departure's bound is applied to the queued
-successor one cycle after the departure and is kept in the port register, where
-an admission enqueued later takes it. An admission that reads after the
-departure write reads the new last time. The model found no order of the two
-that gives a different eligible time.
+bypass into the regulator. The departure's bound is applied to the oldest
+queued frame of the VL on the port one cycle after the departure, and is
+otherwise kept in the port register with its VL, where the next frame of that
+VL enqueued on the port takes it. The bound serves that one frame and ends
+with it, when it is found queued in the cycle after the departure, when the
+count reaches the bound, or at the port's next departure. A pick of another VL
+leaves it. The port's next departure comes at least 16 cycles later, and by
+then every admission that read the entry before the departure write has been
+enqueued. A frame therefore takes only its own predecessor's bound.
 
 A bag write restarts its VL. The first frame admitted after it has the restart
 flag, is eligible at once and is not held by a departure of an earlier frame.
-The spacing check takes this exemption from the bag writes themselves, not from
-the restart flag, so that it also catches a restart flag set by anything else.
+The spacing check takes this exemption from the bag writes themselves, for each
+port, not from the restart flag, so that it also catches a restart flag set by
+anything else.
 
 The scrub writes last = now - 2\ :sup:`17` and leaves fresh alone. A frame
 admitted after it is eligible at once without the restart flag, so a queued
@@ -273,62 +318,122 @@ last time.
 3.3 Findings
 ------------
 
-The design version passes, and no departure write waits more than 2 cycles.
-The variants give the counterexamples in the table below.
+The model has not been run to the end on the departure path described above.
+The run of the whole model and the run of the two-port configuration below were
+stopped unfinished, so the design version is not shown to pass. Neither found
+an error in the states that it explored. The figures are given in the table
+below (1 thread each).
 
-=====================  =========================================================
-Variant                Counterexample
-=====================  =========================================================
-no stall               An admission reads the fresh entry and a bag write lands
-                       before its write-back, which clears the fresh bit, so
-                       the restart is lost.
-strict interval        The first frame after a bag write is eligible at once
-                       and is dispatched within a bag of its predecessor's
-                       departure. The interval is not kept across a bag write.
-no enqueue bound       An admission is announced in the cycle in which its
-                       predecessor departs and reads the entry in the next,
-                       so the departure write waits behind the read and the
-                       read misses it. The frame is enqueued after the
-                       departure with its eligible time from admission and
-                       leaves less than one bag after its predecessor.
-no successor update    The successor is queued when its predecessor departs. It
-                       keeps its eligible time from admission and leaves less
-                       than one bag after the departure.
-spacing 1              Two admissions in consecutive cycles. The second read
-                       returns the fresh bit that the first write-back has not
-                       yet cleared, and the same holds at spacing 2.
-spacing 3              The second read meets the first write-back on the port.
-scrub sets fresh       The VL starts idle. A frame is admitted and queued, a
-                       scrub sets fresh and the frame departs. The next frame
-                       reads fresh = 1, gets the restart flag, skips the port's
-                       bound and leaves 6 cycles after its predecessor, within
-                       the same step.
-scrub after departure  The VL starts idle. A frame departs in the cycle of a
-                       scrub read, and the scrub writes the old last time over
-                       its departure write. Once the port has sent a frame of
-                       another VL and dropped the bound, the next frame of the
-                       VL reads the old time, is eligible at once and leaves
-                       within a bag.
-idle wrap              The VL is idle for more than half the counter range. The
-                       modular compare takes last + bag for a future time, and
-                       the frame is held for up to half a counter period.
-=====================  =========================================================
+==========================================  ===========  ========  ====================
+Configuration                               States       Time      Result
+==========================================  ===========  ========  ====================
+whole model, with the departure compare     21,993,778   724 s     stopped, see below
+of the 3-bit counter
+whole model, 4-bit counter (2 threads)      31,450,000   1,032 s   stopped, no error
+two ports, without bag writes, scrub and    @SSTATES@   @STIME@   @SRESULT@
+the departures of port 1
+==========================================  ===========  ========  ====================
+
+The first run of the whole model stopped at a departure compare that differs
+from true time. Its departure lay 4 steps after the last time, half the range
+of the 3-bit counter, which the scrub never lets happen in the 20-bit count.
+The model's counter is therefore 4 bits wide, so that every time of a run lies
+within half its range. A BFS of the whole model at 16 cycles per admission and
+per departure of each port had not passed about 17 cycles of depth after
+31 million states, which is why the variants below run in a narrower
+environment. A counterexample found there is also a run of the whole model.
+
+The variants give the counterexamples in the table below. Traces count
+clk_core cycles from the start state, and the variants run on one thread. The
+environment column names what each variant leaves out to shorten its search:
+O the VL on port 2, A the departures of other VLs, B the bag writes and S the
+scrub.
+
+=====================  ===========  ==========  ===========================================
+Variant                Environment  States      Counterexample
+=====================  ===========  ==========  ===========================================
+no stall               O            54,193      An admission reads the fresh entry and a
+                                                bag write lands before its write-back,
+                                                which clears the fresh bit, so the restart
+                                                is lost.
+strict interval        O A S        128,397     The first frame after a bag write is
+                                                eligible at once and is dispatched within
+                                                a bag of its predecessor's departure. The
+                                                interval is not kept across a bag write.
+no enqueue bound       O A B S      45,866      A frame reads the entry before its
+                                                predecessor's departure write and is
+                                                enqueued after the departure with its
+                                                eligible time from admission, so it leaves
+                                                less than one bag after its predecessor.
+no successor update    O A B S      73,554      The successor is queued when its
+                                                predecessor departs. It keeps its eligible
+                                                time from admission and leaves less than
+                                                one bag after the departure.
+scrub sets fresh       O A B        97,489      The VL starts idle. A scrub sets fresh,
+                                                and the next frame reads fresh = 1, gets
+                                                the restart flag and skips the port's
+                                                bound.
+write in order         A B S        141,595     A (port 0) is admitted fresh in step 0 and
+                                                B (port 2) 16 cycles later. A departs in
+                                                step 1 with its first octet 1 step ahead
+                                                (time 2), and its write lands. B departs
+                                                two cycles later, also in step 1, with time
+                                                1. Its departure reads 2 and writes 1 over
+                                                it, which moves the last time back.
+pick ends bound        A B S        516,943     A departs in cycle 13 with time 1 and bound
+                                                2 (bag 1). B is admitted in cycle 17, and
+                                                its read takes the cycle of A's write, so
+                                                it reads last time 0. A pick of another VL
+                                                in cycle 20 ends the bound, B is enqueued
+                                                in cycle 21 eligible at step 1 and departs
+                                                in step 1, less than a bag after A.
+bound outlives         A B S        949,260     A departs with bound 1. B is enqueued with
+enqueue                                         that bound, which is not ended, and C is
+                                                enqueued behind B and takes A's bound too.
+spacing 1              O            1,212       Two admissions in consecutive cycles. The
+                                                second read returns the fresh bit that the
+                                                first write-back has not yet cleared.
+spacing 3              O            45,773      The second read meets the first write-back
+                                                on the port.
+idle wrap              O A B S      5,540       3-bit counter. A is admitted fresh in step
+                                                0 and departs in step 3 with its first
+                                                octet 1 step ahead. Its time, 4, lies half
+                                                the counter range after the last time, and
+                                                the modular compare takes it for an earlier
+                                                one, so the write is skipped.
+write within 12        B S          @VW@        @VWTEXT@
+cycles
+=====================  ===========  ==========  ===========================================
+
+The variant that keeps the scrub write after a departure read has started is
+no longer a counterexample and has been taken out of the target. A departure
+can start only after the scrub's read, because the scrub starts only with no
+departure waiting. Its write comes 3 cycles after its own read, so it follows
+the scrub's write, and it reads the old last time, which every departure
+finds earlier. The entry therefore ends with the departure's time, whether or
+not the scrub is dropped. That variant was not run.
+
+The model does not check the order of a departure write against a
+write-back that lands between the departure's read and its write. The
+departure is compared with the last time that it read, so an admission that
+read fresh = 1 and wrote back its admission step can be followed by an earlier
+departure time, or a later one can be left unwritten. The first frame after a
+bag write is exempt from the interval, and so is every frame whose port
+predecessor was read before the bag write, so no spacing rule depends on it.
 
 The scrub that sets fresh is the earlier rule of the specification. Its variant
 treats the scrub's fresh bit as a restart, so that the stale read check accepts
 it and the spacing check, which does not exempt such a frame, gives the
-counterexample. A variant that keeps the scrub write after an admission has
-started was also run by hand and passes (1,187,194 states). An admission started
-in the cycle after the scrub read takes the port from the scrub write, and one
-started in the cycle of the write reads after it, so no admission reads between
-the scrub's read and its write. The RTL keeps the rule.
+counterexample.
 
-From spacing 4 on the model passes as it stands. The ingress stream guarantees
-16. The idle wrap holds for the 20-bit count as well, at 2\ :sup:`19` steps
-(16.8 ms), and after a core reset, since the count restarts while the SRAM keeps
-each entry. The scrub removes it for the 20-bit count (specification,
-section 2.2). The model's scrub acts only on the old flag, so the idle wrap
-variant of the 3-bit counter fails with the scrub in place.
+The model admits frames 16 cycles apart, as the ingress stream guarantees.
+Spacings of 1 to 3 cycles fail as above, and spacings of 4 to 15 cycles have
+not been run on this model. The idle wrap holds for the 20-bit count as well,
+at 2\ :sup:`19` steps (16.8 ms), and after a core reset, since the count
+restarts while the SRAM keeps each entry. The scrub removes it for the 20-bit
+count (specification, section 2.2). The model's scrub acts only on the old
+flag, so the idle wrap variant of the 3-bit counter fails with the scrub in
+place.
 
 The testbench cases that reproduce them are listed below. All but the idle
 wrap are cases of the testbench's ``regulator`` run, which drives them at the
@@ -411,19 +516,20 @@ cases start.
 3.4 Left Out
 ------------
 
-The model has one VL on one port, two descriptors, a bag of 1 or 2 steps, a
-3-bit time counter and a first-octet time at most one step ahead. Other VLs
-and the other ports appear only as departures and bag writes that take the SRAM
-port and the port register, so frames of one VL on several ports are not
-modelled. Bag writes set fresh without changing the bag. A scrub of another
-entry takes the same cycles from admissions, departure writes and bag writes as
-a scrub of the VL's own entry, so the model scrubs only its own. The scrub's
+The model has one VL on two ports, two descriptors on port 0 and one on
+port 2, a bag of 1 or 2 steps, a 4-bit time counter, 4 steps of time and a
+first-octet time at most one step ahead. Other VLs appear only as departures
+that take the departure path, the SRAM port and the port registers, and as bag
+writes. Bag writes set fresh without changing the bag. A scrub of another
+entry takes the same cycles from admissions, departures and bag writes as a
+scrub of the VL's own entry, so the model scrubs only its own. The scrub's
 cadence and age arithmetic are left out as described in section 3.1. The model
 also leaves out dropped frames (which are never admitted), the head flag of the
 queue, the gap-fit pipeline between a frame turning eligible and its departure,
-the rounding of the first-octet time and its error at the pins, and the
-configuration decoder beyond one outstanding write. The model detects
-eligibility by comparison with the counter, while the RTL detects the step in
-which the counter equals the eligible time, which relies on a step lasting at
-least 3 cycles. Core reset is not modelled, and its effect is the idle wrap
-above.
+the pick that precedes a departure (a pick of another VL appears only in its
+variant), the rounding of the first-octet time, the 2 steps by which the
+departure is counted early, the error at the pins and the configuration
+decoder beyond one outstanding write. The model detects eligibility by
+comparison with the counter, while the RTL detects the step in which the
+counter equals the eligible time, which relies on a step lasting at least
+3 cycles. Core reset is not modelled, and its effect is the idle wrap above.

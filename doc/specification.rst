@@ -140,9 +140,9 @@ admission whose read comes after that write reads the new last time, and one
 whose read comes before it is enqueued by the 15th cycle after the departure,
 so it is either queued when the successor is updated or meets the port's bound
 at enqueue. The result is the same as if the departure had come first. The
-regulator model (Egress Dispatcher Protocol Models, section 3) checks the
-order with the earlier departure write of at most 4 cycles and has not been
-run on this one.
+regulator model (Egress Dispatcher Protocol Models, section 3) holds this
+departure path, with the VL on two ports, but has not been run to its end on
+it.
 
 A configuration write of a bag sets {1, bag} with the mask on [31:20], so the
 first frame of the VL admitted after the write is eligible at once. That frame

@@ -55,7 +55,9 @@ REGULATOR_VARIANT  = -e 's/^  VARIANT    : 0;/  VARIANT    : $(1);/'
 REGULATOR_SPACING  = -e 's/^  SPACING    : 16;/  SPACING    : $(1);/'
 REGULATOR_ONE      = -e 's/^  QUEUE_B    : 1;/  QUEUE_B    : 0;/'
 REGULATOR_QUIET    = -e 's/^  QUIET      : false;/  QUIET      : true;/'
-REGULATOR_ALONE    = $(REGULATOR_QUIET) -e 's/^  ALONE      : false;/  ALONE      : true;/'
+REGULATOR_ALONE    = -e 's/^  ALONE      : false;/  ALONE      : true;/'
+REGULATOR_NO_BAG   = -e 's/^  BAG_WRITES : true;/  BAG_WRITES : false;/'
+REGULATOR_NO_SCRUB = -e 's/^  SCRUBS     : true;/  SCRUBS     : false;/'
 REGULATOR_IDLE     = -e 's/^  MODULUS    : 16;/  MODULUS    : 8;/' -e 's/^  OFFSET     : 14;/  OFFSET     : 6;/' \
                      -e 's/^  TIME_MAX   : 4;/  TIME_MAX   : 8;/'
 
@@ -66,14 +68,14 @@ model-variants:
 	$(call model_variant,preemption_remainder_in_words,preemption,$(call PREEMPTION_VARIANT,4),final fragment under 60 octets)
 	$(call model_variant,preemption_mode_not_latched,preemption,$(call PREEMPTION_VARIANT,5),express RC frame out of order)
 	$(call model_variant,regulator_no_stall,regulator,$(call REGULATOR_VARIANT,1) $(REGULATOR_ONE),write-back clears the fresh bit)
-	$(call model_variant,regulator_strict_interval,regulator,$(call REGULATOR_VARIANT,3) $(REGULATOR_ONE),frame dispatched less than one bag)
-	$(call model_variant,regulator_no_enqueue_bound,regulator,$(call REGULATOR_VARIANT,4) $(REGULATOR_ONE),frame dispatched less than one bag)
-	$(call model_variant,regulator_no_successor_update,regulator,$(call REGULATOR_VARIANT,5) $(REGULATOR_ONE),frame dispatched less than one bag)
-	$(call model_variant,regulator_scrub_sets_fresh,regulator,$(call REGULATOR_VARIANT,6) $(REGULATOR_ONE),frame dispatched less than one bag)
-	$(call model_variant,regulator_write_in_order,regulator,$(call REGULATOR_VARIANT,8) $(REGULATOR_ALONE),departure write moves the last time back)
-	$(call model_variant,regulator_pick_ends_bound,regulator,$(call REGULATOR_VARIANT,9) $(REGULATOR_ALONE),frame dispatched less than one bag)
-	$(call model_variant,regulator_bound_outlives_enqueue,regulator,$(call REGULATOR_VARIANT,10) $(REGULATOR_ALONE),frame takes a bound that is not its predecessor)
+	$(call model_variant,regulator_strict_interval,regulator,$(call REGULATOR_VARIANT,3) $(REGULATOR_ONE) $(REGULATOR_ALONE) $(REGULATOR_NO_SCRUB),frame dispatched less than one bag)
+	$(call model_variant,regulator_no_enqueue_bound,regulator,$(call REGULATOR_VARIANT,4) $(REGULATOR_ONE) $(REGULATOR_QUIET) $(REGULATOR_ALONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_no_successor_update,regulator,$(call REGULATOR_VARIANT,5) $(REGULATOR_ONE) $(REGULATOR_QUIET) $(REGULATOR_ALONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_scrub_sets_fresh,regulator,$(call REGULATOR_VARIANT,6) $(REGULATOR_ONE) $(REGULATOR_ALONE) $(REGULATOR_NO_BAG),frame dispatched less than one bag)
+	$(call model_variant,regulator_write_in_order,regulator,$(call REGULATOR_VARIANT,8) $(REGULATOR_QUIET) $(REGULATOR_ALONE),departure write moves the last time back)
+	$(call model_variant,regulator_pick_ends_bound,regulator,$(call REGULATOR_VARIANT,9) $(REGULATOR_QUIET) $(REGULATOR_ALONE),frame dispatched less than one bag)
+	$(call model_variant,regulator_bound_outlives_enqueue,regulator,$(call REGULATOR_VARIANT,10) $(REGULATOR_QUIET) $(REGULATOR_ALONE),frame takes a bound that is not its predecessor)
 	$(call model_variant,regulator_spacing_1,regulator,$(call REGULATOR_SPACING,1) $(REGULATOR_ONE),read returns a stale)
 	$(call model_variant,regulator_spacing_3,regulator,$(call REGULATOR_SPACING,3) $(REGULATOR_ONE),read and write-back on the single port)
-	$(call model_variant,regulator_idle_wrap,regulator,$(REGULATOR_IDLE) $(REGULATOR_ONE),eligible time differs from max)
-	$(call model_variant,regulator_write_max_12,regulator,-e 's/^  WRITE_MAX  : 13;/  WRITE_MAX  : 12;/',departure write waits too long)
+	$(call model_variant,regulator_idle_wrap,regulator,$(REGULATOR_IDLE) $(REGULATOR_ONE) $(REGULATOR_QUIET) $(REGULATOR_ALONE),departure compare differs from true time)
+	$(call model_variant,regulator_write_max_12,regulator,-e 's/^  WRITE_MAX  : 13;/  WRITE_MAX  : 12;/' $(REGULATOR_NO_BAG) $(REGULATOR_NO_SCRUB),departure write waits too long)

@@ -22,6 +22,8 @@ const
   EVENTS     : (VARIANT = 9) ? 12 : 10;
   QUIET      : false;
   ALONE      : false;
+  BAG_WRITES : true;
+  SCRUBS     : true;
 
 -- Variants, each expected to fail:
 --   VARIANT 1     no stall of a configuration write behind an admission
@@ -37,8 +39,8 @@ const
 --   TIME_MAX 8    a VL idle for more than half the time counter range
 --   WRITE_MAX 12  one cycle less for the departure write
 -- QUIET true leaves out bag writes, the scrub and the departures of port 1,
--- and ALONE true leaves out the departures of other VLs. Both only shorten
--- the search for a counterexample.
+-- ALONE true the departures of other VLs, BAG_WRITES false the bag writes and
+-- SCRUBS false the scrub. Each only shortens the search for a counterexample.
 
 -- ============================================================================
 -- Types
@@ -315,8 +317,8 @@ ruleset admit : 0..2; bag_write : 0..2; tick : boolean; event : 0..EVENTS;
   rule "cycle"
     (admit = 0 | (since >= SPACING
                   & count[admit - 1] + in_flight(admit - 1) < queue_max(admit - 1)))
-    & (bag_write = 0 | (!config_valid & !QUIET))
-    & (!scrub | !QUIET & !(admit > 0 | admission_busy() | departure != 0 | scrub_read | scrub_wait
+    & (bag_write = 0 | (!config_valid & !QUIET & BAG_WRITES))
+    & (!scrub | !QUIET & SCRUBS & !(admit > 0 | admission_busy() | departure != 0 | scrub_read | scrub_wait
                   | scrub_data | config_valid | requested()))
     & (!tick | true_now < TIME_MAX)
     & (event = 0
