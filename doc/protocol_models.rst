@@ -261,9 +261,10 @@ stale read             a read returns a fresh bit that an earlier admission has
 lost write             a write-back clears a fresh bit set by a later bag write
 port                   a read and a write-back need the port in one cycle, or a
                        departure write and a write-back do
-departure write        a departure write is decided more than 13 cycles after
-                       its departure, a request is still pending at the port's
-                       next departure, or a write cannot land at all (liveness)
+departure write        a departure write reaches the SRAM more than 13 cycles
+                       after its request (the cycle after the departure), a
+                       request is still pending at the port's next departure,
+                       or a write cannot land at all (liveness)
 configuration write    a bag write cannot land at all (liveness)
 =====================  =========================================================
 
@@ -287,8 +288,9 @@ the last time read. Departures are taken one at a time, so no other departure
 writes the entry between a departure's read and its write, and the entry
 holds the latest departure of the VL on either port, in whatever order the
 ports' requests are served. A departure that waits behind the other two ports
-and an admission is decided 13 cycles after it, and the model reaches that
-cycle.
+and an admission is written 13 cycles after it and reaches the SRAM a cycle
+later, through the pin registers, which is 13 cycles after its request, as the
+variant of 12 cycles below shows.
 
 A departure and an admission of the VL in nearby cycles are ordered without a
 bypass into the regulator. The departure's bound is applied to the oldest
@@ -297,9 +299,10 @@ otherwise kept in the port register with its VL, where the next frame of that
 VL enqueued on the port takes it. The bound serves that one frame and ends
 with it, when it is found queued in the cycle after the departure, when the
 count reaches the bound, or at the port's next departure. A pick of another VL
-leaves it. The port's next departure comes at least 16 cycles later, and by
-then every admission that read the entry before the departure write has been
-enqueued. A frame therefore takes only its own predecessor's bound.
+leaves it. The port's next departure comes at least 16 cycles later, by when
+every admission that read the entry before the departure write must have been
+enqueued (specification, section 2.2). A frame then takes only its own
+predecessor's bound. The model checks both but has not been run to its end.
 
 A bag write restarts its VL. The first frame admitted after it has the restart
 flag, is eligible at once and is not held by a departure of an earlier frame.
@@ -318,30 +321,28 @@ last time.
 3.3 Findings
 ------------
 
-The model has not been run to the end on the departure path described above.
-The run of the whole model and the run of the two-port configuration below were
-stopped unfinished, so the design version is not shown to pass. Neither found
-an error in the states that it explored. The figures are given in the table
-below (1 thread each).
+The model has not been run to its end on the departure path described above,
+so the design version is not shown to pass. The runs are given in the table
+below. Neither found an error in the states that it explored.
 
-==========================================  ===========  ========  ====================
+==========================================  ===========  ========  =====================
 Configuration                               States       Time      Result
-==========================================  ===========  ========  ====================
-whole model, with the departure compare     21,993,778   724 s     stopped, see below
-of the 3-bit counter
-whole model, 4-bit counter (2 threads)      31,450,000   1,032 s   stopped, no error
-two ports, without bag writes, scrub and    @SSTATES@   @STIME@   @SRESULT@
-the departures of port 1
-==========================================  ===========  ========  ====================
+==========================================  ===========  ========  =====================
+whole model, 3-bit counter (2 threads)      21,993,778   724 s     departure compare,
+                                                                   see below
+two ports, without bag writes, scrub and    @SSTATES@   @STIME@   stopped, no error
+the departures of port 1 (1 thread)
+==========================================  ===========  ========  =====================
 
-The first run of the whole model stopped at a departure compare that differs
-from true time. Its departure lay 4 steps after the last time, half the range
-of the 3-bit counter, which the scrub never lets happen in the 20-bit count.
-The model's counter is therefore 4 bits wide, so that every time of a run lies
-within half its range. A BFS of the whole model at 16 cycles per admission and
-per departure of each port had not passed about 17 cycles of depth after
-31 million states, which is why the variants below run in a narrower
-environment. A counterexample found there is also a run of the whole model.
+The run of the 3-bit counter stopped at a departure compare that differs from
+true time. Its departure lay 4 steps after the last time, half the range of
+the counter, which the scrub never lets happen in the 20-bit count. The model's
+counter is therefore 4 bits wide, so that every time of a run lies within half
+its range. With admissions and each port's departures 16 cycles apart, the
+search must follow about 30 cycles to reach two frames of the VL on one port,
+and the two-port run still had @SQUEUE@ states waiting when it was stopped.
+The variants below therefore run in a narrower environment. A counterexample
+found there is also a run of the whole model.
 
 The variants give the counterexamples in the table below. Traces count
 clk_core cycles from the start state, and the variants run on one thread. The
@@ -401,8 +402,13 @@ idle wrap              O A B S      5,540       3-bit counter. A is admitted fre
                                                 the counter range after the last time, and
                                                 the modular compare takes it for an earlier
                                                 one, so the write is skipped.
-write within 12        B S          @VW@        @VWTEXT@
-cycles
+write within 12        B S          @VW@        Port 2 departs in cycle 1. An admission
+cycles                                          in cycle 2 takes that cycle's read, and
+                                                port 0, which departs in the same cycle,
+                                                goes first from cycle 3. Port 1 departs in
+                                                cycle 6 and goes first from cycle 7. Port
+                                                2 reads in cycle 11 and writes in cycle
+                                                14, 13 cycles after its request.
 =====================  ===========  ==========  ===========================================
 
 The variant that keeps the scrub write after a departure read has started is

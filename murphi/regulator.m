@@ -497,6 +497,8 @@ ruleset admit : 0..2; bag_write : 0..2; tick : boolean; event : 0..EVENTS;
     elsif departure > 0 then
       departure := departure + 1;
     endif;
+    -- the write reaches the SRAM a cycle after the path decides it, which
+    -- must be at most WRITE_MAX cycles after the request
     if departure != 0 & since_dispatch[departure_port] >= WRITE_MAX then
       error "departure write waits too long";
     endif;
