@@ -330,6 +330,7 @@ Configuration                               States       Time      Result
 ==========================================  ===========  ========  =====================
 whole model, 3-bit counter (2 threads)      21,993,778   724 s     departure compare,
                                                                    see below
+whole model (1 thread)                      @WSTATES@   @WTIME@   stopped, no error
 two ports, without bag writes, scrub and    @SSTATES@   @STIME@   stopped, no error
 the departures of port 1 (1 thread)
 ==========================================  ===========  ========  =====================
@@ -402,22 +403,24 @@ idle wrap              O A B S      5,540       3-bit counter. A is admitted fre
                                                 the counter range after the last time, and
                                                 the modular compare takes it for an earlier
                                                 one, so the write is skipped.
-write within 12        B S          @VW@        Port 2 departs in cycle 1. An admission
+write within 12        B S          7,563,381   Port 2 departs in cycle 1. An admission
 cycles                                          in cycle 2 takes that cycle's read, and
                                                 port 0, which departs in the same cycle,
                                                 goes first from cycle 3. Port 1 departs in
                                                 cycle 6 and goes first from cycle 7. Port
                                                 2 reads in cycle 11 and writes in cycle
-                                                14, 13 cycles after its request.
+                                                14, which reaches the SRAM in cycle 15,
+                                                13 cycles after its request.
 =====================  ===========  ==========  ===========================================
 
 The variant that keeps the scrub write after a departure read has started is
-no longer a counterexample and has been taken out of the target. A departure
+not expected to fail any more and has been taken out of the target. A departure
 can start only after the scrub's read, because the scrub starts only with no
 departure waiting. Its write comes 3 cycles after its own read, so it follows
 the scrub's write, and it reads the old last time, which every departure
 finds earlier. The entry therefore ends with the departure's time, whether or
-not the scrub is dropped. That variant was not run.
+not the scrub is dropped. That variant was not run, so this rests on the
+argument above.
 
 The model does not check the order of a departure write against a
 write-back that lands between the departure's read and its write. The
@@ -425,7 +428,8 @@ departure is compared with the last time that it read, so an admission that
 read fresh = 1 and wrote back its admission step can be followed by an earlier
 departure time, or a later one can be left unwritten. The first frame after a
 bag write is exempt from the interval, and so is every frame whose port
-predecessor was read before the bag write, so no spacing rule depends on it.
+predecessor was read before the bag write, so the spacing check, which does
+cover this order, is not expected to fail on it.
 
 The scrub that sets fresh is the earlier rule of the specification. Its variant
 treats the scrub's fresh bit as a restart, so that the stale read check accepts

@@ -31,16 +31,18 @@ const
 --   VARIANT 4     no departure bound at enqueue, only the last-time write
 --   VARIANT 5     no update of the queued successor at a departure
 --   VARIANT 6     scrub sets fresh, taken as a restart
---   VARIANT 7     scrub write kept after a departure has started
 --   VARIANT 8     departures written in the order they reach the regulator
 --   VARIANT 9     a pick of another VL ends the port's bound
 --   VARIANT 10    the bound outlives the enqueue of the next frame of its VL
 --   SPACING 1     admissions in consecutive cycles, without a bypass
---   TIME_MAX 8    a VL idle for more than half the time counter range
+--   TIME_MAX 8    a VL idle for more than half the range of a 3-bit counter
 --   WRITE_MAX 12  one cycle less for the departure write
 -- QUIET true leaves out bag writes, the scrub and the departures of port 1,
 -- ALONE true the departures of other VLs, BAG_WRITES false the bag writes and
 -- SCRUBS false the scrub. Each only shortens the search for a counterexample.
+-- VARIANT 7 keeps the scrub write after a departure has started. A departure
+-- read after the scrub's read writes after the scrub's write, so it is not
+-- expected to fail.
 
 -- ============================================================================
 -- Types
