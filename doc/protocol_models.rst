@@ -323,15 +323,16 @@ last time.
 
 The model has not been run to its end on the departure path described above,
 so the design version is not shown to pass. The runs are given in the table
-below. Neither found an error in the states that it explored.
+below. The two runs of the 4-bit counter were stopped unfinished and found no
+error in the states that they explored.
 
 ==========================================  ===========  ========  =====================
 Configuration                               States       Time      Result
 ==========================================  ===========  ========  =====================
 whole model, 3-bit counter (2 threads)      21,993,778   724 s     departure compare,
                                                                    see below
-whole model (1 thread)                      @WSTATES@   @WTIME@   stopped, no error
-two ports, without bag writes, scrub and    @SSTATES@   @STIME@   stopped, no error
+whole model (1 thread)                      14,850,000   954 s     stopped, no error
+two ports, without bag writes, scrub and    20,470,000   1,791 s   stopped, no error
 the departures of port 1 (1 thread)
 ==========================================  ===========  ========  =====================
 
@@ -341,9 +342,10 @@ the counter, which the scrub never lets happen in the 20-bit count. The model's
 counter is therefore 4 bits wide, so that every time of a run lies within half
 its range. With admissions and each port's departures 16 cycles apart, the
 search must follow about 30 cycles to reach two frames of the VL on one port,
-and the two-port run still had @SQUEUE@ states waiting when it was stopped.
-The variants below therefore run in a narrower environment. A counterexample
-found there is also a run of the whole model.
+and the runs still had 5,856,233 (whole model) and 1,762,128 (two ports)
+states waiting when they were stopped. The variants below therefore run in a
+narrower environment. A counterexample found there is also a run of the whole
+model.
 
 The variants give the counterexamples in the table below. Traces count
 clk_core cycles from the start state, and the variants run on one thread. The
