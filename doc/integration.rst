@@ -31,7 +31,7 @@ Item                                    Value
 ======================================  ===================================
 Outline                                 2429.28 um x 1912.68 um, 4.646 mm2
 Core, inset by 10.08 um and 11.34 um    2409.12 um x 1890.00 um, 4.553 mm2
-Cells and SRAMs over the core, routed   52.7% (2.40 mm2, run P21)
+Cells and SRAMs over the core, routed   52.8% (2.40 mm2, run P23)
 ======================================  ===================================
 
 2.2 Die
@@ -127,7 +127,7 @@ chip. The Egress Dispatcher Specification, section 10.4, plans a Metal5 grid in
 the partition, but the script keeps Metal5 straps to the SRAMs, because core
 straps would block the via stacks from the rails to TopMetal1. The static IR
 drop limit of 3% per rail is planned as 2.0% inside a partition and 1.0% in the
-top. The sign-off command measures 0.061% inside a partition (run P21) and
+top. The sign-off command measures 0.061% inside a partition (run P23) and
 0.073% at the top with the partitions' own current (run T19).
 
 5 Clocks
@@ -268,8 +268,8 @@ stitched at placement.
 =================
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``. They
-are listed below, as built from the routed partition of run P21 and the routed
-top of run T20.
+are listed below, as built from the routed partition of run P23 and the routed
+top of run T21.
 
 ==================================  ===========================  ================================
 View                                Built by                     State
@@ -279,8 +279,9 @@ Partition timing (Liberty), slow,   ``make views-partition``     from the routed
 fast and typical                                                 its extraction, one corner per
                                                                  session, without the driving
                                                                  cells of the constraints
-Partition GDS, netlist and SPEF     ``make route-partition``     routed and filled (run P21)
-Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T20)
+Partition GDS, netlist and SPEF     ``make route-partition``     routed, filled and signed off
+                                                                 (run P23)
+Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T21)
 Top LEF and Liberty                 ``make handoff``             written from the routed top as
                                                                  the partition's are
 Constraints (SDC), both modes       committed in                 source files of both levels
@@ -295,15 +296,10 @@ The open items that affect integration are listed below.
 =====================================================  =======================================
 Item                                                   Effect on integration
 =====================================================  =======================================
-The partition of run P21 is not signed off: one        the layout handed over carries the
-antenna gate at 308 against 200 and one SRAM pin's     antenna and slew misses until the next
-slew at 0.673 ns against 0.595 ns; the repair stage    whole run; its timing, IR drop, DRC
-that mends both has run (run P22) but has not been     and LVS pass
-signed off
-The top of run T20 has no whole sign-off result on     the top's figures in these notes that
-these views                                            name run T19 rest on the earlier views
-70,399 cells per partition after the tree and repair   none beyond the area, which the outline
-(run P21) against the estimate of 17,000               at RTL freeze already holds
+The top of run T21 has no whole sign-off result on     the top's figures in these notes that
+the views of the signed-off partition of run P23       name run T19 rest on the earlier views
+70,469 cells per partition after the tree and repair   none beyond the area, which the outline
+(run P23) against the estimate of 17,000               at RTL freeze already holds
 The clock figures of section 5 were measured on the    the insertion delay and skew of the
 trial outline (runs T15 and C11)                       layout handed over are not yet measured
                                                        flat

@@ -33,12 +33,12 @@ detail 520). The drawn mutant reads the generation as 0 inside that branch,
 which changes the toggle only while the generation is 1, and the run does not
 reach that state on partition 1's port 1.
 
-=====================================  ============  ====================
-Draw                                   All modules   Control logic
-=====================================  ============  ====================
-Extra bench of commit 3d0fc5c          25 of 30      19 of 20
-With ``list_last`` and ``index0_edge`` 25 of 30      20 of 20
-=====================================  ============  ====================
+========================================  ============  ====================
+Draw                                      All modules   Control logic
+========================================  ============  ====================
+Extra bench of commit 3d0fc5c             25 of 30      19 of 20
+With ``list_last`` and ``index0_edge``    25 of 30      20 of 20
+========================================  ============  ====================
 
 The bar of 26 is missed by one. Four survivors (3, 16, 25 and 28) change no
 output, for the reasons in the pending row ``egress_dispatcher:mutants``.

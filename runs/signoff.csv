@@ -16,19 +16,19 @@ egress_dispatcher,synth_cells,9076
 egress_dispatcher,timed_endpoints,17211
 egress_dispatcher,wire_length_um,3.80654e+06
 egress_partition,bench_line_rate_pct,100
-egress_partition,bench_line_rate_raw_pct,99.5
+egress_partition,bench_line_rate_raw_pct,99.6
 egress_partition,bench_tt_jitter_ns,0
 egress_partition,bench_tt_latency_max_cycles,14
-egress_partition,cell_area_um2,1.38578e+06
+egress_partition,cell_area_um2,1.41115e+06
 egress_partition,core_area_um2,4.55324e+06
 egress_partition,die_area_um2,4.64644e+06
-egress_partition,excepted_endpoints,23854
+egress_partition,excepted_endpoints,23928
 egress_partition,exceptions,16
-egress_partition,hold_slack_ns,0.072642
-egress_partition,max_delays_ns,8
+egress_partition,hold_slack_ns,0.04717
+egress_partition,max_delays_ns,14
 egress_partition,period_ns,10
-egress_partition,power_mw,57.7694
-egress_partition,setup_slack_ns,0.231195
-egress_partition,synth_cells,54374
-egress_partition,timed_endpoints,70736
-egress_partition,wire_length_um,4.68972e+06
+egress_partition,power_mw,58.7511
+egress_partition,setup_slack_ns,0.281615
+egress_partition,synth_cells,55661
+egress_partition,timed_endpoints,71559
+egress_partition,wire_length_um,4.79135e+06

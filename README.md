@@ -18,20 +18,20 @@ them), standard cells in blue, the TopMetal1 straps in orange, and the pin field
 The top of run T18 as routed: four copies of the partition, the top logic between the second and third, the south strip
 with the buses and clock trunks, the TopMetal2 straps, and the pin fields.
 
-**Status: not signed off.** The RTL carries the mends of findings R26 to R36 (Egress Dispatcher Design Review), each
-with a directed run that failed on the earlier RTL and passes now (run V1). `make -j2 signoff` from a fresh clone built
-the partition of run P21 on the outline at RTL freeze. Its whole sign-off run says **SIGNOFF FAIL** on three checks: one
-antenna gate at 308 against 200, one SRAM mask pin's slew at 0.673 ns against 0.595 ns behind a hold delay cell, and the
-record, whose figures moved with the new RTL. The 26 other checks pass, among them setup +0.282 ns, hold +0.047 ns, IR drop
-0.061%, DRC with the density rules, LVS, bench, gate-level simulation, coverage and mutants (26 of 30). The repair stage now
-mends both layout misses: on run P21's routed partition repaired again (run P22) sign-off's antenna, electrical and slack
-checks pass in a partial run, but that layout has not had a whole sign-off run. The top's global route stopped on the new views at a held clock gate (run T20); after the
-fix it was routed (+0.258 ns setup in the flow's view). Its whole sign-off run was stopped after 2,300 s, before
-its mutants, DRC, levels and goals checks had ended, with 19 checks passed, slack, electrical, antenna, IR drop, LVS,
-bench, gate-level simulation and coverage among them (run T20). Of the own checks of `make signoff`, utilization, partition timing, the partition's clock tree and its margin table pass
-on run P21; flat timing, flat clock, the scan flush, the four-state check, the top's margin table and RC correlation were
-last run on runs P20 and T19, before the mends. Every open item stands in `signoff/pending`, and the runs are recorded in
-`runs/`.
+**Status: the partition is signed off; the design is not.** The RTL carries the mends of findings R26 to R36
+(Egress Dispatcher Design Review), each with a directed run that failed on the earlier RTL and passes now (run V1).
+`make -j2 signoff SIGNOFF_RECORD=1` from a fresh clone of commit 732f87b built the partition of run P23, whose whole
+sign-off run says **SIGNOFF PASS egress_partition** (28 checks passed): setup +0.282 ns, hold +0.047 ns, shift setup
++1.751 ns with the 6.0 ns reset bound, IR drop 0.061%, DRC with the density rules, LVS, antennas, slew, capacitance and
+fanout, bench, gate-level simulation, coverage and mutants (26 of 30). The record (`runs/signoff.csv`) was renewed
+from that run. The top of run T21 was built on the partition's new views and routed (+0.141 ns setup and +0.064 ns hold
+in the flow's view, no overflow), but its sign-off run was stopped unfinished, after design, size, structure, equiv,
+placement, crossings, antenna, parasitics, electrical, slack (39 of 39) and corners had passed and before levels, DRC,
+LVS and mutants had ended. The top's mutant check, run alone on this RTL, catches 25 of 30 against 26 (run M6): one
+survivor changes the output and the bench does not yet reach it. Of the own checks of `make signoff`, utilization and
+the partition's margin table pass on run P23; flat timing, flat clock, the scan flush, the four-state check, the top's
+margin table and RC correlation were last run on runs P20 and T19, before the mends. Every open item stands in
+`signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -39,22 +39,22 @@ The targets of the specification against the measured figures are given below, w
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 63,744 placed, 70,399 after the tree and the repair after routing | run P21 |
-| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,393, buffers and ties aside | run P21 whole sign-off run |
-| Top's own cells, placed | about 13,000 | 12,348 placed, 16,630 after the tree, the north band's buffers, diodes, clock pads and repair | run T20 |
-| Whole design, cells | about 81,000 | 267,324 placed, 298,226 routed (four partitions and the top's own) | runs P21, T20 |
+| Partition cells, placed | about 17,000 | 63,744 placed, 70,469 after the tree and the repair after routing | run P23 |
+| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,393, buffers and ties aside | run P23 whole sign-off run |
+| Top's own cells, placed | about 13,000 | 12,321 placed, 16,450 after the tree, the north band's buffers, diodes, clock pads and repair | run T21 |
+| Whole design, cells | about 81,000 | 267,297 placed, 298,326 routed (four partitions and the top's own) | runs P23, T21 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
-| Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.53% placed, 52.66% after the tree, 52.75% routed (`make utilization`) | run P21 |
+| Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.53% placed, 52.66% after the tree, 52.78% routed (`make utilization`) | run P23 |
 | Partition outline | 2429.28 x 1912.68 um | built: die area 4,646,435 um2 (goal 4,600,000 to 4,647,000) | run P20 whole sign-off run |
 | Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T19 whole sign-off run |
-| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.282 ns, hold +0.047 ns; shift mode setup +1.751 ns with the 6.0 ns reset bound | run P21 whole sign-off run |
-| Slew, capacitance and fanout, partition | Liberty's limits | missed at one pin: the RC interval SRAM's A_BM[31] at 0.673 ns against 0.595 ns, behind a hold delay cell; the repair stage now puts a driver there, and a partial sign-off run on the result passes its electrical check (run P22) | run P21 whole sign-off run |
+| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.282 ns, hold +0.047 ns; shift mode setup +1.751 ns with the 6.0 ns reset bound | run P23 whole sign-off run |
+| Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P23 whole sign-off run |
 | Partition clock tree, slow corner | 2.5 ns | clk_core 1.302 to 2.403 ns (early to late) over all register and SRAM clock pins; clk_tx 0.810 to 1.053 ns; port skew 0.161 ns | run P21, `make partition-clock` on its sign-off layout |
-| IR drop, partition | 2.0% | 0.061% | run P21 whole sign-off run |
+| IR drop, partition | 2.0% | 0.061% | run P23 whole sign-off run |
 | IR drop, top | 1.0% | 0.073% (VDD) and 0.065% (VSS) with the partitions' own power | run T19 whole sign-off run |
-| Power, workload, typical corner | none given | 58.74 mW a partition (run P21); 244.5 mW in all on the earlier layouts (run T19) | runs P21, T19 |
-| Partition DRC, LVS, routing, antennas, grid | clean | DRC with the density rules, LVS, routing and grid clean; one antenna gate at 308 against 200, which the repair stage now mends: the partial run of run P22 passes antennas | run P21 whole sign-off run |
+| Power, workload, typical corner | none given | 58.75 mW a partition (run P23); 244.5 mW in all on the earlier layouts (run T19) | runs P23, T19 |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P23 whole sign-off run |
 | Top DRC, LVS, antennas | clean | antennas clean after the residual diode (one net at 348 against 200 in run T18); routing and LVS-side layout checks pass; the top's DRC and LVS were not run on this layout (no whole run) | run T19 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T19 with four partitions of run P20 (18,691 bits), and the partition's 14 alone (4,195 bits); a cut chain fails as it must | `make scan-sim` |
@@ -62,15 +62,15 @@ The targets of the specification against the measured figures are given below, w
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.23% and 97.13% (partition, run P21) | sign-off runs |
+| Coverage, lines and branches | at least 90% | 98.23% and 97.13% (partition, run P23) | sign-off runs |
 | Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 38.0% of its tracks (Metal5 60.6%) | run T18 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | not run on this layout; the tree stage's estimate gives clk_core's partition pins 1.99 to 2.02 ns and the top's registers 3.73 ns mean (run T18, before the routed balance) | `make flat-clock` |
 | Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.508 ns, hold +0.088 ns; slew, capacitance and fanout met | run T19 whole sign-off run |
 | Flat setup and hold across both levels | met | func setup +0.231 ns (slow, inside partition1), +1.161 ns across the boundary; hold +0.067 ns (fast, inside the top), +0.233 ns across the boundary; shift setup +1.238 ns, hold +0.066 ns; the time_ bus into each partition meets setup by at least 3.09 ns (slow), and the monitoring stream to its pins by 4.04 ns | `make flat-timing` |
 | Total net capacitance at global route against extracted | within 5% | +0.85% with the fitted values, on the new outline | run P20 |
 | Nets over 200 um within 15% of extracted | at least 90% | 60.9% of 5,873 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P20, C8 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | partition: each stage repairs to its margin in `flow/margins.tcl` and none is optimistic, least pessimism 0.118 ns (global route); top: not measured on its layout | run P21, `make margin-table` |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P21); 25 and 19 on the earlier RTL (top, listed with a reason for each survivor, run M5 and CI run B4) | signoff mutants |
+| Stage margins, optimism against sign-off | at most 0.2 ns | partition: each stage repairs to its margin in `flow/margins.tcl` and none is optimistic, least pessimism 0.118 ns (global route); top: not measured on its layout | run P23, `make margin-table` |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P23); 25 and 20 (top, run M6), one survivor not reached by the bench | signoff mutants |
 
 ## Tools
 
