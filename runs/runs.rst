@@ -50,7 +50,7 @@ run has a short record in this folder, named after its identifier.
    "T15", "top", "routed", "+0.18 / 0", "+1.12", "+0.05", "0", "0", "-", "16,063", "ea87a3e", "views written without the driving cell, and the trunk balanced again on the routed extraction (40 pads added, 7 removed): flat port-path skew 0.289 ns against 0.7 ns (0.690 ns in run T14, run C11); sign-off setup +0.472 ns, hold +0.077 ns, IR drop 0.056% with the partitions' current; global route 0.031 ns optimistic"
    "T17", "top", "routed", "+0.26 / 0", "+0.98", "+0.07", "0", "-", "-", "16,542", "473df85", "first top on the die at RTL freeze: the die came out one site wide (10396.80 um), a floating-point rounding, 947 um2 over the goal; not signed off"
    "T18", "top", "routed", "+0.23 / 0", "+1.59", "+0.06", "0", "-", "-", "16,599", "ff1f9b1", "die of 10396.32 x 2079.00 um, strip's busiest cut 38.0% of its tracks; sign-off stopped at one antenna on a 1.3 mm strip net (348 against 200) that repair_antennas could not mend"
-   "T19", "top", "routed", "+0.23 / 0", "+1.59", "+0.06", "0", "-", "-", "16,600", "c546e6c", "a diode beside the residual antenna gate; partial sign-off passes 21 checks (setup +0.508 ns, hold +0.088 ns, IR 0.073%, levels PASS); flat timing passes, time_ bus +3.09 ns; whole run not made"
+   "T19", "top", "routed", "+0.23 / 0", "+1.59", "+0.06", "0", "-", "-", "16,600", "c546e6c", "a diode beside the residual antenna gate; partial sign-off passes 21 checks (setup +0.508 ns, hold +0.088 ns, IR 0.073%, levels PASS); flat timing passes, ``time_`` bus +3.09 ns; whole run not made"
    "T20", "top", "routed", "+0.26 / 0", "+1.45", "+0.05", "0", "-", "-", "16,630", "4a0cad5", "the top on run P21's views; its global route stopped with RSZ-3006 in front of a held clock gate until the gates' enables were held too; strip's busiest cut 34.9% of its tracks"
    "P23", "partition", "signed off", "+0.08 / 0", "+1.75", "+0.02", "0", "0", "52.78%", "70,469", "732f87b", "make signoff from a fresh clone with the repair stage's antenna diode and SRAM-pin drivers: SIGNOFF PASS, setup +0.282 ns, hold +0.047 ns, IR 0.061%, mutants 26 of 30; the record renewed from it"
    "T21", "top", "routed", "+0.14 / 0", "-", "+0.06", "0", "-", "-", "16,450", "732f87b", "the top on run P23's views, strip's busiest cut 37.5% of its tracks; its sign-off run was stopped unfinished with every ended check passed, slack 39 of 39 among them"
