@@ -28,8 +28,8 @@ from that run. The top of run T21 was built on the partition's new views and rou
 in the flow's view, no overflow), but its sign-off run was stopped unfinished, after design, size, structure, equiv,
 placement, crossings, antenna, parasitics, electrical, slack (39 of 39) and corners had passed and before levels, DRC,
 LVS and mutants had ended. The top's mutant check, run alone on this RTL, catches 25 of 30 against 26 (run M6): one
-survivor changes the output and the bench does not yet reach it. Of the own checks of `make signoff`, utilization and
-the partition's margin table pass on run P23; flat timing, flat clock, the scan flush, the four-state check, the top's
+survivor changes the output and the bench does not yet reach it. Of the own checks of `make signoff`, utilization,
+the partition's clock tree and its margin table pass on run P23; flat timing, flat clock, the scan flush, the four-state check, the top's
 margin table and RC correlation were last run on runs P20 and T19, before the mends. Every open item stands in
 `signoff/pending`, and the runs are recorded in `runs/`.
 
@@ -50,7 +50,7 @@ The targets of the specification against the measured figures are given below, w
 | Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T19 whole sign-off run |
 | clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.282 ns, hold +0.047 ns; shift mode setup +1.751 ns with the 6.0 ns reset bound | run P23 whole sign-off run |
 | Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P23 whole sign-off run |
-| Partition clock tree, slow corner | 2.5 ns | clk_core 1.302 to 2.403 ns (early to late) over all register and SRAM clock pins; clk_tx 0.810 to 1.053 ns; port skew 0.161 ns | run P21, `make partition-clock` on its sign-off layout |
+| Partition clock tree, slow corner | 2.5 ns | clk_core 1.302 to 2.403 ns (early to late) over all register and SRAM clock pins; clk_tx 0.810 to 1.053 ns; port skew 0.161 ns | run P23, `make partition-clock` on its sign-off layout |
 | IR drop, partition | 2.0% | 0.061% | run P23 whole sign-off run |
 | IR drop, top | 1.0% | 0.073% (VDD) and 0.065% (VSS) with the partitions' own power | run T19 whole sign-off run |
 | Power, workload, typical corner | none given | 58.75 mW a partition (run P23); 244.5 mW in all on the earlier layouts (run T19) | runs P23, T19 |
