@@ -60,5 +60,8 @@ Not run
 =======
 
 The top's sign-off run started after the partition's and was stopped
-unfinished, with the own checks of ``make signoff`` that follow it. The
-partition's own checks run on this layout are in the README.
+unfinished, with the own checks of ``make signoff`` that follow it. On
+this layout ``make utilization`` (52.78% routed), ``make margin-table`` (least
+pessimism 0.118 ns), ``make partition-clock`` (clk_core 1.302 to 2.403 ns)
+and ``make partition-timing`` (every mode and corner equal to sign-off's
+within 0.2 ps) pass.
