@@ -26,7 +26,8 @@ The top's whole sign-off run (``signoff run -j 8 --record
 signoff/egress_dispatcher.toml``) began after the partition's and was
 stopped unfinished to end the working session. The checks that had ended by
 then all passed: design, size, structure, equiv, placement, crossings,
-antenna, parasitics, electrical, slack (39 of 39 items), corners and grid. The
+antenna, parasitics, electrical, slack (39 of 39 items), corners, grid, clocks, constrained,
+exceptions and sdc, after 1,153 s of the run. The
 levels check, DRC, LVS, mutants and the rest did not end, so the top has no
 verdict on this layout, and the own checks of ``make signoff`` that follow it
 (flat timing, flat clock, scan flush, four-state check, RC correlation, the

@@ -26,7 +26,7 @@ sign-off run says **SIGNOFF PASS egress_partition** (28 checks passed): setup +0
 fanout, bench, gate-level simulation, coverage and mutants (26 of 30). The record (`runs/signoff.csv`) was renewed
 from that run. The top of run T21 was built on the partition's new views and routed (+0.141 ns setup and +0.064 ns hold
 in the flow's view, no overflow), but its sign-off run was stopped unfinished, after design, size, structure, equiv,
-placement, crossings, antenna, parasitics, electrical, slack (39 of 39), corners and grid had passed and before levels, DRC,
+placement, crossings, antenna, parasitics, electrical, slack (39 of 39), corners, grid, clocks, constrained, exceptions and sdc had passed and before levels, DRC,
 LVS and mutants had ended. The top's mutant check, run alone on this RTL, catches 25 of 30 against 26 (run M6): one
 survivor changes the output and the bench does not yet reach it. Of the own checks of `make signoff`, utilization,
 the partition's clock tree, partition timing (equal to sign-off's to 0.2 ps) and its margin table pass on run P23; flat timing, flat clock, the scan flush, the four-state check, the top's
