@@ -541,8 +541,11 @@ mCRC   m = z ^ 0xFFFF0000, z over frame octets 0 to    m[7:0], m[15:8], m[23:16]
 A frame of L octets can be cut at octet c only if c is a multiple of 4, the
 fragment carries at least 60 frame octets and the remainder L - c is at least
 60 octets. A frame shorter than 120 octets is never cut. A preempted frame is
-resumed after the TT frame and its gap, before any other RC frame of the port
-starts. A continuation may itself be cut under the same rules.
+resumed before any other RC frame of the port starts, as soon as its remainder
+fits, or can be cut again, before the next TT start (section 6.2). That is after
+the TT frame and its gap, unless a negative correction or a cluster cycle of
+unknown length has widened the window since the cut. A continuation may itself
+be cut under the same rules.
 
 When ``rst_core_n`` is asserted, a port that is transmitting sends, no later
 than the fifth ``clk_tx`` edge after the assertion, one octet with
@@ -664,8 +667,10 @@ index 0 fires at its trigger edge. While a port's armed entry lies in the
 current cluster cycle at tick 1,401 or later, gap fit plans against the earlier
 of that entry and index 0 of the next cluster cycle, whose distance is counted
 through the current cycle's length as in section 6.2, or from the sample cycle
-while that length is unknown. A frame cut for index 0 resumes after index 0's
-TT frame and its gap, as after any trigger.
+while that length is unknown. A frame cut for index 0 or for the armed entry
+resumes as section 7.5 states. A remainder cut for an entry that the cycle does
+not reach resumes as soon as it fits, or can be cut again, against the next
+trigger.
 
 8.4 Top Address Map
 -------------------

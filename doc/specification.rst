@@ -302,8 +302,8 @@ the pending trigger's tick, counted from the sample.
 A hold port starts only a frame that fits whole, which is the oldest eligible
 frame that fits. A preempting port takes the oldest eligible frame when it fits
 whole, or when it can be cut at a legal word boundary in time. The pipeline then
-ends the first fragment with an mCRC and resumes the frame after the TT frame
-with a continuation fragment. A frame that can be neither sent whole nor cut
+ends the first fragment with an mCRC and resumes the frame with a continuation
+fragment when the Interface, section 7.5, allows. A frame that can be neither sent whole nor cut
 legally in time is not started, and the port then falls back to the rule of a
 hold port for the other eligible frames.
 
