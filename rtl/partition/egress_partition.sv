@@ -453,6 +453,7 @@ module egress_partition #(
   schedule_sequencer u_schedule_sequencer (
     .clock             (clk_core),
     .reset_n           (core_reset_n),
+    .strobe_reset_n    (fifo_core_reset_n),
     .time_tick         (time_tick_pin),
     .time_cycle        (time_cycle_pin),
     .time_mode         (time_mode_pin),

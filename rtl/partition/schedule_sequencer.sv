@@ -5,6 +5,10 @@
 module schedule_sequencer (
   input  logic        clock,
   input  logic        reset_n,
+  // Core reset or the core side of the transmit reset: clears the start
+  // strobes, so that no strobe of a frame taken before a transmit reset
+  // crosses to clk_tx after its release
+  input  logic        strobe_reset_n,
 
   // Global time
   input  logic [19:0] time_tick,
@@ -462,7 +466,12 @@ module schedule_sequencer (
   // ==========================================================================
 
   // The strobe is a two-cycle pulse rather than a toggle, so that a reset of
-  // either side leaves both ends of the crossing at zero
+  // either side leaves both ends of the crossing at zero. The delay chain and
+  // the strobe are cleared from the assertion of either reset: a transmit
+  // reset drops the taken frame's words, and a strobe still on its way would
+  // start a frame with nothing to send once the transmit side is released.
+  // No take happens while the core side sees the transmit reset
+  // (port_blocked), which lasts beyond the release of strobe_reset_n.
   for (genvar p = 0; p < 3; p++) begin : g_take
     logic [8:0] delay;
 
@@ -473,13 +482,19 @@ module schedule_sequencer (
       if (!reset_n) begin
         missed[p]        <= 1'b0;
         missed_detail[p] <= '0;
-        delay            <= '0;
-        start_strobe[p]  <= 1'b0;
       end else begin
         missed[p]        <= fire[p] && !take[p];
         missed_detail[p] <= fire_entry[p];
-        delay            <= {delay[7:0], take[p]};
-        start_strobe[p]  <= delay[7] || delay[8];
+      end
+    end
+
+    always_ff @(posedge clock or negedge strobe_reset_n) begin
+      if (!strobe_reset_n) begin
+        delay           <= '0;
+        start_strobe[p] <= 1'b0;
+      end else begin
+        delay           <= {delay[7:0], take[p]};
+        start_strobe[p] <= delay[7] || delay[8];
       end
     end
   end
