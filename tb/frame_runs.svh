@@ -434,3 +434,202 @@
     drift_run(TX_PERIOD * (1.0 - DRIFT_PPM * 1.0e-6));
     finish_run(0);
   endtask
+
+  // ==========================================================================
+  // Transmit reset between a trigger's take and its start strobe
+  // ==========================================================================
+
+  localparam int  STROBE_TICK      = 1000;
+  localparam int  STROBE_STEP      = 400;
+  localparam int  STROBE_PHASES    = 8;
+  localparam int  STROBE_SNAPSHOT  = 2300;
+  localparam real STROBE_OFFSET_NS = 1.1;
+
+  int        strobe_lost[3] = '{default: 0};
+  frame_item strobe_taken[$];
+
+  // Quiet windows, one open per port
+  bit        watch_open[3] = '{default: 0};
+  real       watch_until[3];
+  int        watch_phase[3];
+  int        watch_hold[3];
+  int        watch_samples[3];
+  int        watch_driven[3];
+  real       watch_first[3];
+  string     watch_octets[3];
+
+  // A port's window runs from the assertion to the earliest TT start of its
+  // next trigger, or to the next assertion, and every octet sampled in it
+  // with enable, error or data set counts against it
+  task automatic watch_strobe_ports();
+    forever begin
+      @(posedge clk_tx);
+      for (int p = 0; p < 3; p++)
+        if (watch_open[p] && $realtime < watch_until[p]) begin
+          watch_samples[p]++;
+          if (tx_enable[p] || tx_error[p] || tx_data[p] != 8'h00) begin
+            if (watch_driven[p] == 0)
+              watch_first[p] = $realtime;
+            if (watch_driven[p] < 12) begin
+              if (tx_error[p])
+                watch_octets[p] = {watch_octets[p], $sformatf(" E%02h", tx_data[p])};
+              else if (tx_enable[p])
+                watch_octets[p] = {watch_octets[p], $sformatf(" %02h", tx_data[p])};
+              else
+                watch_octets[p] = {watch_octets[p], $sformatf(" -%02h", tx_data[p])};
+            end
+            watch_driven[p]++;
+          end
+        end
+    end
+  endtask
+
+  function automatic void close_watch(int port);
+    if (!watch_open[port])
+      return;
+    watch_open[port] = 0;
+    check(watch_samples[port] > 0 && watch_driven[port] == 0,
+          $sformatf("tx_reset_strobe: port %0d, reset %0d cycles after the trigger edge held %0d: %0d octets sampled from %0.1f ns, ahead of the next TT start:%s",
+                    port, watch_phase[port], watch_hold[port], watch_driven[port], watch_first[port],
+                    watch_octets[port]));
+  endfunction
+
+  function automatic void open_watch(int port, int phase, int hold, real until_ns);
+    close_watch(port);
+    watch_phase[port] = phase;
+    watch_hold[port] = hold;
+    watch_until[port] = until_ns;
+    watch_samples[port] = 0;
+    watch_driven[port] = 0;
+    watch_first[port] = 0.0;
+    watch_octets[port] = "";
+    watch_open[port] = 1;
+  endfunction
+
+  // The frame that the trigger takes is dropped by the transmit reset
+  // before its last word can enter the pipeline (at least 15 words behind a
+  // first grant 2 to 4 cycles after the trigger edge), so the model is told
+  // to expect it in dropped instead of tt_sent
+  task automatic strobe_case(int cycle_number, int port, int phase, int hold);
+    int tick = STROBE_TICK + STROBE_STEP * port;
+    frame_item taken = model.slot_item[port][0];
+    real trigger_ns;
+
+    check(taken != null, $sformatf("tx_reset_strobe: slot 0 of port %0d empty ahead of cycle %0d", port,
+                                   cycle_number));
+    wait_time(cycle_number, tick);
+    trigger_ns = $realtime;
+    check(model.trigger_edges[port].size() > 0 && model.trigger_edges[port][$] == trigger_ns &&
+          !model.trigger_empty[port][$],
+          $sformatf("tx_reset_strobe: port %0d took no frame at tick %0d of cycle %0d", port, tick, cycle_number));
+    #(real'(phase) * core_period + STROBE_OFFSET_NS);
+
+    rst_tx_n = 0;
+    model.transmit_reset($realtime);
+    open_watch(port, phase, hold, trigger_ns + real'(cluster) * core_period + TT_LATENCY_MIN_NS);
+    foreach (observer[p])
+      observer[p].require_idle = 1;
+    if (taken != null) begin
+      int last = model.counters[port][COUNT_TT_SENT].size() - 1;
+      check(last >= 0 && model.counters[port][COUNT_TT_SENT][last].earliest >= trigger_ns - 60.0,
+            $sformatf("tx_reset_strobe: port %0d trigger at %0.1f ns not counted by the model", port, trigger_ns));
+      if (last >= 0)
+        model.counters[port][COUNT_TT_SENT].delete(last);
+      strobe_taken.push_back(taken);
+      model.count_event(port, COUNT_DROPPED, trigger_ns, $realtime + 1000.0, 0);
+      taken.drop_certain = 1;
+      model.dropped_frames++;
+    end
+    #(real'(hold) * core_period);
+
+    rst_tx_n = 1;
+    model.transmit_release($realtime);
+    foreach (observer[p]) begin
+      observer[p].require_idle = 0;
+      observer[p].restart();
+    end
+  endtask
+
+  // Counter changes of one cycle between two status frames
+  function automatic void check_strobe_counts(int previous[3][4], int cycle_number, bit reset_cycle);
+    for (int p = 0; p < 3; p++) begin
+      int sent = model.status_values[p][COUNT_TT_SENT] - previous[p][COUNT_TT_SENT];
+      int dropped = model.status_values[p][COUNT_DROPPED] - previous[p][COUNT_DROPPED];
+      int missed = model.status_values[p][COUNT_TT_MISSED] - previous[p][COUNT_TT_MISSED];
+      strobe_lost[p] += dropped;
+      check(sent == !reset_cycle && dropped == reset_cycle && missed == 0,
+            $sformatf("tx_reset_strobe: port %0d cycle %0d adds tt_sent %0d, dropped %0d and tt_missed %0d, expected %0d, %0d and 0",
+                      p, cycle_number, sent, dropped, missed, !reset_cycle, reset_cycle));
+    end
+  endfunction
+
+  function automatic void strobe_snapshot(ref int values[3][4]);
+    for (int p = 0; p < 3; p++)
+      for (int c = 0; c < 4; c++)
+        values[p][c] = model.status_values[p][c];
+  endfunction
+
+  // Local ports 0 to 2 take the frame of slot 0 at ticks 1,000, 1,400 and
+  // 1,800. In each of eight cluster cycles rst_tx_n falls 0 to 7 cycles
+  // after each trigger edge and is held 1 to 3 cycles, well ahead of the
+  // start strobe 10 cycles after the edge. The first and the last cycle
+  // send their frames normally.
+  task automatic run_tx_reset_strobe();
+    int base;
+    int previous[3][4];
+    frame_item after[3];
+
+    cluster = 3000;
+    status_period = 1000;
+    tt_length_min = 60;
+    tt_length_max = 216;
+    enable_ports(0, 2, 0, 0);
+    for (int p = 0; p < 3; p++) begin
+      add_entry(WORK, p, STROBE_TICK + STROBE_STEP * p, 0);
+      tt_feed[p] = 1;
+    end
+    watchdog_ns = 200000.0 + real'(STROBE_PHASES + 3) * cluster * core_period;
+
+    fork
+      watch_strobe_ports();
+    join_none
+    bring_up();
+    base = model.cycle;
+    wait_time(base, STROBE_SNAPSHOT);
+    wait_status(1);
+    strobe_snapshot(previous);
+
+    for (int phase = 0; phase < STROBE_PHASES; phase++) begin
+      int cycle_number = base + 1 + phase;
+      for (int p = 0; p < 3; p++)
+        strobe_case(cycle_number, p, phase, 1 + (phase + p) % 3);
+      wait_time(cycle_number, STROBE_SNAPSHOT);
+      wait_status(1);
+      check_strobe_counts(previous, cycle_number, 1);
+      strobe_snapshot(previous);
+    end
+
+    // Frames taken after the last release go out
+    for (int p = 0; p < 3; p++) begin
+      after[p] = model.slot_item[p][0];
+      check(after[p] != null, $sformatf("tx_reset_strobe: slot 0 of port %0d empty after the last reset", p));
+    end
+    wait_time(base + STROBE_PHASES + 1, STROBE_SNAPSHOT);
+    wait_status(1);
+    check_strobe_counts(previous, base + STROBE_PHASES + 1, 0);
+    for (int p = 0; p < 3; p++)
+      close_watch(p);
+    foreach (strobe_taken[i])
+      check(!strobe_taken[i].delivered, $sformatf("tx_reset_strobe: %s sent after its transmit reset",
+                                                  strobe_taken[i].describe()));
+    check(strobe_taken.size() == 3 * STROBE_PHASES,
+          $sformatf("tx_reset_strobe: %0d frames taken ahead of a reset", strobe_taken.size()));
+    for (int p = 0; p < 3; p++)
+      if (after[p] != null)
+        check(after[p].delivered, $sformatf("tx_reset_strobe: %s taken after the resets never sent",
+                                            after[p].describe()));
+    $display("tx_reset_strobe: cycles %0d to %0d, dropped counted %0d %0d %0d on ports 0 1 2, %0d observer cuts",
+             base + 1, base + STROBE_PHASES, strobe_lost[0], strobe_lost[1], strobe_lost[2],
+             observer[0].aborted + observer[1].aborted + observer[2].aborted);
+    finish_run(1);
+  endtask
