@@ -88,7 +88,8 @@
     RUN_NEAR_LENGTH,
     RUN_SWITCH_LATE,
     RUN_LIST_LAST,
-    RUN_INDEX0_EDGE
+    RUN_INDEX0_EDGE,
+    RUN_GENERATION_EDGE
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -127,6 +128,7 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_SWITCH_LATE)       run_switch_late(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LIST_LAST)         run_list_last(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_INDEX0_EDGE)       run_index0_edge(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_GENERATION_EDGE)   run_generation_edge(); end
 
   task automatic run_test();
     set_defaults();
@@ -182,6 +184,7 @@
       "switch_late":      selected_run = RUN_SWITCH_LATE;
       "list_last":        selected_run = RUN_LIST_LAST;
       "index0_edge":      selected_run = RUN_INDEX0_EDGE;
+      "generation_edge":  selected_run = RUN_GENERATION_EDGE;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();

@@ -413,3 +413,114 @@
     print_latency_figures();
     finish_run(1);
   endtask
+
+  // ==========================================================================
+  // Index 0 at tick 0 behind reads in flight, over varied dwells
+  // ==========================================================================
+
+  // Ports 3 to 5 walk {0, T1, L - k last} in slots {0, 1, 2} in mode 1 and
+  // {4, 5, 6} in mode 0. The entry at L - k leaves the read of index 0 in
+  // flight at the boundary for k of 1 to 3, and its slot stays empty as in
+  // index0_edge. Port 4 has k of 1 and 2, so every one of its boundaries is
+  // a restart or a switch behind such a read. Port 3 has k of 40 in mode 0,
+  // where its read lands before the boundary. The modes alternate with
+  // dwells of one to three cluster cycles, so the number of restarts and
+  // switches between two checked boundaries is odd as well as even.
+  task automatic run_generation_edge();
+    int ports[$] = {3, 4, 5};
+    int work_k[$] = {3, 1, 2};
+    int other_k[$] = {40, 2, 3};
+    int dwell[$] = {2, 1, 3, 2, 1, 3, 2};
+    int segment_start[$];
+    int mode = WORK;
+    int total = 0;
+    int base;
+    int sent;
+    int missing;
+    real from_ns;
+    real until_ns;
+
+    cluster = SHORT_CLUSTER;
+    status_period = 2000;
+    tt_length_min = 64;
+    tt_length_max = 64;
+    foreach (ports[n]) begin
+      int p = ports[n];
+      int ticks[$] = {0, 300 + 100 * n, cluster - work_k[n]};
+      int slots[$] = {0, 1, 2};
+      enable_ports(p, p, 0, 0);
+      foreach (ticks[i])
+        add_entry(WORK, p, ticks[i], slots[i]);
+      plan_walk(WORK, p, 3, ticks, slots);
+      walk_full[WORK][p][2] = 0;
+      walk_keep_empty[p][2] = 1;
+      walk_keep_empty[p][6] = 1;
+      tt_skip_once[p][2] = 1;
+      tt_skip_once[p][6] = 1;
+      tt_feed[p] = 1;
+      observer[p].keep_log = 1;
+    end
+    foreach (dwell[i])
+      total += dwell[i];
+    watchdog_ns = 100000.0 + 3.0 * total * cluster * core_period;
+
+    fork
+      follow_walk();
+    join_none
+    walk_tracking = 1;
+    bring_up();
+    base = model.cycle;
+
+    // Mode 0 lists, written once
+    begin
+      config_record_t records[$];
+      foreach (ports[n]) begin
+        int p = ports[n];
+        int ticks[$] = {0, 500 + 100 * n, cluster - other_k[n]};
+        int slots[$] = {4, 5, 6};
+        list_records(OTHER, p, ticks, slots, 2, records);
+        plan_walk(OTHER, p, 3, ticks, slots);
+        walk_full[OTHER][p][2] = 0;
+        for (int s = 4; s < 6; s++)
+          if (model.slot_item[p][s] == null)
+            urgent[p / 3].push_back(make_frame(CLASS_TT, p, 64, 0, s, 0));
+      end
+      write_records(records);
+    end
+
+    // Mode segments
+    segment_start.push_back(base);
+    foreach (dwell[i]) begin
+      int start = segment_start[i];
+      check(model.active_mode == mode && model.cycle == start,
+            $sformatf("segment %0d: mode %0d in cycle %0d, expected mode %0d from cycle %0d", i,
+                      model.active_mode, model.cycle, mode, start));
+      $display("generation_edge: segment %0d in mode %0d for %0d cycles from cycle %0d", i, mode, dwell[i], start);
+      if (i == dwell.size() - 1) begin
+        wait_time(start + dwell[i], 0);
+        break;
+      end
+      wait_time(start + dwell[i] - 1, 10);
+      request_mode(1 - mode);
+      wait_cycles(LAND_CYCLES + 5);
+      check(model.switch_pending, $sformatf("segment %0d: mode request not pending", i));
+      mode = 1 - mode;
+      wait_time(start + dwell[i], 0);
+      segment_start.push_back(start + dwell[i]);
+    end
+    until_ns = $realtime;
+
+    // The first boundary of mode 1 follows a mode 0 that was never written
+    from_ns = boundary_of(base + 1);
+    check(from_ns > 0.0, "boundary after the first cycle of mode 1 not seen");
+    wait_cycles(600);
+
+    check_walk(from_ns, until_ns, "generation_edge", sent, missing);
+    $display("generation_edge: cycles %0d to %0d, %0d triggers with a frame and %0d with an empty slot at L - k checked",
+             base + 1, base + total - 1, sent, missing);
+    check(sent == 2 * missing && missing == ports.size() * (total - 1),
+          $sformatf("%0d triggers with a frame and %0d empty ones checked", sent, missing));
+    walk_tracking = 0;
+    print_latency_figures();
+    finish_run(1);
+  endtask
