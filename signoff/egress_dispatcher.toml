@@ -90,7 +90,8 @@ plusargs = ["+test=block_reuse", "+test=switch_cutoff", "+test=correction_guard"
             "+test=line_rate_blocks", "+test=length_change", "+test=late_enable", "+test=scrub_spacing",
             "+test=slot_tail", "+test=hold_pick", "+test=tx_reset_line", "+test=tx_drift", "+test=long_entry",
             "+test=shared_vl", "+test=bag_write",
-            "+test=near_length", "+test=switch_late", "+test=list_last", "+test=index0_edge"]
+            "+test=near_length", "+test=switch_late", "+test=list_last", "+test=index0_edge",
+            "+test=generation_edge"]
 
 # ------------------------------------------------------------------------------
 # Goals

@@ -146,4 +146,5 @@ files    = ["rtl/top/config_decoder.sv", "rtl/top/egress_dispatcher.sv", "rtl/to
 inc      = ["model", "tb"]
 plusargs = ["+test=slot_tail", "+test=hold_pick", "+test=tx_reset_line", "+test=tx_drift", "+test=long_entry",
             "+test=shared_vl", "+test=bag_write",
-            "+test=near_length", "+test=switch_late", "+test=list_last", "+test=index0_edge"]
+            "+test=near_length", "+test=switch_late", "+test=list_last", "+test=index0_edge",
+            "+test=generation_edge"]
