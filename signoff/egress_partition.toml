@@ -147,4 +147,4 @@ inc      = ["model", "tb"]
 plusargs = ["+test=slot_tail", "+test=hold_pick", "+test=tx_reset_line", "+test=tx_drift", "+test=long_entry",
             "+test=shared_vl", "+test=bag_write",
             "+test=near_length", "+test=switch_late", "+test=list_last", "+test=index0_edge",
-            "+test=tx_reset_strobe"]
+            "+test=tx_reset_strobe", "+test=generation_edge"]

@@ -89,7 +89,8 @@
     RUN_SWITCH_LATE,
     RUN_LIST_LAST,
     RUN_INDEX0_EDGE,
-    RUN_TX_RESET_STROBE
+    RUN_TX_RESET_STROBE,
+    RUN_GENERATION_EDGE
   } run_t;
 
   run_t selected_run = RUN_NONE;
@@ -129,6 +130,7 @@
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_LIST_LAST)         run_list_last(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_INDEX0_EDGE)       run_index0_edge(); end
   initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_TX_RESET_STROBE)   run_tx_reset_strobe(); end
+  initial begin wait (selected_run != RUN_NONE); if (selected_run == RUN_GENERATION_EDGE)   run_generation_edge(); end
 
   task automatic run_test();
     set_defaults();
@@ -185,6 +187,7 @@
       "list_last":        selected_run = RUN_LIST_LAST;
       "index0_edge":      selected_run = RUN_INDEX0_EDGE;
       "tx_reset_strobe":  selected_run = RUN_TX_RESET_STROBE;
+      "generation_edge":  selected_run = RUN_GENERATION_EDGE;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_bench();
