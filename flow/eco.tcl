@@ -378,8 +378,11 @@ while {[antenna_nets $report_dir/5_3_antenna_$round.rpt] > 0 && $round < 3} {
 
 # Each antenna diode is a load, and Liberty's fanout limit of 8 binds: two
 # diodes on a reset tree net of seven loads left its buffer driving nine
-# (run T12). Such a net gives the half of its other loads farthest from
-# the driver to a new buffer among them, and the changes are routed again.
+# (run T12). Such a net gives its loads farthest from the driver, diodes
+# aside, to a new buffer among them, and the changes are routed again. It
+# gives at least half of them, and enough to bring the driver within its
+# limit with the new buffer counted: half alone left a driver with four
+# diodes at nine (run P24's first ECO).
 # A driver over its limit by more than that, or one on a clock net, where a
 # weak buffer on half the loads would skew the branch by 0.5 ns, is left for
 # sign-off to list.
@@ -389,8 +392,8 @@ proc fanout_violators {} {
     report_check_types -max_fanout -violators -scene slow > $report_dir/5_3_eco_fanout.rpt
     set pins {}
     foreach line [split [read [set file [open $report_dir/5_3_eco_fanout.rpt]]] "\n"] {
-        if {[regexp {^(\S+)\s+\d+\s+\d+\s.*\(VIOLATED\)} $line - pin]} {
-            lappend pins $pin
+        if {[regexp {^(\S+)\s+(\d+)\s+(\d+)\s.*\(VIOLATED\)} $line - pin limit fanout]} {
+            lappend pins [list $pin $limit $fanout]
         }
     }
     close $file
@@ -404,7 +407,8 @@ if {[llength $fanout_pins]} {
     remove_fillers
     global_route -start_incremental
     set split 0
-    foreach name $fanout_pins {
+    foreach entry $fanout_pins {
+        lassign $entry name limit fanout
         set driver [sta::sta_to_db_pin [get_pins $name]]
         if {[[$driver getNet] getSigType] eq "CLOCK"} {
             puts "eco: clock net of $name is over its fanout limit, left for sign-off to list"
@@ -419,7 +423,12 @@ if {[llength $fanout_pins]} {
             lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
             lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y [get_full_name $load]]
         }
-        set far [lrange [lsort -integer -index 0 -decreasing $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+        set moved [expr {max([llength $loads] / 2, $fanout + 1 - $limit)}]
+        if {$moved > [llength $loads]} {
+            puts "eco: $name drives $fanout against $limit with only [llength $loads] loads besides diodes, left as it is"
+            continue
+        }
+        set far [lrange [lsort -integer -index 0 -decreasing $loads] 0 [expr {$moved - 1}]]
         if {[llength $far] < 2} {
             puts "eco: $name is over its fanout limit with fewer than four loads besides diodes, left as it is"
             continue
@@ -454,7 +463,10 @@ if {[llength $fanout_pins]} {
         detailed_route -output_drc $report_dir/5_3_eco_drc_$round.rpt -verbose 1
         antenna_nets $report_dir/5_3_antenna_$round.rpt
     }
-    set left [fanout_violators]
+    set left {}
+    foreach entry [fanout_violators] {
+        lappend left [lindex $entry 0]
+    }
     puts "eco: [llength $left] drivers still over their fanout limit [lrange $left 0 4]"
 }
 
