@@ -668,19 +668,23 @@ Access           User              When
 Read             ``rc_regulator``  in the cycle after an RC frame's last word is written
 Write-back       ``rc_regulator``  three cycles after the read, {0, now} with the mask on
                                    [31] and [19:0], only when the read found fresh = 1
-Departure write  ``rc_regulator``  the departure time with the mask on [19:0], in the
-                                   first cycle without a read or write-back, ports 0 to
-                                   2 in order when several wait
-Scrub read       ``rc_regulator``  once every 128 cycles, in a cycle with no admission in
-                                   flight, no departure write and no configuration write
-                                   waiting
+Departure write  ``rc_regulator``  three cycles after the departure read, the departure
+                                   time with the mask on [19:0], only when it is later
+                                   than the last time read, one cycle later when an
+                                   admission read takes that cycle
+Departure read   ``rc_regulator``  in a cycle with no admission read or write-back and no
+                                   departure in flight, ports 0 to 2 in order when
+                                   several wait
+Write            configuration     {1, bag} with the mask on [31:20], in a cycle with no
+                                   admission in flight and no departure read or write
+Scrub read       ``rc_regulator``  once every 128 cycles, in a cycle with no admission,
+                                   departure or scrub in flight, no departure waiting
+                                   and no configuration write waiting
 Scrub write      ``rc_regulator``  two cycles after the scrub read, now - 2\ :sup:`17`
                                    with the mask on [19:0], only when the last time
                                    read lies 2\ :sup:`17` to 2\ :sup:`19` - 1 steps in
-                                   the past, abandoned when an admission has started
-                                   or a departure has been written since the scrub read
-Write            configuration     {1, bag} with the mask on [31:20], in a cycle with no
-                                   admission in flight and no departure write waiting
+                                   the past, abandoned when an admission or a departure
+                                   has started since the scrub read
 ===============  ================  ======================================================
 
 Two admissions are at least 16 cycles apart (section 8.7), so the second read
