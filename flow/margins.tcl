@@ -7,11 +7,14 @@
 # lose by sign-off, so it is negative where the estimate is pessimistic.
 # Placement times ideal clocks and misses the frame buffers' early clock,
 # and the global route's estimate reads setup worse than extraction does.
-# The figures are fitted to the partition's stages against its sign-off
-# run on the outline at RTL freeze, where they lost -1.203 ns (placement),
-# -0.236 ns (clock tree), -0.373 ns (global route) and -0.249 ns (routed
-# and repaired), each left at least 0.15 ns on the pessimistic side.
-set stage_margin(3_2_place) -1.00
+# The figures are fitted to both levels' stages against their sign-off
+# runs on runs P24 and T22, where the partition lost -0.684 ns (placement),
+# -0.219 ns (clock tree), -0.405 ns (global route) and -0.140 ns (routed and
+# repaired), and the top -0.512, -0.720, -0.003 and -0.274 ns. Global
+# route is set by the partition's loss. The top's estimate at that stage
+# equals sign-off's, so the top is 0.30 ns optimistic there, over the
+# 0.2 ns allowed.
+set stage_margin(3_2_place) -0.50
 set stage_margin(4_cts)      0.00
 set stage_margin(5_1_grt)   -0.30
 set stage_margin(5_3_eco)    0.15

@@ -84,3 +84,42 @@ distance, one SRAM write mask bit at the RC interval SRAM, a next-block
 register without reset and one bit of a queue's full count. The design's own
 bench alone catches 76.7% of all modules' mutants and 70.0% of the control
 draw, below the bars that bind at a release (26 of 30 and 14 of 20).
+
+Own checks
+==========
+
+On this layout ``make utilization`` (48.55% placed, 52.63% after the tree,
+52.80% routed), ``make partition-timing`` (every mode and corner equal to
+sign-off's within 0.1 ps), ``make partition-clock`` (clk_core 1.390 to 2.471
+ns against 2.5 ns, clk_tx 0.723 to 0.950 ns) and their bad cases, ``make
+scan-sim`` (14 chains of the partition, 4,200 bits, and 60 of the whole
+design, 18,767 bits) and ``make xcheck-netlist`` (1,617 reset nets in the
+partition, 6,896 at the top) pass. ``make rc-correlate`` fails as the
+pending list states: total capacitance +0.87%, but 61.8% of the 6,199 nets
+over 200 um within 15% against 90%.
+
+``make margin-table`` failed with the margins that built this layout:
+
+::
+
+    stage              wns_ns  margin_ns  margined_ns  signoff_ns  optimism_ns
+    placement          -0.459     -1.000       +0.541      +0.225       +0.316
+    margin_table FAIL: placement is 0.316 ns optimistic, over 0.2 ns
+
+Placement read 0.47 ns better than in run P23 while sign-off read 0.06 ns
+worse, so its margin of -1.00 ns over-credited it. The placement margin is
+now -0.50 ns in ``flow/margins.tcl``, fitted to this run and the top's. The
+placement stage repairs only when its worst slack after the electrical
+repair is below the margin. That slack was -0.408 ns here and -0.045 ns at
+the top (run T22), measured by repeating the stage's steps on the saved
+global placement, so neither level repairs under -0.50 ns either and the
+databases are the same. With it the table passes:
+
+::
+
+    stage              wns_ns  margin_ns  margined_ns  signoff_ns  optimism_ns
+    placement          -0.459     -0.500       +0.041      +0.225       -0.184
+    clock tree         +0.006     +0.000       +0.006      +0.225       -0.219
+    global route       -0.180     -0.300       +0.120      +0.225       -0.105
+    routed and repaired   +0.085     +0.150       -0.065      +0.225       -0.290
+    margin_table PASS
