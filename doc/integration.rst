@@ -31,7 +31,7 @@ Item                                    Value
 ======================================  ===================================
 Outline                                 2429.28 um x 1912.68 um, 4.646 mm2
 Core, inset by 10.08 um and 11.34 um    2409.12 um x 1890.00 um, 4.553 mm2
-Cells and SRAMs over the core, routed   52.8% (2.40 mm2, run P23)
+Cells and SRAMs over the core, routed   52.8% (2.40 mm2, run P24)
 ======================================  ===================================
 
 2.2 Die
@@ -151,9 +151,9 @@ Top tree, die pin to partition clock pin  at most 2.6 ns
 
 The neighbours balance their clocks to the 5.1 ns, so a change to it must be
 agreed with them. The partition's timing views come from the routed partition
-and carry a clock tree path of 1.61 to 2.12 ns on ``clk_core`` and 0.73 to
-0.90 ns on ``clk_tx`` at the slow corner, as run T15 read the views of run
-P17 (Egress Dispatcher Runs).
+and carry a clock tree path of 1.29 to 2.23 ns on ``clk_core`` and 0.60 to
+0.77 ns on ``clk_tx`` at the slow corner, in the views of run P24 (Egress
+Dispatcher Runs).
 The top pads its branches against those views in its clock stage and again
 from the routed extraction after detailed routing. The figures below were
 measured on the routed top of run T15 and, flat across both levels, in run
@@ -256,9 +256,9 @@ Bits           Chains                                       Clock
 
 In ``shift`` both clocks run at 20 MHz with ``scan_enable`` and ``scan_mode``
 high, and both resets must be held high, because the raw resets then reach the
-flip-flops. The clock gates open with ``scan_enable``. In runs P17 and T15
-the partition's ``clk_core`` chains hold 861 or 862 flip-flops and its
-``clk_tx`` chain 267, and the top's four chains 638 or 639. Each partition's
+flip-flops. The clock gates open with ``scan_enable``. In runs P24 and T22
+the partition's ``clk_core`` chains hold 880 or 881 flip-flops and its
+``clk_tx`` chain 267, and the top's four chains 644 or 645. Each partition's
 ``clk_tx`` chain leaves the partition through one more flip-flop beside the
 top's ``clk_tx`` root, which retimes it on the way to the west edge. The RTL
 ties ``scan_out`` to 0, and the chains exist only in the flow's netlist,

@@ -1161,12 +1161,11 @@ run P18 on. The first placements and routes used a trial outline of 2260.32 by
 1821.96 um in a die of 9720.96 by 1988.28 um, and the plan's 1.82 by 1.50 mm
 rested on 0.45 mm2 of cells, against the 1.370 mm2 measured.
 
-Built on this outline with the RTL of the second review's fixes (runs P19 and
-P20, which give the same databases up to the repair after routing), the
-project's utilization script (``make utilization``) measures cells and macros
-over the 4.553 mm2 core at 47.99% after placement, 52.15% after the tree and
-52.22% after routing and repair (1.386 mm2 of cells and 0.992 mm2 of SRAMs),
-within the 51% to 53% set here.
+Built on this outline with the present RTL (run P24), the project's
+utilization script (``make utilization``) measures cells and macros over the
+4.553 mm2 core at 48.55% after placement, 52.63% after the tree and 52.80%
+after routing and repair (1.412 mm2 of cells and 0.992 mm2 of SRAMs), within
+the 51% to 53% set here.
 
 10.2 Partition
 --------------
@@ -1283,27 +1282,27 @@ cells with the typical Liberty and the SRAMs as black boxes.
 =====================================  ================  ============================  ==================  ====================  ===========
 Level                                  Estimate (cells)  Synthesis (cells)             Placed              Routed and repaired   SRAM macros
 =====================================  ================  ============================  ==================  ====================  ===========
-``egress_partition`` at depth 8, each  17,000            51,187, buffers and ties      62,359 (run P20)    69,015 (run P20)      5
+``egress_partition`` at depth 8, each  17,000            52,271, buffers and ties      63,939 (run P24)    70,618 (run P24)      5
                                                          aside (sign-off's count of
-                                                         the flow's netlist, run P20)
+                                                         the flow's netlist, run P24)
 ``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built           not built             5
                                                          corner, before the review
                                                          fixes)
-``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         12,375 (run T18)    16,599 (run T18)      0
+``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         12,360 (run T22)    16,684 (run T22)      0
                                                          corner)
-Whole design                           81,000            not measured as one           261,811             292,659               20
+Whole design                           81,000            not measured as one           268,116             299,156               20
 =====================================  ================  ============================  ==================  ====================  ===========
 
 The whole design's counts are four partitions and the top's own cells. It
-is 3.6 times the estimate of 81,000 as routed.
+is 3.7 times the estimate of 81,000 as routed.
 
-The partition misses its estimate of 17,000 cells by a factor of about 3.0 at
-synthesis and 3.7 as placed, and it does so at every accepted depth. The flow
+The partition misses its estimate of 17,000 cells by a factor of about 3.1 at
+synthesis and 3.8 as placed, and it does so at every accepted depth. The flow
 maps for delay at the slow corner, so its count is higher than the typical
 Yosys figure. The cause is the storage that the function
 requires, which is held in flip-flops: the port FIFOs, the next-block tables,
 the RC queues, the sync table, the input FIFO and the management frame hold
-(section 5.5). Its 11,527 flip-flops (run P20) alone are 68% of the estimate, before
+(section 5.5). Its 11,718 flip-flops (run P24) alone are 69% of the estimate, before
 their load enables and the logic that uses them. ``RC_QUEUE_DEPTH`` is the only
 size parameter, and halving it from 16 to 8 removes 4,364 cells, about 180 per
 descriptor. It is therefore set to 8, the smallest accepted value. The outline
