@@ -156,20 +156,20 @@ and carry a clock tree path of 1.29 to 2.23 ns on ``clk_core`` and 0.60 to
 Dispatcher Runs).
 The top pads its branches against those views in its clock stage and again
 from the routed extraction after detailed routing. The figures below were
-measured on the routed top of run T15 and, flat across both levels, in run
-C11 (Egress Dispatcher Runs), at the slow corner.
+measured on the routed top of run T22, flat across both levels with the
+partitions of run P24 (``make flat-clock``), at the slow corner.
 
 =================================================  ===============  ===============
 Figure                                             ``clk_core``     ``clk_tx``
 =================================================  ===============  ===============
-Top tree, die pin to partition clock pin           1.76 to 2.01 ns  1.64 to 1.87 ns
-Insertion delay, die pin to any register (flat)    4.02 ns          2.68 ns
-Skew over registers on port paths (flat)           0.29 ns          0.04 ns
+Top tree to partition clock pin, before padding    1.54 to 2.04 ns  1.51 to 1.97 ns
+Padded target at the partition clock pins          2.04 ns          1.97 ns
+Insertion delay, die pin to any register (flat)    4.33 ns          2.82 ns
+Skew over registers on port paths (flat)           0.41 ns          0.18 ns
 =================================================  ===============  ===============
 
-The pin figures run from the earliest early arrival to the latest late one
-over the four partitions. At the fast corner the same pins are reached at
-0.75 to 0.93 ns and 0.70 to 0.85 ns.
+At the fast corner the flat insertion delay is 1.94 ns and 1.26 ns, and the
+skew over port-path registers 0.24 ns and 0.11 ns.
 
 The top's only ``clk_tx`` registers are four flip-flops beside the root that
 retime the partitions' transmit scan chains, padded to the partitions'
