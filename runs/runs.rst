@@ -55,6 +55,7 @@ run has a short record in this folder, named after its identifier.
    "P23", "partition", "signed off", "+0.08 / 0", "+1.75", "+0.02", "0", "0", "52.78%", "70,469", "732f87b", "make signoff from a fresh clone with the repair stage's antenna diode and SRAM-pin drivers: SIGNOFF PASS, setup +0.282 ns, hold +0.047 ns, IR 0.061%, mutants 26 of 30; the record renewed from it"
    "T21", "top", "routed", "+0.14 / 0", "-", "+0.06", "0", "-", "-", "16,450", "732f87b", "the top on run P23's views, strip's busiest cut 37.5% of its tracks; its sign-off run was stopped unfinished with every ended check passed, slack 39 of 39 among them"
    "P24", "partition", "signed off", "+0.09 / 0", "+1.33", "+0.03", "0", "0", "52.80%", "70,618", "79c140c", "the start strobe cleared by a transmit reset, built from a fresh clone; the fanout round now splits off enough loads to bring a driver with diodes within its limit: SIGNOFF PASS, setup +0.225 ns, hold +0.075 ns, IR 0.133%, mutants 26 of 30; the record renewed from it"
+   "T22", "top", "routed", "+0.14 / 0", "+1.56", "+0.06", "0", "1", "-", "16,684", "79c140c", "the top on run P24's views; sign-off setup +0.416 ns, hold +0.079 ns, LVS, antennas, IR 0.068%, flat timing and clocks pass; fails DRC on the die's global Activ density (34.837% against 35%) and stays open on mutants (25 of 30); its global route is 0.297 ns optimistic under the shared margin"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.

@@ -1,34 +1,35 @@
 name,figure,value
-egress_dispatcher,bench_line_rate_pct,99.5
+egress_dispatcher,bench_line_rate_pct,100
+egress_dispatcher,bench_line_rate_raw_pct,99.6
 egress_dispatcher,bench_tt_jitter_ns,0
 egress_dispatcher,bench_tt_latency_max_cycles,14
-egress_dispatcher,cell_area_um2,336413
-egress_dispatcher,core_area_um2,1.90679e+07
-egress_dispatcher,die_area_um2,1.9328e+07
-egress_dispatcher,excepted_endpoints,5180
+egress_dispatcher,cell_area_um2,348675
+egress_dispatcher,core_area_um2,2.13367e+07
+egress_dispatcher,die_area_um2,2.16139e+07
+egress_dispatcher,excepted_endpoints,5226
 egress_dispatcher,exceptions,10
-egress_dispatcher,hold_slack_ns,0.07687
+egress_dispatcher,hold_slack_ns,0.079014
 egress_dispatcher,max_delays_ns,8
 egress_dispatcher,period_ns,10
-egress_dispatcher,power_mw,237.524
-egress_dispatcher,setup_slack_ns,0.471834
-egress_dispatcher,synth_cells,9076
-egress_dispatcher,timed_endpoints,17211
-egress_dispatcher,wire_length_um,3.80654e+06
+egress_dispatcher,power_mw,248.348
+egress_dispatcher,setup_slack_ns,0.415547
+egress_dispatcher,synth_cells,9266
+egress_dispatcher,timed_endpoints,17352
+egress_dispatcher,wire_length_um,4.40471e+06
 egress_partition,bench_line_rate_pct,100
 egress_partition,bench_line_rate_raw_pct,99.6
 egress_partition,bench_tt_jitter_ns,0
 egress_partition,bench_tt_latency_max_cycles,14
-egress_partition,cell_area_um2,1.41115e+06
+egress_partition,cell_area_um2,1.41199e+06
 egress_partition,core_area_um2,4.55324e+06
 egress_partition,die_area_um2,4.64644e+06
-egress_partition,excepted_endpoints,23928
+egress_partition,excepted_endpoints,23922
 egress_partition,exceptions,16
-egress_partition,hold_slack_ns,0.04717
+egress_partition,hold_slack_ns,0.075475
 egress_partition,max_delays_ns,14
 egress_partition,period_ns,10
-egress_partition,power_mw,58.7511
-egress_partition,setup_slack_ns,0.281615
-egress_partition,synth_cells,55661
-egress_partition,timed_endpoints,71559
-egress_partition,wire_length_um,4.79135e+06
+egress_partition,power_mw,58.7607
+egress_partition,setup_slack_ns,0.225445
+egress_partition,synth_cells,55591
+egress_partition,timed_endpoints,71556
+egress_partition,wire_length_um,4.84223e+06

@@ -9,29 +9,30 @@ builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 
 ![Signed-off partition](doc/images/egress_partition_routed.png)
 
-The partition of run P20 as signed off, drawn from its filled GDS: SRAMs in grey (frame buffers 0 and 1 in the north
+The partition of run P24 as signed off, drawn from its filled GDS: SRAMs in grey (frame buffers 0 and 1 in the north
 strip, frame buffer 2 and the schedule in the south strip, the RC interval SRAM above the schedule with the pocket between
 them), standard cells in blue, the TopMetal1 straps in orange, and the pin fields in red.
 
 ![Routed top](doc/images/egress_dispatcher_routed.png)
 
-The top of run T18 as routed: four copies of the partition, the top logic between the second and third, the south strip
+The top of run T22 as routed: four copies of the partition, the top logic between the second and third, the south strip
 with the buses and clock trunks, the TopMetal2 straps, and the pin fields.
 
-**Status: the partition is signed off; the design is not.** The RTL carries the mends of findings R26 to R36
-(Egress Dispatcher Design Review), each with a directed run that failed on the earlier RTL and passes now (run V1).
-`make -j2 signoff SIGNOFF_RECORD=1` from a fresh clone of commit 732f87b built the partition of run P23, whose whole
-sign-off run says **SIGNOFF PASS egress_partition** (28 checks passed): setup +0.282 ns, hold +0.047 ns, shift setup
-+1.751 ns with the 6.0 ns reset bound, IR drop 0.061%, DRC with the density rules, LVS, antennas, slew, capacitance and
-fanout, bench, gate-level simulation, coverage and mutants (26 of 30). The record (`runs/signoff.csv`) was renewed
-from that run. The top of run T21 was built on the partition's new views and routed (+0.141 ns setup and +0.064 ns hold
-in the flow's view, no overflow), but its sign-off run was stopped unfinished, after design, size, structure, equiv,
-placement, crossings, antenna, parasitics, electrical, slack (39 of 39), corners, grid, clocks, constrained, exceptions and sdc had passed and before levels, DRC,
-LVS and mutants had ended. The top's mutant check, run alone on this RTL, catches 25 of 30 against 26 (run M6): one
-survivor changes the output and the bench does not yet reach it. Of the own checks of `make signoff`, utilization,
-the partition's clock tree, partition timing (equal to sign-off's to 0.2 ps) and its margin table pass on run P23; flat timing, flat clock, the scan flush, the four-state check, the top's
-margin table and RC correlation were last run on runs P20 and T19, before the mends. Every open item stands in
-`signoff/pending`, and the runs are recorded in `runs/`.
+**Status: the partition is signed off; the design is not.** The RTL carries the mends of
+findings R26 to R36 (Egress Dispatcher Design Review) and the start strobe's clear on a transmit reset, each with a
+directed run that failed on the earlier RTL and passes now (runs V1 and P24). A fresh clone of commit eed3bee, brought
+to commit 79c140c before the partition's repair stage, built both levels (runs P24 and T22). The partition's whole
+sign-off run says **SIGNOFF PASS egress_partition** (28 checks passed): setup +0.225 ns, hold +0.075 ns, shift setup
++1.643 ns with the 6.0 ns reset bound, IR drop 0.133%, DRC with the density rules, LVS, antennas, slew, capacitance
+and fanout, bench, gate-level simulation, coverage and mutants (26 of 30). The top's whole sign-off run says **SIGNOFF FAIL
+egress_dispatcher** (27 checks passed): setup +0.416 ns, hold +0.079 ns, LVS, antennas, IR drop 0.068%, bench, coverage
+and gate-level simulation pass, but the die's global Activ density is 34.837% against the minimum of 35%, and the
+mutant check catches 25 of 30 against 26, with five survivors that the command's proof leaves undecided (a `tool:` row of `signoff/pending`, which argues for each
+that it changes no output). The record (`runs/signoff.csv`)
+was renewed from both runs. Flat timing and flat clocks across both levels, the scan flush, the four-state check,
+utilization, partition timing and the partition's clock tree and margin table pass on these layouts. The top's margin
+table fails at global route (0.30 ns optimistic against 0.2 ns) and RC correlation misses its long-net target, as
+listed below. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -39,38 +40,38 @@ The targets of the specification against the measured figures are given below, w
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 63,744 placed, 70,469 after the tree and the repair after routing | run P23 |
-| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,393, buffers and ties aside | run P23 whole sign-off run |
-| Top's own cells, placed | about 13,000 | 12,321 placed, 16,450 after the tree, the north band's buffers, diodes, clock pads and repair | run T21 |
-| Whole design, cells | about 81,000 | 267,297 placed, 298,326 routed (four partitions and the top's own) | runs P23, T21 |
+| Partition cells, placed | about 17,000 | 63,939 placed, 70,618 after the tree and the repair after routing | run P24 |
+| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,271, buffers and ties aside | run P24 whole sign-off run |
+| Top's own cells, placed | about 13,000 | 12,360 placed, 16,684 after the tree, the north band's buffers, diodes, clock pads and repair | run T22 |
+| Whole design, cells | about 81,000 | 268,116 placed, 299,156 routed (four partitions and the top's own) | runs P24, T22 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
-| Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.53% placed, 52.66% after the tree, 52.78% routed (`make utilization`) | run P23 |
-| Partition outline | 2429.28 x 1912.68 um | built: die area 4,646,435 um2 (goal 4,600,000 to 4,647,000) | run P20 whole sign-off run |
-| Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T19 whole sign-off run |
-| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.282 ns, hold +0.047 ns; shift mode setup +1.751 ns with the 6.0 ns reset bound | run P23 whole sign-off run |
-| Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P23 whole sign-off run |
-| Partition clock tree, slow corner | 2.5 ns | clk_core 1.302 to 2.403 ns (early to late) over all register and SRAM clock pins; clk_tx 0.810 to 1.053 ns; port skew 0.161 ns | run P23, `make partition-clock` on its sign-off layout |
-| IR drop, partition | 2.0% | 0.061% | run P23 whole sign-off run |
-| IR drop, top | 1.0% | 0.073% (VDD) and 0.065% (VSS) with the partitions' own power | run T19 whole sign-off run |
-| Power, workload, typical corner | none given | 58.75 mW a partition (run P23); 244.5 mW in all on the earlier layouts (run T19) | runs P23, T19 |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P23 whole sign-off run |
-| Top DRC, LVS, antennas | clean | antennas clean after the residual diode (one net at 348 against 200 in run T18); routing and LVS-side layout checks pass; the top's DRC and LVS were not run on this layout (no whole run) | run T19 whole sign-off run |
-| Scan chain length | at most about 1,000, domains never mixed | 862 (13 clk_core chains), 267 (1 clk_tx chain) | run P10 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T19 with four partitions of run P20 (18,691 bits), and the partition's 14 alone (4,195 bits); a cut chain fails as it must | `make scan-sim` |
-| Four-state reset check | no unknown control output after reset | passes on both routed levels (1,450 reset nets a partition, 6,224 at the top); four unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
+| Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.55% placed, 52.63% after the tree, 52.80% routed (`make utilization`) | run P24 |
+| Partition outline | 2429.28 x 1912.68 um | built: die area 4,646,435 um2 (goal 4,600,000 to 4,647,000) | run P24 whole sign-off run |
+| Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T22 whole sign-off run |
+| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.225 ns, hold +0.075 ns; shift mode setup +1.643 ns with the 6.0 ns reset bound | run P24 whole sign-off run |
+| Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P24 whole sign-off run |
+| Partition clock tree, slow corner | 2.5 ns | clk_core 1.390 to 2.471 ns (early to late) over all register and SRAM clock pins; clk_tx 0.723 to 0.950 ns; port skew 0.162 ns | run P24, `make partition-clock` on its sign-off layout |
+| IR drop, partition | 2.0% | 0.133% | run P24 whole sign-off run |
+| IR drop, top | 1.0% | 0.068% with the partitions' own power | run T22 whole sign-off run |
+| Power, workload, typical corner | none given | 58.76 mW a partition (run P24); 248.3 mW for the whole design (run T22) | runs P24, T22 |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P24 whole sign-off run |
+| Top DRC, LVS, antennas | clean | LVS and antennas clean; DRC fails one rule, the die's global Activ density (AFil.g), 34.837% against 35%, with every other rule clean | run T22 whole sign-off run |
+| Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P24, T22 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T22 with four partitions of run P24 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
+| Four-state reset check | no unknown control output after reset | passes on both routed levels (1,617 reset nets a partition, 6,896 at the top); unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.23% and 97.13% (partition, run P23) | sign-off runs |
-| Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 38.0% of its tracks (Metal5 60.6%) | run T18 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | not run on this layout; the tree stage's estimate gives clk_core's partition pins 1.99 to 2.02 ns and the top's registers 3.73 ns mean (run T18, before the routed balance) | `make flat-clock` |
-| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.508 ns, hold +0.088 ns; slew, capacitance and fanout met | run T19 whole sign-off run |
-| Flat setup and hold across both levels | met | func setup +0.231 ns (slow, inside partition1), +1.161 ns across the boundary; hold +0.067 ns (fast, inside the top), +0.233 ns across the boundary; shift setup +1.238 ns, hold +0.066 ns; the time_ bus into each partition meets setup by at least 3.09 ns (slow), and the monitoring stream to its pins by 4.04 ns | `make flat-timing` |
-| Total net capacitance at global route against extracted | within 5% | +0.85% with the fitted values, on the new outline | run P20 |
-| Nets over 200 um within 15% of extracted | at least 90% | 60.9% of 5,873 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P20, C8 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | partition: each stage repairs to its margin in `flow/margins.tcl` and none is optimistic, least pessimism 0.118 ns (global route); top: not measured on its layout | run P23, `make margin-table` |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P23); 25 and 20 (top, run M6), one survivor not reached by the bench | signoff mutants |
+| Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P24); 98.62% and 97.94% (top, run T22) | sign-off runs |
+| Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 38.3% of its tracks (Metal5 56.2%) | run T22 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.331 ns and 0.405 ns, clk_tx 2.817 ns and 0.177 ns | runs P24 and T22, `make flat-clock` |
+| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.416 ns, hold +0.079 ns, shift setup +1.542 ns; slew, capacitance and fanout met | run T22 whole sign-off run |
+| Flat setup and hold across both levels | met | func setup +0.235 ns (slow, inside partition3), +1.345 ns across the boundary; hold +0.056 ns (fast, inside the top), +0.255 ns across the boundary; shift setup +1.542 ns, hold +0.056 ns; the time_ bus into each partition meets setup by at least 3.53 ns (slow), and the monitoring stream to its pins by 4.06 ns | runs P24 and T22, `make flat-timing` |
+| Total net capacitance at global route against extracted | within 5% | +0.87% with the fitted values | run P24, `make rc-correlate` |
+| Nets over 200 um within 15% of extracted | at least 90% | 61.8% of 6,199 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P24, C8 |
+| Stage margins, optimism against sign-off | at most 0.2 ns | partition: none optimistic, least pessimism 0.105 ns (global route); top: global route 0.297 ns optimistic, its estimate being equal to sign-off's under the partition's -0.30 ns margin; the other stages pessimistic | runs P24 and T22, `make margin-table`, `make margin-table-top` |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P24); 25 and 20 (top, run T22), five survivors argued to change no output but undecided by the command | signoff mutants |
 
 ## Tools
 
