@@ -251,7 +251,7 @@ MARGIN_LEVEL ?= $(PARTITION)
 
 margin-table:
 	python3 scripts/margin_table.py --reports $(BUILD_DIR)/$(MARGIN_LEVEL)/reports \
-	    --signoff $(SIGNOFF_DIR)/$(MARGIN_LEVEL)/report.json --margins flow/margins.tcl
+	    --signoff $(SIGNOFF_DIR)/$(MARGIN_LEVEL)/report.json --margins flow/margins.tcl $(wildcard flow/$(MARGIN_LEVEL)/margins.tcl)
 
 # ------------------------------------------------------------------------------
 # Sign-off of both levels

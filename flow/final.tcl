@@ -8,6 +8,12 @@ set_thread_count 6
 set ::clock_tree_built 1
 load_stage $out_dir/5_3_eco.odb
 
+# A design's own step on the routed database before it is written
+set hook $flow_dir/$design/final_hook.tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

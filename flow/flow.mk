@@ -161,7 +161,7 @@ $(BUILD_DIR)/$(TOP)/4_cts.odb: $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/clock.ha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/4_cts.log $(FLOW_DIR)/$*/clock.tcl
 
 $(BUILD_DIR)/$(TOP)/global_route.hash: $(BUILD_DIR)/%/global_route.hash: $(BUILD_DIR)/%/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/global_route.tcl -- $(TOP_LAYER_$*)
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/$*/global_route.tcl $(FLOW_DIR)/$*/margins.tcl -- $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/$(TOP)/5_1_grt.odb: $(BUILD_DIR)/%/5_1_grt.odb: $(BUILD_DIR)/%/global_route.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/5_1_grt.log $(FLOW_DIR)/$*/global_route.tcl
@@ -235,7 +235,7 @@ $(BUILD_DIR)/%/5_3_eco.odb: $(BUILD_DIR)/%/eco.hash
 FINAL_FILES = $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef,$(BUILD_DIR)/%/$(name))
 
 $(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/5_3_eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(wildcard $(FLOW_DIR)/$*/final_hook.tcl) $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
 
 $(BUILD_DIR)/%/6_final.odb: $(BUILD_DIR)/%/final.hash
 	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/6_final.log $(FLOW_DIR)/final.tcl

@@ -12,8 +12,8 @@
 # -0.219 ns (clock tree), -0.405 ns (global route) and -0.140 ns (routed and
 # repaired), and the top -0.512, -0.720, -0.003 and -0.274 ns. Global
 # route is set by the partition's loss. The top's estimate at that stage
-# equals sign-off's, so the top is 0.30 ns optimistic there, over the
-# 0.2 ns allowed.
+# equals sign-off's, so the top takes a margin of its own there, in
+# egress_dispatcher/margins.tcl.
 set stage_margin(3_2_place) -0.50
 set stage_margin(4_cts)      0.00
 set stage_margin(5_1_grt)   -0.30

@@ -57,11 +57,14 @@ def main():
     parser = argparse.ArgumentParser(description="table of stage setup margins against sign-off")
     parser.add_argument("--reports", required=True, help="the flow's stage reports of one level")
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of that level")
-    parser.add_argument("--margins", required=True, help="committed margins of the stages")
+    parser.add_argument("--margins", required=True, nargs="+",
+                        help="committed margins of the stages; a later file overrides an earlier one")
     parser.add_argument("--mode", default="func", help="mode that the flow's stages time")
     args = parser.parse_args()
 
-    margins = read_margins(args.margins)
+    margins = {}
+    for path in args.margins:
+        margins.update(read_margins(path))
     reports = pathlib.Path(args.reports)
     failed = []
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/egress_dispatcher/margins.tcl
 set ::clock_tree_built 1
 load_stage $out_dir/4_cts.odb
 set_propagated_clock [all_clocks]
