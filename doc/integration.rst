@@ -128,7 +128,7 @@ the partition, but the script keeps Metal5 straps to the SRAMs, because core
 straps would block the via stacks from the rails to TopMetal1. The static IR
 drop limit of 3% per rail is planned as 2.0% inside a partition and 1.0% in the
 top. The sign-off command measures 0.133% inside a partition (run P24) and
-0.068% at the top with the partitions' own current (run T22).
+0.075% at the top with the partitions' own current (run T23).
 
 5 Clocks
 ========
@@ -156,20 +156,20 @@ and carry a clock tree path of 1.29 to 2.23 ns on ``clk_core`` and 0.60 to
 Dispatcher Runs).
 The top pads its branches against those views in its clock stage and again
 from the routed extraction after detailed routing. The figures below were
-measured on the routed top of run T22, flat across both levels with the
+measured on the routed top of run T23, flat across both levels with the
 partitions of run P24 (``make flat-clock``), at the slow corner.
 
 =================================================  ===============  ===============
 Figure                                             ``clk_core``     ``clk_tx``
 =================================================  ===============  ===============
-Top tree to partition clock pin, before padding    1.54 to 2.04 ns  1.51 to 1.97 ns
-Padded target at the partition clock pins          2.04 ns          1.97 ns
-Insertion delay, die pin to any register (flat)    4.33 ns          2.82 ns
-Skew over registers on port paths (flat)           0.41 ns          0.18 ns
+Top tree to partition clock pin, before padding    1.53 to 2.04 ns  1.44 to 1.94 ns
+Padded target at the partition clock pins          2.04 ns          1.94 ns
+Insertion delay, die pin to any register (flat)    4.29 ns          2.76 ns
+Skew over registers on port paths (flat)           0.36 ns          0.19 ns
 =================================================  ===============  ===============
 
-At the fast corner the flat insertion delay is 1.94 ns and 1.26 ns, and the
-skew over port-path registers 0.24 ns and 0.11 ns.
+At the fast corner the flat insertion delay is 1.94 ns and 1.25 ns, and the
+skew over port-path registers 0.24 ns and 0.13 ns.
 
 The top's only ``clk_tx`` registers are four flip-flops beside the root that
 retime the partitions' transmit scan chains, padded to the partitions'
@@ -256,7 +256,7 @@ Bits           Chains                                       Clock
 
 In ``shift`` both clocks run at 20 MHz with ``scan_enable`` and ``scan_mode``
 high, and both resets must be held high, because the raw resets then reach the
-flip-flops. The clock gates open with ``scan_enable``. In runs P24 and T22
+flip-flops. The clock gates open with ``scan_enable``. In runs P24 and T23
 the partition's ``clk_core`` chains hold 880 or 881 flip-flops and its
 ``clk_tx`` chain 267, and the top's four chains 644 or 645. Each partition's
 ``clk_tx`` chain leaves the partition through one more flip-flop beside the
@@ -269,7 +269,7 @@ stitched at placement.
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``. They
 are listed below, as built from the routed partition of run P24 and the routed
-top of run T22.
+top of run T23.
 
 ==================================  ===========================  ================================
 View                                Built by                     State
@@ -281,7 +281,7 @@ fast and typical                                                 its extraction,
                                                                  cells of the constraints
 Partition GDS, netlist and SPEF     ``make route-partition``     routed, filled and signed off
                                                                  (run P24)
-Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T22)
+Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T23)
 Top LEF and Liberty                 ``make handoff``             written from the routed top as
                                                                  the partition's are
 Constraints (SDC), both modes       committed in                 source files of both levels
@@ -296,8 +296,6 @@ The open items that affect integration are listed below.
 =====================================================  =======================================
 Item                                                   Effect on integration
 =====================================================  =======================================
-The top of run T22 fails one DRC rule, the die's       the top's fill must place more Activ
-global Activ density (34.837% against 35%)             in its own area before tape-out
 The top's mutant check catches 25 of 30 against 26     none on the layout
 70,618 cells per partition after the tree and repair   none beyond the area, which the outline
 (run P24) against the estimate of 17,000               at RTL freeze already holds

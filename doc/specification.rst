@@ -1288,9 +1288,9 @@ Level                                  Estimate (cells)  Synthesis (cells)      
 ``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built           not built             5
                                                          corner, before the review
                                                          fixes)
-``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         12,360 (run T22)    16,684 (run T22)      0
+``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         12,360 (run T22)    16,659 (run T23)      0
                                                          corner)
-Whole design                           81,000            not measured as one           268,116             299,156               20
+Whole design                           81,000            not measured as one           268,116             299,131               20
 =====================================  ================  ============================  ==================  ====================  ===========
 
 The whole design's counts are four partitions and the top's own cells. It

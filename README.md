@@ -15,24 +15,26 @@ them), standard cells in blue, the TopMetal1 straps in orange, and the pin field
 
 ![Routed top](doc/images/egress_dispatcher_routed.png)
 
-The top of run T22 as routed: four copies of the partition, the top logic between the second and third, the south strip
+The top of run T23 as routed: four copies of the partition, the top logic between the second and third, the south strip
 with the buses and clock trunks, the TopMetal2 straps, and the pin fields.
 
-**Status: the partition is signed off; the design is not.** The RTL carries the mends of
-findings R26 to R36 (Egress Dispatcher Design Review) and the start strobe's clear on a transmit reset, each with a
-directed run that failed on the earlier RTL and passes now (runs V1 and P24). A fresh clone of commit eed3bee, brought
-to commit 79c140c before the partition's repair stage, built both levels (runs P24 and T22). The partition's whole
+**Status: the partition is signed off; the top passes every check but one, the mutant count, which stands open as a
+`tool:` row.** The RTL carries the mends of findings R26 to R36 (Egress Dispatcher Design Review) and the start strobe's
+clear on a transmit reset, each with a directed run that failed on the earlier RTL and passes now (runs V1 and P24). A
+fresh clone of commit eed3bee, brought to commit 79c140c before the partition's repair stage, built both levels (runs
+P24 and T22), and the top was built again from its global route at commit 39488f0 (run T23). The partition's whole
 sign-off run says **SIGNOFF PASS egress_partition** (28 checks passed): setup +0.225 ns, hold +0.075 ns, shift setup
 +1.643 ns with the 6.0 ns reset bound, IR drop 0.133%, DRC with the density rules, LVS, antennas, slew, capacitance
-and fanout, bench, gate-level simulation, coverage and mutants (26 of 30). The top's whole sign-off run says **SIGNOFF FAIL
-egress_dispatcher** (27 checks passed): setup +0.416 ns, hold +0.079 ns, LVS, antennas, IR drop 0.068%, bench, coverage
-and gate-level simulation pass, but the die's global Activ density is 34.837% against the minimum of 35%, and the
-mutant check catches 25 of 30 against 26, with five survivors that the command's proof leaves undecided (a `tool:` row of `signoff/pending`, which argues for each
-that it changes no output). The record (`runs/signoff.csv`)
-was renewed from both runs. Flat timing and flat clocks across both levels, the scan flush, the four-state check,
-utilization, partition timing and the partition's clock tree and margin table pass on these layouts. The top's margin
-table fails at global route (0.30 ns optimistic against 0.2 ns) and RC correlation misses its long-net target, as
-listed below. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`.
+and fanout, bench, gate-level simulation, coverage and mutants (26 of 30). The top's whole sign-off run says **SIGNOFF
+OPEN egress_dispatcher** (28 checks passed, not signed off): setup +0.462 ns, hold +0.101 ns, shift setup +1.325 ns,
+DRC with the density rules (global Activ 36.40%), LVS, antennas, IR drop 0.075%, bench, coverage and gate-level
+simulation pass; the mutant check catches 25 of 30 against 26, with five survivors that the command's proof leaves
+undecided (the `tool:` row of `signoff/pending`, which argues for each that it changes no output). The record
+(`runs/signoff.csv`) was renewed from both levels' runs. Flat timing and flat clocks across both levels, the scan flush,
+the four-state check, utilization, partition timing, the partition's clock tree and both levels' margin tables pass on
+these layouts; RC correlation misses its long-net target, as listed below. Every open item stands in `signoff/pending`,
+and the runs are recorded in `runs/`. Every change to these layouts after routing is the flow's own repair stage
+(`flow/eco.tcl`); no separate ECO script or metal patch is kept.
 
 ## Targets and results
 
@@ -42,36 +44,36 @@ The targets of the specification against the measured figures are given below, w
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 63,939 placed, 70,618 after the tree and the repair after routing | run P24 |
 | Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,271, buffers and ties aside | run P24 whole sign-off run |
-| Top's own cells, placed | about 13,000 | 12,360 placed, 16,684 after the tree, the north band's buffers, diodes, clock pads and repair | run T22 |
-| Whole design, cells | about 81,000 | 268,116 placed, 299,156 routed (four partitions and the top's own) | runs P24, T22 |
+| Top's own cells, placed | about 13,000 | 12,360 placed, 16,659 after the tree, the north band's buffers, diodes, clock pads and repair | run T23 |
+| Whole design, cells | about 81,000 | 268,116 placed, 299,131 routed (four partitions and the top's own) | runs P24, T23 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.55% placed, 52.63% after the tree, 52.80% routed (`make utilization`) | run P24 |
 | Partition outline | 2429.28 x 1912.68 um | built: die area 4,646,435 um2 (goal 4,600,000 to 4,647,000) | run P24 whole sign-off run |
-| Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T22 whole sign-off run |
+| Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T23 whole sign-off run |
 | clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.225 ns, hold +0.075 ns; shift mode setup +1.643 ns with the 6.0 ns reset bound | run P24 whole sign-off run |
 | Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P24 whole sign-off run |
 | Partition clock tree, slow corner | 2.5 ns | clk_core 1.390 to 2.471 ns (early to late) over all register and SRAM clock pins; clk_tx 0.723 to 0.950 ns; port skew 0.162 ns | run P24, `make partition-clock` on its sign-off layout |
 | IR drop, partition | 2.0% | 0.133% | run P24 whole sign-off run |
-| IR drop, top | 1.0% | 0.068% with the partitions' own power | run T22 whole sign-off run |
-| Power, workload, typical corner | none given | 58.76 mW a partition (run P24); 248.3 mW for the whole design (run T22) | runs P24, T22 |
+| IR drop, top | 1.0% | 0.075% with the partitions' own power | run T23 whole sign-off run |
+| Power, workload, typical corner | none given | 58.76 mW a partition (run P24); 248.3 mW for the whole design (run T23) | runs P24, T23 |
 | Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P24 whole sign-off run |
-| Top DRC, LVS, antennas | clean | LVS and antennas clean; DRC fails one rule, the die's global Activ density (AFil.g), 34.837% against 35%, with every other rule clean | run T22 whole sign-off run |
-| Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P24, T22 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T22 with four partitions of run P24 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
+| Top DRC, LVS, antennas | clean | clean, DRC with the density rules: global Activ 36.40% against 35% to 55%, with the top's long filler runs opened to Activ fill | run T23 whole sign-off run |
+| Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P24, T23 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T23 with four partitions of run P24 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
 | Four-state reset check | no unknown control output after reset | passes on both routed levels (1,617 reset nets a partition, 6,896 at the top); unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P24); 98.62% and 97.94% (top, run T22) | sign-off runs |
-| Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 38.3% of its tracks (Metal5 56.2%) | run T22 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.331 ns and 0.405 ns, clk_tx 2.817 ns and 0.177 ns | runs P24 and T22, `make flat-clock` |
-| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.416 ns, hold +0.079 ns, shift setup +1.542 ns; slew, capacitance and fanout met | run T22 whole sign-off run |
-| Flat setup and hold across both levels | met | func setup +0.235 ns (slow, inside partition3), +1.345 ns across the boundary; hold +0.056 ns (fast, inside the top), +0.255 ns across the boundary; shift setup +1.542 ns, hold +0.056 ns; the time_ bus into each partition meets setup by at least 3.53 ns (slow), and the monitoring stream to its pins by 4.06 ns | runs P24 and T22, `make flat-timing` |
+| Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P24); 98.62% and 97.94% (top, run T23) | sign-off runs |
+| Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 38.4% of its tracks (Metal5 54.0%) | run T23 |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.291 ns and 0.358 ns, clk_tx 2.756 ns and 0.193 ns | runs P24 and T23, `make flat-clock` |
+| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.462 ns, hold +0.101 ns, shift setup +1.325 ns; slew, capacitance and fanout met | run T23 whole sign-off run |
+| Flat setup and hold across both levels | met | func setup +0.235 ns (slow, inside partition3), +1.129 ns across the boundary; hold +0.073 ns (fast, inside the top), +0.229 ns across the boundary; shift setup +1.326 ns, hold +0.073 ns; the time_ bus into each partition meets setup by at least 3.54 ns (slow), and the monitoring stream to its pins by 3.90 ns | runs P24 and T23, `make flat-timing` |
 | Total net capacitance at global route against extracted | within 5% | +0.87% with the fitted values | run P24, `make rc-correlate` |
 | Nets over 200 um within 15% of extracted | at least 90% | 61.8% of 6,199 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P24, C8 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | partition: none optimistic, least pessimism 0.105 ns (global route); top: global route 0.297 ns optimistic, its estimate being equal to sign-off's under the partition's -0.30 ns margin; the other stages pessimistic | runs P24 and T22, `make margin-table`, `make margin-table-top` |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P24); 25 and 20 (top, run T22), five survivors argued to change no output but undecided by the command | signoff mutants |
+| Stage margins, optimism against sign-off | at most 0.2 ns | none optimistic at either level: least pessimism 0.105 ns (partition, global route) and 0.047 ns (top, global route, with the top's own margin of 0.00 ns there) | runs P24 and T23, `make margin-table`, `make margin-table-top` |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P24); 25 and 20 (top, run T23), five survivors argued to change no output but undecided by the command | signoff mutants |
 
 ## Tools
 
