@@ -34,10 +34,12 @@ ci-function: $(CI_RUNS)
 CONFIG_top       := signoff/$(TOP).toml
 CONFIG_partition := signoff/$(PARTITION).toml
 
-# Cores of each run. The top's mutants set the length of CI (22 minutes 39
-# seconds at four cores, run B2), so they get six, and the two benches wait
+# Cores of each run. The top's mutants get six, and the two benches wait
 # for the flow and the early checks, whose four cores they then take over:
-# what 'make -j6 ci' runs at once never takes more than 15.
+# what 'make -j6 ci' runs at once never takes more than 15. On a clean clone
+# of commit 9e0de6c the coverage runs, at one core each, set the length of
+# CI (3,116 s at the top, 2,945 s in the partition); the top's mutants took
+# 1,927 s.
 JOBS_mutants-top        := 6
 JOBS_mutants-partition  := 3
 JOBS_coverage-top       := 1
