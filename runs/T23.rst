@@ -16,7 +16,10 @@ final stage's hook, which the partition does not have. Neither level
 repairs at placement under either margin (check slacks -0.408 ns and
 -0.045 ns, run P24), so their stamps were written again for this commit's
 inputs without running those stages, and make redid the top from its
-global route, whose stage now reads the top's own margins.
+global route, whose stage now reads the top's own margins. The partition's
+final stage, run again at this commit on its repaired database in a
+scratch folder, wrote the same database, DEF and netlist byte for byte, and
+the same SPEF at each corner but for its date line.
 
 Changes
 =======
