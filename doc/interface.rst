@@ -82,7 +82,17 @@ Core state     Queues, held frames, TT slots, time base, registers,  The port is
                disabled.                                             taken or picked are lost, their blocks are
                                                                      freed, and each is counted once (section 10.1).
                                                                      A trigger of the port raises TT_MISSING and
-                                                                     keeps the slot's frame (section 8.3).
+                                                                     keeps the slot's frame from the assertion
+                                                                     until the core side has left the reset, at the
+                                                                     third ``clk_core`` edge after the release
+                                                                     (edge E+2, where E is the first edge at which
+                                                                     ``rst_tx_n`` is sampled high), and has freed
+                                                                     the blocks of the lost frames, one block of 64
+                                                                     octets every two cycles. That is at most 48
+                                                                     ``clk_core`` cycles after the assertion for
+                                                                     one lost frame of 1,514 octets, and at most 94
+                                                                     for a TT frame and an RC frame of that length
+                                                                     (section 8.3).
 =============  ====================================================  ==============================================
 
 Because the regulator's time restarts and the SRAM contents are kept, every RC
@@ -396,13 +406,17 @@ when it fits. A preempting port otherwise cuts it at the latest word boundary
 c of the Egress Dispatcher Specification, section 2.3, which applies the same
 condition and the fragment rules of section 7.5, and does not start it when no
 such boundary exists. Against the actual TT start the cut lies at most 10 words
-before the latest legal one, and further by the guard. When less than 86
+before the latest legal one, and further by the guard and by the ticks that a
+negative correction holds after the sample. It lies earlier still when it is
+planned while the cluster length is unknown, or against an armed entry that the
+cycle does not reach (section 8.3). When less than 86
 octet times (84 octet times and the margin) and the guard remain between S and
 P, no legal frame or fragment fits.
 
-While a mode switch is pending, P belongs to the earlier of the active mode's
-next trigger within the current cluster cycle and the pending mode's first
-trigger, counted from the boundary as above (section 8.5).
+While a mode switch is pending, P belongs to the earlier of the entry armed in
+the current cluster cycle, also one that lies beyond the cycle's length, and the
+pending mode's first trigger, counted from the boundary as above (sections 8.3
+and 8.5).
 
 Consecutive triggers of one port must lie at least the earlier TT frame's wire
 octets plus 12 octets of gap plus 90 ns apart, which holds 40 ns and the
@@ -655,22 +669,21 @@ Bits   Field         Content
 38:0   unused        written as 0, ignored
 =====  ============  ==================================================
 
-Each enabled port walks its list in the active half from index 0 upward in
-every cluster cycle, up to an entry with last set or valid clear. Ticks ascend
-within a list. An entry fires at its trigger edge (section 6.1) and sends the
-frame held in its slot as an express frame, which empties the slot. An empty
-slot, or a port in transmit reset, sends nothing and raises TT_MISSING. A port in
-transmit reset keeps the slot's frame. An
-entry whose tick is not reached before the boundary is skipped without a
-diagnostic, and the list restarts at index 0 in the next cluster cycle, whose
-index 0 fires at its trigger edge. While a port's armed entry lies in the
-current cluster cycle at tick 1,401 or later, gap fit plans against the earlier
-of that entry and index 0 of the next cluster cycle, whose distance is counted
-through the current cycle's length as in section 6.2, or from the sample cycle
-while that length is unknown. A frame cut for index 0 or for the armed entry
-resumes as section 7.5 states. A remainder cut for an entry that the cycle does
-not reach resumes as soon as it fits, or can be cut again, against the next
-trigger.
+Each enabled port walks its list in the active half from index 0 upward in every
+cluster cycle, up to an entry with last set or valid clear. Ticks ascend within
+a list. An entry fires at its trigger edge (section 6.1) and sends the frame
+held in its slot as an express frame, which empties the slot. An empty slot
+sends nothing and raises TT_MISSING. So does a port in transmit reset, up to the
+end that section 2.3 gives, and it keeps the slot's frame. An entry whose tick
+is not reached before the boundary is skipped without a diagnostic, and the list
+restarts at index 0 in the next cluster cycle, whose index 0 fires at its
+trigger edge. While a port's armed entry lies in the current cluster cycle at
+tick 1,401 or later, gap fit plans against the earlier of that entry and index 0
+of the next cluster cycle, whose distance is counted through the current cycle's
+length as in section 6.2, or from the sample cycle while that length is unknown.
+A frame cut for index 0 or for the armed entry resumes as section 7.5 states. A
+remainder cut for an entry that the cycle does not reach resumes as soon as it
+fits, or can be cut again, against the next trigger.
 
 8.4 Top Address Map
 -------------------
