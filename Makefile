@@ -34,14 +34,14 @@ ci-function: $(CI_RUNS)
 CONFIG_top       := signoff/$(TOP).toml
 CONFIG_partition := signoff/$(PARTITION).toml
 
-# Cores of each run. The top's mutants get six, and the two benches wait
-# for the flow and the early checks, whose four cores they then take over:
-# what 'make -j6 ci' runs at once never takes more than 15. On a clean clone
-# of commit 9e0de6c the coverage runs, at one core each, set the length of
-# CI (3,116 s at the top, 2,945 s in the partition); the top's mutants took
-# 1,927 s.
-JOBS_mutants-top        := 6
-JOBS_mutants-partition  := 3
+# Cores of each run, chosen so that every branch of CI ends at about the same
+# time: a check's work in core-seconds barely changes with its cores (the
+# partition's coverage took 2,182 s at one core and 2,030 s at four, on an
+# idle machine). The flow takes four cores, and the two benches take them
+# over once it and the early checks are done, so what 'make -j6 ci' runs at
+# once never takes more than 15.
+JOBS_mutants-top        := 5
+JOBS_mutants-partition  := 4
 JOBS_coverage-top       := 1
 JOBS_coverage-partition := 1
 JOBS_bench-top          := 2
@@ -51,12 +51,12 @@ $(CI_RUNS): ci-%:
 	signoff run -j $(JOBS_$*) $(CONFIG_$(lastword $(subst -, ,$*))) --only lock,design,$(firstword $(subst -, ,$*)) \
 	    --out build/signoff/ci_$(subst -,_,$*)
 
-# CI runs the two benches one after the other, after the flow and the early
-# checks, and never holds more than five builds in memory. A build peaks at
-# about 1.4 GB in a sign-off run.
+# CI runs the two benches side by side after the flow and the early checks.
+# A build peaks at about 1.4 GB in a sign-off run, and a coverage build at
+# about 2.8 GB.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 ci-bench-top: | ci-early
-ci-bench-partition: | ci-bench-top
+ci-bench-partition: | ci-early
 endif
 
 # Mutants of both levels, as sign-off draws them
