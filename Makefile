@@ -34,16 +34,17 @@ ci-function: $(CI_RUNS)
 CONFIG_top       := signoff/$(TOP).toml
 CONFIG_partition := signoff/$(PARTITION).toml
 
-# Cores of each run, chosen so that every branch of CI ends at about the same
-# time: a check's work in core-seconds barely changes with its cores (the
+# Cores of each run, chosen so that the branches of CI end at about the same
+# time. A check's work in core-seconds barely changes with its cores (the
 # partition's coverage took 2,182 s at one core and 2,030 s at four, on an
-# idle machine). The flow takes four cores, and the two benches take them
-# over once it and the early checks are done, so what 'make -j6 ci' runs at
-# once never takes more than 15.
+# idle machine). Four cores run the flow and the early checks, then the two
+# benches side by side, then the partition's coverage. The top's mutants
+# take five cores, the partition's four and the top's coverage two, so what
+# 'make -j6 ci' runs at once never takes more than 15.
 JOBS_mutants-top        := 5
 JOBS_mutants-partition  := 4
-JOBS_coverage-top       := 1
-JOBS_coverage-partition := 1
+JOBS_coverage-top       := 2
+JOBS_coverage-partition := 4
 JOBS_bench-top          := 2
 JOBS_bench-partition    := 2
 
@@ -51,12 +52,13 @@ $(CI_RUNS): ci-%:
 	signoff run -j $(JOBS_$*) $(CONFIG_$(lastword $(subst -, ,$*))) --only lock,design,$(firstword $(subst -, ,$*)) \
 	    --out build/signoff/ci_$(subst -,_,$*)
 
-# CI runs the two benches side by side after the flow and the early checks.
-# A build peaks at about 1.4 GB in a sign-off run, and a coverage build at
-# about 2.8 GB.
+# CI runs the two benches side by side after the flow and the early checks,
+# and the partition's coverage after them. A build peaks at about 1.4 GB in a
+# sign-off run, and a coverage build at about 2.8 GB.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 ci-bench-top: | ci-early
 ci-bench-partition: | ci-early
+ci-coverage-partition: | ci-bench-top ci-bench-partition
 endif
 
 # Mutants of both levels, as sign-off draws them
