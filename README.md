@@ -90,7 +90,7 @@ The test command, which continuous integration runs from `.ci/run`:
 It runs `signoff run --only lock,design` with each of bench, coverage and mutants at both levels, every check in a run of
 its own so that their testbench builds overlap, places the partition through detailed placement, runs `signoff run --early`
 on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan targets
-(`scripts/check_floorplan.py`, with a committed bad case that must fail), and runs `make sram-reset`. From a clean clone of commit 9e0de6c, with an empty `HOME` and nothing else running on the machine, `.ci/run` passed in 51 minutes 57 seconds, over the 20 minutes aimed at. The coverage runs at one job each set its length: 3,116 s at the top and 2,945 s in the partition. The top's mutants at six jobs took 1,927 s.
+(`scripts/check_floorplan.py`, with a committed bad case that must fail), and runs `make sram-reset`. From a clean clone of commit 732eaac, with an empty `HOME` and nothing else running on the machine, `.ci/run` passed in 37 minutes 10 seconds, over the 20 minutes aimed at. The mutant checks set its length: 2,079 s for the top at five cores and 2,069 s for the partition at four. The top's coverage took 1,419 s at two cores. The partition's coverage, at four cores after the benches, took 742 s. The checks' work adds up to about 30,000 core-seconds, so no split of the 15 cores brings CI much under 35 minutes.
 
 Other targets:
 
