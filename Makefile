@@ -258,6 +258,35 @@ margin-table:
 	    --signoff $(SIGNOFF_DIR)/$(MARGIN_LEVEL)/report.json --margins flow/margins.tcl $(wildcard flow/$(MARGIN_LEVEL)/margins.tcl)
 
 # ------------------------------------------------------------------------------
+# Antenna ratios on the GDS
+# ------------------------------------------------------------------------------
+
+# Each level's filled GDS is read with the gates and wire inside its SRAMs
+# and partitions, which the router's antenna check does not see. The two
+# levels run side by side; the top takes over half an hour. The bad case,
+# a gate on 400 um of Metal3 without a diode, must fail.
+ANTENNA_DIR := $(BUILD_DIR)/antenna
+
+.PHONY: antenna-gds antenna-gds-bad
+
+antenna-gds:
+	scripts/antenna_gds.sh $(BUILD_DIR)/$(PARTITION)/6_fill.gds $(PARTITION) $(ANTENNA_DIR)/$(PARTITION) \
+	    >$(ANTENNA_DIR).$(PARTITION).txt 2>&1 & partition=$$!; \
+	scripts/antenna_gds.sh $(BUILD_DIR)/$(TOP)/6_fill.gds $(TOP) $(ANTENNA_DIR)/$(TOP) \
+	    >$(ANTENNA_DIR).$(TOP).txt 2>&1; top=$$?; \
+	wait $$partition; partition=$$?; \
+	cat $(ANTENNA_DIR).$(PARTITION).txt $(ANTENNA_DIR).$(TOP).txt; \
+	[ $$partition -eq 0 ] && [ $$top -eq 0 ]
+
+antenna-gds-bad:
+	mkdir -p $(ANTENNA_DIR)/case
+	$(KLAYOUT) -r scripts/antenna_case.py -rd gds=$(ANTENNA_DIR)/case/antenna_case.gds
+	! scripts/antenna_gds.sh $(ANTENNA_DIR)/case/antenna_case.gds antenna_case $(ANTENNA_DIR)/case \
+	    >$(ANTENNA_DIR)/case.txt 2>&1
+	cat $(ANTENNA_DIR)/case.txt
+	grep -q '1 gates marked, 1 over' $(ANTENNA_DIR)/case.txt
+
+# ------------------------------------------------------------------------------
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 
@@ -267,7 +296,7 @@ margin-table:
 # one fails, and the target fails unless both levels say SIGNOFF PASS and
 # every own check passes.
 OWN_CHECKS := utilization utilization-bad scan-sim xcheck-netlist partition-timing partition-clock partition-clock-bad \
-              flat-timing flat-clock rc-correlate margin-table margin-table-top
+              flat-timing flat-clock rc-correlate margin-table margin-table-top antenna-gds antenna-gds-bad
 
 SIGNOFF_JOBS ?= 8
 
