@@ -131,9 +131,16 @@ def gatpoly_keepouts():
     ]
 
 
+# A parent's wire or via lands on the level's own pins and may overhang
+# them, so fill keeps 1 um from the pins of the layout's top cell. Such a
+# keep-out reads only the top cell's shapes.
+PIN_KEEPOUT = 1.0
+
+
 def metal_keepouts(number):
     return [
         (layer_list([number], [DRAWING, PIN]), rules["MFil_c"]),
+        (layer_list([number], [PIN]), PIN_KEEPOUT, "own"),
         (layer_list([number], [FILLER]), rules["MFil_b"]),
         (layer_list([TRANS], [DRAWING]), rules["MFil_d"]),
         (layer_list([number], [NOFILL]) + [NO_METAL_FILL], 0.0),
@@ -143,6 +150,7 @@ def metal_keepouts(number):
 def top_metal_keepouts(number, prefix):
     return [
         (layer_list([number], [DRAWING, PIN]), rules[prefix + "Fil_c"]),
+        (layer_list([number], [PIN]), PIN_KEEPOUT, "own"),
         (layer_list([number], [FILLER]), rules[prefix + "Fil_b"]),
         (layer_list([TRANS], [DRAWING]), rules[prefix + "Fil_d"]),
         (layer_list([number], [NOFILL]) + [NO_METAL_FILL], 0.0),
@@ -231,11 +239,16 @@ for entry in [item for item in globals().get("bands", "").split(",") if item]:
         y += float(pitch)
 
 
-def collect(pairs, box, skip):
+def collect(pairs, box, skip, own=False):
     region = pya.Region()
     for pair in pairs:
         index = layout.find_layer(pair[0], pair[1])
         if index is None:
+            continue
+        if own:
+            for shape in top.shapes(index).each_touching(box):
+                if shape.polygon is not None:
+                    region.insert(shape.polygon)
             continue
         shapes = top.begin_shapes_rec_touching(index, box)
         if skip:
@@ -368,8 +381,8 @@ def room(area, keepouts, window, skip, reach):
     if area.is_empty():
         return area
     blocked = pya.Region()
-    for pairs, distance in keepouts:
-        region = collect(pairs, window, skip)
+    for pairs, distance, *own in keepouts:
+        region = collect(pairs, window, skip, bool(own))
         blocked += region.sized(to_dbu(distance)) if distance > 0 else region
     return area - blocked
 
@@ -396,7 +409,7 @@ for name, number, kind, keepouts, lower, upper in FILLS:
     gap = min(to_dbu(spacing - largest) for spacing, largest in zip(pattern[0], pattern[1]))
     target = pattern[3]
     skip = covering_cells(number)
-    reach = to_dbu(max(distance for _, distance in keepouts))
+    reach = to_dbu(max(keepout[1] for keepout in keepouts))
     inner = die.sized(-reach)
     filler_index = layout.layer(number, FILLER)
     added = []
@@ -404,7 +417,7 @@ for name, number, kind, keepouts, lower, upper in FILLS:
     before = layout_area(number)
     if number == ACTIV:
         bar_keepouts = gatpoly_keepouts()
-        bar_reach = to_dbu(max(distance for _, distance in bar_keepouts))
+        bar_reach = to_dbu(max(keepout[1] for keepout in bar_keepouts))
         bar_inner = die.sized(-bar_reach)
         bar_gap = to_dbu(rules["GFil_c"])
         gatpoly_before = layout_area(GATPOLY)

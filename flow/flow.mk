@@ -57,7 +57,8 @@ STAGE_ENV = DESIGN=$* \
             BLOCK_VIEWS=$(VIEWS_DIR) \
             TOP_LAYER=$(TOP_LAYER_$*) \
             PLACE_DENSITY=$(DENSITY_$*) \
-            SCAN_CHAINS="$(CHAINS_$*)"
+            SCAN_CHAINS="$(CHAINS_$*)" \
+            STRAP_BANDS=$(STRAP_BANDS)
 
 COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/margins.tcl $(TECH_DIR)/setup.tcl $(TECH_DIR)/tracks.tcl $(TECH_DIR)/rc.tcl $(FLOW_DIR)/rc_fit.tcl \
                 constraints/$*.func.sdc
@@ -264,12 +265,13 @@ $(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/gds.hash
 
 # Fill goes into the streamed GDS alone. The top keeps its fill off the
 # partitions, which carry their own. The partition leaves its TopMetal2
-# free where the top's straps cross it: pairs 15 um high every 60 um, the
-# first from 23.84 um above the die's south edge, with the partitions'
-# south edges at 132.30 um.
+# free in bands where the top's straps cross it: supply pairs 15 um high
+# every 60 um, the first 55.02 um above the partition's south edge. The
+# top's grid stage stops if its pairs leave these bands.
+STRAP_BANDS = TopMetal2:55.02:60:15
 FILL_RULES = $(KIT)/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
              $(KIT)/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-FILL_ARGS_egress_partition  = -rd bands=TopMetal2:11.54:60:15
+FILL_ARGS_egress_partition  = -rd bands=$(STRAP_BANDS)
 FILL_ARGS_egress_dispatcher = -rd blocks=$(PARTITION)
 
 $(BUILD_DIR)/%/fill.hash: $(BUILD_DIR)/%/6_final.gds FORCE

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl: input diodes, global route and antenna repair
+# global_route.tcl: input and SRAM diodes, global route, antennas
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -11,45 +11,103 @@ set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal Metal1-$top_layer -clock Metal1-$top_layer
 
 # ----------------------------------------------------------------------------
-# Input diodes
+# Diodes at the inputs and the SRAM pins
 # ----------------------------------------------------------------------------
 
 # The abstract that the top reads carries no antenna values, so the top's
-# router cannot see the gates behind the partition's inputs. A diode is put
-# beside the first gate of every input to protect it from the top's metal.
+# router sees neither the gates behind the partition's inputs nor the wire
+# that leads to them, and the SRAMs' own wire behind each pin takes up to
+# 41% of the ratio that the LEF lets the router spend. A diode goes beside
+# every input pin, beside every gate that an input drives, and beside every
+# SRAM input that no tie cell holds, so that each of those gates is joined
+# to a diode from its lowest metal up, whichever way the route runs.
 set block [ord::get_db_block]
 lassign $diode_cell diode_name diode_pin
 set diode_master [[ord::get_db] findMaster $diode_name]
+set diode_reach [ord::microns_to_dbu 30.0]
 set diodes 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    lassign [$bterm getFirstPinLocation] found pin_x pin_y
-    set first "NULL"
-    set nearest 0
+
+proc is_diode {inst} {
+    global diode_name
+    return [expr {[[$inst getMaster] getName] eq $diode_name}]
+}
+
+# A diode counts as beside a point when it is on the net within 30 um,
+# which covers the legaliser's move out of an SRAM's 12 um halo.
+proc diode_near {net x y} {
+    global diode_reach
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$first eq "NULL" || $distance < $nearest} {
-            set first [$iterm getInst]
-            set nearest $distance
+        set inst [$iterm getInst]
+        if {[is_diode $inst]} {
+            lassign [$inst getLocation] diode_x diode_y
+            if {abs($diode_x - $x) + abs($diode_y - $y) < $diode_reach} {
+                return 1
+            }
         }
     }
-    if {$first eq "NULL"} {
-        continue
+    return 0
+}
+
+# Clock nets keep the clock stage's don't-touch flag, which refuses new
+# pins until it is lifted.
+proc add_diode {net x y} {
+    global block diode_master diode_pin diodes
+    if {[diode_near $net $x $y]} {
+        return
     }
     set diode [odb::dbInst_create $block $diode_master "input_diode_[incr diodes]"]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm $diode_pin] connect $net
-    lassign [$first getLocation] x y
+    $net setDoNotTouch $kept
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
 }
-puts "input diodes: $diodes"
+
+proc is_tie_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Run again after any repair that puts a new gate behind an input
+proc add_input_diodes {} {
+    global block diodes
+    set before $diodes
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        add_diode $net $pin_x $pin_y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![is_diode $inst]} {
+                add_diode $net {*}[$inst getLocation]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [is_tie_driven $net]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    puts "input diodes: [expr {$diodes - $before}] added, $diodes in all"
+}
+
+add_input_diodes
 global_connect
 detailed_placement
 check_placement -verbose
@@ -107,6 +165,8 @@ if {$hold_miss || $setup_miss} {
         repair_timing -setup -setup_margin $stage_margin(5_1_grt)
     }
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+    add_input_diodes
+    global_connect
     detailed_placement
     check_placement -verbose
     global_connect
