@@ -59,10 +59,10 @@ read_sdc $view_sdc
 unset_path_exceptions -from [get_ports {rst_core_n rst_tx_n}]
 
 # write_abstract_lef bounds each layer's obstruction by the shapes on it,
-# which left the partition's 10 um margins west and east open to the top's
-# router, beside the partition's fill. Every layer's obstruction is widened
-# to the whole outline; the pins lie on the north and south edges, inside it
-# as before.
+# which would leave the partition's 10 um margins west and east open to the
+# top's router, beside the partition's fill. Every layer's obstruction is
+# widened to the whole outline, and the pins on the north and south edges
+# stay reachable as before.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     set die [[ord::get_db_block] getDieArea]
