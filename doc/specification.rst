@@ -1194,8 +1194,7 @@ the partitions, so that it holds only those buffers and their diodes. The
 ``tx0_`` to ``tx11_`` pins lie on the south edge in port order from west to
 east, with the clock and reset pins at the centre. The scan pins lie on the west
 edge in front of the strip, below ``partition0``, because the partition's
-obstruction covers its whole outline and leaves only the die's 10 um margin
-beside it.
+obstruction leaves only a 20 um margin beside it.
 
 No top cell stands in the strip under the top logic and its two channels,
 except in a 40 um gap at the centre that holds the clock roots. Every bus to

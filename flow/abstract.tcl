@@ -58,51 +58,8 @@ read_sdc $view_sdc
 # view, so the top can bound its own wire to them.
 unset_path_exceptions -from [get_ports {rst_core_n rst_tx_n}]
 
-# write_abstract_lef bounds each layer's obstruction by the shapes on it,
-# which would leave the partition's 10 um margins west and east open to the
-# top's router, beside the partition's fill. Every layer's obstruction is
-# widened to the whole outline, and the pins on the north and south edges
-# stay reachable as before.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    set die [[ord::get_db_block] getDieArea]
-    set outline [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
-        ord::dbu_to_microns $value
-    }]]
-    set lef_file [open $views/$design.lef]
-    set lines [split [read $lef_file] "\n"]
-    close $lef_file
-    set edited {}
-    set section ""
-    set widened 0
-    foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} {
-            set section obs
-        } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
-            set section ""
-        } elseif {$section eq "obs" && [regexp {^\s*LAYER\s} $line]} {
-            set section layer
-        } elseif {$section eq "layer" && [regexp {^\s*RECT\s} $line]} {
-            lappend edited $outline
-            set section rects
-            incr widened
-            continue
-        } elseif {$section eq "rects" && [regexp {^\s*RECT\s} $line]} {
-            continue
-        } elseif {$section eq "rects" && [regexp {^\s*LAYER\s} $line]} {
-            set section layer
-        } elseif {$section eq "rects" && [regexp {^\s*END\s*$} $line]} {
-            set section ""
-        }
-        lappend edited $line
-    }
-    if {$widened == 0} {
-        error "no obstruction found in $views/$design.lef"
-    }
-    set lef_file [open $views/$design.lef w]
-    puts -nonewline $lef_file [join $edited "\n"]
-    close $lef_file
-    puts "abstract: $widened layers obstructed over the whole outline"
 }
 
 # A placed partition has no clock tree yet, and its unbuffered clock nets

@@ -4,6 +4,7 @@
 
 # Run as: klayout -b -r flow/fill.py -rd gds_in=X.gds -rd gds_out=Y.gds
 #         [-rd blocks=CELL,...] [-rd bands=LAYER:OFFSET:PITCH:HEIGHT,...]
+#         [-rd open_sides=WIDTH]
 
 import json
 import math
@@ -230,6 +231,17 @@ def covering_cells(number):
 # Bands held free for a parent's straps across the layout, as if drawn
 reserved = {}
 numbers = dict(METALS + [(name, number) for name, number, _ in TOP_METALS])
+
+# Margins at the west and east edges that the level's abstract leaves open
+# to a parent's routes get no fill on the layers that it routes, up to
+# 1 um past the margin.
+open_width = float(globals().get("open_sides", "0") or 0)
+if open_width > 0:
+    for name, number in METALS + [("TopMetal1", 126)]:
+        region = reserved.setdefault(number, pya.Region())
+        width = to_dbu(open_width + 1.0)
+        region.insert(pya.Box(die_box.left, die_box.bottom, die_box.left + width, die_box.top))
+        region.insert(pya.Box(die_box.right - width, die_box.bottom, die_box.right, die_box.top))
 for entry in [item for item in globals().get("bands", "").split(",") if item]:
     name, offset, pitch, height = entry.split(":")
     region = reserved.setdefault(numbers[name], pya.Region())

@@ -267,11 +267,13 @@ $(BUILD_DIR)/%/6_final.gds: $(BUILD_DIR)/%/gds.hash
 # partitions, which carry their own. The partition leaves its TopMetal2
 # free in bands where the top's straps cross it: supply pairs 15 um high
 # every 60 um, the first 55.02 um above the partition's south edge. The
-# top's grid stage stops if its pairs leave these bands.
+# top's grid stage stops if its pairs leave these bands. The partition's
+# abstract obstructs only the extent of its shapes, which leaves its 10.08 um
+# margins west and east open to the top's routes, so they get no metal fill.
 STRAP_BANDS = TopMetal2:55.02:60:15
 FILL_RULES = $(KIT)/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
              $(KIT)/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-FILL_ARGS_egress_partition  = -rd bands=$(STRAP_BANDS)
+FILL_ARGS_egress_partition  = -rd bands=$(STRAP_BANDS) -rd open_sides=10.08
 FILL_ARGS_egress_dispatcher = -rd blocks=$(PARTITION)
 
 $(BUILD_DIR)/%/fill.hash: $(BUILD_DIR)/%/6_final.gds FORCE

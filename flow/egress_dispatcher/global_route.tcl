@@ -1,5 +1,5 @@
 # ============================================================================
-# global_route.tcl: top repair, partition-edge diodes and global route
+# global_route.tcl: top repair, edge diodes and global route
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -154,6 +154,27 @@ foreach partition $partitions {
     }
 }
 puts "partition diodes: $diodes"
+
+# The die's own inputs get the same for the chip's routes: a diode beside
+# each input pin and beside every gate that the input drives.
+set partition_diodes $diodes
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    add_diode $net [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {![$sink isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $diode_name} {
+            continue
+        }
+        lassign [bbox_of $inst] x_low y_low x_high y_high
+        add_diode $net $x_high $y_low
+    }
+}
+puts "die input diodes: [expr {$diodes - $partition_diodes}]"
 
 global_connect
 detailed_placement
