@@ -97,6 +97,12 @@ Clocks and resets                      south  x 5188.2 to 5208.2  free
 Within a transmit group the ports follow each other west to east, each with its
 data, enable and error pins together.
 
+Every input pin has an antenna diode beside it and another beside each gate
+that it drives, so a chip route of any length onto an input is joined to a
+diode as soon as it reaches the pin. The abstract carries no antenna values. Inside the
+block the same holds at each partition's inputs and at every SRAM input that no
+tie cell holds.
+
 4 Routing Layers and Power
 ==========================
 

@@ -20,16 +20,16 @@ egress_partition,bench_line_rate_pct,100
 egress_partition,bench_line_rate_raw_pct,99.6
 egress_partition,bench_tt_jitter_ns,0
 egress_partition,bench_tt_latency_max_cycles,14
-egress_partition,cell_area_um2,1.41199e+06
+egress_partition,cell_area_um2,1.41449e+06
 egress_partition,core_area_um2,4.55324e+06
 egress_partition,die_area_um2,4.64644e+06
-egress_partition,excepted_endpoints,23922
+egress_partition,excepted_endpoints,23940
 egress_partition,exceptions,16
-egress_partition,hold_slack_ns,0.075475
+egress_partition,hold_slack_ns,0.07237
 egress_partition,max_delays_ns,14
 egress_partition,period_ns,10
-egress_partition,power_mw,58.7607
-egress_partition,setup_slack_ns,0.225445
+egress_partition,power_mw,58.7806
+egress_partition,setup_slack_ns,0.212325
 egress_partition,synth_cells,55591
-egress_partition,timed_endpoints,71556
-egress_partition,wire_length_um,4.84223e+06
+egress_partition,timed_endpoints,71565
+egress_partition,wire_length_um,4.86437e+06
