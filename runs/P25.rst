@@ -95,9 +95,9 @@ gates, none above the accepted 220:
     antenna: Ant.b_Metal3           200.4 against 200  (1538.830, 1191.290)
     antenna: Ant.b_Metal3           200.4 against 200  (1538.570, 1192.760)
 
-The first two lie inside the RC interval SRAM, on an input whose net a
-buffer shares with two more mask pins; the other two are a register of the
-egress pipeline.
+The first two lie inside the RC interval SRAM, behind one of its input
+pins; the other two lie in a register of the egress pipeline
+(``u_egress_pipeline.c2_residence[21]``).
 
 The kit's main deck and its maximal deck were run on nine areas cut from
 the filled GDS and flattened: the four corners, 300 um of each side edge,

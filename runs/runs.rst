@@ -57,6 +57,8 @@ run has a short record in this folder, named after its identifier.
    "P24", "partition", "signed off", "+0.09 / 0", "+1.33", "+0.03", "0", "0", "52.80%", "70,618", "79c140c", "the start strobe cleared by a transmit reset, built from a fresh clone; the fanout round now splits off enough loads to bring a driver with diodes within its limit: SIGNOFF PASS, setup +0.225 ns, hold +0.075 ns, IR 0.133%, mutants 26 of 30; the record renewed from it"
    "T22", "top", "routed", "+0.14 / 0", "+1.56", "+0.06", "0", "1", "-", "16,684", "79c140c", "the top on run P24's views; sign-off setup +0.416 ns, hold +0.079 ns, LVS, antennas, IR 0.068%, flat timing and clocks pass; fails DRC on the die's global Activ density (34.837% against 35%) and stays open on mutants (25 of 30); its global route is 0.297 ns optimistic under the shared margin"
    "T23", "top", "signed off", "+0.22 / 0", "+1.29", "+0.08", "0", "0", "-", "16,659", "39488f0", "the top from its global route with a margin of its own there (0.00 ns) and its long filler runs opened to Activ fill: global Activ 36.40%, DRC passes; sign-off setup +0.462 ns, hold +0.101 ns, every check passes but mutants (25 of 30, the tool: row), so SIGNOFF OPEN; margin table, flat timing and clocks pass"
+   "P25", "partition", "routed", "+0.12 / 0", "+0.78", "+0.04", "0", "0", "52.85%", "71,176", "13887cf", "diodes beside every input pin, the gates behind it and the SRAM inputs, fill out of the margins where the top routes and off the top's TopMetal2 bands; GDS antenna check 201.3 at most against 200; sign-off setup +0.212 ns, hold +0.072 ns, DRC and LVS pass, rtl fails (listed)"
+   "T24", "top", "routed", "+0.17 / 0", "+1.39", "+0.07", "0", "-", "-", "17,052", "13887cf", "the top on run P25's views with diodes at the die's inputs; whole-outline partition obstruction tried first overflowed by 130 and was dropped; GDS antenna check 201.9 at most against 200; its sign-off of layout, timing and logic fails one slew at a strip repeater's input (4.386 ns against 2.507 ns, listed); DRC and LVS did not end before the runs were stopped"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.

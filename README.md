@@ -7,9 +7,9 @@ held. The partition `egress_partition` serves three ports with five SRAMs and is
 `egress_dispatcher` holds the global time base, the in-band configuration decoder, the mode switch and the monitoring frame
 builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 
-![Signed-off partition](doc/images/egress_partition_routed.png)
+![Routed partition](doc/images/egress_partition_routed.png)
 
-The partition of run P24 as signed off, drawn from its filled GDS: SRAMs in grey (frame buffers 0 and 1 in the north
+The partition of run P25 as routed, drawn from its filled GDS: SRAMs in grey (frame buffers 0 and 1 in the north
 strip, frame buffer 2 and the schedule in the south strip, the RC interval SRAM above the schedule with the pocket between
 them), standard cells in blue, the TopMetal1 straps in orange, and the pin fields in red.
 
@@ -18,23 +18,29 @@ them), standard cells in blue, the TopMetal1 straps in orange, and the pin field
 The top of run T23 as routed: four copies of the partition, the top logic between the second and third, the south strip
 with the buses and clock trunks, the TopMetal2 straps, and the pin fields.
 
-**Status: the partition is signed off; the top passes every check but one, the mutant count, which stands open as a
-`tool:` row.** The RTL carries the mends of findings R26 to R36 (Egress Dispatcher Design Review) and the start strobe's
-clear on a transmit reset, each with a directed run that failed on the earlier RTL and passes now (runs V1 and P24). A
-fresh clone of commit eed3bee, brought to commit 79c140c before the partition's repair stage, built both levels (runs
-P24 and T22), and the top was built again from its global route at commit 39488f0 (run T23). The partition's whole
-sign-off run says **SIGNOFF PASS egress_partition** (28 checks passed): setup +0.225 ns, hold +0.075 ns, shift setup
-+1.643 ns with the 6.0 ns reset bound, IR drop 0.133%, DRC with the density rules, LVS, antennas, slew, capacitance
-and fanout, bench, gate-level simulation, coverage and mutants (26 of 30). The top's whole sign-off run says **SIGNOFF
-OPEN egress_dispatcher** (28 checks passed, not signed off): setup +0.462 ns, hold +0.101 ns, shift setup +1.325 ns,
-DRC with the density rules (global Activ 36.40%), LVS, antennas, IR drop 0.075%, bench, coverage and gate-level
-simulation pass; the mutant check catches 25 of 30 against 26, with five survivors that the command's proof leaves
-undecided (the `tool:` row of `signoff/pending`, which argues for each that it changes no output). The record
-(`runs/signoff.csv`) was renewed from both levels' runs. Flat timing and flat clocks across both levels, the scan flush,
-the four-state check, utilization, partition timing, the partition's clock tree and both levels' margin tables pass on
-these layouts; RC correlation misses its long-net target, as listed below. Every open item stands in `signoff/pending`,
-and the runs are recorded in `runs/`. Every change to these layouts after routing is the flow's own repair stage
-(`flow/eco.tcl`); no separate ECO script or metal patch is kept.
+**Status: neither level is signed off on the layouts of this commit.** Both levels were rebuilt from an empty build
+folder (runs P25 and T24) with the mends of faults that the sign-off command does not show: partition fill in the
+margins where the top routes and under the top's TopMetal2 straps, and gates behind a partition input, or behind an SRAM
+input, that met a diode only through high metal. The partition now has a diode beside every input pin, beside every gate
+that an input drives and beside every SRAM input that no tie cell holds, and the top has one beside each of the die's input
+pins and the gates behind them. The GDS antenna check (`make antenna-gds`), which counts a diode only from the layer
+that joins it and sees the gates and wire inside the SRAMs and partitions, marks no gate above the accepted 220 at
+either level: at most 201.3 against 200 in the partition and 201.9 at the top, and the net of the earlier fault,
+`partition3/config_data[12]` at 2071 on Metal3, is no longer marked. The kit's main and maximal
+decks on areas cut from both levels' GDS around every partition edge, corner, pin field and TopMetal2 band read no
+marker away from the cuts' edges. The partition's whole sign-off run says **SIGNOFF FAIL egress_partition** (28 checks
+passed) on one check, rtl, which reports 1,645 registers as differing from the RTL while equivalence with the
+synthesized netlist and the gate-level bench pass; it is now listed in `signoff/pending` with its figures, and its cause
+is not known. Setup +0.212 ns, hold +0.072 ns, IR drop 0.132%, DRC with the density rules, LVS, antennas, coverage
+(98.23% and 97.14%) and mutants (26 of 30) pass. The top's sign-off run on
+this layout covered the layout, deck, timing and logic checks (run T24): slack (setup +0.386 ns, hold +0.092 ns), IR
+drop (0.06%), antennas, routing, clocks, equivalence and rtl pass, but electrical fails on one pin, a strip repeater's
+input at 4.386 ns against 2.507 ns, listed in `signoff/pending`, and DRC and LVS had not ended when the runs were
+stopped. Bench, coverage and mutants at the top were
+last run on run T23, whose RTL is unchanged. Flat timing, flat clocks, the scan flush, the four-state check, partition
+timing and clock, RC correlation and the margin tables were not run on these layouts; their figures below are of runs
+P24 and T23. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`. Every change to these
+layouts after routing is the flow's own repair stage (`flow/eco.tcl`); no separate ECO script or metal patch is kept.
 
 ## Targets and results
 
@@ -42,38 +48,39 @@ The targets of the specification against the measured figures are given below, w
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Partition cells, placed | about 17,000 | 63,939 placed, 70,618 after the tree and the repair after routing | run P24 |
-| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,271, buffers and ties aside | run P24 whole sign-off run |
-| Top's own cells, placed | about 13,000 | 12,360 placed, 16,659 after the tree, the north band's buffers, diodes, clock pads and repair | run T23 |
-| Whole design, cells | about 81,000 | 268,116 placed, 299,131 routed (four partitions and the top's own) | runs P24, T23 |
+| Partition cells, placed | about 17,000 | 63,939 placed, 71,176 after the tree and the repair after routing | run P25 |
+| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,271, buffers and ties aside | run P25 whole sign-off run |
+| Top's own cells, placed | about 13,000 | 12,407 placed, 17,052 after the tree, the north band's buffers, diodes, clock pads and repair | run T24 |
+| Whole design, cells | about 81,000 | 268,163 placed, 301,756 routed (four partitions and the top's own) | runs P25, T24 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
-| Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.55% placed, 52.63% after the tree, 52.80% routed (`make utilization`) | run P24 |
+| Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.55% placed, 52.63% after the tree, 52.85% routed (`make utilization`) | run P25 |
 | Partition outline | 2429.28 x 1912.68 um | built: die area 4,646,435 um2 (goal 4,600,000 to 4,647,000) | run P24 whole sign-off run |
 | Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T23 whole sign-off run |
-| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.225 ns, hold +0.075 ns; shift mode setup +1.643 ns with the 6.0 ns reset bound | run P24 whole sign-off run |
-| Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P24 whole sign-off run |
+| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.212 ns, hold +0.072 ns; shift mode setup +2.931 ns with the 6.0 ns reset bound | run P25 whole sign-off run |
+| Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P25 whole sign-off run |
 | Partition clock tree, slow corner | 2.5 ns | clk_core 1.390 to 2.471 ns (early to late) over all register and SRAM clock pins; clk_tx 0.723 to 0.950 ns; port skew 0.162 ns | run P24, `make partition-clock` on its sign-off layout |
-| IR drop, partition | 2.0% | 0.133% | run P24 whole sign-off run |
-| IR drop, top | 1.0% | 0.075% with the partitions' own power | run T23 whole sign-off run |
-| Power, workload, typical corner | none given | 58.76 mW a partition (run P24); 248.3 mW for the whole design (run T23) | runs P24, T23 |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P24 whole sign-off run |
-| Top DRC, LVS, antennas | clean | clean, DRC with the density rules: global Activ 36.40% against 35% to 55%, with the top's long filler runs opened to Activ fill | run T23 whole sign-off run |
+| IR drop, partition | 2.0% | 0.132% | run P25 whole sign-off run |
+| IR drop, top | 1.0% | 0.06% on each rail with the partitions' own power | run T24 sign-off of layout and timing |
+| Power, workload, typical corner | none given | 58.78 mW a partition (run P25); 248.3 mW for the whole design (run T23) | runs P25, T23 |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P25 whole sign-off run |
+| Antenna ratios on the GDS, a diode counted from the layer that joins it | 200 (220 accepted for this check) | at most 201.3 in the partition (4 gate shapes over 200), 201.9 at the top with its partitions (8) | runs P25 and T24, `make antenna-gds` |
+| Top DRC, LVS, antennas | clean | antennas clean (run T24); DRC and LVS had not ended on run T24's layout when the runs were stopped; on run T23's layout both were clean, DRC with the density rules (global Activ 36.40%) | runs T24, T23 |
 | Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P24, T23 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T23 with four partitions of run P24 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
 | Four-state reset check | no unknown control output after reset | passes on both routed levels (1,617 reset nets a partition, 6,896 at the top); unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P24); 98.62% and 97.94% (top, run T23) | sign-off runs |
-| Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 38.4% of its tracks (Metal5 54.0%) | run T23 |
+| Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P25); 98.62% and 97.94% (top, run T23) | sign-off runs |
+| Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 39.4% of its tracks (Metal5 59.7%) | run T24 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.291 ns and 0.358 ns, clk_tx 2.756 ns and 0.193 ns | runs P24 and T23, `make flat-clock` |
-| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.462 ns, hold +0.101 ns, shift setup +1.325 ns; slew, capacitance and fanout met | run T23 whole sign-off run |
+| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.386 ns, hold +0.092 ns, shift setup +1.157 ns; capacitance and fanout met, slew missed at one pin, wire12390/A, 4.386 ns against 2.507 ns (listed) | run T24 sign-off of layout and timing |
 | Flat setup and hold across both levels | met | func setup +0.235 ns (slow, inside partition3), +1.129 ns across the boundary; hold +0.073 ns (fast, inside the top), +0.229 ns across the boundary; shift setup +1.326 ns, hold +0.073 ns; the time_ bus into each partition meets setup by at least 3.54 ns (slow), and the monitoring stream to its pins by 3.90 ns | runs P24 and T23, `make flat-timing` |
 | Total net capacitance at global route against extracted | within 5% | +0.87% with the fitted values | run P24, `make rc-correlate` |
 | Nets over 200 um within 15% of extracted | at least 90% | 61.8% of 6,199 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P24, C8 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | none optimistic at either level: least pessimism 0.105 ns (partition, global route) and 0.047 ns (top, global route, with the top's own margin of 0.00 ns there) | runs P24 and T23, `make margin-table`, `make margin-table-top` |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P24); 25 and 20 (top, run T23), five survivors argued to change no output but undecided by the command | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P25); 25 and 20 (top, run T23), five survivors argued to change no output but undecided by the command | signoff mutants |
 
 ## Tools
 
@@ -115,6 +122,7 @@ Other targets:
 | `make flat-timing`, `make flat-clock` | setup and hold, insertion delay and skew across both levels in sta, from sign-off's layouts and parasitics |
 | `make rc-fit`, `make rc-correlate` | layer R and C fitted to extraction (written to `flow/rc_fit.tcl`, which the flow reads from placement on), and global-route capacitance against extracted |
 | `make margin-table` | each stage's margined WNS against sign-off's |
+| `make antenna-gds` | antenna ratios of both levels' GDS with the gates and wire inside the SRAMs and partitions, a diode or driver counted only from the layer that joins it, with the kit's deck changed to do so at run time (over half an hour); `make antenna-gds-bad` runs it on a gate with 400 um of Metal3 and no diode, which must fail |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then every check above; fails when any fails |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 
