@@ -451,8 +451,11 @@ Departure         When a frame departs, L becomes ceil(t / 16) - 2 when that
                   is later than L, where t is the frame's planned first-octet
                   time in the partition's 2 ns time. It lies within 16 ns of the first octet at the pins.
 Eligible time     max(e, D + 40n), with D the predecessor's departure value
-                  of L. The first frame admitted after an RC_INTERVAL write
-                  has the eligible time e.
+                  of L and n its bag. The first frame admitted after an
+                  RC_INTERVAL write has the eligible time e. Where the
+                  predecessor was admitted before the write and the frame
+                  after it, the frame is held by the old bag, the new bag or
+                  both, depending on timing (section 12).
 Spacing at pins   Consecutive first octets at least n x 1.28 us + 50 ns apart,
                   except across an RC_INTERVAL write.
 ================  ===========================================================
@@ -954,6 +957,15 @@ RC interval write and the      The first frame of the VL admitted after the writ
 next frame of its VL           its admission, is not held by the departure of a frame admitted before the
                                write, and the new bag applies from that frame on. The interval is not kept
                                across the write.
+RC interval write and a VL on  The first frame admitted after the write is eligible at its admission on one
+several ports                  port only. On each other port, the next frame of the VL admitted after the
+                               write whose predecessor there was admitted before it is held by the old bag
+                               (the predecessor's, added at its departure) when it is queued at that
+                               departure, and by the new bag (through the VL's last time at its admission)
+                               when it is admitted after the departure has been written. Admitted after the
+                               departure while the port still holds the departure's bound (section 6.3),
+                               it is held by both. Which of these happens depends on timing, and neither
+                               interval is kept across the write.
 RC interval SRAM, scrub        The scrub yields to admissions, departure writes and configuration writes and
                                is abandoned when an admission starts or a departure is written during it, so
                                it never replaces a last time written after its read.

@@ -148,7 +148,20 @@ A configuration write of a bag sets {1, bag} with the mask on [31:20], so the
 first frame of the VL admitted after the write is eligible at once. That frame
 is also exempt from the bound of a frame admitted before the write, and the new
 bag applies from it on. This restart is intended, and the interval across the
-write is not kept. While an admission of the same entry lies between its read
+write is not kept.
+
+The fresh bit serves one frame, so on a VL sent to several ports of a
+partition only one port restarts. On each other port the next frame of the VL
+is admitted after the write with the new bag while its predecessor there was
+admitted before it with the old one, and which bag holds it depends on
+timing. A frame queued when its predecessor departs takes the bound, which
+adds the departing frame's own bag (the old one). A frame admitted after the
+departure has been written reads last with the entry's new bag, and if the
+port still holds the departure's bound it takes that too, so both bags hold
+it. A frame enqueued after the bound has ended, when the count reached it or
+at another departure of the port, takes the new bag alone. Each outcome is
+allowed: the interval across the write is not kept on any port (Egress
+Dispatcher Interface, sections 6.3 and 12). While an admission of the same entry lies between its read
 and its write-back, the configuration write is held, because the write-back
 would otherwise clear the fresh bit that the write has just set. The regulator
 holds the write for an admission of any entry. A departure writes only bits
