@@ -22,7 +22,7 @@ CI_RUNS := ci-mutants-top ci-coverage-top ci-mutants-partition ci-coverage-parti
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad utilization-bad sram-reset
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-bad utilization-bad limits-check-bad sram-reset
 
 # A sign-off run builds the testbench once for every check and bench, one
 # build after the other, and a build takes under three minutes at four

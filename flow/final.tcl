@@ -43,3 +43,16 @@ corner_parasitics $::env(RCX_RULES) $out_dir/6_final.spef
 
 report_stage 6_final
 puts [exec head -9 $report_dir/6_final.txt]
+
+# ----------------------------------------------------------------------------
+# Electrical limits
+# ----------------------------------------------------------------------------
+
+source $flow_dir/limits_check.tcl
+set over [limits_over $report_dir/6_final.txt]
+if {[llength $over]} {
+    foreach name {6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef} {
+        file delete -force $out_dir/$name
+    }
+    error "final: pins over their limits on the final extraction: [join $over {, }]"
+}

@@ -64,7 +64,7 @@ COMMON_INPUTS = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/margins.tcl $(TECH_DIR)/setup
                 constraints/$*.func.sdc
 
 .PHONY: FORCE tech place-partition place-top route-partition cts-top global-route-top route-top views-partition \
-        check-floorplan check-floorplan-bad utilization utilization-bad clean-flow
+        check-floorplan check-floorplan-bad utilization utilization-bad limits-check-bad clean-flow
 .SECONDARY:
 FORCE:
 
@@ -132,7 +132,7 @@ $(BUILD_DIR)/%/2_3_grid.odb: $(BUILD_DIR)/%/grid.hash
 
 $(BUILD_DIR)/%/place.hash: $(BUILD_DIR)/%/2_3_grid.odb FORCE
 	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/stitch.tcl \
-	    $(wildcard $(FLOW_DIR)/$*/global_place_hook.tcl) -- $(DENSITY_$*) $(CHAINS_$*) $(TOP_LAYER_$*)
+	    $(wildcard $(FLOW_DIR)/$*/global_place_hook.tcl $(FLOW_DIR)/$*/stitch_order.tcl) -- $(DENSITY_$*) $(CHAINS_$*) $(TOP_LAYER_$*)
 
 $(BUILD_DIR)/%/3_2_place.odb: $(BUILD_DIR)/%/place.hash
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/3_place.log $(FLOW_DIR)/place.tcl
@@ -236,7 +236,7 @@ $(BUILD_DIR)/%/5_3_eco.odb: $(BUILD_DIR)/%/eco.hash
 FINAL_FILES = $(foreach name,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef,$(BUILD_DIR)/%/$(name))
 
 $(BUILD_DIR)/%/final.hash: $(BUILD_DIR)/%/5_3_eco.odb FORCE
-	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(wildcard $(FLOW_DIR)/$*/final_hook.tcl) $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
+	@$(STAMP) $@ $< $(COMMON_INPUTS) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/limits_check.tcl $(wildcard $(FLOW_DIR)/$*/final_hook.tcl) $(FLOW_DIR)/parasitics.tcl $(RCX_RULES)
 
 $(BUILD_DIR)/%/6_final.odb: $(BUILD_DIR)/%/final.hash
 	$(STAGE_ENV) RCX_RULES=$(RCX_RULES) $(OPENROAD) -log $(BUILD_DIR)/$*/logs/6_final.log $(FLOW_DIR)/final.tcl
@@ -339,6 +339,10 @@ utilization: $(BUILD_DIR)/$(PARTITION)/3_2_place.odb $(BUILD_DIR)/$(PARTITION)/4
 
 utilization-bad:
 	python3 scripts/utilization.py --expect-fail tests/cases/utilization_bad.json
+
+# The final stage's limit check on a report with a slew violation
+limits-check-bad:
+	$(OPENROAD) tests/limits_bad.tcl
 
 clean-flow:
 	rm -rf $(TECH_DIR) $(BUILD_DIR)/$(PARTITION) $(BUILD_DIR)/$(TOP)

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Chains never mix clock domains. Each domain's scan flip-flops are walked
-# row by row in a serpentine and cut into contiguous chains of near-equal
-# length, so every shift connection stays short.
+# row by row in a serpentine, or in a design's own order, and cut into
+# contiguous chains of near-equal length, so every shift connection stays
+# short.
 
 set block [ord::get_db_block]
 
@@ -70,6 +71,13 @@ foreach inst [$block getInsts] {
     set row [expr {$y / $row_height}]
     set key [expr {$row % 2 ? -$x : $x}]
     dict lappend domains $clock [list $row $key $inst]
+}
+
+# A design may walk its flip-flops in an order of its own, given as each
+# entry's place in the first field
+set order_hook $flow_dir/$design/stitch_order.tcl
+if {[file exists $order_hook]} {
+    source $order_hook
 }
 
 # A synchronizer's first stage may be metastable, so no chain ends on one

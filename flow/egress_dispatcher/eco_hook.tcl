@@ -236,11 +236,14 @@ puts "eco: $added clock pads added and $removed removed to balance the routed tr
 # which on the top's long nets reads up to a third below extraction, so 35
 # drivers stayed over 300 fF and 3 loads over their slew limit after the
 # routed repair (run T8). The driver of every pin still over a limit is
-# taken to drive strength 4: a buffer or inverter is upsized, and any other
-# cell gets a buffer at its output. Partition pins and ports are left to
-# the steps that own them.
-set strong_buffer   sg13g2_buf_4
-set strong_inverter sg13g2_inv_4
+# made stronger: a buffer or inverter takes twice its strength, at least 4
+# and at most 16, and any other cell gets a buffer of strength 8 at its
+# output. A buffer or inverter already at 16 is left for the final stage,
+# which stops on it. On run T24 the step put a buffer of strength 4 after
+# a buffer of strength 8 at the head of a 7.7 mm route, and the slew at its
+# load rose from 3.73 to 4.39 ns.
+# Partition pins and ports are left to the steps that own them.
+set output_buffer sg13g2_buf_8
 set upsized  0
 set isolated 0
 set done [dict create]
@@ -260,17 +263,17 @@ foreach name [limit_violators] {
         continue
     }
 
-    if {[string match sg13g2_buf_* $master] && $master ne $strong_buffer
-        && [regexp {_(\d+)$} $master - size] && $size < 4} {
-        replace_cell [get_full_name $cell] $strong_buffer
-        incr upsized
-    } elseif {[string match sg13g2_inv_* $master] && [regexp {_(\d+)$} $master - size] && $size < 4} {
-        replace_cell [get_full_name $cell] $strong_inverter
-        incr upsized
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master - kind size]} {
+        if {$size < 16} {
+            replace_cell [get_full_name $cell] sg13g2_${kind}_[expr {max(4, 2 * $size)}]
+            incr upsized
+        } else {
+            puts "eco: [get_full_name $cell] ($master) drives $name over its limit at full strength"
+        }
     } else {
         lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
         incr isolated
-        insert_buffer -buffer_cell $strong_buffer -net [get_full_name $net] \
+        insert_buffer -buffer_cell $output_buffer -net [get_full_name $net] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name limit_buffer_$isolated -net_name limit_net_$isolated
     }

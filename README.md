@@ -97,14 +97,14 @@ The test command, which continuous integration runs from `.ci/run`:
 It runs `signoff run --only lock,design` with each of bench, coverage and mutants at both levels, every check in a run of
 its own so that their testbench builds overlap, places the partition through detailed placement, runs `signoff run --early`
 on the placed partition and on the top's netlist, and holds the placed partition to its floorplan and scan targets
-(`scripts/check_floorplan.py`, with a committed bad case that must fail), and runs `make sram-reset`. From a clean clone of commit 732eaac, with an empty `HOME` and nothing else running on the machine, `.ci/run` passed in 37 minutes 10 seconds, over the 20 minutes aimed at. The mutant checks set its length: 2,079 s for the top at five cores and 2,069 s for the partition at four. The top's coverage took 1,419 s at two cores. The partition's coverage, at four cores after the benches, took 742 s. The checks' work adds up to about 30,000 core-seconds, so no split of the 15 cores brings CI much under 35 minutes.
+(`scripts/check_floorplan.py`, with a committed bad case that must fail), runs `make sram-reset`, and `make limits-check-bad`, which holds the final stage's limit check to stopping on a report with a slew violation (`tests/cases/limits_bad.txt`). From a clean clone of commit 732eaac, with an empty `HOME` and nothing else running on the machine, `.ci/run` passed in 37 minutes 10 seconds, over the 20 minutes aimed at. The mutant checks set its length: 2,079 s for the top at five cores and 2,069 s for the partition at four. The top's coverage took 1,419 s at two cores. The partition's coverage, at four cores after the benches, took 742 s. The checks' work adds up to about 30,000 core-seconds, so no split of the 15 cores brings CI much under 35 minutes.
 
 Other targets:
 
 | Target | Builds |
 |---|---|
 | `make place-partition` | partition synthesis, floorplan, scan swap, grid, placement, chains, picture |
-| `make route-partition` | partition clock trees, global and detailed route, extraction, repair on the routed database, final database, netlist, parasitics and GDS |
+| `make route-partition` | partition clock trees, global and detailed route, extraction, repair on the routed database, final database, netlist, parasitics and GDS; the final stage stops, leaving no final database, when a pin is over its slew, capacitance or fanout limit on the final extraction |
 | `make views-partition` | the routed partition's abstract, timing views at slow, fast and typical, GDS and netlist for the top |
 | `make place-top` | partition views, then the same stages for the top |
 | `make cts-top` | the top's clock trunks, its register tree, balancing against the partition's view, timing repair |
