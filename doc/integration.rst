@@ -268,7 +268,14 @@ the partition's ``clk_core`` chains hold 880 or 881 flip-flops and its
 ``clk_tx`` chain leaves the partition through one more flip-flop beside the
 top's ``clk_tx`` root, which retimes it on the way to the west edge. The RTL
 ties ``scan_out`` to 0, and the chains exist only in the flow's netlist,
-stitched at placement.
+stitched after global placement. The partition walks its flip-flops row by
+row in a serpentine. The top walks east along the south band in columns
+10 um wide, and at each gap between partitions goes up the gap and back
+down, so that no shift connection crosses a partition: the strip in 16
+columns walked up and down in turn, each narrow channel and side margin up
+on every other flip-flop and down on the rest. On run T25's placement the
+top's shift connections add up to 63 mm, none longer than 0.6 mm, where the
+row walk of run T24 gave 523 mm with connections up to 5.97 mm.
 
 10 Hand-off Views
 =================
@@ -303,6 +310,6 @@ The open items that affect integration are listed below.
 Item                                                   Effect on integration
 =====================================================  =======================================
 The top's mutant check catches 25 of 30 against 26     none on the layout
-70,618 cells per partition after the tree and repair   none beyond the area, which the outline
-(run P24) against the estimate of 17,000               at RTL freeze already holds
+71,176 cells per partition after the tree and repair   none beyond the area, which the outline
+(run P25) against the estimate of 17,000               at RTL freeze already holds
 =====================================================  =======================================

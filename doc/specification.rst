@@ -1295,15 +1295,15 @@ cells with the typical Liberty and the SRAMs as black boxes.
 =====================================  ================  ============================  ==================  ====================  ===========
 Level                                  Estimate (cells)  Synthesis (cells)             Placed              Routed and repaired   SRAM macros
 =====================================  ================  ============================  ==================  ====================  ===========
-``egress_partition`` at depth 8, each  17,000            52,271, buffers and ties      63,939 (run P24)    70,618 (run P24)      5
+``egress_partition`` at depth 8, each  17,000            52,271, buffers and ties      63,939 (run P25)    71,176 (run P25)      5
                                                          aside (sign-off's count of
                                                          the flow's netlist, run P24)
 ``egress_partition`` at depth 16       17,000            40,316 (Yosys, typical        not built           not built             5
                                                          corner, before the review
                                                          fixes)
-``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         12,360 (run T22)    16,659 (run T23)      0
+``egress_dispatcher``, own logic       13,000            7,062 (Yosys, typical         12,228 (run T25)    16,717 (run T25)      0
                                                          corner)
-Whole design                           81,000            not measured as one           268,116             299,131               20
+Whole design                           81,000            not measured as one           267,984             301,421               20
 =====================================  ================  ============================  ==================  ====================  ===========
 
 The whole design's counts are four partitions and the top's own cells. It

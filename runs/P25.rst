@@ -144,5 +144,10 @@ Of the 1,645 registers, 1,635 have no partner and 53 are undecided; ten
 show a difference. Equivalence of the final netlist with the synthesized
 one passes, and so does the bench on both netlists (gatesim). The RTL and
 the synthesis script are run P24's, whose rtl check passed, and the
-placement gives run P24's worst slack and cell count exactly. The cause was not found in this session, so the check stands in
-``signoff/pending`` with these figures.
+placement gives run P24's worst slack and cell count exactly. The check's
+folder holds two readings of the RTL: the first, as written, started at the
+run's start, and a second, optimised one (Yosys ``synth -run coarse:fine``
+and ``opt -full``, which merge registers) 81 minutes later, beside the top's
+flow on a loaded machine. The check run again alone on the same netlist
+(``signoff run --only rtl``, run P26) made only the first reading and
+passed in 138 s, so the pending row that stood for this failure is removed.

@@ -50,8 +50,8 @@ The targets of the specification against the measured figures are given below, w
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 63,939 placed, 71,176 after the tree and the repair after routing | run P25 |
 | Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,271, buffers and ties aside | run P25 whole sign-off run |
-| Top's own cells, placed | about 13,000 | 12,407 placed, 17,052 after the tree, the north band's buffers, diodes, clock pads and repair | run T24 |
-| Whole design, cells | about 81,000 | 268,163 placed, 301,756 routed (four partitions and the top's own) | runs P25, T24 |
+| Top's own cells, placed | about 13,000 | 12,228 placed, 16,717 after the tree, the north band's buffers, diodes, clock pads and repair | run T25 |
+| Whole design, cells | about 81,000 | 267,984 placed, 301,421 routed (four partitions and the top's own) | runs P25, T25 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
 | `RC_QUEUE_DEPTH` | 8 to 32, planned 16 | 8, the smallest: every depth is far above the estimate | run P1 |
 | Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.55% placed, 52.63% after the tree, 52.85% routed (`make utilization`) | run P25 |
@@ -66,14 +66,14 @@ The targets of the specification against the measured figures are given below, w
 | Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P25 whole sign-off run |
 | Antenna ratios on the GDS, a diode counted from the layer that joins it | 200 (220 accepted for this check) | at most 201.3 in the partition (4 gate shapes over 200), 201.9 at the top with its partitions (8) | runs P25 and T24, `make antenna-gds` |
 | Top DRC, LVS, antennas | clean | antennas clean (run T24); DRC and LVS had not ended on run T24's layout when the runs were stopped; on run T23's layout both were clean, DRC with the density rules (global Activ 36.40%) | runs T24, T23 |
-| Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P24, T23 |
-| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T23 with four partitions of run P24 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
-| Four-state reset check | no unknown control output after reset | passes on both routed levels (1,617 reset nets a partition, 6,896 at the top); unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
+| Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P25, T25 |
+| Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T25 with four partitions of run P25 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
+| Four-state reset check | no unknown control output after reset | passes on both routed levels of runs P25 and T25 (1,617 reset nets a partition, 6,902 at the top); unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P25); 98.62% and 97.94% (top, run T23) | sign-off runs |
-| Top's global route | no overflow before detailed routing | overflow 0; the south strip's busiest cut uses 39.4% of its tracks (Metal5 59.7%) | run T24 |
+| Top's global route | no overflow before detailed routing | overflow 0; the strip's busiest cut uses 30.8% of its tracks (Metal5 47.3%) | run T25 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.291 ns and 0.358 ns, clk_tx 2.756 ns and 0.193 ns | runs P24 and T23, `make flat-clock` |
 | Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.386 ns, hold +0.092 ns, shift setup +1.157 ns; capacitance and fanout met, slew missed at one pin, wire12390/A, 4.386 ns against 2.507 ns (listed) | run T24 sign-off of layout and timing |
 | Flat setup and hold across both levels | met | func setup +0.235 ns (slow, inside partition3), +1.129 ns across the boundary; hold +0.073 ns (fast, inside the top), +0.229 ns across the boundary; shift setup +1.326 ns, hold +0.073 ns; the time_ bus into each partition meets setup by at least 3.54 ns (slow), and the monitoring stream to its pins by 3.90 ns | runs P24 and T23, `make flat-timing` |
