@@ -59,12 +59,12 @@ The targets of the specification against the measured figures are given below, w
 | Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T23 whole sign-off run |
 | clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.212 ns, hold +0.072 ns; shift mode setup +2.931 ns with the 6.0 ns reset bound | run P25 whole sign-off run |
 | Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P25 whole sign-off run |
-| Partition clock tree, slow corner | 2.5 ns | clk_core 1.390 to 2.471 ns (early to late) over all register and SRAM clock pins; clk_tx 0.723 to 0.950 ns; port skew 0.162 ns | run P24, `make partition-clock` on its sign-off layout |
+| Partition clock tree, slow corner | 2.5 ns | **missed**: clk_core 1.424 to 2.521 ns (early to late) over all register and SRAM clock pins, 21 ps over at u_buffer_manager.slot_length[50]; clk_tx 0.719 to 0.947 ns (listed in `signoff/pending`; run P24 gave 2.471 ns before the input diodes) | run P26, `make partition-clock` on its sign-off layout |
 | IR drop, partition | 2.0% | 0.132% | run P25 whole sign-off run |
 | IR drop, top | 1.0% | 0.06% on each rail with the partitions' own power | run T24 sign-off of layout and timing |
 | Power, workload, typical corner | none given | 58.78 mW a partition (run P25); 248.3 mW for the whole design (run T23) | runs P25, T23 |
 | Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P25 whole sign-off run |
-| Antenna ratios on the GDS, a diode counted from the layer that joins it | 200 (220 accepted for this check) | at most 201.3 in the partition (4 gate shapes over 200), 201.9 at the top with its partitions (8) | runs P25 and T24, `make antenna-gds` |
+| Antenna ratios on the GDS, a diode counted from the layer that joins it | 200 (220 accepted for this check) | at most 201.3 in the partition (4 gate shapes over 200); at the top with its partitions 10 shapes, the top's own at most 200.9 | runs P25 and T25, `make antenna-gds` |
 | Top DRC, LVS, antennas | clean | antennas clean (run T24); DRC and LVS had not ended on run T24's layout when the runs were stopped; on run T23's layout both were clean, DRC with the density rules (global Activ 36.40%) | runs T24, T23 |
 | Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P25, T25 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T25 with four partitions of run P25 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
@@ -77,8 +77,8 @@ The targets of the specification against the measured figures are given below, w
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.291 ns and 0.358 ns, clk_tx 2.756 ns and 0.193 ns | runs P24 and T23, `make flat-clock` |
 | Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.386 ns, hold +0.092 ns, shift setup +1.157 ns; capacitance and fanout met, slew missed at one pin, wire12390/A, 4.386 ns against 2.507 ns (listed) | run T24 sign-off of layout and timing |
 | Flat setup and hold across both levels | met | func setup +0.235 ns (slow, inside partition3), +1.129 ns across the boundary; hold +0.073 ns (fast, inside the top), +0.229 ns across the boundary; shift setup +1.326 ns, hold +0.073 ns; the time_ bus into each partition meets setup by at least 3.54 ns (slow), and the monitoring stream to its pins by 3.90 ns | runs P24 and T23, `make flat-timing` |
-| Total net capacitance at global route against extracted | within 5% | +0.87% with the fitted values | run P24, `make rc-correlate` |
-| Nets over 200 um within 15% of extracted | at least 90% | 61.8% of 6,199 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P24, C8 |
+| Total net capacitance at global route against extracted | within 5% | +0.47% with the fitted values | run P26, `make rc-correlate` |
+| Nets over 200 um within 15% of extracted | at least 90% | **missed**: 61.1% of 6,254 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P26, C8 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | none optimistic at either level: least pessimism 0.105 ns (partition, global route) and 0.047 ns (top, global route, with the top's own margin of 0.00 ns there) | runs P24 and T23, `make margin-table`, `make margin-table-top` |
 | Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P25); 25 and 20 (top, run T23), five survivors argued to change no output but undecided by the command | signoff mutants |
 
