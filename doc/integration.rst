@@ -162,20 +162,21 @@ and carry a clock tree path of 1.29 to 2.23 ns on ``clk_core`` and 0.60 to
 Dispatcher Runs).
 The top pads its branches against those views in its clock stage and again
 from the routed extraction after detailed routing. The figures below were
-measured on the routed top of run T23, flat across both levels with the
-partitions of run P24 (``make flat-clock``), at the slow corner.
+measured on the routed top of run T25, the first two rows in its repair
+stage's balance and the last two flat across both levels with the
+partitions of run P26 (``make flat-clock``), at the slow corner.
 
 =================================================  ===============  ===============
 Figure                                             ``clk_core``     ``clk_tx``
 =================================================  ===============  ===============
-Top tree to partition clock pin, before padding    1.53 to 2.04 ns  1.44 to 1.94 ns
-Padded target at the partition clock pins          2.04 ns          1.94 ns
-Insertion delay, die pin to any register (flat)    4.29 ns          2.76 ns
-Skew over registers on port paths (flat)           0.36 ns          0.19 ns
+Top tree to partition clock pin, routed, unpadded  1.42 to 1.98 ns  1.45 to 1.90 ns
+Padded target at the partition clock pins          1.98 ns          1.90 ns
+Insertion delay, die pin to any register (flat)    4.31 ns          2.71 ns
+Skew over registers on port paths (flat)           0.33 ns          0.20 ns
 =================================================  ===============  ===============
 
-At the fast corner the flat insertion delay is 1.94 ns and 1.25 ns, and the
-skew over port-path registers 0.24 ns and 0.13 ns.
+At the fast corner the flat insertion delay is 1.91 ns and 1.23 ns, and the
+skew over port-path registers 0.20 ns and 0.13 ns.
 
 The top's only ``clk_tx`` registers are four flip-flops beside the root that
 retime the partitions' transmit scan chains, padded to the partitions'

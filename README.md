@@ -74,9 +74,9 @@ The targets of the specification against the measured figures are given below, w
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
 | Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P25); 98.62% and 97.94% (top, run T23) | sign-off runs |
 | Top's global route | no overflow before detailed routing | overflow 0; the strip's busiest cut uses 30.8% of its tracks (Metal5 47.3%) | run T25 |
-| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.291 ns and 0.358 ns, clk_tx 2.756 ns and 0.193 ns | runs P24 and T23, `make flat-clock` |
+| Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.308 ns and 0.329 ns, clk_tx 2.712 ns and 0.195 ns | runs P26 and T25, `make flat-clock` |
 | Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.386 ns, hold +0.092 ns, shift setup +1.157 ns; capacitance and fanout met, slew missed at one pin, wire12390/A, 4.386 ns against 2.507 ns (listed) | run T24 sign-off of layout and timing |
-| Flat setup and hold across both levels | met | func setup +0.235 ns (slow, inside partition3), +1.129 ns across the boundary; hold +0.073 ns (fast, inside the top), +0.229 ns across the boundary; shift setup +1.326 ns, hold +0.073 ns; the time_ bus into each partition meets setup by at least 3.54 ns (slow), and the monitoring stream to its pins by 3.90 ns | runs P24 and T23, `make flat-timing` |
+| Flat setup and hold across both levels | met | func setup +0.224 ns (slow, inside partition2), +0.893 ns across the boundary; hold +0.077 ns (fast, inside partition1), +0.228 ns across the boundary; shift setup +1.002 ns, hold +0.077 ns; the time_ bus into each partition meets setup by at least 3.57 ns (slow), and the monitoring stream by 4.00 ns | runs P26 and T25, `make flat-timing` |
 | Total net capacitance at global route against extracted | within 5% | +0.47% with the fitted values | run P26, `make rc-correlate` |
 | Nets over 200 um within 15% of extracted | at least 90% | **missed**: 61.1% of 6,254 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P26, C8 |
 | Stage margins, optimism against sign-off | at most 0.2 ns | none optimistic at either level: least pessimism 0.105 ns (partition, global route) and 0.047 ns (top, global route, with the top's own margin of 0.00 ns there) | runs P24 and T23, `make margin-table`, `make margin-table-top` |
