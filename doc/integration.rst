@@ -133,8 +133,8 @@ chip. The Egress Dispatcher Specification, section 10.4, plans a Metal5 grid in
 the partition, but the script keeps Metal5 straps to the SRAMs, because core
 straps would block the via stacks from the rails to TopMetal1. The static IR
 drop limit of 3% per rail is planned as 2.0% inside a partition and 1.0% in the
-top. The sign-off command measures 0.133% inside a partition (run P24) and
-0.075% at the top with the partitions' own current (run T23).
+top. The sign-off command measures 0.132% inside a partition (run P26) and
+0.064% at the top with the partitions' own current (run T25).
 
 5 Clocks
 ========
@@ -263,7 +263,7 @@ Bits           Chains                                       Clock
 
 In ``shift`` both clocks run at 20 MHz with ``scan_enable`` and ``scan_mode``
 high, and both resets must be held high, because the raw resets then reach the
-flip-flops. The clock gates open with ``scan_enable``. In runs P24 and T23
+flip-flops. The clock gates open with ``scan_enable``. In runs P26 and T25
 the partition's ``clk_core`` chains hold 880 or 881 flip-flops and its
 ``clk_tx`` chain 267, and the top's four chains 644 or 645. Each partition's
 ``clk_tx`` chain leaves the partition through one more flip-flop beside the
@@ -282,8 +282,8 @@ row walk of run T24 gave 523 mm with connections up to 5.97 mm.
 =================
 
 ``make handoff`` collects the views of both levels in ``build/handoff/``. They
-are listed below, as built from the routed partition of run P24 and the routed
-top of run T23.
+are listed below, as built from the routed partition of run P26 and the routed
+top of run T25.
 
 ==================================  ===========================  ================================
 View                                Built by                     State
@@ -294,8 +294,8 @@ fast and typical                                                 its extraction,
                                                                  session, without the driving
                                                                  cells of the constraints
 Partition GDS, netlist and SPEF     ``make route-partition``     routed, filled and signed off
-                                                                 (run P24)
-Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T23)
+                                                                 (run P26)
+Top GDS, netlist and SPEF           ``make route-top``           routed and filled (run T25)
 Top LEF and Liberty                 ``make handoff``             written from the routed top as
                                                                  the partition's are
 Constraints (SDC), both modes       committed in                 source files of both levels

@@ -117,3 +117,35 @@ On the sign-off layouts of this run and run P26:
 - ``make flat-timing``: func setup +0.224 ns (inside partition2) and
   +0.893 ns across the boundary; hold +0.077 ns (inside partition1) and
   +0.228 ns across; shift setup +1.002 ns, hold +0.077 ns.
+- ``make margin-table-top``: passes; the global route's estimate is
+  0.058 ns above sign-off with the top's own margin of 0.00 ns there.
+
+Sign-off
+========
+
+The whole run (``signoff run -j 10 --record
+signoff/egress_dispatcher.toml``, 5,588 s to its DRC, after run P26's) says
+**SIGNOFF OPEN egress_dispatcher (not signed off): 29 passed; open:
+mutants; not applicable: frozen, rebuilt, faults, record**. A first start
+was stopped after 12 minutes because the electrical check failed only on
+the pending row for run T24's slew, which had nothing left to list; the row
+was removed and the run started again. Record renewed the top's rows of
+``runs/signoff.csv``.
+
+=============================  ==================  ==================
+Figure                         Run T23             Run T25
+=============================  ==================  ==================
+setup, worst corner            +0.462 ns           +0.494 ns
+hold, worst corner             +0.101 ns           +0.086 ns
+shift setup                    +1.325 ns           +1.839 ns
+IR drop, VDD                   0.075%              0.064%
+power, workload                248.3 mW            248.3 mW
+routed wire                    4.39 m              3.74 m
+coverage, lines and branches   98.62% / 97.94%     98.62% / 97.94%
+mutants, all and control       25/30, 20/20        25/30, 20/20
+DRC (density rules), LVS       pass                pass
+electrical                     pass                pass
+=============================  ==================  ==================
+
+The mutant survivors are 3, 16, 24, 25 and 28, as in runs M6 and T23, and
+the ``tool:`` row stands. Levels reads run P26's SIGNOFF PASS.

@@ -60,7 +60,7 @@ run has a short record in this folder, named after its identifier.
    "P25", "partition", "routed", "+0.12 / 0", "+0.78", "+0.04", "0", "0", "52.85%", "71,176", "13887cf", "diodes beside every input pin, the gates behind it and the SRAM inputs, fill out of the margins where the top routes and off the top's TopMetal2 bands; GDS antenna check 201.3 at most against 200; sign-off setup +0.212 ns, hold +0.072 ns, DRC and LVS pass, rtl fails (listed)"
    "T24", "top", "routed", "+0.17 / 0", "+1.39", "+0.07", "0", "-", "-", "17,052", "13887cf", "the top on run P25's views with diodes at the die's inputs; whole-outline partition obstruction tried first overflowed by 130 and was dropped; GDS antenna check 201.9 at most against 200; its sign-off of layout, timing and logic fails one slew at a strip repeater's input (4.386 ns against 2.507 ns, listed); DRC and LVS did not end before the runs were stopped"
    "P26", "partition", "routed", "+0.12 / 0", "+0.78", "+0.04", "0", "0", "52.85%", "71,176", "e8a9fb2", "run P25's layout: placement and final stages run again at the new commit write the same files byte for byte, and the views are unchanged; the rtl check alone passes in 138 s on the netlist that failed it in run P25; whole sign-off run SIGNOFF PASS, 29 checks"
-   "T25", "top", "routed", "+0.21 / 0", "+1.05", "+0.06", "0", "-", "-", "16,717", "e8a9fb2", "scan chains walked along the south band and up and down each gap, so no shift connection crosses a partition (63 mm of them against 523 mm); the repair no longer weakens a driver and the final stage stops on a limit miss; no pin over a limit, strip's busiest cut 30.8%; GDS antenna check 200.9 at most for the top's own gates"
+   "T25", "top", "routed", "+0.21 / 0", "+1.05", "+0.06", "0", "0", "-", "16,717", "e8a9fb2", "scan chains walked along the south band and up and down each gap, so no shift connection crosses a partition (63 mm of them against 523 mm); the repair no longer weakens a driver and the final stage stops on a limit miss; no pin over a limit, strip's busiest cut 30.8%; GDS antenna check 200.9 at most for the top's own gates; whole sign-off run SIGNOFF OPEN on the mutant count alone (tool: row), setup +0.494 ns, hold +0.086 ns, DRC and LVS pass"
 
 "pre" marks runs made before the flow's first commit, on RTL that has since
 changed. Every later run names its commit.

@@ -3,19 +3,19 @@ egress_dispatcher,bench_line_rate_pct,100
 egress_dispatcher,bench_line_rate_raw_pct,99.6
 egress_dispatcher,bench_tt_jitter_ns,0
 egress_dispatcher,bench_tt_latency_max_cycles,14
-egress_dispatcher,cell_area_um2,348419
+egress_dispatcher,cell_area_um2,343314
 egress_dispatcher,core_area_um2,2.13367e+07
 egress_dispatcher,die_area_um2,2.16139e+07
-egress_dispatcher,excepted_endpoints,5226
+egress_dispatcher,excepted_endpoints,5252
 egress_dispatcher,exceptions,10
-egress_dispatcher,hold_slack_ns,0.101318
+egress_dispatcher,hold_slack_ns,0.08584
 egress_dispatcher,max_delays_ns,8
 egress_dispatcher,period_ns,10
-egress_dispatcher,power_mw,248.323
-egress_dispatcher,setup_slack_ns,0.461502
+egress_dispatcher,power_mw,248.317
+egress_dispatcher,setup_slack_ns,0.494058
 egress_dispatcher,synth_cells,9266
-egress_dispatcher,timed_endpoints,17352
-egress_dispatcher,wire_length_um,4.39413e+06
+egress_dispatcher,timed_endpoints,17365
+egress_dispatcher,wire_length_um,3.73569e+06
 egress_partition,bench_line_rate_pct,100
 egress_partition,bench_line_rate_raw_pct,99.6
 egress_partition,bench_tt_jitter_ns,0

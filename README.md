@@ -9,7 +9,7 @@ builder. `clk_core` runs at 100 MHz and `clk_tx` at 125 MHz.
 
 ![Routed partition](doc/images/egress_partition_routed.png)
 
-The partition of run P25 as routed, drawn from its filled GDS: SRAMs in grey (frame buffers 0 and 1 in the north
+The partition of runs P25 and P26 as routed, drawn from its filled GDS: SRAMs in grey (frame buffers 0 and 1 in the north
 strip, frame buffer 2 and the schedule in the south strip, the RC interval SRAM above the schedule with the pocket between
 them), standard cells in blue, the TopMetal1 straps in orange, and the pin fields in red.
 
@@ -18,28 +18,23 @@ them), standard cells in blue, the TopMetal1 straps in orange, and the pin field
 The top of run T23 as routed: four copies of the partition, the top logic between the second and third, the south strip
 with the buses and clock trunks, the TopMetal2 straps, and the pin fields.
 
-**Status: neither level is signed off on the layouts of this commit.** Both levels were rebuilt from an empty build
-folder (runs P25 and T24) with the mends of faults that the sign-off command does not show: partition fill in the
-margins where the top routes and under the top's TopMetal2 straps, and gates behind a partition input, or behind an SRAM
-input, that met a diode only through high metal. The partition now has a diode beside every input pin, beside every gate
-that an input drives and beside every SRAM input that no tie cell holds, and the top has one beside each of the die's input
-pins and the gates behind them. The GDS antenna check (`make antenna-gds`), which counts a diode only from the layer
-that joins it and sees the gates and wire inside the SRAMs and partitions, marks no gate above the accepted 220 at
-either level: at most 201.3 against 200 in the partition and 201.9 at the top, and the net of the earlier fault,
-`partition3/config_data[12]` at 2071 on Metal3, is no longer marked. The kit's main and maximal
-decks on areas cut from both levels' GDS around every partition edge, corner, pin field and TopMetal2 band read no
-marker away from the cuts' edges. The partition's whole sign-off run says **SIGNOFF FAIL egress_partition** (28 checks
-passed) on one check, rtl, which reports 1,645 registers as differing from the RTL while equivalence with the
-synthesized netlist and the gate-level bench pass; it is now listed in `signoff/pending` with its figures, and its cause
-is not known. Setup +0.212 ns, hold +0.072 ns, IR drop 0.132%, DRC with the density rules, LVS, antennas, coverage
-(98.23% and 97.14%) and mutants (26 of 30) pass. The top's sign-off run on
-this layout covered the layout, deck, timing and logic checks (run T24): slack (setup +0.386 ns, hold +0.092 ns), IR
-drop (0.06%), antennas, routing, clocks, equivalence and rtl pass, but electrical fails on one pin, a strip repeater's
-input at 4.386 ns against 2.507 ns, listed in `signoff/pending`, and DRC and LVS had not ended when the runs were
-stopped. Bench, coverage and mutants at the top were
-last run on run T23, whose RTL is unchanged. Flat timing, flat clocks, the scan flush, the four-state check, partition
-timing and clock, RC correlation and the margin tables were not run on these layouts; their figures below are of runs
-P24 and T23. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`. Every change to these
+**Status: the partition is signed off (run P26, SIGNOFF PASS egress_partition, 29 checks). The top says SIGNOFF OPEN egress_dispatcher (run T25): 29 checks pass, among them DRC with the density rules, LVS, electrical and levels, and the one open item is the mutant count, 25 of 30 against 26, a `tool:` row in `signoff/pending`.** Both levels
+carry the mends of faults that the sign-off command does not show: partition fill in the margins where the top routes and
+under the top's TopMetal2 straps, and gates behind a partition input, or behind an SRAM input, that met a diode only
+through high metal (runs P25 and T24). The partition has a diode beside every input pin, beside every gate that an input
+drives and beside every SRAM input that no tie cell holds, and the top has one beside each of the die's input pins and
+the gates behind them. The GDS antenna check (`make antenna-gds`), which counts a diode only from the layer that joins it
+and sees the gates and wire inside the SRAMs and partitions, marks no gate above the accepted 220 at either level: at
+most 201.3 against 200 in the partition and 200.9 for the top's own gates (run T25), and the net of the earlier fault,
+`partition3/config_data[12]` at 2071 on Metal3, is no longer marked. The kit's main and maximal decks on 37 areas cut
+from the top's GDS around every partition edge, corner, pin field and TopMetal2 band read no filler rule broken and no
+marker away from the cuts' edges (runs T24 and T25). The top of run T25 walks its scan chains along its channels, so no
+shift connection crosses a partition (63 mm of them where run T24 had 523 mm), and its repair stage no longer weakens a
+driver; the final stage now stops on any pin over a limit. The top's whole run reads setup +0.494 ns, hold +0.086 ns, shift setup +1.839 ns, IR drop 0.064%, power 248.3 mW, coverage 98.62% and 97.94%, and no pin over a slew, capacitance or fanout limit; its routed wire came to 3.74 m, against 4.39 m in run T23. The partition's whole run passes with setup
++0.212 ns, hold +0.072 ns, IR drop 0.132%, DRC with the density rules, LVS, rtl, coverage (98.23% and 97.14%) and
+mutants (26 of 30); the rtl failure of run P25 did not recur. Own checks that miss and are listed: the partition's own
+clock tree reaches 2.521 ns against its 2.5 ns budget (run P26, `make partition-clock`), RC correlation of long nets, and
+the cell counts. Every open item stands in `signoff/pending`, and the runs are recorded in `runs/`. Every change to these
 layouts after routing is the flow's own repair stage (`flow/eco.tcl`); no separate ECO script or metal patch is kept.
 
 ## Targets and results
@@ -49,7 +44,7 @@ The targets of the specification against the measured figures are given below, w
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Partition cells, placed | about 17,000 | 63,939 placed, 71,176 after the tree and the repair after routing | run P25 |
-| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,271, buffers and ties aside | run P25 whole sign-off run |
+| Partition logic cells, synthesized | at most 78,000 (1.5 x 52,000) | 52,271, buffers and ties aside | runs P25 and P26 whole sign-off runs |
 | Top's own cells, placed | about 13,000 | 12,228 placed, 16,717 after the tree, the north band's buffers, diodes, clock pads and repair | run T25 |
 | Whole design, cells | about 81,000 | 267,984 placed, 301,421 routed (four partitions and the top's own) | runs P25, T25 |
 | SRAM macros | 20 | 20 (5 per partition) | RTL |
@@ -57,30 +52,30 @@ The targets of the specification against the measured figures are given below, w
 | Partition utilization, cells and macros over the core | 51% to 53% at RTL freeze | 48.55% placed, 52.63% after the tree, 52.85% routed (`make utilization`) | run P25 |
 | Partition outline | 2429.28 x 1912.68 um | built: die area 4,646,435 um2 (goal 4,600,000 to 4,647,000) | run P24 whole sign-off run |
 | Die outline, 5:1 | 10396.32 x 2079.00 um | built: die area 21,613,949 um2 (goal 21,400,000 to 21,614,000) | run T23 whole sign-off run |
-| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.212 ns, hold +0.072 ns; shift mode setup +2.931 ns with the 6.0 ns reset bound | run P25 whole sign-off run |
-| Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | run P25 whole sign-off run |
+| clk_core setup and hold, partition, sign-off | met | met in both modes at every corner: setup +0.212 ns, hold +0.072 ns; shift mode setup +2.931 ns with the 6.0 ns reset bound | runs P25 and P26 whole sign-off runs |
+| Slew, capacitance and fanout, partition | Liberty's limits | met at every pin and corner | runs P25 and P26 whole sign-off runs |
 | Partition clock tree, slow corner | 2.5 ns | **missed**: clk_core 1.424 to 2.521 ns (early to late) over all register and SRAM clock pins, 21 ps over at u_buffer_manager.slot_length[50]; clk_tx 0.719 to 0.947 ns (listed in `signoff/pending`; run P24 gave 2.471 ns before the input diodes) | run P26, `make partition-clock` on its sign-off layout |
-| IR drop, partition | 2.0% | 0.132% | run P25 whole sign-off run |
-| IR drop, top | 1.0% | 0.06% on each rail with the partitions' own power | run T24 sign-off of layout and timing |
-| Power, workload, typical corner | none given | 58.78 mW a partition (run P25); 248.3 mW for the whole design (run T23) | runs P25, T23 |
-| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | run P25 whole sign-off run |
+| IR drop, partition | 2.0% | 0.132% | runs P25 and P26 whole sign-off runs |
+| IR drop, top | 1.0% | 0.064% (VDD) and 0.054% (VSS) with the partitions' own power | run T25 whole sign-off run |
+| Power, workload, typical corner | none given | 58.78 mW a partition (run P26); 248.3 mW for the whole design (run T25) | runs P26, T25 |
+| Partition DRC, LVS, routing, antennas, grid | clean | clean, DRC with the density rules | runs P25 and P26 whole sign-off runs |
 | Antenna ratios on the GDS, a diode counted from the layer that joins it | 200 (220 accepted for this check) | at most 201.3 in the partition (4 gate shapes over 200); at the top with its partitions 10 shapes, the top's own at most 200.9 | runs P25 and T25, `make antenna-gds` |
-| Top DRC, LVS, antennas | clean | antennas clean (run T24); DRC and LVS had not ended on run T24's layout when the runs were stopped; on run T23's layout both were clean, DRC with the density rules (global Activ 36.40%) | runs T24, T23 |
+| Top DRC, LVS, antennas | clean | clean, DRC with the density rules | run T25 whole sign-off run |
 | Scan chain length | at most about 1,000, domains never mixed | 881 (13 clk_core chains), 267 (1 clk_tx chain); 645 at the top | runs P25, T25 |
 | Scan chains flushed end to end | all 60 | 60 of 60 on the routed top of run T25 with four partitions of run P25 (18,767 bits), and the partition's 14 alone (4,200 bits); a cut chain fails as it must | `make scan-sim` |
 | Four-state reset check | no unknown control output after reset | passes on both routed levels of runs P25 and T25 (1,617 reset nets a partition, 6,902 at the top); unknown-reset cases, transmit resets among them, fail as they must | `make xcheck-netlist` |
 | TT latency | at most 14 core cycles | 14 cycles | bench, workload |
 | TT jitter | within 20 ns | 0 ns | bench, workload and tt_timing |
 | Line rate, lowest port, all queues backlogged (specification 8.1) | at least 99.5% | 100.00% at seeds 1 to 16; raw utilization 99.31 to 99.62% (99.50% at seed 1), the rest being time in which no legal frame or fragment fits ahead of a trigger | bench, workload |
-| Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P25); 98.62% and 97.94% (top, run T23) | sign-off runs |
+| Coverage, lines and branches | at least 90% | 98.23% and 97.14% (partition, run P26); 98.62% and 97.94% (top, run T25) | sign-off runs |
 | Top's global route | no overflow before detailed routing | overflow 0; the strip's busiest cut uses 30.8% of its tracks (Metal5 47.3%) | run T25 |
 | Insertion delay and skew over port-path registers, flat, slow corner | at most 5.1 ns and 0.7 ns | clk_core 4.308 ns and 0.329 ns, clk_tx 2.712 ns and 0.195 ns | runs P26 and T25, `make flat-clock` |
-| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.386 ns, hold +0.092 ns, shift setup +1.157 ns; capacitance and fanout met, slew missed at one pin, wire12390/A, 4.386 ns against 2.507 ns (listed) | run T24 sign-off of layout and timing |
+| Top setup and hold, sign-off | met | met in both modes at every corner: setup +0.494 ns, hold +0.086 ns, shift setup +1.839 ns; slew, capacitance and fanout met at every pin | run T25 whole sign-off run |
 | Flat setup and hold across both levels | met | func setup +0.224 ns (slow, inside partition2), +0.893 ns across the boundary; hold +0.077 ns (fast, inside partition1), +0.228 ns across the boundary; shift setup +1.002 ns, hold +0.077 ns; the time_ bus into each partition meets setup by at least 3.57 ns (slow), and the monitoring stream by 4.00 ns | runs P26 and T25, `make flat-timing` |
 | Total net capacitance at global route against extracted | within 5% | +0.47% with the fitted values | run P26, `make rc-correlate` |
 | Nets over 200 um within 15% of extracted | at least 90% | **missed**: 61.1% of 6,254 with the fitted values (78.3% at best with gcell occupancy, not in the flow, run C8); the spread is coupling to the adjacent tracks | runs P26, C8 |
-| Stage margins, optimism against sign-off | at most 0.2 ns | none optimistic at either level: least pessimism 0.105 ns (partition, global route) and 0.047 ns (top, global route, with the top's own margin of 0.00 ns there) | runs P24 and T23, `make margin-table`, `make margin-table-top` |
-| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P25); 25 and 20 (top, run T23), five survivors argued to change no output but undecided by the command | signoff mutants |
+| Stage margins, optimism against sign-off | at most 0.2 ns | least pessimism or most optimism: partition -0.078 ns at global route (none optimistic); top +0.058 ns optimistic at global route, with the top's own margin of 0.00 ns there | runs P26 and T25, `make margin-table`, `make margin-table-top` |
+| Mutants caught | 26 of 30, 14 of 20 in control, each level | 26 and 15 (partition, run P26); 25 and 20 (top, run T25, the same five survivors), argued to change no output but undecided by the command | signoff mutants |
 
 ## Tools
 
