@@ -15,7 +15,7 @@ them), standard cells in blue, the TopMetal1 straps in orange, and the pin field
 
 ![Routed top](doc/images/egress_dispatcher_routed.png)
 
-The top of run T23 as routed: four copies of the partition, the top logic between the second and third, the south strip
+The top of run T25 as routed: four copies of the partition, the top logic between the second and third, the south strip
 with the buses and clock trunks, the TopMetal2 straps, and the pin fields.
 
 **Status: the partition is signed off (run P26, SIGNOFF PASS egress_partition, 29 checks). The top says SIGNOFF OPEN egress_dispatcher (run T25): 29 checks pass, among them DRC with the density rules, LVS, electrical and levels, and the one open item is the mutant count, 25 of 30 against 26, a `tool:` row in `signoff/pending`.** Both levels
